@@ -1,0 +1,522 @@
+..
+   ----------------------------------------------------------------------------
+   architecture.rst : design, clocking, floorplan and budgets
+   ----------------------------------------------------------------------------
+
+=======================
+Aralia-SRC architecture
+=======================
+
+1 Design
+========
+
+Aralia-SRC is the skeleton-graph rule checker of a bare-board optical inspection processor. The
+processor carries four of them, one for each line-scan camera. The block takes its camera's
+binarized pixel stream, thins conductors and spaces to one-pixel skeletons that keep their local
+half-width, builds the skeleton graph while the lines stream in, and checks every closed branch
+against per-class width, space, spur and break limits. Each violation leaves as a 64-bit record.
+The ports, formats, rules and registers are specified in the *Aralia-SRC skeleton rule checker
+interface*, which this document follows wherever the two differ.
+
+The block is implemented flat in IHP SG13G2 as one level, ``aralia_src``, with its sign-off
+configuration in ``signoff/aralia_src.toml``. At about 31,000 cells and K+3 SRAMs a hierarchy saves
+no run time, and the flat netlist keeps the SRAM read paths, the scan groups and the IR budget in
+one timing and power view.
+
+The number of thinning stages K is planned at 10. It is set within 8 to 12 after the first
+synthesis, to come nearest 31,000 cells, and the SRAM count follows as K+3. Every script finds
+stages and SRAMs by query, so a change of K changes no script.
+
+2 Units and pipeline
+====================
+
+2.1 Units
+---------
+
+The pixel domain carries two pixels a cycle. Every unit after the input handles one pixel pair a
+cycle, and a line is 512 pairs. The units are listed below in data-flow order, with their planned
+size at K = 10. The cell counts are estimates made before the first synthesis.
+
+.. table:: Units at K = 10
+
+   ==========================  =======================  =========================  ============
+   Unit                        Module                   Memory                     Cells (est.)
+   ==========================  =======================  =========================  ============
+   Pixel input                 ``pixel_input``          none                       300
+   Thinning stage k = 1 to K   ``thin_stage``           2P 512x32 each             1,700 each
+   Classifier                  ``skeleton_classifier``  2P 512x32                  1,500
+   Graph builder               ``graph_builder``        2P 512x16 line labels,     6,500
+                                                        2P 256x32 branch records,
+                                                        128-entry merge table in
+                                                        flops
+   Rule evaluator              ``rule_evaluator``       16 x 64 FIFO in flops      3,000
+   Register file and crossing  ``ahb_csr``              none                       1,800
+   Memory BIST                 ``mbist_sequencer``,     none                       1,000
+                               ``mbist_checker``
+   Clock and test control      ``clock_control``        none                       100
+   Total                                                                           31,200
+   ==========================  =======================  =========================  ============
+
+K moves the size most, at about 1,700 cells a stage. Clock gates, clock multiplexers, SRAMs and
+synchronizers are instantiated only through their wrapper modules (``clock_gate``, ``clock_mux``,
+``sram_2p``, ``sync_bit`` and ``reset_sync``).
+
+2.2 Pixel and memory word formats
+---------------------------------
+
+Inside the pipeline a pixel travels as 8 bits, as given below.
+
+.. table:: Pixel format
+
+   ====  ===========================================
+   Bits  Content
+   ====  ===========================================
+   0     class, 1 conductor and 0 space
+   1     reference mask
+   2     alive
+   6:3   peel layer
+   7     spare
+   ====  ===========================================
+
+The memories hold the words listed below. Each SRAM is a two-port macro of the kit that writes on
+port A and reads on port B.
+
+.. table:: SRAM words
+
+   ======================  ========  =========================================================
+   Memory                  Word      Content
+   ======================  ========  =========================================================
+   Stage k, 512x32         pair p    pixels 2p and 2p+1 of the older of the two previous lines
+                                     in bits 7:0 and 15:8, of the newer in bits 23:16 and 31:24
+   Classifier, 512x32      pair p    as a stage
+   Line labels, 512x16     pair p    8-bit labels of pixels 2p and 2p+1 of the previous line
+   Branch records, 256x32  label     minimum layer 4, length 12, endpoints 2, class 1, mask 1,
+                                     edge 1, overflow 1 and column 10 bits
+   ======================  ========  =========================================================
+
+2.3 Thinning stages
+-------------------
+
+A stage reads word p on port B when pair p of line y arrives. It forms the 3x3 windows of both
+pixels of line y-1 from the read word, the incoming pair and two registered pairs to the left, and
+writes lines y and y-1 back to word p on port A a few cycles later. The write to word p always
+follows its read by a fixed distance, so one word is never read and written in the same cycle.
+The read data goes straight into a register with no logic before it.
+
+Stage k runs the first subiteration for odd k and the second for even k. Both classes are thinned
+in the same pass, each against the alive pixels of its own class. A pixel deleted by stage k takes
+layer k, and an alive pixel takes the largest layer of its deleted neighbours of the same class.
+A skeleton pixel's width is its layer plus one, so ten stages reduce strokes up to 11 pixels wide.
+
+2.4 Classifier and graph builder
+--------------------------------
+
+A stage sees only the deletions of earlier stages, so the classifier applies the layer rule once
+more for the deletions of stage K. It then tags as wide every alive pixel that one more stage
+could delete or that lies in an alive 2x2 block of its class. This covers both the border and the
+inside of a region too wide to reduce. Wide pixels get no label and are not checked themselves.
+The remaining skeleton pixels are junctions or labelled pixels, and each labelled pixel carries
+its endpoint weight. Junction pixels carry no label either, so every arm that meets a junction or
+a wide region is a branch of its own and is width-checked.
+
+The graph builder labels each pixel of the pair in one cycle and chooses only among neighbours of
+the same class, because a pair can hold a conductor and a space skeleton pixel side by side. The
+one-cycle loop covers only the choice between the left neighbour's label, assigned in the previous
+cycle, the labels above and a free label. The labels above are read from the label memory a line
+earlier, resolved through the merge table one cycle ahead, and corrected by a bypass for merges
+recorded since that lookup. Two free labels are kept ready.
+
+Branch records are updated by read-modify-write, one record a cycle, behind a short queue that
+takes up to two updates a cycle. Records with a write still pending are held in flops and
+forwarded, so a read never returns a stale record.
+
+The label space sets the densest pattern that the block checks. The specification bounds it at
+240 branches of both classes open across one line. A full line of parallel strokes meets this
+bound at a mean pitch of 9 pixels or coarser, while 3-pixel conductors with 3-pixel spaces would
+need 341. Beyond the bound the builder can run out of labels, merge entries or queue space. Each
+such shortage is counted as label overflow, and the branch concerned is flagged and not checked.
+
+2.5 Rule evaluator
+------------------
+
+A branch is closed when the line below holds no continuation of it. The rule evaluator reads the
+closed record, converts its layer to a width, compares it with the limits of its class and writes
+any violation into the 16-entry FIFO that feeds ``m_axis``. When the FIFO is full, a further record
+is dropped and counted.
+
+The evaluator holds two limit banks. The bank of a swath's parity is loaded from the pixel-side
+shadow bank at the swath's first beat, so the limits of a new swath never reach the last branches
+of the previous one. A swath holds at least 16 lines, more than the K+3 lines that its last record
+can take, so a bank is free again before it is next loaded.
+
+2.6 Swaths and flushing
+-----------------------
+
+Every line carries a swath number. Each window stage and the graph builder treat rows of another
+swath, and rows above the first line of a swath, as background. The SRAMs have no defined content
+after power-up or reset, and no output ever depends on SRAM content that was not written in the
+current swath. A new swath therefore pushes the previous one out of the pipeline with no gap.
+
+When the input has been idle for 64 cycles after the last beat of a swath, the block inserts K+2
+background lines to close that swath's branches. A flush line is never cut short, and a new
+swath's first beat waits for the flush line in progress. A source at the 520-cycle line rate
+leaves 8 idle cycles a line, so no flush starts in a stream and ``line_cycles`` stays within 520
+across swath boundaries.
+
+2.7 Latency
+-----------
+
+The record latency is built up as listed below, in line times of 520 cycles.
+
+.. table:: Record latency
+
+   ======================================  ===========
+   Step                                    Lines
+   ======================================  ===========
+   K thinning stages and the classifier    K+1
+   Branch closed by the graph builder      1
+   Evaluation and FIFO entry               1
+   Total                                   K+3
+   ======================================  ===========
+
+A record therefore leaves within K+3 line times of its branch's last pixel while
+``m_axis_tready`` stays high.
+
+2.8 Memory BIST
+---------------
+
+Memory BIST runs a March C- test on every SRAM at once through the macros' own BIST ports. The
+sequencer broadcasts address and operation through one register stage for each SRAM column, and
+each SRAM has its own checker behind its read register. A request is accepted only while no swath
+is open, no flush line runs and the graph builder holds no record, and ``s_axis_tready`` is then
+held low. Both ports of each SRAM are idle for a cycle either side of every change of its BIST
+enable. A BIST cut short by ``pix_rst_n`` reads back as not run, and the BIST enables are held off
+in the test modes.
+
+3 Clocks, resets and test modes
+===============================
+
+3.1 Clocks
+----------
+
+Three clocks enter the block. They are listed below with the generated shift clocks.
+
+.. table:: Clocks
+
+   =================  =================  ===================  ======================================
+   Clock              Source             Period               Clocks
+   =================  =================  ===================  ======================================
+   ``pix_clk``        port               8.51 ns (117.5 MHz)  pixel pipeline, SRAMs, BIST, pixel
+                                                              side of the crossing
+   ``hclk``           port               10 ns                AHB-Lite slave and registers
+   ``test_clk``       port               10 ns                shift phase counter, every register
+                                                              in the test modes
+   ``shift_clk0..3``  group clock gates  40 ns, rising at 0,  shift group 0 to 3 in shift mode
+                                         10, 20 and 30 ns
+   =================  =================  ===================  ======================================
+
+``pix_clk`` and ``hclk`` are asynchronous to each other.
+
+3.2 Resets and the configuration crossing
+-----------------------------------------
+
+Each clock domain has its own reset, ``pix_rst_n`` for the pixel domain and ``hresetn`` for the
+fabric domain. Each is asserted asynchronously and released through a two-stage reset synchronizer
+in its own domain. Either may be asserted alone, and each must be held for at least 8 cycles of the
+slower clock so that the other domain sees it and every handshake returns to idle.
+
+Limits cross to the pixel domain by a request and acknowledge handshake. A commit copies the
+staging registers into send registers, which have no reset and change only between transfers. The
+pixel side captures them into a shadow bank with a pending bit and never waits for pixels. After
+its own reset the pixel side requests a fresh copy, and ``s_axis_tready`` stays low until that copy
+is complete. The pixel side ignores requests until ``hresetn`` has been released for two
+``pix_clk`` cycles, so ``hresetn`` alone leaves the pixel configuration as it was. Status
+returns by the same kind of handshake and is sent again as soon as the last copy is acknowledged,
+whether the pipeline is busy or idle.
+
+3.3 Test modes
+--------------
+
+The three timing modes are listed below. Each has its own SDC.
+
+.. table:: Timing modes
+
+   ===========  =============  =========================  =====================================
+   Mode         ``test_mode``  ``scan_en``                Clocks timed
+   ===========  =============  =========================  =====================================
+   ``func``     0              0                          ``pix_clk``, ``hclk``, ``test_clk``
+                                                          (phase counter only)
+   ``shift``    1              1                          ``test_clk``, ``shift_clk0`` to
+                                                          ``shift_clk3``
+   ``capture``  1              live, timed from its port  ``test_clk`` through every group gate
+   ===========  =============  =========================  =====================================
+
+In capture, where the tester moves it, ``scan_en`` is timed against 40% of the ``test_clk`` period
+to every scan enable, clock gate and SRAM hold-off. In shift it is held, because a 16 ns input
+delay cannot reach the 10 ns ``test_clk`` registers that it also feeds. The flow's own SDC leaves
+it free, so that shift paths get hold repair.
+
+3.4 Clock structure
+-------------------
+
+The clock structure is fixed in ``clock_control`` and the wrappers, as sketched below.
+
+::
+
+   pix_clk  --+
+              +-- clock mux --+-- early branch ------> SRAM clock pins
+   test_clk --+  (test_mode)  |
+                              +-- group gate 0 ------> group 0 gates and registers
+                              +-- group gate 1 ------> group 1 gates and registers
+                              +-- group gate 2 ------> group 2 gates and registers
+                              +-- group gate 3 ------> group 3 gates and registers
+   hclk     --+
+              +-- clock mux ----- fabric group gate -> AHB slave and registers
+   test_clk --+  (test_mode)
+   test_clk ----- phase counter (2 bits) ------------> group gate enables in shift
+
+In functional mode and in capture every group gate is open. In shift mode the 2-bit phase
+counter, cleared while ``scan_en`` is low, opens gate g on every fourth ``test_clk`` cycle, so
+group g shifts at 10g ns in each 40 ns period. The fabric gate opens on the phase of the group that
+holds the fabric registers. Functional clock gates use ``sg13g2_slgcp_1`` with their test enable on
+``scan_en``. SRAM enables are held off while ``scan_en`` is high in the test modes.
+
+The SRAM clock pins are fed ahead of the registers, on a branch taken near the root. The offset is
+sized from the SRAMs' input hold at the slow corner (section 6), to about 0.8 ns.
+
+In both test modes each reset tree is driven straight from its reset port, past its synchronizer,
+so shifted data can never reset a chain. The phase counter and the reset synchronizers are test
+control and stay out of the chains.
+
+3.5 Scan
+--------
+
+Scan is full scan with eight chains, two in each shift group, balanced within 5%. Chains never
+leave their group. Registers are assigned to groups by clock-gated bank, through a table in the
+top-level RTL that is balanced from the first synthesis count. The first assignment is given
+below.
+
+.. table:: Shift groups, first assignment
+
+   =====  ==========================================================================
+   Group  Units
+   =====  ==========================================================================
+   0      pixel input, stages 1 to 5
+   1      stages 6 to 10
+   2      stages 11 and 12 where K is above 10, classifier, graph builder
+   3      rule evaluator, register file on both sides, memory BIST
+   =====  ==========================================================================
+
+Scan flops are swapped in after the floorplan, so that placed timing includes them, and chains are
+stitched by location after global placement. No chain ends on the first stage of a synchronizer.
+
+The shift edges of different groups must stay at least 8 ns apart at both corners. With edges
+10 ns apart, this bounds the latency spread between group branches to 2 ns.
+
+4 Floorplan
+===========
+
+4.1 Core size
+-------------
+
+The outline is a 3:2 rectangle, wider than tall, whose core holds the cells and SRAMs at 56%
+utilization. It is fixed at RTL freeze from the measured area. The SRAM areas below are taken from
+the kit's abstracts.
+
+.. table:: SRAM area at K = 10
+
+   =========================  ===============  =====  ==========
+   Macro                      Size (um)        Count  Area (mm²)
+   =========================  ===============  =====  ==========
+   2P 512x32, stage or CLS    685.49 x 219.77  11     1.657
+   2P 512x16, line labels     402.61 x 219.77  1      0.088
+   2P 256x32, branch records  702.83 x 136.97  1      0.096
+   Total                                       13     1.842
+   =========================  ===============  =====  ==========
+
+The cells, with scan flops, clock tree and repair buffers, are estimated at 1.0 mm², about 32 um²
+for each counted cell. The core size follows from these two figures, as derived below.
+
+.. table:: Core size at K = 10 (estimate)
+
+   =====================================  =================
+   Quantity                               Value
+   =====================================  =================
+   SRAM area                              1.842 mm²
+   Cell area (estimate)                   1.0 mm²
+   Core area at 56%                       5.08 mm²
+   Core width, square root of 1.5 x area  2,760 um
+   Core height, width / 1.5               1,840 um
+   =====================================  =================
+
+The synthesized area replaces the estimate before RTL freeze, and the outline is computed again
+from it.
+
+4.2 SRAM arrangement
+--------------------
+
+The SRAMs are placed in facing pairs. The upper SRAM of a pair is unrotated (R0) with its pins on
+its lower edge, and the lower one is mirrored (MX) with its pins on its upper edge. The logic of
+both sits in the horizontal channel between them. Two pairs stand in each column, back to back.
+The columns follow the data from west to east, down the first, up the second and down the third,
+as sketched below for K = 10.
+
+::
+
+    north edge: VDD VSS VDD VSS VDD taps (TopMetal2)
+    +-----------------+---+-----------------+---+--------------------------------+
+    | S1   R0         |   | S8   R0         |   | S9   R0                        |
+    |  channel S1,S2  |   |  channel S7,S8  |   |  channel S9,S10                |
+    | S2   MX         |   | S7   MX         |   | S10  MX                        |
+   w| S3   R0         |   | S6   R0         |   | CLS  R0        | LBL  R0       |e
+    |  channel S3,S4  |   |  channel S5,S6  |   |  channel: classifier, graph    |
+    | S4   MX         |   | S5   MX         |   |  builder, evaluator, FIFO      |
+    |                 |   |                 |   | BRT  MX                        |
+    +-----------------+---+-----------------+---+--------------------------------+
+    | south band: AHB slave and registers, crossing, clock control, BIST         |
+    +----------------------------------------------------------------------------+
+    south edge: AHB, test and fabric clock ports, VSS VDD VSS VDD VSS taps
+
+Pixels enter on the west edge beside the first channel. Each stage's read data is captured in flops
+within 100 um of the SRAM pins. The label memory (LBL) and the branch-record memory (BRT) face the
+channel of the graph builder, whose output runs east to the evaluator and the ``m_axis`` pins. The
+macro placement script takes the pair, column and orientation rules above, not fixed coordinates.
+
+4.3 Channels and fit
+--------------------
+
+Channel heights are set from the placed density of the stages they hold, at no more than 60%. A
+channel of two stages then needs about 267 um across a 685 um column, and the channel of the
+classifier, graph builder and evaluator about 544 um across the third column. The fit at K = 10
+is estimated below.
+
+.. table:: Column fit at K = 10 (estimate)
+
+   ==============  ============================  ===========  ===========  ==========  ============
+   Column          Contents                      Width (um)   SRAM (um)    Channels    Height (um)
+   ==============  ============================  ===========  ===========  ==========  ============
+   1               S1 to S4                      685          879          2 x 267     1,413
+   2               S5 to S8                      685          879          2 x 267     1,413
+   3               S9, S10, CLS, LBL, BRT        1,088        796          267 + 544   1,607
+   South band      control, crossing, BIST       2,760        none         none        62
+   ==============  ============================  ===========  ===========  ==========  ============
+
+The columns take 2,459 um of the 2,760 um core width, which leaves 300 um for the gaps between
+them and to the edges. The third column and the south band leave about 170 um of the 1,840 um
+height. A fourth column fits badly at K = 11, where it leaves about 73 um for all the gaps, and
+not at all at K = 12, where it needs 3,145 um of SRAM width in a core under 3,000 um wide. At
+K = 11 and 12 the classifier, LBL and BRT therefore move to a mirrored row along the south band,
+facing a channel under three full stage columns. The arrangement for the
+chosen K, with its channel and gap widths, is checked before RTL freeze.
+
+5 Power grid and IR drop
+========================
+
+5.1 Grid
+--------
+
+The grid uses Metal1 followpins, Metal5 stripes across every SRAM to reach its upright Metal4
+supply pins, TopMetal1 stripes running north to south and TopMetal2 stripes running east to west.
+Signals stay on Metal1 to Metal5. The block's only supply pins are ten TopMetal2 taps, five VDD
+and five VSS, alternating along the north and south edges as sketched in section 4.2. The chip
+feeds the block only there.
+
+5.2 IR budget
+-------------
+
+Static IR drop is limited to 2% of the supply on each rail at 1.25 times the power of each
+workload. Drop is linear in current, so the limit is 2% / 1.25 = 1.6% at the power that sign-off
+simulates. The block is one flat level, so the whole budget lies between its taps and its cells.
+The derivation for the functional workload is given below. Its power is an estimate at the typical
+corner, most of it in the stage SRAMs.
+
+.. table:: IR budget, functional workload (estimate)
+
+   ================================================  ====================
+   Quantity                                          Value
+   ================================================  ====================
+   Functional power (estimate)                       150 mW
+   Power at 1.25 times                               188 mW
+   Current per rail at 1.2 V                         156 mA
+   Current per tap                                   31 mA
+   Drop limit, 2% of 1.2 V                           24 mV
+   Grid resistance allowed, taps to any cell         0.15 ohm
+   Drop with the stock TopMetal stripes              about 2.2%
+   Drop with 10% of each TopMetal layer per net      about 0.7%
+   ================================================  ====================
+
+The stock TopMetal stripes of the platform (2.2 um every 75.6 um) give each net 2.9% of the layer,
+which misses the limit. Each supply net therefore takes at least 10% of TopMetal1 and of
+TopMetal2. This scales the top-metal part of the drop by 2.9 / 10, to about 0.6%, and with the
+lower layers to about 0.7%. The shift workload runs random fill in all groups, one group switching
+on each shift edge, and is signed off against the same limits from its own simulated power.
+
+6 Timing budget
+===============
+
+The SRAM read path sets the clock plan. A 2P 512x32 gives its data 6.63 ns after the clock at the
+slow corner (0.19 ns clock slew, 10 fF load), 6.97 ns with the 5% derate, against 8.25 ns of period
+after setup uncertainty. The read data therefore goes straight into a register placed at the pins.
+The SRAM inputs need long hold at the slow corner (1.03 ns on data and 0.85 ns on address, 0.40 ns
+and 0.34 ns at the fast corner). The SRAM clock pins are therefore clocked about 0.8 ns ahead of the
+registers. Their setup times are negative, so the early clock costs the inputs nothing.
+
+The main paths are budgeted below at the slow corner, with 5% derate and 0.26 ns setup
+uncertainty. The SRAM figures come from the kit's Liberty at 0.19 ns slew and 10 fF.
+
+.. table:: Timing budget
+
+   ============================================  ================================================
+   Path                                          Budget
+   ============================================  ================================================
+   2P 512x32 clock to read register              6.97 ns read, 1.28 ns left for wire, setup and
+                                                 skew, 2.08 ns with the early clock
+   2P 512x16 clock to read register              6.76 ns read, 1.49 ns left, 2.29 ns with the
+                                                 early clock
+   2P 256x32 read in the record read-modify-     5.61 ns read, then a full cycle to update and
+   write                                         write
+   Label loop, left label to new label           one cycle, selection only
+   Pixel input to first register                 8.51 - 3.4 - 0.26 = 4.85 ns, one register stage
+   FIFO register to ``m_axis`` ports             8.51 - 4.26 - 0.26 = 3.99 ns
+   AHB address and data phase                    10 - 4.5 - 0.26 = 5.24 ns each way
+   Crossings and asynchronous inputs             ``set_max_delay`` of at most 8.51 ns
+   Shift paths between chain neighbours          40 ns, hold at the fast corner against the skew
+                                                 within a group
+   Scan ports in shift                           16 ns of the 40 ns period on each side
+   ``scan_en`` in capture                        4 ns input delay, 5.74 ns left in the 10 ns
+                                                 period
+   ============================================  ================================================
+
+Placed timing at the slow corner, with scan flops, clock gates, derates and uncertainty included,
+must be within 5% of the period (WNS no worse than -0.43 ns) before the RTL is frozen. Long paths
+are fixed in the RTL, not in the flow. Each register-to-register path is kept to about 20 to 25
+levels of simple gates.
+
+7 Verification and sign-off
+===========================
+
+The specification and a Python reference model come first. The model is written from the
+specification and generates the test cases, with their expected records. The self-checking
+testbench is written from the specification alone, independently of the RTL. It drives and
+observes only the ports, and compares the block's records with the model's. Its runs, the
+assertions and the project's own scripts are listed in the *Aralia-SRC test plan*. One run is the
+dense fine-pitch workload at the density bound, which measures ``line_cycles`` and gives the
+functional activity for power. Another shifts random fill through all groups and gives the shift
+activity.
+
+The targets stand in the sign-off limits, which are the specification's. The sign-off command
+checks the testbench on the RTL and the netlists, coverage and mutants, equivalence, crossings,
+timing in every mode at both corners, electrical limits, placement, routing, the power grid, IR
+drop in each workload, DRC and LVS. The project's own scripts cover what it does not measure:
+
+- a shift simulation through every chain of the final netlist,
+- chain balance and group membership,
+- the 8 ns spacing of shift edges, from STA arrivals at both corners,
+- a four-state reset simulation in which no control output is unknown,
+- utilization against the outline, and the floorplan and scan rules in CI.
+
+CI runs the lock, design and bench checks of the sign-off command, with mutants from the first
+landing whose testbench passes and coverage from RTL freeze on. It also runs the flow through
+global placement with an equivalence proof of its netlist, the early sign-off on the placed design,
+and the floorplan and scan script. The full sign-off rebuilds the block from a clean checkout to
+GDS and runs the sign-off command and the project's own scripts.

@@ -1,0 +1,256 @@
+..
+   ----------------------------------------------------------------------------
+   design_review.rst : review findings on the plan and their fixes
+   ----------------------------------------------------------------------------
+
+=========================
+Aralia-SRC design review
+=========================
+
+1 Plan review
+=============
+
+The plan was reviewed against the requirements before design work began. Each finding is a
+concrete case, worked through the plan, that fails. A finding is serious when it gives wrong
+results or misses a target, and minor when it costs margin or corrects a figure. The fix now stands
+in the plan or the specification, and the last column names the testbench run, sign-off check or
+project script that covers it. Testbench runs are named as in the *Aralia-SRC test plan*.
+
+The findings of the plan review are listed below.
+
+.. list-table:: Plan review findings
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A 40-pixel space still holds a 30-pixel residue after ten stages. Its inside reaches the
+       classifier as junction pixels, uses up labels on every line, and a space violation at its
+       border is lost.
+     - serious
+     - A pixel that stage K+1 could still delete, or that lies in an alive 2x2 block of its class,
+       is wide. Wide pixels get no label and are not checked. Refined by R1.
+     - ``rules`` run, with regions too wide to reduce beside a narrow gap that is still reported
+   * - D2
+     - The centre of an 11-pixel conductor takes layer 9, because no stage after stage 10 sees
+       that stage's deletions. Strokes of 10 and 11 pixels read alike, so a compliant 11-pixel
+       stroke is flagged.
+     - serious
+     - The classifier applies the layer rule once more without deleting. The width is the layer
+       plus one.
+     - Model tests, and ``rules`` run with strokes of widths K and K+1 of both classes
+   * - D3
+     - 2-pixel conductors at columns 0-1 and 3-4 leave a 1-pixel space at column 2, so pair (2, 3)
+       holds a space and a conductor skeleton pixel on every line. With one label per pair the
+       space branch is merged or lost, and the near-short is missed.
+     - serious
+     - One label per pixel, chosen among neighbours of its own class. The label memory holds two
+       8-bit labels a word, and the record queue takes two updates a cycle.
+     - ``rules`` run, with mixed-class pairs (near-short and near-open)
+   * - D4
+     - Limits written before the camera starts wait for a line boundary that never comes, and a
+       second write tears the first. With a toggle crossing, a lone reset of either domain loads
+       defaults or a cleared bank depending on the toggle's parity. Status of the last lines never
+       reaches the fabric side while the input is idle.
+     - serious
+     - Request and acknowledge into a pixel-side shadow bank with a pending bit, independent of
+       pixel flow. A fresh copy after each pixel reset, requests ignored until ``hresetn`` has been
+       released for two cycles, and status sent again as soon as it is acknowledged.
+     - ``resets`` run, with each reset alone in every cycle of a commit and of a status transfer.
+       ``swaths`` run, with limits written while idle
+   * - D5
+     - 3-pixel conductors with 3-pixel spaces across a line open 341 branches against 256 labels,
+       and a 4-pixel pitch fills all 256. The dense workload would run in overflow, and a full
+       merge table would split a branch without notice.
+     - serious
+     - The specification bounds the density at 240 open branches across a line, a mean pitch of
+       9 pixels or coarser. A shortage of labels, merge entries or queue space counts as label
+       overflow and flags the branch.
+     - ``workload`` run at the bound with no overflow, ``overflow`` run one pitch step beyond it
+   * - D6
+     - The second stage of a reset synchronizer is a scan flop. Random fill shifts a 0 into it and
+       resets the pixel registers during shift. A stitched phase counter opens the group gates on
+       random phases.
+     - serious
+     - In the test modes each reset tree is driven from its port, past its synchronizer. The phase
+       counter and the reset synchronizers stay out of the chains, and the reset crossings are
+       listed by mode.
+     - Shift simulation through every chain with random fill, ``shift`` run
+   * - D7
+     - A flush of K+2 lines after each swath makes two 100-line swaths back to back average 543
+       cycles a line.
+     - minor
+     - Rows of another swath are background, so a new swath pushes the previous one out. Flush
+       lines start only while the input is idle. Refined by R4.
+     - ``workload`` run, measuring ``line_cycles`` across a swath boundary
+   * - D8
+     - At K = 12 the SRAM columns need 3,145 um in a 2,902 um core. At K = 11 only 73 um is left
+       for the gaps.
+     - serious
+     - At K = 11 and 12 the classifier, label and record SRAMs move to a mirrored row along the
+       south band, under three stage columns. The arrangement for the chosen K is checked with its
+       channel and gap widths before RTL freeze.
+     - Floorplan run at the chosen K, with the placed density of each channel
+   * - D9
+     - With ``scan_en`` free in shift, its 16 ns input delay reaches the phase counter, the group
+       gates and the SRAM hold-off on the 10 ns ``test_clk``, about 8 ns short. Held in every
+       mode, it is never timed.
+     - serious
+     - ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``. In ``capture`` it is live and
+       timed at 40% of the ``test_clk`` period to every scan enable, clock gate and SRAM hold-off.
+       The flow's own constraints leave it free, so that shift paths get hold repair.
+     - Sign-off timing in ``capture`` mode
+   * - D10
+     - The SRAM read path used the table's smallest entry (6.56 ns). At 0.19 ns slew and 10 fF it
+       is 6.63 ns, 6.97 ns derated, which leaves 1.28 ns without the early clock. The data-pin hold
+       at the slow corner is 1.03 ns, not 0.85 ns.
+     - minor
+     - Figures corrected. The early SRAM clock offset is sized from the SRAM input hold at the
+       slow corner.
+     - Sign-off slack at both corners on the SRAM input and read paths
+   * - D11
+     - BIST started during a swath raises the BIST enable while port B reads. A pixel reset during
+       BIST drops the BIST enable and the BIST memory enable together. The following lines then
+       read test patterns.
+     - minor
+     - BIST is accepted only with no swath open and the input stopped. Both ports are idle for a
+       cycle either side of each change of the BIST enable. A BIST cut short by ``pix_rst_n``
+       reads back as not run, and the BIST enables are off in the test modes.
+     - ``bist`` run on the RTL and the final netlist, with a reset during BIST
+   * - D12
+     - Stitching by location ends chains at the flops nearest the south-edge ``scan_out`` pins,
+       where the clock-domain crossing sits. A chain that ends on a synchronizer's first stage
+       fails the crossing check.
+     - minor
+     - No chain ends on the first stage of a synchronizer.
+     - Sign-off crossing check on the final netlist
+   * - D13
+     - With ten taps, the stock TopMetal stripes (2.2 um at a 75.6 um pitch) give about 2.2% drop
+       at 1.25 times the functional power of about 150 mW.
+     - minor
+     - Each supply net takes at least 10% of TopMetal1 and of TopMetal2, for about 0.7%.
+     - Sign-off IR drop in both workloads
+
+2 Specification review
+======================
+
+The specification was reviewed in the same way once written, because it changed the architecture
+in places. Section numbers in this table refer to the *Aralia-SRC skeleton rule checker
+interface*. The findings are listed below.
+
+.. list-table:: Specification review findings
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A narrow trace or gap that reaches a wide area was closed there and never width-checked.
+     - serious
+     - Only wide pixels are exempt. The width of every branch is the smallest layer of its
+       labelled pixels plus one (sections 4.3, 4.4 and 6.1).
+     - ``rules`` run, with a 3-pixel trace between two 30-pixel pads and a 3-pixel gap opening
+       into bare board
+   * - R2
+     - Branches ran through junctions, so a short spur merged into its trace and the spur rule
+       could never fire.
+     - serious
+     - Junction pixels carry no label, so every arm at a junction is a branch of its own
+       (sections 4.3 and 4.4).
+     - ``rules`` run, with a 3-pixel spur on a 300-pixel trace
+   * - R3
+     - Limits loaded at a swath's first beat applied to the previous swath's last branches, which
+       close after that beat.
+     - serious
+     - The rule evaluator holds two limit banks chosen by swath parity, each loaded at the first
+       beat of its swath. A swath holds at least 16 lines (section 5.3).
+     - ``swaths`` run
+   * - R4
+     - A short gap between swaths started a flush line, which then blocked or misaligned the next
+       swath.
+     - serious
+     - Flush lines start only after 64 idle cycles and are never cut short (section 5.2). At the
+       520-cycle line rate the gap is 8 cycles, so no flush starts. A source that pauses for 64
+       cycles or more can still wait up to one line, once.
+     - ``swaths`` run, with gaps of 8 and of 64 or more cycles and a first beat during a flush
+       line. ``workload`` run
+   * - R5
+     - The first swath after a pixel reset could run with reset limits, before the fresh copy had
+       arrived.
+     - serious
+     - ``s_axis_tready`` stays low until the fresh configuration copy is complete (sections 3.2
+       and 8.3).
+     - ``swaths`` and ``resets`` runs
+   * - R6
+     - ``hresetn`` asserted during a configuration transfer could present torn limits to the pixel
+       side.
+     - serious
+     - The send registers have no reset and change only between transfers, so the pixel side
+       captures a complete set written before the reset (sections 8.2 and 10). Zero-delay
+       simulation cannot show the metastable case, which the sign-off crossing check covers by
+       structure.
+     - ``resets`` run, with ``hresetn`` swept over every cycle of a commit
+
+3 Reference model findings
+==========================
+
+Writing the reference model and its cases from the specification showed the faults below. R11 is
+settled in the specification. R7 to R10 are open: the specification and the RTL still behave as
+described, the test cases keep clear of them, and each stays listed until its fix is specified,
+modelled and built. The findings are listed below.
+
+.. list-table:: Reference model findings
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7
+     - A 45-degree trace drawn with an even number of pixels per line thins to a staircase two
+       pixels thick, which no stage deletes (A = 2 at every pixel). Every pixel of it has B = 4,
+       so it is a junction, gets no label and is never checked. Only short stubs at its ends are
+       labelled, and these can give false spur records.
+     - serious
+     - Open. A staircase-removal rule is needed, either as a directional deletion in the
+       stages that keeps one pixel of each step, or in the classifier with a second window.
+     - Model test marked as an expected failure
+   * - R8
+     - A 45-degree trace with a free end reads width 2 whatever its true width, because the
+       peel layers meet at its tip. The branch then breaks the width rule falsely.
+     - serious
+     - Open. Candidate: take the minimum layer over the branch without its last few pixels
+       next to an endpoint.
+     - Model test marked as an expected failure
+   * - R9
+     - A stroke that crosses the first or last line of a swath is thinned from that edge, so its
+       skeleton stops short of the edge line. The edge bit stays clear, and the cut end counts
+       as a free end, so the piece inside the swath is spur- or break-checked. A bare-board band
+       between a feature and the swath edge or the line ends is measured as a space.
+     - serious
+     - Open. Candidate: set the edge bit for pixels within K/2+1 pixels of any border of the
+       swath, and treat the border as set for both classes in the stages.
+     - Model test marked as an expected failure
+   * - R10
+     - The mask bit is the OR over a branch, so any branch that runs into a masked pad is exempt
+       from the spur and break rules. A short stub leaving a pad, or a broken trace's piece still
+       joined to a pad, is never reported.
+     - minor
+     - Open. Candidate: exempt a branch only when most of its pixels are masked.
+     - Not covered yet
+   * - R11
+     - Section 7.1 counted branches with pixels in one line, but a branch holds its label until
+       the line after its last line, so labels in use can exceed that count.
+     - minor
+     - A branch is counted as open from the line of its first pixel through the line after its
+       last (section 7.1).
+     - ``workload`` run at the bound with no overflow

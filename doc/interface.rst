@@ -1,0 +1,449 @@
+..
+   ----------------------------------------------------------------------------
+   interface.rst : ports, formats, registers and behaviour
+   ----------------------------------------------------------------------------
+
+==========================================
+Aralia-SRC skeleton rule checker interface
+==========================================
+
+1 Function
+==========
+
+Aralia-SRC takes one camera's binarized pixel stream, thins conductors and spaces to one-pixel
+skeletons that keep their local half-width, labels the skeleton branches while lines stream in, and
+checks every closed branch against per-class width, spur and break limits. Each branch that breaks
+a rule leaves as one 64-bit violation record on an AXI4-Stream master. Limits, counters and memory
+BIST are reached over an AHB-Lite slave on the fabric clock.
+
+The number of thinning stages is the parameter K (8 to 12). Every figure below that depends on K is
+given in terms of K. The built design uses K = 10 unless the README states otherwise.
+
+2 Ports
+=======
+
+The ports are listed below with their clock. Every output is driven from a register, and every
+input is registered within a few gates of its pin.
+
+.. table:: Ports
+
+   =================  ===  =====  ============  ============================================
+   Port               Dir  Width  Clock         Function
+   =================  ===  =====  ============  ============================================
+   ``pix_clk``        in   1                    pixel clock, 117.5 MHz
+   ``pix_rst_n``      in   1      async         pixel-domain reset, active low
+   ``s_axis_tdata``   in   8      ``pix_clk``   two pixels, see section 3
+   ``s_axis_tvalid``  in   1      ``pix_clk``   beat valid
+   ``s_axis_tready``  out  1      ``pix_clk``   beat accepted when valid and ready are high
+   ``s_axis_tlast``   in   1      ``pix_clk``   last beat of a line
+   ``s_axis_tuser``   in   2      ``pix_clk``   bit 0 first beat of a swath, bit 1 last beat
+   ``m_axis_tdata``   out  64     ``pix_clk``   violation record, see section 6
+   ``m_axis_tvalid``  out  1      ``pix_clk``   record valid
+   ``m_axis_tready``  in   1      ``pix_clk``   record taken when valid and ready are high
+   ``hclk``           in   1                    fabric clock, 100 MHz
+   ``hresetn``        in   1      async         fabric-domain reset, active low
+   ``hsel``           in   1      ``hclk``      AHB-Lite slave select
+   ``haddr``          in   12     ``hclk``      byte address
+   ``htrans``         in   2      ``hclk``      transfer type
+   ``hwrite``         in   1      ``hclk``      write when high
+   ``hsize``          in   3      ``hclk``      transfer size
+   ``hwdata``         in   32     ``hclk``      write data
+   ``hready``         in   1      ``hclk``      bus ready
+   ``hrdata``         out  32     ``hclk``      read data
+   ``hreadyout``      out  1      ``hclk``      slave ready
+   ``hresp``          out  1      ``hclk``      0 OKAY, 1 ERROR
+   ``irq``            out  1      ``hclk``      interrupt, active high, level
+   ``test_clk``       in   1                    test clock, 100 MHz
+   ``test_mode``      in   1      static        1 in scan shift and capture
+   ``scan_en``        in   1      ``test_clk``  scan shift enable
+   ``scan_in``        in   8      shift clocks  scan chain inputs
+   ``scan_out``       out  8      shift clocks  scan chain outputs
+   =================  ===  =====  ============  ============================================
+
+In functional use ``test_mode`` and ``scan_en`` are held low. ``pix_clk`` and ``hclk`` are
+asynchronous to each other.
+
+3 Pixel input
+=============
+
+3.1 Beat format
+---------------
+
+A line holds 1,024 pixels, sent as 512 beats of two pixels. Pixel 0 of a beat is the even
+(left) column. Each pixel is a conductor bit (1 for copper, 0 for bare board) and a reference-mask
+bit (1 inside a pad or plane of the reference). The beat format is given below.
+
+.. table:: ``s_axis_tdata`` bits
+
+   ======  =========================================
+   Bits    Content
+   ======  =========================================
+   0       pixel 0 conductor
+   1       pixel 0 mask
+   2       pixel 1 conductor
+   3       pixel 1 mask
+   7:4     ignored
+   ======  =========================================
+
+``s_axis_tlast`` is high on beat 511 of every line. ``s_axis_tuser[0]`` is high on beat 0 of the
+first line of a swath, and ``s_axis_tuser[1]`` on beat 511 of the last line of a swath. A swath
+holds 16 to 65,535 lines. Beat positions are counted by the block. A ``s_axis_tlast`` that is
+missing on beat 511 or present on another beat sets the sticky ``FRAME_ERROR`` status bit, and the
+block keeps its own count. A beat that arrives while no swath is open, and does not carry
+``s_axis_tuser[0]`` on beat 0, is accepted, discarded and also sets ``FRAME_ERROR``. A swath that a first-beat mark ends before its 16th line also sets ``FRAME_ERROR``. A
+first-beat
+mark while a swath is open ends that swath after its last complete line and starts a new one.
+
+3.2 Acceptance
+--------------
+
+``s_axis_tready`` is high whenever the block can take a beat. It is low:
+
+- while ``pix_rst_n`` is asserted, and after its release until the fresh configuration copy of
+  section 8.3 is complete in the pixel-side shadow bank,
+- while memory BIST runs (section 9),
+- while a flush line is in progress (section 5.2), which lasts at most 512 cycles.
+
+With ``s_axis_tvalid`` held high the block accepts one beat every cycle, so a line takes 512
+cycles and a swath boundary costs no cycle. ``line_cycles`` (mean cycles per accepted line, with
+``s_axis_tvalid`` held high, across a swath boundary) is at most 520.
+
+4 Processing
+============
+
+4.1 Pixel state
+---------------
+
+Inside the pipeline each pixel carries a class (1 conductor, 0 space), its mask bit, an alive bit
+and a 4-bit peel layer. At the input every pixel is alive with layer 0. Pixels outside the line
+(columns -1 and 1,024), rows above the first line of a swath, rows of another swath and flush rows
+are background. A background pixel is never alive and belongs to no class.
+
+For a pixel p, its eight neighbours are named P2 (north), P3 (north-east), P4 (east), P5
+(south-east), P6 (south), P7 (south-west), P8 (west) and P9 (north-west). A neighbour counts as
+*set* when it is alive and of the class of p. B(p) is the number of set neighbours, and A(p) is the
+number of unset-to-set transitions in the cyclic sequence P2, P3, ..., P9, P2.
+
+4.2 Thinning stages
+-------------------
+
+Stage k (k = 1 to K) reads the image left by stage k-1 and writes a new one. All pixels of a stage
+are decided together from the previous image. An alive pixel p is deleted by stage k when all of
+these hold:
+
+- 2 <= B(p) <= 6 and A(p) = 1,
+- for odd k, P2 * P4 * P6 = 0 and P4 * P6 * P8 = 0,
+- for even k, P2 * P4 * P8 = 0 and P2 * P6 * P8 = 0.
+
+A deleted pixel is no longer alive and takes layer k. An alive pixel that is not deleted takes the
+largest of its own layer and the layers of its neighbours that are of its class, inside the swath,
+and not alive in the previous image. A pixel that was already not alive keeps its layer. Both
+classes are thinned in the same stage, each against the alive pixels of its own class.
+
+4.3 Classifier
+--------------
+
+The classifier reads the image left by stage K and applies the layer rule of section 4.2 once more,
+without deleting, so that deletions of stage K reach the pixels beside them. The *width* of an alive
+pixel is then its layer plus one. K stages reduce strokes up to K+1 pixels wide to one pixel.
+
+An alive pixel is *wide* when stage K+1 would delete it (by the rule of section 4.2 for k = K+1), or
+when it lies in any 2x2 block of four alive pixels of its class inside the swath. Wide pixels are
+regions too wide to reduce. They get no label and are not checked themselves.
+
+An alive pixel that is not wide is a *skeleton* pixel. A skeleton pixel p is a *junction* when
+A(p) >= 3 or B(p) >= 4, and is otherwise *labelled*. Neighbours are counted here as in section 4.1,
+so wide neighbours count as set. A labelled pixel with B(p) = 1 is an endpoint of weight 1, and one
+with B(p) = 0 is an isolated pixel of endpoint weight 2. Other labelled pixels have weight 0.
+
+4.4 Branches and records
+------------------------
+
+A *branch* is a set of labelled pixels of one class, inside one swath, that is connected through
+8-neighbour adjacency between labelled pixels of that class. Junction and wide pixels belong to no
+branch, so every arm that meets a junction or a wide region is a branch of its own, ended there.
+
+Each branch has one record with these fields.
+
+.. table:: Branch record fields
+
+   =========  ====  ============================================================================
+   Field      Bits  Content
+   =========  ====  ============================================================================
+   min_layer  4     smallest layer of its pixels
+   length     12    number of its pixels, held at 4,095 when larger
+   endpoints  2     sum of its pixels' endpoint weights, held at 3 when larger
+   class      1     1 conductor, 0 space
+   mask       1     any pixel has its mask bit set
+   edge       1     any pixel is in column 0 or 1,023, or in the first or last line of the swath
+   overflow   1     the branch met a label shortage (section 7.1)
+   column     10    column of its last pixel in raster order
+   =========  ====  ============================================================================
+
+A branch is *closed* when the line after the last line holding one of its pixels has been
+processed (for the last line of a swath, the first flush or next-swath row). The record then goes
+to the rule evaluator with the swath number and the line of its last pixel.
+
+5 Pipeline and timing
+=====================
+
+5.1 Latency
+-----------
+
+Each of the K stages and the classifier delays the stream by one line and a few cycles. A branch is
+closed one line after its last line, and its record is evaluated and written to the violation FIFO
+within the following line. With lines streaming and ``m_axis_tready`` high, a violation record
+leaves within K+3 line times of 520 cycles, counted from the last beat of the line that holds the
+branch's last pixel.
+
+5.2 Swath boundaries and flushing
+---------------------------------
+
+A new swath pushes the previous one out of the pipeline with no gap, because rows of another swath
+are background to every stage. When ``s_axis_tvalid`` has been low for 64 consecutive cycles after the
+last beat of a swath (``s_axis_tuser[1]``), the block inserts background flush lines, K+2 in all, to close the
+swath's last branches. A flush line is never cut short. If the first beat of a new swath arrives
+during a flush line, it waits until that line ends, and no further flush line starts. A stream whose
+swaths follow each other with gaps shorter than 64 cycles never waits for a flush.
+
+5.3 Configuration banks
+-----------------------
+
+The rule evaluator holds two banks of limits. At the first beat of a swath, the bank of that swath's
+parity (swath number modulo 2) is loaded from the shadow bank, and every record of the swath is
+evaluated with that bank. A bank is loaded again only two swaths later. Because a swath holds at
+least 16 lines, more than K+3, every record of the earlier swath of that parity has been evaluated
+by then.
+
+6 Rules and violation records
+=============================
+
+6.1 Rules
+---------
+
+The limits of each class (conductor and space) are a minimum width, a minimum spur length and a
+minimum break length. For the space class the minimum width is the minimum space. A closed record of
+class c is checked against the limits of c in its swath's bank:
+
+- **width**: min_layer + 1 is below the minimum width,
+- **spur**: endpoints is 1, mask and edge are clear, and length is below the minimum spur length,
+- **break**: endpoints is 2 or 3, mask and edge are clear, and length is below the minimum break
+  length.
+
+A spur is an arm with one free end that meets a junction or a wide region at its other end. A break
+is a fragment with two free ends, such as a piece of a broken trace or an isolated speck. A record
+with its overflow bit set is not checked. A limit of zero disables its rule. Each record that breaks
+at least one rule is written to the violation FIFO as one violation record.
+
+6.2 Violation record
+--------------------
+
+The 64-bit violation record on ``m_axis_tdata`` has this format.
+
+.. table:: Violation record
+
+   =======  ==============================================================
+   Bits     Content
+   =======  ==============================================================
+   9:0      column of the branch's last pixel
+   25:10    line of the branch's last pixel, counted from 0 in its swath
+   33:26    swath number, counted from 0 after ``pix_rst_n``, modulo 256
+   45:34    length
+   49:46    width (min_layer + 1)
+   51:50    endpoints
+   52       class
+   53       mask
+   54       edge
+   55       0
+   56       width rule broken
+   57       spur rule broken
+   58       break rule broken
+   63:59    0
+   =======  ==============================================================
+
+The order of records is free: the bench and software treat the records of one swath as a set.
+
+7 Capacity
+==========
+
+7.1 Density bound and label overflow
+------------------------------------
+
+A branch is open from the line of its first pixel through the line after its last. The block
+checks without overflow every swath in which at most 240 branches, of both classes together, are
+open at any line. A full line of parallel strokes meets this bound at a mean
+pitch of 9 pixels or coarser. Beyond it the graph builder can run out of free labels, merge-table
+entries or record-update queue space. Each such shortage adds one to ``LABEL_OVERFLOW`` and sets the
+overflow bit of the branches concerned, which are then not checked. A branch that meets no shortage
+is recorded exactly as section 4.4 says.
+
+7.2 Violation FIFO
+------------------
+
+Violation records wait in a 16-entry FIFO. When the FIFO is full, a new violation record is dropped,
+``DROPPED`` counts it, and the FIFO keeps its content. ``m_axis_tvalid`` is high whenever the FIFO
+holds a record.
+
+8 Registers
+===========
+
+8.1 Access
+----------
+
+The registers are 32 bits wide at word addresses. Only word transfers (``hsize`` = 2) at aligned
+addresses are served. Any other size, and a word transfer at an unaligned address, gets a two-cycle ERROR
+response and changes nothing. IDLE and BUSY transfers get a zero-wait OKAY response. An access
+to an unused address reads zero and ignores writes, with an OKAY response. The slave has no wait
+states (``hreadyout`` is high except in the first cycle of an ERROR response). While ``hresetn`` is
+asserted, ``hreadyout`` is high and ``hresp`` is OKAY.
+
+The register map is given below. Bits not named read zero.
+
+.. table:: Register map
+
+   ======  ================  ======  ===========  ==================================================
+   Offset  Name              Access  Reset        Bits
+   ======  ================  ======  ===========  ==================================================
+   0x000   ``ID``            RO      0x5352_01KK  31:16 0x5352, 15:8 version 1, 7:0 K
+   0x004   ``CONTROL``       RW      0            0 IRQ enable for drops, 1 for label overflow, 2
+                                                  for BIST done, 3 for configuration loaded
+   0x008   ``IRQ_STATUS``    RW1C    0            same bits as ``CONTROL``, set on the event
+   0x00C   ``STATUS``        RO      see 8.4      0 commit busy, 1 pixel domain in reset, 2 swath
+                                                  open, 3 frame error (sticky)
+   0x010   ``COND_WIDTH``    RW      0            3:0 conductor minimum width
+   0x014   ``COND_SPUR``     RW      0            11:0 conductor minimum spur length
+   0x018   ``COND_BREAK``    RW      0            11:0 conductor minimum break length
+   0x020   ``SPACE_WIDTH``   RW      0            3:0 minimum space
+   0x024   ``SPACE_SPUR``    RW      0            11:0 space minimum spur length
+   0x028   ``SPACE_BREAK``   RW      0            11:0 space minimum break length
+   0x030   ``COMMIT``        WO      0            0 write 1 to send the limits to the pixel domain
+   0x040   ``RECORDS``       RO      0            15:0 violation records written, 31:16 dropped
+   0x044   ``BRANCHES``      RO      0            15:0 branches closed, 31:16 label overflow events
+   0x048   ``SWATH``         RO      0            7:0 current swath number, 31:16 lines accepted in
+                                                  it
+   0x050   ``BIST_CONTROL``  WO      0            0 write 1 to request memory BIST
+   0x054   ``BIST_STATUS``   RO      0x10         0 busy, 1 done, 2 pass, 3 refused, 4 not run,
+                                                  31:16 failing SRAM map (bit 16 + n for SRAM n)
+   ======  ================  ======  ===========  ==================================================
+
+The counters ``RECORDS``, ``BRANCHES`` and the line count of ``SWATH`` hold at 65,535. They are
+cleared only by ``pix_rst_n``. SRAM n is stage n+1's memory for n below K, then the classifier's
+(n = K), the label memory (K+1) and the record memory (K+2).
+
+8.2 Limits and commit
+---------------------
+
+Limit writes go to staging registers in the fabric domain. A write of 1 to ``COMMIT`` copies the
+staging registers into send registers and requests a transfer to the pixel domain. The pixel side
+captures the send registers into its shadow bank, marks it pending and acknowledges, whether or not
+pixels are flowing. ``STATUS.commit busy`` is high from the ``COMMIT`` write until the acknowledge
+has returned. A swath uses the shadow bank as it stands at its first beat (section 5.3).
+
+The send registers have no reset and change only between transfers, so that a reset of either
+domain during a transfer can never present a torn or reset value to the pixel side.
+
+8.3 Fresh copy after a pixel reset
+----------------------------------
+
+After ``pix_rst_n`` the shadow and both banks hold zeros. The pixel side then requests a fresh copy,
+and the fabric side answers as if ``COMMIT`` had been written. ``s_axis_tready`` stays low until the
+copy is complete, so the first swath after a pixel reset always uses the limits in the staging
+registers. If ``hresetn`` is also asserted, the copy follows its release and carries the reset
+values.
+
+8.4 Status transfer
+-------------------
+
+The pixel side sends a snapshot of its counters and status bits by the same kind of handshake, again
+as soon as the previous one is acknowledged, whether the pipeline is busy or idle. All fields of one
+snapshot are taken in the same cycle, so the status registers read together are consistent. A read
+returns the last snapshot, which is at most 32 pixel clock cycles plus 4 fabric clock cycles old.
+While the pixel domain is in reset, ``STATUS`` bit 1 is high and ``RECORDS``, ``BRANCHES`` and
+``SWATH`` read zero and ``BIST_STATUS`` reads 0x10 (not run). ``IRQ_STATUS`` bits are set when a
+snapshot shows the drop count or the label overflow count increased, when BIST ends, and when a
+commit is acknowledged. ``irq`` is high while any ``IRQ_STATUS`` bit and its ``CONTROL`` enable are
+both set.
+
+9 Memory BIST
+=============
+
+A write of 1 to ``BIST_CONTROL`` requests a March C- test of every SRAM through the macros' BIST
+ports, all SRAMs together. The request is accepted only while no swath is open, no flush line is in
+progress and no record is left in the graph builder. Otherwise it is refused and
+``BIST_STATUS.refused`` is set. When accepted, ``s_axis_tready`` goes low, both ports of every SRAM
+stay idle for at least one cycle before the BIST enable rises and after it falls, and
+``BIST_STATUS.busy`` is high until the end. At the end, ``done`` is set, ``pass`` tells whether
+every SRAM passed, and bits 31:16 mark the failing SRAMs. ``not run`` (bit 4) is set by
+``pix_rst_n`` and cleared when a BIST completes, so a BIST cut short by ``pix_rst_n`` reads back as
+not run. The BIST enables are held off while ``test_mode`` is high. BIST overwrites the SRAM
+contents, which no later result depends on.
+
+10 Resets
+=========
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own
+domain. Either reset may be asserted alone. Each must be held low for at least 8 cycles of the
+slower of ``pix_clk`` and ``hclk`` (80 ns at the nominal clocks), with both clocks running, so that the other domain sees it
+and every handshake between the domains returns to idle.
+
+The effect of each reset is given below.
+
+.. table:: Reset effects
+
+   ==============  ========================================================================
+   Reset           Effect
+   ==============  ========================================================================
+   ``pix_rst_n``   Clears the pixel pipeline, open branches, violation FIFO, counters, BIST
+                   state, swath number, shadow and both limit banks. ``s_axis_tready`` and
+                   ``m_axis_tvalid`` are low while it is asserted. The SRAMs keep their
+                   contents, which are never read before being written in the current
+                   swath. After release a fresh configuration copy is taken (section 8.3).
+                   Fabric-domain registers are not changed, and AHB reads of pixel-domain
+                   state follow section 8.4.
+   ``hresetn``     Clears the AHB slave, the staging limit registers, ``CONTROL`` and
+                   ``IRQ_STATUS``, and any transfer in flight. The pixel domain keeps its
+                   shadow, banks, counters and any swath in progress, and pixels keep
+                   flowing. A commit in flight is either completed with the values written
+                   before the reset or not done at all.
+   ==============  ========================================================================
+
+11 Test modes
+=============
+
+In scan shift (``test_mode`` 1, ``scan_en`` 1) every register shifts on its group's phase of
+``test_clk``: four groups, each gated on every fourth ``test_clk`` cycle, group g at 10 g ns in each
+40 ns period. In capture (``test_mode`` 1, ``scan_en`` 0) every group clock follows ``test_clk``.
+In both test modes ``pix_clk`` and ``hclk`` are replaced by ``test_clk``, the reset synchronizers
+are bypassed, SRAM enables are held off while ``scan_en`` is high, and BIST enables are held off.
+
+12 Requests that meet
+=====================
+
+The outcome wherever two requests can meet on one address or resource is given below.
+
+.. table:: Contention outcomes
+
+   ===================================================  ============================================
+   Case                                                 Outcome
+   ===================================================  ============================================
+   Limit write or ``COMMIT`` while a swath runs         Staged, sent at once, used from the next
+                                                        swath's first beat
+   ``COMMIT`` while a commit is busy                    Remembered once; sent with the staging
+                                                        values when the busy transfer is
+                                                        acknowledged
+   Copy completes in the cycle of a swath's first beat  The swath uses the previous shadow; the new
+                                                        copy is used from the next swath
+   BIST request during traffic                          Refused, ``BIST_STATUS.refused`` set,
+                                                        traffic unaffected
+   BIST request while BIST runs                         Ignored
+   FIFO full with a new violation record                New record dropped and counted, FIFO
+                                                        unchanged
+   Two record updates to one label in a cycle           Both applied; min, sum and OR are order-free
+   Merge and close in the same cycle                    Cannot occur: a branch that merges has
+                                                        continued in that line, so it closes later
+                                                        with the merged fields
+   Counter read while it counts                         Returns the last snapshot (section 8.4)
+   ``IRQ_STATUS`` clear in the cycle of a new event     The event wins and the bit stays set
+   Swath first-beat mark during a flush line            Beat waits for the flush line to end
+                                                        (section 5.2)
+   ===================================================  ============================================

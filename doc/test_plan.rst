@@ -1,0 +1,216 @@
+..
+   ----------------------------------------------------------------------------
+   test_plan.rst : testbench runs, assertions and own checks
+   ----------------------------------------------------------------------------
+
+=====================
+Aralia-SRC test plan
+=====================
+
+1 Method
+========
+
+The block is verified against the *Aralia-SRC skeleton rule checker interface*. A Python reference
+model, written from that specification alone, computes the expected violation records and
+counters of every test case. The case generator writes each case into ``tests/cases/`` with its
+input beats, its limits and its expected records, and a header line that names the generator.
+
+The self-checking testbench drives and observes only the ports of ``aralia_src`` at the default
+K = 10. It streams a case, collects the records from ``m_axis`` and compares them with the
+expected records as a set, because the order of records is free. It reads the counters over the
+AHB slave. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog fails a run that
+stops making progress. The runs are made in Verilator, as the sign-off command makes them, and in
+the four-state simulator, where an unknown value on an output is visible. Every run also starts
+once from a random register and memory state.
+
+2 Test cases
+============
+
+The generated cases are listed below. The expected records of each case come from the model.
+
+.. table:: Test cases
+
+   ============  ===============================================================================
+   Case          Content
+   ============  ===============================================================================
+   ``smoke``     One swath of 24 lines with a few traces, a spur, a break and a narrow gap.
+   ``workload``  Two swaths of 20 lines of parallel strokes of both classes at a mean pitch of
+                 9 pixels, at the density bound, with a few violations, streamed back to back.
+   ``rules``     Every rule of each class, strokes of widths K and K+1 of both classes,
+                 mixed-class pairs, regions too wide to reduce beside a narrow gap, a 3-pixel
+                 trace between two 30-pixel pads, a 3-pixel gap opening into bare board, and a
+                 300-pixel trace with a 3-pixel spur.
+   ``swaths``    Three swaths back to back with the same pattern and different limits, so that
+                 their records differ only through the limits.
+   ``overflow``  One swath of 16 lines at a mean pitch of 8 pixels, one step beyond the density
+                 bound, with 256 open branches.
+   ``fifo``      One swath of 16 lines in which more than 16 violations close in one line.
+   ============  ===============================================================================
+
+3 Testbench runs
+================
+
+The bench has the ten runs listed below. Each is selected by its plusargs (``+test=NAME``), and
+all ten together must take less than 40 s.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 14 10 56 20
+
+   * - Run
+     - Case
+     - Checks
+     - Specification
+   * - ``smoke``
+     - ``smoke``
+     - Records equal the expected set. ``RECORDS``, ``BRANCHES`` and ``SWATH`` read back as
+       predicted.
+     - 3, 4, 6, 8.1
+   * - ``workload``
+     - ``workload``
+     - ``s_axis_tvalid`` held high across the swath boundary. Records equal the expected set with
+       no label overflow. Prints ``FIGURE line_cycles N``, which must be at most 520. Its activity
+       gives the functional power.
+     - 3.2, 5.2, 7.1
+   * - ``rules``
+     - ``rules``
+     - Width, space, spur and break of both classes. Strokes of width K+1 pass a minimum width of
+       K+1. Mixed-class pairs, wide regions, narrow traces and gaps meeting wide areas, and a
+       short spur on a long trace.
+     - 4.2 to 4.4, 6
+   * - ``backpressure``
+     - ``rules``
+     - ``m_axis_tready`` driven at random. Every expected record arrives exactly once.
+     - 6.2, 7.2
+   * - ``overflow``
+     - ``overflow``, ``fifo``
+     - Beyond the density bound ``LABEL_OVERFLOW`` counts and every received record is in the
+       expected set. With ``m_axis_tready`` held low the FIFO keeps 16 records, the rest are
+       counted in ``DROPPED``, and the 16 drain unchanged.
+     - 7.1, 7.2
+   * - ``resets``
+     - ``smoke``
+     - Each reset alone and both together, at the minimum length, in mid-traffic, from a random
+       start state, and started in each cycle of a commit and of a status transfer. An access in
+       the first cycle after each reset ends. The limits in use afterwards are always a set that
+       was written, shown by a short swath whose records depend on them.
+     - 3.2, 8.2 to 8.4, 10
+   * - ``ahb``
+     - none
+     - Reset value, access type and bits of every register. Unused addresses, ERROR responses to
+       other sizes, write 1 to clear, ``irq`` and its enables, and a clear in the cycle of a new
+       event.
+     - 8, 12
+   * - ``bist``
+     - ``smoke``
+     - BIST on every SRAM ends with ``done``, ``pass`` and an empty failing map. A request during
+       traffic is refused and traffic is unaffected. A request during BIST is ignored.
+       ``pix_rst_n`` during BIST reads back as not run, and traffic after BIST is correct.
+     - 9, 12
+   * - ``shift``
+     - none
+     - ``test_mode`` and ``scan_en`` high with ``test_clk`` at 10 ns, random fill on all eight
+       ``scan_in`` ports for a few thousand cycles. Outputs stay known. Its activity gives the
+       shift power.
+     - 11
+   * - ``swaths``
+     - ``swaths``
+     - Different limits in each of three swaths back to back. Gaps of 8 and of 64 or more cycles
+       between swaths, and a first beat during a flush line. A swath started at once after
+       ``pix_rst_n`` uses the written limits. ``hresetn`` during a commit never gives mixed limits.
+     - 3.2, 5.2, 5.3, 8.3, 12
+
+The ``scan_out`` ports are tied low in the RTL until the flow inserts scan, so the ``shift`` run
+checks no chain content. Chains are checked on the netlist by the shift simulation of section 5.
+
+4 Assertions
+============
+
+The assertions listed below are active in every run.
+
+.. table:: Assertions
+
+   ========================  =================================================================
+   Where                     Assertion
+   ========================  =================================================================
+   SRAM wrapper              No word is read and written through ports A and B in one cycle.
+   SRAM wrapper              BIST never enables both ports in one cycle.
+   Testbench                 Every record leaves within K+3 line times of 520 cycles, counted
+                             from the last beat of the line that holds its branch's last pixel,
+                             while ``m_axis_tready`` is high.
+   Testbench                 ``s_axis_tready`` and ``m_axis_tvalid`` are low while ``pix_rst_n``
+                             is asserted.
+   Testbench                 No output is unknown after reset. This is checked in the four-state
+                             simulator only.
+   ========================  =================================================================
+
+5 Own checks
+============
+
+The project's own scripts cover what the sign-off command does not measure. Each is seen to fail
+once on a bad input, and a check that cannot run, finds a report section missing or cannot parse
+a line fails. The scripts are listed below.
+
+.. table:: Own checks
+
+   ===================================  ===============  =========================================
+   Check                                Runs in          Fails when
+   ===================================  ===============  =========================================
+   Model unit tests (``tests/model``)   CI               A hand-made image gives a record other
+                                                         than its known answer.
+   Case check                           CI               A committed case differs from what the
+   (``model/check_cases.py``)                            model gives, or breaks the case format.
+   Floorplan and scan rules             CI               Utilization is off 56% by more than 2
+   (``scripts/check_floorplan.py``)                      points, or a keep-out, pin side, macro
+                                                         orientation, routing layer or supply tap
+                                                         count is wrong.
+   Shift simulation                     full sign-off    A pattern shifted through any chain of
+                                                         the final netlist comes out changed.
+   Chain balance and groups             full sign-off    Two chains differ in length by more than
+                                                         5%, or a chain holds a register of
+                                                         another group.
+   Shift edge spacing                   full sign-off    Two groups' shift edges are closer than
+                                                         8 ns in STA arrivals at either corner.
+   Four-state reset simulation          full sign-off    A control output is unknown after reset.
+   Utilization against the outline      full sign-off    The final core is not 3:2, or its
+                                                         utilization is off 56% by more than 2
+                                                         points.
+   ===================================  ===============  =========================================
+
+The sign-off command runs the bench on the RTL and on the synthesized and final netlists, from
+random starts, and measures coverage and mutants on it. Memory BIST on the final netlist is the
+``bist`` run of that netlist simulation.
+
+6 Review cases
+==============
+
+The cases of the specification review in the *Aralia-SRC design review* are covered as listed
+below.
+
+.. table:: Review cases
+
+   ====  ============  ==========================================================================
+   Case  Run           Stimulus and check
+   ====  ============  ==========================================================================
+   R1    ``rules``     A 3-pixel trace between two 30-pixel pads, and a 3-pixel gap opening into
+                       bare board. Both give a width or space violation.
+   R2    ``rules``     A 300-pixel trace with a 3-pixel spur. The spur gives a spur violation.
+   R3    ``swaths``    Three swaths back to back with different limits. Each swath's records
+                       follow its own limits.
+   R4    ``swaths``    Gaps of 8 cycles start no flush. A gap of 64 or more cycles starts one, and
+                       a first beat during a flush line waits for the line to end. The workload
+                       run keeps ``line_cycles`` within 520.
+   R5    ``swaths``,   A swath offered in the first cycle that ``s_axis_tready`` can rise after
+         ``resets``    ``pix_rst_n`` uses the written limits.
+   R6    ``resets``    ``hresetn`` asserted in every cycle of a commit. The limits in use are the
+                       new set or the previous one, never a mix.
+   ====  ============  ==========================================================================
+
+7 Not covered by simulation
+===========================
+
+Zero-delay simulation cannot show a metastable capture at a crossing. The crossing structure,
+including the send registers of R6, is covered by the sign-off crossing check. The SRAMs are
+simulated with the kit's behavioural models, so the SRAM read and hold timing is covered only by
+static timing. The equivalence proof of each netlist runs with several clocks, which leaves
+glitches and crossings to the crossing check.
