@@ -1,0 +1,438 @@
+# ----------------------------------------------------------------------------
+# aralia_model.py : reference model of the skeleton rule checker
+# ----------------------------------------------------------------------------
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+# ----------------------------------------------------------------------------
+# Constants
+# ----------------------------------------------------------------------------
+
+COLUMNS          = 1024
+BEATS_PER_LINE   = COLUMNS // 2
+MIN_LINES        = 16
+MAX_LINES        = 65535
+MIN_STAGES       = 8
+MAX_STAGES       = 12
+LENGTH_HOLD      = 4095
+ENDPOINTS_HOLD   = 3
+
+CONDUCTOR        = 1
+SPACE            = 0
+
+RULE_WIDTH       = 1 << 56
+RULE_SPUR        = 1 << 57
+RULE_BREAK       = 1 << 58
+
+# Neighbours P2 .. P9 as (line offset, column offset)
+NEIGHBOURS = (
+    (-1,  0),
+    (-1,  1),
+    ( 0,  1),
+    ( 1,  1),
+    ( 1,  0),
+    ( 1, -1),
+    ( 0, -1),
+    (-1, -1),
+)
+
+# ----------------------------------------------------------------------------
+# Inputs and results
+# ----------------------------------------------------------------------------
+
+
+@dataclass(frozen=True)
+class Limits:
+    cond_width:  int = 0
+    cond_spur:   int = 0
+    cond_break:  int = 0
+    space_width: int = 0
+    space_spur:  int = 0
+    space_break: int = 0
+
+    def words(self):
+        return [self.cond_width, self.cond_spur, self.cond_break,
+                self.space_width, self.space_spur, self.space_break]
+
+    def of_class(self, cls):
+        if cls == CONDUCTOR:
+            return self.cond_width, self.cond_spur, self.cond_break
+        return self.space_width, self.space_spur, self.space_break
+
+
+@dataclass
+class Swath:
+    conductor: np.ndarray
+    mask:      np.ndarray
+    limits:    Limits = field(default_factory=Limits)
+
+    def __post_init__(self):
+        self.conductor = np.asarray(self.conductor, dtype=bool)
+        self.mask = np.asarray(self.mask, dtype=bool)
+        lines, columns = self.conductor.shape
+        if columns != COLUMNS or self.mask.shape != self.conductor.shape:
+            raise ValueError(f"swath must be lines x {COLUMNS}, got {self.conductor.shape}")
+        if not MIN_LINES <= lines <= MAX_LINES:
+            raise ValueError(f"swath of {lines} lines is outside {MIN_LINES} to {MAX_LINES}")
+        for value in self.limits.words():
+            if not 0 <= value <= 0xFFF:
+                raise ValueError(f"limit {value} does not fit 12 bits")
+        if self.limits.cond_width > 15 or self.limits.space_width > 15:
+            raise ValueError("width limits are 4 bits")
+
+    @property
+    def lines(self):
+        return self.conductor.shape[0]
+
+
+@dataclass
+class Branch:
+    swath:     int
+    cls:       int
+    min_layer: int
+    length:    int
+    endpoints: int
+    mask:      bool
+    edge:      bool
+    line:      int
+    column:    int
+    rules:     int = 0
+
+    @property
+    def width(self):
+        return self.min_layer + 1
+
+
+@dataclass
+class Result:
+    records:          list
+    branches:         list
+    branches_closed:  int
+    density:          int
+    density_by_swath: list
+
+# ----------------------------------------------------------------------------
+# Neighbourhood
+# ----------------------------------------------------------------------------
+
+
+def _pad(array, fill):
+    return np.pad(array, 1, mode="constant", constant_values=fill)
+
+
+def _shifted(padded, offset, shape):
+    dy, dx = offset
+    lines, columns = shape
+    return padded[1 + dy:1 + dy + lines, 1 + dx:1 + dx + columns]
+
+
+def _set_neighbours(cls, alive):
+    # Background is class -1 and never alive, so it never counts as set
+    cls_padded = _pad(cls.astype(np.int8), -1)
+    alive_padded = _pad(alive, False)
+    return [_shifted(alive_padded, offset, cls.shape) & (_shifted(cls_padded, offset, cls.shape) == cls)
+            for offset in NEIGHBOURS]
+
+
+def _counts(neighbours):
+    count = np.zeros(neighbours[0].shape, dtype=np.int8)
+    transitions = np.zeros(neighbours[0].shape, dtype=np.int8)
+    for i in range(8):
+        count += neighbours[i]
+        transitions += ~neighbours[i] & neighbours[(i + 1) % 8]
+    return count, transitions
+
+
+def _deletable(alive, neighbours, stage):
+    count, transitions = _counts(neighbours)
+    p2, p3, p4, p5, p6, p7, p8, p9 = neighbours
+    if stage % 2 == 1:
+        open_side = ~(p2 & p4 & p6) & ~(p4 & p6 & p8)
+    else:
+        open_side = ~(p2 & p4 & p8) & ~(p2 & p6 & p8)
+    return alive & (count >= 2) & (count <= 6) & (transitions == 1) & open_side
+
+
+def _deleted_neighbour_layer(cls, alive, layer):
+    cls_padded = _pad(cls.astype(np.int8), -1)
+    alive_padded = _pad(alive, True)
+    layer_padded = _pad(layer, 0)
+    largest = np.zeros(layer.shape, dtype=np.uint8)
+    for offset in NEIGHBOURS:
+        deleted = ~_shifted(alive_padded, offset, cls.shape) & (_shifted(cls_padded, offset, cls.shape) == cls)
+        largest = np.maximum(largest, np.where(deleted, _shifted(layer_padded, offset, cls.shape), 0))
+    return largest
+
+# ----------------------------------------------------------------------------
+# Thinning and classification
+# ----------------------------------------------------------------------------
+
+
+def thinning_stage(cls, alive, layer, stage):
+    """Return alive and layer after thinning stage number `stage` (from 1)."""
+    delete = _deletable(alive, _set_neighbours(cls, alive), stage)
+    keep = alive & ~delete
+    new_layer = layer.copy()
+    new_layer[keep] = np.maximum(layer, _deleted_neighbour_layer(cls, alive, layer))[keep]
+    new_layer[delete] = stage
+    return keep, new_layer
+
+
+def thin(cls, stages):
+    alive = np.ones(cls.shape, dtype=bool)
+    layer = np.zeros(cls.shape, dtype=np.uint8)
+    for stage in range(1, stages + 1):
+        alive, layer = thinning_stage(cls, alive, layer, stage)
+    return alive, layer
+
+
+@dataclass
+class Classified:
+    alive:     np.ndarray
+    layer:     np.ndarray
+    wide:      np.ndarray
+    junction:  np.ndarray
+    labelled:  np.ndarray
+    weight:    np.ndarray
+
+
+def classify(cls, alive, layer, stages):
+    layer = layer.copy()
+    layer[alive] = np.maximum(layer, _deleted_neighbour_layer(cls, alive, layer))[alive]
+
+    neighbours = _set_neighbours(cls, alive)
+    wide = _deletable(alive, neighbours, stages + 1)
+
+    # Alive 2x2 blocks of one class
+    same = np.zeros(cls.shape, dtype=bool)
+    block = alive[:-1, :-1] & alive[:-1, 1:] & alive[1:, :-1] & alive[1:, 1:]
+    block &= (cls[:-1, :-1] == cls[:-1, 1:]) & (cls[:-1, :-1] == cls[1:, :-1]) & (cls[:-1, :-1] == cls[1:, 1:])
+    same[:-1, :-1] |= block
+    same[:-1, 1:] |= block
+    same[1:, :-1] |= block
+    same[1:, 1:] |= block
+    wide |= same
+
+    skeleton = alive & ~wide
+    count, transitions = _counts(neighbours)
+    junction = skeleton & ((transitions >= 3) | (count >= 4))
+    labelled = skeleton & ~junction
+    weight = np.where(labelled & (count == 1), 1, 0) + np.where(labelled & (count == 0), 2, 0)
+    return Classified(alive, layer, wide, junction, labelled, weight.astype(np.uint8))
+
+# ----------------------------------------------------------------------------
+# Branches
+# ----------------------------------------------------------------------------
+
+
+def connected_components(labelled, cls):
+    """Label 8-connected components of labelled pixels of one class.
+
+    Returns the flat pixel indices in raster order and, for each, the index
+    of the first pixel of its component in that order.
+    """
+    lines, columns = labelled.shape
+    pixels = np.flatnonzero(labelled)
+    node = np.full(labelled.size, -1, dtype=np.int64)
+    node[pixels] = np.arange(pixels.size)
+
+    sources = []
+    targets = []
+    cls_padded = _pad(cls.astype(np.int8), -1)
+    labelled_padded = _pad(labelled, False)
+    node_padded = _pad(node.reshape(lines, columns), -1)
+    for offset in ((0, 1), (1, -1), (1, 0), (1, 1)):
+        linked = labelled & _shifted(labelled_padded, offset, labelled.shape)
+        linked &= _shifted(cls_padded, offset, labelled.shape) == cls
+        sources.append(node.reshape(lines, columns)[linked])
+        targets.append(_shifted(node_padded, offset, labelled.shape)[linked])
+    source = np.concatenate(sources)
+    target = np.concatenate(targets)
+
+    # Hook roots together, then compress paths, until every edge has one root
+    parent = np.arange(pixels.size)
+    while source.size:
+        root_source = parent[source]
+        root_target = parent[target]
+        if np.array_equal(root_source, root_target):
+            break
+        np.minimum.at(parent, np.maximum(root_source, root_target), np.minimum(root_source, root_target))
+        while True:
+            jumped = parent[parent]
+            if np.array_equal(jumped, parent):
+                break
+            parent = jumped
+    return pixels, parent
+
+
+def swath_branches(swath, stages, swath_number=0):
+    cls = swath.conductor.astype(np.int8)
+    alive, layer = thin(cls, stages)
+    classified = classify(cls, alive, layer, stages)
+    pixels, root = connected_components(classified.labelled, cls)
+    lines = swath.lines
+
+    branches = []
+    line_members = [set() for _ in range(lines)]
+    if pixels.size == 0:
+        return branches, 0, classified
+
+    order = np.argsort(root, kind="stable")
+    sorted_root = root[order]
+    starts = np.flatnonzero(np.r_[True, sorted_root[1:] != sorted_root[:-1]])
+    flat_layer = classified.layer.ravel()[pixels][order]
+    flat_weight = classified.weight.ravel()[pixels][order].astype(np.int64)
+    flat_mask = swath.mask.ravel()[pixels][order]
+    flat_line = pixels[order] // COLUMNS
+    flat_column = pixels[order] % COLUMNS
+    flat_edge = (flat_line == 0) | (flat_line == lines - 1) | (flat_column == 0) | (flat_column == COLUMNS - 1)
+
+    min_layer = np.minimum.reduceat(flat_layer, starts)
+    length = np.diff(np.r_[starts, order.size])
+    endpoints = np.add.reduceat(flat_weight, starts)
+    mask = np.logical_or.reduceat(flat_mask, starts)
+    edge = np.logical_or.reduceat(flat_edge, starts)
+    last = np.maximum.reduceat(pixels[order], starts)
+
+    for i, start in enumerate(starts):
+        end = starts[i + 1] if i + 1 < starts.size else order.size
+        for line in np.unique(flat_line[start:end]):
+            line_members[line].add(i)
+        branches.append(Branch(
+            swath=swath_number,
+            cls=int(cls.ravel()[pixels[order[start]]]),
+            min_layer=int(min_layer[i]),
+            length=int(min(length[i], LENGTH_HOLD)),
+            endpoints=int(min(endpoints[i], ENDPOINTS_HOLD)),
+            mask=bool(mask[i]),
+            edge=bool(edge[i]),
+            line=int(last[i] // COLUMNS),
+            column=int(last[i] % COLUMNS),
+        ))
+    density = max(len(members) for members in line_members)
+    return branches, density, classified
+
+# ----------------------------------------------------------------------------
+# Rules and records
+# ----------------------------------------------------------------------------
+
+
+def rules_broken(branch, limits):
+    min_width, min_spur, min_break = limits.of_class(branch.cls)
+    free = not branch.mask and not branch.edge
+    rules = 0
+    if min_width and branch.min_layer + 1 < min_width:
+        rules |= RULE_WIDTH
+    if min_spur and free and branch.endpoints == 1 and branch.length < min_spur:
+        rules |= RULE_SPUR
+    if min_break and free and branch.endpoints >= 2 and branch.length < min_break:
+        rules |= RULE_BREAK
+    return rules
+
+
+def encode_record(branch):
+    return (branch.column
+            | branch.line << 10
+            | (branch.swath % 256) << 26
+            | branch.length << 34
+            | (branch.min_layer + 1) << 46
+            | branch.endpoints << 50
+            | branch.cls << 52
+            | int(branch.mask) << 53
+            | int(branch.edge) << 54
+            | branch.rules)
+
+
+def decode_record(word):
+    return {
+        "column":    word & 0x3FF,
+        "line":      (word >> 10) & 0xFFFF,
+        "swath":     (word >> 26) & 0xFF,
+        "length":    (word >> 34) & 0xFFF,
+        "width":     (word >> 46) & 0xF,
+        "endpoints": (word >> 50) & 0x3,
+        "class":     (word >> 52) & 1,
+        "mask":      (word >> 53) & 1,
+        "edge":      (word >> 54) & 1,
+        "width_rule": (word >> 56) & 1,
+        "spur_rule":  (word >> 57) & 1,
+        "break_rule": (word >> 58) & 1,
+    }
+
+
+def run(swaths, stages):
+    """Expected violation records and counters for swaths streamed after a pixel reset."""
+    if not MIN_STAGES <= stages <= MAX_STAGES:
+        raise ValueError(f"K = {stages} is outside {MIN_STAGES} to {MAX_STAGES}")
+    records = []
+    every_branch = []
+    density_by_swath = []
+    for number, swath in enumerate(swaths):
+        branches, density, _ = swath_branches(swath, stages, number)
+        density_by_swath.append(density)
+        for branch in branches:
+            branch.rules = rules_broken(branch, swath.limits)
+            if branch.rules:
+                records.append(encode_record(branch))
+        every_branch.extend(branches)
+    return Result(
+        records=sorted(records),
+        branches=every_branch,
+        branches_closed=len(every_branch),
+        density=max(density_by_swath, default=0),
+        density_by_swath=density_by_swath,
+    )
+
+# ----------------------------------------------------------------------------
+# Beat stream
+# ----------------------------------------------------------------------------
+
+
+def encode_beats(swaths):
+    words = []
+    for swath in swaths:
+        lines = swath.lines
+        c = swath.conductor.astype(np.uint16)
+        m = swath.mask.astype(np.uint16)
+        data = c[:, 0::2] | m[:, 0::2] << 1 | c[:, 1::2] << 2 | m[:, 1::2] << 3
+        data[:, -1] |= 1 << 8
+        data[0, 0] |= 1 << 9
+        data[-1, -1] |= 1 << 10
+        words.extend(int(word) for word in data.ravel())
+    return words
+
+
+def decode_beats(words, lines_per_swath):
+    """Split a well-formed beat stream into per-swath conductor and mask images."""
+    words = np.asarray(words, dtype=np.int64)
+    expected = sum(lines_per_swath) * BEATS_PER_LINE
+    if words.size != expected:
+        raise ValueError(f"{words.size} beats, expected {expected}")
+    if np.any(words >> 11):
+        raise ValueError("beat word has bit 11 or above set")
+    images = []
+    start = 0
+    for number, lines in enumerate(lines_per_swath):
+        beats = words[start:start + lines * BEATS_PER_LINE].reshape(lines, BEATS_PER_LINE)
+        start += lines * BEATS_PER_LINE
+        tlast = (beats >> 8) & 1
+        first = (beats >> 9) & 1
+        final = (beats >> 10) & 1
+        if not (np.all(tlast[:, -1] == 1) and np.all(tlast[:, :-1] == 0)):
+            raise ValueError(f"swath {number}: tlast not on beat 511 of every line alone")
+        marks_first = np.zeros_like(first)
+        marks_first[0, 0] = 1
+        marks_final = np.zeros_like(final)
+        marks_final[-1, -1] = 1
+        if not np.array_equal(first, marks_first) or not np.array_equal(final, marks_final):
+            raise ValueError(f"swath {number}: tuser marks misplaced")
+        conductor = np.zeros((lines, COLUMNS), dtype=bool)
+        mask = np.zeros((lines, COLUMNS), dtype=bool)
+        conductor[:, 0::2] = beats & 1
+        mask[:, 0::2] = (beats >> 1) & 1
+        conductor[:, 1::2] = (beats >> 2) & 1
+        mask[:, 1::2] = (beats >> 3) & 1
+        images.append((conductor, mask))
+    return images

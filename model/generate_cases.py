@@ -1,0 +1,579 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# generate_cases.py : writes the testbench cases from the model
+# ----------------------------------------------------------------------------
+
+import argparse
+import pathlib
+import sys
+from collections import Counter
+from dataclasses import dataclass, field
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import aralia_model as model  # noqa: E402
+from check_cases import DIGITS, HEADER, check_case  # noqa: E402
+
+REPOSITORY   = pathlib.Path(__file__).resolve().parent.parent
+CASES_FOLDER = REPOSITORY / "tests" / "cases"
+SIZE_LIMIT   = 3 * 1024 * 1024
+DENSITY_HOLD = 240
+LABELS       = 256
+NOT_PREDICTED = 0xFFFFFFFF
+
+RULE_NAMES = {
+    "width": model.RULE_WIDTH,
+    "spur":  model.RULE_SPUR,
+    "break": model.RULE_BREAK,
+}
+
+# ----------------------------------------------------------------------------
+# Artwork
+# ----------------------------------------------------------------------------
+
+
+class Artwork:
+    """One swath of bare-board artwork; ranges are half-open as in slices."""
+
+    def __init__(self, lines):
+        self.conductor = np.zeros((lines, model.COLUMNS), dtype=bool)
+        self.mask = np.zeros((lines, model.COLUMNS), dtype=bool)
+
+    @property
+    def lines(self):
+        return self.conductor.shape[0]
+
+    def copper(self, top, bottom, left, right):
+        self.conductor[top:bottom, left:right] = True
+
+    def bare(self, top, bottom, left, right):
+        self.conductor[top:bottom, left:right] = False
+
+    def reference(self, top, bottom, left, right):
+        self.mask[top:bottom, left:right] = True
+
+    def pad(self, top, bottom, left, right):
+        self.copper(top, bottom, left, right)
+        self.reference(top, bottom, left, right)
+
+    def horizontal(self, top, width, left, right):
+        self.copper(top, top + width, left, right)
+
+    def vertical(self, left, width, top=0, bottom=None):
+        self.copper(top, self.lines if bottom is None else bottom, left, left + width)
+
+    def diagonal(self, top, bottom, left, run, slope=1):
+        """45 degree run: each line holds `run` pixels, shifted by `slope` per line."""
+        for line in range(top, bottom):
+            start = left + slope * (line - top)
+            self.conductor[line, start:start + run] = True
+
+    def swath(self, limits):
+        return model.Swath(self.conductor.copy(), self.mask.copy(), limits)
+
+# ----------------------------------------------------------------------------
+# Cases and intended violations
+# ----------------------------------------------------------------------------
+
+
+@dataclass
+class Expect:
+    swath:   int
+    cls:     int
+    rules:   tuple
+    columns: tuple
+    lines:   tuple = (0, model.MAX_LINES)
+    note:    str = ""
+
+    def bits(self):
+        value = 0
+        for name in self.rules:
+            value |= RULE_NAMES[name]
+        return value
+
+    def matches(self, record):
+        fields = model.decode_record(record)
+        rules = record & (model.RULE_WIDTH | model.RULE_SPUR | model.RULE_BREAK)
+        return (fields["swath"] == self.swath % 256
+                and fields["class"] == self.cls
+                and rules == self.bits()
+                and self.columns[0] <= fields["column"] <= self.columns[1]
+                and self.lines[0] <= fields["line"] <= self.lines[1])
+
+
+@dataclass
+class Case:
+    name:       str
+    swaths:     list
+    expects:    list = field(default_factory=list)
+    overflow:   bool = False
+
+
+def conductor(swath, rules, columns, lines=(0, model.MAX_LINES), note=""):
+    return Expect(swath, model.CONDUCTOR, tuple(rules.split("+")), columns, lines, note)
+
+
+def space(swath, rules, columns, lines=(0, model.MAX_LINES), note=""):
+    return Expect(swath, model.SPACE, tuple(rules.split("+")), columns, lines, note)
+
+# ----------------------------------------------------------------------------
+# smoke
+# ----------------------------------------------------------------------------
+
+
+def case_smoke(stages):
+    art = Artwork(24)
+    limits = model.Limits(cond_width=3, cond_spur=8, cond_break=12,
+                          space_width=3, space_spur=8, space_break=12)
+
+    # Pad with a trace leaving it, and a short stub on the trace
+    art.pad(4, 20, 40, 80)
+    art.horizontal(10, 4, 80, 300)
+    art.copper(4, 10, 200, 203)
+
+    # Loose fragment
+    art.horizontal(15, 3, 330, 340)
+
+    # Two traces facing across a narrow gap
+    art.horizontal(10, 4, 380, 490)
+    art.horizontal(10, 4, 492, 600)
+
+    # Thin trace
+    art.horizontal(18, 2, 640, 800)
+
+    # Dogleg with a 45 degree run between two horizontal traces
+    art.horizontal(3, 5, 830, 880)
+    art.diagonal(3, 18, 874, 7)
+    art.horizontal(13, 5, 888, 990)
+
+    expects = [
+        conductor(0, "spur",  (195, 210), note="stub on the pad trace"),
+        conductor(0, "break", (325, 345), note="loose fragment"),
+        space(0, "width",     (485, 497), note="2-pixel gap"),
+        conductor(0, "width", (635, 805), note="2-pixel trace"),
+    ]
+    return Case("smoke", [art.swath(limits)], expects)
+
+# ----------------------------------------------------------------------------
+# Dense vertical strokes
+# ----------------------------------------------------------------------------
+
+
+def stroke_pattern(rng, columns, pitch, narrow_strokes, narrow_gaps):
+    """Alternating conductor and space widths at a fixed pitch, left margin first."""
+    margin = 4
+    pairs = (columns - margin) // pitch
+    conductor_widths = rng.integers(3, pitch - 2, size=pairs)
+    space_widths = pitch - conductor_widths
+    picks = rng.choice(np.arange(2, pairs - 2), size=narrow_strokes + narrow_gaps, replace=False)
+    for index in picks[:narrow_strokes]:
+        conductor_widths[index] = 2
+        space_widths[index] = pitch - 2
+    for index in picks[narrow_strokes:]:
+        space_widths[index] = 2
+        conductor_widths[index] = pitch - 2
+    return margin, conductor_widths, space_widths
+
+
+def dense_swath(lines, rng, pitch, limits, narrow_strokes, narrow_gaps, bumps, notches, number):
+    art = Artwork(lines)
+    margin, conductor_widths, space_widths = stroke_pattern(rng, model.COLUMNS, pitch,
+                                                            narrow_strokes, narrow_gaps)
+    expects = []
+    left = margin
+    strokes = []
+    for width, gap in zip(conductor_widths, space_widths):
+        art.vertical(left, int(width))
+        strokes.append((left, int(width), int(gap)))
+        if width == 2:
+            expects.append(conductor(number, "width", (left - 1, left + 2), note="2-pixel stroke"))
+        if gap == 2:
+            expects.append(space(number, "width", (left + width - 1, left + width + 2), note="2-pixel gap"))
+        left += int(width + gap)
+
+    # Stubs into gaps and notches into strokes, each leaving at least 3 pixels
+    middle = lines // 2
+    inner = range(2, len(strokes) - 2)
+    clear = [i for i in inner if min(strokes[i - 1][1], strokes[i - 1][2], strokes[i + 1][1], strokes[i + 1][2]) > 2]
+    stub_sites = rng.choice([i for i in clear if strokes[i][1] >= 3 and strokes[i][2] >= 6], size=bumps, replace=False)
+    notch_sites = rng.choice([i for i in clear if strokes[i][1] >= 6 and strokes[i][2] >= 3
+                              and i not in stub_sites and i - 1 not in stub_sites and i + 1 not in stub_sites],
+                             size=notches, replace=False)
+    for index in sorted(stub_sites):
+        left, width, gap = strokes[index]
+        art.copper(middle - 1, middle + 2, left + width, left + width + 3)
+        expects.append(conductor(number, "spur", (left + width - 3, left + width + 3), (middle - 3, middle + 3),
+                                 note="stub into a gap"))
+    for index in sorted(notch_sites):
+        left, width, gap = strokes[index]
+        art.bare(middle - 1, middle + 2, left + width - 3, left + width)
+        expects.append(space(number, "spur", (left + width - 3, left + width + 3), (middle - 3, middle + 3),
+                             note="notch into a stroke"))
+    return art.swath(limits), expects
+
+
+def case_workload(stages):
+    rng = np.random.default_rng(20)
+    limits = model.Limits(cond_width=3, cond_spur=4, cond_break=8,
+                          space_width=3, space_spur=4, space_break=8)
+    swaths = []
+    expects = []
+    for number in range(2):
+        swath, found = dense_swath(20, rng, 9, limits, narrow_strokes=3, narrow_gaps=3,
+                                   bumps=2, notches=1, number=number)
+        swaths.append(swath)
+        expects.extend(found)
+    return Case("workload", swaths, expects)
+
+
+def case_overflow(stages):
+    rng = np.random.default_rng(80)
+    limits = model.Limits(cond_width=3, cond_spur=0, cond_break=0,
+                          space_width=3, space_spur=0, space_break=0)
+    art = Artwork(16)
+
+    # Conductor at column 0 and space at column 1023 give 256 branches a line
+    expects = []
+    left = 0
+    widths = np.full(128, 4)
+    narrow = rng.choice(np.arange(4, 124), size=6, replace=False)
+    for pair in range(128):
+        width = int(widths[pair])
+        if pair in narrow[:3]:
+            width = 2
+            expects.append(conductor(0, "width", (left - 1, left + 2), note="2-pixel stroke"))
+        if pair in narrow[3:]:
+            width = 6
+            expects.append(space(0, "width", (left + 5, left + 8), note="2-pixel gap"))
+        art.vertical(left, width)
+        left += 8
+    return Case("overflow", [art.swath(limits)], expects, overflow=True)
+
+# ----------------------------------------------------------------------------
+# rules
+# ----------------------------------------------------------------------------
+
+
+def rules_general():
+    art = Artwork(32)
+
+    # 3-pixel trace between two 30-pixel pads
+    art.pad(4, 28, 20, 50)
+    art.pad(4, 28, 80, 110)
+    art.horizontal(15, 3, 50, 80)
+
+    # 300-pixel trace with a short stub in its middle
+    art.horizontal(14, 5, 130, 430)
+    art.copper(11, 14, 278, 282)
+
+    # Isolated speck
+    art.copper(8, 9, 470, 471)
+
+    # Broken trace between two pads
+    art.pad(8, 24, 500, 530)
+    art.pad(8, 24, 640, 670)
+    art.horizontal(14, 5, 530, 573)
+    art.horizontal(14, 5, 578, 588)
+    art.horizontal(14, 5, 593, 640)
+
+    # Two planes too wide to reduce, 2 pixels apart
+    art.pad(4, 28, 700, 740)
+    art.pad(4, 28, 742, 782)
+
+    # Unmasked copper area with a slot, a notch, a pinhole and a void
+    art.copper(4, 28, 800, 1000)
+    art.bare(4, 18, 820, 823)
+    art.bare(4, 10, 860, 865)
+    art.bare(16, 17, 900, 901)
+    art.bare(14, 18, 930, 938)
+
+    limits = model.Limits(cond_width=4, cond_spur=8, cond_break=12,
+                          space_width=4, space_spur=8, space_break=12)
+    expects = [
+        conductor(0, "width",       (45, 115),  note="3-pixel trace between pads"),
+        conductor(0, "spur",        (275, 285), note="stub on the 300-pixel trace"),
+        conductor(0, "width+break", (465, 475), note="isolated speck"),
+        conductor(0, "break",       (575, 591), note="piece of the broken trace"),
+        space(0, "width",           (738, 744), note="gap between wide planes"),
+        space(0, "width",           (818, 825), note="3-pixel slot opening into bare board"),
+        space(0, "spur",            (858, 867), note="notch"),
+        space(0, "width+break",     (898, 902), note="pinhole"),
+        space(0, "break",           (928, 940), note="void"),
+    ]
+    return art, limits, expects
+
+
+def rules_widths(stages, number):
+    """Strokes and gaps K and K+1 wide, checked against a minimum of K+1."""
+    art = Artwork(32)
+    wide = 3 * stages
+    left = 40
+    art.vertical(left, stages)
+    narrow_stroke = (left - 1, left + stages)
+    left += stages + wide
+    art.vertical(left, stages + 1)
+    left += stages + 1 + wide
+
+    art.vertical(left, wide)
+    left += wide
+    narrow_gap = (left, left + stages)
+    left += stages
+    art.vertical(left, wide)
+    left += wide + stages + 1
+    art.vertical(left, wide)
+
+    limits = model.Limits(cond_width=stages + 1, space_width=stages + 1)
+    expects = [
+        conductor(number, "width", narrow_stroke, note="stroke K wide"),
+        space(number, "width", narrow_gap, note="gap K wide"),
+    ]
+    return art, limits, expects
+
+
+def rules_mixed(number):
+    art = Artwork(32)
+    expects = []
+
+    # Near-short: 2-pixel strokes with 1-pixel spaces, at both column parities
+    for start in (100, 161):
+        for stroke in range(4):
+            art.vertical(start + 3 * stroke, 2, 6, 26)
+        for gap in range(3):
+            column = start + 3 * gap + 2
+            expects.append(space(number, "width", (column, column), note="1-pixel space"))
+
+    # Near-open: 1-pixel strokes with 2-pixel spaces
+    for start in (230, 291):
+        for stroke in range(4):
+            column = start + 3 * stroke
+            art.vertical(column, 1, 6, 26)
+            expects.append(conductor(number, "width", (column, column), note="1-pixel stroke"))
+
+    # Diagonal runs between pads
+    art.pad(4, 12, 360, 390)
+    art.pad(20, 28, 398, 428)
+    art.diagonal(8, 24, 386, 5)
+    art.pad(4, 12, 450, 480)
+    art.pad(20, 28, 490, 520)
+    art.diagonal(8, 24, 476, 7)
+
+    # Stubs on a trace, the first inside a reference pad outline
+    art.horizontal(14, 5, 600, 820)
+    art.copper(11, 14, 700, 704)
+    art.reference(8, 14, 696, 708)
+    art.copper(11, 14, 760, 764)
+    expects.append(conductor(number, "spur", (758, 766), note="unmasked stub"))
+
+    limits = model.Limits(cond_width=2, cond_spur=8, cond_break=12,
+                          space_width=2, space_spur=8, space_break=12)
+    return art, limits, expects
+
+
+def case_rules(stages):
+    general, general_limits, expects = rules_general()
+    widths, widths_limits, found = rules_widths(stages, 1)
+    expects += found
+    mixed, mixed_limits, found = rules_mixed(2)
+    expects += found
+    swaths = [general.swath(general_limits), widths.swath(widths_limits), mixed.swath(mixed_limits)]
+    return Case("rules", swaths, expects)
+
+# ----------------------------------------------------------------------------
+# swaths
+# ----------------------------------------------------------------------------
+
+# Graded features as (class, kind, nominal value, left column)
+GRADED = (
+    [(model.CONDUCTOR, "width", width, 20 + 60 * i) for i, width in enumerate((2, 3, 4, 5))]
+    + [(model.SPACE, "width", gap, 270 + 70 * i) for i, gap in enumerate((1, 2, 3, 4))]
+    + [(model.CONDUCTOR, "spur", length, 570 + 70 * i) for i, length in enumerate((2, 5, 8))]
+    + [(model.CONDUCTOR, "break", length, 800 + 40 * i) for i, length in enumerate((4, 10, 16))]
+)
+
+
+def graded_artwork():
+    art = Artwork(24)
+    located = []
+    for cls, kind, value, left in GRADED:
+        if kind == "width" and cls == model.CONDUCTOR:
+            art.horizontal(11, value, left, left + 40)
+            located.append((cls, kind, value, (left - 1, left + 41)))
+        elif kind == "width":
+            art.horizontal(10, 5, left, left + 25)
+            art.horizontal(10, 5, left + 25 + value, left + 50 + value)
+            located.append((cls, kind, value, (left + 24, left + 26 + value)))
+        elif kind == "spur":
+            # A stub 6 wide on a 7-pixel trace; its skeleton arm is one pixel shorter than the stub
+            art.horizontal(13, 7, left - 20, left + 45)
+            art.copper(13 - (value + 1), 13, left, left + 6)
+            located.append((cls, kind, value, (left - 2, left + 8)))
+        else:
+            # A fragment 6 wide; its skeleton is 5 pixels shorter than the fragment
+            art.horizontal(10, 6, left, left + value + 5)
+            located.append((cls, kind, value, (left - 1, left + value + 6)))
+    return art, located
+
+
+def graded_expects(located, limits, number):
+    expects = []
+    for cls, kind, value, columns in located:
+        width_limit, spur_limit, break_limit = limits.of_class(cls)
+        limit = {"width": width_limit, "spur": spur_limit, "break": break_limit}[kind]
+        if limit and value < limit:
+            expects.append(Expect(number, cls, (kind,), columns, note=f"{kind} {value}"))
+    return expects
+
+
+def case_swaths(stages):
+    art, located = graded_artwork()
+    banks = [
+        model.Limits(cond_width=3, cond_spur=4, cond_break=8, space_width=2, space_spur=8, space_break=8),
+        model.Limits(cond_width=5, cond_spur=7, cond_break=12, space_width=4, space_spur=8, space_break=8),
+        model.Limits(cond_width=0, cond_spur=10, cond_break=20, space_width=0, space_spur=0, space_break=0),
+    ]
+    swaths = []
+    expects = []
+    for number, limits in enumerate(banks):
+        swaths.append(art.swath(limits))
+        expects.extend(graded_expects(located, limits, number))
+    return Case("swaths", swaths, expects)
+
+# ----------------------------------------------------------------------------
+# fifo
+# ----------------------------------------------------------------------------
+
+
+def case_fifo(stages):
+    art = Artwork(16)
+    expects = []
+    for speck in range(40):
+        column = 30 + 24 * speck
+        art.copper(7, 8, column, column + 1)
+        expects.append(conductor(0, "break", (column, column), (7, 7), note="speck"))
+    limits = model.Limits(cond_break=4)
+    return Case("fifo", [art.swath(limits)], expects)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+
+CASES = (case_smoke, case_workload, case_rules, case_swaths, case_overflow, case_fifo)
+
+
+def match_expects(case, result):
+    """Every record must match exactly one intended violation and each of those exactly one record."""
+    problems = []
+    hits = Counter()
+    for record in result.records:
+        owners = [i for i, expect in enumerate(case.expects) if expect.matches(record)]
+        if len(owners) != 1:
+            problems.append(f"record {record:016x} {model.decode_record(record)} matches {len(owners)} intended")
+        hits.update(owners)
+    for i, expect in enumerate(case.expects):
+        if hits[i] != 1:
+            problems.append(f"intended {expect} matched {hits[i]} records")
+    return problems
+
+
+def case_problems(case, result):
+    problems = match_expects(case, result)
+    if case.name == "rules":
+        for cls in (model.CONDUCTOR, model.SPACE):
+            for name, bit in RULE_NAMES.items():
+                if not any(model.decode_record(r)["class"] == cls and r & bit for r in result.records):
+                    problems.append(f"no {name} violation of class {cls}")
+    if case.name == "workload" and result.density > DENSITY_HOLD:
+        problems.append(f"density {result.density} above {DENSITY_HOLD}")
+    if case.name == "overflow" and result.density < LABELS:
+        problems.append(f"density {result.density} not above {LABELS - 1}")
+    if case.name == "fifo":
+        closing = Counter(model.decode_record(r)["line"] for r in result.records)
+        if max(closing.values(), default=0) <= 16:
+            problems.append("no line closes more than 16 violations")
+    return problems
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+
+
+def write_words(path, words):
+    digits = DIGITS[path.name]
+    text = "\n".join(f"{word:0{digits}x}" for word in words)
+    path.write_text(f"{HEADER}\n{text}\n")
+
+
+def meta_words(case, result, stages, beats):
+    return [
+        stages,
+        len(case.swaths),
+        beats,
+        len(result.records),
+        NOT_PREDICTED if case.overflow else result.branches_closed,
+        1 if case.overflow else 0,
+        1 if case.overflow else 0,
+        result.density,
+    ] + [0] * 8
+
+
+def write_case(case, result, stages, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    beats = model.encode_beats(case.swaths)
+    write_words(folder / "meta.hex", meta_words(case, result, stages, len(beats)))
+    write_words(folder / "lines.hex", [swath.lines for swath in case.swaths])
+    write_words(folder / "limits.hex", [word for swath in case.swaths for word in swath.limits.words()])
+    write_words(folder / "beats.hex", beats)
+    write_words(folder / "expected.hex", result.records)
+    return check_case(folder)
+
+
+def summary_line(case, result, beats):
+    tally = Counter()
+    for record in result.records:
+        fields = model.decode_record(record)
+        prefix = "c" if fields["class"] else "s"
+        for name in RULE_NAMES:
+            if fields[f"{name}_rule"]:
+                tally[f"{prefix}.{name}"] += 1
+    rules = " ".join(f"{prefix}.{name}={tally[f'{prefix}.{name}']}"
+                     for prefix in ("c", "s") for name in RULE_NAMES)
+    lines = "+".join(str(swath.lines) for swath in case.swaths)
+    return (f"{case.name:9s} swaths {len(case.swaths)}  lines {lines:9s} beats {beats:6d}  "
+            f"records {len(result.records):3d} ({rules})  branches {result.branches_closed:4d}  "
+            f"density {result.density}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases for one K.")
+    parser.add_argument("--k", type=int, default=10, help="number of thinning stages")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES_FOLDER, help="cases folder")
+    parser.add_argument("--dry-run", action="store_true", help="check the cases, write nothing")
+    args = parser.parse_args()
+
+    failed = False
+    for build in CASES:
+        case = build(args.k)
+        result = model.run(case.swaths, args.k)
+        problems = case_problems(case, result)
+        beats = sum(swath.lines for swath in case.swaths) * model.BEATS_PER_LINE
+        if not args.dry_run and not problems:
+            problems = write_case(case, result, args.k, args.out / case.name)
+        print(summary_line(case, result, beats))
+        for problem in problems:
+            print(f"  error: {problem}")
+        failed |= bool(problems)
+
+    if not args.dry_run and not failed:
+        size = sum(path.stat().st_size for path in args.out.rglob("*.hex"))
+        print(f"total size {size} bytes")
+        if size > SIZE_LIMIT:
+            print(f"  error: cases exceed {SIZE_LIMIT} bytes")
+            failed = True
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

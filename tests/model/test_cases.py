@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# test_cases.py : committed cases agree with the model
+# ----------------------------------------------------------------------------
+
+import pathlib
+import shutil
+
+import pytest
+
+import aralia_model as model
+import check_cases
+import generate_cases
+
+CASES = sorted(p for p in check_cases.CASES_FOLDER.iterdir() if p.is_dir()) if check_cases.CASES_FOLDER.is_dir() else []
+NAMES = ("smoke", "workload", "rules", "swaths", "overflow", "fifo")
+
+
+def test_every_case_is_present():
+    assert sorted(p.name for p in CASES) == sorted(NAMES)
+
+
+@pytest.mark.parametrize("folder", CASES, ids=[p.name for p in CASES])
+def test_case_agrees_with_model(folder):
+    assert check_cases.check_case(folder) == []
+
+
+def corrupt_copy(tmp_path, edit):
+    folder = tmp_path / "smoke"
+    shutil.copytree(check_cases.CASES_FOLDER / "smoke", folder)
+    edit(folder)
+    return check_cases.check_case(folder)
+
+
+def test_changed_record_fails(tmp_path):
+    def edit(folder):
+        path = folder / "expected.hex"
+        lines = path.read_text().splitlines()
+        lines[1] = f"{int(lines[1], 16) ^ 1 << 56:016x}"
+        path.write_text("\n".join(lines) + "\n")
+    assert corrupt_copy(tmp_path, edit)
+
+
+def test_changed_pixel_fails(tmp_path):
+    def edit(folder):
+        path = folder / "beats.hex"
+        lines = path.read_text().splitlines()
+        lines[1 + 21 * 512 + 100] = "005"
+        path.write_text("\n".join(lines) + "\n")
+    assert corrupt_copy(tmp_path, edit)
+
+
+def test_missing_file_fails(tmp_path):
+    assert corrupt_copy(tmp_path, lambda folder: (folder / "limits.hex").unlink())
+
+
+def test_unparsed_word_fails(tmp_path):
+    def edit(folder):
+        path = folder / "meta.hex"
+        path.write_text(path.read_text().replace("0000000a", "0000000g", 1))
+    assert corrupt_copy(tmp_path, edit)
+
+
+@pytest.mark.parametrize("stages", range(8, 13))
+def test_generator_intended_violations(stages):
+    for build in generate_cases.CASES:
+        case = build(stages)
+        assert generate_cases.case_problems(case, model.run(case.swaths, stages)) == [], case.name
