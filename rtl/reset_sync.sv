@@ -1,0 +1,29 @@
+// ----------------------------------------------------------------------------
+// reset_sync.sv : reset synchronizer with test bypass
+// ----------------------------------------------------------------------------
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic bypass,
+  output logic rst_n_out
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  // In test mode the reset pin drives the domain directly, so shifted data
+  // in these two flops can never reset a chain.
+  assign rst_n_out = bypass ? rst_n_in : stage2_q;
+
+endmodule

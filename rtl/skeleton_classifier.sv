@@ -1,0 +1,183 @@
+// ----------------------------------------------------------------------------
+// skeleton_classifier.sv : final layer, wide, junction and endpoint tests
+// ----------------------------------------------------------------------------
+
+module skeleton_classifier
+  import aralia_pkg::*;
+#(
+  parameter int K = 10
+) (
+  input  logic        clk,
+  input  logic        ram_clk,
+  input  logic        rst_n,
+  input  logic        ram_hold_off,
+  input  pair_bus_t   in_pairs,
+  output class_bus_t  out_pixels,
+  input  bist_cmd_t   bist,
+  output logic [31:0] ram_read_q
+);
+
+  // Wide pixels are those that stage K+1 would still delete.
+  localparam int SUBITERATION = ((K + 1) % 2 == 1) ? 1 : 2;
+
+  // --------------------------------------------------------------------------
+  // Line store and window
+  // --------------------------------------------------------------------------
+  logic            read_enable;
+  logic [8:0]      read_address;
+  logic [31:0]     read_data;
+  logic            write_enable;
+  logic [8:0]      write_address;
+  logic [31:0]     write_data;
+  logic            window_valid;
+  logic            window_line_start;
+  line_tag_t       centre_tag;
+  logic            centre_background;
+  logic [2:0][3:0] window_conductor;
+  logic [2:0][3:0] window_alive;
+  logic [2:0][3:0] window_deleted;
+  logic [1:0]      centre_mask;
+  logic [1:0][3:0] centre_layer;
+
+  sram_2p #(
+    .WORDS (512),
+    .BITS  (32)
+  ) u_ram (
+    .clk           (ram_clk),
+    .hold_off      (ram_hold_off),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data),
+    .bist          (bist)
+  );
+
+  window_3x3 #(
+    .PREVIOUS_STAGE (K)
+  ) u_window (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .in_pairs          (in_pairs),
+    .read_enable       (read_enable),
+    .read_address      (read_address),
+    .read_data         (read_data),
+    .read_q            (ram_read_q),
+    .write_enable      (write_enable),
+    .write_address     (write_address),
+    .write_data        (write_data),
+    .window_valid      (window_valid),
+    .window_line_start (window_line_start),
+    .centre_tag        (centre_tag),
+    .centre_background (centre_background),
+    .window_conductor  (window_conductor),
+    .window_alive      (window_alive),
+    .window_deleted    (window_deleted),
+    .centre_mask       (centre_mask),
+    .centre_layer      (centre_layer)
+  );
+
+  // --------------------------------------------------------------------------
+  // Classification of both centre pixels
+  // --------------------------------------------------------------------------
+  class_pixel_t [1:0] result;
+
+  for (genvar pixel = 0; pixel < 2; pixel++) begin : g_pixel
+    logic [2:0][2:0] conductor;
+    logic [2:0][2:0] alive;
+    logic [2:0][2:0] deleted;
+    logic [7:0]      neighbours;
+    logic            deleted_neighbour;
+    logic [3:0]      set_count;
+    logic [2:0]      transition_count;
+    logic            deletable;
+    logic            centre_alive;
+    logic            in_swath;
+    logic            wide;
+    logic            junction;
+    logic            labelled;
+    logic [3:0]      layer;
+
+    for (genvar row = 0; row < 3; row++) begin : g_row
+      assign conductor[row] = window_conductor[row][pixel +: 3];
+      assign alive[row]     = window_alive[row][pixel +: 3];
+      assign deleted[row]   = window_deleted[row][pixel +: 3];
+    end
+
+    neighbourhood u_neighbourhood (
+      .conductor         (conductor),
+      .alive             (alive),
+      .deleted           (deleted),
+      .neighbours        (neighbours),
+      .deleted_neighbour (deleted_neighbour)
+    );
+
+    neighbour_count u_count (
+      .neighbours       (neighbours),
+      .set_count        (set_count),
+      .transition_count (transition_count)
+    );
+
+    thin_rule #(
+      .SUBITERATION (SUBITERATION)
+    ) u_rule (
+      .sides            ({neighbours[6], neighbours[4], neighbours[2], neighbours[0]}),
+      .set_count        (set_count),
+      .transition_count (transition_count),
+      .deletable        (deletable)
+    );
+
+    assign centre_alive = alive[1][1];
+    assign in_swath     = ~centre_background;
+
+    // A pixel in an alive 2x2 block has B >= 4, or B = 3 with A = 1 and two
+    // adjacent sides set, which every subiteration deletes. The block test is
+    // therefore covered by the deletion and junction tests.
+    assign wide     = centre_alive & deletable;
+    assign junction = (transition_count >= 3'd3) | (set_count >= 4'd4);
+    assign labelled = centre_alive & ~wide & ~junction;
+
+    always_comb begin
+      if (centre_alive && deleted_neighbour) begin
+        layer = 4'(K);
+      end else begin
+        layer = centre_layer[pixel] & {4{in_swath}};
+      end
+    end
+
+    assign result[pixel] = '{
+      labelled:        labelled,
+      conductor:       conductor[1][1] & in_swath,
+      mask:            centre_mask[pixel] & in_swath,
+      endpoint_weight: {labelled & (set_count == 4'd0), labelled & (set_count == 4'd1)},
+      layer:           layer
+    };
+  end
+
+  // --------------------------------------------------------------------------
+  // Output register
+  // --------------------------------------------------------------------------
+  // The pair index counts windows, since every centre line leaves whole and in
+  // order. The tag changes with the first pair of each centre line.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_pixels.valid <= 1'b0;
+      out_pixels.pair  <= 9'd511;
+      out_pixels.tag   <= '0;
+      out_pixels.left  <= '0;
+      out_pixels.right <= '0;
+    end else begin
+      out_pixels.valid <= window_valid;
+      out_pixels.left  <= result[0];
+      out_pixels.right <= result[1];
+      if (window_valid) begin
+        out_pixels.pair <= out_pixels.pair + 9'd1;
+      end
+      if (window_valid && window_line_start) begin
+        out_pixels.tag <= centre_tag;
+      end
+    end
+  end
+
+endmodule

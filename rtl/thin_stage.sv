@@ -1,0 +1,174 @@
+// ----------------------------------------------------------------------------
+// thin_stage.sv : one subiteration of two-pass thinning
+// ----------------------------------------------------------------------------
+
+module thin_stage
+  import aralia_pkg::*;
+#(
+  parameter int STAGE = 1
+) (
+  input  logic        clk,
+  input  logic        ram_clk,
+  input  logic        rst_n,
+  input  logic        ram_hold_off,
+  input  pair_bus_t   in_pairs,
+  output pair_bus_t   out_pairs,
+  input  bist_cmd_t   bist,
+  output logic [31:0] ram_read_q
+);
+
+  localparam int SUBITERATION = (STAGE % 2 == 1) ? 1 : 2;
+
+  // --------------------------------------------------------------------------
+  // Line store and window
+  // --------------------------------------------------------------------------
+  logic            read_enable;
+  logic [8:0]      read_address;
+  logic [31:0]     read_data;
+  logic            write_enable;
+  logic [8:0]      write_address;
+  logic [31:0]     write_data;
+  logic            window_valid;
+  logic            window_line_start;
+  line_tag_t       centre_tag;
+  logic            centre_background;
+  logic [2:0][3:0] window_conductor;
+  logic [2:0][3:0] window_alive;
+  logic [2:0][3:0] window_deleted;
+  logic [1:0]      centre_mask;
+  logic [1:0][3:0] centre_layer;
+
+  sram_2p #(
+    .WORDS (512),
+    .BITS  (32)
+  ) u_ram (
+    .clk           (ram_clk),
+    .hold_off      (ram_hold_off),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data),
+    .bist          (bist)
+  );
+
+  window_3x3 #(
+    .PREVIOUS_STAGE (STAGE - 1)
+  ) u_window (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .in_pairs          (in_pairs),
+    .read_enable       (read_enable),
+    .read_address      (read_address),
+    .read_data         (read_data),
+    .read_q            (ram_read_q),
+    .write_enable      (write_enable),
+    .write_address     (write_address),
+    .write_data        (write_data),
+    .window_valid      (window_valid),
+    .window_line_start (window_line_start),
+    .centre_tag        (centre_tag),
+    .centre_background (centre_background),
+    .window_conductor  (window_conductor),
+    .window_alive      (window_alive),
+    .window_deleted    (window_deleted),
+    .centre_mask       (centre_mask),
+    .centre_layer      (centre_layer)
+  );
+
+  // --------------------------------------------------------------------------
+  // Deletion and layer of both centre pixels
+  // --------------------------------------------------------------------------
+  pixel_t [1:0] result;
+
+  for (genvar pixel = 0; pixel < 2; pixel++) begin : g_pixel
+    logic [2:0][2:0] conductor;
+    logic [2:0][2:0] alive;
+    logic [2:0][2:0] deleted;
+    logic [7:0]      neighbours;
+    logic            deleted_neighbour;
+    logic [3:0]      set_count;
+    logic [2:0]      transition_count;
+    logic            deletable;
+    logic            centre_alive;
+    logic            in_swath;
+    logic [3:0]      layer;
+
+    for (genvar row = 0; row < 3; row++) begin : g_row
+      assign conductor[row] = window_conductor[row][pixel +: 3];
+      assign alive[row]     = window_alive[row][pixel +: 3];
+      assign deleted[row]   = window_deleted[row][pixel +: 3];
+    end
+
+    neighbourhood u_neighbourhood (
+      .conductor         (conductor),
+      .alive             (alive),
+      .deleted           (deleted),
+      .neighbours        (neighbours),
+      .deleted_neighbour (deleted_neighbour)
+    );
+
+    neighbour_count u_count (
+      .neighbours       (neighbours),
+      .set_count        (set_count),
+      .transition_count (transition_count)
+    );
+
+    thin_rule #(
+      .SUBITERATION (SUBITERATION)
+    ) u_rule (
+      .sides            ({neighbours[6], neighbours[4], neighbours[2], neighbours[0]}),
+      .set_count        (set_count),
+      .transition_count (transition_count),
+      .deletable        (deletable)
+    );
+
+    assign centre_alive = alive[1][1];
+    assign in_swath     = ~centre_background;
+
+    always_comb begin
+      if (centre_alive && deletable) begin
+        layer = 4'(STAGE);
+      end else if (centre_alive && deleted_neighbour) begin
+        layer = 4'(STAGE - 1);
+      end else begin
+        layer = centre_layer[pixel] & {4{in_swath}};
+      end
+    end
+
+    assign result[pixel] = '{
+      spare:     1'b0,
+      layer:     layer,
+      alive:     centre_alive & ~deletable,
+      mask:      centre_mask[pixel] & in_swath,
+      conductor: conductor[1][1] & in_swath
+    };
+  end
+
+  // --------------------------------------------------------------------------
+  // Output register
+  // --------------------------------------------------------------------------
+  // The pair index counts windows, since every centre line leaves whole and in
+  // order. The tag changes with the first pair of each centre line.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_pairs.valid <= 1'b0;
+      out_pairs.pair  <= 9'd511;
+      out_pairs.tag   <= '0;
+      out_pairs.left  <= '0;
+      out_pairs.right <= '0;
+    end else begin
+      out_pairs.valid <= window_valid;
+      out_pairs.left  <= result[0];
+      out_pairs.right <= result[1];
+      if (window_valid) begin
+        out_pairs.pair <= out_pairs.pair + 9'd1;
+      end
+      if (window_valid && window_line_start) begin
+        out_pairs.tag <= centre_tag;
+      end
+    end
+  end
+
+endmodule
