@@ -42,7 +42,8 @@ module sram_2p
     assert (!(a_bist_men && b_bist_men));
   end
 
-  // Macro by size
+  // Macro by size. Port A only writes, so its read data is left open.
+  /* verilator lint_off PINCONNECTEMPTY */
   generate
     if (WORDS == 512 && BITS == 32) begin : g_512x32
       RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
@@ -157,5 +158,6 @@ module sram_2p
       );
     end
   endgenerate
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule
