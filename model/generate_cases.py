@@ -548,7 +548,7 @@ def summary_line(case, result, beats):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases for one K.")
-    parser.add_argument("--k", type=int, default=10, help="number of thinning stages")
+    parser.add_argument("--k", type=int, default=8, help="number of thinning stages")
     parser.add_argument("--out", type=pathlib.Path, default=CASES_FOLDER, help="cases folder")
     parser.add_argument("--dry-run", action="store_true", help="check the cases, write nothing")
     args = parser.parse_args()

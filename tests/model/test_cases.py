@@ -56,7 +56,10 @@ def test_missing_file_fails(tmp_path):
 def test_unparsed_word_fails(tmp_path):
     def edit(folder):
         path = folder / "meta.hex"
-        path.write_text(path.read_text().replace("0000000a", "0000000g", 1))
+        lines = path.read_text().splitlines()
+        first = next(n for n, line in enumerate(lines) if line and not line.startswith("//"))
+        lines[first] = lines[first][:-1] + "g"
+        path.write_text("\n".join(lines) + "\n")
     assert corrupt_copy(tmp_path, edit)
 
 
