@@ -248,9 +248,11 @@ modelled and built. The findings are listed below.
      - Open. Candidate: exempt a branch only when most of its pixels are masked.
      - Not covered yet
    * - R11
-     - Section 7.1 counted branches with pixels in one line, but a branch holds its label until
-       the line after its last line, so labels in use can exceed that count.
+     - Section 7.1 counted branches with pixels in one line, but labels are held per unjoined
+       part of a branch, per class, and until the line after the last pixel, so 240 branches can
+       need more labels than exist. The record port also takes one update a cycle.
      - minor
-     - A branch is counted as open from the line of its first pixel through the line after its
-       last (section 7.1).
+     - The bound is stated for branch parts: at most 120 open parts of each class, held from
+       their first line through the line after their last, and no run of more than 16 pairs
+       with two parts in one pair (section 7.1).
      - ``workload`` run at the bound with no overflow

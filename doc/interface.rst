@@ -90,7 +90,9 @@ first line of a swath, and ``s_axis_tuser[1]`` on beat 511 of the last line of a
 holds 16 to 65,535 lines. Beat positions are counted by the block. A ``s_axis_tlast`` that is
 missing on beat 511 or present on another beat sets the sticky ``FRAME_ERROR`` status bit, and the
 block keeps its own count. A beat that arrives while no swath is open, and does not carry
-``s_axis_tuser[0]`` on beat 0, is accepted, discarded and also sets ``FRAME_ERROR``. A swath that a first-beat mark ends before its 16th line also sets ``FRAME_ERROR``. A
+``s_axis_tuser[0]`` on beat 0, is accepted, discarded and also sets ``FRAME_ERROR``. A swath that a first-beat mark ends before its 16th line also sets ``FRAME_ERROR``. A first-beat
+mark is taken only on beat 0 and a last-beat mark only on beat 511 of the block's own count, and a
+mark on any other beat sets ``FRAME_ERROR`` and is ignored. A
 first-beat
 mark while a swath is open ends that swath after its last complete line and starts a new one.
 
@@ -200,11 +202,11 @@ branch's last pixel.
 ---------------------------------
 
 A new swath pushes the previous one out of the pipeline with no gap, because rows of another swath
-are background to every stage. When ``s_axis_tvalid`` has been low for 64 consecutive cycles after the
-last beat of a swath (``s_axis_tuser[1]``), the block inserts background flush lines, K+2 in all, to close the
+are background to every stage. When ``s_axis_tvalid`` has been low for more than 64 consecutive cycles after the last beat of a
+swath (``s_axis_tuser[1]``), the block inserts background flush lines, K+2 in all, to close the
 swath's last branches. A flush line is never cut short. If the first beat of a new swath arrives
 during a flush line, it waits until that line ends, and no further flush line starts. A stream whose
-swaths follow each other with gaps shorter than 64 cycles never waits for a flush.
+swaths follow each other with gaps of at most 64 cycles never waits for a flush.
 
 5.3 Configuration banks
 -----------------------
@@ -269,18 +271,25 @@ The order of records is free: the bench and software treat the records of one sw
 7.1 Density bound and label overflow
 ------------------------------------
 
-A branch is open from the line of its first pixel through the line after its last. The block
-checks without overflow every swath in which at most 240 branches, of both classes together, are
-open at any line. A full line of parallel strokes meets this bound at a mean
-pitch of 9 pixels or coarser. Beyond it the graph builder can run out of free labels, merge-table
-entries or record-update queue space. Each such shortage adds one to ``LABEL_OVERFLOW`` and sets the
-overflow bit of the branches concerned, which are then not checked. A branch that meets no shortage
-is recorded exactly as section 4.4 says.
+Labels are held by branch parts. A part is a set of labelled pixels already joined in the raster
+scan, so a U-shaped branch holds two parts until the line where they meet. A part is open from the
+line of its first pixel through the line after its last, and a part merged into another is held for
+one further line. Each class has 126 labels. The block checks without overflow every swath in which
+at most 120 parts of each class, 240 in all, are open at any line, and in which no run of more than
+16 consecutive pairs holds labelled pixels of two different parts in both of its pixels. A full
+line of parallel strokes meets this bound at a mean pitch of 9 pixels or coarser.
+
+Beyond the bound the graph builder can run out of free labels, merge-table entries or record-update
+queue space. Each such shortage adds one to ``LABEL_OVERFLOW`` and sets the overflow bit of the
+branches concerned, which are then not checked. A branch none of whose pixels got a label leaves no
+record, and only the counter shows it. A branch that meets no shortage is recorded exactly as
+section 4.4 says.
 
 7.2 Violation FIFO
 ------------------
 
-Violation records wait in a 16-entry FIFO. When the FIFO is full, a new violation record is dropped,
+Violation records wait in a 16-entry FIFO. When the FIFO is full as a new violation record arrives, even if a record leaves in that cycle, the
+new record is dropped,
 ``DROPPED`` counts it, and the FIFO keeps its content. ``m_axis_tvalid`` is high whenever the FIFO
 holds a record.
 
@@ -335,7 +344,7 @@ cleared only by ``pix_rst_n``. SRAM n is stage n+1's memory for n below K, then 
 
 Limit writes go to staging registers in the fabric domain. A write of 1 to ``COMMIT`` copies the
 staging registers into send registers and requests a transfer to the pixel domain. The pixel side
-captures the send registers into its shadow bank, marks it pending and acknowledges, whether or not
+captures the send registers into its shadow bank and acknowledges, whether or not
 pixels are flowing. ``STATUS.commit busy`` is high from the ``COMMIT`` write until the acknowledge
 has returned. A swath uses the shadow bank as it stands at its first beat (section 5.3).
 
@@ -358,7 +367,9 @@ The pixel side sends a snapshot of its counters and status bits by the same kind
 as soon as the previous one is acknowledged, whether the pipeline is busy or idle. All fields of one
 snapshot are taken in the same cycle, so the status registers read together are consistent. A read
 returns the last snapshot, which is at most 32 pixel clock cycles plus 4 fabric clock cycles old.
-While the pixel domain is in reset, ``STATUS`` bit 1 is high and ``RECORDS``, ``BRANCHES`` and
+After ``hresetn`` the pixel-domain registers read their reset values until the first snapshot
+arrives, within 16 fabric clock cycles. While the pixel domain is in reset, ``STATUS`` bit 1 is
+high, bits 2 and 3 read 0, and ``RECORDS``, ``BRANCHES`` and
 ``SWATH`` read zero and ``BIST_STATUS`` reads 0x10 (not run). ``IRQ_STATUS`` bits are set when a
 snapshot shows the drop count or the label overflow count increased, when BIST ends, and when a
 commit is acknowledged. ``irq`` is high while any ``IRQ_STATUS`` bit and its ``CONTROL`` enable are
@@ -368,14 +379,16 @@ both set.
 =============
 
 A write of 1 to ``BIST_CONTROL`` requests a March C- test of every SRAM through the macros' BIST
-ports, all SRAMs together. The request is accepted only while no swath is open, no flush line is in
-progress and no record is left in the graph builder. Otherwise it is refused and
+ports, all SRAMs together. The request is accepted only while no swath is open, every flush line is done, the input has been
+quiet for 64 cycles and no branch is left in the graph builder. Otherwise it is refused and
 ``BIST_STATUS.refused`` is set. When accepted, ``s_axis_tready`` goes low, both ports of every SRAM
 stay idle for at least one cycle before the BIST enable rises and after it falls, and
 ``BIST_STATUS.busy`` is high until the end. At the end, ``done`` is set, ``pass`` tells whether
 every SRAM passed, and bits 31:16 mark the failing SRAMs. ``not run`` (bit 4) is set by
 ``pix_rst_n`` and cleared when a BIST completes, so a BIST cut short by ``pix_rst_n`` reads back as
-not run. The BIST enables are held off while ``test_mode`` is high. BIST overwrites the SRAM
+not run. ``done``, ``pass`` and the failing map keep the last result until the next BIST starts.
+``refused`` is cleared when a BIST is accepted. While a request is being checked, for at most 4
+cycles, ``s_axis_tready`` is low. The BIST enables are held off while ``test_mode`` is high. BIST overwrites the SRAM
 contents, which no later result depends on.
 
 10 Resets
@@ -434,7 +447,7 @@ The outcome wherever two requests can meet on one address or resource is given b
    Copy completes in the cycle of a swath's first beat  The swath uses the previous shadow; the new
                                                         copy is used from the next swath
    BIST request during traffic                          Refused, ``BIST_STATUS.refused`` set,
-                                                        traffic unaffected
+                                                        input stalled for at most 4 cycles
    BIST request while BIST runs                         Ignored
    FIFO full with a new violation record                New record dropped and counted, FIFO
                                                         unchanged
