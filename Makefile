@@ -1,0 +1,182 @@
+# ----------------------------------------------------------------------------
+# Makefile : synthesis, layout and early sign-off of the block
+# ----------------------------------------------------------------------------
+
+SHELL  := /bin/bash
+DESIGN := aralia_src
+K      ?= 8
+
+FLOW_DIR     := build/flow
+SYNTH_DIR    := $(FLOW_DIR)/synth
+ORFS_RESULTS := $(abspath $(FLOW_DIR))/results/ihp-sg13g2/$(DESIGN)/base
+ORFS_LOGS    := $(abspath $(FLOW_DIR))/logs/ihp-sg13g2/$(DESIGN)/base
+PLACED_DEF   := $(FLOW_DIR)/placed.def
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+include flow/config.mk
+include tools/tools.mk
+
+TECH_LEF  := $(KIT_CELLS)/lef/sg13g2_tech.lef
+SC_LEF    := $(KIT_CELLS)/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(ADDITIONAL_LEFS)
+SLOW_LIBS := $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+export FLOW_BUILD     := $(abspath $(FLOW_DIR))
+export PROJECT_DIR
+export SLOW_LIB_FILES := $(SLOW_LIBS)
+export PLATFORM_DIR   := $(KIT_CELLS)
+
+.PHONY: synth count outline floorplan place timing equiv early check-floorplan check-floorplan-faults \
+        check-place-faults equiv-fault ci ci-signoff ci-model ci-place ci-floorplan
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+$(SYNTH_DIR)/$(DESIGN).v: $(RTL_FILES) constraints/flow.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# A flat netlist keeps unit names only on registers, so the cells are counted
+# in a second run with the same settings that keeps each unit in place.
+UNITS_DIR    := $(FLOW_DIR)/synth_units
+UNIT_MODULES := clock_control pixel_input thin_stage skeleton_classifier graph_builder \
+                rule_evaluator ahb_csr mbist_sequencer mbist_checker
+
+count: $(SYNTH_DIR)/cell_count.rpt
+
+$(UNITS_DIR)/$(DESIGN).v: $(RTL_FILES) constraints/flow.sdc tools/synth.tcl
+	mkdir -p $(UNITS_DIR)
+	$(SYNTH_UNITS_CMD) > $(UNITS_DIR)/synth.log 2>&1 || (tail -20 $(UNITS_DIR)/synth.log; exit 1)
+
+$(SYNTH_DIR)/cell_count.rpt: $(UNITS_DIR)/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).v flow/count_cells.py
+	python3 flow/count_cells.py --netlist $< --flat $(SYNTH_DIR)/$(DESIGN).v --liberty $(SLOW_LIBS) > $@
+	cat $@
+
+# ----------------------------------------------------------------------------
+# Layout through global placement
+# ----------------------------------------------------------------------------
+outline: $(FLOW_DIR)/outline.mk
+
+$(FLOW_DIR)/outline.mk: $(SYNTH_DIR)/$(DESIGN).v flow/outline.tcl flow/config.mk
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" SLOW_LIB_FILES="$(SLOW_LIBS)" \
+	SYNTH_NETLIST=$< DESIGN_NAME=$(DESIGN) CORE_UTILIZATION_TARGET=$(CORE_UTILIZATION_TARGET) OUTLINE_MK=$@ \
+	$(LAYOUT_CMD) flow/outline.tcl > $(FLOW_DIR)/outline.log 2>&1 || (tail -20 $(FLOW_DIR)/outline.log; exit 1)
+	grep "^outline:" $(FLOW_DIR)/outline.log
+
+$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(DESIGN).v
+	mkdir -p $(ORFS_RESULTS)
+	cp $< $@
+
+$(ORFS_RESULTS)/1_2_yosys.sdc: constraints/flow.sdc
+	mkdir -p $(ORFS_RESULTS)
+	cp $< $@
+
+# The stock flow follows only its own results, so a change of the outline or
+# of a flow script starts the layout again from the floorplan.
+LAYOUT_INPUTS := $(FLOW_DIR)/outline.mk $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc \
+                 $(wildcard flow/*.tcl) flow/config.mk
+
+floorplan: $(FLOW_DIR)/floorplan.done
+
+$(FLOW_DIR)/floorplan.done: $(LAYOUT_INPUTS)
+	rm -f $(ORFS_RESULTS)/1_synth.* $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
+	$(ORFS_CMD) floorplan
+	grep -h "^macro_place:\|^scan_swap:\|^pdn:" $(ORFS_LOGS)/2_*.log
+	touch $@
+
+place: $(FLOW_DIR)/place.done
+
+PLACE_CHECK_ENV := TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF)
+
+$(FLOW_DIR)/place.done: $(FLOW_DIR)/floorplan.done flow/check_place.tcl
+	$(ORFS_CMD) place
+	$(PLACE_CHECK_ENV) PLACE_DATABASE=$(ORFS_RESULTS)/3_place.odb PLACE_VIEWS=$(abspath $(FLOW_DIR)) \
+	$(LAYOUT_CMD) flow/check_place.tcl > $(FLOW_DIR)/check_place.log 2>&1; status=$$?; \
+	grep "^check_place:" $(FLOW_DIR)/check_place.log; test $$status -eq 0
+	touch $@
+
+# The bad case holds one fault of each kind, and each must be reported.
+PLACE_FAULTS := "warnings while reading the constraints" "unconstrained endpoints" \
+                "is turned" "supply pins are unconnected"
+
+check-place-faults:
+	mkdir -p $(FLOW_DIR)
+	$(PLACE_CHECK_ENV) PLACE_DATABASE=tests/floorplan/bad_place.def FLOW_SDC=tests/floorplan/bad_place.sdc \
+	$(LAYOUT_CMD) flow/check_place.tcl > $(FLOW_DIR)/check_place_faults.log 2>&1; test $$? -eq 1
+	for fault in $(PLACE_FAULTS); do \
+	    grep "^check_place: FAIL .*$$fault" $(FLOW_DIR)/check_place_faults.log || { echo "check_place missed: $$fault"; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Placed timing by mode
+# ----------------------------------------------------------------------------
+MODES := func shift capture
+
+timing: place
+	for mode in $(MODES); do \
+	    TIMING_MODE=$$mode $(LAYOUT_CMD) flow/report_modes.tcl > $(FLOW_DIR)/timing_$$mode.log 2>&1 \
+	        || { tail -20 $(FLOW_DIR)/timing_$$mode.log; exit 1; }; \
+	done
+	grep -h "^report_modes:" $(addprefix $(FLOW_DIR)/timing_,$(addsuffix .log,$(MODES))) > $(FLOW_DIR)/timing.rpt
+	{ echo "# Generated by make timing from flow/report_modes.tcl: placed, slow corner, ideal clocks"; \
+	  grep "WNS" $(FLOW_DIR)/timing.rpt; \
+	  for mode in $(MODES); do grep "^report_modes: *$$mode *slack" $(FLOW_DIR)/timing.rpt | head -10; done; \
+	} | tee $(FLOW_DIR)/timing_summary.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+equiv: place
+	$(EQUIV_CMD) --design $(DESIGN) --k $(K) --work $(abspath $(FLOW_DIR))/equiv \
+	    --netlist $(FLOW_DIR)/placed.v --liberty $(SLOW_LIBS) --stages $(abspath $(SYNTH_DIR))/stages \
+	    --rtl $(RTL_FILES)
+
+# The placed netlist with hreadyout and hresp swapped at their output
+# buffers must be found different (exit 1).
+equiv-fault: place
+	sed -e 's/\.X(hresp))/.X(swapped))/; s/\.X(hreadyout))/.X(hresp))/; s/\.X(swapped))/.X(hreadyout))/' \
+	    $(FLOW_DIR)/placed.v > $(FLOW_DIR)/placed_fault.v
+	! cmp -s $(FLOW_DIR)/placed.v $(FLOW_DIR)/placed_fault.v
+	$(EQUIV_CMD) --design $(DESIGN) --k $(K) --work $(abspath $(FLOW_DIR))/equiv_fault \
+	    --netlist $(FLOW_DIR)/placed_fault.v --liberty $(SLOW_LIBS) --stages $(abspath $(SYNTH_DIR))/stages \
+	    --rtl $(RTL_FILES); test $$? -eq 1
+
+# ----------------------------------------------------------------------------
+# Early sign-off and floorplan rules
+# ----------------------------------------------------------------------------
+early: place
+	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --early $(PLACED_DEF)
+
+check-floorplan: place
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk $(FLOW_DIR)/outline.mk \
+	    --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)
+
+# Each bad input must fail the check for the reason named in its file name.
+check-floorplan-faults:
+	python3 tests/floorplan/run_faults.py --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The steps run in this order. A failed step fails the make, and the steps
+# that do not rest on it still run, so that one run shows every failure.
+CI_STEPS := ci-signoff ci-model ci-place equiv early ci-floorplan
+
+ci:
+	mkdir -p $(FLOW_DIR)
+	$(MAKE) --no-print-directory -k $(CI_STEPS)
+
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --only lock,design,bench
+
+ci-model:
+	python3 -m pytest tests/model -q
+	python3 model/check_cases.py
+
+ci-place: place check-place-faults
+
+ci-floorplan: check-floorplan check-floorplan-faults

@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------------
+# config.mk : layout flow settings of the block
+# ----------------------------------------------------------------------------
+
+FLOW_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR  := $(patsubst %/,%,$(dir $(FLOW_SCRIPTS)))
+FLOW_BUILD   ?= $(PROJECT_DIR)/build/flow
+
+export DESIGN_NAME     = aralia_src
+export DESIGN_NICKNAME = aralia_src
+export PLATFORM        = ihp-sg13g2
+
+export SDC_FILE      = $(PROJECT_DIR)/constraints/flow.sdc
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+KIT_CELLS   = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist \
+              RM_IHPSG13_2P_512x16_c2_bm_bist \
+              RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
+
+export CORNERS = slow fast
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline is derived from the synthesized area by outline.tcl.
+export CORE_UTILIZATION_TARGET = 56
+-include $(FLOW_BUILD)/outline.mk
+
+export MAKE_TRACKS         = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/supply_taps.tcl
+
+# Flops that stay out of the scan chains: the shift phase counter and the
+# reset synchronizers are test control.
+export SCAN_EXCLUDE = u_clock.*
+
+export SRAM_HALO           = 10
+export MACRO_PLACE_HALO    = $(SRAM_HALO) $(SRAM_HALO)
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+
+export PLACE_DENSITY      = 0.60
+export GPL_TIMING_DRIVEN  = 1
+export TNS_END_PERCENT    = 100
+export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Port budgets follow the built tree, so the constraints are read again after
+# it and timing is repaired against them there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export FLOW_SDC               = $(SDC_FILE)
+export CTS_CLUSTER_SIZE       = 8
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL   = 1
