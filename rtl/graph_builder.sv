@@ -171,6 +171,7 @@ module graph_builder
     .BITS  (16)
   ) u_label_ram (
     .clk           (ram_clk),
+    .rst_n         (rst_n),
     .hold_off      (ram_hold_off),
     .write_enable  (s6_valid),
     .write_address (s6_pair),
@@ -859,6 +860,7 @@ module graph_builder
     .BITS  (32)
   ) u_record_ram (
     .clk           (ram_clk),
+    .rst_n         (rst_n),
     .hold_off      (ram_hold_off),
     .write_enable  (r2_writes),
     .write_address (r2_label),

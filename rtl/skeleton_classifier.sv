@@ -44,6 +44,7 @@ module skeleton_classifier
     .BITS  (32)
   ) u_ram (
     .clk           (ram_clk),
+    .rst_n         (rst_n),
     .hold_off      (ram_hold_off),
     .write_enable  (write_enable),
     .write_address (write_address),

@@ -10,6 +10,7 @@ module sram_2p
   localparam int ADDRESS_BITS = $clog2(WORDS)
 ) (
   input  logic                    clk,
+  input  logic                    rst_n,           // assertions only
   input  logic                    hold_off,        // scan shift: no access
 
   input  logic                    write_enable,
@@ -36,10 +37,12 @@ module sram_2p
   assign a_bist_men = bist.write & in_range & ~hold_off;
   assign b_bist_men = bist.read & in_range & ~hold_off;
 
-  // No word read and written in one cycle
+  // No word read and written in one cycle, once out of reset
   always_ff @(posedge clk) begin
-    assert (!(a_men && b_men && (write_address == read_address)));
-    assert (!(a_bist_men && b_bist_men));
+    if (rst_n) begin
+      assert (!(a_men && b_men && (write_address == read_address)));
+      assert (!(a_bist_men && b_bist_men));
+    end
   end
 
   // Macro by size. Port A only writes, so its read data is left open.
