@@ -59,7 +59,39 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "aralia_src_tb",
+    "files": [
+      "tb/aralia_src_tb.sv",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=rules",
+      "+test=backpressure",
+      "+test=overflow",
+      "+test=ahb",
+      "+test=bist",
+      "+test=shift",
+      "+test=swaths",
+      "+test=resets +verilator+rand+reset+2"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/aralia_model.py",
   "macros": [

@@ -1,0 +1,1912 @@
+// ----------------------------------------------------------------------------
+// aralia_src_tb.sv : self-checking top-level testbench
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module aralia_src_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam int  LINE_BEATS     = 512;
+  localparam int  LINE_TIME      = 520;
+  localparam int  FLUSH_IDLE     = 64;
+  localparam int  FIFO_DEPTH     = 16;
+  localparam int  DENSITY_BOUND  = 240;
+  localparam int  MAX_BEATS      = 1 << 17;
+  localparam int  MAX_RECORDS    = 1 << 12;
+  localparam int  MAX_SWATHS     = 8;
+  localparam int  MAX_TRANSFERS  = 24;
+  localparam int  MAX_PROBES     = 256;
+  localparam int  ZERO_CONFIG    = 3;
+  localparam int  ERRORS_SHOWN   = 24;
+  localparam real HCLK_PERIOD    = 10.0;
+  localparam real TEST_PERIOD    = 10.0;
+
+  // Register map
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_CONTROL      = 12'h004;
+  localparam logic [11:0] REG_IRQ_STATUS   = 12'h008;
+  localparam logic [11:0] REG_STATUS       = 12'h00C;
+  localparam logic [11:0] REG_COND_WIDTH   = 12'h010;
+  localparam logic [11:0] REG_COND_SPUR    = 12'h014;
+  localparam logic [11:0] REG_COND_BREAK   = 12'h018;
+  localparam logic [11:0] REG_SPACE_WIDTH  = 12'h020;
+  localparam logic [11:0] REG_SPACE_SPUR   = 12'h024;
+  localparam logic [11:0] REG_SPACE_BREAK  = 12'h028;
+  localparam logic [11:0] REG_COMMIT       = 12'h030;
+  localparam logic [11:0] REG_RECORDS      = 12'h040;
+  localparam logic [11:0] REG_BRANCHES     = 12'h044;
+  localparam logic [11:0] REG_SWATH        = 12'h048;
+  localparam logic [11:0] REG_BIST_CONTROL = 12'h050;
+  localparam logic [11:0] REG_BIST_STATUS  = 12'h054;
+
+  localparam logic [31:0] BIST_NOT_RUN     = 32'h0000_0010;
+
+  // Bits of STATUS and BIST_STATUS
+  localparam int STATUS_COMMIT_BUSY = 0;
+  localparam int STATUS_PIX_RESET   = 1;
+  localparam int BIST_BUSY          = 0;
+  localparam int BIST_REFUSED       = 3;
+
+  // m_axis_tready patterns
+  localparam int READY_HIGH   = 0;
+  localparam int READY_LOW    = 1;
+  localparam int READY_RANDOM = 2;
+
+  typedef logic [5:0][11:0] limits_t;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+  logic        pix_clk;
+  logic        pix_rst_n;
+  logic [7:0]  s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic        s_axis_tready;
+  logic        s_axis_tlast;
+  logic [1:0]  s_axis_tuser;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready;
+  logic        hclk;
+  logic        hresetn;
+  logic        hsel;
+  logic [11:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  logic        hready;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic        irq;
+  logic        test_clk;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  aralia_src dut (
+    .pix_clk       (pix_clk),
+    .pix_rst_n     (pix_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hrdata        (hrdata),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .irq           (irq),
+    .test_clk      (test_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // The bench is the only AHB master and this the only slave
+  assign hready = (hreadyout === 1'b0) ? 1'b0 : 1'b1;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  real pix_period   = 8.51;
+  real reset_length = 80.0;
+
+  initial begin
+    pix_clk = 1'b0;
+    if ($value$plusargs("period_ns=%f", pix_period)) begin
+      $display("pix_clk period %0.3f ns", pix_period);
+    end
+    reset_length = 8.0 * ((pix_period > HCLK_PERIOD) ? pix_period : HCLK_PERIOD);
+    forever begin
+      #(pix_period / 2.0);
+      pix_clk = ~pix_clk;
+    end
+  end
+
+  // hclk and test_clk start at unrelated phases
+  initial begin
+    hclk = 1'b0;
+    #(1.7);
+    forever begin
+      #(HCLK_PERIOD / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // test_clk runs only in the scan run. In functional use it clocks nothing
+  // that the ports show, and every edge costs simulation time.
+  bit test_clock_on = 1'b0;
+
+  initial begin
+    test_clk = 1'b0;
+    #(3.1);
+    forever begin
+      if (!test_clock_on && !test_clk) wait (test_clock_on);
+      #(TEST_PERIOD / 2.0);
+      test_clk = ~test_clk;
+    end
+  end
+
+  longint pix_cycle = 0;
+
+  always @(posedge pix_clk) begin
+    pix_cycle <= pix_cycle + 1;
+  end
+
+  // ==========================================================================
+  // Error reporting
+  // ==========================================================================
+  int    error_count = 0;
+  string test_name   = "";
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= ERRORS_SHOWN) begin
+      $display("%0.1f ns  ERROR  %s", $realtime, message);
+    end else if (error_count == ERRORS_SHOWN + 1) begin
+      $display("%0.1f ns  ERROR  further errors not shown", $realtime);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+      $error("%s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic abandon(input string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  function automatic string describe(input logic [63:0] record);
+    return $sformatf("%016h (swath %0d line %0d column %0d %s width %0d length %0d ends %0d mask %0b edge %0b rules %03b)",
+                     record, record[33:26], record[25:10], record[9:0],
+                     record[52] ? "conductor" : "space", record[49:46], record[45:34],
+                     record[51:50], record[53], record[54], record[58:56]);
+  endfunction
+
+  // ==========================================================================
+  // Stage count
+  // ==========================================================================
+  // The design's K is the one the cases were generated for, and ID must agree
+  string       case_root      = "tests/cases";
+  int          stages         = 0;
+  int          record_latency = 0;
+  logic [31:0] id_value       = '0;
+
+  task automatic read_stages();
+    logic [31:0] words [16];
+    foreach (words[i]) words[i] = '0;
+    $readmemh({case_root, "/smoke/meta.hex"}, words);
+    stages = int'(words[0]);
+    if (stages < 8 || stages > 12) abandon($sformatf("cases give K = %0d, 8 to 12 expected", stages));
+    record_latency = (stages + 3) * LINE_TIME;
+    id_value       = 32'h5352_0100 | 32'(stages);
+    $display("K = %0d from the cases", stages);
+  endtask
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+  logic [31:0] meta           [16];
+  logic [31:0] swath_lines    [MAX_SWATHS];
+  logic [11:0] limit_words    [MAX_SWATHS * 6];
+  logic [11:0] beats          [MAX_BEATS];
+  logic [63:0] expected_words [MAX_RECORDS];
+  int          case_swaths  = 0;
+  int          case_beats   = 0;
+  int          case_records = 0;
+  int          swath_first_beat [MAX_SWATHS + 1];
+
+  task automatic load_case(input string name);
+    string folder;
+    int    total;
+
+    folder    = {case_root, "/", name, "/"};
+    foreach (meta[i]) meta[i] = '0;
+    foreach (swath_lines[i]) swath_lines[i] = '0;
+    foreach (limit_words[i]) limit_words[i] = '0;
+    $readmemh({folder, "meta.hex"}, meta);
+    if (meta[0] != 32'(stages)) abandon($sformatf("case %s: meta.hex missing or made for K = %0d", name, meta[0]));
+
+    case_swaths  = int'(meta[1]);
+    case_beats   = int'(meta[2]);
+    case_records = int'(meta[3]);
+    if (case_swaths < 1 || case_swaths > MAX_SWATHS) abandon($sformatf("case %s: %0d swaths", name, case_swaths));
+    if (case_beats < 1 || case_beats > MAX_BEATS) abandon($sformatf("case %s: %0d beats", name, case_beats));
+    if (case_records > MAX_RECORDS) abandon($sformatf("case %s: %0d records", name, case_records));
+
+    // Sentinels show a file that ends early
+    swath_lines[case_swaths - 1]     = '1;
+    limit_words[case_swaths * 6 - 1] = '1;
+    beats[case_beats - 1]            = '1;
+    $readmemh({folder, "lines.hex"}, swath_lines, 0, case_swaths - 1);
+    $readmemh({folder, "limits.hex"}, limit_words, 0, case_swaths * 6 - 1);
+    $readmemh({folder, "beats.hex"}, beats, 0, case_beats - 1);
+    if (case_records > 0) begin
+      expected_words[case_records - 1] = '1;
+      $readmemh({folder, "expected.hex"}, expected_words, 0, case_records - 1);
+      if (expected_words[case_records - 1][63:59] != 0) abandon($sformatf("case %s: expected.hex is short", name));
+    end
+    if (swath_lines[case_swaths - 1] == '1) abandon($sformatf("case %s: lines.hex is short", name));
+    if (limit_words[case_swaths * 6 - 1] == '1) abandon($sformatf("case %s: limits.hex is short", name));
+    if (beats[case_beats - 1][11]) abandon($sformatf("case %s: beats.hex is short", name));
+
+    // Swath layout
+    total = 0;
+    for (int s = 0; s < case_swaths; s++) begin
+      swath_first_beat[s] = total;
+      total += int'(swath_lines[s]) * LINE_BEATS;
+      if (!beats[swath_first_beat[s]][9]) abandon($sformatf("case %s: swath %0d lacks its first-beat mark", name, s));
+      if (!beats[total - 1][10]) abandon($sformatf("case %s: swath %0d lacks its last-beat mark", name, s));
+    end
+    swath_first_beat[case_swaths] = total;
+    if (total != case_beats) abandon($sformatf("case %s: %0d beats in lines.hex, %0d in meta.hex", name, total, case_beats));
+    for (int r = 0; r < case_records; r++) begin
+      if (int'(expected_words[r][33:26]) >= case_swaths) abandon($sformatf("case %s: record %0d names swath %0d", name, r, expected_words[r][33:26]));
+    end
+
+    $display("case %s: %0d swaths, %0d beats, %0d records, %0d branches, density %0d",
+             name, case_swaths, case_beats, case_records, meta[4], meta[7]);
+  endtask
+
+  function automatic limits_t case_limits(input int swath);
+    limits_t limits;
+    for (int f = 0; f < 6; f++) limits[f] = limit_words[swath * 6 + f];
+    return limits;
+  endfunction
+
+  function automatic logic [11:0] limit_address(input int field);
+    case (field)
+      0:       return REG_COND_WIDTH;
+      1:       return REG_COND_SPUR;
+      2:       return REG_COND_BREAK;
+      3:       return REG_SPACE_WIDTH;
+      4:       return REG_SPACE_SPUR;
+      default: return REG_SPACE_BREAK;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] limit_mask(input int field);
+    return (field == 0 || field == 3) ? 32'h0000_000F : 32'h0000_0FFF;
+  endfunction
+
+  function automatic logic [63:0] with_swath(input logic [63:0] record, input int swath);
+    logic [63:0] result;
+    result        = record;
+    result[33:26] = swath[7:0];
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Record sets
+  // ==========================================================================
+  logic [63:0] expected_q [$];
+  logic [63:0] received_q [$];
+  int          received_total = 0;
+  int          received_at_pix_reset = 0;
+
+  // Counts the records missing from a set or not allowed by it, and prints
+  // them unless quiet
+  function automatic int compare_sets(input logic [63:0] expected_set [$], input logic [63:0] received_set [$],
+                                      input bit subset, input string what, input bit quiet);
+    logic [63:0] wanted [$];
+    logic [63:0] seen   [$];
+    int          i;
+    int          j;
+    int          missing;
+    int          unexpected;
+
+    wanted = expected_set;
+    seen   = received_set;
+    wanted.sort();
+    seen.sort();
+    i          = 0;
+    j          = 0;
+    missing    = 0;
+    unexpected = 0;
+    while (i < wanted.size() || j < seen.size()) begin
+      if (j >= seen.size() || (i < wanted.size() && wanted[i] < seen[j])) begin
+        if (!subset) begin
+          missing++;
+          if (!quiet) fail($sformatf("%s: record missing %s", what, describe(wanted[i])));
+        end
+        i++;
+      end else if (i >= wanted.size() || seen[j] < wanted[i]) begin
+        unexpected++;
+        if (!quiet) fail($sformatf("%s: record not expected %s", what, describe(seen[j])));
+        j++;
+      end else begin
+        i++;
+        j++;
+      end
+    end
+    return missing + unexpected;
+  endfunction
+
+  task automatic check_records(input string what, input bit subset);
+    int mismatches;
+    mismatches = compare_sets(expected_q, received_q, subset, what, 1'b0);
+    $display("%s: %0d records received, %0d expected%s, %0d mismatches",
+             what, received_q.size(), expected_q.size(), subset ? " (superset)" : "", mismatches);
+    expected_q.delete();
+    received_q.delete();
+  endtask
+
+  function automatic void expect_case_swath(input int case_swath, input int dut_swath);
+    for (int r = 0; r < case_records; r++) begin
+      if (int'(expected_words[r][33:26]) == case_swath) expected_q.push_back(with_swath(expected_words[r], dut_swath));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Stream state
+  // ==========================================================================
+  int     stream_epoch          = 0;
+  bit     stream_stop           = 1'b0;
+  int     plan_swath [$];
+  int     plan_gap   [$];
+  int     dut_swath_count       = 0;
+  int     current_dut_swath     = -1;
+  int     lines_in_swath        = 0;
+  int     current_swath_lines   = 0;
+  int     lines_accepted        = 0;
+  longint first_accept_cycle    = -1;
+  longint last_accept_cycle     = -1;
+  longint last_line_end_cycle   = 0;
+  longint swath_end_cycle       [MAX_PROBES];
+  int     first_beat_wait       [MAX_PROBES];
+  int     stall_cycles          [MAX_PROBES];
+  longint line_end_cycle        [int];
+  bit     tlast_invert          [int];
+  bit     latency_check         = 1'b0;
+
+  // ==========================================================================
+  // Probe configurations
+  // ==========================================================================
+  // The swaths case repeats one pattern under three sets of limits, so each
+  // configuration has a known outcome on that pattern. A probe swath streamed
+  // with the pattern shows which configuration the pixel side holds.
+  limits_t     probe_limits  [4];
+  logic [63:0] probe_outcome [4][$];
+  int          probe_swath    = 0;
+  int          probe_branches = 0;
+
+  task automatic load_probe();
+    load_case("swaths");
+    if (case_swaths != 3) abandon("swaths case: three swaths expected");
+    for (int s = 1; s < case_swaths; s++) begin
+      if (swath_lines[s] != swath_lines[0]) abandon("swaths case: swaths differ in length");
+      for (int b = 0; b < int'(swath_lines[0]) * LINE_BEATS; b++) begin
+        if (beats[swath_first_beat[s] + b] != beats[b]) abandon($sformatf("swaths case: swath %0d differs from swath 0 at beat %0d", s, b));
+      end
+    end
+    for (int c = 0; c < 3; c++) begin
+      probe_limits[c] = case_limits(c);
+      probe_outcome[c].delete();
+      for (int r = 0; r < case_records; r++) begin
+        if (int'(expected_words[r][33:26]) == c) probe_outcome[c].push_back(with_swath(expected_words[r], 0));
+      end
+    end
+    probe_limits[ZERO_CONFIG] = '0;
+    probe_outcome[ZERO_CONFIG].delete();
+    for (int a = 0; a < 4; a++) begin
+      for (int b = a + 1; b < 4; b++) begin
+        if (compare_sets(probe_outcome[a], probe_outcome[b], 1'b0, "", 1'b1) == 0) begin
+          $display("note: configurations %0d and %0d give the same records on the probe", a, b);
+        end
+      end
+    end
+    if (meta[4] != 32'hFFFF_FFFF && meta[4] % 3 == 0) probe_branches = int'(meta[4]) / 3;
+    else probe_branches = -1;
+    probe_swath = 0;
+  endtask
+
+  // Candidate configurations per swath since pix_rst_n, where -2 stands for
+  // the configuration found in the swath before
+  int  swath_candidate_first  [MAX_PROBES];
+  int  swath_candidate_second [MAX_PROBES];
+  int  swath_candidate_third  [MAX_PROBES];
+  int  swath_config           [MAX_PROBES];
+  bit  swath_checked          [MAX_PROBES];
+  bit  swath_fabric_step      [MAX_PROBES];
+  int  next_candidate_first  = -2;
+  int  next_candidate_second = -1;
+  int  next_candidate_third  = -1;
+  int  last_step_swath       = -1;
+  bit  probe_scoreboard      = 1'b0;
+
+  function automatic void take_swath_records(input int swath, output logic [63:0] taken [$]);
+    logic [63:0] kept [$];
+    taken.delete();
+    foreach (received_q[i]) begin
+      if (int'(received_q[i][33:26]) == (swath & 255)) taken.push_back(with_swath(received_q[i], 0));
+      else kept.push_back(received_q[i]);
+    end
+    received_q = kept;
+  endfunction
+
+  function automatic int resolve_candidate(input int swath, input int candidate);
+    if (candidate != -2) return candidate;
+    if (swath == 0 || !swath_checked[swath - 1]) return -1;
+    return swath_config[swath - 1];
+  endfunction
+
+  function automatic int candidate(input int swath, input int index);
+    case (index)
+      0:       return resolve_candidate(swath, swath_candidate_first[swath]);
+      1:       return swath_candidate_second[swath];
+      default: return swath_candidate_third[swath];
+    endcase
+  endfunction
+
+  // Full check of one probe swath against its candidate configurations
+  task automatic check_probe_swath(input int swath);
+    logic [63:0] taken [$];
+    bit          matched;
+
+    take_swath_records(swath, taken);
+    swath_checked[swath] = 1'b1;
+    swath_config[swath]  = candidate(swath, 0);
+    if (stall_cycles[swath] != 0) fail($sformatf("probe swath %0d stalled %0d cycles after its first beat", swath, stall_cycles[swath]));
+    if (swath_config[swath] < 0) begin
+      fail($sformatf("probe swath %0d: configuration of the swath before is unknown", swath));
+      swath_config[swath] = ZERO_CONFIG;
+      return;
+    end
+    matched = 1'b0;
+    for (int i = 0; i < 3 && !matched; i++) begin
+      if (candidate(swath, i) >= 0 && compare_sets(probe_outcome[candidate(swath, i)], taken, 1'b0, "", 1'b1) == 0) begin
+        swath_config[swath] = candidate(swath, i);
+        matched             = 1'b1;
+      end
+    end
+    if (!matched) begin
+      fail($sformatf("probe swath %0d: %0d records match none of configurations %0d, %0d and %0d",
+                     swath, taken.size(), candidate(swath, 0), candidate(swath, 1), candidate(swath, 2)));
+      void'(compare_sets(probe_outcome[swath_config[swath]], taken, 1'b0,
+                         $sformatf("probe swath %0d against configuration %0d", swath, swath_config[swath]), 1'b0));
+    end
+  endtask
+
+  // Records of a swath cut short by pix_rst_n: a subset of its outcome
+  task automatic check_probe_swath_subset(input int swath);
+    logic [63:0] taken [$];
+    bit          matched;
+
+    take_swath_records(swath, taken);
+    swath_checked[swath] = 1'b1;
+    swath_config[swath]  = candidate(swath, 0);
+    if (swath_config[swath] < 0) return;
+    matched = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      if (candidate(swath, i) >= 0 && compare_sets(probe_outcome[candidate(swath, i)], taken, 1'b1, "", 1'b1) == 0) matched = 1'b1;
+    end
+    if (!matched) begin
+      void'(compare_sets(probe_outcome[swath_config[swath]], taken, 1'b1,
+                         $sformatf("cut swath %0d against configuration %0d", swath, swath_config[swath]), 1'b0));
+    end
+  endtask
+
+  // ==========================================================================
+  // Pixel stream
+  // ==========================================================================
+  function automatic int line_key(input int swath, input int line);
+    return ((swath & 255) << 16) | (line & 16'hFFFF);
+  endfunction
+
+  function automatic void swath_started(input int case_swath, input int wait_cycles);
+    current_dut_swath   = dut_swath_count;
+    current_swath_lines = int'(swath_lines[case_swath]);
+    dut_swath_count++;
+    lines_in_swath = 0;
+    if (current_dut_swath < MAX_PROBES) begin
+      first_beat_wait[current_dut_swath]        = wait_cycles;
+      stall_cycles[current_dut_swath]           = 0;
+      swath_end_cycle[current_dut_swath]        = -1;
+      swath_candidate_first[current_dut_swath]  = next_candidate_first;
+      swath_candidate_second[current_dut_swath] = next_candidate_second;
+      swath_candidate_third[current_dut_swath]  = next_candidate_third;
+      swath_checked[current_dut_swath]          = 1'b0;
+      swath_fabric_step[current_dut_swath]      = 1'b0;
+    end
+    next_candidate_first  = -2;
+    next_candidate_second = -1;
+    next_candidate_third  = -1;
+    if (!probe_scoreboard) expect_case_swath(case_swath, current_dut_swath);
+  endfunction
+
+  // Offers the planned swaths. Returns when all beats are taken, at
+  // stream_stop between swaths, or when pix_rst_n starts a new epoch.
+  task automatic stream(input int idle_percent);
+    int epoch;
+    int entry;
+    int beat;
+    int swath_end;
+    int gap;
+    int waited;
+    bit pending;
+    bit first_beat;
+    int position;
+
+    epoch   = stream_epoch;
+    entry   = 0;
+    pending = 1'b0;
+    waited  = 0;
+    while (entry < plan_swath.size()) begin
+      if (stream_stop) break;
+      beat      = swath_first_beat[plan_swath[entry]];
+      swath_end = swath_first_beat[plan_swath[entry] + 1];
+      gap       = plan_gap[entry];
+      while (beat < swath_end) begin
+        @(negedge pix_clk);
+        if (stream_epoch != epoch) return;
+
+        // Next beat
+        if (!pending) begin
+          if (gap > 0) begin
+            gap--;
+            s_axis_tvalid = 1'b0;
+            continue;
+          end
+          if (idle_percent > 0 && $urandom_range(99) < idle_percent) begin
+            s_axis_tvalid = 1'b0;
+            continue;
+          end
+          s_axis_tdata  = beats[beat][7:0];
+          s_axis_tlast  = beats[beat][8] ^ tlast_invert.exists(beat);
+          s_axis_tuser  = beats[beat][10:9];
+          s_axis_tvalid = 1'b1;
+          pending       = 1'b1;
+          waited        = 0;
+        end
+
+        // Taken at the coming edge
+        if (s_axis_tready === 1'b1) begin
+          position   = beat - swath_first_beat[plan_swath[entry]];
+          first_beat = (position == 0);
+          if (first_beat) swath_started(plan_swath[entry], waited);
+          else if (current_dut_swath < MAX_PROBES) stall_cycles[current_dut_swath] += waited;
+          if (first_accept_cycle < 0) first_accept_cycle = pix_cycle;
+          last_accept_cycle = pix_cycle;
+          if (position % LINE_BEATS == LINE_BEATS - 1) begin
+            line_end_cycle[line_key(current_dut_swath, lines_in_swath)] = pix_cycle;
+            last_line_end_cycle = pix_cycle;
+            lines_in_swath++;
+            lines_accepted++;
+            if (beat == swath_end - 1 && current_dut_swath < MAX_PROBES) swath_end_cycle[current_dut_swath] = pix_cycle;
+          end
+          pending = 1'b0;
+          beat++;
+        end else begin
+          waited++;
+          if (waited == 40 * LINE_BEATS) abandon($sformatf("s_axis_tready low for %0d cycles with a beat offered", waited));
+        end
+      end
+      entry++;
+    end
+    @(negedge pix_clk);
+    if (stream_epoch == epoch) s_axis_tvalid = 1'b0;
+  endtask
+
+  task automatic plan_clear();
+    plan_swath.delete();
+    plan_gap.delete();
+  endtask
+
+  task automatic plan_add(input int swath, input int gap);
+    plan_swath.push_back(swath);
+    plan_gap.push_back(gap);
+  endtask
+
+  task automatic plan_whole_case(input int gap);
+    plan_clear();
+    for (int s = 0; s < case_swaths; s++) plan_add(s, (s == 0) ? 0 : gap);
+  endtask
+
+  task automatic wait_pix(input int cycles);
+    repeat (cycles) @(negedge pix_clk);
+  endtask
+
+  task automatic wait_lines(input int lines);
+    wait (lines_in_swath >= lines);
+  endtask
+
+  task automatic wait_records(input int count, input int limit_cycles);
+    int cycles;
+    cycles = 0;
+    while (received_q.size() < count && cycles < limit_cycles) begin
+      @(negedge pix_clk);
+      cycles++;
+    end
+    wait_pix(LINE_BEATS);
+  endtask
+
+  // Every record of the last line is out by then
+  task automatic wait_closure();
+    @(negedge pix_clk);
+    while (pix_cycle < last_line_end_cycle + record_latency + 16) @(negedge pix_clk);
+  endtask
+
+  // ==========================================================================
+  // Violation output monitor
+  // ==========================================================================
+  int          ready_mode        = READY_HIGH;
+  int          ready_burst       = 0;
+  bit          ready_burst_level = 1'b1;
+  bit          outputs_armed     = 1'b0;
+  bit          reset_armed       = 1'b0;
+  bit          record_stalled    = 1'b0;
+  bit          pix_reset_held    = 1'b0;
+  bit          fabric_reset_held = 1'b0;
+  logic [63:0] stalled_record    = '0;
+
+  function automatic void record_taken(input logic [63:0] record);
+    int     key;
+    longint age;
+
+    received_q.push_back(record);
+    received_total++;
+    if (record[55] !== 1'b0 || record[63:59] !== 5'b0) fail($sformatf("record with reserved bits set %s", describe(record)));
+    if (record[58:56] == 3'b000) fail($sformatf("record breaks no rule %s", describe(record)));
+    key = line_key(int'(record[33:26]), int'(record[25:10]));
+    if (!line_end_cycle.exists(key)) begin
+      fail($sformatf("record names a line not yet taken %s", describe(record)));
+    end else if (latency_check) begin
+      age = pix_cycle - line_end_cycle[key];
+      if (age > record_latency) fail($sformatf("record left %0d cycles after its line, limit %0d: %s", age, record_latency, describe(record)));
+    end
+  endfunction
+
+  always @(negedge pix_clk) begin
+    // Ready for this cycle
+    case (ready_mode)
+      READY_LOW:    m_axis_tready = 1'b0;
+      READY_RANDOM: begin
+        if (ready_burst == 0) begin
+          ready_burst_level = ~ready_burst_level;
+          ready_burst       = ready_burst_level ? $urandom_range(8, 1) : $urandom_range(20, 1);
+        end
+        ready_burst--;
+        m_axis_tready = ready_burst_level;
+      end
+      default:      m_axis_tready = 1'b1;
+    endcase
+
+    // Outputs are judged once a reset has been held across a falling edge
+    if (pix_rst_n === 1'b0) begin
+      if (reset_armed && pix_reset_held && s_axis_tready !== 1'b0) fail("s_axis_tready not low during pix_rst_n");
+      if (reset_armed && pix_reset_held && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid not low during pix_rst_n");
+      pix_reset_held = 1'b1;
+      record_stalled = 1'b0;
+    end else begin
+      pix_reset_held = 1'b0;
+      if (outputs_armed) begin
+        if ($isunknown(s_axis_tready)) fail("s_axis_tready unknown");
+        if ($isunknown(m_axis_tvalid)) fail("m_axis_tvalid unknown");
+      end
+      if (outputs_armed && test_mode === 1'b0) begin
+        if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) fail("m_axis_tdata unknown while valid");
+        if (record_stalled && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== stalled_record)) begin
+          fail($sformatf("record %016h withdrawn or changed before it was taken", stalled_record));
+        end
+        if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+          record_taken(m_axis_tdata);
+          record_stalled = 1'b0;
+        end else begin
+          record_stalled = (m_axis_tvalid === 1'b1);
+          stalled_record = m_axis_tdata;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Control bus monitor
+  // ==========================================================================
+  always @(negedge hclk) begin
+    if (hresetn === 1'b0) begin
+      if (reset_armed && fabric_reset_held && hreadyout !== 1'b1) fail("hreadyout not high during hresetn");
+      if (reset_armed && fabric_reset_held && hresp !== 1'b0) fail("hresp not OKAY during hresetn");
+      fabric_reset_held = 1'b1;
+    end else begin
+      fabric_reset_held = 1'b0;
+      if (outputs_armed) begin
+        if ($isunknown(hreadyout)) fail("hreadyout unknown");
+        if ($isunknown(hresp)) fail("hresp unknown");
+        if ($isunknown(irq)) fail("irq unknown");
+      end
+    end
+  end
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+  bit          transfer_write       [MAX_TRANSFERS];
+  bit          transfer_select      [MAX_TRANSFERS];
+  logic [1:0]  transfer_trans       [MAX_TRANSFERS];
+  logic [11:0] transfer_address     [MAX_TRANSFERS];
+  logic [2:0]  transfer_size        [MAX_TRANSFERS];
+  logic [31:0] transfer_wdata       [MAX_TRANSFERS];
+  logic [31:0] transfer_rdata       [MAX_TRANSFERS];
+  bit          transfer_error       [MAX_TRANSFERS];
+  bit          transfer_early_error [MAX_TRANSFERS];
+  int          transfer_waits       [MAX_TRANSFERS];
+  int          transfer_count = 0;
+
+  function automatic void transfer_add(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                       input logic [2:0] size = 3'd2, input bit select = 1'b1,
+                                       input logic [1:0] trans = 2'b10);
+    if (transfer_count >= MAX_TRANSFERS) begin
+      fail("too many transfers in one sequence");
+      return;
+    end
+    transfer_write[transfer_count]   = write;
+    transfer_select[transfer_count]  = select;
+    transfer_trans[transfer_count]   = trans;
+    transfer_address[transfer_count] = address;
+    transfer_size[transfer_count]    = size;
+    transfer_wdata[transfer_count]   = data;
+    transfer_count++;
+  endfunction
+
+  // Runs the listed transfers back to back, address and data phases
+  // overlapped. Signals change on the falling edge of hclk. With start_now
+  // the caller stands on a falling edge and the first address phase is
+  // driven there.
+  task automatic ahb_run(input bit start_now = 1'b0);
+    int address_phase;
+    int data_phase;
+    int next;
+    int completed;
+    int guard;
+    bit ready;
+
+    if (!start_now) @(negedge hclk);
+    address_phase = -1;
+    data_phase    = -1;
+    next          = 0;
+    completed     = 0;
+    guard         = 0;
+    ready         = 1'b1;
+    for (int i = 0; i < transfer_count; i++) begin
+      transfer_error[i]       = 1'b0;
+      transfer_early_error[i] = 1'b0;
+      transfer_waits[i]       = 0;
+      transfer_rdata[i]       = '0;
+    end
+    while (completed < transfer_count) begin
+      if (ready) begin
+        data_phase    = address_phase;
+        address_phase = (next < transfer_count) ? next : -1;
+        if (next < transfer_count) next++;
+      end
+
+      // Address phase
+      if (address_phase >= 0) begin
+        hsel   = transfer_select[address_phase];
+        htrans = transfer_trans[address_phase];
+        haddr  = transfer_address[address_phase];
+        hwrite = transfer_write[address_phase];
+        hsize  = transfer_size[address_phase];
+      end else begin
+        hsel   = 1'b0;
+        htrans = 2'b00;
+        haddr  = 12'hFFC;
+        hwrite = 1'b0;
+        hsize  = 3'd2;
+      end
+
+      // Data phase
+      if (data_phase >= 0 && transfer_write[data_phase]) hwdata = transfer_wdata[data_phase];
+      else hwdata = 32'hDEAD_BEEF;
+
+      // Response
+      ready = (hreadyout === 1'b1);
+      if (data_phase >= 0) begin
+        if ($isunknown(hreadyout) || $isunknown(hresp)) fail($sformatf("unknown AHB response at %03h", transfer_address[data_phase]));
+        if (!ready) begin
+          transfer_waits[data_phase]++;
+          if (hresp === 1'b1) transfer_early_error[data_phase] = 1'b1;
+        end else begin
+          transfer_error[data_phase] = (hresp === 1'b1);
+          transfer_rdata[data_phase] = hrdata;
+          if (!transfer_write[data_phase] && $isunknown(hrdata)) fail($sformatf("hrdata unknown reading %03h", transfer_address[data_phase]));
+          completed++;
+        end
+      end
+
+      guard++;
+      if (guard > 4 * MAX_TRANSFERS + 16) abandon("AHB slave holds hreadyout low");
+      if (completed < transfer_count) @(negedge hclk);
+    end
+
+  endtask
+
+  function automatic void check_okay(input int i, input string what);
+    if (transfer_error[i] || transfer_waits[i] != 0) begin
+      fail($sformatf("%s at %03h: ERROR or wait state (%0d waits), OKAY with no wait expected", what, transfer_address[i], transfer_waits[i]));
+    end
+  endfunction
+
+  function automatic void check_error(input int i, input string what);
+    if (!transfer_error[i] || !transfer_early_error[i] || transfer_waits[i] != 1) begin
+      fail($sformatf("%s at %03h: two-cycle ERROR expected, saw error %0b, first-cycle error %0b, %0d waits",
+                     what, transfer_address[i], transfer_error[i], transfer_early_error[i], transfer_waits[i]));
+    end
+  endfunction
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    transfer_count = 0;
+    transfer_add(1'b1, address, data);
+    ahb_run();
+    check_okay(0, "write");
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    transfer_count = 0;
+    transfer_add(1'b0, address, '0);
+    ahb_run();
+    check_okay(0, "read");
+    data = transfer_rdata[0];
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: %03h reads %08h, expected %08h under mask %08h", what, address, data, expected, mask));
+    end
+  endtask
+
+  // ==========================================================================
+  // Configuration and status
+  // ==========================================================================
+  task automatic write_limits(input limits_t limits);
+    transfer_count = 0;
+    for (int f = 0; f < 6; f++) transfer_add(1'b1, limit_address(f), {20'h0, limits[f]});
+    ahb_run();
+    for (int f = 0; f < 6; f++) check_okay(f, "limit write");
+  endtask
+
+  task automatic wait_commit_done(input string what);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      polls++;
+      if (polls > 400) abandon($sformatf("%s: STATUS.commit busy never clears", what));
+    end while (status[STATUS_COMMIT_BUSY] === 1'b1);
+  endtask
+
+  task automatic commit_limits(input limits_t limits);
+    write_limits(limits);
+    ahb_write(REG_COMMIT, 32'h1);
+    wait_commit_done("commit");
+  endtask
+
+  // A status snapshot is at most 32 pixel and 4 fabric cycles old
+  task automatic wait_snapshot();
+    #(34.0 * pix_period + 6.0 * HCLK_PERIOD);
+  endtask
+
+  task automatic check_counters(input string what, input int records, input int dropped, input int branches,
+                                input bit overflow_expected);
+    logic [31:0] value;
+    wait_snapshot();
+    ahb_read(REG_RECORDS, value);
+    if (records >= 0 && int'(value[15:0]) != records) fail($sformatf("%s: RECORDS written %0d, expected %0d", what, value[15:0], records));
+    if (dropped >= 0 && int'(value[31:16]) != dropped) fail($sformatf("%s: RECORDS dropped %0d, expected %0d", what, value[31:16], dropped));
+    ahb_read(REG_BRANCHES, value);
+    if (branches >= 0 && int'(value[15:0]) != branches) fail($sformatf("%s: BRANCHES closed %0d, expected %0d", what, value[15:0], branches));
+    if (overflow_expected && value[31:16] == 0) fail($sformatf("%s: no label overflow counted", what));
+    if (!overflow_expected && value[31:16] != 0) fail($sformatf("%s: %0d label overflow events counted", what, value[31:16]));
+    $display("%s: RECORDS and BRANCHES checked", what);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  real reset_start = 0.0;
+
+  // The bench's view of the pixel side returns to reset. Records of swaths
+  // cut short must still belong to their expected sets.
+  task automatic pixel_side_reset();
+    stream_epoch++;
+    s_axis_tvalid = 1'b0;
+    if (probe_scoreboard) begin
+      for (int s = 0; s < dut_swath_count && s < MAX_PROBES; s++) begin
+        if (!swath_checked[s]) check_probe_swath_subset(s);
+      end
+    end else begin
+      void'(compare_sets(expected_q, received_q, 1'b1, "records before pix_rst_n", 1'b0));
+    end
+    expected_q.delete();
+    received_q.delete();
+    received_at_pix_reset = received_total;
+    line_end_cycle.delete();
+    dut_swath_count       = 0;
+    current_dut_swath     = -1;
+    lines_in_swath        = 0;
+    next_candidate_first  = -2;
+    next_candidate_second = -1;
+    next_candidate_third  = -1;
+    last_step_swath       = -1;
+  endtask
+
+  task automatic reset_assert(input bit pix, input bit fabric);
+    reset_start = $realtime;
+    if (pix) begin
+      pix_rst_n = 1'b0;
+      pixel_side_reset();
+    end
+    if (fabric) hresetn = 1'b0;
+  endtask
+
+  // Release at the stated minimum length, at whatever phase that falls on
+  task automatic reset_release();
+    real remaining;
+    remaining = reset_start + reset_length - $realtime;
+    if (remaining > 0.0) #(remaining);
+    pix_rst_n = 1'b1;
+    hresetn   = 1'b1;
+  endtask
+
+  // Release no earlier than the minimum length, on a falling edge of hclk,
+  // so that an address phase can be driven in the first cycle after it
+  task automatic reset_release_on_hclk();
+    real remaining;
+    remaining = reset_start + reset_length - $realtime;
+    if (remaining > 0.0) #(remaining);
+    @(negedge hclk);
+    pix_rst_n = 1'b1;
+    hresetn   = 1'b1;
+  endtask
+
+  task automatic drive_idle();
+    pix_rst_n     = 1'b1;
+    hresetn       = 1'b1;
+    s_axis_tdata  = '0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast  = 1'b0;
+    s_axis_tuser  = '0;
+    m_axis_tready = 1'b1;
+    hsel          = 1'b0;
+    haddr         = '0;
+    htrans        = 2'b00;
+    hwrite        = 1'b0;
+    hsize         = 3'd2;
+    hwdata        = '0;
+    test_mode     = 1'b0;
+    scan_en       = 1'b0;
+    scan_in       = '0;
+  endtask
+
+  // Both resets at the minimum length, released on a falling edge of hclk
+  task automatic power_on_reset();
+    drive_idle();
+    #(2.0);
+    reset_assert(1'b1, 1'b1);
+    reset_armed = 1'b1;
+    reset_release_on_hclk();
+    outputs_armed = 1'b1;
+  endtask
+
+  // s_axis_tready rises once the fresh configuration copy is complete
+  task automatic wait_ready_after_reset();
+    int cycles;
+    cycles = 0;
+    do begin
+      @(negedge pix_clk);
+      cycles++;
+      if (cycles > 4 * LINE_BEATS) abandon("s_axis_tready stays low after reset");
+    end while (s_axis_tready !== 1'b1);
+  endtask
+
+  task automatic power_on();
+    power_on_reset();
+    wait_ready_after_reset();
+  endtask
+
+  // ==========================================================================
+  // Case runs
+  // ==========================================================================
+  // Streams the planned swaths. A swath whose limits differ from those of
+  // the swath before gets them committed after that swath's first beat.
+  task automatic stream_case_plan(input int idle_percent);
+    fork
+      stream(idle_percent);
+      begin
+        for (int s = 1; s < case_swaths; s++) begin
+          if (case_limits(s) != case_limits(s - 1)) begin
+            wait (dut_swath_count >= s);
+            commit_limits(case_limits(s));
+          end
+        end
+      end
+    join
+  endtask
+
+  task automatic stream_case(input int gap, input int idle_percent);
+    plan_whole_case(gap);
+    stream_case_plan(idle_percent);
+  endtask
+
+  function automatic int case_branches();
+    return (meta[4] == 32'hFFFF_FFFF) ? -1 : int'(meta[4]);
+  endfunction
+
+  // Pixel-domain registers read while pix_rst_n is held
+  task automatic check_registers_in_pixel_reset();
+    reset_assert(1'b1, 1'b0);
+    #(reset_length + 6.0 * HCLK_PERIOD);
+    transfer_count = 0;
+    transfer_add(1'b0, REG_STATUS, '0);
+    transfer_add(1'b0, REG_RECORDS, '0);
+    transfer_add(1'b0, REG_BRANCHES, '0);
+    transfer_add(1'b0, REG_SWATH, '0);
+    transfer_add(1'b0, REG_BIST_STATUS, '0);
+    ahb_run();
+    for (int i = 0; i < 5; i++) check_okay(i, "read during pix_rst_n");
+    if (transfer_rdata[0][STATUS_PIX_RESET] !== 1'b1) fail("STATUS.pixel domain in reset low during pix_rst_n");
+    if (transfer_rdata[1] !== 0 || transfer_rdata[2] !== 0 || transfer_rdata[3] !== 0) begin
+      fail($sformatf("counters read %08h %08h %08h during pix_rst_n", transfer_rdata[1], transfer_rdata[2], transfer_rdata[3]));
+    end
+    if (transfer_rdata[4] !== BIST_NOT_RUN) fail($sformatf("BIST_STATUS %08h during pix_rst_n", transfer_rdata[4]));
+    reset_release();
+    wait_ready_after_reset();
+    wait_snapshot();
+    ahb_expect(REG_STATUS, 32'hF, 32'h0, "STATUS after pix_rst_n");
+    check_counters("after pix_rst_n", 0, 0, 0, 1'b0);
+  endtask
+
+  // Limits are written and committed straight after both resets, while the
+  // fresh configuration copy may still be in flight
+  task automatic run_smoke();
+    logic [31:0] value;
+    int          lines_before;
+
+    power_on_reset();
+    load_case("smoke");
+    commit_limits(case_limits(0));
+    latency_check = 1'b1;
+    plan_whole_case(0);
+    fork
+      stream(0);
+      begin
+        wait_lines(10);
+        ahb_expect(REG_STATUS, 32'h4, 32'h4, "STATUS.swath open inside a swath");
+        wait_snapshot();
+        lines_before = lines_in_swath;
+        ahb_read(REG_SWATH, value);
+        if (value[7:0] !== 8'h0) fail($sformatf("SWATH number %0d inside the first swath", value[7:0]));
+        if (int'(value[31:16]) < lines_before - 1 || int'(value[31:16]) > lines_in_swath) begin
+          fail($sformatf("SWATH lines %0d, %0d to %0d lines taken", value[31:16], lines_before, lines_in_swath));
+        end
+      end
+    join
+    wait_closure();
+    check_records("smoke", 1'b0);
+    check_counters("smoke", case_records, 0, case_branches(), meta[5] != 0);
+    ahb_expect(REG_STATUS, 32'hF, 32'h0, "STATUS after the swath");
+    check_registers_in_pixel_reset();
+  endtask
+
+  task automatic run_workload();
+    longint span;
+    int     tenths;
+
+    power_on();
+    load_case("workload");
+    if (meta[7] > DENSITY_BOUND) fail($sformatf("workload density %0d is beyond the bound", meta[7]));
+    commit_limits(case_limits(0));
+    latency_check = 1'b1;
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    stream_case(0, 0);
+    span   = last_accept_cycle - first_accept_cycle + 1;
+    tenths = int'((span * 10 + lines_accepted / 2) / lines_accepted);
+    $display("FIGURE line_cycles %0d.%0d", tenths / 10, tenths % 10);
+    if (tenths > LINE_TIME * 10) fail($sformatf("%0d.%0d cycles per line, limit %0d", tenths / 10, tenths % 10, LINE_TIME));
+    wait_closure();
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    check_records("workload", 1'b0);
+    check_counters("workload", case_records, 0, case_branches(), 1'b0);
+  endtask
+
+  task automatic run_rules();
+    power_on();
+    load_case("rules");
+    commit_limits(case_limits(0));
+    latency_check = 1'b1;
+    stream_case(0, 0);
+    wait_closure();
+    check_records("rules", 1'b0);
+    check_counters("rules", case_records, 0, case_branches(), meta[5] != 0);
+    ahb_expect(REG_STATUS, 32'hF, 32'h0, "STATUS after the rules case");
+  endtask
+
+  // Random gaps on both streams, and tlast missing on one beat 511 and
+  // present on another. The block keeps its own beat count, so the records
+  // stay the same.
+  task automatic run_backpressure();
+    power_on();
+    load_case("workload");
+    commit_limits(case_limits(0));
+    tlast_invert[3 * LINE_BEATS + LINE_BEATS - 1]  = 1'b1;
+    tlast_invert[26 * LINE_BEATS + 100]            = 1'b1;
+    ready_mode = READY_RANDOM;
+    stream_case(0, 20);
+    tlast_invert.delete();
+    wait_closure();
+    wait_records(expected_q.size(), 4 * record_latency);
+    check_records("workload with back-pressure and misplaced tlast", 1'b0);
+    check_counters("workload with back-pressure", case_records, 0, case_branches(), 1'b0);
+    ahb_expect(REG_STATUS, 32'hF, 32'h8, "STATUS.frame error after misplaced tlast");
+  endtask
+
+  task automatic run_overflow();
+    int taken;
+
+    // Label overflow
+    power_on();
+    load_case("overflow");
+    if (meta[6] != 1 || meta[5] != 1) fail("overflow case does not expect label overflow");
+    ahb_write(REG_CONTROL, 32'h2);
+    commit_limits(case_limits(0));
+    latency_check = 1'b1;
+    stream_case(0, 0);
+    wait_closure();
+    taken = received_total - received_at_pix_reset;
+    check_records("label overflow", 1'b1);
+    check_counters("label overflow", taken, 0, -1, 1'b1);
+    ahb_expect(REG_IRQ_STATUS, 32'h3, 32'h2, "IRQ_STATUS after label overflow");
+    if (irq !== 1'b1) fail("irq low with the label overflow event enabled");
+    ahb_write(REG_IRQ_STATUS, 32'h2);
+    ahb_expect(REG_IRQ_STATUS, 32'h2, 32'h0, "IRQ_STATUS after clearing");
+    repeat (4) @(negedge hclk);
+    if (irq !== 1'b0) fail("irq high after IRQ_STATUS was cleared");
+
+    // FIFO overflow with m_axis_tready low
+    reset_assert(1'b1, 1'b0);
+    reset_release();
+    wait_ready_after_reset();
+    load_case("fifo");
+    if (case_records <= FIFO_DEPTH) fail($sformatf("fifo case has %0d records, more than %0d needed", case_records, FIFO_DEPTH));
+    ahb_write(REG_CONTROL, 32'h1);
+    commit_limits(case_limits(0));
+    latency_check = 1'b0;
+    ready_mode    = READY_LOW;
+    stream_case(0, 0);
+    wait_closure();
+    if (m_axis_tvalid !== 1'b1) fail("m_axis_tvalid low with records held in the FIFO");
+    check_counters("FIFO overflow", FIFO_DEPTH, case_records - FIFO_DEPTH, case_branches(), 1'b0);
+    ahb_expect(REG_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS after drops");
+    if (irq !== 1'b1) fail("irq low with the drop event enabled");
+    ready_mode = READY_HIGH;
+    wait_pix(4 * FIFO_DEPTH);
+    taken = received_q.size();
+    if (taken != FIFO_DEPTH) fail($sformatf("%0d records drained from the FIFO, %0d expected", taken, FIFO_DEPTH));
+    if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high after the FIFO drained");
+    check_records("FIFO overflow", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Register run
+  // ==========================================================================
+  task automatic check_reset_values(input string what, input logic [31:0] status_mask, input logic [31:0] irq_mask,
+                                    input bit start_now);
+    transfer_count = 0;
+    transfer_add(1'b0, REG_ID, '0);
+    transfer_add(1'b0, REG_CONTROL, '0);
+    transfer_add(1'b0, REG_IRQ_STATUS, '0);
+    transfer_add(1'b0, REG_STATUS, '0);
+    for (int f = 0; f < 6; f++) transfer_add(1'b0, limit_address(f), '0);
+    transfer_add(1'b0, REG_COMMIT, '0);
+    transfer_add(1'b0, REG_RECORDS, '0);
+    transfer_add(1'b0, REG_BRANCHES, '0);
+    transfer_add(1'b0, REG_SWATH, '0);
+    transfer_add(1'b0, REG_BIST_CONTROL, '0);
+    transfer_add(1'b0, REG_BIST_STATUS, '0);
+    ahb_run(start_now);
+    for (int i = 0; i < transfer_count; i++) begin
+      logic [31:0] expected;
+      logic [31:0] mask;
+      check_okay(i, what);
+      expected = (transfer_address[i] == REG_ID) ? id_value : (transfer_address[i] == REG_BIST_STATUS) ? BIST_NOT_RUN : 32'h0;
+      mask     = (transfer_address[i] == REG_STATUS) ? status_mask : (transfer_address[i] == REG_IRQ_STATUS) ? irq_mask : 32'hFFFF_FFFF;
+      if ((transfer_rdata[i] & mask) !== (expected & mask)) begin
+        fail($sformatf("%s: %03h reads %08h, reset value %08h", what, transfer_address[i], transfer_rdata[i], expected));
+      end
+    end
+  endtask
+
+  task automatic run_ahb();
+    logic [11:0] unmapped [12];
+    logic [31:0] value;
+    int          busy_cycles;
+
+    // Reset values, read from the first cycle after both resets
+    power_on_reset();
+    check_reset_values("reset value", 32'hC, 32'hFFFF_FFFF, 1'b1);
+    wait_ready_after_reset();
+    wait_snapshot();
+    ahb_expect(REG_STATUS, 32'hF, 32'h0, "STATUS when settled");
+    ahb_expect(REG_IRQ_STATUS, 32'h7, 32'h0, "IRQ_STATUS when settled");
+    ahb_write(REG_IRQ_STATUS, 32'hF);
+
+    // Read and write
+    ahb_write(REG_CONTROL, 32'hFFFF_FFFF);
+    ahb_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_000F, "CONTROL all ones");
+    ahb_write(REG_CONTROL, 32'h0000_000A);
+    ahb_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_000A, "CONTROL pattern");
+    ahb_write(REG_CONTROL, 32'h0);
+    for (int f = 0; f < 6; f++) begin
+      ahb_write(limit_address(f), 32'hFFFF_FFFF);
+      ahb_expect(limit_address(f), 32'hFFFF_FFFF, limit_mask(f), "limit all ones");
+      ahb_write(limit_address(f), 32'h0000_0A5A + 32'(f));
+      ahb_expect(limit_address(f), 32'hFFFF_FFFF, (32'h0000_0A5A + 32'(f)) & limit_mask(f), "limit pattern");
+    end
+    for (int f = 0; f < 6; f++) ahb_expect(limit_address(f), 32'hFFFF_FFFF, (32'h0000_0A5A + 32'(f)) & limit_mask(f), "limit kept");
+    for (int f = 0; f < 6; f++) ahb_write(limit_address(f), 32'h0);
+
+    // Read-only and write-only
+    ahb_write(REG_ID, 32'h0);
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    ahb_write(REG_RECORDS, 32'hFFFF_FFFF);
+    ahb_write(REG_BRANCHES, 32'hFFFF_FFFF);
+    ahb_write(REG_SWATH, 32'hFFFF_FFFF);
+    ahb_write(REG_BIST_STATUS, 32'hFFFF_FFFF);
+    ahb_write(REG_COMMIT, 32'hFFFF_FFFE);
+    ahb_write(REG_BIST_CONTROL, 32'hFFFF_FFFE);
+    wait_snapshot();
+    check_reset_values("read-only after writes", 32'hF, 32'hFFFF_FFFF, 1'b0);
+
+    // Unmapped addresses
+    unmapped = '{12'h01C, 12'h02C, 12'h034, 12'h03C, 12'h04C, 12'h058, 12'h05C, 12'h100, 12'h404, 12'h810, 12'hC30, 12'hFFC};
+    foreach (unmapped[i]) begin
+      ahb_write(unmapped[i], 32'hFFFF_FFFF);
+      ahb_expect(unmapped[i], 32'hFFFF_FFFF, 32'h0, "unmapped address");
+    end
+    wait_snapshot();
+    check_reset_values("after unmapped writes", 32'hF, 32'hFFFF_FFFF, 1'b0);
+
+    // Sizes other than a word
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      transfer_count = 0;
+      transfer_add(1'b1, REG_COND_SPUR, 32'h0000_0ABC, 3'(size));
+      transfer_add(1'b0, REG_COND_SPUR, '0);
+      transfer_add(1'b0, REG_COND_BREAK, '0, 3'(size));
+      transfer_add(1'b0, REG_ID, '0);
+      ahb_run();
+      check_error(0, $sformatf("write of size %0d", size));
+      check_okay(1, "read after an ERROR");
+      if (transfer_rdata[1] !== 32'h0) fail($sformatf("a write of size %0d changed COND_SPUR to %08h", size, transfer_rdata[1]));
+      check_error(2, $sformatf("read of size %0d", size));
+      check_okay(3, "read after an ERROR");
+      if (transfer_rdata[3] !== id_value) fail($sformatf("ID reads %08h after an ERROR", transfer_rdata[3]));
+    end
+
+    // IDLE and BUSY transfers and hsel low
+    transfer_count = 0;
+    transfer_add(1'b1, REG_CONTROL, 32'hF, 3'd2, 1'b1, 2'b00);
+    transfer_add(1'b1, REG_COND_WIDTH, 32'hF, 3'd2, 1'b0, 2'b10);
+    transfer_add(1'b1, REG_COND_SPUR, 32'hF, 3'd2, 1'b1, 2'b01);
+    transfer_add(1'b0, REG_CONTROL, '0);
+    transfer_add(1'b0, REG_COND_WIDTH, '0);
+    transfer_add(1'b0, REG_COND_SPUR, '0);
+    ahb_run();
+    for (int i = 0; i < 6; i++) check_okay(i, "IDLE, BUSY or unselected transfer");
+    for (int i = 3; i < 6; i++) begin
+      if (transfer_rdata[i] !== 32'h0) fail($sformatf("an IDLE, BUSY or unselected write reached %03h", transfer_address[i]));
+    end
+
+    // Back-to-back write and read of one register
+    transfer_count = 0;
+    transfer_add(1'b1, REG_CONTROL, 32'h5);
+    transfer_add(1'b0, REG_CONTROL, '0);
+    transfer_add(1'b1, REG_COND_SPUR, 32'h123);
+    transfer_add(1'b1, REG_COND_BREAK, 32'h456);
+    transfer_add(1'b0, REG_COND_SPUR, '0);
+    transfer_add(1'b0, REG_COND_BREAK, '0);
+    transfer_add(1'b1, REG_CONTROL, 32'h0);
+    transfer_add(1'b0, REG_CONTROL, '0);
+    ahb_run();
+    for (int i = 0; i < 8; i++) check_okay(i, "back-to-back transfer");
+    if (transfer_rdata[1] !== 32'h5) fail($sformatf("CONTROL read right after its write gives %08h", transfer_rdata[1]));
+    if (transfer_rdata[4] !== 32'h123 || transfer_rdata[5] !== 32'h456) fail("limits read right after their writes differ");
+    if (transfer_rdata[7] !== 32'h0) fail("CONTROL read right after clearing it is not zero");
+    ahb_write(REG_COND_SPUR, 32'h0);
+    ahb_write(REG_COND_BREAK, 32'h0);
+
+    // Commit, busy bit and the configuration-loaded interrupt
+    transfer_count = 0;
+    transfer_add(1'b1, REG_COMMIT, 32'h1);
+    transfer_add(1'b0, REG_STATUS, '0);
+    ahb_run();
+    if (transfer_rdata[1][STATUS_COMMIT_BUSY] !== 1'b1) fail("STATUS.commit busy low right after the COMMIT write");
+    busy_cycles = 0;
+    do begin
+      ahb_read(REG_STATUS, value);
+      busy_cycles += 2;
+      if (busy_cycles > 800) abandon("commit never acknowledged");
+    end while (value[STATUS_COMMIT_BUSY] === 1'b1);
+    $display("commit acknowledged within %0d hclk cycles", busy_cycles + 2);
+    ahb_expect(REG_IRQ_STATUS, 32'hF, 32'h8, "IRQ_STATUS after a commit");
+    repeat (4) @(negedge hclk);
+    if (irq !== 1'b0) fail("irq high with every event disabled");
+    ahb_write(REG_CONTROL, 32'h8);
+    repeat (4) @(negedge hclk);
+    if (irq !== 1'b1) fail("irq low with configuration loaded set and enabled");
+    ahb_write(REG_IRQ_STATUS, 32'h7);
+    ahb_expect(REG_IRQ_STATUS, 32'hF, 32'h8, "IRQ_STATUS after clearing other bits");
+    ahb_write(REG_IRQ_STATUS, 32'h8);
+    ahb_expect(REG_IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS after clearing");
+    repeat (4) @(negedge hclk);
+    if (irq !== 1'b0) fail("irq high after IRQ_STATUS was cleared");
+    ahb_write(REG_CONTROL, 32'h0);
+
+    // Pixel-domain registers during pix_rst_n
+    check_registers_in_pixel_reset();
+
+    // A beat outside any swath
+    @(negedge pix_clk);
+    s_axis_tdata  = 8'h0F;
+    s_axis_tlast  = 1'b0;
+    s_axis_tuser  = 2'b00;
+    s_axis_tvalid = 1'b1;
+    while (s_axis_tready !== 1'b1) @(negedge pix_clk);
+    @(negedge pix_clk);
+    s_axis_tvalid = 1'b0;
+    wait_snapshot();
+    ahb_expect(REG_STATUS, 32'hF, 32'h8, "STATUS.frame error after a beat outside a swath");
+    check_counters("after a beat outside a swath", 0, 0, 0, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Memory BIST run
+  // ==========================================================================
+  task automatic bist_start();
+    logic [31:0] status;
+    int          polls;
+    ahb_write(REG_BIST_CONTROL, 32'h1);
+    polls = 0;
+    do begin
+      ahb_read(REG_BIST_STATUS, status);
+      polls++;
+      if (polls > 100) abandon($sformatf("BIST never reported busy, BIST_STATUS %08h", status));
+    end while (status[BIST_BUSY] !== 1'b1);
+  endtask
+
+  task automatic bist_wait_done(output logic [31:0] status, output longint busy_last_cycle);
+    int polls;
+    polls           = 0;
+    busy_last_cycle = pix_cycle;
+    do begin
+      ahb_read(REG_BIST_STATUS, status);
+      if (status[BIST_BUSY] === 1'b1) busy_last_cycle = pix_cycle;
+      polls++;
+      if (polls > 20000) abandon("BIST never finished");
+    end while (status[BIST_BUSY] === 1'b1);
+  endtask
+
+  task automatic expect_bist_refused(input string what);
+    logic [31:0] status;
+    ahb_write(REG_BIST_CONTROL, 32'h1);
+    wait_snapshot();
+    ahb_read(REG_BIST_STATUS, status);
+    if (status[BIST_REFUSED] !== 1'b1 || status[BIST_BUSY] !== 1'b0) fail($sformatf("BIST_STATUS %08h after a request %s", status, what));
+  endtask
+
+  task automatic run_bist();
+    logic [31:0] status;
+    longint      busy_last;
+    longint      started;
+
+    power_on();
+    load_case("smoke");
+    commit_limits(case_limits(0));
+    ahb_write(REG_CONTROL, 32'h4);
+
+    // BIST while idle, with a swath offered during it and a second request.
+    // The swath then reads memories that hold test patterns.
+    started = pix_cycle;
+    bist_start();
+    latency_check = 1'b1;
+    plan_whole_case(0);
+    fork
+      stream(0);
+      begin
+        ahb_write(REG_BIST_CONTROL, 32'h1);
+        bist_wait_done(status, busy_last);
+        $display("BIST took about %0d pixel cycles", busy_last - started);
+        if (status !== 32'h0000_0006) fail($sformatf("BIST_STATUS %08h after BIST, 00000006 expected", status));
+        ahb_expect(REG_IRQ_STATUS, 32'h4, 32'h4, "IRQ_STATUS after BIST");
+        if (irq !== 1'b1) fail("irq low with BIST done enabled");
+        ahb_write(REG_IRQ_STATUS, 32'h4);
+
+        // Refused inside the swath
+        wait_lines(10);
+        expect_bist_refused("inside a swath");
+      end
+    join
+
+    // A snapshot is at most about 40 pixel cycles old
+    if (first_accept_cycle <= busy_last - 40) fail("a beat was taken while BIST ran");
+    if (stall_cycles[0] != 0) fail($sformatf("the swath stalled %0d cycles around a refused BIST", stall_cycles[0]));
+
+    // Refused behind the last beat, while branches are still open
+    expect_bist_refused("behind the last beat");
+    wait_closure();
+    check_records("smoke after BIST", 1'b0);
+    check_counters("smoke after BIST", case_records, 0, case_branches(), 1'b0);
+
+    // pix_rst_n during BIST
+    bist_start();
+    wait_pix(300);
+    reset_assert(1'b1, 1'b0);
+    reset_release();
+    wait_ready_after_reset();
+    wait_snapshot();
+    ahb_expect(REG_BIST_STATUS, 32'hFFFF_FFFF, BIST_NOT_RUN, "BIST_STATUS after pix_rst_n cut BIST short");
+
+    // BIST runs again
+    bist_start();
+    bist_wait_done(status, busy_last);
+    if (status !== 32'h0000_0006) fail($sformatf("BIST_STATUS %08h after the second BIST", status));
+  endtask
+
+  // ==========================================================================
+  // Scan shift run
+  // ==========================================================================
+  task automatic run_shift();
+    test_clock_on = 1'b1;
+    power_on();
+    @(negedge test_clk);
+    test_mode = 1'b1;
+    repeat (4) @(negedge test_clk);
+    scan_en = 1'b1;
+    $display("FIGURE shift_start_ns %0d", longint'($realtime));
+    repeat (4000) begin
+      @(negedge test_clk);
+      scan_in = 8'($urandom);
+      if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid) || $isunknown(hreadyout) || $isunknown(hresp) || $isunknown(irq)) begin
+        fail("control output unknown in scan shift");
+      end
+    end
+    $display("FIGURE shift_end_ns %0d", longint'($realtime));
+    @(negedge test_clk);
+    scan_en = 1'b0;
+    scan_in = '0;
+    repeat (4) @(negedge test_clk);
+    test_mode = 1'b0;
+
+    // Functional again after both resets
+    outputs_armed = 1'b0;
+    wait_pix(4);
+    reset_assert(1'b1, 1'b1);
+    reset_release_on_hclk();
+    outputs_armed = 1'b1;
+    wait_ready_after_reset();
+    wait_snapshot();
+    check_reset_values("after scan shift", 32'hF, 32'h7, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Probe streaming
+  // ==========================================================================
+  task automatic stream_probes(input int count);
+    plan_clear();
+    for (int i = 0; i < count; i++) plan_add(probe_swath, 0);
+    stream(0);
+  endtask
+
+  task automatic check_probes_before(input int swath);
+    for (int s = 0; s < swath && s < MAX_PROBES; s++) begin
+      if (!swath_checked[s]) check_probe_swath(s);
+    end
+  endtask
+
+  // ==========================================================================
+  // Swath run
+  // ==========================================================================
+  // Swath 1 follows after 64 idle cycles, which may not start a flush, and
+  // swath 2 after 100, so that its first beat meets a flush line
+  task automatic run_swaths();
+    int          field;
+    int          long_gap;
+    limits_t     staged;
+    logic [63:0] records [$];
+
+    power_on();
+    load_probe();
+    probe_scoreboard = 1'b0;
+    commit_limits(case_limits(0));
+    latency_check = 1'b1;
+    long_gap      = FLUSH_IDLE + 36;
+    plan_clear();
+    plan_add(0, 0);
+    plan_add(1, FLUSH_IDLE);
+    plan_add(2, long_gap);
+
+    // COMMIT while a commit is busy. During swath 2 a configuration with one
+    // limit cleared is committed, then the limit is restored and committed
+    // again, and the next swath must use the restored limit.
+    field   = -1;
+    records = probe_outcome[1];
+    for (int f = 0; f < 6; f++) begin
+      if (field < 0 && probe_limits[1][f] != 0) begin
+        foreach (records[i]) begin
+          if (records[i][52] == (f < 3) && records[i][56 + f % 3]) field = f;
+        end
+      end
+    end
+    if (field < 0) begin
+      fail("no limit of configuration 1 shows in the probe records");
+      field = 0;
+    end
+    staged        = probe_limits[1];
+    staged[field] = '0;
+    fork
+      stream_case_plan(0);
+      begin
+        wait (dut_swath_count >= 3);
+        wait_pix(LINE_BEATS);
+        write_limits(staged);
+        transfer_count = 0;
+        transfer_add(1'b1, REG_COMMIT, 32'h1);
+        transfer_add(1'b1, limit_address(field), {20'h0, probe_limits[1][field]});
+        transfer_add(1'b1, REG_COMMIT, 32'h1);
+        transfer_add(1'b0, REG_STATUS, '0);
+        ahb_run();
+        if (transfer_rdata[3][STATUS_COMMIT_BUSY] !== 1'b1) fail("STATUS.commit busy low after two COMMIT writes");
+        wait_commit_done("second commit");
+      end
+    join
+    $display("first beat after a gap of %0d waited %0d cycles, after %0d waited %0d",
+             FLUSH_IDLE, first_beat_wait[1], long_gap, first_beat_wait[2]);
+    if (first_beat_wait[1] != 0) fail($sformatf("first beat after a gap of %0d waited %0d cycles", FLUSH_IDLE, first_beat_wait[1]));
+    if (first_beat_wait[2] < 1 || first_beat_wait[2] > LINE_BEATS) begin
+      fail($sformatf("first beat during a flush line waited %0d cycles, 1 to %0d expected", first_beat_wait[2], LINE_BEATS));
+    end
+    for (int s = 0; s < 3; s++) begin
+      if (stall_cycles[s] != 0) fail($sformatf("swath %0d stalled %0d cycles after its first beat", s, stall_cycles[s]));
+    end
+
+    // A probe swath after a gap of 8 shows the configuration of the two commits
+    probe_scoreboard     = 1'b1;
+    next_candidate_first = 1;
+    plan_clear();
+    plan_add(probe_swath, 8);
+    stream(0);
+    if (first_beat_wait[3] != 0) fail($sformatf("first beat after a gap of 8 waited %0d cycles", first_beat_wait[3]));
+    wait_closure();
+    begin
+      logic [63:0] early [$];
+      logic [63:0] late  [$];
+      foreach (received_q[i]) begin
+        if (received_q[i][33:26] < 3) early.push_back(received_q[i]);
+        else late.push_back(received_q[i]);
+      end
+      received_q = early;
+      check_records("three swaths with their own limits", 1'b0);
+      received_q = late;
+    end
+    for (int s = 0; s < 3; s++) swath_checked[s] = 1'b1;
+    check_probes_before(4);
+    check_counters("swaths and gaps", received_total - received_at_pix_reset, 0, (probe_branches < 0) ? -1 : 4 * probe_branches, 1'b0);
+
+    // Limits written and committed while the fresh copy after both resets
+    // runs. That copy carries the reset values, and the commit must win.
+    reset_assert(1'b1, 1'b1);
+    reset_release_on_hclk();
+    write_limits(probe_limits[2]);
+    ahb_write(REG_COMMIT, 32'h1);
+    wait_commit_done("commit behind both resets");
+    next_candidate_first = 2;
+    stream_probes(1);
+    wait_closure();
+    check_probes_before(1);
+  endtask
+
+  // ==========================================================================
+  // Reset run
+  // ==========================================================================
+  localparam int RESET_PIX    = 1;
+  localparam int RESET_FABRIC = 2;
+  localparam int RESET_BOTH   = 3;
+
+  int  sweep_type  [$];
+  real sweep_delay [$];
+  int  sweep_count = 0;
+
+  // A step needs the records of the swath before complete and time left in
+  // this swath. A pix_rst_n step also needs this swath's limits known.
+  task automatic wait_step_point(input bit need_certain);
+    forever begin
+      @(negedge pix_clk);
+      if (current_dut_swath >= 1 && current_dut_swath < MAX_PROBES
+          && current_dut_swath > last_step_swath
+          && swath_end_cycle[current_dut_swath - 1] >= 0
+          && pix_cycle >= swath_end_cycle[current_dut_swath - 1] + record_latency + 16
+          && lines_in_swath <= current_swath_lines - 3
+          && (!need_certain || !swath_fabric_step[current_dut_swath - 1])) begin
+        break;
+      end
+    end
+  endtask
+
+  function automatic int pick_target(input int avoid_first, input int avoid_second, input int turn);
+    for (int i = 0; i < 4; i++) begin
+      if ((turn + i) % 4 != avoid_first && (turn + i) % 4 != avoid_second) return (turn + i) % 4;
+    end
+    return 0;
+  endfunction
+
+  task automatic wait_swath_records(input int swath);
+    wait (current_dut_swath > swath);
+    @(negedge pix_clk);
+    while (pix_cycle < swath_end_cycle[swath] + record_latency + 16) @(negedge pix_clk);
+  endtask
+
+  // Accesses from the first cycle after hresetn
+  task automatic first_cycle_access(input string what);
+    transfer_count = 0;
+    transfer_add(1'b0, REG_ID, '0);
+    transfer_add(1'b1, REG_CONTROL, 32'h5);
+    transfer_add(1'b0, REG_CONTROL, '0);
+    transfer_add(1'b0, REG_COND_WIDTH, '0);
+    transfer_add(1'b0, REG_IRQ_STATUS, '0);
+    transfer_add(1'b1, REG_CONTROL, 32'h0);
+    ahb_run(1'b1);
+    for (int i = 0; i < 6; i++) check_okay(i, what);
+    if (transfer_rdata[0] !== id_value) fail($sformatf("%s: ID reads %08h in the first cycle", what, transfer_rdata[0]));
+    if (transfer_rdata[2] !== 32'h5) fail($sformatf("%s: CONTROL reads %08h after its write", what, transfer_rdata[2]));
+    if (transfer_rdata[3] !== 32'h0) fail($sformatf("%s: COND_WIDTH not cleared", what));
+    if (transfer_rdata[4] !== 32'h0) fail($sformatf("%s: IRQ_STATUS not cleared", what));
+  endtask
+
+  // A commit of the target configuration, and hresetn after the delay.
+  // Every other hresetn is released on an hclk edge and met by accesses from
+  // its first cycle, the others end at the minimum length.
+  task automatic commit_then_fabric_reset(input int swath, input int shown, input int target, input real delay);
+    logic [31:0] value;
+
+    $display("%0.1f ns  hresetn %0.1f ns after COMMIT in swath %0d, configuration %0d to %0d",
+             $realtime, delay, swath, shown, target);
+    write_limits(probe_limits[target]);
+    ahb_write(REG_COMMIT, 32'h1);
+    #(delay);
+    sweep_count++;
+    reset_assert(1'b0, 1'b1);
+    if (sweep_count % 2 == 0) begin
+      reset_release_on_hclk();
+      first_cycle_access("after hresetn");
+    end else begin
+      reset_release();
+    end
+    wait_snapshot();
+    ahb_read(REG_RECORDS, value);
+    if (int'(value[15:0]) > received_total - received_at_pix_reset + FIFO_DEPTH) begin
+      fail($sformatf("RECORDS %0d after hresetn, %0d taken", value[15:0], received_total - received_at_pix_reset));
+    end
+    wait_commit_done("after hresetn");
+  endtask
+
+  // One or two hresetn steps, or one pix_rst_n step, inside a probe swath
+  // while the commit of another configuration is in flight. Two hresetn
+  // steps leave the next swath three allowed configurations.
+  task automatic sweep_step(input int kind, input real delay, input real second_delay);
+    int    swath;
+    int    shown;
+    int    first_target;
+    int    second_target;
+    string reset_name;
+
+    wait_step_point(kind != RESET_FABRIC);
+    swath = current_dut_swath;
+    check_probes_before(swath);
+    shown           = candidate(swath, 0);
+    last_step_swath = swath;
+    if (kind == RESET_FABRIC) begin
+      swath_fabric_step[swath] = 1'b1;
+      first_target = pick_target(shown, candidate(swath, 1), swath);
+      commit_then_fabric_reset(swath, shown, first_target, delay);
+      next_candidate_first  = -2;
+      next_candidate_second = first_target;
+      if (second_delay >= 0.0) begin
+        second_target = pick_target(first_target, shown, swath + 1);
+        commit_then_fabric_reset(swath, first_target, second_target, second_delay);
+        next_candidate_third = second_target;
+      end
+    end else begin
+      first_target = pick_target(shown, ZERO_CONFIG, swath);
+      if (kind == RESET_PIX) reset_name = "pix_rst_n";
+      else reset_name = "both resets";
+      $display("%0.1f ns  %s %0.1f ns after COMMIT in swath %0d, configuration %0d to %0d",
+               $realtime, reset_name, delay, swath, shown, first_target);
+      write_limits(probe_limits[first_target]);
+      ahb_write(REG_COMMIT, 32'h1);
+      #(delay);
+      reset_assert(1'b1, kind == RESET_BOTH);
+      next_candidate_first = (kind == RESET_BOTH) ? ZERO_CONFIG : first_target;
+    end
+  endtask
+
+  // Pixel side seen during and after pix_rst_n
+  task automatic after_pixel_reset(input int kind);
+    logic [31:0] value;
+    #(reset_length * 0.4);
+    ahb_read(REG_STATUS, value);
+    if (kind == RESET_PIX && value[STATUS_PIX_RESET] !== 1'b1) fail("STATUS.pixel domain in reset low during pix_rst_n");
+    if (kind == RESET_BOTH) begin
+      reset_release_on_hclk();
+      first_cycle_access("after both resets");
+    end else begin
+      reset_release();
+    end
+    wait_snapshot();
+    ahb_expect(REG_RECORDS, 32'hFFFF_FFFF, 32'h0, "RECORDS after pix_rst_n");
+  endtask
+
+  task automatic run_resets();
+    int  commit_cycles;
+    int  kind;
+    bit  sweep_done;
+    real window;
+
+    power_on();
+    load_probe();
+    probe_scoreboard = 1'b1;
+    latency_check    = 1'b1;
+
+    // Commit length, for the sweep window
+    write_limits(probe_limits[0]);
+    transfer_count = 0;
+    transfer_add(1'b1, REG_COMMIT, 32'h1);
+    for (int i = 0; i < 20; i++) transfer_add(1'b0, REG_STATUS, '0);
+    ahb_run();
+    commit_cycles = 1;
+    for (int i = 1; i <= 20; i++) begin
+      if (transfer_rdata[i][STATUS_COMMIT_BUSY] === 1'b1) commit_cycles = i + 1;
+    end
+    wait_commit_done("first commit");
+    $display("commit busy for %0d hclk cycles", commit_cycles);
+
+    // Reset starts spread over the commit and the status transfers around it:
+    // hresetn in each hclk cycle of the window, the others at coarser steps
+    window = real'(commit_cycles + 2) * HCLK_PERIOD;
+    for (int i = 0; i < commit_cycles + 2; i++) begin
+      sweep_type.push_back(RESET_FABRIC);
+      sweep_delay.push_back(real'(i) * HCLK_PERIOD + 1.3 * real'(i));
+    end
+    for (int i = 0; i < 3; i++) begin
+      sweep_type.push_back(RESET_PIX);
+      sweep_delay.push_back(real'(i) * window / 3.0 + 3.1);
+    end
+    for (int i = 0; i < 2; i++) begin
+      sweep_type.push_back(RESET_BOTH);
+      sweep_delay.push_back(real'(i) * window / 2.0 + 13.7);
+    end
+
+    next_candidate_first = 0;
+    sweep_done           = 1'b0;
+    kind                 = 0;
+    while (!sweep_done) begin
+      fork
+        stream_probes(MAX_PROBES - 1);
+        begin
+          bit cut;
+          cut = 1'b0;
+          if (kind == RESET_PIX || kind == RESET_BOTH) after_pixel_reset(kind);
+          while (sweep_type.size() > 0 && !cut) begin
+            real delay;
+            real second_delay;
+            kind         = sweep_type.pop_front();
+            delay        = sweep_delay.pop_front();
+            second_delay = -1.0;
+            cut          = (kind != RESET_FABRIC);
+            if (kind == RESET_FABRIC && sweep_type.size() > 0 && sweep_type[0] == RESET_FABRIC) begin
+              void'(sweep_type.pop_front());
+              second_delay = sweep_delay.pop_front();
+            end
+            sweep_step(kind, delay, second_delay);
+          end
+          if (!cut) begin
+            wait_swath_records(last_step_swath + 1);
+            stream_stop = 1'b1;
+            sweep_done  = 1'b1;
+          end
+        end
+      join
+    end
+    stream_stop = 1'b0;
+    wait_closure();
+    check_probes_before(dut_swath_count);
+    check_counters("after the sweep", received_total - received_at_pix_reset, 0,
+                   (probe_branches < 0) ? -1 : dut_swath_count * probe_branches, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Run selection and watchdog
+  // ==========================================================================
+  real watchdog_ns = 8.0e6;
+
+  initial begin
+    int seed;
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed)) $display("seed %0d", seed);
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    if ($value$plusargs("cases=%s", case_root)) $display("cases from %s", case_root);
+    $display("run %s", test_name);
+    read_stages();
+    case (test_name)
+      "smoke":        run_smoke();
+      "workload":     run_workload();
+      "rules":        run_rules();
+      "backpressure": run_backpressure();
+      "overflow":     run_overflow();
+      "resets":       run_resets();
+      "ahb":          run_ahb();
+      "bist":         run_bist();
+      "shift":        run_shift();
+      "swaths":       run_swaths();
+      default:        abandon($sformatf("unknown run %s", test_name));
+    endcase
+    $display("FIGURE cycles %0d", pix_cycle);
+    finish_run();
+  end
+
+  initial begin
+    #(watchdog_ns);
+    abandon("watchdog: the run did not finish");
+  end
+
+endmodule
