@@ -409,6 +409,37 @@ K = 11 and 12 the classifier, LBL and BRT therefore move to a mirrored row along
 facing a channel under three full stage columns. The arrangement for the
 chosen K, with its channel and gap widths, is checked before RTL freeze.
 
+4.4 Outline at the chosen K
+---------------------------
+
+The first synthesis at K = 10 counted 36,732 logic cells, above the planned 31,000, because the
+graph builder came to about 24,000 cells against its estimate of 6,500 and each stage to about
+630 against 1,700. K = 8 therefore comes nearest 31,000 within the allowed range of 8 to 12, and
+the SRAM count is 11. At K = 8 the stages fill the first two columns and the classifier, LBL and
+BRT share the third, so the south row of D8 is not needed.
+
+The outline proposed for RTL freeze is derived below from the synthesized netlist at K = 8
+(commit 43401cb, run place-k8). The scan flop area is the measured growth of the swapped flops,
+and the tree and repair allowance is 18% of the cell area.
+
+.. table:: Outline at K = 8 (measured areas)
+
+   =====================================  =====================
+   Quantity                               Value
+   =====================================  =====================
+   SRAM area, 11 macros                   1,540,599 um²
+   Cell area after synthesis              687,923 um²
+   Scan flop growth, 8,734 flops          126,776 um²
+   Tree and repair allowance (18%)        146,646 um²
+   Area to place                          2,501,943 um²
+   Core area at 56%                       4,467,756 um²
+   Core, 3:2                              2,586.72 x 1,727.46 um
+   Die, 30.24 um margin on each side      2,647.20 x 1,787.94 um
+   =====================================  =====================
+
+Global placement filled 54.1% of this core, with every channel under 60%. The figures are
+measured again on the routed block before the outline is frozen.
+
 5 Power grid and IR drop
 ========================
 
