@@ -50,16 +50,23 @@ module aralia_src
   // --------------------------------------------------------------------------
   // Shift groups
   // --------------------------------------------------------------------------
-  // Group clock of each unit, balanced by register count. Entries of
-  // STAGE_GROUP beyond K are not used.
-  localparam int FABRIC_GROUP     = 3;
-  localparam int INPUT_GROUP      = 0;
-  localparam int STAGE_GROUP [12] = '{0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 2, 2};
-  localparam int CLASSIFIER_GROUP = 2;
-  localparam int GRAPH_GROUP      = 2;
-  localparam int EVALUATOR_GROUP  = 3;
-  localparam int CSR_GROUP        = 3;
-  localparam int BIST_GROUP       = 3;
+  // Group clock of each clock-gated bank, balanced from the register count
+  // of the synthesized netlist at K = 8 (8,728 scan registers): group 0 holds
+  // the input, stages, classifier and BIST (2,065), groups 1 and 2 the merge
+  // tables, label pools and update queues of one class each (2,050 each),
+  // group 3 the rest of the graph builder, the evaluator and the register file
+  // (1,693), and the 15 FIFO entries of 58 registers fill the groups up to
+  // 2,157 to 2,239. Entries of STAGE_GROUP beyond K are not used.
+  localparam int FABRIC_GROUP          = 3;
+  localparam int INPUT_GROUP           = 0;
+  localparam int STAGE_GROUP [12]      = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 2, 2};
+  localparam int CLASSIFIER_GROUP      = 0;
+  localparam int GRAPH_GROUP           = 3;
+  localparam int GRAPH_CLASS_GROUP [2] = '{1, 2};
+  localparam int EVALUATOR_GROUP       = 3;
+  localparam int FIFO_ENTRY_GROUP [15] = '{1, 1, 2, 2, 3, 3, 3, 3, 3, 3, 3, 3, 0, 0, 0};
+  localparam int CSR_GROUP             = 3;
+  localparam int BIST_GROUP            = 0;
 
   // --------------------------------------------------------------------------
   // Memories
@@ -195,6 +202,7 @@ module aralia_src
 
   graph_builder u_graph (
     .clk               (group_clk[GRAPH_GROUP]),
+    .class_clk         ({group_clk[GRAPH_CLASS_GROUP[1]], group_clk[GRAPH_CLASS_GROUP[0]]}),
     .ram_clk           (ram_clk),
     .rst_n             (pix_reset_n),
     .ram_hold_off      (ram_hold_off),
@@ -220,8 +228,15 @@ module aralia_src
   logic    record_written;
   logic    record_dropped;
 
+  logic [14:0] fifo_entry_clk;
+
+  for (genvar entry = 0; entry < 15; entry++) begin : g_fifo_clock
+    assign fifo_entry_clk[entry] = group_clk[FIFO_ENTRY_GROUP[entry]];
+  end
+
   rule_evaluator u_evaluator (
     .clk            (group_clk[EVALUATOR_GROUP]),
+    .fifo_entry_clk (fifo_entry_clk),
     .rst_n          (pix_reset_n),
     .scan_enable    (scan_en),
     .shadow         (shadow),

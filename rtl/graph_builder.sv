@@ -6,6 +6,7 @@ module graph_builder
   import aralia_pkg::*;
 (
   input  logic           clk,
+  input  logic [1:0]     class_clk,       // shift-group clock of each class's tables
   input  logic           ram_clk,
   input  logic           rst_n,
   input  logic           ram_hold_off,
@@ -226,7 +227,7 @@ module graph_builder
 
   for (genvar c = 0; c < 2; c++) begin : g_table
     graph_merge_table u_merge_table (
-      .clk           (clk),
+      .clk           (class_clk[c]),
       .rst_n         (rst_n),
       .scan_enable   (scan_enable),
       .lookup_label  (lookup_label[c]),
@@ -549,7 +550,7 @@ module graph_builder
       .WIDTH ($bits(update_t)),
       .DEPTH (QUEUE_DEPTH)
     ) u_queue (
-      .clk         (clk),
+      .clk         (class_clk[c]),
       .rst_n       (rst_n),
       .push_count  (push_count[c]),
       .first_data  (queue_first[c]),
@@ -639,7 +640,7 @@ module graph_builder
 
   for (genvar c = 0; c < 2; c++) begin : g_pool
     graph_label_pool u_pool (
-      .clk                  (clk),
+      .clk                  (class_clk[c]),
       .rst_n                (rst_n),
       .line_phase           (line_phase),
       .line_end             (s6_line_end),

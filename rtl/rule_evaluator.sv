@@ -6,6 +6,7 @@ module rule_evaluator
   import aralia_pkg::*;
 (
   input  logic           clk,
+  input  logic [14:0]    fifo_entry_clk,   // shift-group clock of each FIFO entry
   input  logic           rst_n,
   input  logic           scan_enable,
 
@@ -136,7 +137,8 @@ module rule_evaluator
   violation_fifo #(
     .BITS (RECORD_BITS)
   ) u_fifo (
-    .clk         (clk),
+    .clk              (clk),
+    .entry_source_clk (fifo_entry_clk),
     .rst_n       (rst_n),
     .scan_enable (scan_enable),
     .push        (push),

@@ -6,6 +6,7 @@ module violation_fifo #(
   parameter int BITS = 58
 ) (
   input  logic            clk,
+  input  logic [14:0]     entry_source_clk,  // shift-group clock of each entry
   input  logic            rst_n,
   input  logic            scan_enable,
 
@@ -78,7 +79,7 @@ module violation_fifo #(
     logic [BITS-1:0] entry_q;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (entry_source_clk[i]),
       .enable      (entry_write & (write_pointer_q == 4'(i))),
       .test_enable (scan_enable),
       .gated_clk   (entry_clk)
