@@ -1,0 +1,160 @@
+# ----------------------------------------------------------------------------
+# scripts.mk : own checks of the final netlist and layout
+# ----------------------------------------------------------------------------
+
+include tools/sim.mk
+
+SCRIPTS_DIR     = build/scripts
+SCRIPTS_THREADS = 3
+
+FINAL_RESULTS ?= build/flow/results/ihp-sg13g2/aralia_src/base
+FINAL_DEF     ?= $(FINAL_RESULTS)/6_final.def
+FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+SCAN_CHAINS   ?= $(FINAL_RESULTS)/scan_chains.txt
+OUTLINE_MK    ?= build/flow/outline.mk
+
+SCRIPTS_LEFS      = $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+SCRIPTS_SLOW_LIBS = $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+SCRIPTS_FAST_LIBS = $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/verilog/$(macro).v) \
+             $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: check-scripts check-scripts-faults check-reset-x check-reset-x-faults check-chains check-chains-faults \
+        check-shift check-shift-faults check-shift-edges check-shift-edges-faults check-utilization \
+        check-utilization-faults
+
+check-scripts: check-reset-x check-chains check-shift check-shift-edges check-utilization
+
+check-scripts-faults: check-reset-x-faults check-chains-faults check-shift-faults check-shift-edges-faults \
+                      check-utilization-faults
+
+# ----------------------------------------------------------------------------
+# Unknown control outputs after reset
+# ----------------------------------------------------------------------------
+RESET_X_DIR = $(SCRIPTS_DIR)/reset_x
+
+# $(1) run name, $(2) design files
+define reset_x_files
+	mkdir -p $(RESET_X_DIR)
+	printf '%s\n' $(2) $(KIT_MODELS) scripts/reset_x_tb.sv > $(RESET_X_DIR)/$(1).f
+endef
+
+# $(1) run name
+define reset_x_run
+	$(call SIM_RUN,$(RESET_X_DIR)/$(1).f,reset_x_tb) > $(RESET_X_DIR)/$(1).log 2>&1; status=$$?; \
+	grep "^reset_x:" $(RESET_X_DIR)/$(1).log | sed "s/^/$(1) /"; \
+	test $$status -eq 0 && grep -q "^reset_x: pass" $(RESET_X_DIR)/$(1).log
+endef
+
+check-reset-x:
+	$(call reset_x_files,rtl,$(RTL_FILES))
+	$(call reset_x_files,netlist,$(FINAL_NETLIST))
+	status=0; \
+	( $(call reset_x_run,rtl) ) || status=1; \
+	( $(call reset_x_run,netlist) ) || status=1; \
+	exit $$status
+
+# The copy of the clock control without hresetn must fail.
+RESET_X_FAULT = $(RESET_X_DIR)/fault/clock_control.sv
+
+check-reset-x-faults:
+	mkdir -p $(dir $(RESET_X_FAULT))
+	sed -f tests/scripts/no_fabric_reset.sed rtl/clock_control.sv > $(RESET_X_FAULT)
+	! cmp -s rtl/clock_control.sv $(RESET_X_FAULT)
+	$(call reset_x_files,fault,$(patsubst rtl/clock_control.sv,$(RESET_X_FAULT),$(RTL_FILES)))
+	! ( $(call reset_x_run,fault) )
+	grep -q "^reset_x: FAIL" $(RESET_X_DIR)/fault.log
+
+# ----------------------------------------------------------------------------
+# Chain balance, groups and order
+# ----------------------------------------------------------------------------
+check-chains:
+	python3 scripts/check_chains.py --chains $(SCAN_CHAINS) --netlist $(FINAL_NETLIST) --lef $(SCRIPTS_LEFS)
+
+check-chains-faults:
+	python3 tests/scripts/chain_cases.py --work $(SCRIPTS_DIR)/chain_cases --lef $(SCRIPTS_LEFS)
+
+# ----------------------------------------------------------------------------
+# Shift simulation through every chain
+# ----------------------------------------------------------------------------
+SHIFT_DIR = $(SCRIPTS_DIR)/shift
+
+# $(1) run name, $(2) netlist
+define shift_files
+	mkdir -p $(SHIFT_DIR)
+	printf '%s\n' $(2) $(KIT_MODELS) scripts/shift_tb.sv > $(SHIFT_DIR)/$(1).f
+endef
+
+# $(1) run name
+define shift_run
+	lengths=$$(awk '/^chain /{printf "+length%s=%s ", $$2, $$7}' $(SCAN_CHAINS)); \
+	$(call SIM_RUN,$(SHIFT_DIR)/$(1).f,shift_tb,$$lengths) > $(SHIFT_DIR)/$(1).log 2>&1; status=$$?; \
+	grep "^shift:" $(SHIFT_DIR)/$(1).log; \
+	test $$status -eq 0 && grep -q "^shift: pass" $(SHIFT_DIR)/$(1).log
+endef
+
+check-shift:
+	$(call shift_files,final,$(FINAL_NETLIST))
+	$(call shift_run,final)
+
+# The netlist with two scan inputs swapped must fail.
+SHIFT_FAULT = $(SHIFT_DIR)/fault/netlist.v
+
+check-shift-faults:
+	mkdir -p $(dir $(SHIFT_FAULT))
+	sed -f tests/scripts/swap_scan_inputs.sed $(FINAL_NETLIST) > $(SHIFT_FAULT)
+	! cmp -s $(FINAL_NETLIST) $(SHIFT_FAULT)
+	$(call shift_files,fault,$(SHIFT_FAULT))
+	! ( $(call shift_run,fault) )
+	grep -q "^shift: FAIL" $(SHIFT_DIR)/fault.log
+
+# ----------------------------------------------------------------------------
+# Spacing of the shift groups' edges
+# ----------------------------------------------------------------------------
+EDGES_DIR     = $(SCRIPTS_DIR)/shift_edges
+EDGES_TIMER   = openroad -exit -no_init -threads $(SCRIPTS_THREADS)
+EDGES_RC_SLOW = 1.11
+EDGES_RC_FAST = 0.89
+
+# $(1) run name, $(2) corner, $(3) libraries, $(4) layout or netlist setting, $(5) wire RC factor
+define edges_run
+	EDGES_CORNER=$(2) EDGES_LIBS="$(3)" $(4) EDGES_RC_FACTOR=$(5) EDGES_SPEF=$(EDGES_DIR)/$(1)_$(2).spef \
+	EDGES_LEFS="$(SCRIPTS_LEFS)" EDGES_SDC=constraints/shift.sdc PLATFORM_DIR=$(KIT_CELLS) \
+	$(EDGES_TIMER) scripts/shift_edges.tcl > $(EDGES_DIR)/$(1)_$(2).log 2>&1 \
+	&& grep -q "^check_shift_edges: $(2) pass" $(EDGES_DIR)/$(1)_$(2).log; status=$$?; \
+	grep "^check_shift_edges:" $(EDGES_DIR)/$(1)_$(2).log; exit $$status
+endef
+
+# Both corners run, so that a failure at one still shows the other.
+check-shift-edges:
+	mkdir -p $(EDGES_DIR)
+	status=0; \
+	( $(call edges_run,final,slow,$(SCRIPTS_SLOW_LIBS),EDGES_DEF=$(FINAL_DEF),$(EDGES_RC_SLOW)) ) || status=1; \
+	( $(call edges_run,final,fast,$(SCRIPTS_FAST_LIBS),EDGES_DEF=$(FINAL_DEF),$(EDGES_RC_FAST)) ) || status=1; \
+	exit $$status
+
+# A register netlist with group 1's clock delayed by twelve delay cells must
+# fail at both corners, and the same netlist without them must pass.
+check-shift-edges-faults:
+	mkdir -p $(EDGES_DIR)
+	$(call edges_run,good,slow,$(SCRIPTS_SLOW_LIBS),EDGES_NETLIST=tests/scripts/shift_edges_good.v,1.0)
+	$(call edges_run,good,fast,$(SCRIPTS_FAST_LIBS),EDGES_NETLIST=tests/scripts/shift_edges_good.v,1.0)
+	! ( $(call edges_run,late_group,slow,$(SCRIPTS_SLOW_LIBS),EDGES_NETLIST=tests/scripts/shift_edges_late_group.v,1.0) )
+	! ( $(call edges_run,late_group,fast,$(SCRIPTS_FAST_LIBS),EDGES_NETLIST=tests/scripts/shift_edges_late_group.v,1.0) )
+	grep -q "^check_shift_edges: FAIL slow groups" $(EDGES_DIR)/late_group_slow.log
+	grep -q "^check_shift_edges: FAIL fast groups" $(EDGES_DIR)/late_group_fast.log
+
+# ----------------------------------------------------------------------------
+# Utilization of the final layout
+# ----------------------------------------------------------------------------
+check-utilization:
+	python3 scripts/check_utilization.py --def $(FINAL_DEF) --outline $(OUTLINE_MK) --lef $(SCRIPTS_LEFS)
+
+check-utilization-faults:
+	python3 scripts/check_utilization.py --def tests/scripts/utilization_good.def \
+	    --outline tests/scripts/utilization_outline.mk --lef $(SCRIPTS_LEFS)
+	! python3 scripts/check_utilization.py --def tests/scripts/utilization_low.def \
+	    --outline tests/scripts/utilization_outline.mk --lef $(SCRIPTS_LEFS)
