@@ -89,6 +89,7 @@
       "+test=bist",
       "+test=shift",
       "+test=swaths",
+      "+test=shapes",
       "+test=resets +verilator+rand+reset+2"
     ]
   },

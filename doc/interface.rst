@@ -374,8 +374,8 @@ After ``hresetn`` the pixel-domain registers read their reset values until the f
 arrives, within 16 fabric clock cycles. While the pixel domain is in reset, ``STATUS`` bit 1 is
 high, bits 2 and 3 read 0, and ``RECORDS``, ``BRANCHES`` and
 ``SWATH`` read zero and ``BIST_STATUS`` reads 0x10 (not run). ``IRQ_STATUS`` bits are set when a
-snapshot shows the drop count or the label overflow count increased, when BIST ends, and when a
-commit is acknowledged. ``irq`` is high while any ``IRQ_STATUS`` bit and its ``CONTROL`` enable are
+snapshot shows the drop count or the label overflow count increased, when BIST ends, and when a configuration transfer is acknowledged, whether it was started by ``COMMIT`` or
+by the fresh copy after a pixel reset. ``irq`` is high while any ``IRQ_STATUS`` bit and its ``CONTROL`` enable are
 both set.
 
 9 Memory BIST

@@ -404,6 +404,7 @@ module aralia_src_tb;
   longint line_end_cycle        [int];
   bit     tlast_invert          [int];
   bit     latency_check         = 1'b0;
+  bit     first_epoch           = 1'b0;
 
   // ==========================================================================
   // Probe configurations
@@ -493,6 +494,7 @@ module aralia_src_tb;
     swath_checked[swath] = 1'b1;
     swath_config[swath]  = candidate(swath, 0);
     if (stall_cycles[swath] != 0) fail($sformatf("probe swath %0d stalled %0d cycles after its first beat", swath, stall_cycles[swath]));
+    if (swath > 0 && first_beat_wait[swath] != 0) fail($sformatf("probe swath %0d: first beat after a short gap waited %0d cycles", swath, first_beat_wait[swath]));
     if (swath_config[swath] < 0) begin
       fail($sformatf("probe swath %0d: configuration of the swath before is unknown", swath));
       swath_config[swath] = ZERO_CONFIG;
@@ -794,10 +796,20 @@ module aralia_src_tb;
     transfer_count++;
   endfunction
 
+  // Rising edges of hclk since hresetn rose
+  int fabric_edges = 0;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (hresetn !== 1'b1) fabric_edges <= 0;
+    else if (fabric_edges < 1000) fabric_edges <= fabric_edges + 1;
+  end
+
   // Runs the listed transfers back to back, address and data phases
   // overlapped. Signals change on the falling edge of hclk. With start_now
   // the caller stands on a falling edge and the first address phase is
-  // driven there.
+  // driven there. Otherwise the first address phase falls in the third hclk
+  // cycle after hresetn rises or later, since the slave takes no transfer
+  // before.
   task automatic ahb_run(input bit start_now = 1'b0);
     int address_phase;
     int data_phase;
@@ -806,7 +818,10 @@ module aralia_src_tb;
     int guard;
     bit ready;
 
-    if (!start_now) @(negedge hclk);
+    if (!start_now) begin
+      @(negedge hclk);
+      while (fabric_edges < 2) @(negedge hclk);
+    end
     address_phase = -1;
     data_phase    = -1;
     next          = 0;
@@ -959,6 +974,7 @@ module aralia_src_tb;
   // cut short must still belong to their expected sets.
   task automatic pixel_side_reset();
     stream_epoch++;
+    first_epoch = 1'b0;
     s_axis_tvalid = 1'b0;
     if (probe_scoreboard) begin
       for (int s = 0; s < dut_swath_count && s < MAX_PROBES; s++) begin
@@ -1237,10 +1253,242 @@ module aralia_src_tb;
   endtask
 
   // ==========================================================================
+  // Stroke shapes run
+  // ==========================================================================
+  // One-pixel strokes of one class on a plain field of the other are left
+  // as they are by every stage, so their records follow from the rules of
+  // the classifier alone. The first swath draws the strokes in copper on
+  // bare board, the second is its inverse, with the strokes in space. The
+  // meanders close dozens of merges in one line, in both classes.
+  localparam int SHAPE_LINES   = 20;
+  localparam int SHAPE_COLUMNS = 1024;
+  localparam int MEANDER_ARMS  = 90;
+
+  bit shape_stroke [SHAPE_LINES][SHAPE_COLUMNS];
+  bit shape_mask   [SHAPE_LINES][SHAPE_COLUMNS];
+
+  function automatic void shape_hline(input int line, input int first, input int last);
+    for (int c = first; c <= last; c++) shape_stroke[line][c] = 1'b1;
+  endfunction
+
+  function automatic void shape_vline(input int column, input int first, input int last);
+    for (int l = first; l <= last; l++) shape_stroke[l][column] = 1'b1;
+  endfunction
+
+  function automatic int arm_column(input int arm);
+    return 16 + 4 * arm;
+  endfunction
+
+  function automatic void draw_shapes();
+    foreach (shape_stroke[l, c]) begin
+      shape_stroke[l][c] = 1'b0;
+      shape_mask[l][c]   = 1'b0;
+    end
+
+    // Meander closing at line 9, its outer arms run on to line 13
+    for (int a = 0; a < MEANDER_ARMS; a++) shape_vline(arm_column(a), 2, 9);
+    shape_vline(arm_column(0), 2, 13);
+    shape_vline(arm_column(MEANDER_ARMS - 1), 2, 13);
+    for (int a = 0; a + 1 < MEANDER_ARMS; a += 2) shape_hline(2, arm_column(a), arm_column(a + 1));
+    for (int a = 1; a + 1 < MEANDER_ARMS; a += 2) shape_hline(9, arm_column(a), arm_column(a + 1));
+
+    // Second meander on the freed labels, opening upwards
+    for (int a = 0; a < MEANDER_ARMS; a++) shape_vline(arm_column(a), 15, 18);
+    for (int a = 1; a + 1 < MEANDER_ARMS; a += 2) shape_hline(15, arm_column(a), arm_column(a + 1));
+    for (int a = 0; a + 1 < MEANDER_ARMS; a += 2) shape_hline(18, arm_column(a), arm_column(a + 1));
+
+    // Nested U shapes
+    for (int k = 1; k <= 6; k++) begin
+      shape_vline(700 - 3 * k, 3, 5 + 2 * k);
+      shape_vline(700 + 3 * k, 3, 5 + 2 * k);
+      shape_hline(5 + 2 * k, 700 - 3 * k, 700 + 3 * k);
+    end
+
+    // A T whose stem is a spur, masked at its end
+    shape_hline(5, 800, 830);
+    shape_vline(815, 6, 12);
+    shape_mask[12][815] = 1'b1;
+    shape_vline(845, 3, 8);
+    shape_hline(8, 835, 855);
+
+    // Breaks, an isolated pixel and strokes on each edge
+    shape_hline(3, 900, 904);
+    shape_stroke[10][950] = 1'b1;
+    shape_vline(0, 4, 10);
+    shape_vline(SHAPE_COLUMNS - 1, 2, 6);
+    shape_hline(0, 500, 510);
+    shape_hline(SHAPE_LINES - 1, 520, 530);
+  endfunction
+
+  function automatic bit shape_set(input int line, input int column);
+    if (line < 0 || line >= SHAPE_LINES || column < 0 || column >= SHAPE_COLUMNS) return 1'b0;
+    return shape_stroke[line][column];
+  endfunction
+
+  // Expected records of the strokes, of class stroke_class, under limits
+  task automatic expect_shapes(input int swath, input bit stroke_class, input limits_t limits);
+    int  line_step   [8] = '{-1, -1, 0, 1, 1, 1, 0, -1};
+    int  column_step [8] = '{0, 1, 1, 1, 0, -1, -1, -1};
+    int  set_count   [SHAPE_LINES][SHAPE_COLUMNS];
+    bit  labelled    [SHAPE_LINES][SHAPE_COLUMNS];
+    bit  visited     [SHAPE_LINES][SHAPE_COLUMNS];
+    int  pending     [$];
+    int  width_limit;
+    int  spur_limit;
+    int  break_limit;
+
+    width_limit = int'(limits[stroke_class ? 0 : 3]);
+    spur_limit  = int'(limits[stroke_class ? 1 : 4]);
+    break_limit = int'(limits[stroke_class ? 2 : 5]);
+
+    // Neighbour counts, stability and junctions
+    foreach (shape_stroke[l, c]) begin
+      int transitions;
+      labelled[l][c]  = 1'b0;
+      visited[l][c]   = 1'b0;
+      set_count[l][c] = 0;
+      if (!shape_stroke[l][c]) continue;
+      transitions = 0;
+      for (int n = 0; n < 8; n++) begin
+        bit here;
+        bit next;
+        here = shape_set(l + line_step[n], c + column_step[n]);
+        next = shape_set(l + line_step[(n + 1) % 8], c + column_step[(n + 1) % 8]);
+        set_count[l][c] += here;
+        if (!here && next) transitions++;
+      end
+      if (set_count[l][c] >= 2 && set_count[l][c] <= 6 && transitions == 1) begin
+        abandon($sformatf("shape pixel at line %0d column %0d could be thinned", l, c));
+      end
+      if (l + 1 < SHAPE_LINES && c + 1 < SHAPE_COLUMNS
+          && shape_stroke[l][c + 1] && shape_stroke[l + 1][c] && shape_stroke[l + 1][c + 1]) begin
+        abandon($sformatf("shape pixel at line %0d column %0d is in a 2x2 block", l, c));
+      end
+      labelled[l][c] = !(transitions >= 3 || set_count[l][c] >= 4);
+    end
+
+    // Branches
+    foreach (shape_stroke[l, c]) begin
+      int          length;
+      int          endpoints;
+      bit          mask;
+      bit          on_edge;
+      int          last;
+      logic [63:0] record;
+      logic [2:0]  rules;
+
+      if (!labelled[l][c] || visited[l][c]) continue;
+      length    = 0;
+      endpoints = 0;
+      mask      = 1'b0;
+      on_edge   = 1'b0;
+      last      = 0;
+      visited[l][c] = 1'b1;
+      pending.push_back(l * SHAPE_COLUMNS + c);
+      while (pending.size() > 0) begin
+        int pixel;
+        int pl;
+        int pc;
+        pixel = pending.pop_front();
+        pl    = pixel / SHAPE_COLUMNS;
+        pc    = pixel % SHAPE_COLUMNS;
+        length++;
+        if (set_count[pl][pc] == 1) endpoints += 1;
+        if (set_count[pl][pc] == 0) endpoints += 2;
+        mask |= shape_mask[pl][pc];
+        on_edge |= (pl == 0 || pl == SHAPE_LINES - 1 || pc == 0 || pc == SHAPE_COLUMNS - 1);
+        if (pixel > last) last = pixel;
+        for (int n = 0; n < 8; n++) begin
+          int nl;
+          int nc;
+          nl = pl + line_step[n];
+          nc = pc + column_step[n];
+          if (nl < 0 || nl >= SHAPE_LINES || nc < 0 || nc >= SHAPE_COLUMNS) continue;
+          if (labelled[nl][nc] && !visited[nl][nc]) begin
+            visited[nl][nc] = 1'b1;
+            pending.push_back(nl * SHAPE_COLUMNS + nc);
+          end
+        end
+      end
+
+      rules    = '0;
+      rules[0] = (width_limit > 1);
+      rules[1] = (spur_limit != 0 && !mask && !on_edge && endpoints == 1 && length < spur_limit);
+      rules[2] = (break_limit != 0 && !mask && !on_edge && endpoints >= 2 && length < break_limit);
+      if (rules == 0) continue;
+      record        = '0;
+      record[9:0]   = 10'(last % SHAPE_COLUMNS);
+      record[25:10] = 16'(last / SHAPE_COLUMNS);
+      record[33:26] = 8'(swath);
+      record[45:34] = 12'((length > 4095) ? 4095 : length);
+      record[49:46] = 4'd1;
+      record[51:50] = 2'((endpoints > 3) ? 3 : endpoints);
+      record[52]    = stroke_class;
+      record[53]    = mask;
+      record[54]    = on_edge;
+      record[58:56] = rules;
+      expected_words[case_records] = record;
+      case_records++;
+    end
+  endtask
+
+  // The strokes in copper, then in space, as a case of two swaths
+  task automatic load_shapes();
+    limits_t     limits;
+    int          beat;
+    logic [63:0] checksum;
+
+    draw_shapes();
+    case_swaths  = 2;
+    case_records = 0;
+    beat         = 0;
+    for (int s = 0; s < case_swaths; s++) begin
+      swath_lines[s]      = SHAPE_LINES;
+      swath_first_beat[s] = beat;
+      limits              = '0;
+      limits[s * 3]       = 12'd2;
+      limits[s * 3 + 1]   = 12'd12;
+      limits[s * 3 + 2]   = 12'd20;
+      for (int f = 0; f < 6; f++) limit_words[s * 6 + f] = limits[f];
+      expect_shapes(s, (s == 0), limits);
+      for (int l = 0; l < SHAPE_LINES; l++) begin
+        for (int b = 0; b < LINE_BEATS; b++) begin
+          logic [11:0] word;
+          word    = '0;
+          word[0] = shape_stroke[l][2 * b] ^ (s != 0);
+          word[1] = shape_mask[l][2 * b];
+          word[2] = shape_stroke[l][2 * b + 1] ^ (s != 0);
+          word[3] = shape_mask[l][2 * b + 1];
+          word[8] = (b == LINE_BEATS - 1);
+          word[9] = (l == 0 && b == 0);
+          word[10] = (l == SHAPE_LINES - 1 && b == LINE_BEATS - 1);
+          beats[beat] = word;
+          beat++;
+        end
+      end
+    end
+    swath_first_beat[case_swaths] = beat;
+    case_beats = beat;
+    checksum   = '0;
+    for (int r = 0; r < case_records; r++) checksum += expected_words[r];
+    $display("shapes: %0d swaths, %0d beats, %0d records, sum %016h", case_swaths, case_beats, case_records, checksum);
+  endtask
+
+  task automatic run_shapes();
+    power_on();
+    load_shapes();
+    commit_limits(case_limits(0));
+    latency_check = 1'b1;
+    stream_case(0, 0);
+    wait_closure();
+    check_records("shapes", 1'b0);
+    check_counters("shapes", case_records, 0, -1, 1'b0);
+  endtask
+
+  // ==========================================================================
   // Register run
   // ==========================================================================
-  task automatic check_reset_values(input string what, input logic [31:0] status_mask, input logic [31:0] irq_mask,
-                                    input bit start_now);
+  task automatic check_reset_values(input string what, input logic [31:0] status_mask, input logic [31:0] irq_mask);
     transfer_count = 0;
     transfer_add(1'b0, REG_ID, '0);
     transfer_add(1'b0, REG_CONTROL, '0);
@@ -1253,7 +1501,7 @@ module aralia_src_tb;
     transfer_add(1'b0, REG_SWATH, '0);
     transfer_add(1'b0, REG_BIST_CONTROL, '0);
     transfer_add(1'b0, REG_BIST_STATUS, '0);
-    ahb_run(start_now);
+    ahb_run();
     for (int i = 0; i < transfer_count; i++) begin
       logic [31:0] expected;
       logic [31:0] mask;
@@ -1271,9 +1519,10 @@ module aralia_src_tb;
     logic [31:0] value;
     int          busy_cycles;
 
-    // Reset values, read from the first cycle after both resets
+    // Accesses from the first cycle after both resets, then reset values
     power_on_reset();
-    check_reset_values("reset value", 32'hC, 32'hFFFF_FFFF, 1'b1);
+    first_cycle_access("at power-on");
+    check_reset_values("reset value", 32'hC, 32'h7);
     wait_ready_after_reset();
     wait_snapshot();
     ahb_expect(REG_STATUS, 32'hF, 32'h0, "STATUS when settled");
@@ -1305,7 +1554,7 @@ module aralia_src_tb;
     ahb_write(REG_COMMIT, 32'hFFFF_FFFE);
     ahb_write(REG_BIST_CONTROL, 32'hFFFF_FFFE);
     wait_snapshot();
-    check_reset_values("read-only after writes", 32'hF, 32'hFFFF_FFFF, 1'b0);
+    check_reset_values("read-only after writes", 32'hF, 32'hFFFF_FFFF);
 
     // Unmapped addresses
     unmapped = '{12'h01C, 12'h02C, 12'h034, 12'h03C, 12'h04C, 12'h058, 12'h05C, 12'h100, 12'h404, 12'h810, 12'hC30, 12'hFFC};
@@ -1314,7 +1563,7 @@ module aralia_src_tb;
       ahb_expect(unmapped[i], 32'hFFFF_FFFF, 32'h0, "unmapped address");
     end
     wait_snapshot();
-    check_reset_values("after unmapped writes", 32'hF, 32'hFFFF_FFFF, 1'b0);
+    check_reset_values("after unmapped writes", 32'hF, 32'hFFFF_FFFF);
 
     // Sizes other than a word
     for (int size = 0; size < 8; size++) begin
@@ -1508,6 +1757,28 @@ module aralia_src_tb;
   task automatic run_shift();
     test_clock_on = 1'b1;
     power_on();
+
+    // Both resets in capture mode, where they bypass the synchronizers
+    ahb_write(REG_CONTROL, 32'h8);
+    ahb_write(REG_COMMIT, 32'h1);
+    wait_commit_done("commit before capture");
+    repeat (4) @(negedge hclk);
+    if (irq !== 1'b1) fail("irq low with configuration loaded set and enabled");
+    @(negedge test_clk);
+    test_mode = 1'b1;
+    repeat (4) @(negedge test_clk);
+    reset_assert(1'b1, 1'b1);
+    #(1.0);
+    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) fail("pix_rst_n in capture mode leaves s_axis_tready or m_axis_tvalid high");
+    if (irq !== 1'b0) fail("hresetn in capture mode leaves irq high");
+    reset_release();
+    repeat (4) @(negedge test_clk);
+    test_mode = 1'b0;
+    reset_assert(1'b1, 1'b1);
+    reset_release_on_hclk();
+    wait_ready_after_reset();
+
+    // Scan shift with random fill
     @(negedge test_clk);
     test_mode = 1'b1;
     repeat (4) @(negedge test_clk);
@@ -1535,15 +1806,15 @@ module aralia_src_tb;
     outputs_armed = 1'b1;
     wait_ready_after_reset();
     wait_snapshot();
-    check_reset_values("after scan shift", 32'hF, 32'h7, 1'b0);
+    check_reset_values("after scan shift", 32'hF, 32'h7);
   endtask
 
   // ==========================================================================
   // Probe streaming
   // ==========================================================================
-  task automatic stream_probes(input int count);
+  task automatic stream_probes(input int count, input int gap);
     plan_clear();
-    for (int i = 0; i < count; i++) plan_add(probe_swath, 0);
+    for (int i = 0; i < count; i++) plan_add(probe_swath, (i == 0) ? 0 : gap);
     stream(0);
   endtask
 
@@ -1575,33 +1846,35 @@ module aralia_src_tb;
     plan_add(1, FLUSH_IDLE);
     plan_add(2, long_gap);
 
-    // COMMIT while a commit is busy. During swath 2 a configuration with one
-    // limit cleared is committed, then the limit is restored and committed
-    // again, and the next swath must use the restored limit.
+    // COMMIT while a commit is busy. During swath 1 the limits of swath 2
+    // are committed with one limit cleared, then the limit is restored and
+    // committed again, and swath 2 must use the restored limit.
     field   = -1;
-    records = probe_outcome[1];
+    records = probe_outcome[2];
     for (int f = 0; f < 6; f++) begin
-      if (field < 0 && probe_limits[1][f] != 0) begin
+      if (field < 0 && probe_limits[2][f] != 0) begin
         foreach (records[i]) begin
           if (records[i][52] == (f < 3) && records[i][56 + f % 3]) field = f;
         end
       end
     end
     if (field < 0) begin
-      fail("no limit of configuration 1 shows in the probe records");
+      fail("no limit of configuration 2 shows in the probe records");
       field = 0;
     end
-    staged        = probe_limits[1];
+    staged        = probe_limits[2];
     staged[field] = '0;
     fork
-      stream_case_plan(0);
+      stream(0);
       begin
-        wait (dut_swath_count >= 3);
+        wait (dut_swath_count >= 1);
+        commit_limits(probe_limits[1]);
+        wait (dut_swath_count >= 2);
         wait_pix(LINE_BEATS);
         write_limits(staged);
         transfer_count = 0;
         transfer_add(1'b1, REG_COMMIT, 32'h1);
-        transfer_add(1'b1, limit_address(field), {20'h0, probe_limits[1][field]});
+        transfer_add(1'b1, limit_address(field), {20'h0, probe_limits[2][field]});
         transfer_add(1'b1, REG_COMMIT, 32'h1);
         transfer_add(1'b0, REG_STATUS, '0);
         ahb_run();
@@ -1619,38 +1892,20 @@ module aralia_src_tb;
       if (stall_cycles[s] != 0) fail($sformatf("swath %0d stalled %0d cycles after its first beat", s, stall_cycles[s]));
     end
 
-    // A probe swath after a gap of 8 shows the configuration of the two commits
-    probe_scoreboard     = 1'b1;
-    next_candidate_first = 1;
-    plan_clear();
-    plan_add(probe_swath, 8);
-    stream(0);
-    if (first_beat_wait[3] != 0) fail($sformatf("first beat after a gap of 8 waited %0d cycles", first_beat_wait[3]));
     wait_closure();
-    begin
-      logic [63:0] early [$];
-      logic [63:0] late  [$];
-      foreach (received_q[i]) begin
-        if (received_q[i][33:26] < 3) early.push_back(received_q[i]);
-        else late.push_back(received_q[i]);
-      end
-      received_q = early;
-      check_records("three swaths with their own limits", 1'b0);
-      received_q = late;
-    end
-    for (int s = 0; s < 3; s++) swath_checked[s] = 1'b1;
-    check_probes_before(4);
-    check_counters("swaths and gaps", received_total - received_at_pix_reset, 0, (probe_branches < 0) ? -1 : 4 * probe_branches, 1'b0);
+    check_records("three swaths with their own limits", 1'b0);
+    check_counters("swaths and gaps", received_total - received_at_pix_reset, 0, (probe_branches < 0) ? -1 : 3 * probe_branches, 1'b0);
 
     // Limits written and committed while the fresh copy after both resets
     // runs. That copy carries the reset values, and the commit must win.
     reset_assert(1'b1, 1'b1);
+    probe_scoreboard = 1'b1;
     reset_release_on_hclk();
     write_limits(probe_limits[2]);
     ahb_write(REG_COMMIT, 32'h1);
     wait_commit_done("commit behind both resets");
     next_candidate_first = 2;
-    stream_probes(1);
+    stream_probes(1, 0);
     wait_closure();
     check_probes_before(1);
   endtask
@@ -1662,22 +1917,31 @@ module aralia_src_tb;
   localparam int RESET_FABRIC = 2;
   localparam int RESET_BOTH   = 3;
 
+  localparam int SHORT_GAP          = 8;
+  localparam int FABRIC_STEPS_SWATH = 4;
+
   int  sweep_type  [$];
   real sweep_delay [$];
   int  sweep_count = 0;
 
   // A step needs the records of the swath before complete and time left in
-  // this swath. A pix_rst_n step also needs this swath's limits known.
+  // this swath. A pix_rst_n step also needs this swath's limits known. It
+  // cuts the first swath after a pix_rst_n only at power-on, because that
+  // swath must be checked whole.
   task automatic wait_step_point(input bit need_certain);
     forever begin
       @(negedge pix_clk);
-      if (current_dut_swath >= 1 && current_dut_swath < MAX_PROBES
+      if (current_dut_swath >= 0 && current_dut_swath < MAX_PROBES
           && current_dut_swath > last_step_swath
-          && swath_end_cycle[current_dut_swath - 1] >= 0
-          && pix_cycle >= swath_end_cycle[current_dut_swath - 1] + record_latency + 16
-          && lines_in_swath <= current_swath_lines - 3
-          && (!need_certain || !swath_fabric_step[current_dut_swath - 1])) begin
-        break;
+          && lines_in_swath >= 2
+          && lines_in_swath <= current_swath_lines - 3) begin
+        if (current_dut_swath == 0) begin
+          if (!need_certain || (first_epoch && lines_in_swath >= current_swath_lines / 2)) break;
+        end else if (swath_end_cycle[current_dut_swath - 1] >= 0
+                     && pix_cycle >= swath_end_cycle[current_dut_swath - 1] + record_latency + 16
+                     && (!need_certain || !swath_fabric_step[current_dut_swath - 1])) begin
+          break;
+        end
       end
     end
   endtask
@@ -1689,27 +1953,59 @@ module aralia_src_tb;
     return 0;
   endfunction
 
-  task automatic wait_swath_records(input int swath);
-    wait (current_dut_swath > swath);
-    @(negedge pix_clk);
-    while (pix_cycle < swath_end_cycle[swath] + record_latency + 16) @(negedge pix_clk);
-  endtask
+  // Accesses from the first cycle after hresetn rises. Those in the first
+  // two cycles are not taken, those from the third are served. The opening
+  // pair rotates between a read and a write first, and a byte write.
+  int first_cycle_turn = 0;
 
-  // Accesses from the first cycle after hresetn
   task automatic first_cycle_access(input string what);
+    bit          checked  [MAX_TRANSFERS];
+    logic [31:0] expected [MAX_TRANSFERS];
+    logic [31:0] mask     [MAX_TRANSFERS];
+
     transfer_count = 0;
+    case (first_cycle_turn % 3)
+      0: begin
+        transfer_add(1'b0, REG_ID, '0);
+        transfer_add(1'b1, REG_CONTROL, 32'h5);
+      end
+      1: begin
+        transfer_add(1'b1, REG_CONTROL, 32'h5);
+        transfer_add(1'b0, REG_ID, '0);
+      end
+      default: begin
+        transfer_add(1'b1, REG_COND_SPUR, 32'h123);
+        transfer_add(1'b1, REG_CONTROL, 32'h5, 3'd0);
+      end
+    endcase
+    first_cycle_turn++;
     transfer_add(1'b0, REG_ID, '0);
-    transfer_add(1'b1, REG_CONTROL, 32'h5);
+    transfer_add(1'b0, REG_CONTROL, '0);
+    transfer_add(1'b1, REG_CONTROL, 32'hA);
     transfer_add(1'b0, REG_CONTROL, '0);
     transfer_add(1'b0, REG_COND_WIDTH, '0);
+    transfer_add(1'b0, REG_COND_SPUR, '0);
     transfer_add(1'b0, REG_IRQ_STATUS, '0);
     transfer_add(1'b1, REG_CONTROL, 32'h0);
+    for (int i = 0; i < transfer_count; i++) begin
+      checked[i]  = !transfer_write[i];
+      expected[i] = 32'h0;
+      mask[i]     = 32'hFFFF_FFFF;
+    end
+    expected[2] = id_value;
+    expected[5] = 32'hA;
     ahb_run(1'b1);
-    for (int i = 0; i < 6; i++) check_okay(i, what);
-    if (transfer_rdata[0] !== id_value) fail($sformatf("%s: ID reads %08h in the first cycle", what, transfer_rdata[0]));
-    if (transfer_rdata[2] !== 32'h5) fail($sformatf("%s: CONTROL reads %08h after its write", what, transfer_rdata[2]));
-    if (transfer_rdata[3] !== 32'h0) fail($sformatf("%s: COND_WIDTH not cleared", what));
-    if (transfer_rdata[4] !== 32'h0) fail($sformatf("%s: IRQ_STATUS not cleared", what));
+
+    // The configuration-loaded bit may already be set by the fresh copy or
+    // by the acknowledge of a commit that the reset met
+    mask[8] = 32'hFFFF_FFF7;
+    for (int i = 0; i < transfer_count; i++) begin
+      check_okay(i, $sformatf("%s, cycle %0d", what, i + 1));
+      if (checked[i] && (transfer_rdata[i] & mask[i]) !== expected[i]) begin
+        fail($sformatf("%s: %03h read in cycle %0d after the release gives %08h, %08h expected",
+                       what, transfer_address[i], i + 1, transfer_rdata[i], expected[i]));
+      end
+    end
   endtask
 
   // A commit of the target configuration, and hresetn after the delay.
@@ -1739,14 +2035,16 @@ module aralia_src_tb;
     wait_commit_done("after hresetn");
   endtask
 
-  // One or two hresetn steps, or one pix_rst_n step, inside a probe swath
-  // while the commit of another configuration is in flight. Two hresetn
-  // steps leave the next swath three allowed configurations.
-  task automatic sweep_step(input int kind, input real delay, input real second_delay);
+  // Up to four hresetn steps, or one pix_rst_n step, inside a probe swath
+  // while the commit of another configuration is in flight. The hresetn
+  // steps commit two configurations in turn, so the next swath has three
+  // allowed ones: the one shown and the two committed.
+  task automatic sweep_step(input int kind, input real delays [$]);
     int    swath;
     int    shown;
     int    first_target;
     int    second_target;
+    int    target;
     string reset_name;
 
     wait_step_point(kind != RESET_FABRIC);
@@ -1756,24 +2054,24 @@ module aralia_src_tb;
     last_step_swath = swath;
     if (kind == RESET_FABRIC) begin
       swath_fabric_step[swath] = 1'b1;
-      first_target = pick_target(shown, candidate(swath, 1), swath);
-      commit_then_fabric_reset(swath, shown, first_target, delay);
+      first_target  = pick_target(shown, candidate(swath, 1), swath);
+      second_target = pick_target(first_target, shown, swath + 1);
       next_candidate_first  = -2;
       next_candidate_second = first_target;
-      if (second_delay >= 0.0) begin
-        second_target = pick_target(first_target, shown, swath + 1);
-        commit_then_fabric_reset(swath, first_target, second_target, second_delay);
-        next_candidate_third = second_target;
+      foreach (delays[i]) begin
+        target = (i % 2 == 0) ? first_target : second_target;
+        commit_then_fabric_reset(swath, shown, target, delays[i]);
+        if (i > 0) next_candidate_third = second_target;
       end
     end else begin
       first_target = pick_target(shown, ZERO_CONFIG, swath);
       if (kind == RESET_PIX) reset_name = "pix_rst_n";
       else reset_name = "both resets";
       $display("%0.1f ns  %s %0.1f ns after COMMIT in swath %0d, configuration %0d to %0d",
-               $realtime, reset_name, delay, swath, shown, first_target);
+               $realtime, reset_name, delays[0], swath, shown, first_target);
       write_limits(probe_limits[first_target]);
       ahb_write(REG_COMMIT, 32'h1);
-      #(delay);
+      #(delays[0]);
       reset_assert(1'b1, kind == RESET_BOTH);
       next_candidate_first = (kind == RESET_BOTH) ? ZERO_CONFIG : first_target;
     end
@@ -1783,8 +2081,16 @@ module aralia_src_tb;
   task automatic after_pixel_reset(input int kind);
     logic [31:0] value;
     #(reset_length * 0.4);
-    ahb_read(REG_STATUS, value);
-    if (kind == RESET_PIX && value[STATUS_PIX_RESET] !== 1'b1) fail("STATUS.pixel domain in reset low during pix_rst_n");
+    if (kind == RESET_PIX) begin
+      ahb_read(REG_STATUS, value);
+      if (value[STATUS_PIX_RESET] !== 1'b1) fail("STATUS.pixel domain in reset low during pix_rst_n");
+    end else begin
+      @(negedge hclk);
+      transfer_count = 0;
+      transfer_add(1'b0, REG_STATUS, '0);
+      ahb_run(1'b1);
+      check_okay(0, "read during hresetn");
+    end
     if (kind == RESET_BOTH) begin
       reset_release_on_hclk();
       first_cycle_access("after both resets");
@@ -1804,6 +2110,7 @@ module aralia_src_tb;
     power_on();
     load_probe();
     probe_scoreboard = 1'b1;
+    first_epoch      = 1'b1;
     latency_check    = 1'b1;
 
     // Commit length, for the sweep window
@@ -1820,12 +2127,10 @@ module aralia_src_tb;
     $display("commit busy for %0d hclk cycles", commit_cycles);
 
     // Reset starts spread over the commit and the status transfers around it:
-    // hresetn in each hclk cycle of the window, the others at coarser steps
-    window = real'(commit_cycles + 2) * HCLK_PERIOD;
-    for (int i = 0; i < commit_cycles + 2; i++) begin
-      sweep_type.push_back(RESET_FABRIC);
-      sweep_delay.push_back(real'(i) * HCLK_PERIOD + 1.3 * real'(i));
-    end
+    // hresetn in each hclk cycle of the window, the others at coarser steps.
+    // The pix_rst_n steps come first, so that the swath checked after the
+    // last of them can already hold hresetn steps.
+    window = real'(commit_cycles + 1) * HCLK_PERIOD;
     for (int i = 0; i < 3; i++) begin
       sweep_type.push_back(RESET_PIX);
       sweep_delay.push_back(real'(i) * window / 3.0 + 3.1);
@@ -1834,32 +2139,35 @@ module aralia_src_tb;
       sweep_type.push_back(RESET_BOTH);
       sweep_delay.push_back(real'(i) * window / 2.0 + 13.7);
     end
+    for (int i = 0; i < commit_cycles + 1; i++) begin
+      sweep_type.push_back(RESET_FABRIC);
+      sweep_delay.push_back(real'(i) * HCLK_PERIOD + 1.3 * real'(i));
+    end
 
     next_candidate_first = 0;
     sweep_done           = 1'b0;
     kind                 = 0;
     while (!sweep_done) begin
       fork
-        stream_probes(MAX_PROBES - 1);
+        stream_probes(MAX_PROBES - 1, SHORT_GAP);
         begin
           bit cut;
           cut = 1'b0;
           if (kind == RESET_PIX || kind == RESET_BOTH) after_pixel_reset(kind);
           while (sweep_type.size() > 0 && !cut) begin
-            real delay;
-            real second_delay;
-            kind         = sweep_type.pop_front();
-            delay        = sweep_delay.pop_front();
-            second_delay = -1.0;
-            cut          = (kind != RESET_FABRIC);
-            if (kind == RESET_FABRIC && sweep_type.size() > 0 && sweep_type[0] == RESET_FABRIC) begin
+            real delays [$];
+            kind = sweep_type.pop_front();
+            delays.push_back(sweep_delay.pop_front());
+            cut  = (kind != RESET_FABRIC);
+            while (kind == RESET_FABRIC && delays.size() < FABRIC_STEPS_SWATH
+                   && sweep_type.size() > 0 && sweep_type[0] == RESET_FABRIC) begin
               void'(sweep_type.pop_front());
-              second_delay = sweep_delay.pop_front();
+              delays.push_back(sweep_delay.pop_front());
             end
-            sweep_step(kind, delay, second_delay);
+            sweep_step(kind, delays);
           end
           if (!cut) begin
-            wait_swath_records(last_step_swath + 1);
+            wait (current_dut_swath > last_step_swath);
             stream_stop = 1'b1;
             sweep_done  = 1'b1;
           end
@@ -1898,6 +2206,7 @@ module aralia_src_tb;
       "bist":         run_bist();
       "shift":        run_shift();
       "swaths":       run_swaths();
+      "shapes":       run_shapes();
       default:        abandon($sformatf("unknown run %s", test_name));
     endcase
     $display("FIGURE cycles %0d", pix_cycle);
