@@ -16,6 +16,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include flow/config.mk
 include tools/tools.mk
+include scripts/scripts.mk
 
 TECH_LEF  := $(KIT_CELLS)/lef/sg13g2_tech.lef
 SC_LEF    := $(KIT_CELLS)/lef/sg13g2_stdcell.lef
@@ -27,7 +28,7 @@ export PROJECT_DIR
 export SLOW_LIB_FILES := $(SLOW_LIBS)
 export PLATFORM_DIR   := $(KIT_CELLS)
 
-.PHONY: synth count outline floorplan place timing equiv early check-floorplan check-floorplan-faults \
+.PHONY: synth count outline floorplan place cts grt route gds layout-image signoff timing equiv early check-floorplan check-floorplan-faults \
         check-place-faults equiv-fault ci ci-signoff ci-model ci-place ci-floorplan
 
 # ----------------------------------------------------------------------------
@@ -76,9 +77,12 @@ $(ORFS_RESULTS)/1_2_yosys.sdc: constraints/flow.sdc
 	cp $< $@
 
 # The stock flow follows only its own results, so a change of the outline or
-# of a flow script starts the layout again from the floorplan.
+# of a flow script starts the layout again from the floorplan. Scripts of the
+# clock tree and routing restart only their own stages.
+LATE_SCRIPTS  := flow/pre_cts.tcl flow/clock_branches.tcl flow/post_cts.tcl flow/pre_global_route.tcl \
+                 flow/post_route.tcl flow/report_stage.tcl flow/stage_def.tcl
 LAYOUT_INPUTS := $(FLOW_DIR)/outline.mk $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc \
-                 $(wildcard flow/*.tcl) flow/config.mk
+                 $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) flow/config.mk
 
 floorplan: $(FLOW_DIR)/floorplan.done
 
@@ -112,10 +116,90 @@ check-place-faults:
 	done
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+# Each stage starts again when its own hooks change, since the stock flow
+# follows only its results.
+MODES        := func shift capture
+FAST_LIBS    := $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+CORNERS_TIMED := slow fast
+
+# Each mode and corner is timed in a session of its own, by the open timer
+# that sign-off runs.
+TIMER_CMD := openroad -exit -no_init -threads $(TOOL_THREADS)
+
+define stage_report
+	STAGE_DB=$(ORFS_RESULTS)/$(1).odb STAGE_DEF=$(FLOW_DIR)/$(1).def $(LAYOUT_CMD) flow/stage_def.tcl > /dev/null
+	for mode in $(MODES); do for corner in $(CORNERS_TIMED); do \
+	    STAGE=$(1) STAGE_DEF=$(FLOW_DIR)/$(1).def TIMING_MODE=$$mode TIMING_CORNER=$$corner FAST_LIB_FILES="$(FAST_LIBS)" \
+	    $(PLACE_CHECK_ENV) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
+	        $(TIMER_CMD) flow/report_stage.tcl > $(FLOW_DIR)/report_$(1)_$${mode}_$${corner}.log 2>&1 \
+	        || { tail -20 $(FLOW_DIR)/report_$(1)_$${mode}_$${corner}.log; exit 1; }; \
+	done; done
+	grep -h "^report_stage:" $(FLOW_DIR)/report_$(1)_*.log | tee $(FLOW_DIR)/report_$(1).rpt
+endef
+FINAL_DIR    := $(FLOW_DIR)/final
+
+cts: $(FLOW_DIR)/cts.done
+
+STAGE_SCRIPTS := flow/report_stage.tcl flow/stage_def.tcl
+
+$(FLOW_DIR)/cts.done: $(FLOW_DIR)/place.done flow/pre_cts.tcl flow/clock_branches.tcl flow/post_cts.tcl $(STAGE_SCRIPTS)
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS_CMD) cts
+	grep -h "^clock_branches:" $(ORFS_LOGS)/4_1_cts.log
+	$(call stage_report,4_cts)
+	touch $@
+
+grt: $(FLOW_DIR)/grt.done
+
+$(FLOW_DIR)/grt.done: $(FLOW_DIR)/cts.done flow/fastroute.tcl flow/pre_global_route.tcl
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS_CMD) grt
+	grep -h "GRT-9011\|GRT-0018\|antenna violations" $(ORFS_LOGS)/5_1_grt.log
+	touch $@
+
+route: $(FLOW_DIR)/route.done
+
+$(FLOW_DIR)/route.done: $(FLOW_DIR)/grt.done flow/post_route.tcl
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
+	$(ORFS_CMD) route
+	$(call stage_report,5_route)
+	touch $@
+
+gds: $(FLOW_DIR)/gds.done
+
+$(FLOW_DIR)/gds.done: $(FLOW_DIR)/route.done
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS_CMD) finish
+	mkdir -p $(FINAL_DIR)
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
+	cp $(ORFS_RESULTS)/scan_chains.txt $(FINAL_DIR)/$(DESIGN).chains
+	touch $@
+
+layout-image: $(FINAL_DIR)/layout.png
+
+$(FINAL_DIR)/layout.png: $(FLOW_DIR)/gds.done flow/layout_image.py
+	LAYOUT_GDS=$(ORFS_RESULTS)/6_final.gds LAYOUT_LYP=$(KIT_CELLS)/sg13g2.lyp LAYOUT_PNG=$@ \
+	    QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py
+
+# ----------------------------------------------------------------------------
+# Sign-off of the routed block
+# ----------------------------------------------------------------------------
+# The whole sign-off runs with the functional workload, then power and IR
+# again with the shift workload in a folder of their own, then the project's
+# own checks of the final netlist and layout. All run, and the make fails if
+# any fails.
+signoff: $(FLOW_DIR)/gds.done $(FINAL_DIR)/layout.png
+	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS); status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) -D workload=shift -D power_mode=shift \
+	    --only power,ir --out build/signoff/$(DESIGN)-shift || status=1; \
+	$(MAKE) --no-print-directory check-scripts || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Placed timing by mode
 # ----------------------------------------------------------------------------
-MODES := func shift capture
-
 timing: place
 	for mode in $(MODES); do \
 	    TIMING_MODE=$$mode $(LAYOUT_CMD) flow/report_modes.tcl > $(FLOW_DIR)/timing_$$mode.log 2>&1 \
@@ -164,14 +248,14 @@ check-floorplan-faults:
 # ----------------------------------------------------------------------------
 # The steps run in this order. A failed step fails the make, and the steps
 # that do not rest on it still run, so that one run shows every failure.
-CI_STEPS := ci-signoff ci-model ci-place equiv early ci-floorplan
+CI_STEPS := ci-signoff ci-model ci-place equiv early ci-floorplan ci-scripts
 
 ci:
 	mkdir -p $(FLOW_DIR)
 	$(MAKE) --no-print-directory -k $(CI_STEPS)
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --only lock,design,bench,coverage,mutants
 
 ci-model:
 	python3 -m pytest tests/model -q
@@ -180,3 +264,7 @@ ci-model:
 ci-place: place check-place-faults
 
 ci-floorplan: check-floorplan check-floorplan-faults
+
+# The own checks' fault cases need no layout, so CI runs them all but the
+# shift simulation's, which needs the final netlist.
+ci-scripts: check-reset-x-faults check-chains-faults check-shift-edges-faults check-utilization-faults

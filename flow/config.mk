@@ -59,6 +59,10 @@ export MAX_ROUTING_LAYER   = Metal5
 # ----------------------------------------------------------------------------
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 
+# Chains are stitched by location once the cells have their places.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/scan_chains.txt
+
 export PLACE_DENSITY      = 0.60
 export GPL_TIMING_DRIVEN  = 1
 export TNS_END_PERCENT    = 100
@@ -70,13 +74,22 @@ export SKIP_REPORT_METRICS = 1
 # Port budgets follow the built tree, so the constraints are read again after
 # it and timing is repaired against them there.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
-export CTS_CLUSTER_SIZE       = 8
+export FLOW_SCRIPTS
 export HOLD_SLACK_MARGIN      = 0.1
+
+# Liberty's fanout limit of 8 binds the clock nets too. The skew bound keeps
+# the tree builder from spending skew on timing, and the slew aim at the slow
+# corner keeps the register clock pins sharp at the typical one.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -max_slew 0.15
 
 # ----------------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_route.tcl
+
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL   = 1

@@ -1,6 +1,8 @@
 # ----------------------------------------------------------------------------
-# post_cts.tcl : constraints on the built tree, then timing repair
+# post_cts.tcl : clock branches, constraints on the tree, repair
 # ----------------------------------------------------------------------------
+
+source $::env(FLOW_SCRIPTS)/clock_branches.tcl
 
 # Port budgets count from the mean arrival of each clock at its registers,
 # which exists only once the tree is built, so the constraints are read again.

@@ -4,12 +4,21 @@
 
 include = "signoff/aralia_src.limits.toml"
 design  = "design.json"
+name    = "aralia_src-$workload"
 patience = 3
 
+# Power and IR are signed off once for each workload: the functional dense
+# swath (the default) and the shift workload (-D workload=shift). A saved
+# layout is judged with -D layout=FOLDER under build/.
+[vars]
+workload   = "workload"
+power_mode = "func"
+layout     = "flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/aralia_src/base/1_2_yosys.v"
-def   = "build/flow/results/ihp-sg13g2/aralia_src/base/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/aralia_src/base/6_final.gds"
+synth = "build/$layout/results/ihp-sg13g2/aralia_src/base/1_2_yosys.v"
+def   = "build/$layout/results/ihp-sg13g2/aralia_src/base/6_final.def"
+gds   = "build/$layout/results/ihp-sg13g2/aralia_src/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # SRAM macros, from the kit
@@ -117,7 +126,12 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
-# Power workload
+# Power workload and decks
 # ----------------------------------------------------------------------------
 [power]
-workload = "test=workload"
+workload = "test=$workload"
+mode     = "$power_mode"
+
+# The extra rules run at a release only; the block is over 10,000 cells.
+[decks]
+extra_rules = false

@@ -1,0 +1,184 @@
+# ----------------------------------------------------------------------------
+# clock_branches.tcl : early SRAM branch and balanced test control
+# ----------------------------------------------------------------------------
+
+# The SRAM data and address pins need 1.03 ns of hold at the slow corner.
+# Their clock pins are clocked this much ahead of the mean register, so that
+# the registers' own clock-to-output covers the rest. Setup of the SRAM
+# inputs is negative, so the early clock costs them nothing.
+set ram_clock_offset 0.80
+
+set block  [ord::get_db_block]
+set source [$block findNet $::ram_clock_source]
+
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc iterm_pin {iterm} {
+    get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+proc centre {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [microns [expr {$sum_x / [llength $iterms]}]] [microns [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Delay cells go in ahead of a branch's buffer, the longest first, each while
+# the branch is more than half its delay short of the target.
+proc delay_branch {branch pins target location} {
+    set delays 0
+    foreach {cell step} {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_4 0.12} {
+        while {$target - [mean_arrival $pins] > $step / 2} {
+            insert_buffer -buffer_cell $cell -load_pins [get_pins [get_full_name $branch]/A] \
+                -location $location -buffer_name clock_delay -net_name clock_delay
+            estimate_parasitics -placement
+            incr delays
+        }
+    }
+    return $delays
+}
+
+# ----------------------------------------------------------------------------
+# Register clock pins by clock root
+# ----------------------------------------------------------------------------
+# A root is the net that a register's clock comes from past its buffers and
+# inverters: a clock multiplexer's output or a clock port.
+proc clock_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return $net
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [llength [[[$driver getInst] getMaster] getMTerms]] > 4} {
+            return $net
+        }
+        set net [$input getNet]
+    }
+}
+
+# The scan registers behind a root, through every buffer, clock gate and
+# multiplexer.
+proc registers_behind {root} {
+    set found {}
+    set queue [list $root]
+    set seen [dict create $root 1]
+    for {set i 0} {$i < [llength $queue]} {incr i} {
+        foreach iterm [[lindex $queue $i] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[$inst findITerm SCD] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found $iterm
+                continue
+            }
+            if {[$master isSequential] && [$inst findITerm GCLK] eq "NULL"} continue
+            foreach output [$inst getITerms] {
+                set net [$output getNet]
+                if {[$output isOutputSignal] && $net ne "NULL" && ![dict exists $seen $net]} {
+                    dict set seen $net 1
+                    lappend queue $net
+                }
+            }
+        }
+    }
+    return $found
+}
+
+estimate_parasitics -placement
+set scan_clocks [registers_behind $source]
+set register_arrival [mean_arrival [lmap iterm $scan_clocks {iterm_pin $iterm}]]
+
+# ----------------------------------------------------------------------------
+# Early SRAM branch
+# ----------------------------------------------------------------------------
+# The SRAM clock pins get a tree of their own under a root buffer beside the
+# clock multiplexer, built alone so that the register trees stay as they are.
+set driver ""
+foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set driver $iterm
+    }
+}
+set mux_location [centre [list $driver]]
+
+set ram_net  [odb::dbNet_create $block ram_clk_tree]
+set ram_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ram_clock_root]
+[$ram_root findITerm A] connect $source
+[$ram_root findITerm X] connect $ram_net
+$ram_root setLocation {*}[[$driver getInst] getLocation]
+$ram_root setPlacementStatus PLACED
+foreach entry $::ram_clock_pins {
+    lassign $entry inst_name pin
+    [[$block findInst $inst_name] findITerm $pin] connect $ram_net
+}
+global_connect
+
+clock_tree_synthesis -clk_nets ram_clk_tree -sink_clustering_size 8 -max_slew 0.15
+set ram_root [get_cells ram_clock_root]
+
+set ram_pins [lmap entry $::ram_clock_pins {iterm_pin [[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]]}]
+estimate_parasitics -placement
+set delays [delay_branch $ram_root $ram_pins [expr {$register_arrival - $ram_clock_offset}] $mux_location]
+set ram_arrival [mean_arrival $ram_pins]
+puts [format "clock_branches: %d SRAM clock pins, %d delay cells, registers at %.3f ns, SRAMs at %.3f ns, offset %.3f ns" \
+    [llength $ram_pins] $delays $register_arrival $ram_arrival [expr {$register_arrival - $ram_arrival}]]
+
+# ----------------------------------------------------------------------------
+# Test control registers
+# ----------------------------------------------------------------------------
+# The shift phase counter and the reset synchronizers hang on a clock root
+# ahead of the group gates. Their clock is delayed to the mean arrival of the
+# registers behind the same root where the tree left them early, so that the
+# reset trees leave on the registers' own edge, and in shift mode, where they
+# are test_clk's only registers, the port budgets count from the arrival that
+# the chains see.
+set early [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [$inst findITerm SCD] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
+    set clock [$inst findITerm CLK]
+    dict lappend early [clock_root [$clock getNet]] $clock
+}
+
+dict for {root iterms} $early {
+    set behind [registers_behind $root]
+    if {![llength $behind]} {
+        utl::error FLW 63 "no scan registers behind clock root [$root getName]"
+    }
+    set target [mean_arrival [lmap iterm $behind {iterm_pin $iterm}]]
+    set pins [lmap iterm $iterms {iterm_pin $iterm}]
+    set delays 0
+    if {$target - [mean_arrival $pins] > 0.09} {
+        set location [centre $iterms]
+        set branch [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
+            -buffer_name test_clock_branch -net_name test_clk_branch]
+        estimate_parasitics -placement
+        set delays [delay_branch $branch $pins $target $location]
+    }
+    puts [format "clock_branches: %d registers on %s, %d delay cells, at %.3f ns against %.3f ns" \
+        [llength $iterms] [$root getName] $delays [mean_arrival $pins] $target]
+}
+
+set_dont_touch [get_nets -quiet {ram_clk_tree* test_clk_branch* clock_delay*}]
