@@ -9,7 +9,11 @@ Aralia-SRC runs
 
 Each run that decided something has a short record beside this table. Slack is at the slow
 corner (1.08 V, 125 C) with 5% derates and 0.26 ns setup uncertainty, from the mode's own
-constraints. Placement runs use ideal clocks. Area is the logic cell area without SRAMs, and
+constraints. Placement runs use ideal clocks. Routed runs are timed on extracted wires, and the
+hold column gives the worst hold slack over every mode and corner. Overflow is the share of the
+die above the capacity that detailed routing can fill after global routing. The sign-off row
+gives the sign-off command's own figures, with cell area including scan, tree and repair
+cells. Area is the logic cell area without SRAMs, and
 the cell count is logic cells without buffers and ties. The commit names the sources that the
 run was made from.
 
@@ -22,8 +26,14 @@ run was made from.
    synth-k10_           10       synthesis     n/a         n/a         n/a       n/a      n/a    36,732      706,777       before 3d16a5e
    place-k10_           10       global place  -0.990      -12.454     not run   n/a      n/a    36,732      706,777       before 3d16a5e
    place-k8_            8        global place  +0.457      0.000       not run   n/a      n/a    35,210      682,237       43401cb
+   route-k8-a_          8        routed        -0.403      -0.715      -1.304    1.6%     0      n/a         n/a           7159d92 RTL, earlier flow
+   route-k8-b_          8        routed        +0.382      0.000       -0.096    1.5%     0      n/a         n/a           18ed6ad
+   route-k8-c_          8        sign-off      -0.136      -0.826      +0.002    n/a      clean  34,778      917,580       18ed6ad
    ===================  =======  ============  ==========  ==========  ========  =======  =====  ==========  ============  ==========================
 
 .. _synth-k10: synth-k10.rst
 .. _place-k10: place-k10.rst
 .. _place-k8: place-k8.rst
+.. _route-k8-a: route-k8-a.rst
+.. _route-k8-b: route-k8-b.rst
+.. _route-k8-c: route-k8-c.rst
