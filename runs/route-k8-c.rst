@@ -74,3 +74,21 @@ legalizer moved cells out of it. The channel between the upper pairs is
 500 um high. The fix is in the floorplan: the channel heights follow the
 cell area of the units that face them, and the lower channel needs the
 BIST broadcast, the fences and the repair cells counted in.
+
+The rest of the sign-off passed on this layout: placement, grid, antenna,
+routing, macros, parasitics, corners, crossings, equivalence, gate-level
+simulation, DRC (main rules, the extra rules left out) and LVS. Power and IR
+were signed off once for each workload.
+
+.. table:: Power and static IR drop, run route-k8-c
+
+   ================================  ==========  ===========  ===========
+   Workload                          Power (mW)  Drop (mV)    Drop (%)
+   ================================  ==========  ===========  ===========
+   dense swath, ``test=workload``    132.6       8.44         0.70
+   shift, ``test=shift``             22.8        1.66         0.14
+   ================================  ==========  ===========  ===========
+
+Not judged on this layout by the flow: the shift simulation through every
+chain and the other checks of the project's own scripts, which ``make
+signoff`` runs after the sign-off command.
