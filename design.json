@@ -90,6 +90,7 @@
       "+test=shift",
       "+test=swaths",
       "+test=shapes",
+      "+test=graph",
       "+test=resets +verilator+rand+reset+2"
     ]
   },

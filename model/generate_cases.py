@@ -109,6 +109,7 @@ class Case:
     swaths:     list
     expects:    list = field(default_factory=list)
     overflow:   bool = False
+    every:      bool = False
 
 
 def conductor(swath, rules, columns, lines=(0, model.MAX_LINES), note=""):
@@ -456,11 +457,74 @@ def case_fifo(stages):
     return Case("fifo", [art.swath(limits)], expects)
 
 # ----------------------------------------------------------------------------
+# graph
+# ----------------------------------------------------------------------------
+
+# The width limit is above every skeleton width, so each closed branch gives
+# a record and the records show the thinning and labelling pixel by pixel.
+REPORT_ALL = model.Limits(cond_width=15, cond_spur=4000, cond_break=4000,
+                          space_width=15, space_spur=4000, space_break=4000)
+
+
+def edge_strokes(art, rng, shift):
+    """1-pixel strokes of both classes on the first columns, thick strokes at both edges."""
+    lines = art.lines
+    for column in (0, 2, 4):
+        art.vertical(column + shift, 1)
+    art.copper(0, lines, 8, 8 + int(rng.integers(9, 14)))
+    art.copper(0, 5, 5, 22)
+    art.copper(int(rng.integers(1, 4)), lines - int(rng.integers(1, 4)), 998, 1015)
+    art.copper(lines - 6, lines, 996, 1016)
+
+
+def edge_cups(art, top):
+    """U shapes on the last columns, each closing in the last pair of a line."""
+    for line in range(top, art.lines - 2, 4):
+        art.vertical(1019, 1, line, line + 3)
+        art.vertical(1023, 1, line, line + 3)
+        art.horizontal(line + 2, 1, 1019, 1024)
+
+
+def spirals(art, rng, left, right):
+    """Two nested caps joined by a cup, with both left legs running on below it."""
+    for number, x in enumerate(range(left, right - 12, 24)):
+        cap = int(rng.integers(0, 3))
+        cup = 8 + number % 2
+        art.horizontal(cap, 1, x, x + 13)
+        art.horizontal(cap + 2, 1, x + 4, x + 9)
+        art.vertical(x, 1, cap, cup + int(rng.integers(2, 9)))
+        art.vertical(x + 4, 1, cap + 2, cup + int(rng.integers(2, 9)))
+        art.vertical(x + 8, 1, cap + 2, cup + 1)
+        art.vertical(x + 12, 1, cap, cup + 1)
+        art.horizontal(cup, 1, x + 8, x + 13)
+
+
+def case_graph(stages):
+    rng = np.random.default_rng(64)
+    lines = 20
+
+    first = Artwork(lines)
+    edge_strokes(first, rng, 0)
+    edge_cups(first, 1)
+    spirals(first, rng, 26, 994)
+
+    second = Artwork(lines)
+    edge_strokes(second, rng, 1)
+    edge_cups(second, 0)
+    spirals(second, rng, 30, 994)
+
+    # The first swath inverted puts the shapes in space
+    swaths = [first.swath(REPORT_ALL), first.swath(REPORT_ALL), second.swath(REPORT_ALL)]
+    swaths[1].conductor = ~swaths[1].conductor
+    return Case("graph", swaths, every=True)
+
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
 
-CASES = (case_smoke, case_workload, case_rules, case_swaths, case_overflow, case_fifo)
+CASES = (case_smoke, case_workload, case_rules, case_swaths, case_overflow, case_fifo, case_graph)
 
 
 def match_expects(case, result):
@@ -479,6 +543,13 @@ def match_expects(case, result):
 
 
 def case_problems(case, result):
+    if case.every:
+        problems = []
+        if len(result.records) != result.branches_closed:
+            problems.append(f"{len(result.records)} records for {result.branches_closed} branches")
+        if result.density > DENSITY_HOLD:
+            problems.append(f"density {result.density} above {DENSITY_HOLD}")
+        return problems
     problems = match_expects(case, result)
     if case.name == "rules":
         for cls in (model.CONDUCTOR, model.SPACE):

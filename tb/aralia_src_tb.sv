@@ -1485,6 +1485,21 @@ module aralia_src_tb;
     check_counters("shapes", case_records, 0, -1, 1'b0);
   endtask
 
+  // Edge strokes and nested caps whose parts merge in staggered lines, with
+  // every branch reported. The swaths follow each other without a gap, so the
+  // last line of one swath meets the first line of the next in the windows.
+  task automatic run_graph();
+    power_on();
+    load_case("graph");
+    if (meta[7] > DENSITY_BOUND) fail($sformatf("graph density %0d is beyond the bound", meta[7]));
+    commit_limits(case_limits(0));
+    latency_check = 1'b1;
+    stream_case(0, 0);
+    wait_closure();
+    check_records("graph", 1'b0);
+    check_counters("graph", case_records, 0, case_branches(), 1'b0);
+  endtask
+
   // ==========================================================================
   // Register run
   // ==========================================================================
@@ -2207,6 +2222,7 @@ module aralia_src_tb;
       "shift":        run_shift();
       "swaths":       run_swaths();
       "shapes":       run_shapes();
+      "graph":        run_graph();
       default:        abandon($sformatf("unknown run %s", test_name));
     endcase
     $display("FIGURE cycles %0d", pix_cycle);

@@ -12,7 +12,7 @@ import check_cases
 import generate_cases
 
 CASES = sorted(p for p in check_cases.CASES_FOLDER.iterdir() if p.is_dir()) if check_cases.CASES_FOLDER.is_dir() else []
-NAMES = ("smoke", "workload", "rules", "swaths", "overflow", "fifo")
+NAMES = ("smoke", "workload", "rules", "swaths", "overflow", "fifo", "graph")
 
 
 def test_every_case_is_present():
