@@ -5,7 +5,7 @@
 include = "signoff/aralia_src.limits.toml"
 design  = "design.json"
 name    = "aralia_src-$workload"
-patience = 3
+patience = 6
 
 # Power and IR are signed off once for each workload: the functional dense
 # swath (the default) and the shift workload (-D workload=shift). A saved
