@@ -45,13 +45,16 @@ The generated cases are listed below. The expected records of each case come fro
    ``overflow``  One swath of 16 lines at a mean pitch of 8 pixels, one step beyond the density
                  bound, with 256 open branches.
    ``fifo``      One swath of 16 lines in which more than 16 violations close in one line.
+   ``graph``     Three swaths of nested caps and cups whose parts merge after other merges in
+                 the same line, U shapes that close in the last pair, and thick strokes at both
+                 line ends, with every closed branch reported.
    ============  ===============================================================================
 
 3 Testbench runs
 ================
 
-The bench has the ten runs listed below. Each is selected by its plusargs (``+test=NAME``), and
-all ten together must take less than 40 s.
+The bench has the twelve runs listed below. Each is selected by its plusargs (``+test=NAME``),
+and all twelve together must take less than 40 s.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -88,6 +91,17 @@ all ten together must take less than 40 s.
        expected set. With ``m_axis_tready`` held low the FIFO keeps 16 records, the rest are
        counted in ``DROPPED``, and the 16 drain unchanged.
      - 7.1, 7.2
+   * - ``shapes``
+     - built in the bench
+     - One-pixel strokes of both classes: meanders with many merges in one line, nested U shapes,
+       spurs at junctions, masks, edges and breaks, with the records worked out by the bench from
+       the classifier rules.
+     - 4.3, 4.4, 6
+   * - ``graph``
+     - ``graph``
+     - Records and ``RECORDS`` and ``BRANCHES`` equal the expected values exactly, with no label
+       overflow, for parts that merge in one line and are looked up after later merges.
+     - 4.4, 7.1
    * - ``resets``
      - ``smoke``
      - Each reset alone and both together, at the minimum length, in mid-traffic, from a random
