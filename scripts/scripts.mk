@@ -22,7 +22,7 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
              $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/verilog/$(macro).v) \
              $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: check-scripts check-scripts-faults check-reset-x check-reset-x-faults check-chains check-chains-faults \
+.PHONY: cover cover-faults check-scripts check-scripts-faults check-reset-x check-reset-x-faults check-chains check-chains-faults \
         check-shift check-shift-faults check-shift-edges check-shift-edges-faults check-utilization \
         check-utilization-faults
 
@@ -158,3 +158,45 @@ check-utilization-faults:
 	    --outline tests/scripts/utilization_outline.mk --lef $(SCRIPTS_LEFS)
 	! python3 scripts/check_utilization.py --def tests/scripts/utilization_low.def \
 	    --outline tests/scripts/utilization_outline.mk --lef $(SCRIPTS_LEFS)
+
+# ----------------------------------------------------------------------------
+# Cover counts of the graph builder
+# ----------------------------------------------------------------------------
+# The harness is bound into the graph builder and built with the testbench
+# outside sign-off, since the sign-off bench must not reach inside the design.
+COVER_DIR    = build/cover
+COVER_CASES ?= tests/cases
+COVER_RUNS  ?= graph overflow workload rules swaths shapes
+COVER_JOBS   = 4
+COVER_BENCH  = tb/aralia_src_tb.sv \
+               $(shell python3 -c 'import json, os; print(" ".join(os.path.expandvars(f) for f in json.load(open("design.json"))["bench"]["files"][1:]))')
+
+# $(1) build folder, $(2) harness
+define cover_build
+	mkdir -p $(1)
+	printf '%s\n' $(RTL_FILES) $(COVER_BENCH) $(2) > $(1)/files.f
+	$(call SIM_COVER_BUILD,$(1)/files.f,$(1)/obj,$(COVER_JOBS)) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# $(1) build folder, $(2) runs
+define cover_runs
+	rm -f $(foreach run,$(2),$(1)/$(run).log); \
+	printf '%s\n' $(2) | xargs -P $(COVER_JOBS) -I RUN \
+	    sh -c '$(1)/obj/cover +verilator+seed+1 +verilator+rand+reset+1 +test=RUN +cases=$(COVER_CASES) > $(1)/RUN.log 2>&1'; \
+	python3 scripts/cover_counts.py $(foreach run,$(2),$(1)/$(run).log)
+endef
+
+cover:
+	$(call cover_build,$(COVER_DIR),scripts/graph_cover.sv)
+	$(call cover_runs,$(COVER_DIR),$(COVER_RUNS))
+
+# A harness without the hit_39 count must fail.
+COVER_FAULT = $(COVER_DIR)/fault
+
+cover-faults:
+	mkdir -p $(COVER_FAULT)
+	grep -v 'cover hit_39 ' scripts/graph_cover.sv > $(COVER_FAULT)/graph_cover.sv
+	! cmp -s scripts/graph_cover.sv $(COVER_FAULT)/graph_cover.sv
+	$(call cover_build,$(COVER_FAULT),$(COVER_FAULT)/graph_cover.sv)
+	! ( $(call cover_runs,$(COVER_FAULT),graph) ) > $(COVER_FAULT)/counts.log
+	grep "^cover_counts: FAIL graph.log: count hit_39 0 missing" $(COVER_FAULT)/counts.log
