@@ -19,6 +19,7 @@ NAMES = (
     "hit_old",
     "hit_old_late",
     "hit_expired",
+    "hit_old_late_36",
     "entries_most",
     "insert_58_used",
     "hit_39",

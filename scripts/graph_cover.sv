@@ -50,6 +50,7 @@ module graph_cover_class #(
   int unsigned hit_old;
   int unsigned hit_old_late;
   int unsigned hit_expired;
+  int unsigned hit_old_late_36;
   int unsigned entries_most;
   int unsigned insert_58_used;
   int unsigned hit_39;
@@ -78,6 +79,7 @@ module graph_cover_class #(
     hit_old            = 0;
     hit_old_late       = 0;
     hit_expired        = 0;
+    hit_old_late_36    = 0;
     entries_most       = 0;
     insert_58_used     = 0;
     hit_39             = 0;
@@ -126,7 +128,10 @@ module graph_cover_class #(
         release_on_close++;
       end
 
-      // Mutants 102 and 98: lookups that hit an entry
+      // Mutants 102 and 98: lookups that hit an entry. Mutant 102 expires
+      // entry 36 of the conductor table a cycle after it turns OLD, so its
+      // label is released and then missed by the lookups from the third cycle
+      // after the line end on.
       if (lookup_active && |match) begin
         case (hit_age())
           AGE_NEW:     hit_new++;
@@ -136,6 +141,9 @@ module graph_cover_class #(
         endcase
         if (hit_age() == AGE_OLD && since_line_end >= 2) begin
           hit_old_late++;
+          if (match[36]) begin
+            hit_old_late_36++;
+          end
         end
         if (match[39]) begin
           hit_39++;
@@ -183,6 +191,7 @@ module graph_cover_class #(
     $display("cover hit_old %0d %0d", CLASS, hit_old);
     $display("cover hit_old_late %0d %0d", CLASS, hit_old_late);
     $display("cover hit_expired %0d %0d", CLASS, hit_expired);
+    $display("cover hit_old_late_36 %0d %0d", CLASS, hit_old_late_36);
     $display("cover entries_most %0d %0d", CLASS, entries_most);
     $display("cover insert_58_used %0d %0d", CLASS, insert_58_used);
     $display("cover hit_39 %0d %0d", CLASS, hit_39);

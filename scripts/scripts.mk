@@ -164,6 +164,8 @@ check-utilization-faults:
 # ----------------------------------------------------------------------------
 # The harness is bound into the graph builder and built with the testbench
 # outside sign-off, since the sign-off bench must not reach inside the design.
+# The error limit lets a failing run reach its end, where the counts are
+# printed.
 COVER_DIR    = build/cover
 COVER_CASES ?= tests/cases
 COVER_RUNS  ?= graph overflow workload rules swaths shapes
@@ -182,7 +184,7 @@ endef
 define cover_runs
 	rm -f $(foreach run,$(2),$(1)/$(run).log); \
 	printf '%s\n' $(2) | xargs -P $(COVER_JOBS) -I RUN \
-	    sh -c '$(1)/obj/cover +verilator+seed+1 +verilator+rand+reset+1 +test=RUN +cases=$(COVER_CASES) > $(1)/RUN.log 2>&1'; \
+	    sh -c '$(1)/obj/cover +verilator+seed+1 +verilator+rand+reset+1 +verilator+error+limit+1000 +test=RUN +cases=$(COVER_CASES) > $(1)/RUN.log 2>&1'; \
 	python3 scripts/cover_counts.py $(foreach run,$(2),$(1)/$(run).log)
 endef
 
