@@ -374,6 +374,83 @@ The stroke for mutant 106 follows from the timing of the row flags. The changed 
 the last window of a line, and differs there only when the line after next is the first line of a
 swath or a flush line. The mutants 1 and 12, caught in ``build/so_mutants_3`` by the layer shapes, stay caught.
 
+6.1 Cover counts and case search
+--------------------------------
+
+A cover harness (``scripts/graph_cover.sv``) is bound into the graph builder and reads its label
+stage, merge tables and label pools. It is built with the testbench and the RTL outside the
+sign-off bench, which must not reach inside the design. ``make cover`` builds it and runs the
+``graph``, ``overflow``, ``workload``, ``rules``, ``swaths`` and ``shapes`` runs, and each run
+prints one line ``cover NAME CLASS COUNT`` for each count and class (0 space, 1 conductor) at its
+end. The target fails when a count line is missing or cannot be parsed, and checks nothing else.
+``make cover-faults`` shows it failing on a harness without the ``hit_39`` count.
+
+The counts and their totals over the six runs of the committed cases are given below (space /
+conductor). The mutated netlist places mutants 95, 101 and 102 in the conductor class, and
+mutant 102 changes entry 36 alone.
+
+.. table:: Cover counts of the committed cases
+
+   ======================  ===========================================================  =======  ==========
+   Count                   Condition                                                     Mutant   Total
+   ======================  ===========================================================  =======  ==========
+   ``touching_roots``      Group with two touching roots above (pixels 2p and 2p+1)      95       233 / 261
+   ``touching_at_bound``   The same, with queue room exactly what the group needs        95       0 / 0
+   ``release_on_close``    Merge-table release loaded while a closed label is freed      101      0 / 0
+   ``hit_new``             Lookup that hits a NEW entry                                  102      0 / 0
+   ``hit_old``             Lookup that hits an OLD entry                                 102      28 / 54
+   ``hit_old_late``        The same, from the third cycle after the line end             102      28 / 54
+   ``hit_old_late_36``     The same, on entry 36                                         102      0 / 0
+   ``hit_expired``         Lookup that hits an EXPIRED entry                             102      0 / 0
+   ``entries_most``        Most merge-table entries in use                               7        46 / 46
+   ``insert_58_used``      Insert while entry 58 is in use                               7        0 / 0
+   ``hit_39``              Lookup that hits entry 39                                     98       0 / 0
+   ``merge_511``           Merge in the last pair of a line                              26       0 / 0
+   ``busy_most``           Most labels busy                                              2        126 / 126
+   ``take_123_busy``       Label taken while labels 1 to 123 are busy                    2        4 / 4
+   ``after_other_marker``  Pixel right after a marker pixel of the other class           6        0 / 0
+   ``after_own_marker``    Pixel right after a marker pixel of its own class             6        0 / 0
+   ======================  ===========================================================  =======  ==========
+
+The 126 busy labels and the four takes are in the ``overflow`` run, beyond the density bound,
+where the run accepts any subset of the expected records. Inside the bound the ``graph`` run
+reaches 120.
+
+``model/search_cases.py`` draws candidate swaths of five families by seed (spirals with their
+cups on two lines, corners beside 1-pixel combs, combs, a field of strokes ending before a field
+of U shapes, and a mix of these), rejects those beyond the density bound by the generator's
+checks, writes each as a ``graph`` case and scores it with the harness. Candidates that reach the
+count of mutant 95, 101 or 102 are run on the mutated design with the ``test=graph`` run, and a
+run without ``BENCH PASS`` catches the mutant. The kept candidates are listed below, each of two
+swaths of 20 lines. ``kept_swaths()`` returns their four swaths, which together give the counts
+in the last row at 186 open parts, 98 space and 104 conductor, and a pair run of 13.
+
+.. table:: Kept candidates
+
+   ===================  =================================================  ==============  =============
+   Candidate            Counts (space / conductor)                         Mutants caught  Simulated
+   ===================  =================================================  ==============  =============
+   spirals, seed 1      ``hit_old_late_36`` 1 / 1, ``hit_39`` 1 / 1,       98, 102         232,652 ns
+                        ``entries_most`` 41 / 40
+   corners, seed 11     ``touching_at_bound`` 2 / 1                        95              232,652 ns
+   both, four swaths    as above                                           95, 98, 102     406,942 ns
+   ===================  =================================================  ==============  =============
+
+No candidate reached ``release_on_close``. Closed labels reach the update stage no earlier than
+the fifth cycle after the line end, while the first release after a line end loads in the first
+cycle, so mutant 101 needs closes left over from the line before. That needs more than about 515
+record operations in one line, and a stream inside the bound gives about 470 at most (226 run
+updates at 113 parts of each class, and 240 closes). This figure is an estimate. Mutant 101 also
+leaks a label only, which shows only at the label bound. Mutants 2, 6, 7 and 26 survive the kept
+candidates.
+
+Candidates of the comb, corner and mix families that the bound checks accept failed on the
+unchanged RTL with label overflow. The mix candidate of seed 2 counted 14 overflow events, and its
+first queue shortage was on line 11 of its first swath, at pair 24, after 11 of the 14 pairs of
+two parts in that line, with 7 and 6 entries queued. The 16 pairs of the bound of section 7.1
+are more than the 8-entry queues hold, since each such pair pushes two entries and one is popped
+in a cycle. This is an open item between the specification and the RTL.
+
 7 Review cases
 ==============
 
