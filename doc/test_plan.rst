@@ -436,6 +436,10 @@ in the last row at 186 open parts, 98 space and 104 conductor, and a pair run of
    both, four swaths    as above                                           95, 98, 102     406,942 ns
    ===================  =================================================  ==============  =============
 
+The search was run for seeds 1 to 4 of the spirals, combs and mix families, seeds 1 to 12 of the
+corners family and seeds 1 to 60 of the closes family. Every spirals candidate reached the count of
+mutant 102. Of the corners candidates 2 passed on the unchanged RTL and 10 failed (see below), and
+of the closes candidates 36 ran, 24 were beyond the bound and none reached the count of mutant 101.
 No candidate reached ``release_on_close``. Closed labels reach the update stage no earlier than
 the fifth cycle after the line end, while the first release after a line end loads in the first
 cycle, so mutant 101 needs closes left over from the line before. That needs more than about 515
@@ -445,11 +449,28 @@ leaks a label only, which shows only at the label bound. Mutants 2, 6, 7 and 26 
 candidates.
 
 Candidates of the comb, corner and mix families that the bound checks accept failed on the
-unchanged RTL with label overflow. The mix candidate of seed 2 counted 14 overflow events, and its
-first queue shortage was on line 11 of its first swath, at pair 24, after 11 of the 14 pairs of
-two parts in that line, with 7 and 6 entries queued. The 16 pairs of the bound of section 7.1
-are more than the 8-entry queues hold, since each such pair pushes two entries and one is popped
-in a cycle. This is an open item between the specification and the RTL.
+unchanged RTL with label overflow, from a shortage of update-queue room. The smallest such stream
+is given by the family ``pitch2``, whose seed is a count of 1-pixel conductor strokes at a pitch
+of 2 pixels on lines 2 to 11 of a swath of 16 lines. Each pair between the first and the last
+stroke holds two parts, so every line has a run of one pair fewer than the strokes. The results of
+``model/search_cases.py --family pitch2 --seeds 13-17`` are given below.
+
+.. table:: Runs of pairs of two parts on the unchanged RTL
+
+   =======  ========  ===================  =========================================
+   Strokes  Pair run  Run ``test=graph``   ``after_other_marker`` (conductor)
+   =======  ========  ===================  =========================================
+   13       12        pass                 0
+   14       13        pass                 0
+   15       14        fail, 2 overflows    9
+   16       15        fail, 2 overflows    8
+   17       16        fail, 3 overflows    17
+   =======  ========  ===================  =========================================
+
+Each such pair pushes an update into both queues while one update leaves in a cycle, so the
+8-entry queues hold a run of 13 pairs and not the 16 of the bound in section 7.1. This is an open
+item between the specification and the RTL, and it keeps the comb and marker shapes of mutants 95
+and 6 near the queue bound out of the bench.
 
 7 Review cases
 ==============

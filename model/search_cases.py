@@ -218,8 +218,20 @@ FAMILIES = {
 }
 
 
+def pitch2_swath(strokes):
+    """1-pixel conductor strokes at a pitch of 2 pixels from column 100, on lines
+    2 to 11 of 16: each line holds a run of strokes - 1 pairs of two parts."""
+    art = Artwork(16)
+    for stroke in range(strokes):
+        art.vertical(100 + 2 * stroke, 1, 2, 12)
+    return art.swath(REPORT_ALL)
+
+
 def candidate_swaths(family, seed, swaths):
-    """The swaths of one candidate: each drawn in copper, then every second one inverted."""
+    """The swaths of one candidate: each drawn in copper, then every second one
+    inverted. For the family "pitch2" the seed is the stroke count."""
+    if family == "pitch2":
+        return [pitch2_swath(seed)]
     rng = np.random.default_rng(seed)
     made = []
     for number in range(swaths):
@@ -330,7 +342,7 @@ def main():
     parser = argparse.ArgumentParser(description="Score random graph shapes with the cover harness.")
     parser.add_argument("--bench", type=pathlib.Path, required=True, help="testbench built with the cover harness")
     parser.add_argument("--root", type=pathlib.Path, required=True, help="scratch cases root")
-    parser.add_argument("--family", choices=sorted(FAMILIES) + ["kept"], action="append",
+    parser.add_argument("--family", choices=sorted(FAMILIES) + ["kept", "pitch2"], action="append",
                         help="families to draw from, or the kept candidates together")
     parser.add_argument("--seeds", type=str, default="1-20", help="seed range FIRST-LAST")
     parser.add_argument("--swaths", type=int, default=2, help="swaths a candidate")
