@@ -9,7 +9,7 @@ import re
 import sys
 
 # Highest values seen, not event counts
-MAXIMA = ("entries_most", "busy_most")
+MAXIMA = ("entries_most", "busy_most", "line_ops_most", "line_all_ops_most")
 
 NAMES = (
     "touching_roots",
@@ -28,6 +28,8 @@ NAMES = (
     "take_123_busy",
     "after_other_marker",
     "after_own_marker",
+    "line_ops_most",
+    "line_all_ops_most",
 )
 
 CLASSES = (0, 1)

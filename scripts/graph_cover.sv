@@ -27,6 +27,10 @@ module graph_cover_class #(
   input  logic                  west_marker,
   input  logic                  take,
 
+  // Record issue, of this class and of both
+  input  logic                  record_op,
+  input  logic                  record_any,
+
   // Lookup stage
   input  logic                  lookup_active,
 
@@ -59,6 +63,10 @@ module graph_cover_class #(
   int unsigned take_123_busy;
   int unsigned after_other_marker;
   int unsigned after_own_marker;
+  int unsigned line_ops;
+  int unsigned line_ops_most;
+  int unsigned line_all_ops;
+  int unsigned line_all_ops_most;
 
   // Entry ages as the table codes them
   typedef enum logic [1:0] {
@@ -88,6 +96,10 @@ module graph_cover_class #(
     take_123_busy      = 0;
     after_other_marker = 0;
     after_own_marker   = 0;
+    line_ops           = 0;
+    line_ops_most      = 0;
+    line_all_ops       = 0;
+    line_all_ops_most  = 0;
     since_line_end     = 0;
     reset_seen         = 1'b0;
   end
@@ -171,6 +183,26 @@ module graph_cover_class #(
         take_123_busy++;
       end
 
+      // Mutant 101: record operations of this class in a line, since a close
+      // in the first cycle after a line end needs closes left over from the
+      // line before
+      if (record_op) begin
+        line_ops++;
+      end
+      if (record_any) begin
+        line_all_ops++;
+      end
+      if (line_end) begin
+        if (line_ops > line_ops_most) begin
+          line_ops_most = line_ops;
+        end
+        if (line_all_ops > line_all_ops_most) begin
+          line_all_ops_most = line_all_ops;
+        end
+        line_ops     = 0;
+        line_all_ops = 0;
+      end
+
       // Mutant 6: a pixel of this class right after a marker pixel
       if (in_left && pair != 9'd0 && west_marker) begin
         if (west_present[OTHER] && !west_present[CLASS]) begin
@@ -200,6 +232,8 @@ module graph_cover_class #(
     $display("cover take_123_busy %0d %0d", CLASS, take_123_busy);
     $display("cover after_other_marker %0d %0d", CLASS, after_other_marker);
     $display("cover after_own_marker %0d %0d", CLASS, after_own_marker);
+    $display("cover line_ops_most %0d %0d", CLASS, line_ops_most);
+    $display("cover line_all_ops_most %0d %0d", CLASS, line_all_ops_most);
   end
 
 endmodule
@@ -230,6 +264,8 @@ module graph_cover #(
   input  logic [7:0]                 word_left,
   input  logic [7:0]                 word_right,
   input  logic [1:0]                 release_closed,
+  input  logic                       record_op,
+  input  logic                       record_class,
   input  logic [63:0]                space_used,
   input  logic [63:0]                space_match,
   input  logic                       space_release_load,
@@ -280,6 +316,8 @@ module graph_cover #(
     .west_present   (west_present),
     .west_marker    (west_marker),
     .take           (take[0]),
+    .record_op      (record_op && record_class == 1'b0),
+    .record_any     (record_op),
     .lookup_active  (lookup_active[0]),
     .used           (space_used),
     .match          (space_match),
@@ -308,6 +346,8 @@ module graph_cover #(
     .west_present   (west_present),
     .west_marker    (west_marker),
     .take           (take[1]),
+    .record_op      (record_op && record_class == 1'b1),
+    .record_any     (record_op),
     .lookup_active  (lookup_active[1]),
     .used           (conductor_used),
     .match          (conductor_match),
@@ -342,6 +382,8 @@ bind graph_builder graph_cover #(
   .word_left              (word_left),
   .word_right             (word_right),
   .release_closed         (release_closed),
+  .record_op              (r0_op != OP_NONE),
+  .record_class           (r0_label[7]),
   .space_used             (g_table[0].u_merge_table.used),
   .space_match            (g_table[0].u_merge_table.match),
   .space_release_load     (g_table[0].u_merge_table.release_load),
