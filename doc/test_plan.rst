@@ -410,6 +410,8 @@ mutant 102 changes entry 36 alone.
    ``take_123_busy``       Label taken while labels 1 to 123 are busy                    2        4 / 4
    ``after_other_marker``  Pixel right after a marker pixel of the other class           6        0 / 0
    ``after_own_marker``    Pixel right after a marker pixel of its own class             6        0 / 0
+   ``line_ops_most``       Most record operations of the class in one line               101      175 / 176
+   ``line_all_ops_most``   Most record operations of both classes in one line            101      298 / 298
    ======================  ===========================================================  =======  ==========
 
 The 126 busy labels and the four takes are in the ``overflow`` run, beyond the density bound,
@@ -436,17 +438,31 @@ in the last row at 186 open parts, 98 space and 104 conductor, and a pair run of
    both, four swaths    as above                                           95, 98, 102     406,942 ns
    ===================  =================================================  ==============  =============
 
-The search was run for seeds 1 to 4 of the spirals, combs and mix families, seeds 1 to 12 of the
-corners family and seeds 1 to 60 of the closes family. Every spirals candidate reached the count of
-mutant 102. Of the corners candidates 2 passed on the unchanged RTL and 10 failed (see below), and
-of the closes candidates 36 ran, 24 were beyond the bound and none reached the count of mutant 101.
-No candidate reached ``release_on_close``. Closed labels reach the update stage no earlier than
-the fifth cycle after the line end, while the first release after a line end loads in the first
-cycle, so mutant 101 needs closes left over from the line before. That needs more than about 515
-record operations in one line, and a stream inside the bound gives about 470 at most (226 run
-updates at 113 parts of each class, and 240 closes). This figure is an estimate. Mutant 101 also
-leaks a label only, which shows only at the label bound. Mutants 2, 6, 7 and 26 survive the kept
-candidates.
+The search was run for seeds 1 to 24 of each family (``model/search_cases.py --bench
+build/cover/obj/cover --root build/search/t5`` with every family named). Its outcome is given
+below, where a candidate fails when its run fails on the unchanged RTL.
+
+.. table:: Search outcome, seeds 1 to 24
+
+   ========  ======  ======  ==========  =====================================================
+   Family    Passed  Failed  Beyond      Counts reached
+                             the bound
+   ========  ======  ======  ==========  =====================================================
+   spirals   24      0       0           mutant 102 in 23 candidates
+   corners   5       19      0           mutant 95 in 15 candidates, 3 of them passed
+   closes    16      0       8           none
+   mix       2       22      0           none
+   combs     0       18      6           none
+   ========  ======  ======  ==========  =====================================================
+
+The three passing corners candidates that reach the count of mutant 95 (seeds 11, 17 and 24) each
+catch it. No candidate reached ``release_on_close``. Closed labels reach the update stage no
+earlier than the fifth cycle after the line end, while the first release after a line end loads
+in the first cycle, so mutant 101 needs closes left over from the line before. The record stage
+takes one operation a cycle and serves closes last, so that needs about 515 record operations in
+one line. The most in one line were 298 in the committed cases and 321 in the passing candidates.
+Mutant 101 also leaks a label only, which shows only at the label bound. Mutants 2, 6, 7 and 26
+survive the kept candidates.
 
 Candidates of the comb, corner and mix families that the bound checks accept failed on the
 unchanged RTL with label overflow, from a shortage of update-queue room. The smallest such stream
