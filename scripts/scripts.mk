@@ -24,12 +24,12 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 .PHONY: cover cover-faults check-scripts check-scripts-faults check-reset-x check-reset-x-faults check-chains check-chains-faults \
         check-shift check-shift-faults check-shift-edges check-shift-edges-faults check-utilization \
-        check-utilization-faults
+        check-utilization-faults check-pair-runs check-pair-runs-faults
 
-check-scripts: check-reset-x check-chains check-shift check-shift-edges check-utilization
+check-scripts: check-reset-x check-chains check-shift check-shift-edges check-utilization check-pair-runs
 
 check-scripts-faults: check-reset-x-faults check-chains-faults check-shift-faults check-shift-edges-faults \
-                      check-utilization-faults
+                      check-utilization-faults check-pair-runs-faults
 
 # ----------------------------------------------------------------------------
 # Unknown control outputs after reset
@@ -202,3 +202,46 @@ cover-faults:
 	$(call cover_build,$(COVER_FAULT),$(COVER_FAULT)/graph_cover.sv)
 	! ( $(call cover_runs,$(COVER_FAULT),graph) ) > $(COVER_FAULT)/counts.log
 	grep "^cover_counts: FAIL graph.log: count hit_39 0 missing" $(COVER_FAULT)/counts.log
+
+# ----------------------------------------------------------------------------
+# Runs of two-part pairs up to the density bound
+# ----------------------------------------------------------------------------
+# Each case of tests/cases/pair_run_N holds a run of N pairs with two parts in
+# every line, inside the bound of the interface specification, and runs as the
+# graph run of its own cases folder. Every case must pass.
+PAIR_RUN_DIR   = build/pair_runs
+PAIR_RUN_CASES = $(sort $(wildcard tests/cases/pair_run_*))
+
+# $(1) folder, $(2) case folders
+define pair_run_check
+	$(call cover_build,$(1),scripts/graph_cover.sv)
+	status=0; \
+	for case in $(2); do \
+	    name=$$(basename $$case); root=$(1)/root_$$name; \
+	    rm -rf $$root; mkdir -p $$root; \
+	    ln -s $(abspath tests/cases/smoke) $$root/smoke; ln -s $$(realpath $$case) $$root/graph; \
+	    $(1)/obj/cover +verilator+seed+1 +verilator+rand+reset+1 +verilator+error+limit+1000 \
+	        +test=graph +cases=$$root > $(1)/$$name.log 2>&1; \
+	    if grep -qx "BENCH PASS" $(1)/$$name.log && ! grep -q "BENCH FAIL\|ERROR" $(1)/$$name.log; then \
+	        echo "pair_runs: $$name pass"; \
+	    else \
+	        echo "pair_runs: $$name FAIL, $$(grep -m 1 'ERROR' $(1)/$$name.log | sed 's/.*ERROR *//')"; status=1; \
+	    fi; \
+	done; \
+	test $$status -eq 0
+endef
+
+check-pair-runs:
+	$(call pair_run_check,$(PAIR_RUN_DIR),$(PAIR_RUN_CASES))
+
+# A case whose expected record is changed must fail.
+PAIR_RUN_FAULT = $(PAIR_RUN_DIR)/fault
+
+check-pair-runs-faults:
+	rm -rf $(PAIR_RUN_FAULT)/pair_run_bad; mkdir -p $(PAIR_RUN_FAULT)
+	cp -r tests/cases/pair_run_13 $(PAIR_RUN_FAULT)/pair_run_bad
+	sed -i '2s/^./f/' $(PAIR_RUN_FAULT)/pair_run_bad/expected.hex
+	! cmp -s tests/cases/pair_run_13/expected.hex $(PAIR_RUN_FAULT)/pair_run_bad/expected.hex
+	! $(MAKE) --no-print-directory check-pair-runs PAIR_RUN_DIR=$(PAIR_RUN_FAULT) \
+	    PAIR_RUN_CASES=$(PAIR_RUN_FAULT)/pair_run_bad > $(PAIR_RUN_FAULT)/check.log 2>&1
+	grep "^pair_runs: pair_run_bad FAIL, graph: record" $(PAIR_RUN_FAULT)/check.log

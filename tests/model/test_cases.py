@@ -13,7 +13,8 @@ import check_cases
 import generate_cases
 
 CASES = sorted(p for p in check_cases.CASES_FOLDER.iterdir() if p.is_dir()) if check_cases.CASES_FOLDER.is_dir() else []
-NAMES = ("smoke", "workload", "rules", "swaths", "overflow", "fifo", "graph")
+NAMES = ("smoke", "workload", "rules", "swaths", "overflow", "fifo", "graph") \
+        + tuple(f"pair_run_{run}" for run in (13, 14, 15, 16))
 
 
 def test_every_case_is_present():
