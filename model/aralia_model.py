@@ -407,6 +407,264 @@ def longest_pair_run(labelled, cls):
     return longest
 
 # ----------------------------------------------------------------------------
+# Label stage resources
+# ----------------------------------------------------------------------------
+
+LABELS        = 126
+TABLE_ENTRIES = 64
+QUEUE_DEPTH   = 8
+PAIRS         = COLUMNS // 2
+
+
+@dataclass
+class PairEvents:
+    """Label stage events of one swath, per line, pair and class, as the graph builder sees them."""
+    group:      np.ndarray
+    extend:     np.ndarray
+    reserve:    np.ndarray
+    merge:      np.ndarray
+    new:        np.ndarray
+    parts:      np.ndarray
+    merges:     np.ndarray
+    closed:     np.ndarray
+    released:   np.ndarray
+    last_merge: list
+
+
+def pair_events(labelled, cls):
+    """Join labelled pixels pair by pair, as the label stage does.
+
+    A pair's pixels of one class form a group. Its X roots are the west pixel
+    and the pixels above 2p-1 and 2p, its Y roots the pixels above 2p+1 and
+    2p+2, and the group merges the Y root into the X root. A fold slot is
+    reserved whenever both roots are present, unless the pixels above 2p and
+    2p+1 are both labelled. `closed` counts the parts closed in each line, in
+    the second line after their last, and `released` the merged parts freed
+    in the second line after their merge. Rows `lines` and `lines + 1` are
+    the next swath's first two lines.
+    """
+    lines = labelled.shape[0]
+    shape = (lines, PAIRS, 2)
+    group = np.zeros(shape, dtype=bool)
+    extend = np.zeros(shape, dtype=bool)
+    reserve = np.zeros(shape, dtype=bool)
+    merge = np.zeros(shape, dtype=bool)
+    new = np.zeros(shape, dtype=bool)
+    merges = np.zeros((lines, 2), dtype=np.int64)
+    count = np.zeros((lines + 2, 2), dtype=np.int64)
+    closed = np.zeros((lines + 2, 2), dtype=np.int64)
+    released = np.zeros((lines + 2, 2), dtype=np.int64)
+    last_merge = [None, None]
+
+    for part_class in (SPACE, CONDUCTOR):
+        mine = labelled & (cls == part_class)
+        parent = [0]
+        first = [0]
+        last = [0]
+        merged = [-1]
+
+        def root(number):
+            while parent[number] != number:
+                number = parent[number]
+            return number
+
+        above = np.zeros(COLUMNS + 2, dtype=np.int64)
+        for line in range(lines):
+            current = np.zeros(COLUMNS + 2, dtype=np.int64)
+            row = mine[line]
+            pairs = np.flatnonzero(row[0::2] | row[1::2])
+            for pair in pairs:
+                left = bool(row[2 * pair])
+                right = bool(row[2 * pair + 1])
+                # Columns shifted by one for the padding
+                west = current[2 * pair] if left else 0
+                x_neighbours = [west, above[2 * pair + 1]] + ([above[2 * pair]] if left else [])
+                y_neighbours = [above[2 * pair + 2]] + ([above[2 * pair + 3]] if right else [])
+                x_roots = {root(n) for n in x_neighbours if n}
+                y_roots = {root(n) for n in y_neighbours if n}
+                group[line, pair, part_class] = True
+                extend[line, pair, part_class] = bool(west)
+                label = 0
+                if x_roots and y_roots:
+                    reserve[line, pair, part_class] = not (above[2 * pair + 1] and above[2 * pair + 2])
+                    (x_root,) = x_roots
+                    (y_root,) = y_roots
+                    label = x_root
+                    if x_root != y_root:
+                        parent[y_root] = x_root
+                        merged[y_root] = line
+                        merge[line, pair, part_class] = True
+                        merges[line, part_class] += 1
+                        last_merge[part_class] = (line, pair)
+                elif x_roots or y_roots:
+                    (label,) = x_roots or y_roots
+                else:
+                    label = len(parent)
+                    parent.append(label)
+                    first.append(line)
+                    last.append(line)
+                    merged.append(-1)
+                    new[line, pair, part_class] = True
+                last[label] = line
+                if left:
+                    current[2 * pair + 1] = label
+                if right:
+                    current[2 * pair + 2] = label
+            above = current
+
+        for number in range(1, len(parent)):
+            if merged[number] >= 0:
+                end = merged[number] + 1
+                released[end + 1, part_class] += 1
+            else:
+                end = last[number] + 1
+                closed[end + 1, part_class] += 1
+            count[first[number], part_class] += 1
+            count[end + 1, part_class] -= 1
+    parts = np.cumsum(count, axis=0)[:lines + 1]
+    return PairEvents(group, extend, reserve, merge, new, parts, merges, closed, released, last_merge)
+
+
+@dataclass
+class Resources:
+    """Label, merge-table and queue use per line across back-to-back swaths, per class."""
+    parts:         np.ndarray
+    merges:        np.ndarray
+    entries:       np.ndarray
+    closing:       np.ndarray
+    closed:        np.ndarray
+    takes:         np.ndarray
+    label_need:    np.ndarray
+    table_need:    np.ndarray
+    queue_peak:    np.ndarray
+    idle_slots:    np.ndarray
+    queue_short:   list
+    swath_starts:  list
+
+    def problems(self):
+        """Reasons why the model cannot show that no shortage occurs."""
+        found = []
+        for cls, name in ((CONDUCTOR, "conductor"), (SPACE, "space")):
+            need = np.where(self.takes[:, cls] > 0, self.label_need[:, cls], 0)
+            line = int(np.argmax(need))
+            if need[line] > LABELS:
+                found.append(f"{name} label need {need[line]} at line {line}")
+            line = int(np.argmax(self.table_need[:, cls]))
+            if self.table_need[line, cls] > TABLE_ENTRIES:
+                found.append(f"{name} merge-table need {self.table_need[line, cls]} at line {line}")
+        late = np.flatnonzero(self.closed.sum(axis=1) > self.idle_slots)
+        if late.size:
+            found.append(f"closed labels outnumber idle issue slots at line {late[0]}")
+        for line, pair, cls in self.queue_short[:4]:
+            found.append(f"{'conductor' if cls else 'space'} queue short at line {line} pair {pair}")
+        return found
+
+
+def resources(swaths, stages):
+    """Conservative label, merge-table and queue use of swaths streamed back to back.
+
+    The label need of a line is its open parts and the labels still being
+    freed in it (closed parts and merged parts from two lines before, counted
+    as busy for the whole line). A shortage can only occur at a take, so only
+    lines where parts start are judged. While no label is being freed, the
+    ready label is the next part's own, and a line can start its 126th part.
+    While labels are being freed, one more is needed: a label freed in the
+    cycle before a take reaches the ready register one cycle too late. Parts are counted both
+    pixel by pixel, as the specification counts them, and pair by pair, as
+    the label stage joins them, and the larger count is taken. A pair's
+    pixels join as one group, so a pixel that touches a part only through
+    its pair neighbour starts no part of its own there. The merge-table need is
+    the merges of the line and of the two lines before it. The update queues
+    and the issue slot are simulated pair by pair, one pair a cycle.
+    """
+    total = sum(swath.lines for swath in swaths)
+    parts = np.zeros((total + 2, 2), dtype=np.int64)
+    merges = np.zeros((total + 2, 2), dtype=np.int64)
+    closing = np.zeros((total + 2, 2), dtype=np.int64)
+    closed = np.zeros((total + 2, 2), dtype=np.int64)
+    events = []
+    starts = []
+    start = 0
+    for swath in swaths:
+        cls = swath.conductor.astype(np.int8)
+        alive, layer = thin(cls, stages)
+        classified = classify(cls, alive, layer, stages, swath.mask)
+        found = pair_events(classified.labelled, cls)
+        events.append(found)
+        starts.append(start)
+        lines = swath.lines
+        for part_class in (SPACE, CONDUCTOR):
+            counted = open_parts(classified.labelled, cls, part_class)
+            parts[start:start + lines + 1, part_class] += np.maximum(found.parts[:, part_class], counted)
+        merges[start:start + lines] += found.merges
+        closing[start:start + lines + 2] += found.closed + found.released
+        closed[start:start + lines + 2] += found.closed
+        start += lines
+    entries = merges.copy()
+    entries[1:] += merges[:-1]
+    table_need = entries.copy()
+    table_need[2:] += merges[:-2]
+    takes = np.zeros((total + 2, 2), dtype=np.int64)
+    for found, first in zip(events, starts):
+        takes[first:first + found.new.shape[0]] += found.new.sum(axis=1)
+    label_need = parts + closing + (closing > 0)
+
+    # Update queues and the issue slot
+    queue_peak = np.zeros((total + 2, 2), dtype=np.int64)
+    idle_slots = np.zeros(total + 2, dtype=np.int64)
+    queue_short = []
+    queues = ([], [])
+    fold_pending = False
+    fold_class = 0
+    accumulating = [False, False]
+    line = 0
+    for found in events:
+        for local in range(found.group.shape[0]):
+            group = found.group[local]
+            extend = found.extend[local]
+            reserve = found.reserve[local]
+            merge = found.merge[local]
+            for pair in range(PAIRS):
+                pop = -1
+                if fold_pending:
+                    pop = fold_class
+                    fold_pending = False
+                elif queues[0] or queues[1]:
+                    serve = 1 if queues[1] and (not queues[0] or len(queues[1]) >= len(queues[0])) else 0
+                    if queues[serve][0]:
+                        fold_pending = True
+                        fold_class = serve
+                    else:
+                        pop = serve
+                else:
+                    idle_slots[line] += 1
+                pushes = ([], [])
+                for cls in (SPACE, CONDUCTOR):
+                    in_group = group[pair, cls]
+                    free = QUEUE_DEPTH - len(queues[cls]) - int(accumulating[cls])
+                    needed = int(in_group and not extend[pair, cls]) + int(reserve[pair, cls])
+                    if in_group and needed > free:
+                        queue_short.append((line, pair, cls))
+                        in_group = False
+                    if accumulating[cls] and not (in_group and extend[pair, cls]):
+                        pushes[cls].append(False)
+                    if in_group and merge[pair, cls]:
+                        pushes[cls].append(True)
+                    accumulating[cls] = bool(in_group)
+                for cls in (SPACE, CONDUCTOR):
+                    if pop == cls:
+                        queues[cls].pop(0)
+                    queues[cls].extend(pushes[cls])
+                    queue_peak[line, cls] = max(queue_peak[line, cls], len(queues[cls]))
+            line += 1
+
+    # Flush lines after the last swath leave every issue slot to closing
+    idle_slots[total:] = PAIRS
+    return Resources(parts=parts, merges=merges, entries=entries, closing=closing, closed=closed, takes=takes, label_need=label_need,
+                     table_need=table_need, queue_peak=queue_peak, idle_slots=idle_slots,
+                     queue_short=queue_short, swath_starts=starts)
+
+# ----------------------------------------------------------------------------
 # Rules and records
 # ----------------------------------------------------------------------------
 
