@@ -58,9 +58,11 @@ def check_case(folder):
     meta = words["meta.hex"]
     if len(meta) != 16:
         return [f"meta.hex holds {len(meta)} words, not 16"]
-    stages, swath_count, beat_count, record_count, branches, overflow, subset, density = meta[:8]
-    if any(meta[8:]):
-        problems.append("meta.hex words 8 to 15 are not zero")
+    stages, swath_count, beat_count, record_count, branches, overflow, subset, density, exact = meta[:9]
+    if any(meta[9:]):
+        problems.append("meta.hex words 9 to 15 are not zero")
+    if exact >> (2 * swath_count) or (exact and not overflow):
+        problems.append(f"meta exact classes {exact:x} name no swath of the case, or the case is checked whole")
     if not model.MIN_STAGES <= stages <= model.MAX_STAGES:
         return problems + [f"meta K = {stages} out of range"]
 

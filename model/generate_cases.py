@@ -23,6 +23,7 @@ DENSITY_HOLD = 2 * model.PARTS_BOUND
 LABELS       = 126
 AT_BOUND     = 110
 NOT_PREDICTED = 0xFFFFFFFF
+BEYOND_PARTS  = 126
 
 RULE_NAMES = {
     "width": model.RULE_WIDTH,
@@ -111,6 +112,8 @@ class Case:
     expects:    list = field(default_factory=list)
     overflow:   bool = False
     every:      bool = False
+    beyond:     bool = False
+    exact:      tuple = ()
 
 
 def conductor(swath, rules, columns, lines=(0, model.MAX_LINES), note=""):
@@ -126,29 +129,29 @@ def space(swath, rules, columns, lines=(0, model.MAX_LINES), note=""):
 
 
 def case_smoke(stages):
-    art = Artwork(24)
+    art = Artwork(20)
     limits = model.Limits(cond_width=3, cond_spur=8, cond_break=12,
                           space_width=3, space_spur=8, space_break=12)
 
     # Pad with a trace leaving it, and a short stub on the trace
-    art.pad(4, 20, 40, 80)
-    art.horizontal(10, 4, 80, 300)
-    art.copper(4, 10, 200, 203)
+    art.pad(2, 18, 40, 80)
+    art.horizontal(8, 4, 80, 300)
+    art.copper(2, 8, 200, 203)
 
     # Loose fragment
-    art.horizontal(15, 3, 330, 340)
+    art.horizontal(13, 3, 330, 340)
 
     # Two traces facing across a narrow gap
-    art.horizontal(10, 4, 380, 490)
-    art.horizontal(10, 4, 492, 600)
+    art.horizontal(8, 4, 380, 490)
+    art.horizontal(8, 4, 492, 600)
 
     # Thin trace
-    art.horizontal(18, 2, 640, 800)
+    art.horizontal(16, 2, 640, 800)
 
     # Dogleg with a 45 degree run between two horizontal traces
-    art.horizontal(3, 5, 830, 880)
-    art.diagonal(3, 18, 874, 7)
-    art.horizontal(13, 5, 888, 990)
+    art.horizontal(1, 5, 830, 880)
+    art.diagonal(1, 16, 874, 7)
+    art.horizontal(11, 5, 888, 990)
 
     expects = [
         conductor(0, "spur",  (195, 210), note="stub on the pad trace"),
@@ -253,6 +256,23 @@ def case_workload(stages):
     return Case("workload", swaths, expects)
 
 
+def marker_swath():
+    """126 conductor strokes take every conductor label on the first line. A
+    stroke that starts on line 4 at an odd column then meets a label shortage,
+    and the space slot east of it, a labelled space pixel right after the
+    shortage marker, must still be recorded exactly. Every eighth gap is too
+    wide to reduce, so the space class stays within its labels."""
+    art = Artwork(16)
+    left = 3
+    for stroke in range(126):
+        art.vertical(left, 1, 0, 12)
+        left += 15 if stroke % 8 == 7 else 4
+    left += 11 + (left + 11 + 1) % 2
+    art.vertical(left, 1, 4, 12)
+    art.vertical(left + 2, 1, 0, 12)
+    return art.swath(REPORT_ALL)
+
+
 def case_overflow(stages):
     rng = np.random.default_rng(80)
     limits = model.Limits(cond_width=3, cond_spur=0, cond_break=0,
@@ -276,7 +296,10 @@ def case_overflow(stages):
             expects.append(space(0, "width", (left + width - 1, left + width + 2), note="2-pixel gap"))
         art.vertical(left, width)
         left += pitch
-    return Case("overflow", [art.swath(limits)], expects, overflow=True)
+    marked = marker_swath()
+    for expect in expects:
+        expect.swath = 1
+    return Case("overflow", [marked, art.swath(limits)], expects, overflow=True, exact=((0, model.SPACE),))
 
 # ----------------------------------------------------------------------------
 # rules
@@ -284,7 +307,7 @@ def case_overflow(stages):
 
 
 def rules_general():
-    art = Artwork(56)
+    art = Artwork(44)
 
     # 3-pixel trace between two 30-pixel pads
     art.pad(4, 28, 20, 50)
@@ -311,11 +334,11 @@ def rules_general():
 
     # Unmasked copper area with a slot, a notch, a pinhole and a void, below
     # a bare band too wide to reduce
-    art.copper(28, 52, 800, 1000)
-    art.bare(28, 42, 820, 823)
-    art.bare(28, 32, 860, 865)
-    art.bare(40, 41, 900, 901)
-    art.bare(38, 42, 930, 938)
+    art.copper(16, 40, 800, 1000)
+    art.bare(16, 30, 820, 823)
+    art.bare(16, 20, 860, 865)
+    art.bare(28, 29, 900, 901)
+    art.bare(26, 30, 930, 938)
 
     limits = model.Limits(cond_width=4, cond_spur=8, cond_break=12,
                           space_width=4, space_spur=8, space_break=12)
@@ -335,7 +358,7 @@ def rules_general():
 
 def rules_widths(stages, number):
     """Strokes and gaps K and K+1 wide, checked against a minimum of K+1."""
-    art = Artwork(32)
+    art = Artwork(16)
     wide = 3 * stages
     left = 40
     art.vertical(left, stages)
@@ -478,24 +501,25 @@ GRADED = (
 
 
 def graded_artwork():
-    art = Artwork(24)
+    art = Artwork(16)
     located = []
     for cls, kind, value, left in GRADED:
         if kind == "width" and cls == model.CONDUCTOR:
-            art.horizontal(11, value, left, left + 40)
+            art.horizontal(5, value, left, left + 40)
             located.append((cls, kind, value, (left - 1, left + 41)))
         elif kind == "width":
-            art.horizontal(10, 5, left, left + 25)
-            art.horizontal(10, 5, left + 25 + value, left + 50 + value)
+            art.horizontal(4, 5, left, left + 25)
+            art.horizontal(4, 5, left + 25 + value, left + 50 + value)
             located.append((cls, kind, value, (left + 24, left + 26 + value)))
         elif kind == "spur":
-            # A stub 6 wide on a 7-pixel trace; its skeleton arm is one pixel shorter than the stub
-            art.horizontal(13, 7, left - 20, left + 45)
-            art.copper(13 - (value + 1), 13, left, left + 6)
+            # A stub 6 wide and value + 1 high on a 5-pixel trace; its
+            # skeleton arm is one pixel shorter than the value
+            art.horizontal(10, 5, left - 20, left + 45)
+            art.copper(10 - (value + 1), 10, left, left + 6)
             located.append((cls, kind, value, (left - 2, left + 8)))
         else:
             # A fragment 6 wide; its skeleton is 5 pixels shorter than the fragment
-            art.horizontal(10, 6, left, left + value + 5)
+            art.horizontal(4, 6, left, left + value + 5)
             located.append((cls, kind, value, (left - 1, left + value + 6)))
     return art, located
 
@@ -560,12 +584,6 @@ def edge_strokes(art, rng, shift):
     art.copper(lines - 6, lines, 996, 1016)
 
 
-def edge_cups(art, top):
-    """U shapes on the last columns, each closing in the last pair of a line."""
-    for line in range(top, art.lines - 2, 4):
-        art.vertical(1019, 1, line, line + 3)
-        art.vertical(1023, 1, line, line + 3)
-        art.horizontal(line + 2, 1, 1019, 1024)
 
 
 def spirals(art, rng, left, right):
@@ -588,18 +606,118 @@ def case_graph(stages):
 
     first = Artwork(lines)
     edge_strokes(first, rng, 0)
-    edge_cups(first, 1)
+    hooks(first, range(3, lines - 1, 5), 1017)
     spirals(first, rng, 26, 946)
 
     second = Artwork(lines)
     edge_strokes(second, rng, 1)
-    edge_cups(second, 0)
+    hooks(second, range(4, lines - 1, 5), 1017)
     spirals(second, rng, 30, 946)
 
     # The first swath inverted puts the shapes in space
     swaths = [first.swath(REPORT_ALL), first.swath(REPORT_ALL), second.swath(REPORT_ALL)]
     swaths[1].conductor = ~swaths[1].conductor
+    swaths = comb_swaths() + swaths
     return Case("graph", swaths, every=True)
+
+
+# ----------------------------------------------------------------------------
+# Merge-table, label and queue bounds
+# ----------------------------------------------------------------------------
+
+
+def spiral(art, x, top, line, tail):
+    """Cap around a nested cap, joined on `line` at their east legs; both west legs run on."""
+    art.horizontal(top, 1, x, x + 13)
+    art.horizontal(top + 2, 1, x + 4, x + 9)
+    art.vertical(x, 1, top, line + tail)
+    art.vertical(x + 4, 1, top + 2, line + tail)
+    art.vertical(x + 8, 1, top + 2, line + 1)
+    art.vertical(x + 12, 1, top, line + 1)
+    art.horizontal(line, 1, x + 8, x + 13)
+
+
+def u_comb(art, top, line, left, right, count, spirals=()):
+    """U shapes one pixel thick, each merging once on `line`, west to east.
+
+    Shapes whose index is in `spirals` are spirals, whose merged label has a
+    pixel on `line` west of the merge and is looked up in the next line.
+    """
+    widths = [13 if i in spirals else 9 for i in range(count)]
+    gap = (right - left - sum(widths)) / (count - 1)
+    x = float(left)
+    for i, width in enumerate(widths):
+        column = int(round(x))
+        if i in spirals:
+            spiral(art, column, top, line, 3)
+        else:
+            art.vertical(column, 1, top, line + 1)
+            art.vertical(column + 8, 1, top, line + 1)
+            art.horizontal(line, 1, column, column + 9)
+        x += width + gap
+
+
+def hooks(art, lines, left=1012):
+    """A stroke ending at column 1022, met in the last pair by a 45-degree
+    stroke that reaches column 1023 on the line above, one merge per line.
+    A U shape whose arm runs down the last column thins away instead."""
+    for line in lines:
+        art.horizontal(line, 1, left, 1023)
+        art.copper(line - 1, line, 1023, 1024)
+        art.copper(line - 2, line - 1, 1022, 1023)
+
+
+def stripes(art, left, pairs, top, bottom):
+    """Strokes one pixel wide on even columns, a conductor block to the west,
+    so that `pairs` pairs hold a conductor and a space skeleton pixel."""
+    art.copper(top, bottom, left - 16, left)
+    for pair in range(pairs):
+        art.vertical(left + 2 * pair, 1, top, bottom)
+
+
+def strokes(art, top, pairs):
+    """Strokes and gaps 4 or 5 pixels wide across the line, `pairs` of each
+    class. The bands at the line ends thin away and hold no part."""
+    elements = 2 * pairs + 2
+    widths = [model.COLUMNS // elements] * elements
+    extra = model.COLUMNS - sum(widths)
+    for i in range(extra):
+        widths[1 + (i * (elements - 2)) // extra] += 1
+    left = 0
+    for i, width in enumerate(widths):
+        if i % 2 == 1:
+            art.copper(top, art.lines, left, left + width)
+        left += width
+
+
+def comb_swaths():
+    """A conductor comb of 60 merges in one line, and a space comb, drawn in
+    conductor and inverted, of 45 merges, a merge in the last pair and 14
+    merges in the next line, 60 table entries in all.
+
+    The 40th merge of each comb, and the 59th of the conductor comb, are
+    spirals, whose merged label is looked up in the next line. The merge in
+    the last pair of the space comb's line takes table entry 45.
+    """
+    conductor = Artwork(16)
+    u_comb(conductor, 1, 8, 2, 1006, 60, spirals=(39, 58))
+    hooks(conductor, (12,))
+
+    space = Artwork(16)
+    u_comb(space, 3, 10, 2, 758, 45, spirals=(39,))
+    u_comb(space, 3, 11, 770, 1006, 14)
+    hooks(space, (10,))
+    swaths = [conductor.swath(REPORT_ALL), space.swath(REPORT_ALL)]
+    swaths[1].conductor = ~swaths[1].conductor
+    return swaths
+
+
+def case_bound(stages):
+    """126 open parts of each class from the first line, after the merges of
+    the graph case, so that a single lost label shows."""
+    art = Artwork(16)
+    strokes(art, 0, BEYOND_PARTS)
+    return Case("bound", [art.swath(REPORT_ALL)], every=True, beyond=True)
 
 
 # ----------------------------------------------------------------------------
@@ -607,14 +725,18 @@ def case_graph(stages):
 # ----------------------------------------------------------------------------
 
 
-CASES = (case_smoke, case_workload, case_rules, case_swaths, case_overflow, case_fifo, case_graph)
+CASES = (case_smoke, case_workload, case_rules, case_swaths, case_overflow, case_fifo, case_graph, case_bound)
 
 
 def match_expects(case, result):
-    """Every record must match exactly one intended violation and each of those exactly one record."""
+    """Every record must match exactly one intended violation and each of those exactly one record.
+    Swaths checked by class report every branch and are left out."""
     problems = []
     hits = Counter()
+    every = {swath for swath, _ in case.exact}
     for record in result.records:
+        if model.decode_record(record)["swath"] in every:
+            continue
         owners = [i for i, expect in enumerate(case.expects) if expect.matches(record)]
         if len(owners) != 1:
             problems.append(f"record {record:016x} {model.decode_record(record)} matches {len(owners)} intended")
@@ -625,13 +747,17 @@ def match_expects(case, result):
     return problems
 
 
-def bound_problems(case, result):
+def bound_problems(case, result, stages):
     """The density bound of the interface, counted across swath boundaries."""
     problems = []
     if case.overflow:
         if max(result.parts) <= LABELS:
             problems.append(f"open parts {result.parts} not above {LABELS} labels")
         return problems
+    if case.beyond:
+        if max(result.parts) <= model.PARTS_BOUND:
+            problems.append(f"open parts {result.parts} not beyond {model.PARTS_BOUND}")
+        return problems + model.resources(case.swaths, stages).problems()
     if max(result.parts) > model.PARTS_BOUND:
         problems.append(f"open parts {result.parts} above {model.PARTS_BOUND}")
     if result.density > DENSITY_HOLD:
@@ -646,8 +772,17 @@ def bound_problems(case, result):
     return problems
 
 
-def case_problems(case, result):
-    problems = bound_problems(case, result)
+def case_problems(case, result, stages):
+    problems = bound_problems(case, result, stages)
+    for swath, cls in case.exact:
+        branches = [b for b in result.branches if b.swath == swath and b.cls == cls]
+        records = [r for r in result.records if model.decode_record(r)["swath"] == swath
+                   and model.decode_record(r)["class"] == cls]
+        if len(records) != len(branches) or not branches:
+            problems.append(f"swath {swath} class {cls}: {len(records)} records for {len(branches)} branches")
+        found = model.resources(case.swaths[:swath + 1], stages).problems()
+        name = "conductor" if cls == model.CONDUCTOR else "space"
+        problems += [f"swath {swath}: {problem}" for problem in found if problem.startswith(name)]
     if case.every:
         if len(result.records) != result.branches_closed:
             problems.append(f"{len(result.records)} records for {result.branches_closed} branches")
@@ -685,7 +820,8 @@ def meta_words(case, result, stages, beats):
         1 if case.overflow else 0,
         1 if case.overflow else 0,
         result.density,
-    ] + [0] * 8
+        sum(1 << (2 * swath + cls) for swath, cls in case.exact),
+    ] + [0] * 7
 
 
 def write_case(case, result, stages, folder):
@@ -726,7 +862,7 @@ def main():
     for build in CASES:
         case = build(args.k)
         result = model.run(case.swaths, args.k)
-        problems = case_problems(case, result)
+        problems = case_problems(case, result, args.k)
         beats = sum(swath.lines for swath in case.swaths) * model.BEATS_PER_LINE
         if not args.dry_run and not problems:
             problems = write_case(case, result, args.k, args.out / case.name)

@@ -369,8 +369,29 @@ module aralia_src_tb;
     return missing + unexpected;
   endfunction
 
+  // Classes of a swath that meet no shortage are checked whole in a case
+  // beyond the bound. Swath numbers are those since pix_rst_n.
+  task automatic check_exact_classes(input string what);
+    logic [63:0] wanted [$];
+    logic [63:0] seen   [$];
+    int          mismatches;
+    for (int s = 0; s < case_swaths; s++) begin
+      for (int c = 0; c < 2; c++) begin
+        if (!meta[8][2 * s + c]) continue;
+        wanted.delete();
+        seen.delete();
+        foreach (expected_q[i]) if (int'(expected_q[i][33:26]) == s && expected_q[i][52] == c) wanted.push_back(expected_q[i]);
+        foreach (received_q[i]) if (int'(received_q[i][33:26]) == s && received_q[i][52] == c) seen.push_back(received_q[i]);
+        if (wanted.size() == 0) fail($sformatf("%s: swath %0d class %0d has no expected record", what, s, c));
+        mismatches = compare_sets(wanted, seen, 1'b0, $sformatf("%s, swath %0d %s", what, s, c ? "conductor" : "space"), 1'b0);
+        $display("%s: swath %0d class %0d checked whole, %0d records, %0d mismatches", what, s, c, wanted.size(), mismatches);
+      end
+    end
+  endtask
+
   task automatic check_records(input string what, input bit subset);
     int mismatches;
+    if (subset) check_exact_classes(what);
     mismatches = compare_sets(expected_q, received_q, subset, what, 1'b0);
     $display("%s: %0d records received, %0d expected%s, %0d mismatches",
              what, received_q.size(), expected_q.size(), subset ? " (superset)" : "", mismatches);
@@ -1690,7 +1711,13 @@ module aralia_src_tb;
   // Edge strokes and nested caps whose parts merge in staggered lines, with
   // every branch reported. The swaths follow each other without a gap, so the
   // last line of one swath meets the first line of the next in the windows.
+  // The bound case follows after a flush, with no pixel reset, so that a
+  // label lost in the merges of the graph case shows as a shortage there.
   task automatic run_graph();
+    int      records;
+    int      branches;
+    limits_t limits;
+
     power_on();
     load_case("graph");
     if (meta[7] > DENSITY_BOUND) fail($sformatf("graph density %0d is beyond the bound", meta[7]));
@@ -1700,6 +1727,16 @@ module aralia_src_tb;
     wait_closure();
     check_records("graph", 1'b0);
     check_counters("graph", case_records, 0, case_branches(), 1'b0);
+    records  = case_records;
+    branches = case_branches();
+    limits   = case_limits(case_swaths - 1);
+
+    load_case("bound");
+    if (case_limits(0) != limits) commit_limits(case_limits(0));
+    stream_case(0, 0);
+    wait_closure();
+    check_records("bound after graph", 1'b0);
+    check_counters("bound after graph", records + case_records, 0, branches + case_branches(), 1'b0);
   endtask
 
   // ==========================================================================

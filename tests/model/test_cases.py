@@ -13,7 +13,7 @@ import check_cases
 import generate_cases
 
 CASES = sorted(p for p in check_cases.CASES_FOLDER.iterdir() if p.is_dir()) if check_cases.CASES_FOLDER.is_dir() else []
-NAMES = ("smoke", "workload", "rules", "swaths", "overflow", "fifo", "graph")
+NAMES = ("smoke", "workload", "rules", "swaths", "overflow", "fifo", "graph", "bound")
 
 
 def test_every_case_is_present():
@@ -45,7 +45,7 @@ def test_changed_pixel_fails(tmp_path):
     def edit(folder):
         path = folder / "beats.hex"
         lines = path.read_text().splitlines()
-        lines[1 + 21 * 512 + 100] = "005"
+        lines[1 + 17 * 512 + 100] = "005"
         path.write_text("\n".join(lines) + "\n")
     assert corrupt_copy(tmp_path, edit)
 
@@ -68,7 +68,7 @@ def test_unparsed_word_fails(tmp_path):
 def test_generator_intended_violations(stages):
     for build in generate_cases.CASES:
         case = build(stages)
-        assert generate_cases.case_problems(case, model.run(case.swaths, stages)) == [], case.name
+        assert generate_cases.case_problems(case, model.run(case.swaths, stages), stages) == [], case.name
 
 
 def test_dense_swaths_back_to_back_break_the_bound():
@@ -81,5 +81,5 @@ def test_dense_swaths_back_to_back_break_the_bound():
         swaths.append(swath)
     case = generate_cases.Case("workload", swaths)
     for swath in swaths:
-        assert generate_cases.bound_problems(case, model.run([swath], 10)) == []
-    assert generate_cases.bound_problems(case, model.run(swaths, 10))
+        assert generate_cases.bound_problems(case, model.run([swath], 10), 10) == []
+    assert generate_cases.bound_problems(case, model.run(swaths, 10), 10)
