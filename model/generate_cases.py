@@ -24,6 +24,7 @@ LABELS       = 126
 AT_BOUND     = 110
 NOT_PREDICTED = 0xFFFFFFFF
 BEYOND_PARTS  = 126
+STRIPE_PAIRS  = 15
 
 RULE_NAMES = {
     "width": model.RULE_WIDTH,
@@ -307,7 +308,7 @@ def case_overflow(stages):
 
 
 def rules_general():
-    art = Artwork(44)
+    art = Artwork(40)
 
     # 3-pixel trace between two 30-pixel pads
     art.pad(4, 28, 20, 50)
@@ -334,7 +335,7 @@ def rules_general():
 
     # Unmasked copper area with a slot, a notch, a pinhole and a void, below
     # a bare band too wide to reduce
-    art.copper(16, 40, 800, 1000)
+    art.copper(16, 36, 800, 1000)
     art.bare(16, 30, 820, 823)
     art.bare(16, 20, 860, 865)
     art.bare(28, 29, 900, 901)
@@ -380,17 +381,27 @@ def rules_widths(stages, number):
         conductor(number, "width", narrow_stroke, note="stroke K wide"),
         space(number, "width", narrow_gap, note="gap K wide"),
     ]
+
+    # Stripes: 13 pairs in a row hold a conductor and a space skeleton pixel,
+    # the longest run that the update queues take. The strokes beside the
+    # block and the open space are no skeleton pixels.
+    for left in (400, 700):
+        stripes(art, left, STRIPE_PAIRS, 0, art.lines)
+        for stroke in range(1, STRIPE_PAIRS):
+            column = left + 2 * stroke
+            expects.append(space(number, "width", (column - 1, column - 1), note="stripe of space"))
+            expects.append(conductor(number, "width", (column, column), note="stripe of conductor"))
     return art, limits, expects
 
 
 def rules_mixed(number):
-    art = Artwork(32)
+    art = Artwork(28)
     expects = []
 
     # Near-short: 2-pixel strokes with 1-pixel spaces, at both column parities
     for start in (100, 161):
         for stroke in range(4):
-            art.vertical(start + 3 * stroke, 2, 6, 26)
+            art.vertical(start + 3 * stroke, 2, 4, 24)
         for gap in range(3):
             column = start + 3 * gap + 2
             expects.append(space(number, "width", (column, column), note="1-pixel space"))
@@ -399,22 +410,22 @@ def rules_mixed(number):
     for start in (230, 291):
         for stroke in range(4):
             column = start + 3 * stroke
-            art.vertical(column, 1, 6, 26)
+            art.vertical(column, 1, 4, 24)
             expects.append(conductor(number, "width", (column, column), note="1-pixel stroke"))
 
     # Diagonal runs between pads
-    art.pad(4, 12, 360, 390)
-    art.pad(20, 28, 398, 428)
-    art.diagonal(8, 24, 386, 5)
-    art.pad(4, 12, 450, 480)
-    art.pad(20, 28, 490, 520)
-    art.diagonal(8, 24, 476, 7)
+    art.pad(2, 10, 360, 390)
+    art.pad(18, 26, 398, 428)
+    art.diagonal(6, 22, 386, 5)
+    art.pad(2, 10, 450, 480)
+    art.pad(18, 26, 490, 520)
+    art.diagonal(6, 22, 476, 7)
 
     # Stubs on a trace, the first inside a reference pad outline
-    art.horizontal(14, 5, 600, 820)
-    art.copper(11, 14, 700, 704)
-    art.reference(8, 16, 696, 708)
-    art.copper(11, 14, 760, 764)
+    art.horizontal(12, 5, 600, 820)
+    art.copper(9, 12, 700, 704)
+    art.reference(6, 14, 696, 708)
+    art.copper(9, 12, 760, 764)
     expects.append(conductor(number, "spur", (758, 766), note="unmasked stub"))
 
     limits = model.Limits(cond_width=2, cond_spur=8, cond_break=12,
@@ -602,7 +613,7 @@ def spirals(art, rng, left, right):
 
 def case_graph(stages):
     rng = np.random.default_rng(64)
-    lines = 20
+    lines = 18
 
     first = Artwork(lines)
     edge_strokes(first, rng, 0)
