@@ -58,9 +58,11 @@ def check_case(folder):
     meta = words["meta.hex"]
     if len(meta) != 16:
         return [f"meta.hex holds {len(meta)} words, not 16"]
-    stages, swath_count, beat_count, record_count, branches, overflow, subset, density, exact = meta[:9]
-    if any(meta[9:]):
-        problems.append("meta.hex words 9 to 15 are not zero")
+    stages, swath_count, beat_count, record_count, branches, overflow, subset, density, exact, beyond = meta[:10]
+    if any(meta[10:]):
+        problems.append("meta.hex words 10 to 15 are not zero")
+    if beyond not in (0, 1) or (beyond and overflow):
+        problems.append(f"meta beyond flag {beyond} with overflow flag {overflow}")
     if exact >> (2 * swath_count) or (exact and not overflow):
         problems.append(f"meta exact classes {exact:x} name no swath of the case, or the case is checked whole")
     if not model.MIN_STAGES <= stages <= model.MAX_STAGES:
@@ -99,6 +101,8 @@ def check_case(folder):
         problems.append("meta branches closed must be 0xFFFFFFFF when overflow is expected")
     if density != result.density:
         problems.append(f"meta density {density}, model {result.density}")
+    if beyond:
+        problems += [f"beyond the bound: {problem}" for problem in model.resources(swaths, stages).problems()]
     return problems
 
 

@@ -25,6 +25,7 @@ AT_BOUND     = 110
 NOT_PREDICTED = 0xFFFFFFFF
 BEYOND_PARTS  = 126
 STRIPE_PAIRS  = 15
+RELEASE_ZONE  = 164
 
 RULE_NAMES = {
     "width": model.RULE_WIDTH,
@@ -628,8 +629,8 @@ def case_graph(stages):
     # The first swath inverted puts the shapes in space
     swaths = [first.swath(REPORT_ALL), first.swath(REPORT_ALL), second.swath(REPORT_ALL)]
     swaths[1].conductor = ~swaths[1].conductor
-    swaths = comb_swaths() + swaths
-    return Case("graph", swaths, every=True)
+    swaths = [release_swath()] + comb_swaths() + swaths
+    return Case("graph", swaths, every=True, beyond=True)
 
 
 # ----------------------------------------------------------------------------
@@ -701,6 +702,39 @@ def strokes(art, top, pairs):
         left += width
 
 
+def release_swath():
+    """Space U shapes that take all 126 space labels and fill the merge table
+    over two lines, then single space pixels, each a new part, while the
+    table entries of the second line are released.
+
+    The last shape's east arm starts a line early, so that it takes the
+    first space label after the pixel reset. Its merge is the last insert of
+    the second line, and the pixels come in pairs 84 to 122, while the
+    entries released after entry 58 reach the pool (found by trying the
+    pixels at offsets along the line).
+    """
+    art = Artwork(16)
+    zone = (RELEASE_ZONE, RELEASE_ZONE + 92)
+    slots = []
+    x = 2.0
+    pitch = (1010 - 2 - (zone[1] - zone[0])) / 63
+    while len(slots) < 63:
+        if zone[0] - 9 <= x < zone[1]:
+            x = zone[1]
+        slots.append(int(round(x)))
+        x += pitch
+    for i, column in enumerate(slots):
+        bar = 9 if i < 11 else 10
+        art.vertical(column, 1, 3, bar + 1)
+        art.vertical(column + 8, 1, 2 if i == len(slots) - 1 else 3, bar + 1)
+        art.horizontal(bar, 1, column, column + 9)
+    for column in range(zone[0] + 4, zone[1] - 4, 4):
+        art.copper(12, 13, column, column + 1)
+    swath = art.swath(REPORT_ALL)
+    swath.conductor = ~swath.conductor
+    return swath
+
+
 def comb_swaths():
     """A conductor comb of 60 merges in one line, and a space comb, drawn in
     conductor and inverted, of 45 merges, a merge in the last pair and 14
@@ -711,8 +745,8 @@ def comb_swaths():
     the last pair of the space comb's line takes table entry 45.
     """
     conductor = Artwork(16)
-    u_comb(conductor, 1, 8, 2, 1006, 60, spirals=(39, 58))
-    hooks(conductor, (12,))
+    u_comb(conductor, 3, 10, 2, 1006, 60, spirals=(39, 58))
+    hooks(conductor, (14,))
 
     space = Artwork(16)
     u_comb(space, 3, 10, 2, 758, 45, spirals=(39,))
@@ -768,6 +802,8 @@ def bound_problems(case, result, stages):
     if case.beyond:
         if max(result.parts) <= model.PARTS_BOUND:
             problems.append(f"open parts {result.parts} not beyond {model.PARTS_BOUND}")
+        if result.pair_run > model.PAIR_RUN_BOUND:
+            problems.append(f"pair run {result.pair_run} above {model.PAIR_RUN_BOUND}")
         return problems + model.resources(case.swaths, stages).problems()
     if max(result.parts) > model.PARTS_BOUND:
         problems.append(f"open parts {result.parts} above {model.PARTS_BOUND}")
@@ -832,7 +868,8 @@ def meta_words(case, result, stages, beats):
         1 if case.overflow else 0,
         result.density,
         sum(1 << (2 * swath + cls) for swath, cls in case.exact),
-    ] + [0] * 7
+        1 if case.beyond else 0,
+    ] + [0] * 6
 
 
 def write_case(case, result, stages, folder):
