@@ -33,7 +33,7 @@ The generated cases are listed below. The expected records of each case come fro
    ============  ===============================================================================
    Case          Content
    ============  ===============================================================================
-   ``smoke``     One swath of 24 lines with a few traces, a spur, a break and a narrow gap.
+   ``smoke``     One swath of 20 lines with a few traces, a spur, a break and a narrow gap.
    ``workload``  Two swaths of 20 lines of parallel strokes of both classes at a mean pitch of
                  9 pixels, with a few violations, streamed back to back. The first swath's
                  last four lines hold only every second stroke, and so do the second swath's
@@ -48,16 +48,93 @@ The generated cases are listed below. The expected records of each case come fro
                  shapes of review rows R7 to R10: 45-degree traces of runs 3 to 6 between pads
                  in both directions, 45-degree fragments of runs 4 to 7 with free ends,
                  strokes crossing the first and last line and the line ends, a stub leaving a
-                 masked pad and a broken trace whose one piece is joined to a pad.
-   ``swaths``    Three swaths back to back with the same pattern and different limits, so that
-                 their records differ only through the limits.
-   ``overflow``  One swath of 16 lines at a mean pitch of 8 pixels, one step beyond the density
-                 bound, with 256 open branches.
+                 masked pad and a broken trace whose one piece is joined to a pad. Its second
+                 swath also holds two groups of stripes one pixel wide, in which 13 pairs in a
+                 row hold a conductor and a space skeleton pixel (section 2.2).
+   ``swaths``    Three swaths of 16 lines back to back with the same pattern and different
+                 limits, so that their records differ only through the limits.
+   ``overflow``  Two swaths of 16 lines. In the first, 126 conductor strokes one pixel wide take
+                 every conductor label on the first line. A conductor stroke at an odd column
+                 then starts on line 4 and meets a label shortage, and the pixel east of its
+                 first pixel belongs to a space slot. Every eighth gap is too wide to reduce, so
+                 the space class stays at 111 parts, and its branches are checked whole. The
+                 second swath is at a mean pitch of 8 pixels, one step beyond the density bound,
+                 with 256 open branches.
    ``fifo``      One swath of 16 lines in which more than 16 violations close in one line.
-   ``graph``     Three swaths of nested caps and cups whose parts merge after other merges in
-                 the same line, U shapes that close in the last pair, and thick strokes at both
-                 line ends, with every closed branch reported.
+   ``graph``     Six swaths back to back, with every closed branch reported. The first three
+                 fill the merge tables (section 2.1). The other three hold nested caps and cups
+                 whose parts merge after other merges in the same line, hooks that merge in the
+                 last pair, and thick strokes at both line ends.
+   ``bound``     One swath of 16 lines of strokes and gaps 4 pixels wide, 126 open parts of each
+                 class from the first line, every branch reported.
    ============  ===============================================================================
+
+2.1 Merge tables and labels
+---------------------------
+
+The graph builder keeps a merge table of 64 entries and 126 labels for each class. The model
+adds to the records a count of what the label stage uses (``resources`` in the model), which the
+generator checks for every case at K = 8 to 12. It joins the pixels of a pair as one group, as
+the label stage does, and counts per line and class the merges and the table entries in use (an
+entry made in line y is used through line y+1). The label need of a line is its open parts plus
+the labels still being freed in it, closed parts and merged parts of two lines before, which are
+counted as busy for the whole line. A shortage can only occur where a part starts, and there the
+need must not exceed 126. While labels are being freed, one more is counted, because a label
+freed in the cycle before a new part reaches the ready register one cycle late. The update
+queues and the issue slot are simulated pair by pair. The model can therefore show a case beyond
+the density bound to be free of shortage, and ``meta.hex`` word 9 marks such a case.
+
+The swaths of the graph case and the bound case are listed below, with the model's figures at
+K = 10 (``python3 model/generate_cases.py``). Parts and label need are the largest of a line,
+the need on lines where parts start. Merges and table entries are those of the merging class.
+
+.. table:: Merge and label cases
+
+   ========================  =========  ==============  ===============  ===================
+   Swath                     Parts C/S  Merges in line  Table entries    Label need C/S
+   ========================  =========  ==============  ===============  ===================
+   graph 0, space release    124/126    11, then 52     63 space         124/126
+   graph 1, conductor comb   120/119    60              60 conductor     122/122
+   graph 2, space comb       118/120    46, then 14     60 space         121/120
+   graph 3 to 5              120/120    20, then 19     39               122/122
+   bound                     126/126    none            none             126/126
+   ========================  =========  ==============  ===============  ===================
+
+The conductor comb holds 60 U shapes one pixel thick, which merge on line 10. Its 40th and 59th
+merges are spirals, a cap around a nested cap, whose merged label has pixels on the merge line
+west of the merge and is looked up on the next line, and a 60th merge follows the 59th. The space
+comb holds 45 U shapes, the 40th a spiral, then a hook that merges in the last pair of the same
+line on table entry 45, and 14 U shapes that merge on the next line, 60 entries in all. A hook
+is a stroke ending at column 1,022 met by a 45-degree stroke that reaches column 1,023 on the
+line above. A U shape whose arm runs down the last column cannot merge there, because the arm
+thins away against the border. The combs start at pair 1 and the hooks merge in pair 511.
+
+The space release swath holds 63 U shapes, which take all 126 space labels and fill the space
+table over two lines. The east arm of the last U shape starts a line early and takes the first
+space label after the pixel reset. Two lines after the merges, while their table entries are
+released, single space pixels start 21 new parts in pairs 84 to 124. Their position was found
+by trying offsets along the line in simulation (see section 6). The bound case follows the graph
+case after a flush with no pixel reset. At 126 parts of each class, a single label that the
+merges leave busy shows as a shortage.
+
+The comb of the design review, 60 strokes one pixel wide at a 12-pixel pitch stopping three
+lines above a bar, makes no conductor merge, and 60 space merges in one line, where the space
+skeletons between the strokes fork above each stroke's end and close under it. Strokes joined
+to the bar at T junctions make no merge in either class, and neither does the comb turned over,
+because junction pixels carry no label. The unit tests in ``tests/model/test_resources.py`` hold
+these counts.
+
+2.2 Queue bound
+---------------
+
+Every pair of a run in which both pixels are skeleton pixels of two parts ends a run in each
+class, so each cycle pushes two updates into the queues, and the issue slot takes one. The two
+queues of 8 entries, less the entry each class reserves for its open run, fill after 13 pairs. A
+run of 13 pairs passes, and a run of 14 meets a queue shortage in the model and in simulation
+of the RTL. A scratch case of four runs of 14 pairs, streamed in the ``test=graph`` run, counted
+8 label overflow events and lost 8 records.
+The specification allows runs of 16 pairs. The rules case holds runs of 13 pairs. A case with
+runs of 16 pairs would fail on the frozen RTL, and it is not in the bench.
 
 3 Testbench runs
 ================
@@ -93,8 +170,8 @@ several seconds with the load on the machine.
      - Width, space, spur and break of both classes. Strokes of widths K and K+1 against a
        minimum width of K+1 (see below). Mixed-class pairs, wide regions, narrow traces and
        gaps meeting wide areas, and a short spur on a long trace. Swath 3 holds the shapes of
-       review rows R7 to R10.
-     - 4.2 to 4.4, 6
+       review rows R7 to R10. Runs of 13 pairs of two classes, with no label overflow.
+     - 4.2 to 4.4, 6, 7.1
    * - ``test=backpressure``
      - ``workload``
      - ``m_axis_tready`` driven at random. Every expected record arrives exactly once.
@@ -102,7 +179,8 @@ several seconds with the load on the machine.
    * - ``test=overflow``
      - ``overflow``, ``fifo``
      - Beyond the density bound ``LABEL_OVERFLOW`` counts and every received record is in the
-       expected set. With ``m_axis_tready`` held low the FIFO keeps 16 records, the rest are
+       expected set. The space records of the first swath, beside the shortage marker, equal
+       the expected set exactly. With ``m_axis_tready`` held low the FIFO keeps 16 records, the rest are
        counted in ``DROPPED``, and the 16 drain unchanged.
      - 7.1, 7.2
    * - ``test=shapes``
@@ -119,9 +197,11 @@ several seconds with the load on the machine.
        gap.
      - 4.1 to 4.4, 6
    * - ``test=graph``
-     - ``graph``
+     - ``graph``, ``bound``
      - Records and ``RECORDS`` and ``BRANCHES`` equal the expected values exactly, with no label
-       overflow, for parts that merge in one line and are looked up after later merges.
+       overflow, for parts that merge in one line and are looked up after later merges, and
+       for merge tables filled to 60 entries. The bound case follows after a flush with no
+       pixel reset, and its records and the counters since the reset are checked the same way.
      - 4.4, 7.1
    * - ``test=resets,``
        ``verilator+rand+reset+2``
@@ -288,84 +368,106 @@ three. The figures are given below, and the survivor numbers are those of
    ==============  ======================  ======================  =======================  ========
 
 The figure over all modules stays below its bar. The survivors of ``build/so_mutants_3``, their
-state in ``build/so_mutants_r3`` and the tests that answer them or the reasons that they remain
-are listed below. A mutant that no port shows in zero-delay simulation is named as such.
+state in ``build/so_mutants_r3``, and the tests that answer them or the reasons that they remain
+are listed below. After the merge-table and label cases of section 2.1, each survivor of
+``build/so_mutants_r3`` in the graph builder was screened by simulating the mutated netlist of
+the same draw with the runs that hold the new cases (``test=graph``, ``test=overflow`` and
+``test=rules``). The column "Screened" gives that result, and the sign-off mutant check has not
+been run on these cases yet. If it agrees, the figures become 25 of 30 over all modules and 18
+of 20 in control logic. A mutant that no port shows in zero-delay simulation is named as such.
 
 .. table:: Survivors
 
-   ====  ===============================================  =========  ==============================
-   No.   Mutant                                           In r3      Test or reason
-   ====  ===============================================  =========  ==============================
-   0     Merge table: clock of one entry's source label   survives   The field loads half a cycle
-         inverted                                                    early with the same value, and
-                                                                     nothing reads it before the
-                                                                     next rising edge. No port
-                                                                     shows it.
-   2     Label pool: label 123 of one class reported      survives   Shows only when labels 1 to
-         free by the free search                                     122 of the class are busy,
-                                                                     beyond the bound of 120 parts
-   5     BIST command of SRAM 0: write bit stuck at 1     survives   A read of a March element that
-                                                                     also writes is joined by the
-                                                                     write of the same word with
-                                                                     the value the element writes
-                                                                     next, and the read returns the
-                                                                     old word, so BIST passes. Only
-                                                                     the last element and the idle
-                                                                     cycles around the enable leave
-                                                                     other data, which no later
-                                                                     result depends on. No port
-                                                                     shows it.
-   6     Graph builder: west marker test with the class   survives   Needs a marker pixel of one
-         of the west pixel inverted                                  class west of a labelled pixel
-                                                                     of the other, beyond the
-                                                                     density bound
-   7     Merge table: one entry loaded by every insert    survives   Needs more than 40 entries in
-         (space)                                                     use in the space table and a
-                                                                     lookup of the lost entry in
-                                                                     the next line
-   14    Classifier: output register not reset            survives   The lost reset is on one bit
-                                                                     of a pixel result. That bit
-                                                                     takes 0, its reset value, at
-                                                                     every edge while the pipeline
-                                                                     is in reset, and the graph
-                                                                     builder behind it is in reset
-                                                                     until then. ``test=resets``
-                                                                     starts ``pix_rst_n`` in the
-                                                                     middle of classifier lines and
-                                                                     checks the next swath exactly.
-                                                                     No port shows it.
-   24    Status receiver: capture on the acknowledge      survives   The copy is taken one ``hclk``
-         instead of before it                                        later and again while the
-                                                                     request stays high, with the
-                                                                     same snapshot, and events
-                                                                     compare it with the copy. The
-                                                                     delay stays inside the
-                                                                     snapshot age and the first
-                                                                     snapshot time that the
-                                                                     specification allows.
-   26    Merge table: entry made at the line end never    survives   Leaks one label for each merge
-         ages (space)                                                in the last pair of a line.
-                                                                     Needs many such merges before
-                                                                     a line near the label bound.
-   31    Thinning window, stage 9: deletions of the       caught     ``test=shapes``: a block beside
-         south-east neighbour of an odd column masked                a short stroke two pixels
-                                                                     thick
-   95    Graph builder: merge reserved for two roots      survives   Reserves one more queue slot,
-         that touch                                                  seen only at the queue bound
-   98    Merge table: entry 39 target loaded every        survives   Needs more than 40 entries in
-         cycle (space)                                               use in the space table
-   101   Merge table: release not raised in a cycle       survives   Loses a label only when a
-         where a closed label is freed (conductor)                   merged label expires in the
-                                                                     cycle of a closed branch's
-                                                                     release
-   102   Merge table: entries expire in the line after    survives   Needs a lookup of a merged
-         the merge (space)                                           label two lines after its
-                                                                     merge
-   106   Thinning window, stage 4: south row flag         caught     ``test=shapes``: a stroke that
-         updated in every cycle                                      ends at the line end on the
-                                                                     boundary swath's line before
-                                                                     last
-   ====  ===============================================  =========  ==============================
+   ====  ===================================  =========  ============  ==========================
+   No.   Mutant                               In r3      Screened      Test or reason
+   ====  ===================================  =========  ============  ==========================
+   0     Merge table: clock of one entry's    survives   survives      The field loads half a
+         source label inverted                                         cycle early with the same
+                                                                       value, and nothing reads
+                                                                       it before the next rising
+                                                                       edge. No port shows it.
+   2     Label pool: label 123 of one class   survives   survives      The stuck input feeds only
+         reported free by the free search                              the choice of the group
+                                                                       of eight. A free label in
+                                                                       a lower group wins that
+                                                                       choice, a free label in
+                                                                       the last group sets its
+                                                                       flag anyway, and the found
+                                                                       flag is taken from all
+                                                                       requests. No port shows
+                                                                       it, as the bound case
+                                                                       with all 126 labels taken
+                                                                       confirms.
+   5     BIST command of SRAM 0: write bit    survives   not run       A read of a March element
+         stuck at 1                                                    that also writes is joined
+                                                                       by the write of the same
+                                                                       word with the value the
+                                                                       element writes next, so
+                                                                       BIST passes. No port shows
+                                                                       it.
+   6     Graph builder: west marker test      survives   caught        ``test=overflow``: a space
+         with the class of the west pixel                              slot whose first pixel
+         inverted                                                      follows a conductor pixel
+                                                                       that met a label shortage
+   7     Merge table: one entry loaded by     survives   caught        ``test=graph``, space
+         every insert (space)                                          release swath. Entry 58
+                                                                       holds a copy of the latest
+                                                                       merge, so its label is
+                                                                       freed twice two lines
+                                                                       later, and is handed out
+                                                                       between the two frees.
+   14    Classifier: output register not      survives   not run       The lost bit takes its
+         reset                                                         reset value at every edge
+                                                                       while the pipeline is in
+                                                                       reset. No port shows it.
+   24    Status receiver: capture on the      survives   not run       The delay stays inside the
+         acknowledge instead of before it                              snapshot age and the first
+                                                                       snapshot time that the
+                                                                       specification allows.
+   26    Merge table: entry made at the line  survives   caught        ``test=graph``: the space
+         end never ages (space entry 45)                               comb's merge in the last
+                                                                       pair takes entry 45, and
+                                                                       its label, never freed,
+                                                                       shows as a shortage in the
+                                                                       bound case
+   31    Thinning window, stage 9:            caught     not run       ``test=shapes``: a block
+         deletions of the south-east                                   beside a short stroke two
+         neighbour of an odd column masked                             pixels thick
+   95    Graph builder: merge reserved for    survives   survives      Reserves one more queue
+         two roots that touch                                          slot, for a pair under two
+                                                                       labelled pixels of one
+                                                                       part. The runs of 13 pairs
+                                                                       hold no such pair, so the
+                                                                       extra slot never meets the
+                                                                       queue bound.
+   98    Merge table: entry 39 target loaded  survives   caught        ``test=graph``: the spiral
+         every cycle (space)                                           of the space comb on entry
+                                                                       39, looked up in the next
+                                                                       line
+   101   Merge table: release not raised in   survives   survives      A release is lost only
+         a cycle where a closed label is                               when the first release
+         freed (conductor)                                             after a line end meets the
+                                                                       release of a closed label
+                                                                       in the same cycle, while
+                                                                       closes start some cycles
+                                                                       after the line end.
+   102   Merge table: entry 36 expires in     survives   caught        ``test=graph``: the
+         the line after the merge                                      spirals of the conductor
+         (conductor)                                                   swaths on entry 36, looked
+                                                                       up in the next line
+   106   Thinning window, stage 4: south row  caught     not run       ``test=shapes``: a stroke
+         flag updated in every cycle                                   that ends at the line end
+                                                                       on the boundary swath's
+                                                                       line before last
+   ====  ===================================  =========  ============  ==========================
+
+The mutated netlist names the entry of each merge-table mutant, and the cases put a merge on
+that entry. Entry 58 of mutant 7 is loaded by every insert, so it never holds the only copy of a
+merge. Its one port effect is that the label of the latest merge is freed twice in the release
+burst two lines later. The space release swath (section 2.1) makes that label the lowest one, and
+starts new parts during the burst, so that the label is handed out between the two frees and
+then again to a second part. The new parts were placed by trying offsets along the line in
+simulation of the mutant. Offsets of 130 to 200 columns show it, and the case uses 164.
 
 The block for mutant 31 was found by applying the stage rules to random combinations of blocks,
 bars and wedges, once as the specification gives them and once with stage 9 changed as the mutant

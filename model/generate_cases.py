@@ -709,7 +709,7 @@ def release_swath():
 
     The last shape's east arm starts a line early, so that it takes the
     first space label after the pixel reset. Its merge is the last insert of
-    the second line, and the pixels come in pairs 84 to 122, while the
+    the second line, and the pixels come in pairs 84 to 124, while the
     entries released after entry 58 reach the pool (found by trying the
     pixels at offsets along the line).
     """
