@@ -94,13 +94,15 @@ the need on lines where parts start. Merges and table entries are those of the m
    Swath                     Parts C/S  Merges in line  Table entries    Label need C/S
    ========================  =========  ==============  ===============  ===================
    graph 0, space release    124/126    11, then 52     63 space         124/126
-   graph 1, conductor comb   120/119    60              60 conductor     122/122
+   graph 1, conductor comb   120/120    60              60 conductor     122/123
    graph 2, space comb       118/120    46, then 14     60 space         121/120
    graph 3 to 5              120/120    20, then 19     39               122/122
    bound                     126/126    none            none             126/126
    ========================  =========  ==============  ===============  ===================
 
-The conductor comb holds 60 U shapes one pixel thick, which merge on line 10. Its 40th and 59th
+The conductor comb holds 60 U shapes one pixel thick, which merge on line 10. A block too wide to
+reduce east of it adds one space part, so that its lines 5 and 6 hold exactly 120 parts of each
+class, 240 in all, the edge of the density bound. Its 40th and 59th
 merges are spirals, a cap around a nested cap, whose merged label has pixels on the merge line
 west of the merge and is looked up on the next line, and a 60th merge follows the 59th. The space
 comb holds 45 U shapes, the 40th a spiral, then a hook that merges in the last pair of the same

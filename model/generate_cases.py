@@ -744,8 +744,11 @@ def comb_swaths():
     spirals, whose merged label is looked up in the next line. The merge in
     the last pair of the space comb's line takes table entry 45.
     """
+    # A block too wide to reduce east of the conductor comb adds one space
+    # part, so that lines 5 and 6 hold 120 parts of each class
     conductor = Artwork(16)
-    u_comb(conductor, 3, 10, 2, 1006, 60, spirals=(39, 58))
+    u_comb(conductor, 3, 10, 2, 972, 60, spirals=(39, 58))
+    conductor.copper(0, 16, 976, 1008)
     hooks(conductor, (14,))
 
     space = Artwork(16)
