@@ -144,9 +144,13 @@ runs of 16 pairs would fail on the frozen RTL, and it is not in the bench.
 The bench has the twelve runs listed below. Each is selected by its plusargs, and the runs are
 named as the sign-off command names them, after their plusargs. All twelve together must take
 less than 40 s. The sign-off bench check (``signoff run signoff/aralia_src.toml --only
-design,bench -j 4``, output folder ``build/so_bench_r3``) passed every run, and its
-``rtl_simulation_s`` figure, the sum of the run times, was 37.8 s. The figure moves by
-several seconds with the load on the machine.
+design,bench -j 4``) passed every run in output folder ``build/so_bench_r3``, with an
+``rtl_simulation_s`` figure, the sum of the run times, of 37.8 s, and again in
+``build/so_bench_5`` with the cases of section 2.1, at 46.7 s. The figure moves by several
+seconds with the load on the machine, and the unchanged runs (``test=shapes``,
+``test=workload``) took up to 47% longer in ``build/so_bench_5``. The simulated time of the
+twelve runs, from the ``$finish`` lines of the logs, fell from 3,744 us to 3,636 us, because the
+probe, smoke and rules swaths were shortened to make room for the new cases.
 
 .. list-table:: Testbench runs
    :header-rows: 1
