@@ -32,7 +32,7 @@ def main():
     for run in RUNS:
         case = Case(f"pair_run_{run}", [pitch2_swath(run + 1)], every=True)
         result = model.run(case.swaths, args.k)
-        problems = case_problems(case, result)
+        problems = case_problems(case, result, args.k)
         if result.pair_run != run:
             problems.append(f"pair run {result.pair_run}, expected {run}")
         if not problems:
