@@ -630,6 +630,11 @@ def case_graph(stages):
     swaths = [first.swath(REPORT_ALL), first.swath(REPORT_ALL), second.swath(REPORT_ALL)]
     swaths[1].conductor = ~swaths[1].conductor
     swaths = [release_swath()] + comb_swaths() + swaths
+
+    # Corner shapes of the case search that meet the update queue's bound
+    # with a merge of two touching roots
+    from search_cases import candidate_swaths
+    swaths += candidate_swaths("corners", 11, 2)
     return Case("graph", swaths, every=True, beyond=True)
 
 
