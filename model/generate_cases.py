@@ -631,10 +631,11 @@ def case_graph(stages):
     swaths[1].conductor = ~swaths[1].conductor
     swaths = [release_swath()] + comb_swaths() + swaths
 
-    # Corner shapes of the case search that meet the update queue's bound
-    # with a merge of two touching roots
+    # Corner shapes of the case search, cut to the swath length, that meet the
+    # update queue's bound with a merge of two touching roots
     from search_cases import candidate_swaths
-    swaths += candidate_swaths("corners", 11, 2)
+    for swath in candidate_swaths("corners", 11, 2):
+        swaths.append(model.Swath(swath.conductor[:16].copy(), swath.mask[:16].copy(), swath.limits))
     return Case("graph", swaths, every=True, beyond=True)
 
 
