@@ -471,3 +471,102 @@ marked as such, and the plan now states the point.
      - The plan gives the smallest pin-to-pin spacing of neighbouring groups at both corners, from
        the project's shift edge script on the final layout.
      - ``make check-shift-edges`` (run route-k10-c, 9.553 ns slow, 9.765 ns fast)
+
+6 Review of release 1.0
+=======================
+
+Release 1.0 was reviewed from its README, run records, test plan, specification and scripts, and
+rebuilt once by ``make signoff`` from a clean checkout, which repeated the figures of run
+route-k10-e. The findings concern the mutant survivors and the cases against them. Each is listed
+below with its verdict. Findings V6 and V7 came from the cover counts and the case search that
+answered V4.
+
+.. list-table:: Release 1.0 review findings
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or verdict
+     - Covered by
+   * - V1
+     - Survivors 7 and 98 of the merge table were said to need more than 40 entries in use, which
+       no case inside the density bound reached. Sixty one-pixel strokes at a 12-pixel pitch that
+       stop above a bar give 60 merges in one line well inside the bound.
+     - serious
+     - That comb makes 60 space merges and no conductor merge, since the space skeletons fork
+       above each stroke's end and close under it. With T joins, or turned over, it makes none,
+       because junction pixels carry no label. Mutant 7 acts on space entry 58 and mutant 98 on
+       space entry 39. The graph case now holds a conductor comb of 60 U-shaped merges, a space
+       comb of 60 entries and a space swath that fills 63 entries and frees them while new parts
+       start (test plan, section 2.1). A comb that merges on a swath's last line, followed by the
+       next swath without a flush line, is not in the bench, because a U shape's bottom on the
+       last line thins away against the border.
+     - ``graph`` run, model tests of the merge counts, mutant round 4
+   * - V2
+     - Survivor 26 (an entry made at the line end never ages) leaks one label a merge in the last
+       pair. Seven such merges and then a line of 120 open parts of the class must overflow,
+       inside the bound.
+     - serious
+     - The edge cups of the graph case never merged in the last pair, because their arm on the
+       last column thins away, so no entry was made at a line end. Hooks now merge in pair 511,
+       seven in the conductor class and four in space by the cover count, one of them on space
+       entry 45, where mutant 26 acts. The ``bound`` case, 126 parts of each class, follows after a flush line with no
+       pixel reset, so a single label left busy shows as a shortage.
+     - ``graph`` run with the ``bound`` case, mutant round 4
+   * - V3
+     - Survivors 2 (label 123 reported free while busy) and 6 (marker test with the west pixel's
+       class inverted) were left as beyond the bound with no expected result, but section 7.1
+       gives one: a branch that meets no shortage is recorded exactly.
+     - serious
+     - Correct for 6: the ``overflow`` case holds a swath in which a conductor pixel that met a
+       label shortage lies west of the first pixel of a space branch, whose records are checked
+       whole. For 2 the premise holds only in part. The label need reaches 126 without a shortage
+       only while no label is being freed, and 125 otherwise, which the model now counts. Mutant
+       2 as drawn changes no output: the found flag of the free search is the OR of all requests,
+       and the stuck input only chooses the group of eight, which is read only when a label is
+       found. The ``bound`` case takes all 126 labels and the mutant survives it.
+     - ``overflow`` and ``graph`` runs, mutant round 4, the equivalence analysis of mutant 2 in
+       run mutants-k10
+   * - V4
+     - Survivors 95, 101 and 102 need coincidences inside the graph builder that no count showed
+       and no search looked for.
+     - moderate
+     - ``make cover`` builds the bench with a harness bound into the graph builder and prints a
+       count for each condition in every run, and ``model/search_cases.py`` searches random
+       shapes for them (test plan, section 6.1). Mutant 102 acts on conductor entry 36 and is
+       caught by spirals on that entry. Mutant 95 is caught by a searched corner shape. Mutant
+       101 needs a closed label released in the first cycle after a line end, which needs more
+       than about 512 record operations in one line. The most inside the bound is 321, and its
+       count stays 0. The edges of the bound are held by exactly 120 parts of each class on two
+       lines and by runs of 13 pairs, as V6 explains.
+     - ``make cover``, ``graph`` run with the corner shapes, mutant rounds 4 and 5 (run
+       mutants-k10)
+   * - V5
+     - The test plan, the mutant record, the README and ``signoff/pending`` gave the reasons
+       above for the survivors.
+     - minor
+     - Each reason is corrected from the rounds: a survivor caught is named with its case, and
+       one left with what was tried and its cover count (test plan, section 6).
+     - Mutant rounds 4 and 5 (run mutants-k10)
+   * - V6
+     - A run of 14 to 16 consecutive pairs, each holding labelled pixels of two parts, lies
+       inside the bound of section 7.1, but it fills the two 8-entry update queues, counts label
+       overflow and loses records. The queues hold a run of 13 pairs.
+     - serious
+     - Open. The RTL is unchanged in this release, and the fix, deeper update queues, is left
+       to a later one. ``make check-pair-runs`` runs one case for each run of 13 to 16 pairs and
+       fails on 14 to 16, and it stands in ``signoff/pending``. The bench holds runs of 13.
+     - ``make check-pair-runs`` (fails)
+   * - V7
+     - Five mutants of the default draw over all modules (0, 2, 5, 14 and 24) change nothing at
+       the ports in zero-delay simulation, so at most 25 of 30 can be caught, against a bar of
+       26.
+     - minor
+     - No test can catch them. The bar stands open with this figure and cause, and the reasons
+       are given for each mutant in the test plan (section 6). A third round was not run, since
+       the survivors left, these five and mutant 101 of the control draw, were each shown to
+       need a port effect that they do not have or a stream beyond what the specification
+       checks exactly. Mutant 2 was also compared formally with the unmutated netlist.
+     - Mutant rounds 4 and 5, and the comparison of mutant 2 (run mutants-k10)
