@@ -97,6 +97,7 @@ the need on lines where parts start. Merges and table entries are those of the m
    graph 1, conductor comb   120/120    60              60 conductor     122/123
    graph 2, space comb       118/120    46, then 14     60 space         121/120
    graph 3 to 5              120/120    20, then 19     39               122/122
+   graph 6 and 7, corners    91/79      none            4 space          86/93
    bound                     126/126    none            none             126/126
    ========================  =========  ==============  ===============  ===================
 
