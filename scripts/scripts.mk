@@ -208,7 +208,8 @@ cover-faults:
 # ----------------------------------------------------------------------------
 # Each case of tests/cases/pair_run_N holds a run of N pairs with two parts in
 # every line, inside the bound of the interface specification, and runs as the
-# graph run of its own cases folder. Every case must pass.
+# graph run of its own cases folder, which streams the bound case after it.
+# Every case must pass.
 PAIR_RUN_DIR   = build/pair_runs
 PAIR_RUN_CASES = $(sort $(wildcard tests/cases/pair_run_*))
 
@@ -219,7 +220,8 @@ define pair_run_check
 	for case in $(2); do \
 	    name=$$(basename $$case); root=$(1)/root_$$name; \
 	    rm -rf $$root; mkdir -p $$root; \
-	    ln -s $(abspath tests/cases/smoke) $$root/smoke; ln -s $$(realpath $$case) $$root/graph; \
+	    ln -s $(abspath tests/cases/smoke) $$root/smoke; ln -s $(abspath tests/cases/bound) $$root/bound; \
+	    ln -s $$(realpath $$case) $$root/graph; \
 	    $(1)/obj/cover +verilator+seed+1 +verilator+rand+reset+1 +verilator+error+limit+1000 \
 	        +test=graph +cases=$$root > $(1)/$$name.log 2>&1; \
 	    if grep -qx "BENCH PASS" $(1)/$$name.log && ! grep -q "BENCH FAIL\|ERROR" $(1)/$$name.log; then \
