@@ -16,9 +16,18 @@ violation records to the DMA from its east edge. Control and test enter from the
 supply enters from the chip's TopMetal2 straps at ten taps on the north and south edges. The
 function, formats and registers are given in the *Aralia-SRC skeleton rule checker interface*.
 
-The block is built at K = 10 with 13 SRAMs. Every measured figure below comes from run route-k10-e,
-the release run of ``make signoff`` from a clean checkout of commit 61e2cc4, and names it. Figures
-taken from the specification hold at every K.
+The block is built at K = 10 with 13 SRAMs. This is release 1.1, built by run route-k10-f, the
+release run of ``make signoff`` from a clean checkout of commit c394af8. Release 1.1 changes only
+tests and documents against release 1.0 (run route-k10-e, commit 61e2cc4): its netlists and DEF
+equal those of route-k10-e, and every figure that the sign-off command records is the same. The
+measured figures below therefore come from run route-k10-e, and name it, and hold for release 1.1
+unchanged, pins and timing views included. Figures taken from the specification hold at every K.
+
+The block is not signed off. The sign-off's mutant bar over all modules is missed (25 of 30
+caught, 26 needed), and a run of 14 to 16 consecutive pixel pairs that each hold labelled pixels
+of two branch parts, which the specification's density bound allows, overflows the update queues
+and loses records (design review V6). A source that keeps such runs to 13 pairs is checked
+exactly.
 
 2 Outline and origin
 ====================
@@ -410,18 +419,21 @@ run route-k10-e is given below. Slack is the sign-off's, with extracted parasiti
 12 Open items
 =============
 
-Every exit criterion of section 11 is met on run route-k10-e, but the block is not signed off.
-The sign-off of the run passed 28 checks and left the mutant check open. The items below are
-open. Each is also tracked in the project's pending list where it is a sign-off item.
+Every exit criterion of section 11 is met on run route-k10-e, and again on run route-k10-f, but
+the block is not signed off. The sign-off of each run passed 28 checks and left the mutant check
+open. The items below are open. Each is also tracked in the project's pending list where it is a sign-off item.
 
-- The mutant bar over all modules is not met. Run route-k10-e caught 21 of 30 mutants (26
-  needed) and 15 of 20 in control logic. The third round of better tests raised this to 22 of 30
-  and 16 of 20 (run mutants-k10, and the release variant of route-k10-e). The survivors and their
-  reasons are named in the *Aralia-SRC test plan*.
-- The release variant of the sign-off (``--release``) ran on the build of route-k10-e with the
-  testbench of the third round. It passed 28 checks, compared the recorded figures within their
-  bounds, and failed on the open mutant item, which the release bars do not allow, and on the
-  pending row of the record, which was removed once the record was committed.
+- The mutant bar over all modules is not met. Run route-k10-f caught 25 of 30 mutants (26
+  needed) and 19 of 20 in control logic, after two more rounds of better tests (run
+  mutants-k10). The five survivors over all modules change no output, so 25 is the most that the
+  draw allows. The survivors and their reasons are named in the *Aralia-SRC test plan*.
+- The release variant of the sign-off (``--release``) ran on the build of route-k10-f in a clean
+  checkout of commit 4d5ebc5, which holds the record. It passed 29 checks, the record among them,
+  and failed on the open mutant item, which the release bars do not allow.
+- A run of 14 to 16 consecutive pixel pairs, each holding labelled pixels of two branch parts,
+  overflows the update queues inside the density bound of the specification, counts label
+  overflow and loses records. The queues hold 13 pairs. The fix is an RTL change, left to a later
+  release.
 - An ``hresetn`` asserted again within two ``hclk`` cycles of its release, while a transfer is
   held by wait states, can leave ``hreadyout`` low for up to two cycles inside that reset.
 - Review row R8 of the *Aralia-SRC design review* is settled only for free 45-degree ends of odd

@@ -40,6 +40,8 @@ run was made from.
                                  (4 checks)
    route-k10-e_         10       sign-off,     +0.657      0.000       +0.125    0.0%     clean  37,723      1,057,313     61e2cc4
                                  release
+   route-k10-f_         10       sign-off,     +0.657      0.000       +0.125    0.0%     clean  37,723      1,057,313     c394af8
+                                 release 1.1
    ===================  =======  ============  ==========  ==========  ========  =======  =====  ==========  ============  ==========================
 
 .. _route-k10-a: route-k10-a.rst
@@ -47,6 +49,7 @@ run was made from.
 .. _route-k10-c: route-k10-c.rst
 .. _route-k10-d: route-k10-c.rst
 .. _route-k10-e: route-k10-e.rst
+.. _route-k10-f: route-k10-f.rst
 .. _synth-k10: synth-k10.rst
 .. _place-k10: place-k10.rst
 .. _place-k8: place-k8.rst
