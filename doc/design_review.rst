@@ -342,10 +342,10 @@ column names the test or run that covers each one.
        without an error.
      - serious
      - The slave inserts wait states in the data phase of such a transfer until its logic is out
-       of reset, then serves it (interface, section 8.1). Residual: an ``hresetn`` asserted again
-       within two ``hclk`` cycles of its release, while a transfer is held, can leave
-       ``hreadyout`` low for up to two cycles inside that reset, because no register of the slave
-       sees the raw reset.
+       of reset, then serves it (interface, section 8.1). The residual, an ``hresetn`` asserted again
+       within two ``hclk`` cycles of its release while a transfer is held, which left
+       ``hreadyout`` low for up to two cycles inside that reset, is removed in release 1.2 (row
+       E1 of section 7).
      - ``ahb`` and ``resets`` runs: a write and a read in the first and second cycle after
        ``hresetn`` rises, at the minimum reset length and after a longer one (pass)
    * - F5
@@ -570,3 +570,52 @@ answered V4.
        need a port effect that they do not have or a stream beyond what the specification
        checks exactly. Mutant 2 was also compared formally with the unmutated netlist.
      - Mutant rounds 4 and 5, and the comparison of mutant 2 (run mutants-k10)
+
+7 Release 1.2 change
+====================
+
+Release 1.2 changes one output of the AHB slave by an ECO on the routed layout of release 1.1.
+The fault that it removes and the hazards of the new logic are listed below. Row F4 of section 4
+named the fault as a residual of its fix.
+
+.. list-table:: Release 1.2 findings
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or verdict
+     - Covered by
+   * - E1
+     - ``hresetn`` released, a transfer started in the first or second ``hclk`` cycle after the
+       release, and ``hresetn`` asserted again within the next two cycles: ``hreadyout`` stays low
+       for up to two cycles inside that reset, because ``early_q`` and ``early_wait_q`` have no
+       reset and ``hreadyout`` was ``ready_q`` and not ``early_pending``. An interconnect in reset
+       sees the slave not ready, against the interface specification, section 8.1.
+     - serious
+     - The wait states of an early transfer also need ``hresetn`` high at the pin:
+       ``hreadyout`` is ``ready_q`` and not (``early_pending`` and ``hresetn``). No register is
+       added, and no register samples the pin. The early registers clear within two cycles of
+       the 8-cycle minimum reset, since the master drives IDLE in reset.
+     - ``ahb`` run, quick second reset case: fails on the release 1.1 RTL and passes on the
+       fixed RTL and on the ECO's final netlist (run eco-k10-a)
+   * - E2
+     - The change adds a path from the ``hresetn`` pin through gates to ``hreadyout``, with no
+       register between them. ``hreadyout`` rises as soon as ``hresetn`` falls, without a clock
+       edge.
+     - minor
+     - This is the behaviour that the protocol asks of a slave in reset. The path is timed under
+       the bound of the reset inputs (8.51 ns) less the output budget (4.5 ns), the crossing
+       check finds the reset still reaching only its synchronizers, and the timing views carry
+       the new arc from ``hresetn`` to ``hreadyout`` (integration notes, section 6).
+     - Sign-off checks crossings and slack (run eco-k10-a)
+   * - E3
+     - ``hresetn`` released while ``early_pending`` is still set by a transfer that the master
+       drove during the reset would drop ``hreadyout`` in the middle of a cycle.
+     - none
+     - The master must drive IDLE while ``hresetn`` is asserted (interface specification,
+       section 8.1), and the early registers take a transfer only while the synchronized reset
+       is asserted, so they are clear after the first two cycles of any reset. The case needs a
+       master that breaks the protocol.
+     - Reasoning only

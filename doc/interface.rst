@@ -333,7 +333,9 @@ response and changes nothing. IDLE and BUSY transfers get a zero-wait OKAY respo
 to an unused address reads zero and ignores writes, with an OKAY response. Out of reset the slave
 has no wait states (``hreadyout`` is high except in the first cycle of an ERROR response). While
 ``hresetn`` is asserted, ``hreadyout`` is high and ``hresp`` is OKAY, and the master must drive
-IDLE transfers. The slave's logic leaves reset two ``hclk`` cycles after ``hresetn`` rises, when
+IDLE transfers. This holds from the moment ``hresetn`` falls, also when it falls again while a
+transfer is held by the wait states described next, because ``hresetn`` at the pin ends those
+wait states without a clock edge. The slave's logic leaves reset two ``hclk`` cycles after ``hresetn`` rises, when
 its reset synchronizer releases. A transfer whose address phase falls in those two cycles is held
 with wait states: ``hreadyout`` is low in its data phase until the slave is out of reset, and the
 transfer is then served as any other, with its read data or its write and an OKAY or ERROR

@@ -15,7 +15,7 @@ ECO_SCAN_DIR   := $(ECO_DIR)/scan
 ECO_RESULTS    := $(abspath $(FLOW_DIR))/results/ihp-sg13g2/$(DESIGN)/eco
 ECO_LOGS       := $(abspath $(FLOW_DIR))/logs/ihp-sg13g2/$(DESIGN)/eco
 ECO_FINAL_DIR  := $(ECO_DIR)/final
-ECO_HOLD_MARGIN = 0.1
+ECO_HOLD_MARGIN = 0.2
 
 .PHONY: eco-src eco-synth eco eco-layout-image
 

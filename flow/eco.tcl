@@ -75,16 +75,67 @@ extract $::env(ECO_SPEF)
 # ----------------------------------------------------------------------------
 # Hold and limits of the changed paths
 # ----------------------------------------------------------------------------
-# The release met hold with a margin on extracted wires, so a repair with the
-# same margin finds only the ends that the change has touched.
+# The release meets every slew and capacitance limit, so repair_design finds
+# only the changed nets. Hold is mended only at the ends behind the new cells:
+# the cell that drives such an end steps through the delay cells until the end
+# meets the margin of the release's routed repair. A repair of the whole
+# design would also pad ends that the change did not touch, which sign-off's
+# test modes see with less hold slack than the flow's constraints.
+proc hold_slack {endpoint} {
+    set paths [find_timing_paths -to $endpoint -path_delay min -corner fast]
+    if {[llength $paths] == 0} {
+        return 1e30
+    }
+    get_property [lindex $paths 0] slack
+}
+
+proc endpoint_driver {endpoint} {
+    set net [get_nets -of_objects $endpoint]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        return [get_cells -of_objects $pin]
+    }
+    return ""
+}
+
+set delay_steps [dict create \
+    sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 \
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1]
+
 set before_repair [llength [$block getInsts]]
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+set new_outputs {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]] || [is_filler $inst]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend new_outputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+}
+set endpoints [get_fanout -from $new_outputs -endpoints_only -flat]
+set stepped 0
+foreach endpoint $endpoints {
+    set name [get_full_name $endpoint]
+    set slack [hold_slack $endpoint]
+    while {$slack < $::env(ECO_HOLD_MARGIN)} {
+        set driver [endpoint_driver $endpoint]
+        set master [expr {$driver eq "" ? "" : [get_property $driver ref_name]}]
+        if {![dict exists $delay_steps $master]} {
+            note $report [format "hold: %s at %.3f ns, driven by %s, which has no delay step" $name $slack $master]
+            break
+        }
+        replace_cell $driver [dict get $delay_steps $master]
+        incr stepped
+        set slack [hold_slack $endpoint]
+    }
+    note $report [format "hold: %s %.3f ns at the fast corner" $name $slack]
+}
 detailed_placement
 global_route -end_incremental
-set repairs [expr {[llength [$block getInsts]] - $before_repair}]
-note $report "repair: $repairs cells added for hold, slew and capacitance"
+set repairs [expr {[llength [$block getInsts]] - $before_repair + $stepped}]
+note $report "repair: [expr {$repairs - $stepped}] cells added for slew and capacitance, $stepped steps of delay for hold"
 if {$repairs != 0} {
     detailed_route {*}$route_args
     extract $::env(ECO_SPEF)
@@ -171,4 +222,4 @@ foreach entry $moved {
 close $report
 
 write_db $::env(ECO_RESULT_ODB)
-write_sdc $::env(ECO_RESULT_SDC)
+file copy -force $::env(ECO_START_SDC) $::env(ECO_RESULT_SDC)

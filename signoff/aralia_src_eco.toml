@@ -146,3 +146,11 @@ mode     = "$power_mode"
 # The extra rules run at a release only; the block is over 10,000 cells.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Faults of the project
+# ----------------------------------------------------------------------------
+# The fixed RTL without its fix must fail the ahb run's quick second reset.
+[[fault]]
+patch = "tests/faults/eco_no_reset_gate.patch"
+fails = "bench:run/test=ahb"
