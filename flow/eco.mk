@@ -7,7 +7,7 @@
 # and the ECO takes the routed database onto the fixed RTL's netlist.
 ECO_DIR        := build/eco
 ECO_SRC        := $(ECO_DIR)/src
-ECO_PATCHES    := $(wildcard eco/ahb_reset_bench.patch) eco/ahb_reset_rtl.patch
+ECO_PATCHES    := eco/ahb_reset_bench.patch eco/ahb_reset_rtl.patch
 ECO_BENCH      := tb/aralia_src_tb.sv
 ECO_RTL_FILES  := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SYNTH_DIR  := $(ECO_DIR)/synth
