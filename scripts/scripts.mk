@@ -201,7 +201,7 @@ cover: $(CHECK_SOURCES)
 # A harness without the hit_39 count must fail.
 COVER_FAULT = $(COVER_DIR)/fault
 
-cover-faults:
+cover-faults: $(CHECK_SOURCES)
 	mkdir -p $(COVER_FAULT)
 	grep -v 'cover hit_39 ' scripts/graph_cover.sv > $(COVER_FAULT)/graph_cover.sv
 	! cmp -s scripts/graph_cover.sv $(COVER_FAULT)/graph_cover.sv
