@@ -16,12 +16,25 @@ violation records to the DMA from its east edge. Control and test enter from the
 supply enters from the chip's TopMetal2 straps at ten taps on the north and south edges. The
 function, formats and registers are given in the *Aralia-SRC skeleton rule checker interface*.
 
-The block is built at K = 10 with 13 SRAMs. This is release 1.1, built by run route-k10-f, the
-release run of ``make signoff`` from a clean checkout of commit c394af8. Release 1.1 changes only
-tests and documents against release 1.0 (run route-k10-e, commit 61e2cc4): its netlists and DEF
-equal those of route-k10-e, and every figure that the sign-off command records is the same. The
-measured figures below therefore come from run route-k10-e, and name it, and hold for release 1.1
-unchanged, pins and timing views included. Figures taken from the specification hold at every K.
+The block is built at K = 10 with 13 SRAMs. This is release 1.2, built by run eco-k10-a, the
+release run of ``make signoff`` from a clean checkout of commit 3133ce1. Release 1.2 is the routed
+layout of release 1.1 (run route-k10-f, commit c394af8) with one functional ECO in the AHB slave:
+``hreadyout`` now stays high, and ``hresp`` OKAY, for the whole of an ``hresetn`` assertion, also
+one that comes within two ``hclk`` cycles of a release while a transfer is held by wait states.
+For the integrator the change is the following.
+
+- Nothing changes at the pins: ports, pin shapes, pin order, outline, supply taps and the
+  placement of every cell of release 1.1 are unchanged, as the sign-off's frozen check showed.
+  The ECO added 5 cells and removed 1 in the south band, between the ``hresetn`` and
+  ``hreadyout`` pins, and rerouted 9 nets.
+- ``hreadyout`` now rises as soon as ``hresetn`` falls, without a clock edge, and the timing
+  views carry a path from ``hresetn`` to ``hreadyout`` (section 10).
+- The timing views are rebuilt. Slack changes only on ``hreadyout``: the worst hold of the block
+  is +0.121 ns (capture, fast corner), against +0.125 ns in release 1.1, and every other recorded
+  figure is unchanged.
+
+The measured figures below that name run route-k10-e hold for release 1.2 unchanged, since
+releases 1.1 and 1.2 repeat them. Figures taken from the specification hold at every K.
 
 The block is not signed off. The sign-off's mutant bar over all modules is missed (25 of 30
 caught, 26 needed), and a run of 14 to 16 consecutive pixel pairs that each hold labelled pixels
@@ -135,7 +148,9 @@ chip may release them at any time. The rules are listed below.
   *Aralia-SRC skeleton rule checker interface*, section 10.
 - While ``pix_rst_n`` is asserted, ``s_axis_tready`` and ``m_axis_tvalid`` are low. After its
   release ``s_axis_tready`` stays low until the fresh configuration copy is complete.
-- While ``hresetn`` is asserted, ``hreadyout`` is high and ``hresp`` is OKAY. A transfer may start
+- While ``hresetn`` is asserted, ``hreadyout`` is high and ``hresp`` is OKAY, from the moment
+  ``hresetn`` falls (release 1.2; release 1.1 could hold it low for up to two cycles of an
+  ``hresetn`` asserted again while an early transfer was held). A transfer may start
   in the first cycle after ``hresetn`` rises. One whose address phase falls in the first two
   ``hclk`` cycles after the release is held with wait states until the slave leaves reset.
 - In the test modes each reset port drives its reset tree directly, past its synchronizer. The
@@ -345,7 +360,10 @@ without their driving cell, which the models would otherwise count into every in
 corner is written in a session of its own, since with several corners loaded every model would take
 the slow corner's clock-to-output. The committed constraints source the sign-off helper for the
 mean clock arrival, so the chip reads the resolved ones, in which the reference pins are written
-out. The routed database is in the router's own format; other tools read the DEF.
+out. The routed database is in the router's own format; other tools read the DEF. From release 1.2
+the models carry a combinational arc from ``hresetn`` to ``hreadyout`` (negative unate), which
+the ECO added: ``hreadyout`` rises when ``hresetn`` falls. The chip times it under the bound of its
+reset paths.
 
 The read-back checks and their faults are listed below. Each fault case runs in ``make handoff``
 and must fail.
@@ -398,9 +416,9 @@ in both workloads, shift simulation runs through every chain of the final netlis
 passes on every SRAM, and STA arrivals at both corners show no two groups' shift edges closer than
 8 ns. ``make signoff`` ends with ``make exit-excerpts``, which gathers the lines that show each of
 these into ``build/handoff/exit_criteria.txt`` and fails where one can't be shown. Their state on
-run route-k10-e is given below. Slack is the sign-off's, with extracted parasitics and 5% derates.
+run eco-k10-a, release 1.2, is given below, and it equals that of run route-k10-e. Slack is the sign-off's, with extracted parasitics and 5% derates.
 
-.. table:: Exit criteria, run route-k10-e
+.. table:: Exit criteria, run eco-k10-a
 
    ==========================  ===================================================  ========
    Criterion                   Result                                               State
@@ -416,26 +434,27 @@ run route-k10-e is given below. Slack is the sign-off's, with extracted parasiti
    IR drop, both workloads     0.886% functional, 0.147% shift                      met
    ==========================  ===================================================  ========
 
+The hold row counts register ends. The worst hold of the block, ports included, is the output
+``hreadyout`` in capture mode at the fast corner, at +0.121 ns (run eco-k10-a).
+
 12 Open items
 =============
 
-Every exit criterion of section 11 is met on run route-k10-e, and again on run route-k10-f, but
-the block is not signed off. The sign-off of each run passed 28 checks and left the mutant check
-open. The items below are open. Each is also tracked in the project's pending list where it is a sign-off item.
+Every exit criterion of section 11 is met on run route-k10-e, again on run route-k10-f, and on
+run eco-k10-a of release 1.2, but the block is not signed off. The sign-off of release 1.2 passed
+30 checks and left the mutant check open. The items below are open. Each is also tracked in the project's pending list where it is a sign-off item.
 
-- The mutant bar over all modules is not met. Run route-k10-f caught 25 of 30 mutants (26
-  needed) and 19 of 20 in control logic, after two more rounds of better tests (run
+- The mutant bar over all modules is not met. Run eco-k10-a caught 25 of 30 mutants (26
+  needed) and 19 of 20 in control logic, the same as run route-k10-f, after two more rounds of better tests (run
   mutants-k10). The five survivors over all modules change no output, so 25 is the most that the
   draw allows. The survivors and their reasons are named in the *Aralia-SRC test plan*.
-- The release variant of the sign-off (``--release``) ran on the build of route-k10-f in a clean
-  checkout of commit 4d5ebc5, which holds the record. It passed 29 checks, the record among them,
-  and failed on the open mutant item, which the release bars do not allow.
+- The release variant of the sign-off (``--release``) ran on the build of eco-k10-a in a clean
+  checkout of commit 136941c, which holds the record. It passed 31 checks, the record and frozen checks
+  among them, and failed on the open mutant item, which the release bars do not allow.
 - A run of 14 to 16 consecutive pixel pairs, each holding labelled pixels of two branch parts,
   overflows the update queues inside the density bound of the specification, counts label
   overflow and loses records. The queues hold 13 pairs. The fix is an RTL change, left to a later
   release.
-- An ``hresetn`` asserted again within two ``hclk`` cycles of its release, while a transfer is
-  held by wait states, can leave ``hreadyout`` low for up to two cycles inside that reset.
 - Review row R8 of the *Aralia-SRC design review* is settled only for free 45-degree ends of odd
   run up to 7 pixels. It is open for even runs and runs of 8 pixels or more. Ends of even run read
   one pixel less than the trace's width, and ends of runs of 9 or more up to two less, so the width

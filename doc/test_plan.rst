@@ -401,7 +401,9 @@ given below, and the survivor numbers are those of ``mutants/mutants.csv``.
    ==============  ==============  ==============  ===============  ===============  ===============  ========
 
 The figure over all modules stays below its bar. The five survivors left there change no output
-in zero-delay simulation, so 25 of 30 is the most that this draw allows. The survivors of
+in zero-delay simulation, so 25 of 30 is the most that this draw allows. On the fixed RTL and bench of
+release 1.2 (``signoff/aralia_src_eco.toml``, run eco-k10-a) the check drew the same 30 and 20
+mutants and caught 25 and 19, with the same survivors. The survivors of
 ``build/so_mutants_3`` and later rounds, their state in ``build/so_mutants_r3`` and
 ``build/so_mutants_r5``, the test that catches each or the reason that it remains, and the cover
 count of section 6.1 for the graph builder's survivors (space / conductor, over the six runs of

@@ -17,7 +17,9 @@ cells. Runs route-k10-a and route-k10-b ran only the slack, electrical and clock
 sign-off, and their cell area is the routed standard cell area by the project's utilization
 script. Area is the logic cell area without SRAMs, and
 the cell count is logic cells without buffers and ties. The commit names the sources that the
-run was made from.
+run was made from. Run eco-k10-a is the ECO of release 1.2 on the routed database that the same make
+built as in route-k10-f. It routes only the changed nets, so it has no overflow figure, and its
+cell count comes from the synthesis of the fixed RTL.
 
 .. table:: Runs
 
@@ -42,6 +44,9 @@ run was made from.
                                  release
    route-k10-f_         10       sign-off,     +0.657      0.000       +0.125    0.0%     clean  37,723      1,057,313     c394af8
                                  release 1.1
+   eco-k10-a_           10       ECO,          +0.657      0.000       +0.121    n/a      clean  37,916      1,057,343     3133ce1
+                                 sign-off,
+                                 release 1.2
    ===================  =======  ============  ==========  ==========  ========  =======  =====  ==========  ============  ==========================
 
 .. _route-k10-a: route-k10-a.rst
@@ -50,6 +55,7 @@ run was made from.
 .. _route-k10-d: route-k10-c.rst
 .. _route-k10-e: route-k10-e.rst
 .. _route-k10-f: route-k10-f.rst
+.. _eco-k10-a: eco-k10-a.rst
 .. _synth-k10: synth-k10.rst
 .. _place-k10: place-k10.rst
 .. _place-k8: place-k8.rst
