@@ -412,7 +412,7 @@ def longest_pair_run(labelled, cls):
 
 LABELS        = 126
 TABLE_ENTRIES = 64
-QUEUE_DEPTH   = 8
+QUEUE_DEPTH   = 10
 PAIRS         = COLUMNS // 2
 
 

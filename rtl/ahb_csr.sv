@@ -9,6 +9,10 @@ module ahb_csr
 ) (
   input  logic        hclk,
   input  logic        hresetn,
+  // hresetn at the pin, ahead of the synchronizer. No register samples it:
+  // it only lifts the wait states of an early transfer while the bus is in
+  // reset, so that hreadyout is high for the whole reset.
+  input  logic        hresetn_pin,
   input  logic        hsel,
   input  logic [11:0] haddr,
   // verilator lint_off UNUSEDSIGNAL
@@ -90,7 +94,9 @@ module ahb_csr
   // address phase falls in those cycles is kept in registers without reset,
   // which take it only while the synchronized reset is still asserted, and
   // is answered with wait states until the logic serves it in the first cycle
-  // out of reset.
+  // out of reset. The early registers keep their value when hresetn is
+  // asserted again inside those cycles, so the pin itself ends the wait
+  // states then.
   logic       transfer;
   logic       unserved;
   logic       early_q;
@@ -162,7 +168,7 @@ module ahb_csr
     end
   end
 
-  assign hreadyout = ready_q & ~early_pending;
+  assign hreadyout = ready_q & ~(early_pending & hresetn_pin);
 
   // --------------------------------------------------------------------------
   // Register writes

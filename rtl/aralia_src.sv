@@ -263,6 +263,7 @@ module aralia_src
   ) u_csr (
     .hclk            (fabric_clk),
     .hresetn         (fabric_reset_n),
+    .hresetn_pin     (hresetn),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans          (htrans),

@@ -33,7 +33,7 @@ module graph_builder
   // label and index 127 marks a pixel that met a label shortage.
   localparam logic [6:0] NO_LABEL    = 7'd0;
   localparam logic [6:0] MARKER      = 7'd127;
-  localparam int         QUEUE_DEPTH = 8;
+  localparam int         QUEUE_DEPTH = 10;
   localparam int         COUNT_BITS  = $clog2(QUEUE_DEPTH + 1);
 
   typedef struct packed {
