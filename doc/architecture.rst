@@ -145,9 +145,45 @@ cycle, the labels above and a free label. The labels above are read from the lab
 earlier, resolved through the merge table one cycle ahead, and corrected by a bypass for merges
 recorded since that lookup. Two free labels are kept ready.
 
-Branch records are updated by read-modify-write, one record a cycle, behind a short queue that
-takes up to two updates a cycle. Records with a write still pending are held in flops and
-forwarded, so a read never returns a stale record.
+Branch records are updated by read-modify-write, one record a cycle, behind two update queues of
+10 entries, one for each class, which together take up to two updates a cycle. Records with a
+write still pending are held in flops and forwarded, so a read never returns a stale record.
+
+The depth of the update queues follows from the densest run that section 7.1 of the interface
+specification allows, 16 consecutive pairs that each hold skeleton pixels of two parts. Pixels of
+one label in a row are summed into one update, which joins its class's queue in the cycle after
+the row ends, and a merge adds a fold entry. The record stage has one write port, so the two
+queues drain one entry a cycle in all, and a fold takes two cycles. In such a run every pair ends
+a row in each class, so two entries join and one leaves in every cycle, and the record stage
+serves the fuller queue. Each queue therefore gains one entry every two pairs, and after a run of
+n pairs holds n/2 + 1 entries, rounded down, beside the entry that each class keeps free for its
+open row. A queue of D entries holds a run of 2D - 3 pairs, so 10 entries hold 17 pairs, one more
+than the bound. The model's simulation of the queues gives the figures below, for a single run
+that starts with empty queues.
+
+.. table:: Update queue occupancy against run length, model of the label stage
+
+   ==========  ==============================  ==========================
+   Run length  Most entries in a class queue   Shortest queue that holds
+   (pairs)     (reserved entry excluded)       the run
+   ==========  ==============================  ==========================
+   13          7                               8
+   14          8                               9
+   15          8                               9
+   16          9                               10
+   17          9                               10
+   18          10                              11
+   ==========  ==============================  ==========================
+
+Eight entries, as in releases 1.0 to 1.2, hold 13 pairs. Ten entries add 156 registers, and the
+synthesized netlist grows from 39,272 to 40,018 cells (release 1.2 against release 1.3, flow
+synthesis at K = 10).
+
+The run limit bounds a single run only. Between two runs, a pair with one skeleton pixel adds at
+most one entry while one leaves, so the entries left by one run are still queued when the next
+begins, and runs of 16 pairs separated by single pairs stay inside the bound while they fill the
+queues further. The occupancy that the bound allows is then set by the open parts alone, and it is
+far beyond 10 entries (design review, section 8). This release does not hold such streams.
 
 The label space sets the densest pattern that the block checks. The specification bounds it at
 240 branches of both classes open across one line. A full line of parallel strokes meets this
