@@ -520,6 +520,42 @@ latest shift edge of one group and the earliest of a neighbouring group as 9.553
 corner and 9.765 ns at the fast corner, against the bar of 8 ns. No further balancing of the
 group branches was needed.
 
+4.6 Spare cells
+---------------
+
+From release 1.3 the layout holds spare gates, so that a later logic fix can be made by a change
+of the metal layers alone. They are added after global placement, once every unit has its place,
+in 16 clusters: one in the channel or foot of each of the ten thinning stages, four spread over
+the graph builder's region, one in the evaluator strip and one in the south band of the register
+file. The classifier shares its channel with stage 10. Each cluster holds the mix below, placed
+around the cluster's centre and legalized with the rest of the cells.
+
+.. table:: Spare cells of one cluster
+
+   =================  =====  =============================================
+   Cell               Count  Use
+   =================  =====  =============================================
+   ``sg13g2_inv_2``   4      inversion, small repeater
+   ``sg13g2_buf_2``   4      repeater, delay for hold
+   ``sg13g2_nand2_1`` 4      two-input logic
+   ``sg13g2_nor2_1``  4      two-input logic
+   ``sg13g2_a21oi_1`` 3      AND-OR with inversion
+   ``sg13g2_o21ai_1`` 3      OR-AND with inversion
+   ``sg13g2_mux2_1``  2      select
+   ``sg13g2_tielo``   6      holds the 48 inputs low, 8 at most a cell
+   =================  =====  =============================================
+
+This gives 384 gates, 1% of the logic cells, and 96 tie cells, 480 cells in all. Every input
+is tied low and every output is left open, so the spares draw no switching power, and each is
+marked as not to be touched, so that no repair step removes or resizes it. A metal-only change
+takes a spare's input off its tie cell and its output onto the net to be changed.
+
+No register is among the spares. A register marked as not to be touched stops the clock tree
+builder, and one left free would be clocked by the tree, join a scan chain and appear in the
+netlist as a register that the RTL does not have. A fix that needs state must therefore be a
+full layout change. The spare list, with each cell's instance, cell, place and region, is
+written from the final layout (integration notes, section 10).
+
 5 Power grid and IR drop
 ========================
 
