@@ -9,7 +9,8 @@ import re
 import sys
 
 # Highest values seen, not event counts
-MAXIMA = ("entries_most", "busy_most", "line_ops_most", "line_all_ops_most")
+MAXIMA = ("entries_most", "busy_most", "line_ops_most", "line_all_ops_most", "queue_most", "open_most",
+          "open_all_most", "fifo_most")
 
 NAMES = (
     "touching_roots",
@@ -30,6 +31,11 @@ NAMES = (
     "after_own_marker",
     "line_ops_most",
     "line_all_ops_most",
+    "queue_most",
+    "queue_short",
+    "open_most",
+    "open_all_most",
+    "fifo_most",
 )
 
 CLASSES = (0, 1)

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// graph_cover.sv : cover counts of the graph builder's tables
+// graph_cover.sv : cover counts of the graph builder and FIFO
 // ----------------------------------------------------------------------------
 
 // Values are sampled at the falling edge, where every register of the
@@ -27,6 +27,11 @@ module graph_cover_class #(
   input  logic                  west_marker,
   input  logic                  take,
 
+  // Update queue, with the entry reserved for the open run
+  input  logic [COUNT_BITS-1:0] queue_count,
+  input  logic                  queue_reserved,
+  input  logic                  queue_short,
+
   // Record issue, of this class and of both
   input  logic                  record_op,
   input  logic                  record_any,
@@ -41,8 +46,11 @@ module graph_cover_class #(
   input  logic                  release_load,
   input  logic                  release_closed,
 
-  // Label pool
-  input  logic [126:1]          busy
+  // Label pool, and the open labels of both classes, whose records are
+  // live in the record memory
+  input  logic [126:1]          busy,
+  input  logic [126:1]          open,
+  input  logic [7:0]            open_all
 );
 
   localparam int OTHER = 1 - CLASS;
@@ -67,6 +75,10 @@ module graph_cover_class #(
   int unsigned line_ops_most;
   int unsigned line_all_ops;
   int unsigned line_all_ops_most;
+  int unsigned queue_most;
+  int unsigned queue_short_count;
+  int unsigned open_most;
+  int unsigned open_all_most;
 
   // Entry ages as the table codes them
   typedef enum logic [1:0] {
@@ -100,6 +112,10 @@ module graph_cover_class #(
     line_ops_most      = 0;
     line_all_ops       = 0;
     line_all_ops_most  = 0;
+    queue_most         = 0;
+    queue_short_count  = 0;
+    open_most          = 0;
+    open_all_most      = 0;
     since_line_end     = 0;
     reset_seen         = 1'b0;
   end
@@ -203,6 +219,23 @@ module graph_cover_class #(
         line_all_ops = 0;
       end
 
+      // Update queue entries, counting the reserved entry as the label stage
+      // does when it judges room
+      if (int'(queue_count) + int'(queue_reserved) > queue_most) begin
+        queue_most = int'(queue_count) + int'(queue_reserved);
+      end
+      if (queue_short) begin
+        queue_short_count++;
+      end
+
+      // Open labels of this class and of both
+      if ($countones(open) > open_most) begin
+        open_most = $countones(open);
+      end
+      if (int'(open_all) > open_all_most) begin
+        open_all_most = int'(open_all);
+      end
+
       // Mutant 6: a pixel of this class right after a marker pixel
       if (in_left && pair != 9'd0 && west_marker) begin
         if (west_present[OTHER] && !west_present[CLASS]) begin
@@ -234,6 +267,10 @@ module graph_cover_class #(
     $display("cover after_own_marker %0d %0d", CLASS, after_own_marker);
     $display("cover line_ops_most %0d %0d", CLASS, line_ops_most);
     $display("cover line_all_ops_most %0d %0d", CLASS, line_all_ops_most);
+    $display("cover queue_most %0d %0d", CLASS, queue_most);
+    $display("cover queue_short %0d %0d", CLASS, queue_short_count);
+    $display("cover open_most %0d %0d", CLASS, open_most);
+    $display("cover open_all_most %0d %0d", CLASS, open_all_most);
   end
 
 endmodule
@@ -264,16 +301,21 @@ module graph_cover #(
   input  logic [7:0]                 word_left,
   input  logic [7:0]                 word_right,
   input  logic [1:0]                 release_closed,
+  input  logic [1:0][COUNT_BITS-1:0] queue_count,
+  input  logic [1:0]                 queue_reserved,
+  input  logic [1:0]                 queue_short,
   input  logic                       record_op,
   input  logic                       record_class,
   input  logic [63:0]                space_used,
   input  logic [63:0]                space_match,
   input  logic                       space_release_load,
   input  logic [126:1]               space_busy,
+  input  logic [126:1]               space_open,
   input  logic [63:0]                conductor_used,
   input  logic [63:0]                conductor_match,
   input  logic                       conductor_release_load,
-  input  logic [126:1]               conductor_busy
+  input  logic [126:1]               conductor_busy,
+  input  logic [126:1]               conductor_open
 );
 
   // The ages are an enum of the table, so they are read here as codes
@@ -284,6 +326,11 @@ module graph_cover #(
     assign space_age[e]     = graph_builder.g_table[0].u_merge_table.age[e];
     assign conductor_age[e] = graph_builder.g_table[1].u_merge_table.age[e];
   end
+
+  // Labels open in both classes, one record word each
+  logic [7:0] open_all;
+
+  assign open_all = 8'($countones(space_open)) + 8'($countones(conductor_open));
 
   // A lookup of a class is made for a real label of that class above
   logic [1:0] lookup_active;
@@ -316,6 +363,9 @@ module graph_cover #(
     .west_present   (west_present),
     .west_marker    (west_marker),
     .take           (take[0]),
+    .queue_count    (queue_count[0]),
+    .queue_reserved (queue_reserved[0]),
+    .queue_short    (queue_short[0]),
     .record_op      (record_op && record_class == 1'b0),
     .record_any     (record_op),
     .lookup_active  (lookup_active[0]),
@@ -324,7 +374,9 @@ module graph_cover #(
     .age            (space_age),
     .release_load   (space_release_load),
     .release_closed (release_closed[0]),
-    .busy           (space_busy)
+    .busy           (space_busy),
+    .open           (space_open),
+    .open_all       (open_all)
   );
 
   graph_cover_class #(
@@ -346,6 +398,9 @@ module graph_cover #(
     .west_present   (west_present),
     .west_marker    (west_marker),
     .take           (take[1]),
+    .queue_count    (queue_count[1]),
+    .queue_reserved (queue_reserved[1]),
+    .queue_short    (queue_short[1]),
     .record_op      (record_op && record_class == 1'b1),
     .record_any     (record_op),
     .lookup_active  (lookup_active[1]),
@@ -354,7 +409,9 @@ module graph_cover #(
     .age            (conductor_age),
     .release_load   (conductor_release_load),
     .release_closed (release_closed[1]),
-    .busy           (conductor_busy)
+    .busy           (conductor_busy),
+    .open           (conductor_open),
+    .open_all       (open_all)
   );
 
 endmodule
@@ -382,14 +439,65 @@ bind graph_builder graph_cover #(
   .word_left              (word_left),
   .word_right             (word_right),
   .release_closed         (release_closed),
+  .queue_count            (queue_count),
+  .queue_reserved         (acc_valid),
+  .queue_short            (queue_short),
   .record_op              (r0_op != OP_NONE),
   .record_class           (r0_label[7]),
   .space_used             (g_table[0].u_merge_table.used),
   .space_match            (g_table[0].u_merge_table.match),
   .space_release_load     (g_table[0].u_merge_table.release_load),
   .space_busy             (g_pool[0].u_pool.busy),
+  .space_open             (g_pool[0].u_pool.open),
   .conductor_used         (g_table[1].u_merge_table.used),
   .conductor_match        (g_table[1].u_merge_table.match),
   .conductor_release_load (g_table[1].u_merge_table.release_load),
-  .conductor_busy         (g_pool[1].u_pool.busy)
+  .conductor_busy         (g_pool[1].u_pool.busy),
+  .conductor_open         (g_pool[1].u_pool.open)
+);
+
+// ----------------------------------------------------------------------------
+// Violation FIFO
+// ----------------------------------------------------------------------------
+// The FIFO holds records of both classes, so its count is printed once for
+// each class with the same value, as the counts of both classes are.
+module fifo_cover (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [3:0] stored,
+  input  logic       out_valid
+);
+
+  int unsigned fifo_most;
+  bit          reset_seen;
+
+  initial begin
+    fifo_most  = 0;
+    reset_seen = 1'b0;
+  end
+
+  // Entries held, the output register among them
+  always @(negedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen = 1'b1;
+    end
+    if (reset_seen && rst_n === 1'b1) begin
+      if (int'(stored) + int'(out_valid) > fifo_most) begin
+        fifo_most = int'(stored) + int'(out_valid);
+      end
+    end
+  end
+
+  final begin
+    $display("cover fifo_most 0 %0d", fifo_most);
+    $display("cover fifo_most 1 %0d", fifo_most);
+  end
+
+endmodule
+
+bind violation_fifo fifo_cover u_cover (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .stored    (stored_q),
+  .out_valid (out_valid)
 );
