@@ -560,7 +560,7 @@ class Resources:
         return found
 
 
-def resources(swaths, stages):
+def resources(swaths, stages, queue_depth=QUEUE_DEPTH):
     """Conservative label, merge-table and queue use of swaths streamed back to back.
 
     The label need of a line is its open parts and the labels still being
@@ -575,7 +575,8 @@ def resources(swaths, stages):
     pixels join as one group, so a pixel that touches a part only through
     its pair neighbour starts no part of its own there. The merge-table need is
     the merges of the line and of the two lines before it. The update queues
-    and the issue slot are simulated pair by pair, one pair a cycle.
+    and the issue slot are simulated pair by pair, one pair a cycle, with
+    `queue_depth` entries in each queue.
     """
     total = sum(swath.lines for swath in swaths)
     parts = np.zeros((total + 2, 2), dtype=np.int64)
@@ -641,7 +642,7 @@ def resources(swaths, stages):
                 pushes = ([], [])
                 for cls in (SPACE, CONDUCTOR):
                     in_group = group[pair, cls]
-                    free = QUEUE_DEPTH - len(queues[cls]) - int(accumulating[cls])
+                    free = queue_depth - len(queues[cls]) - int(accumulating[cls])
                     needed = int(in_group and not extend[pair, cls]) + int(reserve[pair, cls])
                     if in_group and needed > free:
                         queue_short.append((line, pair, cls))

@@ -131,14 +131,15 @@ def test_label_need_counts_closing_labels_and_the_ready_label():
     assert use.problems()
 
 
-@pytest.mark.parametrize("pairs, short", ((15, False), (16, True)))
-def test_update_queues_take_13_pairs_of_two_classes(pairs, short):
-    # The strokes next to the blocks are not skeleton pixels, so 15 drawn
-    # pairs make a run of 13 and 16 a run of 14. The queues fill by one
-    # entry a cycle, two pushes against one issue slot.
+@pytest.mark.parametrize("depth, pairs, short", ((8, 15, False), (8, 16, True), (10, 19, False), (10, 20, True)))
+def test_update_queues_of_depth_d_take_2d_minus_3_pairs_of_two_classes(depth, pairs, short):
+    # The strokes next to the blocks are not skeleton pixels, so N drawn
+    # pairs make a run of N - 2. The queues fill by one entry a cycle, two
+    # pushes against one issue slot, and each class reserves one entry for
+    # its open run.
     art = generate_cases.Artwork(16)
     generate_cases.stripes(art, 116, pairs, 0, 16)
-    use = use_of(art)
+    use = model.resources([art.swath(generate_cases.REPORT_ALL)], STAGES, queue_depth=depth)
     result = model.run([art.swath(generate_cases.REPORT_ALL)], STAGES)
     assert result.pair_run == pairs - 2
     assert bool(use.queue_short) == short
