@@ -665,6 +665,17 @@ def resources(swaths, stages, queue_depth=QUEUE_DEPTH):
                      table_need=table_need, queue_peak=queue_peak, idle_slots=idle_slots,
                      queue_short=queue_short, swath_starts=starts)
 
+
+def queue_use(swaths, stages):
+    """Peak entries of each class's update queue with the depth unlimited, and
+    the fewest entries a queue needs for no shortage, its reserved entry among
+    them."""
+    peak = resources(swaths, stages, queue_depth=1 << 20).queue_peak.max(axis=0)
+    depth = max(2, int(peak.max()) - 2)
+    while resources(swaths, stages, queue_depth=depth).queue_short:
+        depth += 1
+    return tuple(int(value) for value in peak), depth
+
 # ----------------------------------------------------------------------------
 # Rules and records
 # ----------------------------------------------------------------------------

@@ -21,8 +21,10 @@ import aralia_model as model  # noqa: E402
 from generate_cases import (CASES_FOLDER, REPORT_ALL, Artwork, Case,  # noqa: E402
                             bound_problems, write_case)
 
-STAGES = 10
-LINES  = 20
+STAGES       = 10
+LINES        = 20
+FIFO_ENTRIES = 16
+CLASSES      = (model.SPACE, model.CONDUCTOR)
 
 # Cover count that shows each mutant's condition, on the conductor class
 TARGETS = {
@@ -35,6 +37,17 @@ TARGETS = {
 OTHER_MUTANTS = (2, 6, 7, 26, 98)
 
 COVER_LINE = re.compile(r"^cover (\w+) (\d+) (\d+)$")
+
+# Worst occupancy of each resource of the graph builder and the FIFO, with
+# its capacity in the same unit
+OCCUPANCY = (
+    ("busy_most",     "free labels",            model.LABELS),
+    ("entries_most",  "merge-table entries",    model.TABLE_ENTRIES),
+    ("queue_most",    "update-queue entries",   model.QUEUE_DEPTH),
+    ("open_most",     "open labels of a class", model.LABELS),
+    ("open_all_most", "record words in use",    2 * model.LABELS),
+    ("fifo_most",     "violation FIFO entries", FIFO_ENTRIES),
+)
 
 # ----------------------------------------------------------------------------
 # Blocks
@@ -265,21 +278,36 @@ def kept_swaths():
 # ----------------------------------------------------------------------------
 
 
-def write_candidate(folder, family, seed, swaths):
+def write_follower(folder, follow):
+    """Case ROOT/bound, which the graph run streams after the candidate: the
+    committed bound case, or one bare swath that adds nothing to the counts."""
+    if follow == "bound":
+        (folder / "bound").symlink_to((CASES_FOLDER / "bound").resolve(), target_is_directory=True)
+        return []
+    case = Case("bound", [Artwork(16).swath(REPORT_ALL)], every=True)
+    result = model.run(case.swaths, STAGES)
+    if result.branches_closed:
+        return [f"bare swath closes {result.branches_closed} branches"]
+    return write_case(case, result, STAGES, folder / "bound")
+
+
+def write_candidate(folder, family, seed, swaths, follow="bound"):
     """Case folder ROOT/graph of one candidate, or the bound problems that reject it.
     The family "kept" gives every kept candidate in one case."""
     made = kept_swaths() if family == "kept" else candidate_swaths(family, seed, swaths)
     case = Case("graph", made, every=True)
     result = model.run(case.swaths, STAGES)
-    problems = bound_problems(case, result)
+    problems = bound_problems(case, result, STAGES)
     if len(result.records) != result.branches_closed:
         problems.append(f"{len(result.records)} records for {result.branches_closed} branches")
     if problems:
-        return None, problems
-    (folder / "smoke").mkdir(parents=True, exist_ok=True)
+        return None, None, problems
+    shutil.rmtree(folder, ignore_errors=True)
+    (folder / "smoke").mkdir(parents=True)
     shutil.copy(CASES_FOLDER / "smoke" / "meta.hex", folder / "smoke" / "meta.hex")
     problems = write_case(case, result, STAGES, folder / "graph")
-    return result, problems
+    problems += write_follower(folder, follow)
+    return result, model.queue_use(case.swaths, STAGES), problems
 
 
 def read_counts(text):
@@ -301,15 +329,17 @@ def simulated_ns(text):
 
 def score(args, family, seed):
     folder = args.root / f"{family}_{seed}"
-    result, problems = write_candidate(folder, family, seed, args.swaths)
+    result, queue, problems = write_candidate(folder, family, seed, args.swaths, args.follow)
     entry = {"family": family, "seed": seed, "swaths": args.swaths}
-    if result is None or problems:
+    if result is None:
         entry["rejected"] = problems
-        shutil.rmtree(folder, ignore_errors=True)
         return entry
+    if problems:
+        raise RuntimeError(f"{family} {seed}: case not written: {'; '.join(problems)}")
     entry["density"] = result.density
     entry["parts"] = list(result.parts)
     entry["pair_run"] = result.pair_run
+    entry["model_queue_peak"], entry["depth_needed"] = queue
     run = subprocess.run([str(args.bench), "+verilator+seed+1", "+verilator+rand+reset+1", "+verilator+error+limit+1000",
                           "+test=graph", f"+cases={folder}"], capture_output=True, text=True, timeout=300)
     counts, verdict = read_counts(run.stdout)
@@ -333,6 +363,46 @@ def confirm(args, entry):
         caught[mutant] = verdict != "PASS"
     return caught
 
+
+def summary(entries):
+    """Outcome of each family, and the worst occupancy reached inside the bound
+    against its capacity, with the first candidate that reached it."""
+    families = sorted({entry["family"] for entry in entries})
+    inside = [entry for entry in entries if "rejected" not in entry]
+
+    def count(entry, name, cls):
+        return entry["counts"].get(f"{name}.{cls}", 0)
+
+    print("summary: family    passed failed beyond")
+    for family in families:
+        mine = [entry for entry in entries if entry["family"] == family]
+        passed = sum(1 for entry in mine if entry.get("verdict") == "PASS")
+        beyond = sum(1 for entry in mine if "rejected" in entry)
+        print(f"summary: {family:9s} {passed:6d} {len(mine) - passed - beyond:6d} {beyond:6d}")
+
+    print("summary: resource                 capacity  space  conductor  candidate")
+    for name, title, capacity in OCCUPANCY:
+        worst = [max((count(entry, name, cls) for entry in inside), default=0) for cls in CLASSES]
+        first = next((entry for entry in inside if max(count(entry, name, cls) for cls in CLASSES) == max(worst)),
+                     None)
+        where = f"{first['family']} {first['seed']}" if first else "none"
+        print(f"summary: {title:24s} {capacity:8d} {worst[0]:6d} {worst[1]:10d}  {where}")
+
+    # Per family, space/conductor: the most reached, the shortages in all, and
+    # the model's queue peak with the depth unlimited
+    for family in families:
+        mine = [entry for entry in inside if entry["family"] == family]
+        shown = []
+        for name, _, _ in OCCUPANCY:
+            values = [max((count(entry, name, cls) for entry in mine), default=0) for cls in CLASSES]
+            shown.append(f"{name}={values[0]}/{values[1]}")
+        shorts = [sum(count(entry, "queue_short", cls) for entry in mine) for cls in CLASSES]
+        peaks = [max((entry["model_queue_peak"][cls] for entry in mine), default=0) for cls in CLASSES]
+        needed = max((entry["depth_needed"] for entry in mine), default=0)
+        shown.append(f"queue_short={shorts[0]}/{shorts[1]} model_queue_peak={peaks[0]}/{peaks[1]} "
+                     f"depth_needed={needed}")
+        print(f"summary: {family:9s} {' '.join(shown)}")
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -348,6 +418,9 @@ def main():
     parser.add_argument("--swaths", type=int, default=2, help="swaths a candidate")
     parser.add_argument("--jobs", type=int, default=4, help="candidates run at once")
     parser.add_argument("--keep-all", action="store_true", help="keep every written case folder")
+    parser.add_argument("--follow", choices=("bound", "blank"), default="bound",
+                        help="case streamed after each candidate: the bound case, or a bare swath so that "
+                             "the counts are the candidate's own")
     parser.add_argument("--mutant-command", type=str, help="command that runs MUTANT TEST PLUSARGS on the mutated design")
     parser.add_argument("--log", type=pathlib.Path, help="JSON lines of every candidate")
     args = parser.parse_args()
@@ -357,20 +430,26 @@ def main():
     args.root.mkdir(parents=True, exist_ok=True)
 
     kept = []
+    entries = []
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for entry in pool.map(lambda item: score(args, *item), work):
+            entries.append(entry)
             if "rejected" in entry:
                 print(f"{entry['family']:8s} {entry['seed']:6d} rejected: {'; '.join(entry['rejected'])}")
             else:
                 shown = " ".join(f"{name}={entry['counts'].get(f'{name}.{cls}', '-')}"
                                  for name, cls in TARGETS.values())
+                queue = "/".join(str(entry["counts"].get(f"queue_most.{cls}", "-")) for cls in (0, 1))
+                peak = "/".join(str(value) for value in entry["model_queue_peak"])
                 print(f"{entry['family']:8s} {entry['seed']:6d} {entry['verdict']} density {entry['density']} "
-                      f"{shown} hits {entry['hits']}")
+                      f"{shown} hits {entry['hits']} queue {queue} model peak {peak} needs {entry['depth_needed']}")
                 if entry["hits"]:
                     kept.append(entry)
             if args.log:
                 with args.log.open("a") as log:
                     log.write(json.dumps(entry) + "\n")
+
+    summary(entries)
 
     if args.mutant_command:
         for entry in kept:
