@@ -30,9 +30,10 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 .PHONY: cover cover-faults check-scripts check-scripts-faults check-reset-x check-reset-x-faults check-chains check-chains-faults \
         check-shift check-shift-faults check-shift-edges check-shift-edges-faults check-utilization \
-        check-utilization-faults check-pair-runs check-pair-runs-faults
+        check-utilization-faults check-pair-runs check-pair-runs-faults check-dense-runs
 
-check-scripts: check-reset-x check-chains check-shift check-shift-edges check-utilization check-pair-runs
+check-scripts: check-reset-x check-chains check-shift check-shift-edges check-utilization check-pair-runs \
+               check-dense-runs
 
 check-scripts-faults: check-reset-x-faults check-chains-faults check-shift-faults check-shift-edges-faults \
                       check-utilization-faults check-pair-runs-faults
@@ -253,3 +254,17 @@ check-pair-runs-faults:
 	! $(MAKE) --no-print-directory check-pair-runs PAIR_RUN_DIR=$(PAIR_RUN_FAULT) \
 	    PAIR_RUN_CASES=$(PAIR_RUN_FAULT)/pair_run_bad > $(PAIR_RUN_FAULT)/check.log 2>&1
 	grep "^pair_runs: pair_run_bad FAIL, graph: record" $(PAIR_RUN_FAULT)/check.log
+
+# ----------------------------------------------------------------------------
+# Dense runs of two-part pairs inside the density bound
+# ----------------------------------------------------------------------------
+# Each case of tests/cases/dense_runs_* holds runs of 16 two-part pairs apart
+# by gaps of a few pairs, inside the bound, and runs as the graph run of its
+# own cases folder, as a pair-run case does. Every case must pass. An empty
+# case list fails, since the loop would pass it.
+DENSE_RUN_DIR   = build/dense_runs
+DENSE_RUN_CASES = $(sort $(wildcard tests/cases/dense_runs_*))
+
+check-dense-runs: $(CHECK_SOURCES)
+	test -n "$(DENSE_RUN_CASES)" || { echo "dense_runs: FAIL, no case found"; exit 1; }
+	$(call pair_run_check,$(DENSE_RUN_DIR),$(DENSE_RUN_CASES))

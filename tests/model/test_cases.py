@@ -14,7 +14,7 @@ import generate_cases
 
 CASES = sorted(p for p in check_cases.CASES_FOLDER.iterdir() if p.is_dir()) if check_cases.CASES_FOLDER.is_dir() else []
 NAMES = ("smoke", "workload", "rules", "swaths", "overflow", "fifo", "graph", "bound") \
-        + tuple(f"pair_run_{run}" for run in (13, 14, 15, 16))
+        + tuple(f"pair_run_{run}" for run in (13, 14, 15, 16)) + ("dense_runs_1", "dense_runs_1_2_4_8")
 
 
 def test_every_case_is_present():
