@@ -131,31 +131,84 @@ these counts.
 ---------------
 
 Every pair of a run in which both pixels are skeleton pixels of two parts ends a run in each
-class, so each cycle pushes two updates into the queues, and the issue slot takes one. The two
-queues of 8 entries, less the entry each class reserves for its open run, fill after 13 pairs. A
-run of 13 pairs passes, and a run of 14 meets a queue shortage in the model and in simulation
-of the RTL. A scratch case of four runs of 14 pairs, streamed in the ``test=graph`` run, counted
-8 label overflow events and lost 8 records.
+class, so each cycle pushes two updates into the queues, and the issue slot takes one. A queue of
+D entries, less the entry each class reserves for its open run, therefore fills after 2D-3 such
+pairs. Up to release 1.2 the queues held 8 entries and filled after 13 pairs, three short of the
+16 that the specification allows. A scratch case of four runs of 14 pairs, streamed in the
+``test=graph`` run, then counted 8 label overflow events and lost 8 records. From commit e455dcc
+on they hold 10 entries, which fill after 17 pairs.
 
-The specification allows runs of 16 pairs, so the RTL misses its bound by three pairs. The
-rules case holds runs of 13 pairs. The runs of 13 to 16 pairs stand in a check of their own,
+The rules case holds runs of 13 pairs. The runs of 13 to 16 pairs stand in a check of their own,
 ``make check-pair-runs``, outside the bench, because a failing run would stop the mutant check,
 which needs every run to pass with no mutant on. It streams each case of
 ``tests/cases/pair_run_N`` (written by ``model/pair_run_cases.py``) as the ``graph`` run of its
-own cases folder and fails unless every run passes. On the frozen RTL it gives the results below,
-and it stands in ``signoff/pending`` until the RTL holds the bound. ``make
-check-pair-runs-faults`` shows it failing on a case whose expected record is changed.
+own cases folder and fails unless every run passes. ``make check-pair-runs-faults`` shows it
+failing on a case whose expected record is changed. Its results with 8 entries (commit 9515d0b)
+and with 10 entries (commit 792e180, RTL of commit e455dcc) are given below, with the most
+update-queue entries of a class that the cover harness counted in the second run (section 6.1).
 
-.. table:: Runs of two-part pairs, ``make check-pair-runs`` at commit 9515d0b
+.. table:: Runs of two-part pairs, ``make check-pair-runs``
 
-   ===============  ========  ===================================================
-   Case             Pair run  Result
-   ===============  ========  ===================================================
-   ``pair_run_13``  13        pass
-   ``pair_run_14``  14        fail, record missing (space, line 12, column 127)
-   ``pair_run_15``  15        fail, record missing (space, line 10, column 127)
-   ``pair_run_16``  16        fail, record missing (space, line 10, column 127)
-   ===============  ========  ===================================================
+   ===============  ========  ===================================================  ==========  ==============
+   Case             Pair run  8 entries (9515d0b)                                  10 entries  Queue entries,
+                                                                                               10 entries
+   ===============  ========  ===================================================  ==========  ==============
+   ``pair_run_13``  13        pass                                                 pass        8
+   ``pair_run_14``  14        fail, record missing (space, line 12, column 127)    pass        8
+   ``pair_run_15``  15        fail, record missing (space, line 10, column 127)    pass        9
+   ``pair_run_16``  16        fail, record missing (space, line 10, column 127)    pass        9
+   ===============  ========  ===================================================  ==========  ==============
+
+2.3 Dense runs
+--------------
+
+The density bound of the specification limits the length of one run of two-part pairs, not the
+number of such pairs in a line. Each two-part pair adds about one entry to the two queues
+together, and a pair outside a run drains at most one, so runs of 16 pairs with short gaps
+between them fill the queues within one line while every figure of the bound is met.
+
+``model/dense_run_cases.py`` writes two such cases, each of one swath of 16 lines. Strokes one
+pixel wide stand on lines 2 to 11 under a bar on line 2, whose pixels are junctions, so that
+every stroke and every space between two strokes is a part of its own. From column 100, seven
+runs of 16 pairs alternate between (conductor, space) and (space, conductor) pairs. Each gap of
+g pairs is a conductor or a space 2g pixels wide, aligned to the pairs, which holds no pair of
+two parts. The cases and the model's figures at K = 10 are listed below. The queue peak is that
+of each class with the depth unlimited, without the reserved entry, and the depth needed is the
+fewest entries a queue needs for no shortage, the reserved entry among them.
+
+.. table:: Dense runs of two-part pairs
+
+   ======================  ==============  ==========  =========  ========  ==========  =====  ===========
+   Case                    Gaps (pairs)    Columns     Parts S/C  Pair run  Density     Queue  Depth
+                                                                                        peak   needed
+   ======================  ==============  ==========  =========  ========  ==========  =====  ===========
+   ``dense_runs_1``        1               100 to 336  115/116    16        231         57/57  58
+   ``dense_runs_1_2_4_8``  1, 2, 4, 8,     100 to 360  114/117    16        231         50/50  51
+                           1, 2
+   ======================  ==============  ==========  =========  ========  ==========  =====  ===========
+
+``make check-dense-runs`` streams each case as the ``graph`` run of its own cases folder, as the
+pair-run check does, and fails unless every run passes. It also fails when it finds no case, since
+an empty loop would pass. It has no fault case of its own, because its pass condition is that of
+the pair-run check, whose fault case shows it failing. At commit 792e180 (RTL of commit e455dcc)
+it fails as listed below, with the figures of the cover harness (section 6.1). Each shortage
+makes one label overflow event and flags one branch, whose record is then not checked, so the
+missing records match the shortages. The check is a listed miss until the queues hold the
+bound (design review V8).
+
+.. table:: Dense runs on the RTL with 10-entry queues, ``make check-dense-runs`` at commit 792e180
+
+   ======================  ======================  ===============  ==============  ==================
+   Case                    Result                  Records          Queue entries   Queue shortages
+                                                   received         S/C             S/C
+   ======================  ======================  ===============  ==============  ==================
+   ``dense_runs_1``        fail, first record      142 of 237       10/10           63/32
+                           missing at line 10,
+                           column 138 (space)
+   ``dense_runs_1_2_4_8``  fail, first record      154 of 237       10/10           54/29
+                           missing at line 10,
+                           column 138 (space)
+   ======================  ======================  ===============  ==============  ==================
 
 3 Testbench runs
 ================
@@ -520,17 +573,26 @@ swath or a flush line. The mutants 1 and 12, caught in ``build/so_mutants_3`` by
 6.1 Cover counts and case search
 --------------------------------
 
-A cover harness (``scripts/graph_cover.sv``) is bound into the graph builder and reads its label
-stage, merge tables and label pools. It is built with the testbench and the RTL outside the
-sign-off bench, which must not reach inside the design. ``make cover`` builds it and runs the
-``graph``, ``overflow``, ``workload``, ``rules``, ``swaths`` and ``shapes`` runs, and each run
-prints one line ``cover NAME CLASS COUNT`` for each count and class (0 space, 1 conductor) at its
-end. The target fails when a count line is missing or cannot be parsed, and checks nothing else.
-``make cover-faults`` shows it failing on a harness without the ``hit_39`` count.
+A cover harness (``scripts/graph_cover.sv``) is bound into the graph builder, where it reads the
+label stage, update queues, merge tables and label pools, and into the violation FIFO. It is
+built with the testbench and the RTL outside the sign-off bench, which must not reach inside the
+design. ``make cover`` builds it and runs the ``graph``, ``overflow``, ``workload``, ``rules``,
+``swaths`` and ``shapes`` runs, and each run prints one line ``cover NAME CLASS COUNT`` for each
+count and class (0 space, 1 conductor) at its end. A count of both classes is printed alike for
+each class. The target fails when a count line is missing or cannot be parsed, and checks nothing
+else. ``make cover-faults`` shows it failing on a harness without the ``hit_39`` count.
 
-The counts and their totals over the six runs of the committed cases of release 1.1 are given
-below (space / conductor), from ``make cover`` at commit 772343b. The mutated netlist places mutants 95, 101 and 102 in the conductor class, and
-mutant 102 changes entry 36 alone.
+The ECO's source copy, from which ``make cover`` and the own checks build by default, cannot be
+made from commit e455dcc on, because the patches of ``eco/`` are already in ``rtl/``. The figures
+of this section and of sections 2.2 and 2.3 were therefore made from the RTL and testbench of the
+checkout, with ``make cover CHECK_SOURCES= CHECK_RTL_FILES='$(RTL_FILES)'
+CHECK_BENCH=tb/aralia_src_tb.sv`` and the same settings for the other targets.
+
+The counts and their totals over the six runs of the committed cases are given below (space /
+conductor), from ``make cover`` at commit 792e180 on the RTL of commit e455dcc, whose update
+queues hold 10 entries. A total of a count named ``_most`` is the largest of the six runs. The
+mutated netlist places mutants 95, 101 and 102 in the conductor class, and mutant 102 changes
+entry 36 alone.
 
 .. table:: Cover counts of the committed cases
 
@@ -538,7 +600,7 @@ mutant 102 changes entry 36 alone.
    Count                   Condition                                                     Mutant   Total
    ======================  ===========================================================  =======  ==========
    ``touching_roots``      Group with two touching roots above (pixels 2p and 2p+1)     95       246 / 272
-   ``touching_at_bound``   The same, with queue room exactly what the group needs       95       2 / 1
+   ``touching_at_bound``   The same, with queue room exactly what the group needs       95       0 / 0
    ``release_on_close``    Merge-table release loaded while a closed label is freed     101      0 / 0
    ``hit_new``             Lookup that hits a NEW entry                                 102      0 / 0
    ``hit_old``             Lookup that hits an OLD entry                                102      29 / 56
@@ -555,11 +617,24 @@ mutant 102 changes entry 36 alone.
    ``after_own_marker``    Pixel right after a marker pixel of its own class            6        0 / 0
    ``line_ops_most``       Most record operations of the class in one line              101      175 / 184
    ``line_all_ops_most``   Most record operations of both classes in one line           101      301 / 301
+   ``queue_most``          Most update-queue entries, the reserved entry among them     none     8 / 8
+   ``queue_short``         Group short of update-queue room                             none     0 / 0
+   ``open_most``           Most labels open                                             none     126 / 126
+   ``open_all_most``       Most labels open in both classes (record words in use)       none     252 / 252
+   ``fifo_most``           Most violation FIFO entries, the output register among them  none     16 / 16
    ======================  ===========================================================  =======  ==========
 
-The ``graph`` run reaches 126 busy labels of each class in its ``bound`` case and its space
-release swath, which the model shows free of shortage, and the ``overflow`` run beyond the bound,
-where the run accepts any subset of the expected records.
+The ``graph`` run reaches 126 busy and open labels of each class and 63 space table entries in
+its ``bound`` case and its space release swath, which lie beyond the bound and which the model
+shows free of shortage, and the ``overflow`` run lies beyond the bound, where the run accepts any
+subset of the expected records. The ``overflow`` run also fills the FIFO in its ``fifo`` case,
+with ``m_axis_tready`` held low. In every other run ``m_axis_tready`` is high and the FIFO holds
+one record at most.
+
+With 8 entries the corner swaths of the ``graph`` case reached ``touching_at_bound`` 2 / 1 (commit
+772343b), which is how they caught mutant 95 in round 5 (section 6). With 10 entries they no longer
+fill the queues, and the count is 0 / 0, so no committed case shows the mutant's condition. The
+mutant check has not been run on the RTL of commit e455dcc.
 
 ``model/search_cases.py`` draws candidate swaths of five families by seed (spirals with their
 cups on two lines, corners beside 1-pixel combs, combs, a field of strokes ending before a field
@@ -581,55 +656,107 @@ in the last row at 186 open parts, 98 space and 104 conductor, and a pair run of
    both, four swaths    as above                                           95, 98, 102     406,942 ns
    ===================  =================================================  ==============  =============
 
-The search was run for seeds 1 to 24 of each family (``model/search_cases.py --bench
-build/cover/obj/cover --root build/search/t5`` with every family named). Its outcome is given
-below, where a candidate fails when its run fails on the unchanged RTL.
+The candidates were kept from the search with 8-entry queues (folder ``build/search/t5``). The
+three passing corners candidates that reached the count of mutant 95 there (seeds 11, 17 and 24)
+each caught it. The two swaths of seed 11, cut to 16 lines, close the ``graph`` case since round 5
+of section 6, and caught mutant 95 there. The spirals of seed 1 were not added, since the
+``graph`` case's own spirals catch mutants 98 and 102. No candidate reached ``release_on_close``.
+Closed labels reach the update stage no earlier than the fifth cycle after the line end, while the
+first release after a line end loads in the first cycle, so mutant 101 needs closes left over from
+the line before. The record stage takes one operation a cycle and serves closes last, so that
+needs about 515 record operations in one line. The most in one line were 298 in the committed
+cases and 321 in the passing candidates. Mutant 101 also leaks a label only, which shows only at
+the label bound.
 
-.. table:: Search outcome, seeds 1 to 24
+The search was run again on the RTL of commit e455dcc at commit 792e180, for seeds 1 to 24 of each
+family and the ``pitch2`` family for 13 to 19 strokes (``model/search_cases.py --bench
+build/cover/obj/cover --root build/search/t6_bound`` with every family named, and ``--family
+pitch2 --seeds 13-19``). The ``graph`` run streams the ``bound`` case after each candidate. A
+second pass with ``--follow blank`` (folder ``build/search/t6_blank``) streams a bare swath after
+each candidate instead, so that the counts are the candidate's own, and gave the same outcome.
+The outcome is given below, where a candidate fails when its run fails on the unchanged RTL. The
+queue entries and shortages are the harness counts (``queue_most`` and ``queue_short``, space /
+conductor) of the second pass. The model's peak is that of the queue with the depth unlimited,
+without the reserved entry, and the depth needed is the fewest entries with which the model finds
+no shortage, the reserved entry among them (``queue_use`` in the model).
 
-   ========  ======  ======  ==========  =====================================================
-   Family    Passed  Failed  Beyond      Counts reached
-                             the bound
-   ========  ======  ======  ==========  =====================================================
-   spirals   24      0       0           mutant 102 in 23 candidates
-   corners   5       19      0           mutant 95 in 15 candidates, 3 of them passed
-   closes    16      0       8           none
-   mix       2       22      0           none
-   combs     0       18      6           none
-   ========  ======  ======  ==========  =====================================================
+.. table:: Search outcome with 10-entry queues
 
-The three passing corners candidates that reach the count of mutant 95 (seeds 11, 17 and 24) each
-catch it. The two swaths of seed 11, cut to 16 lines, close the ``graph`` case since round 5 of
-section 6, and catch mutant 95 there. The spirals of seed 1 were not added, since the
-``graph`` case's own spirals catch mutants 98 and 102. No candidate reached ``release_on_close``. Closed labels reach the update stage no
-earlier than the fifth cycle after the line end, while the first release after a line end loads
-in the first cycle, so mutant 101 needs closes left over from the line before. The record stage
-takes one operation a cycle and serves closes last, so that needs about 515 record operations in
-one line. The most in one line were 298 in the committed cases and 321 in the passing candidates.
-Mutant 101 also leaks a label only, which shows only at the label bound.
+   ==============  ======  ======  ==========  =============  =========  ==========  ======
+   Family          Passed  Failed  Beyond      Queue entries  Queue      Model peak  Depth
+                                   the bound                  shortages              needed
+   ==============  ======  ======  ==========  =============  =========  ==========  ======
+   spirals         24      0       0           2 / 2          0 / 0      2 / 2       2
+   corners         24      0       0           9 / 8          0 / 0      8 / 7       9
+   closes          16      0       8           3 / 3          0 / 0      2 / 2       3
+   mix             21      3       0           10 / 10        5 / 3      12 / 11     13
+   combs           18      0       6           9 / 9          0 / 0      9 / 8       10
+   pitch2, 13-19   5       0       2           9 / 9          0 / 0      9 / 9       10
+   ==============  ======  ======  ==========  =============  =========  ==========  ======
 
-Candidates of the comb, corner and mix families that the bound checks accept failed on the
-unchanged RTL with label overflow, from a shortage of update-queue room. The smallest such stream
-is given by the family ``pitch2``, whose seed is a count of 1-pixel conductor strokes at a pitch
-of 2 pixels on lines 2 to 11 of a swath of 16 lines. Each pair between the first and the last
-stroke holds two parts, so every line has a run of one pair fewer than the strokes. The results of
-``model/search_cases.py --family pitch2 --seeds 13-17`` are given below.
+With 8 entries (folder ``build/search/t5``) the same seeds had 5 passing corners candidates, 2 mix
+and no combs, every failure from a shortage of queue room. With 10 entries three mix candidates
+still fail (seeds 2, 5 and 14). They hold pair runs of 15 at most and 161, 152 and 138 open parts
+in all, well inside the bound, and lose 1, 2 and 5 records with as many label overflow events
+(folder ``build/search/t6_mix_kept``). Their combs follow merges, and a fold takes two issue slots,
+so the queues drain more slowly there. The spirals reach the count of mutant 102 in 23
+candidates, and no candidate reaches ``touching_at_bound`` or ``release_on_close``. The most
+record operations in one line are 321 (spirals, seed 23).
 
-.. table:: Runs of pairs of two parts on the unchanged RTL
+The smallest stream of pairs of two parts is given by the family ``pitch2``, whose seed is a count
+of 1-pixel conductor strokes at a pitch of 2 pixels on lines 2 to 11 of a swath of 16 lines. Each
+pair between the first and the last stroke holds two parts, so every line has a run of one pair
+fewer than the strokes. Its results with 8 entries (``build/search/t5``) and with 10 entries
+(``build/search/t6_bound``) are given below.
 
-   =======  ========  ===================  =========================================
-   Strokes  Pair run  Run ``test=graph``   ``after_other_marker`` (conductor)
-   =======  ========  ===================  =========================================
-   13       12        pass                 0
-   14       13        pass                 0
-   15       14        fail, 2 overflows    9
-   16       15        fail, 2 overflows    8
-   17       16        fail, 3 overflows    17
-   =======  ========  ===================  =========================================
+.. table:: Runs of pairs of two parts in the pitch2 family
 
-Each such pair pushes an update into both queues while one update leaves in a cycle, so the
-8-entry queues hold a run of 13 pairs and not the 16 of the bound in section 7.1. This is an open
-item between the specification and the RTL (section 2.2).
+   =======  ========  ===================  ==========  =============  ==========
+   Strokes  Pair run  8 entries            10 entries  Queue entries  Model peak
+                                                       (10 entries)
+   =======  ========  ===================  ==========  =============  ==========
+   13       12        pass                 pass        7 / 7          7 / 7
+   14       13        pass                 pass        8 / 8          7 / 7
+   15       14        fail, 2 overflows    pass        8 / 8          8 / 8
+   16       15        fail, 2 overflows    pass        9 / 9          8 / 8
+   17       16        fail, 3 overflows    pass        9 / 9          9 / 9
+   18       17        beyond the bound     beyond      none           none
+   19       18        beyond the bound     beyond      none           none
+   =======  ========  ===================  ==========  =============  ==========
+
+The worst occupancy of each resource reached inside the density bound is given below against its
+capacity, over the committed cases, the pair-run and dense-run cases and both search passes.
+Figures of the ``graph`` and ``overflow`` runs are used only where the swath that reaches them is
+known to lie inside the bound.
+
+.. table:: Worst occupancy inside the bound, RTL of commit e455dcc
+
+   ====================  ================  ===============  ===============================================
+   Resource              Capacity          Worst inside     Case
+                                           the bound
+   ====================  ================  ===============  ===============================================
+   Free labels           126 a class       121 (space)      search, corners seed 6 (``busy_most``); the
+                                                            ``workload`` run reaches 114 / 116
+   Merge-table entries   64 a class        60 / 60          ``graph`` case, conductor and space combs
+                                                            (model, section 2.1); the search reaches
+                                                            42 / 42 (spirals)
+   Update queue          10 a class, the   10 / 10, short   ``dense_runs_1`` (95 shortages, model needs
+                         reserved entry    of room          58), ``dense_runs_1_2_4_8`` (83, needs 51),
+                         among them                         search mix seeds 2, 5 and 14 (needs 11 to 13).
+                                                            Without a shortage 9 / 9 (``pair_run_16``,
+                                                            pitch2 with 17 strokes, combs)
+   Record memory         256 words, 252    228              ``workload`` run (``open_all_most``); the
+                         labels                             search reaches 220 (spirals). The dense runs
+                                                            hold 231 parts by the model
+   Violation FIFO        16 entries        1                every run with ``m_axis_tready`` high; 16 only
+                                                            with ``m_axis_tready`` held low (``overflow``
+                                                            run), where records are dropped and counted
+   ====================  ================  ===============  ===============================================
+
+Every resource but the update queues keeps a margin inside the bound. Each pair of two parts
+pushes an update into both queues while one update leaves in a cycle, so the 10-entry queues hold
+one run of 17 pairs, one more than the bound allows, but not runs of 16 pairs close together
+(section 2.3). This is an open item between the specification and the RTL (design review V8).
 
 7 Review cases
 ==============
