@@ -555,10 +555,9 @@ answered V4.
        inside the bound of section 7.1, but it fills the two 8-entry update queues, counts label
        overflow and loses records. The queues hold a run of 13 pairs.
      - serious
-     - Open. The RTL is unchanged in this release, and the fix, deeper update queues, is left
-       to a later one. ``make check-pair-runs`` runs one case for each run of 13 to 16 pairs and
-       fails on 14 to 16, and it stands in ``signoff/pending``. The bench holds runs of 13.
-     - ``make check-pair-runs`` (fails)
+     - Fixed in release 1.3 (section 8, row G1): the update queues hold 10 entries a class and
+       a single run of 17 pairs. In releases 1.0 to 1.2 the check failed on 14 to 16.
+     - ``make check-pair-runs``, ``rules`` run
    * - V7
      - Five mutants of the default draw over all modules (0, 2, 5, 14 and 24) change nothing at
        the ports in zero-delay simulation, so at most 25 of 30 can be caught, against a bar of
@@ -619,3 +618,51 @@ named the fault as a residual of its fix.
        is asserted, so they are clear after the first two cycles of any reset. The case needs a
        master that breaks the protocol.
      - Reasoning only
+
+8 Release 1.3 change
+====================
+
+Release 1.3 is a new layout of the RTL with deeper update queues and the fix of release 1.2 in
+its source, on the floorplan and pins of release 1.2, with spare cells. The change was reviewed as
+the plan was, against the requirements and the revised plan only. The findings are listed below.
+
+.. list-table:: Release 1.3 findings
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or verdict
+     - Covered by
+   * - G1
+     - Row V6: a run of 14 to 16 pairs, each holding skeleton pixels of two parts, overflows the
+       8-entry update queues inside the bound of section 7.1 of the specification.
+     - serious
+     - Fixed. In such a run each class gains one entry every two pairs, so D entries hold a run
+       of 2D - 3 pairs (plan, section 2.4). The queues hold 10 entries a class and a run of 17
+       pairs, for 156 more registers.
+     - ``rules`` run with runs of 13 to 17 pairs, ``make check-pair-runs``
+   * - G2
+     - Runs of 16 two-part pairs separated by gaps of one to eight pairs stay inside the bound,
+       since the bound limits the length of one run and not the two-part pairs of a line. Each
+       such pair leaves about one more entry queued, so the queues fill across the runs. In the
+       case ``dense_runs_1`` (115 space and 116 conductor parts, pair run 16) the model's queues
+       reach 57 entries a class, and the RTL counts label overflow and loses 95 of 237 records.
+       Three shapes of the case search with runs of 15 pairs lose 1 to 5 records.
+     - serious
+     - Open. The record memory has one write port, so the queues drain one entry a cycle
+       whatever their depth. The cases need 51 to 58 entries a class. A 16-entry queue in flops
+       costs 3,063 cells and 51,756 um² over 8 entries, which the fixed outline cannot take at
+       56% +- 2 points, and 58 entries would cost several times that. The fix needs a change of
+       the bound in section 7.1 or of the record path, and is left to a later release. The
+       specification states the limitation in section 7.1.
+     - ``make check-dense-runs`` (fails), cover counts ``queue_most`` and ``queue_short``
+   * - G3
+     - Spare gates whose inputs are tied and whose outputs are open could be removed as dead
+       logic by repair steps, or shift the routed figures.
+     - minor
+     - Each spare is marked as not to be touched, and the final layout is checked for every
+       spare of the plan (spare list). They draw no switching power, and equivalence ignores
+       logic that drives no output.
+     - Spare list check, DRC, LVS and equivalence of the release run
