@@ -149,23 +149,27 @@ Branch records are updated by read-modify-write, one record a cycle, behind two 
 10 entries, one for each class, which together take up to two updates a cycle. Records with a
 write still pending are held in flops and forwarded, so a read never returns a stale record.
 
-The depth of the update queues follows from the densest run that section 7.1 of the interface
-specification allows, 16 consecutive pairs that each hold skeleton pixels of two parts. Pixels of
-one label in a row are summed into one update, which joins its class's queue in the cycle after
-the row ends, and a merge adds a fold entry. The record stage has one write port, so the two
-queues drain one entry a cycle in all, and a fold takes two cycles. In such a run every pair ends
-a row in each class, so two entries join and one leaves in every cycle, and the record stage
-serves the fuller queue. Each queue therefore gains one entry every two pairs, and after a run of
-n pairs holds n/2 + 1 entries, rounded down, beside the entry that each class keeps free for its
-open row. A queue of D entries holds a run of 2D - 3 pairs, so 10 entries hold 17 pairs, one more
-than the bound. The model's simulation of the queues gives the figures below, for a single run
-that starts with empty queues.
+The update queues are sized in issue cycles of the record stage. The stage has one write port,
+so it takes one operation a cycle for both classes together: a row end (pixels of one label in a
+row, summed into one update that joins its class's queue in the cycle after the row ends) takes
+one cycle, and a fold, which a merge adds, takes two. A line of 512 pairs leaves 8 idle cycles
+before the next, and closed records are read only in cycles that the queues leave free. The
+queues grow while more cycles of work arrive than pass, whatever the pattern, and a class's queue
+also keeps one entry free for its open row.
+
+The depth is derived from the densest run that section 7.1 of the interface specification names,
+16 consecutive pairs that each hold skeleton pixels of two parts. Every such pair ends a row in
+each class, so two entries join and one leaves in every cycle, and the record stage serves the
+fuller queue. Each queue gains one entry every two pairs, and after a run of n pairs holds
+n/2 + 1 entries, rounded down, beside its free entry. A queue of D entries thus holds a run of
+2D - 3 pairs that meets empty queues and holds no merge, so 10 entries hold 17 pairs, one more
+than the bound. The model's simulation of the queues gives the figures below for such runs.
 
 .. table:: Update queue occupancy against run length, model of the label stage
 
    ==========  ==============================  ==========================
    Run length  Most entries in a class queue   Shortest queue that holds
-   (pairs)     (reserved entry excluded)       the run
+   (pairs)     (free entry excluded)           the run
    ==========  ==============================  ==========================
    13          7                               8
    14          8                               9
@@ -179,17 +183,13 @@ Eight entries, as in releases 1.0 to 1.2, hold 13 pairs. Ten entries add 156 reg
 synthesized netlist grows from 39,272 to 40,018 cells (release 1.2 against release 1.3, flow
 synthesis at K = 10).
 
-The run limit bounds a single run only. Between two runs, a pair with one skeleton pixel adds at
-most one entry while one leaves, so the entries left by one run are still queued when the next
-begins, and runs of 16 pairs separated by single pairs stay inside the bound while they fill the
-queues further. The occupancy that the bound allows is then set by the open parts alone, and it is
-far beyond 10 entries (design review, section 8). This release does not hold such streams.
-
-The label space sets the densest pattern that the block checks. The specification bounds it at
-240 branches of both classes open across one line. A full line of parallel strokes meets this
-bound at a mean pitch of 9 pixels or coarser, while 3-pixel conductors with 3-pixel spaces would
-need 341. Beyond the bound the builder can run out of labels, merge entries or queue space. Each
-such shortage is counted as label overflow, and the branch concerned is flagged and not checked.
+The run limit of section 7.1 does not bound the work in the queues. Entries left by earlier pairs,
+merges in or before a run, fine strokes whose pairs end rows at more than one a cycle without
+being two-part pairs, and runs close together in time, also across a line end, all add to it
+while the stream stays inside the bound. The occupancy that the bound allows is then set by the
+open parts alone, and it is far beyond 10 entries. This release does not hold such streams
+(design review, section 8). Holding them needs a bound in issue cycles over a window, or a
+record path that takes two operations a cycle.
 
 2.5 Rule evaluator
 ------------------
@@ -527,8 +527,11 @@ From release 1.3 the layout holds spare gates, so that a later logic fix can be 
 of the metal layers alone. They are added after global placement, once every unit has its place,
 in 16 clusters: one in the channel or foot of each of the ten thinning stages, four spread over
 the graph builder's region, one in the evaluator strip and one in the south band of the register
-file. The classifier shares its channel with stage 10. Each cluster holds the mix below, placed
-around the cluster's centre and legalized with the rest of the cells.
+file. The classifier shares its channel with stage 10. A stage's cluster is centred at the median
+of that stage's cells, so the two stages of a channel get clusters of their own. The graph
+builder's four stand at the middles of the quarters of its region, and the evaluator's and the
+register file's at the medians of their cells. Each cluster holds the mix below, placed around
+its centre and legalized with the rest of the cells.
 
 .. table:: Spare cells of one cluster
 
@@ -549,6 +552,10 @@ This gives 384 gates, 1% of the logic cells, and 96 tie cells, 480 cells in all.
 is tied low and every output is left open, so the spares draw no switching power, and each is
 marked as not to be touched, so that no repair step removes or resizes it. A metal-only change
 takes a spare's input off its tie cell and its output onto the net to be changed.
+
+The spares take no part in the function of this release. They are the usual provision of a
+production block for a fix in the metal layers alone, which costs a few masks instead of a full
+set, and they take 0.08% of the core.
 
 No register is among the spares. A register marked as not to be touched stops the clock tree
 builder, and one left free would be clocked by the tree, join a scan chain and appear in the

@@ -654,11 +654,35 @@ the plan was, against the requirements and the revised plan only. The findings a
      - Open. The record memory has one write port, so the queues drain one entry a cycle
        whatever their depth. The cases need 51 to 58 entries a class. A 16-entry queue in flops
        costs 3,063 cells and 51,756 um² over 8 entries, which the fixed outline cannot take at
-       56% +- 2 points, and 58 entries would cost several times that. The fix needs a change of
-       the bound in section 7.1 or of the record path, and is left to a later release. The
-       specification states the limitation in section 7.1.
+       56% +- 2 points, and 58 entries would cost several times that. The fix needs a bound in
+       issue cycles over a window in section 7.1, or a record path that takes two operations a
+       cycle, and is left to a later release. The specification states the limitation in
+       section 7.1.
      - ``make check-dense-runs`` (fails), cover counts ``queue_most`` and ``queue_short``
    * - G3
+     - The depth was first derived from the run length alone. Streams with no long run also
+       fill the queues, because the work is counted in issue cycles: a one-pixel zigzag whose
+       valley pairs each end a row and merge (three cycles a pair, 8 parts, no two-part pair)
+       needs 11 entries in the model, a 45-degree sawtooth of 16 peaks 12, a run of 13 pairs
+       after three merges 11, two runs of 13 pairs at the east end of one line and the west end
+       of the next 11, and 38 strokes one pixel wide at a pitch of 3 pixels (pair run 1, 75
+       parts) 11, or 16 with 60 strokes.
+     - serious
+     - Open, with G2, of which these are further cases. The plan now sizes the queues in issue
+       cycles and states that 10 entries hold a run of 17 pairs only from empty queues and with
+       no merge, and the specification (section 7.1) names the cases that the release does not
+       hold.
+     - ``make check-dense-runs`` (test plan, section 2.3)
+   * - G4
+     - A one-pixel zigzag of 66 peaks (66 parts, pair run 0) makes 65 conductor merges in one
+       line, and the merge table holds 64 entries a class. The bound of 120 parts allows up to
+       119 merges in a line.
+     - serious
+     - Open. The table's size is fixed by the requirements at 128 entries. The fix needs a bound
+       on merges in section 7.1 or a larger table, and is left to a later release. The
+       specification states the limitation in section 7.1.
+     - ``make check-dense-runs`` (test plan, section 2.3)
+   * - G5
      - Spare gates whose inputs are tied and whose outputs are open could be removed as dead
        logic by repair steps, or shift the routed figures.
      - minor
@@ -666,3 +690,12 @@ the plan was, against the requirements and the revised plan only. The findings a
        spare of the plan (spare list). They draw no switching power, and equivalence ignores
        logic that drives no output.
      - Spare list check, DRC, LVS and equivalence of the release run
+   * - G6
+     - The spares serve no function of the block, against the rule that every cell serves the
+       function, and two stages share each channel, so a cluster centre per stage was not
+       defined.
+     - minor
+     - The plan (section 4.6) gives their purpose, the fix of a later logic fault in the metal
+       layers alone, and their cost, 0.08% of the core. A stage's cluster is centred at the
+       median of its own cells.
+     - Spare list of the release run

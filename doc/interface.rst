@@ -313,10 +313,13 @@ branches concerned, which are then not checked. A branch none of whose pixels go
 record, and only the counter shows it. A branch that meets no shortage is recorded exactly as
 section 4.4 says.
 
-Release 1.3 holds every single run of up to 17 such pairs. It does not yet hold every stream
-inside the bound: runs of up to 16 pairs that follow one another with only a few pairs between
-them can still run short of update-queue room while fewer than 120 parts of each class are open
-(design review, section 8). Such a shortage is counted and flagged as described above.
+Release 1.3 does not hold every stream inside this bound. It holds a run of up to 17 such pairs
+that starts with the update queues empty and holds no merge. Runs that follow one another with
+few pairs between them, also across a line end, merges in or just before a run, and fine strokes
+whose pairs end more than one row a cycle can run short of update-queue room while fewer than 120
+parts of each class are open, and a line with more than 64 merges of one class can run short of
+merge-table entries (design review, section 8). Such a shortage is counted and flagged as
+described above.
 
 7.2 Violation FIFO
 ------------------
