@@ -665,6 +665,158 @@ def resources(swaths, stages):
                      queue_short=queue_short, swath_starts=starts)
 
 # ----------------------------------------------------------------------------
+# Update queue shortages
+# ----------------------------------------------------------------------------
+
+MARKER    = -1
+CONCERNED = 1 << 55
+
+
+@dataclass
+class Shortages:
+    """Queue shortages of swaths streamed back to back, and the branches they concern."""
+    events:    list
+    markers:   list
+    concerned: set
+
+
+def queue_shortages(swaths, stages):
+    """Label the swaths pair by pair as the label stage does, with the update
+    queues and the issue slot, and find the groups short of queue room.
+
+    Free labels and merge-table entries are taken as always at hand, so the
+    result holds only where resources() finds no label or table shortage. A
+    group short of room takes the marker instead of a label, and so does a
+    later group that touches a marker and no label. A labelled group that
+    touches a marker, and the labels of a short group's neighbours, get the
+    overflow bit. Every branch holding a marker pixel therefore carries the
+    overflow bit in all its labelled parts, and no other branch does. Events
+    are (swath, line, pair, class), and concerned branches are given as
+    (swath, line, column) of their last pixel.
+    """
+    events = []
+    markers = []
+    concerned = set()
+    parent = [0]
+
+    def root(number):
+        while parent[number] != number:
+            number = parent[number]
+        return number
+
+    queues = ([], [])
+    fold_pending = False
+    fold_class = 0
+    accumulating = [False, False]
+    for number, swath in enumerate(swaths):
+        cls = swath.conductor.astype(np.int8)
+        alive, layer = thin(cls, stages)
+        labelled = classify(cls, alive, layer, stages, swath.mask).labelled
+        lines = swath.lines
+        marker = np.zeros(labelled.shape, dtype=bool)
+        above = np.zeros(COLUMNS + 2, dtype=np.int64)
+        above_cls = np.full(COLUMNS + 2, -1, dtype=np.int8)
+        for line in range(lines):
+            current = np.zeros(COLUMNS + 2, dtype=np.int64)
+            row_cls = np.full(COLUMNS + 2, -1, dtype=np.int8)
+            row_cls[1:-1] = np.where(labelled[line], cls[line], -1)
+            for pair in range(PAIRS):
+                pop = -1
+                if fold_pending:
+                    pop = fold_class
+                    fold_pending = False
+                elif queues[0] or queues[1]:
+                    serve = 1 if queues[1] and (not queues[0] or len(queues[1]) >= len(queues[0])) else 0
+                    if queues[serve][0]:
+                        fold_pending = True
+                        fold_class = serve
+                    else:
+                        pop = serve
+                pushes = ([], [])
+                for part_class in (SPACE, CONDUCTOR):
+                    left = row_cls[2 * pair + 1] == part_class
+                    right = row_cls[2 * pair + 2] == part_class
+                    if not (left or right):
+                        if accumulating[part_class]:
+                            pushes[part_class].append(False)
+                        accumulating[part_class] = False
+                        continue
+
+                    # Neighbours 2p-1 .. 2p+2 above, and the west pixel
+                    mine = [above_cls[2 * pair + i] == part_class for i in range(4)]
+                    real = [mine[i] and above[2 * pair + i] > 0 for i in range(4)]
+                    marked = [mine[i] and above[2 * pair + i] == MARKER for i in range(4)]
+                    west = current[2 * pair] if left and pair > 0 and row_cls[2 * pair] == part_class else 0
+                    west_real = west > 0
+                    x_real = west_real or real[1] or (left and real[0])
+                    y_real = real[2] or (right and real[3])
+                    touches = (west == MARKER or marked[1] or marked[2]
+                               or (left and marked[0]) or (right and marked[3]))
+                    x_label = root(west if west_real else above[2 * pair + 1] if real[1] else above[2 * pair]) if x_real else 0
+                    y_label = root(above[2 * pair + 2] if real[2] else above[2 * pair + 3]) if y_real else 0
+                    merge_possible = x_real and y_real and not (real[1] and real[2])
+                    new_needed = not x_real and not y_real and not touches
+                    starts = (x_real or y_real or new_needed) and not west_real
+                    free = QUEUE_DEPTH - len(queues[part_class]) - int(accumulating[part_class])
+                    short = int(starts) + int(merge_possible) > free
+                    if short:
+                        events.append((number, line, pair, part_class))
+
+                    if short or (not x_real and not y_real and touches):
+                        label = MARKER
+                    elif x_real:
+                        label = x_label
+                        if y_real and x_label != y_label:
+                            parent[y_label] = x_label
+                    elif y_real:
+                        label = y_label
+                    else:
+                        label = len(parent)
+                        parent.append(label)
+
+                    real_group = label != MARKER
+                    extend = real_group and west_real
+                    if accumulating[part_class] and not extend:
+                        pushes[part_class].append(False)
+                    if real_group and merge_possible and x_label != y_label:
+                        pushes[part_class].append(True)
+                    accumulating[part_class] = real_group
+                    if left:
+                        current[2 * pair + 1] = label
+                    if right:
+                        current[2 * pair + 2] = label
+                for part_class in (SPACE, CONDUCTOR):
+                    if pop == part_class:
+                        queues[part_class].pop(0)
+                    queues[part_class].extend(pushes[part_class])
+            marker[line] = current[1:-1] == MARKER
+            above = current
+            above_cls = row_cls
+        markers.append(marker)
+
+        # Branches holding a marker pixel, named by their last pixel
+        if marker.any():
+            pixels, component = connected_components(labelled, cls)
+            flat = marker.ravel()[pixels]
+            for found in np.unique(component[flat]):
+                last = int(pixels[component == found].max())
+                concerned.add((number, last // COLUMNS, last % COLUMNS))
+    return Shortages(events=events, markers=markers, concerned=concerned)
+
+
+def mark_concerned(records, concerned, classes):
+    """Set bit 55, which is 0 at the port, on the records of concerned
+    branches of the given (swath, class) pairs."""
+    marked = []
+    for record in records:
+        fields = decode_record(record)
+        if ((fields["swath"], fields["class"]) in classes
+                and (fields["swath"], fields["line"], fields["column"]) in concerned):
+            record |= CONCERNED
+        marked.append(record)
+    return sorted(marked)
+
+# ----------------------------------------------------------------------------
 # Rules and records
 # ----------------------------------------------------------------------------
 

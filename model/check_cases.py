@@ -29,6 +29,16 @@ class CaseError(Exception):
     pass
 
 
+def case_records(result, swaths, stages, exact):
+    """Expected records of a case. In the classes checked branch by branch,
+    given as (swath, class), the records of branches that meet a queue
+    shortage have bit 55 set."""
+    if not exact:
+        return result.records
+    concerned = model.queue_shortages(swaths, stages).concerned
+    return model.mark_concerned(result.records, concerned, set(exact))
+
+
 def read_words(path):
     if not path.is_file():
         raise CaseError(f"{path.name}: missing")
@@ -92,9 +102,12 @@ def check_case(folder):
         return problems + [f"beats or limits: {error}"]
 
     result = model.run(swaths, stages)
-    if result.records != words["expected.hex"]:
-        missing = len(set(result.records) - set(words["expected.hex"]))
-        extra = len(set(words["expected.hex"]) - set(result.records))
+    classes = [(swath, cls) for swath in range(swath_count) for cls in (model.SPACE, model.CONDUCTOR)
+               if exact >> (2 * swath + cls) & 1]
+    records = case_records(result, swaths, stages, classes)
+    if records != words["expected.hex"]:
+        missing = len(set(records) - set(words["expected.hex"]))
+        extra = len(set(words["expected.hex"]) - set(records))
         problems.append(f"expected.hex differs from the model: {missing} records missing, {extra} not expected")
     if not overflow and branches != result.branches_closed:
         problems.append(f"meta branches closed {branches}, model {result.branches_closed}")

@@ -131,10 +131,10 @@ def test_label_need_counts_closing_labels_and_the_ready_label():
     assert use.problems()
 
 
-@pytest.mark.parametrize("pairs, short", ((15, False), (16, True)))
-def test_update_queues_take_13_pairs_of_two_classes(pairs, short):
-    # The strokes next to the blocks are not skeleton pixels, so 15 drawn
-    # pairs make a run of 13 and 16 a run of 14. The queues fill by one
+@pytest.mark.parametrize("pairs, short", ((19, False), (20, True)))
+def test_update_queues_take_17_pairs_of_two_classes(pairs, short):
+    # The strokes next to the blocks are not skeleton pixels, so 19 drawn
+    # pairs make a run of 17 and 20 a run of 18. The queues fill by one
     # entry a cycle, two pushes against one issue slot.
     art = generate_cases.Artwork(16)
     generate_cases.stripes(art, 116, pairs, 0, 16)
@@ -142,6 +142,61 @@ def test_update_queues_take_13_pairs_of_two_classes(pairs, short):
     result = model.run([art.swath(generate_cases.REPORT_ALL)], STAGES)
     assert result.pair_run == pairs - 2
     assert bool(use.queue_short) == short
+    assert bool(model.queue_shortages([art.swath(generate_cases.REPORT_ALL)], STAGES).events) == short
+
+
+@pytest.mark.parametrize("depth", (8, 10))
+def test_queues_of_depth_d_hold_a_run_of_2d_minus_3(depth, monkeypatch):
+    monkeypatch.setattr(model, "QUEUE_DEPTH", depth)
+    for run in (2 * depth - 3, 2 * depth - 2):
+        art = generate_cases.Artwork(16)
+        generate_cases.stripes(art, 400, run + 2, 0, 16)
+        swath = art.swath(generate_cases.REPORT_ALL)
+        assert model.run([swath], STAGES).pair_run == run
+        assert bool(model.resources([swath], STAGES).queue_short) == (run > 2 * depth - 3)
+        assert bool(model.queue_shortages([swath], STAGES).events) == (run > 2 * depth - 3)
+
+
+def test_run_of_18_marks_the_two_branches_at_its_east_end():
+    # Both classes are short at the end of the first line. The marker then
+    # runs down the last space and conductor stripe, whose pixels below it
+    # touch the marker and no label, and so take no queue room.
+    art = generate_cases.Artwork(16)
+    generate_cases.stripes(art, 400, 20, 0, 16)
+    swath = art.swath(generate_cases.REPORT_ALL)
+    found = model.queue_shortages([swath], STAGES)
+    assert found.events == [(0, 0, 218, model.SPACE), (0, 0, 219, model.CONDUCTOR)]
+    assert found.concerned == {(0, 15, 437), (0, 15, 438)}
+    assert found.markers[0][:, 437].all() and found.markers[0][:, 438].all()
+    assert found.markers[0].sum() == 32
+
+
+def test_first_shortage_agrees_with_the_queue_count():
+    # Up to the first marker both simulations see the same groups
+    art = generate_cases.Artwork(16)
+    for left, pairs in ((40, 18), (320, 24)):
+        generate_cases.stripes(art, left, pairs + 2, 0, 16)
+    swath = art.swath(generate_cases.REPORT_ALL)
+    found = model.queue_shortages([swath], STAGES)
+    line, pair, cls = model.resources([swath], STAGES).queue_short[0]
+    assert found.events[0] == (0, line, pair, cls)
+
+
+def test_shortage_below_labelled_strokes_flags_their_branches():
+    # A run of 17 grows to 18 on line 8, where the first free stroke starts.
+    # The short groups at the east end have labels above them, so the
+    # branches are those of whole stripes and not of their lower parts.
+    art = generate_cases.Artwork(16)
+    generate_cases.stripes(art, 520, 20, 0, 16)
+    art.bare(0, 8, 522, 523)
+    swath = art.swath(generate_cases.REPORT_ALL)
+    found = model.queue_shortages([swath], STAGES)
+    assert found.events == [(0, 8, 278, model.SPACE), (0, 8, 279, model.CONDUCTOR)]
+    assert found.concerned == {(0, 15, 557), (0, 15, 558)}
+    assert not found.markers[0][:8].any()
+    result = model.run([swath], STAGES)
+    lengths = {(b.line, b.column): b.length for b in result.branches}
+    assert lengths[(15, 557)] == lengths[(15, 558)] == 16
 
 
 @pytest.mark.parametrize("pairs, safe", ((126, True), (127, False)))
