@@ -24,8 +24,11 @@ LABELS       = 126
 AT_BOUND     = 110
 NOT_PREDICTED = 0xFFFFFFFF
 BEYOND_PARTS  = 126
-STRIPE_PAIRS  = 15
 RELEASE_ZONE  = 164
+
+# Runs of two-part pairs in the rules case, as (left column, pairs). The
+# update queues hold a run of 17, one beyond the bound of the interface.
+STRIPE_RUNS = ((400, 13), (500, 14), (590, 15), (700, 13), (800, 16), (910, 17))
 
 RULE_NAMES = {
     "width": model.RULE_WIDTH,
@@ -383,12 +386,12 @@ def rules_widths(stages, number):
         space(number, "width", narrow_gap, note="gap K wide"),
     ]
 
-    # Stripes: 13 pairs in a row hold a conductor and a space skeleton pixel,
-    # the longest run that the update queues take. The strokes beside the
-    # block and the open space are no skeleton pixels.
-    for left in (400, 700):
-        stripes(art, left, STRIPE_PAIRS, 0, art.lines)
-        for stroke in range(1, STRIPE_PAIRS):
+    # Stripes: runs of 13 to 17 pairs in a row that hold a conductor and a
+    # space skeleton pixel. The strokes beside the block and the open space
+    # are no skeleton pixels, so a run of n pairs takes n + 2 strokes.
+    for left, pairs in STRIPE_RUNS:
+        stripes(art, left, pairs + 2, 0, art.lines)
+        for stroke in range(1, pairs + 2):
             column = left + 2 * stroke
             expects.append(space(number, "width", (column - 1, column - 1), note="stripe of space"))
             expects.append(conductor(number, "width", (column, column), note="stripe of conductor"))
@@ -801,6 +804,18 @@ def match_expects(case, result):
     return problems
 
 
+def pair_run_problems(case, result, stages):
+    """A run beyond the bound of the interface is taken only where the
+    update queues hold it, which the model shows."""
+    if result.pair_run <= model.PAIR_RUN_BOUND:
+        return []
+    short = model.resources(case.swaths, stages).queue_short
+    if short:
+        line, pair, cls = short[0]
+        return [f"pair run {result.pair_run} above {model.PAIR_RUN_BOUND}, queue short at line {line} pair {pair}"]
+    return []
+
+
 def bound_problems(case, result, stages):
     """The density bound of the interface, counted across swath boundaries."""
     problems = []
@@ -811,15 +826,12 @@ def bound_problems(case, result, stages):
     if case.beyond:
         if max(result.parts) <= model.PARTS_BOUND:
             problems.append(f"open parts {result.parts} not beyond {model.PARTS_BOUND}")
-        if result.pair_run > model.PAIR_RUN_BOUND:
-            problems.append(f"pair run {result.pair_run} above {model.PAIR_RUN_BOUND}")
-        return problems + model.resources(case.swaths, stages).problems()
+        return problems + pair_run_problems(case, result, stages) + model.resources(case.swaths, stages).problems()
     if max(result.parts) > model.PARTS_BOUND:
         problems.append(f"open parts {result.parts} above {model.PARTS_BOUND}")
     if result.density > DENSITY_HOLD:
         problems.append(f"density {result.density} above {DENSITY_HOLD}")
-    if result.pair_run > model.PAIR_RUN_BOUND:
-        problems.append(f"pair run {result.pair_run} above {model.PAIR_RUN_BOUND}")
+    problems += pair_run_problems(case, result, stages)
     if case.name == "workload":
         boundary = case.swaths[0].lines
         for label, line in (("inside", boundary // 2), ("across the boundary", boundary)):
