@@ -14,7 +14,7 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import aralia_model as model  # noqa: E402
-from check_cases import DIGITS, HEADER, check_case  # noqa: E402
+from check_cases import DIGITS, HEADER, case_records, check_case  # noqa: E402
 
 REPOSITORY   = pathlib.Path(__file__).resolve().parent.parent
 CASES_FOLDER = REPOSITORY / "tests" / "cases"
@@ -305,6 +305,21 @@ def case_overflow(stages):
     for expect in expects:
         expect.swath = 1
     return Case("overflow", [marked, art.swath(limits)], expects, overflow=True, exact=((0, model.SPACE),))
+
+
+def case_queue_overflow(stages):
+    """Runs of two-part pairs beyond what the update queues hold, beside a
+    run of 17 that they hold. Each run meets its shortage at its east end in
+    its first line, and the branches there take the marker down the swath.
+    In the second run of 18 the first free stroke starts on line 8, so the
+    run grows from 17 to 18 pairs there and the shortage meets strokes that
+    hold labels above it."""
+    art = Artwork(16)
+    for left, pairs in ((40, 18), (180, 17), (320, 24), (520, 18), (700, 30)):
+        stripes(art, left, pairs + 2, 0, art.lines)
+    art.bare(0, 8, 522, 523)
+    return Case("queue_overflow", [art.swath(REPORT_ALL)], overflow=True, every=True,
+                exact=((0, model.SPACE), (0, model.CONDUCTOR)))
 
 # ----------------------------------------------------------------------------
 # rules
@@ -782,7 +797,8 @@ def case_bound(stages):
 # ----------------------------------------------------------------------------
 
 
-CASES = (case_smoke, case_workload, case_rules, case_swaths, case_overflow, case_fifo, case_graph, case_bound)
+CASES = (case_smoke, case_workload, case_rules, case_swaths, case_overflow, case_queue_overflow, case_fifo, case_graph,
+         case_bound)
 
 
 def match_expects(case, result):
@@ -820,8 +836,8 @@ def bound_problems(case, result, stages):
     """The density bound of the interface, counted across swath boundaries."""
     problems = []
     if case.overflow:
-        if max(result.parts) <= LABELS:
-            problems.append(f"open parts {result.parts} not above {LABELS} labels")
+        if max(result.parts) <= LABELS and not model.queue_shortages(case.swaths, stages).events:
+            problems.append(f"open parts {result.parts} not above {LABELS} labels, and no queue shortage")
         return problems
     if case.beyond:
         if max(result.parts) <= model.PARTS_BOUND:
@@ -848,9 +864,15 @@ def case_problems(case, result, stages):
                    and model.decode_record(r)["class"] == cls]
         if len(records) != len(branches) or not branches:
             problems.append(f"swath {swath} class {cls}: {len(records)} records for {len(branches)} branches")
+        # Queue shortages are simulated branch by branch, label and table
+        # shortages are not
         found = model.resources(case.swaths[:swath + 1], stages).problems()
         name = "conductor" if cls == model.CONDUCTOR else "space"
-        problems += [f"swath {swath}: {problem}" for problem in found if problem.startswith(name)]
+        queued = [problem for problem in found if " queue short " in problem]
+        unmodelled = [problem for problem in found if " queue short " not in problem]
+        problems += [f"swath {swath}: {problem}" for problem in unmodelled if problem.startswith(name)]
+        if queued and unmodelled:
+            problems.append(f"swath {swath}: queue shortages beside {unmodelled[0]}")
     if case.every:
         if len(result.records) != result.branches_closed:
             problems.append(f"{len(result.records)} records for {result.branches_closed} branches")
@@ -900,7 +922,7 @@ def write_case(case, result, stages, folder):
     write_words(folder / "lines.hex", [swath.lines for swath in case.swaths])
     write_words(folder / "limits.hex", [word for swath in case.swaths for word in swath.limits.words()])
     write_words(folder / "beats.hex", beats)
-    write_words(folder / "expected.hex", result.records)
+    write_words(folder / "expected.hex", case_records(result, case.swaths, stages, case.exact))
     return check_case(folder)
 
 
@@ -915,7 +937,7 @@ def summary_line(case, result, beats):
     rules = " ".join(f"{prefix}.{name}={tally[f'{prefix}.{name}']}"
                      for prefix in ("c", "s") for name in RULE_NAMES)
     lines = "+".join(str(swath.lines) for swath in case.swaths)
-    return (f"{case.name:9s} swaths {len(case.swaths)}  lines {lines:9s} beats {beats:6d}  "
+    return (f"{case.name:14s} swaths {len(case.swaths)}  lines {lines:9s} beats {beats:6d}  "
             f"records {len(result.records):3d} ({rules})  branches {result.branches_closed:4d}  "
             f"density {result.density}  parts {result.parts[model.CONDUCTOR]}+{result.parts[model.SPACE]}")
 

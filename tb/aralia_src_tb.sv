@@ -369,22 +369,32 @@ module aralia_src_tb;
     return missing + unexpected;
   endfunction
 
-  // Classes of a swath that meet no shortage are checked whole in a case
-  // beyond the bound. Swath numbers are those since pix_rst_n.
+  // Classes named in the case are checked branch by branch in a case beyond
+  // the bound. An expected record with bit 55 set belongs to a branch that
+  // meets a shortage, carries the overflow bit and must not arrive. Every
+  // other record of the class must arrive. Swath numbers are those since
+  // pix_rst_n.
   task automatic check_exact_classes(input string what);
     logic [63:0] wanted [$];
     logic [63:0] seen   [$];
+    int          concerned;
     int          mismatches;
     for (int s = 0; s < case_swaths; s++) begin
       for (int c = 0; c < 2; c++) begin
         if (!meta[8][2 * s + c]) continue;
         wanted.delete();
         seen.delete();
-        foreach (expected_q[i]) if (int'(expected_q[i][33:26]) == s && expected_q[i][52] == c) wanted.push_back(expected_q[i]);
+        concerned = 0;
+        foreach (expected_q[i]) begin
+          if (int'(expected_q[i][33:26]) != s || expected_q[i][52] != c) continue;
+          if (expected_q[i][55]) concerned++;
+          else wanted.push_back(expected_q[i]);
+        end
         foreach (received_q[i]) if (int'(received_q[i][33:26]) == s && received_q[i][52] == c) seen.push_back(received_q[i]);
         if (wanted.size() == 0) fail($sformatf("%s: swath %0d class %0d has no expected record", what, s, c));
         mismatches = compare_sets(wanted, seen, 1'b0, $sformatf("%s, swath %0d %s", what, s, c ? "conductor" : "space"), 1'b0);
-        $display("%s: swath %0d class %0d checked whole, %0d records, %0d mismatches", what, s, c, wanted.size(), mismatches);
+        $display("%s: swath %0d class %0d checked whole, %0d records, %0d of branches with a shortage left out, %0d mismatches",
+                 what, s, c, wanted.size(), concerned, mismatches);
       end
     end
   endtask
@@ -1016,6 +1026,7 @@ module aralia_src_tb;
     if (branches >= 0 && int'(value[15:0]) != branches) fail($sformatf("%s: BRANCHES closed %0d, expected %0d", what, value[15:0], branches));
     if (overflow_expected && value[31:16] == 0) fail($sformatf("%s: no label overflow counted", what));
     if (!overflow_expected && value[31:16] != 0) fail($sformatf("%s: %0d label overflow events counted", what, value[31:16]));
+    if (overflow_expected) $display("%s: %0d label overflow events", what, value[31:16]);
     $display("%s: RECORDS and BRANCHES checked", what);
   endtask
 
@@ -1147,6 +1158,11 @@ module aralia_src_tb;
     plan_whole_case(gap);
     stream_case_plan(idle_percent);
   endtask
+
+  function automatic bit case_has_concerned();
+    for (int r = 0; r < case_records; r++) if (expected_words[r][55]) return 1'b1;
+    return 1'b0;
+  endfunction
 
   function automatic int case_branches();
     return (meta[4] == 32'hFFFF_FFFF) ? -1 : int'(meta[4]);
@@ -1281,6 +1297,22 @@ module aralia_src_tb;
     ahb_expect(REG_IRQ_STATUS, 32'h2, 32'h0, "IRQ_STATUS after clearing");
     repeat (4) @(negedge hclk);
     if (irq !== 1'b0) fail("irq high after IRQ_STATUS was cleared");
+
+    // Runs of two-part pairs beyond the update queues, alone after a pixel
+    // reset, so that the counter shows their own shortages
+    reset_assert(1'b1, 1'b0);
+    reset_release();
+    wait_ready_after_reset();
+    load_case("queue_overflow");
+    if (meta[6] != 1 || meta[5] != 1 || meta[8] == 0) fail("queue_overflow case does not expect label overflow branch by branch");
+    if (!case_has_concerned()) fail("queue_overflow case names no branch that meets a shortage");
+    commit_limits(case_limits(0));
+    latency_check = 1'b1;
+    stream_case(0, 0);
+    wait_closure();
+    taken = received_total - received_at_pix_reset;
+    check_records("queue overflow", 1'b1);
+    check_counters("queue overflow", taken, 0, -1, 1'b1);
 
     // FIFO overflow with m_axis_tready low
     reset_assert(1'b1, 1'b0);

@@ -13,7 +13,7 @@ import check_cases
 import generate_cases
 
 CASES = sorted(p for p in check_cases.CASES_FOLDER.iterdir() if p.is_dir()) if check_cases.CASES_FOLDER.is_dir() else []
-NAMES = ("smoke", "workload", "rules", "swaths", "overflow", "fifo", "graph", "bound") \
+NAMES = ("smoke", "workload", "rules", "swaths", "overflow", "queue_overflow", "fifo", "graph", "bound") \
         + tuple(f"pair_run_{run}" for run in (13, 14, 15, 16))
 
 
@@ -49,6 +49,18 @@ def test_changed_pixel_fails(tmp_path):
         lines[1 + 17 * 512 + 100] = "005"
         path.write_text("\n".join(lines) + "\n")
     assert corrupt_copy(tmp_path, edit)
+
+
+def test_record_of_a_concerned_branch_without_its_mark_fails(tmp_path):
+    folder = tmp_path / "queue_overflow"
+    shutil.copytree(check_cases.CASES_FOLDER / "queue_overflow", folder)
+    path = folder / "expected.hex"
+    lines = path.read_text().splitlines()
+    marked = [n for n, line in enumerate(lines[1:], start=1) if int(line, 16) & model.CONCERNED]
+    assert marked
+    lines[marked[0]] = f"{int(lines[marked[0]], 16) & ~model.CONCERNED:016x}"
+    path.write_text("\n".join(lines[:1] + sorted(lines[1:])) + "\n")
+    assert check_cases.check_case(folder)
 
 
 def test_missing_file_fails(tmp_path):
