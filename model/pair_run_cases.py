@@ -17,8 +17,8 @@ from search_cases import pitch2_swath  # noqa: E402
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 FOLDER     = REPOSITORY / "tests" / "cases"
 
-# Runs from the last one that the update queues hold to the bound of the
-# interface specification, section 7.1
+# Runs from 13, the longest that 8-entry update queues hold, to the bound of
+# the interface specification, section 7.1
 RUNS = (13, 14, 15, 16)
 
 
@@ -35,6 +35,9 @@ def main():
         problems = case_problems(case, result, args.k)
         if result.pair_run != run:
             problems.append(f"pair run {result.pair_run}, expected {run}")
+        shortages = model.queue_shortages(case.swaths, args.k).events
+        if shortages:
+            problems.append(f"update queues of {model.QUEUE_DEPTH} entries short at {shortages[0]}")
         if not problems:
             problems = write_case(case, result, args.k, args.out / case.name)
             for path in (args.out / case.name).glob("*.hex"):

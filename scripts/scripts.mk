@@ -215,9 +215,12 @@ cover-faults: $(CHECK_SOURCES)
 # Each case of tests/cases/pair_run_N holds a run of N pairs with two parts in
 # every line, inside the bound of the interface specification, and runs as the
 # graph run of its own cases folder, which streams the bound case after it.
-# Every case must pass.
+# Every case must pass. The runs are checked on the RTL and bench of the
+# checkout, which hold the deeper update queues, and not on a patched copy.
 PAIR_RUN_DIR   = build/pair_runs
 PAIR_RUN_CASES = $(sort $(wildcard tests/cases/pair_run_*))
+PAIR_RUN_RTL  ?= $(RTL_FILES)
+PAIR_RUN_BENCH = tb/aralia_src_tb.sv
 
 # $(1) folder, $(2) case folders
 define pair_run_check
@@ -239,7 +242,9 @@ define pair_run_check
 	test $$status -eq 0
 endef
 
-check-pair-runs: $(CHECK_SOURCES)
+check-pair-runs: CHECK_RTL_FILES = $(PAIR_RUN_RTL)
+check-pair-runs: CHECK_BENCH = $(PAIR_RUN_BENCH)
+check-pair-runs:
 	$(call pair_run_check,$(PAIR_RUN_DIR),$(PAIR_RUN_CASES))
 
 # A case whose expected record is changed must fail.
