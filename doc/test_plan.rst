@@ -30,44 +30,50 @@ The generated cases are listed below. The expected records of each case come fro
 
 .. table:: Test cases
 
-   ============  ===============================================================================
-   Case          Content
-   ============  ===============================================================================
-   ``smoke``     One swath of 20 lines with a few traces, a spur, a break and a narrow gap.
-   ``workload``  Two swaths of 20 lines of parallel strokes of both classes at a mean pitch of
-                 9 pixels, with a few violations, streamed back to back. The first swath's
-                 last four lines hold only every second stroke, and so do the second swath's
-                 first ten lines, where the other strokes narrow to 3 pixels. The two lines at
-                 the boundary together therefore hold as many parts as one line inside a
-                 swath, and the case stays within the density bound across the boundary at
-                 228 open parts in all.
-   ``rules``     Every rule of each class, strokes of widths K and K+1 of both classes,
-                 mixed-class pairs, regions too wide to reduce beside a narrow gap, a 3-pixel
-                 trace between two 30-pixel pads, a 3-pixel gap opening into bare board, and a
-                 300-pixel trace with a 3-pixel spur. Its fourth swath (swath 3) holds the
-                 shapes of review rows R7 to R10: 45-degree traces of runs 3 to 6 between pads
-                 in both directions, 45-degree fragments of runs 4 to 7 with free ends,
-                 strokes crossing the first and last line and the line ends, a stub leaving a
-                 masked pad and a broken trace whose one piece is joined to a pad. Its second
-                 swath also holds two groups of stripes one pixel wide, in which 13 pairs in a
-                 row hold a conductor and a space skeleton pixel (section 2.2).
-   ``swaths``    Three swaths of 16 lines back to back with the same pattern and different
-                 limits, so that their records differ only through the limits.
-   ``overflow``  Two swaths of 16 lines. In the first, 126 conductor strokes one pixel wide take
-                 every conductor label on the first line. A conductor stroke at an odd column
-                 then starts on line 4 and meets a label shortage, and the pixel east of its
-                 first pixel belongs to a space slot. Every eighth gap is too wide to reduce, so
-                 the space class stays at 111 parts, and its branches are checked whole. The
-                 second swath is at a mean pitch of 8 pixels, one step beyond the density bound,
-                 with 256 open branches.
-   ``fifo``      One swath of 16 lines in which more than 16 violations close in one line.
-   ``graph``     Six swaths back to back, with every closed branch reported. The first three
-                 fill the merge tables (section 2.1). The other three hold nested caps and cups
-                 whose parts merge after other merges in the same line, hooks that merge in the
-                 last pair, and thick strokes at both line ends.
-   ``bound``     One swath of 16 lines of strokes and gaps 4 pixels wide, 126 open parts of each
-                 class from the first line, every branch reported.
-   ============  ===============================================================================
+   ==================  ===============================================================================
+   Case                Content
+   ==================  ===============================================================================
+   ``smoke``           One swath of 20 lines with a few traces, a spur, a break and a narrow gap.
+   ``workload``        Two swaths of 20 lines of parallel strokes of both classes at a mean pitch of
+                       9 pixels, with a few violations, streamed back to back. The first swath's
+                       last four lines hold only every second stroke, and so do the second swath's
+                       first ten lines, where the other strokes narrow to 3 pixels. The two lines at
+                       the boundary together therefore hold as many parts as one line inside a
+                       swath, and the case stays within the density bound across the boundary at
+                       228 open parts in all.
+   ``rules``           Every rule of each class, strokes of widths K and K+1 of both classes,
+                       mixed-class pairs, regions too wide to reduce beside a narrow gap, a 3-pixel
+                       trace between two 30-pixel pads, a 3-pixel gap opening into bare board, and a
+                       300-pixel trace with a 3-pixel spur. Its fourth swath (swath 3) holds the
+                       shapes of review rows R7 to R10: 45-degree traces of runs 3 to 6 between pads
+                       in both directions, 45-degree fragments of runs 4 to 7 with free ends,
+                       strokes crossing the first and last line and the line ends, a stub leaving a
+                       masked pad and a broken trace whose one piece is joined to a pad. Its second
+                       swath also holds six groups of stripes one pixel wide, in which runs of 13,
+                       14, 15, 13, 16 and 17 pairs in a row hold a conductor and a space skeleton
+                       pixel (section 2.2).
+   ``swaths``          Three swaths of 16 lines back to back with the same pattern and different
+                       limits, so that their records differ only through the limits.
+   ``overflow``        Two swaths of 16 lines. In the first, 126 conductor strokes one pixel wide take
+                       every conductor label on the first line. A conductor stroke at an odd column
+                       then starts on line 4 and meets a label shortage, and the pixel east of its
+                       first pixel belongs to a space slot. Every eighth gap is too wide to reduce, so
+                       the space class stays at 111 parts, and its branches are checked whole. The
+                       second swath is at a mean pitch of 8 pixels, one step beyond the density bound,
+                       with 256 open branches.
+   ``queue_overflow``  One swath of 16 lines with groups of stripes one pixel wide, as in the rules
+                       case, holding runs of 18, 17, 24, 18 and 30 two-part pairs, every branch
+                       reported. The runs other than 17 exceed the update queues (section 2.2). In the
+                       second run of 18 the westmost free stroke starts on line 8, so the run grows
+                       from 17 to 18 pairs there, below strokes that already hold labels.
+   ``fifo``            One swath of 16 lines in which more than 16 violations close in one line.
+   ``graph``           Six swaths back to back, with every closed branch reported. The first three
+                       fill the merge tables (section 2.1). The other three hold nested caps and cups
+                       whose parts merge after other merges in the same line, hooks that merge in the
+                       last pair, and thick strokes at both line ends.
+   ``bound``           One swath of 16 lines of strokes and gaps 4 pixels wide, 126 open parts of each
+                       class from the first line, every branch reported.
+   ==================  ===============================================================================
 
 2.1 Merge tables and labels
 ---------------------------
@@ -130,32 +136,73 @@ these counts.
 2.2 Queue bound
 ---------------
 
-Every pair of a run in which both pixels are skeleton pixels of two parts ends a run in each
-class, so each cycle pushes two updates into the queues, and the issue slot takes one. The two
-queues of 8 entries, less the entry each class reserves for its open run, fill after 13 pairs. A
-run of 13 pairs passes, and a run of 14 meets a queue shortage in the model and in simulation
-of the RTL. A scratch case of four runs of 14 pairs, streamed in the ``test=graph`` run, counted
-8 label overflow events and lost 8 records.
+The graph builder keeps one update queue of 10 entries for each class, and one issue slot a
+cycle serves both, the fuller queue first and the conductor queue on a tie. In a run of pairs
+that each hold labelled pixels of two parts, every pair ends the run of each class that the pair
+before started. From the second pair on, each cycle therefore pushes one update into each queue
+while the slot takes one, and after n pairs the queues hold n updates, n/2 in each class
+rounded up for space and down for conductor. Each class also reserves one entry for the run it
+has open, and a pair that starts a run needs one free entry. The space class is therefore short
+of room at pair n once the n-1 pairs before it have left 9 updates in its queue, that is at
+n = 18. A queue of D entries holds a run of 2D-3 pairs: 13 at D = 8, the depth of release 1.2,
+and 17 at D = 10, one beyond the 16 of the density bound. At the 18th pair the space group is
+short, and the conductor group of the pair after it is short as well.
 
-The specification allows runs of 16 pairs, so the RTL misses its bound by three pairs. The
-rules case holds runs of 13 pairs. The runs of 13 to 16 pairs stand in a check of their own,
-``make check-pair-runs``, outside the bench, because a failing run would stop the mutant check,
-which needs every run to pass with no mutant on. It streams each case of
-``tests/cases/pair_run_N`` (written by ``model/pair_run_cases.py``) as the ``graph`` run of its
-own cases folder and fails unless every run passes. On the frozen RTL it gives the results below,
-and it stands in ``signoff/pending`` until the RTL holds the bound. ``make
-check-pair-runs-faults`` shows it failing on a case whose expected record is changed.
+A group short of queue room takes the marker instead of a label, and so does every later pixel
+that touches a marker and no label. The labelled parts next to the marker get the overflow bit.
+A branch that holds a marker pixel therefore carries the overflow bit in all its labelled parts
+and leaves no record, and every other branch is recorded exactly. The model finds these branches
+(``queue_shortages()`` in the model) by labelling the swaths pair by pair with the queues and the
+issue slot, taking labels and merge-table entries as always free, which ``resources()`` must
+confirm for the swath. In the classes that a case checks branch by branch (``meta.hex`` word 8),
+the generator sets bit 55, which is 0 at the port, in the expected records of such branches. The
+``test=overflow`` run then requires every unmarked record of those classes and no other, and a
+non-zero ``LABEL_OVERFLOW``.
 
-.. table:: Runs of two-part pairs, ``make check-pair-runs`` at commit 9515d0b
+The rules case holds runs of 13 to 17 pairs, which must pass with no label overflow, and the
+``queue_overflow`` case runs of 18 to 30 pairs beside a run of 17, which the ``test=overflow``
+run checks branch by branch. The runs of 13 to 16 pairs of the case search (section 6.1) stand
+in ``make check-pair-runs``. It streams each case of ``tests/cases/pair_run_N`` (written by
+``model/pair_run_cases.py``) as the ``graph`` run of its own cases folder, on the RTL and bench
+of the checkout, and fails unless every run passes. ``make check-pair-runs-faults`` shows it
+failing on a case whose expected record is changed.
 
-   ===============  ========  ===================================================
-   Case             Pair run  Result
-   ===============  ========  ===================================================
-   ``pair_run_13``  13        pass
-   ``pair_run_14``  14        fail, record missing (space, line 12, column 127)
-   ``pair_run_15``  15        fail, record missing (space, line 10, column 127)
-   ``pair_run_16``  16        fail, record missing (space, line 10, column 127)
-   ===============  ========  ===================================================
+The model and the RTL give the same shortages and the same lost records at both depths, as
+listed below. The RTL of release 1.2 is the RTL of release 1.3 with ``QUEUE_DEPTH`` set back to
+8 in ``rtl/graph_builder.sv``, run from a scratch copy. The model figures are shortage events and
+concerned branches, and the RTL figures are the ``LABEL_OVERFLOW`` count and the missing records.
+
+.. table:: Runs of two-part pairs at 8 and 10 queue entries
+
+   ===================  ==============  =========  =====================  =========  ======================
+   Case                 Pair runs       Model, 8   RTL of release 1.2     Model, 10  RTL of release 1.3
+   ===================  ==============  =========  =====================  =========  ======================
+   ``rules`` swath 1    13, 14, 15,     12 / 12    12 / 12, run fails     0 / 0      pass
+                        13, 16, 17                 with 15 errors
+   ``queue_overflow``   18, 17, 24,     45 / 45    45 / 45, run fails     26 / 26    26 / 26, pass with 199
+                        18, 30                     with 73 errors                    records exact
+   ``pair_run_13``      13              0 / 0      pass                   0 / 0      pass
+   ``pair_run_14``      14              2 / 2      2 / 2, 6 errors        0 / 0      pass
+   ``pair_run_15``      15              2 / 2      2 / 2, 8 errors        0 / 0      pass
+   ``pair_run_16``      16              3 / 3      3 / 3, 9 errors        0 / 0      pass
+   ===================  ==============  =========  =====================  =========  ======================
+
+On the RTL of release 1.2 the ``test=rules`` run fails with 15 errors (12 records missing, the
+``RECORDS`` and ``BRANCHES`` counts and 12 label overflow events). Its first failing line is::
+
+    598270.0 ns  ERROR  rules: record missing 0148404004003e11 (swath 1 line 15 column 529     space width 1 length 16 ends 2 mask 0 edge 1 rules 001)
+
+The record is the space stripe at the east end of the run of 14 pairs. The ``test=overflow`` run
+fails with 73 errors, the first of them::
+
+    325601.1 ns  ERROR  queue overflow, swath 0     space: record missing 0148404000003c45 (swath 0 line 15 column 69     space width 1 length 16 ends 2 mask 0 edge 1 rules 001)
+
+``make check-pair-runs`` on that RTL (``PAIR_RUN_RTL`` set to the scratch copy) gives::
+
+    pair_runs: pair_run_13 pass
+    pair_runs: pair_run_14 FAIL, graph: record missing 010040300000307f (swath 0 line 12 column 127     space width 1 length 12 ends 0 mask 0 edge 0 rules 001)
+    pair_runs: pair_run_15 FAIL, graph: record missing 010040200000287f (swath 0 line 10 column 127     space width 1 length 8 ends 0 mask 0 edge 0 rules 001)
+    pair_runs: pair_run_16 FAIL, graph: record missing 010040200000287f (swath 0 line 10 column 127     space width 1 length 8 ends 0 mask 0 edge 0 rules 001)
 
 3 Testbench runs
 ================
@@ -170,6 +217,16 @@ timed against that of release 1.0 run by run, in alternation on one pinned core.
 against 33.2 s (run mutants-k10). The simulated time of the twelve runs, from the ``$finish``
 lines of the logs, went from 3,744 us to 3,775 us, because the probe, smoke, rules and swaths
 runs were shortened to make room for the cases of sections 2.1 and 6.1.
+
+Release 1.3 adds the ``queue_overflow`` case to the ``test=overflow`` run, which raises its
+simulated time from 327 us to 455 us and its instruction count, counted by callgrind, from 9.92
+to 13.84 billion (40% more). The longer runs of pairs in the rules case add no simulated time
+and 0.2% of instructions (18.21 to 18.25 billion). The twelve runs together went from 3,775 us
+to 3,903 us. The sign-off bench check (``--only lock,design,bench -j 3``) passed every run with
+an ``rtl_simulation_s`` figure of 44.1 s, in output folder ``build/so_bench``, and gave the same
+44.1 s for the bench of the RTL change before these cases (``build/so_bench_base``), both on a
+loaded machine. The runs miss the 40 s aim by 4 s there, and the added case costs about 1.3 s
+of the 3.3 s that the overflow run took in that check.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -195,17 +252,24 @@ runs were shortened to make room for the cases of sections 2.1 and 6.1.
      - Width, space, spur and break of both classes. Strokes of widths K and K+1 against a
        minimum width of K+1 (see below). Mixed-class pairs, wide regions, narrow traces and
        gaps meeting wide areas, and a short spur on a long trace. Swath 3 holds the shapes of
-       review rows R7 to R10. Runs of 13 pairs of two classes, with no label overflow.
+       review rows R7 to R10. Runs of 13 to 17 pairs of two classes, with no label
+       overflow (section 2.2). On the RTL of release 1.2, with 8-entry update queues, the run
+       fails with 15 errors, the first
+       ``598270.0 ns  ERROR  rules: record missing 0148404004003e11 (swath 1 line 15 column 529
+       space width 1 length 16 ends 2 mask 0 edge 1 rules 001)``.
      - 4.2 to 4.4, 6, 7.1
    * - ``test=backpressure``
      - ``workload``
      - ``m_axis_tready`` driven at random. Every expected record arrives exactly once.
      - 6.2, 7.2
    * - ``test=overflow``
-     - ``overflow``, ``fifo``
+     - ``overflow``, ``queue_overflow``, ``fifo``
      - Beyond the density bound ``LABEL_OVERFLOW`` counts and every received record is in the
        expected set. The space records of the first swath, beside the shortage marker, equal
-       the expected set exactly. With ``m_axis_tready`` held low the FIFO keeps 16 records, the rest are
+       the expected set exactly. After a pixel reset, the runs of the ``queue_overflow`` case
+       beyond the update queues count in ``LABEL_OVERFLOW`` (26), the 26 branches that meet a
+       shortage leave no record, and the other 199 records of both classes arrive exactly
+       (section 2.2). With ``m_axis_tready`` held low the FIFO keeps 16 records, the rest are
        counted in ``DROPPED``, and the 16 drain unchanged.
      - 7.1, 7.2
    * - ``test=shapes``
@@ -628,8 +692,8 @@ stroke holds two parts, so every line has a run of one pair fewer than the strok
    =======  ========  ===================  =========================================
 
 Each such pair pushes an update into both queues while one update leaves in a cycle, so the
-8-entry queues hold a run of 13 pairs and not the 16 of the bound in section 7.1. This is an open
-item between the specification and the RTL (section 2.2).
+8-entry queues of release 1.2 held a run of 13 pairs and not the 16 of the bound in section 7.1.
+The 10-entry queues of release 1.3 hold 17, and these runs pass (section 2.2).
 
 7 Review cases
 ==============
