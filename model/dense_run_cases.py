@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# dense_run_cases.py : writes the cases of dense two-part pair runs
+# dense_run_cases.py : writes the cases of dense update-queue traffic
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -22,12 +22,6 @@ GROUPS = 7
 LEFT   = 100
 TOP    = 2
 BOTTOM = 12
-
-# Case name and the gap after each run, in pairs, taken in turn
-CASES = (
-    ("dense_runs_1", (1,)),
-    ("dense_runs_1_2_4_8", (1, 2, 4, 8)),
-)
 
 
 def dense_runs_swath(gaps, groups=GROUPS):
@@ -59,30 +53,84 @@ def dense_runs_swath(gaps, groups=GROUPS):
         if copper:
             art.vertical(LEFT + offset, 1, TOP, BOTTOM)
     art.horizontal(TOP, 1, LEFT, LEFT + len(columns))
-    return art.swath(REPORT_ALL)
+    return art
+
+
+def zigzag(art, peaks, height, left, top):
+    """A conductor one pixel wide that rises and falls at 45 degrees, with
+    `peaks` peaks on line `top`, the first at column `left`, 2 * height apart.
+    Every peak starts a part, and every valley merges two."""
+    for peak in range(peaks):
+        column = left + 2 * height * peak
+        for step in range(height + 1):
+            if peak < peaks - 1 or step == 0:
+                art.conductor[top + step, column + step] = True
+            if peak > 0:
+                art.conductor[top + step, column - step] = True
+    return art
+
+
+def strokes(art, first, count, pitch, top, bottom):
+    for stroke in range(count):
+        art.vertical(first + pitch * stroke, 1, top, bottom)
+    return art
+
+
+def line_ends_swath(margin):
+    """Fourteen strokes at the east end of lines 2 to 9 and fourteen at the
+    west end of lines 6 to 13, `margin` pixels from the ends, so that the east
+    run of each line is still queued when the west run of the next starts."""
+    art = Artwork(16)
+    for stroke in range(14):
+        art.vertical(model.COLUMNS - 1 - margin - 2 * stroke, 1, 2, 10)
+    return strokes(art, margin, 14, 2, 6, 14)
+
+
+# Case name, artwork and the pair run that the artwork is drawn for. The
+# zigzag of 66 peaks runs short of queue room before its merge table fills,
+# so the sawtooth of 66 peaks spaces its valleys three pairs apart, which the
+# queues hold, and meets the merge table alone.
+CASES = (
+    ("dense_runs_1",              lambda: dense_runs_swath((1,)),                          RUN),
+    ("dense_runs_1_2_4_8",        lambda: dense_runs_swath((1, 2, 4, 8)),                  RUN),
+    ("dense_runs_zigzag_8",       lambda: zigzag(Artwork(16), 8, 1, 101, 6),               0),
+    ("dense_runs_sawtooth_16",    lambda: zigzag(Artwork(16), 16, 2, 101, 6),              0),
+    ("dense_runs_zigzag_strokes", lambda: strokes(zigzag(Artwork(16), 4, 1, 101, 6),
+                                                  110, 14, 2, 2, 12),                      13),
+    ("dense_runs_line_ends",      lambda: line_ends_swath(8),                              13),
+    ("dense_runs_line_ends_4",    lambda: line_ends_swath(4),                              13),
+    ("dense_runs_pitch_3_38",     lambda: strokes(Artwork(16), 101, 38, 3, 2, 12),         1),
+    ("dense_runs_pitch_3_60",     lambda: strokes(Artwork(16), 101, 60, 3, 2, 12),         1),
+    ("dense_runs_zigzag_66",      lambda: zigzag(Artwork(16), 66, 1, 101, 6),              0),
+    ("dense_runs_sawtooth_66",    lambda: zigzag(Artwork(16), 66, 3, 101, 6),              0),
+)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the cases of dense runs of two-part pairs.")
+    parser = argparse.ArgumentParser(description="Write the cases of dense update-queue traffic.")
     parser.add_argument("--k", type=int, default=10, help="number of thinning stages")
     parser.add_argument("--out", type=pathlib.Path, default=FOLDER, help="cases folder")
+    parser.add_argument("--dry-run", action="store_true", help="check the cases, write nothing")
     args = parser.parse_args()
 
     failed = False
-    for name, gaps in CASES:
-        case = Case(name, [dense_runs_swath(gaps)], every=True)
+    for name, draw, pair_run in CASES:
+        case = Case(name, [draw().swath(REPORT_ALL)], every=True)
         result = model.run(case.swaths, args.k)
         problems = case_problems(case, result, args.k)
-        if result.pair_run != RUN:
-            problems.append(f"pair run {result.pair_run}, expected {RUN}")
+        if result.pair_run != pair_run:
+            problems.append(f"pair run {result.pair_run}, expected {pair_run}")
 
-        # Queue use with the depth unlimited, and the depth that the case needs
+        # Queue use with the depth unlimited, the depth that the case needs,
+        # and the merge-table entries of the fullest line
         peak, needed = model.queue_use(case.swaths, args.k)
-        short = model.resources(case.swaths, args.k).queue_short
+        used = model.resources(case.swaths, args.k)
+        short = used.queue_short
         first = (f"line {short[0][0]} pair {short[0][1]} {'conductor' if short[0][2] else 'space'}"
                  if short else "none")
+        table = used.table_need.max(axis=0)
 
-        if not problems:
+        if not problems and not args.dry_run:
             problems = write_case(case, result, args.k, args.out / name)
             for path in (args.out / name).glob("*.hex"):
                 text = path.read_text()
@@ -90,7 +138,9 @@ def main():
         print(f"{name}: pair run {result.pair_run}, parts {result.parts[model.SPACE]}/"
               f"{result.parts[model.CONDUCTOR]} (space/conductor), density {result.density}, "
               f"branches {result.branches_closed}, queue peak {peak[model.SPACE]}/{peak[model.CONDUCTOR]} "
-              f"unlimited, depth needed {needed}, first shortage at {model.QUEUE_DEPTH} entries {first}")
+              f"unlimited, depth needed {needed}, first shortage at {model.QUEUE_DEPTH} entries {first}, "
+              f"shortages {len(short)}, merge-table need {table[model.SPACE]}/{table[model.CONDUCTOR]} "
+              f"of {model.TABLE_ENTRIES}")
         for problem in problems:
             print(f"  error: {problem}")
         failed |= bool(problems)

@@ -14,7 +14,10 @@ import generate_cases
 
 CASES = sorted(p for p in check_cases.CASES_FOLDER.iterdir() if p.is_dir()) if check_cases.CASES_FOLDER.is_dir() else []
 NAMES = ("smoke", "workload", "rules", "swaths", "overflow", "fifo", "graph", "bound") \
-        + tuple(f"pair_run_{run}" for run in (13, 14, 15, 16)) + ("dense_runs_1", "dense_runs_1_2_4_8")
+        + tuple(f"pair_run_{run}" for run in (13, 14, 15, 16)) \
+        + tuple(f"dense_runs_{name}" for name in ("1", "1_2_4_8", "zigzag_8", "sawtooth_16", "zigzag_strokes",
+                                                  "line_ends", "line_ends_4", "pitch_3_38", "pitch_3_60",
+                                                  "zigzag_66", "sawtooth_66"))
 
 
 def test_every_case_is_present():
