@@ -256,12 +256,14 @@ check-pair-runs-faults:
 	grep "^pair_runs: pair_run_bad FAIL, graph: record" $(PAIR_RUN_FAULT)/check.log
 
 # ----------------------------------------------------------------------------
-# Dense runs of two-part pairs inside the density bound
+# Dense update-queue and merge-table traffic inside the density bound
 # ----------------------------------------------------------------------------
-# Each case of tests/cases/dense_runs_* holds runs of 16 two-part pairs apart
-# by gaps of a few pairs, inside the bound, and runs as the graph run of its
-# own cases folder, as a pair-run case does. Every case must pass. An empty
-# case list fails, since the loop would pass it.
+# Each case of tests/cases/dense_runs_* is a stream inside the bound that
+# fills the update queues or a merge table: runs of 16 two-part pairs apart by
+# gaps of a few pairs, zigzags, runs at both line ends and strokes at a pitch
+# of 3. Each runs as the graph run of its own cases folder, as a pair-run case
+# does. Every case must pass. An empty case list fails, since the loop would
+# pass it.
 DENSE_RUN_DIR   = build/dense_runs
 DENSE_RUN_CASES = $(sort $(wildcard tests/cases/dense_runs_*))
 
