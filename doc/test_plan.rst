@@ -165,50 +165,88 @@ update-queue entries of a class that the cover harness counted in the second run
 The density bound of the specification limits the length of one run of two-part pairs, not the
 number of such pairs in a line. Each two-part pair adds about one entry to the two queues
 together, and a pair outside a run drains at most one, so runs of 16 pairs with short gaps
-between them fill the queues within one line while every figure of the bound is met.
+between them fill the queues within one line while every figure of the bound is met. The queues
+also fill without long runs. A merge adds a fold entry, which takes two issue cycles, so a
+conductor one pixel wide that zigzags at 45 degrees queues a row end and a fold at every valley.
+Strokes one pixel wide at a pitch of 3 hold no run longer than one pair, yet 38 of them fill the
+queues. The entries left by a run at the east end of a line are still queued when a run at the
+west end of the next line starts. A line of 65 merges needs 65 entries of a merge table that
+holds 64, with 66 parts open.
 
-``model/dense_run_cases.py`` writes two such cases, each of one swath of 16 lines. Strokes one
-pixel wide stand on lines 2 to 11 under a bar on line 2, whose pixels are junctions, so that
-every stroke and every space between two strokes is a part of its own. From column 100, seven
-runs of 16 pairs alternate between (conductor, space) and (space, conductor) pairs. Each gap of
-g pairs is a conductor or a space 2g pixels wide, aligned to the pairs, which holds no pair of
-two parts. The cases and the model's figures at K = 10 are listed below. The queue peak is that
-of each class with the depth unlimited, without the reserved entry, and the depth needed is the
-fewest entries a queue needs for no shortage, the reserved entry among them.
+``model/dense_run_cases.py`` writes the cases below, each of one swath of 16 lines with every
+branch reported. It checks each case against the bound as the case generator does, and against
+the pair run that the artwork is drawn for, and prints the model's figures at K = 10. The two
+cases of runs of 16 pairs hold strokes one pixel wide on lines 2 to 11 under a bar on line 2,
+whose pixels are junctions, so that every stroke and every space between two strokes is a part of
+its own. From column 100, seven runs of 16 pairs alternate between (conductor, space) and (space,
+conductor) pairs, and each gap of g pairs is a conductor or a space 2g pixels wide, which holds no
+pair of two parts. The zigzags and sawtooths have their peaks on line 6, 2h pixels apart for a
+height of h lines.
 
-.. table:: Dense runs of two-part pairs
+The model's need is the fewest entries that a class queue needs for no shortage, the reserved
+entry among them, and, where it exceeds 64, the merge-table entries of the fullest line. The RTL
+result comes from ``make check-dense-runs`` at commit 26d5c1c (RTL of commit e455dcc), which
+streams each case as the ``graph`` run of its own cases folder in its run folder,
+``build/dense_runs``. Overflow
+events are the ``LABEL_OVERFLOW`` count, with the queue shortages of each class (space/conductor)
+from the cover harness (section 6.1).
 
-   ======================  ==============  ==========  =========  ========  ==========  =====  ===========
-   Case                    Gaps (pairs)    Columns     Parts S/C  Pair run  Density     Queue  Depth
-                                                                                        peak   needed
-   ======================  ==============  ==========  =========  ========  ==========  =====  ===========
-   ``dense_runs_1``        1               100 to 336  115/116    16        231         57/57  58
-   ``dense_runs_1_2_4_8``  1, 2, 4, 8,     100 to 360  114/117    16        231         50/50  51
-                           1, 2
-   ======================  ==============  ==========  =========  ========  ==========  =====  ===========
+.. table:: Dense queue and merge-table cases, model at K = 10 and on the RTL
 
-``make check-dense-runs`` streams each case as the ``graph`` run of its own cases folder, as the
-pair-run check does, and fails unless every run passes. It also fails when it finds no case, since
-an empty loop would pass. It has no fault case of its own, because its pass condition is that of
-the pair-run check, whose fault case shows it failing. At commit 792e180 (RTL of commit e455dcc)
-it fails as listed below, with the figures of the cover harness (section 6.1). Each shortage
-makes one label overflow event and flags one branch, whose record is then not checked, so the
-missing records match the shortages. The check is a listed miss until the queues hold the
-bound (design review V8).
+   ==============================  ================================  =========  ========  ===========  ==================================  =========================
+   Case                            Stream                            Parts S/C  Pair run  Model need   RTL result                          Run folder, commit
+   ==============================  ================================  =========  ========  ===========  ==================================  =========================
+   ``dense_runs_1``                seven runs of 16 pairs, gaps of   115/116    16        58 entries   fail, 142 of 237 records,           build/dense_runs, 26d5c1c
+                                   1 pair, columns 100 to 336                                          95 overflow events (63/32)          and 792e180
+   ``dense_runs_1_2_4_8``          the same with gaps of 1, 2, 4,    114/117    16        51 entries   fail, 154 of 237 records,           build/dense_runs, 26d5c1c
+                                   8, 1 and 2 pairs, columns 100                                       83 overflow events (54/29)          and 792e180
+                                   to 360
+   ``dense_runs_zigzag_8``         zigzag of height 1, 8 peaks,      0/8        0         11 entries   fail, 0 of 1 record,                build/dense_runs, 26d5c1c
+                                   columns 101 to 115                                                  1 overflow event (0/1)
+   ``dense_runs_sawtooth_16``      sawtooth of height 2, 16 peaks,   0/16       0         12 entries   fail, 0 of 1 record,                build/dense_runs, 26d5c1c
+                                   columns 101 to 161                                                  1 overflow event (0/1)
+   ``dense_runs_zigzag_strokes``   zigzag of height 1, 4 peaks at    15/18      13        11 entries   fail, 29 of 31 records,             build/dense_runs, 26d5c1c
+                                   columns 101 to 107, then 14                                         2 overflow events (1/1)
+                                   strokes at pitch 2 from column
+                                   110, lines 2 to 11
+   ``dense_runs_line_ends``        14 strokes at pitch 2 at columns  26/28      13        11 entries   pass, 55 of 55 records,             build/dense_runs, 26d5c1c
+                                   989 to 1015 on lines 2 to 9, and                                    no overflow event
+                                   14 at columns 8 to 34 on lines 6
+                                   to 13
+   ``dense_runs_line_ends_4``      the same 4 pixels from the line   26/28      13        13 entries   fail, 50 of 55 records,             build/dense_runs, 26d5c1c
+                                   ends, columns 993 to 1019 and 4                                     5 overflow events (3/2)
+                                   to 30
+   ``dense_runs_pitch_3_38``       38 strokes at pitch 3, columns    37/38      1         11 entries   fail, 74 of 75 records,             build/dense_runs, 26d5c1c
+                                   101 to 212, lines 2 to 11                                           1 overflow event (1/0)
+   ``dense_runs_pitch_3_60``       60 such strokes, columns 101 to   59/60      1         16 entries   fail, 107 of 119 records,           build/dense_runs, 26d5c1c
+                                   278                                                                 12 overflow events (12/0)
+   ``dense_runs_zigzag_66``        zigzag of height 1, 66 peaks,     0/66       0         88 entries,  fail, 0 of 1 record,                build/dense_runs, 26d5c1c
+                                   columns 101 to 231                                     65 merge     39 overflow events (0/39),
+                                                                                          entries      26 merge entries in use
+   ``dense_runs_sawtooth_66``      sawtooth of height 3, 66 peaks,   0/66       0         3 entries,   fail, 0 of 1 record,                build/dense_runs, 26d5c1c
+                                   columns 101 to 491, lines 6 to 9                       65 merge     1 overflow event (0/0),
+                                                                                          entries      64 merge entries in use
+   ==============================  ================================  =========  ========  ===========  ==================================  =========================
 
-.. table:: Dense runs on the RTL with 10-entry queues, ``make check-dense-runs`` at commit 792e180
+Every case fails on the RTL except ``dense_runs_line_ends``. In every failing case the overflow
+count is at least the number of missing records. The two cases of runs of 16 pairs give the same figures as at commit 792e180.
+The model judges the queues pair by pair with no cycle at the line end, and is conservative there
+by one or two entries: ``dense_runs_line_ends`` passes on the RTL although the model asks for 11
+entries, while the same artwork 4 pixels nearer the line ends, which the model gives 13, fails.
+The zigzag of 66 peaks runs short of queue room before its merge table fills, and a merge is not
+made while its queue is short, so its merge table never holds more than 26 entries. The sawtooth of
+66 peaks, whose valleys are three pairs apart, keeps the queues at 2 entries and fills the
+conductor merge table. Its 65th merge finds no free entry, which is counted as one overflow event,
+and the branch is flagged and not recorded. The RTL therefore counts every merge-table shortage
+and does not lose the record silently.
 
-   ======================  ======================  ===============  ==============  ==================
-   Case                    Result                  Records          Queue entries   Queue shortages
-                                                   received         S/C             S/C
-   ======================  ======================  ===============  ==============  ==================
-   ``dense_runs_1``        fail, first record      142 of 237       10/10           63/32
-                           missing at line 10,
-                           column 138 (space)
-   ``dense_runs_1_2_4_8``  fail, first record      154 of 237       10/10           54/29
-                           missing at line 10,
-                           column 138 (space)
-   ======================  ======================  ===============  ==============  ==================
+``make check-dense-runs`` streams every case of ``tests/cases/dense_runs_*`` and fails unless
+every run passes. It also fails when it finds no case, since an empty loop would pass. It has no
+fault case of its own, because its pass condition is that of the pair-run check, whose fault case
+shows it failing. The failing cases are a listed miss until the queues and the merge tables hold
+the bound (design review, section 8). ``dense_runs_line_ends`` passes and stays in the same check
+rather than in the ``graph`` run, because it marks the line-end margin of the queues beside the
+case that fails, and the ``graph`` run and its cover counts are shared by the mutant check.
 
 3 Testbench runs
 ================
