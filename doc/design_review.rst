@@ -668,20 +668,24 @@ the plan was, against the requirements and the revised plan only. The findings a
        of the next 11, and 38 strokes one pixel wide at a pitch of 3 pixels (pair run 1, 75
        parts) 11, or 16 with 60 strokes.
      - serious
-     - Open, with G2, of which these are further cases. The plan now sizes the queues in issue
-       cycles and states that 10 entries hold a run of 17 pairs only from empty queues and with
-       no merge, and the specification (section 7.1) names the cases that the release does not
-       hold.
+     - Open, with G2, of which these are further cases. On the RTL each of them loses one to
+       twelve records with as many overflow events or more. The two runs at the line ends pass
+       as drawn and fail 4 pixels nearer the ends, since the model is conservative there by one
+       or two entries. The plan now sizes the queues in issue cycles and states that 10 entries
+       hold a run of 17 pairs only from empty queues and with no merge, and the specification
+       (section 7.1) names the cases that the release does not hold.
      - ``make check-dense-runs`` (test plan, section 2.3)
    * - G4
      - A one-pixel zigzag of 66 peaks (66 parts, pair run 0) makes 65 conductor merges in one
        line, and the merge table holds 64 entries a class. The bound of 120 parts allows up to
        119 merges in a line.
      - serious
-     - Open. The table's size is fixed by the requirements at 128 entries. The fix needs a bound
-       on merges in section 7.1 or a larger table, and is left to a later release. The
-       specification states the limitation in section 7.1.
-     - ``make check-dense-runs`` (test plan, section 2.3)
+     - Open. A sawtooth of 66 peaks whose valleys are three pairs apart keeps the queues at two
+       entries, and its 65th merge finds no free table entry on the RTL: one overflow event, the
+       branch flagged and not recorded. The table's size is fixed by the requirements at 128
+       entries. The fix needs a bound on merges in section 7.1 or a larger table, and is left to
+       a later release. The specification states the limitation in section 7.1.
+     - ``make check-dense-runs``, case ``dense_runs_sawtooth_66`` (test plan, section 2.3)
    * - G5
      - Spare gates whose inputs are tied and whose outputs are open could be removed as dead
        logic by repair steps, or shift the routed figures.
