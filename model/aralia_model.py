@@ -422,6 +422,7 @@ class PairEvents:
     group:      np.ndarray
     extend:     np.ndarray
     reserve:    np.ndarray
+    touching:   np.ndarray
     merge:      np.ndarray
     new:        np.ndarray
     parts:      np.ndarray
@@ -438,16 +439,17 @@ def pair_events(labelled, cls):
     and the pixels above 2p-1 and 2p, its Y roots the pixels above 2p+1 and
     2p+2, and the group merges the Y root into the X root. A fold slot is
     reserved whenever both roots are present, unless the pixels above 2p and
-    2p+1 are both labelled. `closed` counts the parts closed in each line, in
-    the second line after their last, and `released` the merged parts freed
-    in the second line after their merge. Rows `lines` and `lines + 1` are
-    the next swath's first two lines.
+    2p+1 are both labelled, which `touching` marks. `closed` counts the parts
+    closed in each line, in the second line after their last, and `released`
+    the merged parts freed in the second line after their merge. Rows `lines`
+    and `lines + 1` are the next swath's first two lines.
     """
     lines = labelled.shape[0]
     shape = (lines, PAIRS, 2)
     group = np.zeros(shape, dtype=bool)
     extend = np.zeros(shape, dtype=bool)
     reserve = np.zeros(shape, dtype=bool)
+    touching = np.zeros(shape, dtype=bool)
     merge = np.zeros(shape, dtype=bool)
     new = np.zeros(shape, dtype=bool)
     merges = np.zeros((lines, 2), dtype=np.int64)
@@ -486,7 +488,8 @@ def pair_events(labelled, cls):
                 extend[line, pair, part_class] = bool(west)
                 label = 0
                 if x_roots and y_roots:
-                    reserve[line, pair, part_class] = not (above[2 * pair + 1] and above[2 * pair + 2])
+                    touching[line, pair, part_class] = bool(above[2 * pair + 1] and above[2 * pair + 2])
+                    reserve[line, pair, part_class] = not touching[line, pair, part_class]
                     (x_root,) = x_roots
                     (y_root,) = y_roots
                     label = x_root
@@ -522,7 +525,7 @@ def pair_events(labelled, cls):
             count[first[number], part_class] += 1
             count[end + 1, part_class] -= 1
     parts = np.cumsum(count, axis=0)[:lines + 1]
-    return PairEvents(group, extend, reserve, merge, new, parts, merges, closed, released, last_merge)
+    return PairEvents(group, extend, reserve, touching, merge, new, parts, merges, closed, released, last_merge)
 
 
 @dataclass
@@ -539,6 +542,7 @@ class Resources:
     queue_peak:    np.ndarray
     idle_slots:    np.ndarray
     queue_short:   list
+    at_bound:      list
     swath_starts:  list
 
     def problems(self):
@@ -576,7 +580,8 @@ def resources(swaths, stages, queue_depth=QUEUE_DEPTH):
     its pair neighbour starts no part of its own there. The merge-table need is
     the merges of the line and of the two lines before it. The update queues
     and the issue slot are simulated pair by pair, one pair a cycle, with
-    `queue_depth` entries in each queue.
+    `queue_depth` entries in each queue. `at_bound` lists the groups with
+    two touching roots above whose queue room is exactly what they need.
     """
     total = sum(swath.lines for swath in swaths)
     parts = np.zeros((total + 2, 2), dtype=np.int64)
@@ -614,6 +619,7 @@ def resources(swaths, stages, queue_depth=QUEUE_DEPTH):
     queue_peak = np.zeros((total + 2, 2), dtype=np.int64)
     idle_slots = np.zeros(total + 2, dtype=np.int64)
     queue_short = []
+    at_bound = []
     queues = ([], [])
     fold_pending = False
     fold_class = 0
@@ -624,6 +630,7 @@ def resources(swaths, stages, queue_depth=QUEUE_DEPTH):
             group = found.group[local]
             extend = found.extend[local]
             reserve = found.reserve[local]
+            touching = found.touching[local]
             merge = found.merge[local]
             for pair in range(PAIRS):
                 pop = -1
@@ -644,6 +651,8 @@ def resources(swaths, stages, queue_depth=QUEUE_DEPTH):
                     in_group = group[pair, cls]
                     free = queue_depth - len(queues[cls]) - int(accumulating[cls])
                     needed = int(in_group and not extend[pair, cls]) + int(reserve[pair, cls])
+                    if in_group and touching[pair, cls] and needed == free:
+                        at_bound.append((line, pair, cls))
                     if in_group and needed > free:
                         queue_short.append((line, pair, cls))
                         in_group = False
@@ -663,7 +672,7 @@ def resources(swaths, stages, queue_depth=QUEUE_DEPTH):
     idle_slots[total:] = PAIRS
     return Resources(parts=parts, merges=merges, entries=entries, closing=closing, closed=closed, takes=takes, label_need=label_need,
                      table_need=table_need, queue_peak=queue_peak, idle_slots=idle_slots,
-                     queue_short=queue_short, swath_starts=starts)
+                     queue_short=queue_short, at_bound=at_bound, swath_starts=starts)
 
 
 def queue_use(swaths, stages):
