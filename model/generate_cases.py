@@ -26,6 +26,7 @@ NOT_PREDICTED = 0xFFFFFFFF
 BEYOND_PARTS  = 126
 STRIPE_PAIRS  = 15
 RELEASE_ZONE  = 164
+QUEUE_CORNER  = 296
 
 RULE_NAMES = {
     "width": model.RULE_WIDTH,
@@ -631,12 +632,35 @@ def case_graph(stages):
     swaths[1].conductor = ~swaths[1].conductor
     swaths = [release_swath()] + comb_swaths() + swaths
 
-    # Corner shapes of the case search, cut to the swath length, that meet the
-    # update queue's bound with a merge of two touching roots
+    # Corner shapes of the case search, cut to the swath length. They met the
+    # bound of 8-entry update queues with two touching roots, but not that of
+    # 10 entries, so the first also holds a queue corner, where the pairs
+    # before it have drained the queues.
     from search_cases import candidate_swaths
-    for swath in candidate_swaths("corners", 11, 2):
-        swaths.append(model.Swath(swath.conductor[:16].copy(), swath.mask[:16].copy(), swath.limits))
+    corner = Artwork(16)
+    queue_corner(corner, QUEUE_CORNER)
+    for number, swath in enumerate(candidate_swaths("corners", 11, 2)):
+        conductor = swath.conductor[:16].copy()
+        if number == 0:
+            conductor |= corner.conductor
+        swaths.append(model.Swath(conductor, swath.mask[:16].copy(), swath.limits))
     return Case("graph", swaths, every=True, beyond=True)
+
+
+def queue_corner(art, left, top=2, bottom=12, turn=6, run=10):
+    """Strokes one pixel wide at a pitch of 2 pixels, each pair a conductor
+    and a space part, and east of them a corner where a line from the east
+    turns down on line `turn` - 1.
+
+    The 16 pairs of two parts on line `turn` leave the 10-entry conductor
+    queue one free entry, exactly what the corner's pair needs to start its
+    run, and its two roots above (pixels 2p and 2p+1) touch.
+    """
+    for stroke in range(model.PAIR_RUN_BOUND):
+        art.vertical(left + 2 * stroke, 1, top, bottom)
+    corner = left + 2 * model.PAIR_RUN_BOUND
+    art.horizontal(turn - 1, 1, corner, corner + run)
+    art.vertical(corner, 1, turn - 1, bottom)
 
 
 # ----------------------------------------------------------------------------
@@ -839,6 +863,10 @@ def case_problems(case, result, stages):
         found = model.resources(case.swaths[:swath + 1], stages).problems()
         name = "conductor" if cls == model.CONDUCTOR else "space"
         problems += [f"swath {swath}: {problem}" for problem in found if problem.startswith(name)]
+    if case.name == "graph":
+        at_bound = model.resources(case.swaths, stages).at_bound
+        if not any(cls == model.CONDUCTOR for _, _, cls in at_bound):
+            problems.append("no conductor group with touching roots meets the queue bound")
     if case.every:
         if len(result.records) != result.branches_closed:
             problems.append(f"{len(result.records)} records for {result.branches_closed} branches")

@@ -72,6 +72,13 @@ def test_generator_intended_violations(stages):
         assert generate_cases.case_problems(case, model.run(case.swaths, stages), stages) == [], case.name
 
 
+def test_graph_case_without_its_queue_corner_fails(monkeypatch):
+    monkeypatch.setattr(generate_cases, "queue_corner", lambda art, left: None)
+    case = generate_cases.case_graph(10)
+    problems = generate_cases.case_problems(case, model.run(case.swaths, 10), 10)
+    assert "no conductor group with touching roots meets the queue bound" in problems
+
+
 def test_dense_swaths_back_to_back_break_the_bound():
     # Full-height strokes at a pitch of 9 meet the bound in each swath alone,
     # but not across the boundary

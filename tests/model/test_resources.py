@@ -145,6 +145,23 @@ def test_update_queues_of_depth_d_take_2d_minus_3_pairs_of_two_classes(depth, pa
     assert bool(use.queue_short) == short
 
 
+@pytest.mark.parametrize("depth, at_bound, short", ((9, [], True), (10, [(6, 66, model.CONDUCTOR)], False),
+                                                   (11, [], False)))
+def test_queue_corner_meets_the_bound_of_10_entries(depth, at_bound, short):
+    # 16 strokes from column 100, and the corner at column 132 (pair 66) on
+    # line 5, whose pair on line 6 has two touching roots above
+    art = generate_cases.Artwork(16)
+    generate_cases.queue_corner(art, 100)
+    swath = art.swath(generate_cases.REPORT_ALL)
+    use = model.resources([swath], STAGES, queue_depth=depth)
+    assert use.at_bound == at_bound
+    assert bool(use.queue_short) == short
+    case = generate_cases.Case("corner", [swath], every=True)
+    result = model.run([swath], STAGES)
+    assert result.pair_run == model.PAIR_RUN_BOUND
+    assert generate_cases.bound_problems(case, result, STAGES) == []
+
+
 @pytest.mark.parametrize("pairs, safe", ((126, True), (127, False)))
 def test_126_parts_are_safe_while_no_label_is_being_freed(pairs, safe):
     art = generate_cases.Artwork(16)
