@@ -570,6 +570,35 @@ The stroke for mutant 106 follows from the timing of the row flags. The changed 
 the last window of a line, and differs there only when the line after next is the first line of a
 swath or a flush line. The mutants 1 and 12, caught in ``build/so_mutants_3`` by the layer shapes, stay caught.
 
+The update queues hold 10 entries from commit e455dcc on. The mutant check on that RTL (output
+folder ``build/so_mut0``) drew the same 30 and 20 mutants and left mutant 95 surviving, because
+the corner swaths of the ``graph`` case no longer fill the conductor queue to the room that their
+groups need. Round 6 added a queue corner to the ``graph`` case at commit a862dfe (section 6.1),
+and the check was run again with ``signoff run signoff/aralia_src.toml --only
+lock,design,bench,mutants -j 3`` (output folder ``build/so_mut95``). Every run passed with no
+mutant on, and the ``test=graph`` run caught mutant 95. The draw and every other verdict are
+unchanged. The figures before and after are given below.
+
+.. table:: Mutant check with 10-entry update queues
+
+   ===============  ===============  ========================
+   Draw             ``so_mut0``      ``so_mut95``
+   ===============  ===============  ========================
+   All modules      25 of 30         25 of 30
+   Control logic    18 of 20         19 of 20
+   Mutant 95        survives         caught, ``test=graph``
+   ===============  ===============  ========================
+
+With mutant 95 the group at the queue corner counts a fold entry for its two touching roots, finds
+the conductor queue one entry short, and becomes a marker. The run then reports::
+
+    641841.2 ns  ERROR  graph: record missing 0518404018002d48 (swath 6 line 11 column 328 conductor width 1 length 16 ends 2 mask 0 edge 0 rules 101)
+    642201.7 ns  ERROR  graph: RECORDS written 1590, expected 1591
+    642221.7 ns  ERROR  graph: 1 label overflow events counted
+
+The control survivor left is mutant 101, whose condition no case inside the bound reaches (section
+6.1).
+
 6.1 Cover counts and case search
 --------------------------------
 
@@ -633,8 +662,32 @@ one record at most.
 
 With 8 entries the corner swaths of the ``graph`` case reached ``touching_at_bound`` 2 / 1 (commit
 772343b), which is how they caught mutant 95 in round 5 (section 6). With 10 entries they no longer
-fill the queues, and the count is 0 / 0, so no committed case shows the mutant's condition. The
-mutant check has not been run on the RTL of commit e455dcc.
+fill the queues, and the count fell to 0 / 0, in the committed cases and in the whole search below.
+
+The first corner swath of the ``graph`` case (swath 6) therefore also holds a queue corner from
+commit a862dfe on (``queue_corner`` in the generator). Sixteen conductor strokes one pixel wide
+stand at a pitch of 2 pixels from column 296 on lines 2 to 11, and at column 328 a stroke from the
+east on line 5 turns down to line 11. Every pair of the strokes holds a conductor and a space part,
+so line 6 has a run of 16 pairs of two parts, the bound of the specification. The run leaves the
+conductor queue one free entry at pair 164, where the corner's group starts its run with two
+touching roots above (pixels 328 and 329 of line 5). Its room is then exactly what it needs. The
+strokes stand 40 columns east of the nearest corner shape, so both queues are empty when the run
+starts. Swath 6 alone lies inside the density bound, with 90 / 108 open parts, 198 in all, and a
+pair run of 16.
+
+The model's queue simulation lists every group with two touching roots whose room is exactly what
+it needs (``at_bound`` of ``resources``), and the generator fails the ``graph`` case when it holds
+no such group of the conductor class. It finds the queue corner at line 6 of swath 6, pair 164.
+With 9 entries the same strokes are short of room, and with 11 they leave room to spare
+(``tests/model/test_resources.py``). A model test without the queue corner shows the generator's
+check failing.
+
+``make cover`` at commit a862dfe gives ``touching_at_bound`` 0 / 1 and ``queue_most`` 9 / 9 in the
+``graph`` run, with no shortage, and ``touching_roots`` rises to 246 / 273. Every other count of
+the table above is unchanged. The ``graph`` case keeps its 8 swaths and 68,608 beats, so the run's
+simulated time stays at 769,981.7 ns. Run in alternation on one pinned core with the case before,
+it took 6.98, 9.99 and 8.17 s against 6.97, 10.07 and 10.40 s, which is within the variation of
+this machine. The mutant check with this case caught mutant 95 (section 6).
 
 ``model/search_cases.py`` draws candidate swaths of five families by seed (spirals with their
 cups on two lines, corners beside 1-pixel combs, combs, a field of strokes ending before a field
