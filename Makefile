@@ -14,20 +14,8 @@ PLACED_DEF   := $(FLOW_DIR)/placed.def
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Release 1.2 is the layout of the ECO in flow/eco.mk. The frozen sources of
-# release 1.1 build the routed database that it starts from; sign-off, the own
-# checks and the hand-off views read the ECO's layout and the fixed sources.
-SIGNOFF_NAME          := $(DESIGN)_eco
-FINAL_RESULTS         := build/flow/results/ihp-sg13g2/$(DESIGN)/eco
-CHECK_RTL_FILES        = $(ECO_RTL_FILES)
-CHECK_BENCH            = $(ECO_SRC)/tb/aralia_src_tb.sv
-CHECK_SOURCES         := build/eco/src.done
-HANDOFF_SIGNOFF       := build/signoff/$(SIGNOFF_NAME)-workload
-HANDOFF_SIGNOFF_SHIFT := build/signoff/$(SIGNOFF_NAME)-shift
-
 include flow/config.mk
 include tools/tools.mk
-include flow/eco.mk
 include scripts/scripts.mk
 include flow/handoff.mk
 
@@ -98,9 +86,8 @@ $(ORFS_RESULTS)/1_2_yosys.sdc: constraints/flow.sdc
 # clock tree and routing restart only their own stages.
 LATE_SCRIPTS  := flow/pre_cts.tcl flow/clock_branches.tcl flow/post_cts.tcl flow/pre_global_route.tcl \
                  flow/post_route.tcl flow/report_stage.tcl flow/stage_def.tcl flow/report_density.tcl
-ECO_SCRIPTS   := flow/eco.tcl flow/eco_scan.tcl
 LAYOUT_INPUTS := $(FLOW_DIR)/outline.mk $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc \
-                 $(filter-out $(LATE_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/*.tcl)) flow/config.mk
+                 $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) flow/config.mk
 
 floorplan: $(FLOW_DIR)/floorplan.done
 
@@ -221,10 +208,10 @@ $(FINAL_DIR)/layout.png: $(FLOW_DIR)/gds.done flow/layout_image.py
 # SIGNOFF_FLAGS passes --release and --record to the whole run.
 SIGNOFF_FLAGS ?=
 
-signoff: $(ECO_DIR)/eco.done $(ECO_FINAL_DIR)/layout.png
-	signoff run signoff/$(SIGNOFF_NAME).toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	signoff run signoff/$(SIGNOFF_NAME).toml -j $(TOOL_THREADS) -D workload=shift -D power_mode=shift \
-	    --only power,ir --out $(HANDOFF_SIGNOFF_SHIFT) || status=1; \
+signoff: $(FLOW_DIR)/gds.done $(FINAL_DIR)/layout.png
+	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) -D workload=shift -D power_mode=shift \
+	    --only power,ir --out build/signoff/$(DESIGN)-shift || status=1; \
 	$(MAKE) --no-print-directory -k check-scripts || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory exit-excerpts || status=1; \
@@ -293,8 +280,8 @@ ci:
 ci-layout:
 	$(MAKE) --no-print-directory -k -j 1 $(CI_LAYOUT_STEPS)
 
-ci-signoff: $(ECO_DIR)/src.done
-	signoff run signoff/$(SIGNOFF_NAME).toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
 
 ci-model:
 	python3 -m pytest tests/model -q

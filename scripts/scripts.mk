@@ -13,12 +13,6 @@ FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 SCAN_CHAINS   ?= $(FINAL_RESULTS)/scan_chains.txt
 OUTLINE_MK    ?= build/flow/outline.mk
 
-# RTL and bench of the checks that simulate the design, and the target that
-# makes them where they are built
-CHECK_RTL_FILES ?= $(RTL_FILES)
-CHECK_BENCH     ?= tb/aralia_src_tb.sv
-CHECK_SOURCES   ?=
-
 SCRIPTS_LEFS      = $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 SCRIPTS_SLOW_LIBS = $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 SCRIPTS_FAST_LIBS = $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
@@ -55,8 +49,8 @@ define reset_x_run
 	test $$status -eq 0 && grep -q "^reset_x: pass" $(RESET_X_DIR)/$(1).log
 endef
 
-check-reset-x: $(CHECK_SOURCES)
-	$(call reset_x_files,rtl,$(CHECK_RTL_FILES))
+check-reset-x:
+	$(call reset_x_files,rtl,$(RTL_FILES))
 	$(call reset_x_files,netlist,$(FINAL_NETLIST))
 	status=0; \
 	( $(call reset_x_run,rtl) ) || status=1; \
@@ -176,13 +170,13 @@ COVER_DIR    = build/cover
 COVER_CASES ?= tests/cases
 COVER_RUNS  ?= graph overflow workload rules swaths shapes
 COVER_JOBS   = 4
-COVER_BENCH  = $(CHECK_BENCH) \
+COVER_BENCH  = tb/aralia_src_tb.sv \
                $(shell python3 -c 'import json, os; print(" ".join(os.path.expandvars(f) for f in json.load(open("design.json"))["bench"]["files"][1:]))')
 
 # $(1) build folder, $(2) harness
 define cover_build
 	mkdir -p $(1)
-	printf '%s\n' $(CHECK_RTL_FILES) $(COVER_BENCH) $(2) > $(1)/files.f
+	printf '%s\n' $(RTL_FILES) $(COVER_BENCH) $(2) > $(1)/files.f
 	$(call SIM_COVER_BUILD,$(1)/files.f,$(1)/obj,$(COVER_JOBS)) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 endef
 
@@ -194,14 +188,14 @@ define cover_runs
 	python3 scripts/cover_counts.py $(foreach run,$(2),$(1)/$(run).log)
 endef
 
-cover: $(CHECK_SOURCES)
+cover:
 	$(call cover_build,$(COVER_DIR),scripts/graph_cover.sv)
 	$(call cover_runs,$(COVER_DIR),$(COVER_RUNS))
 
 # A harness without the hit_39 count must fail.
 COVER_FAULT = $(COVER_DIR)/fault
 
-cover-faults: $(CHECK_SOURCES)
+cover-faults:
 	mkdir -p $(COVER_FAULT)
 	grep -v 'cover hit_39 ' scripts/graph_cover.sv > $(COVER_FAULT)/graph_cover.sv
 	! cmp -s scripts/graph_cover.sv $(COVER_FAULT)/graph_cover.sv
@@ -239,7 +233,7 @@ define pair_run_check
 	test $$status -eq 0
 endef
 
-check-pair-runs: $(CHECK_SOURCES)
+check-pair-runs:
 	$(call pair_run_check,$(PAIR_RUN_DIR),$(PAIR_RUN_CASES))
 
 # A case whose expected record is changed must fail.

@@ -135,3 +135,12 @@ mode     = "$power_mode"
 # The extra rules run at a release only; the block is over 10,000 cells.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Faults of the project
+# ----------------------------------------------------------------------------
+# The RTL without the hreadyout fix of release 1.2 must fail the ahb run's
+# quick second reset.
+[[fault]]
+patch = "tests/faults/no_reset_gate.patch"
+fails = "bench:run/test=ahb"
