@@ -39,14 +39,6 @@ SYNTH_UNITS_CMD = $(SYNTH_ENV) \
                   SYNTH_NETLIST=$(UNITS_DIR)/$(DESIGN).v \
                   $(SYNTH_EXE) $(abspath tools/synth.tcl)
 
-# The ECO synthesizes the fixed RTL with the same settings.
-ECO_SYNTH_CMD = $(SYNTH_ENV) \
-                SYNTH_FILES="$(ECO_RTL_FILES)" \
-                SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages \
-                SYNTH_REPORT_DIR=$(ECO_SYNTH_DIR) \
-                SYNTH_NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v \
-                $(SYNTH_EXE) $(abspath tools/synth.tcl)
-
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
