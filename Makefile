@@ -30,7 +30,7 @@ export SLOW_LIB_FILES := $(SLOW_LIBS)
 export PLATFORM_DIR   := $(KIT_CELLS)
 
 .PHONY: synth count outline floorplan place cts grt route gds layout-image signoff timing equiv early check-floorplan check-floorplan-faults \
-        check-place-faults equiv-fault ci ci-layout ci-signoff ci-model ci-place ci-floorplan
+        check-place-faults pin-frame check-pin-frame-faults equiv-fault ci ci-layout ci-signoff ci-model ci-place ci-floorplan
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -87,7 +87,7 @@ $(ORFS_RESULTS)/1_2_yosys.sdc: constraints/flow.sdc
 LATE_SCRIPTS  := flow/pre_cts.tcl flow/clock_branches.tcl flow/post_cts.tcl flow/pre_global_route.tcl \
                  flow/post_route.tcl flow/report_stage.tcl flow/stage_def.tcl flow/report_density.tcl
 LAYOUT_INPUTS := $(FLOW_DIR)/outline.mk $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc \
-                 $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) flow/config.mk
+                 $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) flow/config.mk $(PIN_FRAME_DEF)
 
 floorplan: $(FLOW_DIR)/floorplan.done
 
@@ -128,6 +128,37 @@ check-place-faults:
 	for fault in $(PLACE_FAULTS); do \
 	    grep "^check_place: FAIL .*$$fault" $(FLOW_DIR)/check_place_faults.log || { echo "check_place missed: $$fault"; exit 1; }; \
 	done
+
+# ----------------------------------------------------------------------------
+# Pin frame of release 1.2
+# ----------------------------------------------------------------------------
+# The layout keeps the pins and outline of release 1.2. The frame is written
+# from that release's final DEF, given as RELEASE_DEF, and committed.
+FRAME_RELEASE := 1.2
+FRAME_RUN     := eco-k10-a
+FRAME_COMMIT  := 3133ce1
+FRAME_FAULTS  := $(FLOW_DIR)/frame_faults
+
+pin-frame:
+	test -n "$(RELEASE_DEF)" || { echo "pin-frame: give RELEASE_DEF, the final DEF of release $(FRAME_RELEASE)"; exit 1; }
+	python3 flow/pin_frame.py --def $(RELEASE_DEF) --release $(FRAME_RELEASE) --run $(FRAME_RUN) \
+	    --commit $(FRAME_COMMIT) --output $(PIN_FRAME_DEF)
+
+# A frame without pins, or with a pin that has no place, must be refused.
+define frame_run
+	python3 flow/pin_frame.py --def $(1) --release test --run test --commit test --output $(FRAME_FAULTS)/frame.def
+endef
+
+check-pin-frame-faults:
+	mkdir -p $(FRAME_FAULTS)
+	$(call frame_run,tests/floorplan/frame_good.def)
+	sed '/^PINS/,/^END PINS/d' tests/floorplan/frame_good.def > $(FRAME_FAULTS)/no_pins.def
+	! $(call frame_run,$(FRAME_FAULTS)/no_pins.def) > $(FRAME_FAULTS)/no_pins.log
+	grep "^pin_frame: FAIL .*no PINS section" $(FRAME_FAULTS)/no_pins.log
+	sed 's/+ PLACED ( 360 360000 ) N ;/;/' tests/floorplan/frame_good.def > $(FRAME_FAULTS)/unplaced.def
+	! cmp -s tests/floorplan/frame_good.def $(FRAME_FAULTS)/unplaced.def
+	! $(call frame_run,$(FRAME_FAULTS)/unplaced.def) > $(FRAME_FAULTS)/unplaced.log
+	grep "^pin_frame: FAIL .*is not placed" $(FRAME_FAULTS)/unplaced.log
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and GDS
@@ -294,4 +325,4 @@ ci-floorplan: check-floorplan check-floorplan-faults
 # The own checks' fault cases need no layout, so CI runs them all but the
 # shift simulation's, which needs the final netlist.
 ci-scripts: check-reset-x-faults check-chains-faults check-shift-edges-faults check-utilization-faults \
-            check-pair-runs-faults cover-faults
+            check-pair-runs-faults cover-faults check-pin-frame-faults

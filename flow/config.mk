@@ -64,6 +64,9 @@ export MAX_ROUTING_LAYER   = Metal5
 # ----------------------------------------------------------------------------
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 
+# The signal pins of release 1.2 are kept where they were (pin_frame.py).
+export PIN_FRAME_DEF = $(FLOW_SCRIPTS)/release_1_2_pins.def
+
 # The SRAM pin cells go to their strips and the chains are stitched by
 # location once the cells have their places.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl

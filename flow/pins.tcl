@@ -36,6 +36,39 @@ proc microns {value} {
 }
 
 # ----------------------------------------------------------------------------
+# Pins of the released frame
+# ----------------------------------------------------------------------------
+# Once a release has gone to the chip, its pins stay where they are. Each
+# signal pin of the frame DEF is placed as the release had it, and the pin
+# placer then only places pins that the frame lacks, within the regions below.
+set frame_pins 0
+if {[info exists ::env(PIN_FRAME_DEF)] && $::env(PIN_FRAME_DEF) ne ""} {
+    set handle [open $::env(PIN_FRAME_DEF)]
+    set text [read $handle]
+    close $handle
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> frame_units]
+        || ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+        utl::error FLW 32 "$::env(PIN_FRAME_DEF) has no units or no PINS section"
+    }
+    set pattern {^- (\S+) .*\+ USE SIGNAL.*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N$}
+    foreach statement [split $section ";"] {
+        set statement [string trim [regsub -all {\s+} $statement " "]]
+        if {$statement eq "" || ![string match "*+ USE SIGNAL*" $statement]} continue
+        if {![regexp $pattern $statement -> name layer x0 y0 x1 y1 x y]} {
+            utl::error FLW 33 "cannot read the frame pin: [string range $statement 0 80]"
+        }
+        if {[$block findBTerm $name] eq "NULL"} {
+            utl::error FLW 34 "the frame pin $name is no port of the design"
+        }
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x + ($x0 + $x1) / 2.0) / $frame_units}] [expr {($y + ($y0 + $y1) / 2.0) / $frame_units}]] \
+            -pin_size [list [expr {double($x1 - $x0) / $frame_units}] [expr {double($y1 - $y0) / $frame_units}]]
+        incr frame_pins
+    }
+    puts "pins: $frame_pins signal pins placed from [file tail $::env(PIN_FRAME_DEF)]"
+}
+
+# ----------------------------------------------------------------------------
 # Pixel input, west
 # ----------------------------------------------------------------------------
 # The pixels enter beside the first stage's channel, below its upper SRAM.

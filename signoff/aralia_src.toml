@@ -21,6 +21,14 @@ def   = "build/$layout/results/ihp-sg13g2/aralia_src/base/6_final.def"
 gds   = "build/$layout/results/ihp-sg13g2/aralia_src/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Frame of release 1.2
+# ----------------------------------------------------------------------------
+[frozen]
+start  = "flow/release_1_2_pins.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 is a new layout of the fixed RTL inside the frame of release 1.2, which the chip already places: the ports, pin shapes, pin order, die and core stay as they were, and cells, wires and the clock tree are free"
+
+# ----------------------------------------------------------------------------
 # SRAM macros, from the kit
 # ----------------------------------------------------------------------------
 [[macro]]
