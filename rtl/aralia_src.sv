@@ -51,13 +51,13 @@ module aralia_src
   // Shift groups
   // --------------------------------------------------------------------------
   // Group clock of each clock-gated bank, balanced from the scan stitching
-  // of the K = 10 layout (9,563 scan registers): group 0 holds the input,
+  // of the K = 10 layout (9,715 scan registers): group 0 holds the input,
   // the classifier, BIST with the registers at every SRAM and eight stages,
   // groups 1 and 2 the merge tables, label pools and update queues of one
-  // class each, one stage and two FIFO entries of 58 registers, and group 3
+  // class each, one stage and one FIFO entry of 58 registers, and group 3
   // the rest of the graph builder, the evaluator, the register file and the
-  // other eleven FIFO entries. The groups hold 2,422, 2,398, 2,398 and 2,345
-  // registers. Entries of STAGE_GROUP beyond K are not used.
+  // other thirteen FIFO entries. The groups hold 2,422, 2,416, 2,416 and
+  // 2,461 registers. Entries of STAGE_GROUP beyond K are not used.
   localparam int FABRIC_GROUP          = 3;
   localparam int INPUT_GROUP           = 0;
   localparam int STAGE_GROUP [12]      = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 2, 2, 2};
@@ -65,7 +65,7 @@ module aralia_src
   localparam int GRAPH_GROUP           = 3;
   localparam int GRAPH_CLASS_GROUP [2] = '{1, 2};
   localparam int EVALUATOR_GROUP       = 3;
-  localparam int FIFO_ENTRY_GROUP [15] = '{2, 1, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 1, 2};
+  localparam int FIFO_ENTRY_GROUP [15] = '{3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 1, 2};
   localparam int CSR_GROUP             = 3;
   localparam int BIST_GROUP            = 0;
 
