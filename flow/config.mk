@@ -67,10 +67,21 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 # The signal pins of release 1.2 are kept where they were (pin_frame.py).
 export PIN_FRAME_DEF = $(FLOW_SCRIPTS)/release_1_2_pins.def
 
-# The SRAM pin cells go to their strips and the chains are stitched by
-# location once the cells have their places.
+# The SRAM pin cells go to their strips, the spare clusters are added and
+# the chains are stitched by location once the cells have their places.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/scan_chains.txt
+
+# Spare gates for metal-only changes (spares.tcl): the mix of every cluster
+# as cell and count, and the tie-low cell that holds their inputs at the
+# library's fanout limit. No register is among them. A dont-touch flop stops
+# the tree builder, and a free one would be clocked by the tree, join a scan
+# chain and appear as a register that the RTL does not have.
+export SPARE_PREFIX    = spare
+export SPARE_MIX       = sg13g2_inv_2 4 sg13g2_buf_2 4 sg13g2_nand2_1 4 sg13g2_nor2_1 4 \
+                         sg13g2_a21oi_1 3 sg13g2_o21ai_1 3 sg13g2_mux2_1 2
+export SPARE_TIE       = sg13g2_tielo L_LO
+export SPARE_TIE_LOADS = 8
 
 export PLACE_DENSITY      = 0.60
 export GPL_TIMING_DRIVEN  = 1

@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
-# post_global_place.tcl : pin strips, port buffers and scan chains
+# post_global_place.tcl : pin strips, spares, port buffers and chains
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_SCRIPTS)/pin_strips.tcl
+source $::env(FLOW_SCRIPTS)/spares.tcl
 
 # The unit regions have served global placement. Every later cell (port, tree,
 # repair and hold buffers) joins no region and would be kept out of them all,
