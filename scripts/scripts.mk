@@ -24,12 +24,14 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 .PHONY: cover cover-faults check-scripts check-scripts-faults check-reset-x check-reset-x-faults check-chains check-chains-faults \
         check-shift check-shift-faults check-shift-edges check-shift-edges-faults check-utilization \
-        check-utilization-faults check-pair-runs check-pair-runs-faults
+        check-utilization-faults check-pair-runs check-pair-runs-faults spare-list check-spare-list \
+        check-spare-list-faults
 
-check-scripts: check-reset-x check-chains check-shift check-shift-edges check-utilization check-pair-runs
+check-scripts: check-reset-x check-chains check-shift check-shift-edges check-utilization check-pair-runs \
+               check-spare-list
 
 check-scripts-faults: check-reset-x-faults check-chains-faults check-shift-faults check-shift-edges-faults \
-                      check-utilization-faults check-pair-runs-faults
+                      check-utilization-faults check-pair-runs-faults check-spare-list-faults
 
 # ----------------------------------------------------------------------------
 # Unknown control outputs after reset
@@ -158,6 +160,46 @@ check-utilization-faults:
 	    --outline tests/scripts/utilization_outline.mk --lef $(SCRIPTS_LEFS)
 	! python3 scripts/check_utilization.py --def tests/scripts/utilization_low.def \
 	    --outline tests/scripts/utilization_outline.mk --lef $(SCRIPTS_LEFS)
+
+# ----------------------------------------------------------------------------
+# Spare cells of the final layout
+# ----------------------------------------------------------------------------
+# The list of the release run is committed for chip integration, and the
+# final layout must give the same list.
+SPARE_LIST       = runs/spare_cells.csv
+SPARE_LIST_BUILT = $(SCRIPTS_DIR)/spare_cells.csv
+SPARE_FAULTS     = $(SCRIPTS_DIR)/spare_faults
+
+# $(1) DEF, $(2) channels and regions, $(3) list to write
+define spare_list_run
+	python3 flow/spare_list.py --def $(1) --areas $(2) --prefix $(SPARE_PREFIX) --output $(3)
+endef
+
+# $(1) committed list, $(2) built list
+define spare_list_compare
+	diff -u $(1) $(2) > $(2).diff; status=$$?; head -20 $(2).diff; \
+	if [ $$status -eq 0 ]; then echo "check_spare_list: pass, $(2) equals $(1)"; \
+	else echo "check_spare_list: FAIL $(2) differs from $(1)"; fi; exit $$status
+endef
+
+spare-list:
+	mkdir -p $(SCRIPTS_DIR)
+	$(call spare_list_run,$(FINAL_DEF),$(FINAL_RESULTS)/floorplan_areas.txt,$(SPARE_LIST_BUILT))
+
+check-spare-list: spare-list
+	$(call spare_list_compare,$(SPARE_LIST),$(SPARE_LIST_BUILT))
+
+# A DEF without spare cells must be refused, and a list with one spare moved
+# must differ from the committed one.
+check-spare-list-faults:
+	mkdir -p $(SPARE_FAULTS)
+	printf '%s\n' "south band|u_csr|0|0 0 728.48 498.94" > $(SPARE_FAULTS)/areas.txt
+	! $(call spare_list_run,tests/floorplan/good.def,$(SPARE_FAULTS)/areas.txt,$(SPARE_FAULTS)/none.csv) > $(SPARE_FAULTS)/none.log
+	grep "^spare_list: FAIL the DEF holds no cell named" $(SPARE_FAULTS)/none.log
+	sed '4s/,[0-9.]*,\([0-9.]*,[^,]*\)$$/,0.00,\1/' $(SPARE_LIST) > $(SPARE_FAULTS)/moved.csv
+	! cmp -s $(SPARE_LIST) $(SPARE_FAULTS)/moved.csv
+	! ( $(call spare_list_compare,$(SPARE_LIST),$(SPARE_FAULTS)/moved.csv) ) > $(SPARE_FAULTS)/moved.log
+	grep "^check_spare_list: FAIL" $(SPARE_FAULTS)/moved.log
 
 # ----------------------------------------------------------------------------
 # Cover counts of the graph builder
