@@ -13,12 +13,6 @@ FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 SCAN_CHAINS   ?= $(FINAL_RESULTS)/scan_chains.txt
 OUTLINE_MK    ?= build/flow/outline.mk
 
-# RTL and bench of the checks that simulate the design, and the target that
-# makes them where they are built
-CHECK_RTL_FILES ?= $(RTL_FILES)
-CHECK_BENCH     ?= tb/aralia_src_tb.sv
-CHECK_SOURCES   ?=
-
 SCRIPTS_LEFS      = $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 SCRIPTS_SLOW_LIBS = $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 SCRIPTS_FAST_LIBS = $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
@@ -30,13 +24,14 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 .PHONY: cover cover-faults check-scripts check-scripts-faults check-reset-x check-reset-x-faults check-chains check-chains-faults \
         check-shift check-shift-faults check-shift-edges check-shift-edges-faults check-utilization \
-        check-utilization-faults check-pair-runs check-pair-runs-faults check-dense-runs
+        check-utilization-faults check-pair-runs check-pair-runs-faults check-dense-runs spare-list \
+        check-spare-list check-spare-list-faults
 
 check-scripts: check-reset-x check-chains check-shift check-shift-edges check-utilization check-pair-runs \
-               check-dense-runs
+               check-dense-runs check-spare-list
 
 check-scripts-faults: check-reset-x-faults check-chains-faults check-shift-faults check-shift-edges-faults \
-                      check-utilization-faults check-pair-runs-faults
+                      check-utilization-faults check-pair-runs-faults check-spare-list-faults
 
 # ----------------------------------------------------------------------------
 # Unknown control outputs after reset
@@ -56,8 +51,8 @@ define reset_x_run
 	test $$status -eq 0 && grep -q "^reset_x: pass" $(RESET_X_DIR)/$(1).log
 endef
 
-check-reset-x: $(CHECK_SOURCES)
-	$(call reset_x_files,rtl,$(CHECK_RTL_FILES))
+check-reset-x:
+	$(call reset_x_files,rtl,$(RTL_FILES))
 	$(call reset_x_files,netlist,$(FINAL_NETLIST))
 	status=0; \
 	( $(call reset_x_run,rtl) ) || status=1; \
@@ -167,6 +162,46 @@ check-utilization-faults:
 	    --outline tests/scripts/utilization_outline.mk --lef $(SCRIPTS_LEFS)
 
 # ----------------------------------------------------------------------------
+# Spare cells of the final layout
+# ----------------------------------------------------------------------------
+# The list of the release run is committed for chip integration, and the
+# final layout must give the same list.
+SPARE_LIST       = runs/spare_cells.csv
+SPARE_LIST_BUILT = $(SCRIPTS_DIR)/spare_cells.csv
+SPARE_FAULTS     = $(SCRIPTS_DIR)/spare_faults
+
+# $(1) DEF, $(2) channels and regions, $(3) list to write
+define spare_list_run
+	python3 flow/spare_list.py --def $(1) --areas $(2) --prefix $(SPARE_PREFIX) --output $(3)
+endef
+
+# $(1) committed list, $(2) built list
+define spare_list_compare
+	diff -u $(1) $(2) > $(2).diff; status=$$?; head -20 $(2).diff; \
+	if [ $$status -eq 0 ]; then echo "check_spare_list: pass, $(2) equals $(1)"; \
+	else echo "check_spare_list: FAIL $(2) differs from $(1)"; fi; exit $$status
+endef
+
+spare-list:
+	mkdir -p $(SCRIPTS_DIR)
+	$(call spare_list_run,$(FINAL_DEF),$(FINAL_RESULTS)/floorplan_areas.txt,$(SPARE_LIST_BUILT))
+
+check-spare-list: spare-list
+	$(call spare_list_compare,$(SPARE_LIST),$(SPARE_LIST_BUILT))
+
+# A DEF without spare cells must be refused, and a list with one spare moved
+# must differ from the committed one.
+check-spare-list-faults:
+	mkdir -p $(SPARE_FAULTS)
+	printf '%s\n' "south band|u_csr|0|0 0 728.48 498.94" > $(SPARE_FAULTS)/areas.txt
+	! $(call spare_list_run,tests/floorplan/good.def,$(SPARE_FAULTS)/areas.txt,$(SPARE_FAULTS)/none.csv) > $(SPARE_FAULTS)/none.log
+	grep "^spare_list: FAIL the DEF holds no cell named" $(SPARE_FAULTS)/none.log
+	sed '4s/,[0-9.]*,\([0-9.]*,[^,]*\)$$/,0.00,\1/' $(SPARE_LIST) > $(SPARE_FAULTS)/moved.csv
+	! cmp -s $(SPARE_LIST) $(SPARE_FAULTS)/moved.csv
+	! ( $(call spare_list_compare,$(SPARE_LIST),$(SPARE_FAULTS)/moved.csv) ) > $(SPARE_FAULTS)/moved.log
+	grep "^check_spare_list: FAIL" $(SPARE_FAULTS)/moved.log
+
+# ----------------------------------------------------------------------------
 # Cover counts of the graph builder
 # ----------------------------------------------------------------------------
 # The harness is bound into the graph builder and built with the testbench
@@ -177,13 +212,13 @@ COVER_DIR    = build/cover
 COVER_CASES ?= tests/cases
 COVER_RUNS  ?= graph overflow workload rules swaths shapes
 COVER_JOBS   = 4
-COVER_BENCH  = $(CHECK_BENCH) \
+COVER_BENCH  = tb/aralia_src_tb.sv \
                $(shell python3 -c 'import json, os; print(" ".join(os.path.expandvars(f) for f in json.load(open("design.json"))["bench"]["files"][1:]))')
 
 # $(1) build folder, $(2) harness
 define cover_build
 	mkdir -p $(1)
-	printf '%s\n' $(CHECK_RTL_FILES) $(COVER_BENCH) $(2) > $(1)/files.f
+	printf '%s\n' $(or $(CHECK_RTL_FILES),$(RTL_FILES)) $(COVER_BENCH) $(2) > $(1)/files.f
 	$(call SIM_COVER_BUILD,$(1)/files.f,$(1)/obj,$(COVER_JOBS)) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 endef
 
@@ -195,14 +230,14 @@ define cover_runs
 	python3 scripts/cover_counts.py $(foreach run,$(2),$(1)/$(run).log)
 endef
 
-cover: $(CHECK_SOURCES)
+cover:
 	$(call cover_build,$(COVER_DIR),scripts/graph_cover.sv)
 	$(call cover_runs,$(COVER_DIR),$(COVER_RUNS))
 
 # A harness without the hit_39 count must fail.
 COVER_FAULT = $(COVER_DIR)/fault
 
-cover-faults: $(CHECK_SOURCES)
+cover-faults:
 	mkdir -p $(COVER_FAULT)
 	grep -v 'cover hit_39 ' scripts/graph_cover.sv > $(COVER_FAULT)/graph_cover.sv
 	! cmp -s scripts/graph_cover.sv $(COVER_FAULT)/graph_cover.sv
@@ -221,7 +256,6 @@ cover-faults: $(CHECK_SOURCES)
 PAIR_RUN_DIR   = build/pair_runs
 PAIR_RUN_CASES = $(sort $(wildcard tests/cases/pair_run_*))
 PAIR_RUN_RTL  ?= $(RTL_FILES)
-PAIR_RUN_BENCH = tb/aralia_src_tb.sv
 
 # $(1) folder, $(2) case folders
 define pair_run_check
@@ -244,7 +278,6 @@ define pair_run_check
 endef
 
 check-pair-runs: CHECK_RTL_FILES = $(PAIR_RUN_RTL)
-check-pair-runs: CHECK_BENCH = $(PAIR_RUN_BENCH)
 check-pair-runs:
 	$(call pair_run_check,$(PAIR_RUN_DIR),$(PAIR_RUN_CASES))
 
@@ -272,6 +305,6 @@ check-pair-runs-faults:
 DENSE_RUN_DIR   = build/dense_runs
 DENSE_RUN_CASES = $(sort $(wildcard tests/cases/dense_runs_*))
 
-check-dense-runs: $(CHECK_SOURCES)
+check-dense-runs:
 	test -n "$(DENSE_RUN_CASES)" || { echo "dense_runs: FAIL, no case found"; exit 1; }
 	$(call pair_run_check,$(DENSE_RUN_DIR),$(DENSE_RUN_CASES))

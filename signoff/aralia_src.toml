@@ -21,6 +21,14 @@ def   = "build/$layout/results/ihp-sg13g2/aralia_src/base/6_final.def"
 gds   = "build/$layout/results/ihp-sg13g2/aralia_src/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Frame of release 1.2
+# ----------------------------------------------------------------------------
+[frozen]
+start  = "flow/release_1_2_pins.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 is a new layout of the fixed RTL inside the frame of release 1.2, which the chip already places: the ports, pin shapes, pin order, die and core stay as they were, and cells, wires and the clock tree are free"
+
+# ----------------------------------------------------------------------------
 # SRAM macros, from the kit
 # ----------------------------------------------------------------------------
 [[macro]]
@@ -135,3 +143,12 @@ mode     = "$power_mode"
 # The extra rules run at a release only; the block is over 10,000 cells.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Faults of the project
+# ----------------------------------------------------------------------------
+# The RTL without the hreadyout fix of release 1.2 must fail the ahb run's
+# quick second reset.
+[[fault]]
+patch = "tests/faults/no_reset_gate.patch"
+fails = "bench:run/test=ahb"
