@@ -179,7 +179,7 @@ than the bound. The model's simulation of the queues gives the figures below for
    18          10                              11
    ==========  ==============================  ==========================
 
-Eight entries, as in releases 1.0 to 1.2, hold 13 pairs. Ten entries add 156 registers, and the
+Eight entries, as in releases 1.0 to 1.2, hold 13 pairs. Ten entries add 152 registers, and the
 synthesized netlist grows from 39,272 to 40,018 cells (release 1.2 against release 1.3, flow
 synthesis at K = 10).
 

@@ -641,7 +641,7 @@ the plan was, against the requirements and the revised plan only. The findings a
      - serious
      - Fixed. In such a run each class gains one entry every two pairs, so D entries hold a run
        of 2D - 3 pairs (plan, section 2.4). The queues hold 10 entries a class and a run of 17
-       pairs, for 156 more registers.
+       pairs, for 152 more registers.
      - ``rules`` run with runs of 13 to 17 pairs, ``make check-pair-runs``
    * - G2
      - Runs of 16 two-part pairs separated by gaps of one to eight pairs stay inside the bound,
