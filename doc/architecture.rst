@@ -179,9 +179,9 @@ than the bound. The model's simulation of the queues gives the figures below for
    18          10                              11
    ==========  ==============================  ==========================
 
-Eight entries, as in releases 1.0 to 1.2, hold 13 pairs. Ten entries add 152 registers, and the
-synthesized netlist grows from 39,272 to 40,018 cells (release 1.2 against release 1.3, flow
-synthesis at K = 10).
+Eight entries, as in releases 1.0 to 1.2, hold 13 pairs. Ten entries add 152 registers. The flow's
+synthesis of release 1.3 gives 41,225 cells with 9,721 registers, against 39,272 cells with 9,569
+registers for release 1.2 (runs route-k10-g and eco-k10-a).
 
 The run limit of section 7.1 does not bound the work in the queues. Entries left by earlier pairs,
 merges in or before a run, fine strokes whose pairs end rows at more than one a cycle without
