@@ -16,31 +16,31 @@ violation records to the DMA from its east edge. Control and test enter from the
 supply enters from the chip's TopMetal2 straps at ten taps on the north and south edges. The
 function, formats and registers are given in the *Aralia-SRC skeleton rule checker interface*.
 
-The block is built at K = 10 with 13 SRAMs. This is release 1.2, built by run eco-k10-a, the
-release run of ``make signoff`` from a clean checkout of commit 3133ce1. Release 1.2 is the routed
-layout of release 1.1 (run route-k10-f, commit c394af8) with one functional ECO in the AHB slave:
-``hreadyout`` now stays high, and ``hresp`` OKAY, for the whole of an ``hresetn`` assertion, also
-one that comes within two ``hclk`` cycles of a release while a transfer is held by wait states.
-For the integrator the change is the following.
+The block is built at K = 10 with 13 SRAMs. This is release 1.3, built by run route-k10-g, the
+release run of ``make signoff`` from a clean checkout of commit 28700a8. Release 1.3 is a new
+layout of the RTL on the floorplan and pins of release 1.2 (run eco-k10-a, commit 3133ce1). For
+the integrator the changes are the following.
 
-- Nothing changes at the pins: ports, pin shapes, pin order, outline, supply taps and the
-  placement of every cell of release 1.1 are unchanged, as the sign-off's frozen check showed.
-  The ECO added 5 cells and removed 1 in the south band, between the ``hresetn`` and
-  ``hreadyout`` pins, and rerouted 9 nets.
-- ``hreadyout`` now rises as soon as ``hresetn`` falls, without a clock edge, and the timing
-  views carry a path from ``hresetn`` to ``hreadyout`` (section 10).
-- The timing views are rebuilt. Slack changes only on ``hreadyout``: the worst hold of the block
-  is +0.121 ns (capture, fast corner), against +0.125 ns in release 1.1, and every other recorded
-  figure is unchanged.
+- Nothing changes at the pins: ports, pin shapes, pin order and the outline are those of release
+  1.2, as the sign-off's frozen check showed against a frame written from the release 1.2 layout
+  (``flow/release_1_2_pins.def``). The supply taps and the macro placement rules are unchanged.
+  Cells, wires and the clock trees are new.
+- The update queues of the graph builder hold 10 entries a class, so runs of up to 16 two-part
+  pairs, which the density bound allows, no longer overflow. Dense streams inside the bound still
+  can (section 12).
+- The ``hreadyout`` fix of release 1.2 is part of the RTL. The timing views keep the arc from
+  ``hresetn`` to ``hreadyout`` (section 10).
+- The layout holds 384 spare gates for metal-only changes (section 10.1).
+- The timing views are rebuilt from the new layout. The worst hold of the block, ports included,
+  is @HOLDPORT@, against +0.121 ns in release 1.2.
 
-The measured figures below that name run route-k10-e hold for release 1.2 unchanged, since
-releases 1.1 and 1.2 repeat them. Figures taken from the specification hold at every K.
+Figures that name run route-k10-e or earlier were measured on the layout of releases 1.0 to 1.2 and
+are kept where the new layout repeats the method; figures taken from the specification hold at every
+K.
 
 The block is not signed off. The sign-off's mutant bar over all modules is missed (25 of 30
-caught, 26 needed), and a run of 14 to 16 consecutive pixel pairs that each hold labelled pixels
-of two branch parts, which the specification's density bound allows, overflows the update queues
-and loses records (design review V6). A source that keeps such runs to 13 pairs is checked
-exactly.
+caught, 26 needed), and streams inside the specification's density bound that fill the update
+queues or the merge tables faster than the record memory drains them lose records (section 12).
 
 2 Outline and origin
 ====================
@@ -361,9 +361,8 @@ corner is written in a session of its own, since with several corners loaded eve
 the slow corner's clock-to-output. The committed constraints source the sign-off helper for the
 mean clock arrival, so the chip reads the resolved ones, in which the reference pins are written
 out. The routed database is in the router's own format; other tools read the DEF. From release 1.2
-the models carry a combinational arc from ``hresetn`` to ``hreadyout`` (negative unate), which
-the ECO added: ``hreadyout`` rises when ``hresetn`` falls. The chip times it under the bound of its
-reset paths.
+the models carry a combinational arc from ``hresetn`` to ``hreadyout`` (negative unate):
+``hreadyout`` rises when ``hresetn`` falls. The chip times it under the bound of its reset paths.
 
 The read-back checks and their faults are listed below. Each fault case runs in ``make handoff``
 and must fail.
@@ -407,6 +406,24 @@ and the timer. The run itself built them with ten threads.
 
 The views take about 980 MB of disk, most of it in the copies of the layout, SPEF and IR tables,
 and the read-back checks with their fault cases another 70 MB.
+
+10.1 Spare cells
+----------------
+
+The block holds 384 spare gates in 16 clusters with 96 tie-low cells, listed in
+``runs/spare_cells.csv`` with each cell's instance, cell, the lower left corner of its place in um
+and its channel or region. Names have the form ``spare_CLUSTER_N_CELL``, where CLUSTER is ``s1`` to
+``s10`` for the stages, ``graph_nw``, ``graph_ne``, ``graph_sw`` and ``graph_se`` for the quarters
+of the graph builder's region, ``evaluator`` and ``band``. Each cluster holds four ``inv_2``, four
+``buf_2``, four ``nand2_1``, four ``nor2_1``, three ``a21oi_1``, three ``o21ai_1`` and two
+``mux2_1``, with every input on one of six tie-low cells and every output open. There is no spare
+register. ``make spare-list`` writes the list from the final DEF, and ``make check-spare-list``
+holds the layout to the committed copy.
+
+A metal-only change takes spares from the cluster nearest the logic that it changes. On the final
+database each chosen spare input is taken off its tie net and joined to its new signal, and the
+spare output drives the new load. The touched nets are then routed again and the GDS is streamed
+again. Cells, fill and the base layers stay in place, so only metal and via masks change.
 
 11 Exit criteria
 ================
