@@ -41,6 +41,8 @@ def main():
     parser.add_argument("--rtl", nargs="+", required=True)
     parser.add_argument("--wall", default="300")
     parser.add_argument("--threads", default="8")
+    parser.add_argument("--reset-cycles", default="4")
+    parser.add_argument("--trace", action="store_true", help="waves of a difference in trace.vcd")
     args = parser.parse_args()
 
     work = os.path.realpath(args.work)
@@ -92,13 +94,15 @@ clock: [{", ".join(CLOCKS)}]
 control_rule: off
 constants: {{scan_en: 0, test_mode: 0}}
 reset: {{{", ".join(f"{name}: 0" for name in RESETS)}}}
-reset_cycles: 4
+reset_cycles: {args.reset_cycles}
 hints: ['in/stages']
 threads: {args.threads}
 budget_wall_s: {args.wall}
 report_json: report.json
 log_file: eqcheck.log
 """)
+        if args.trace:
+            handle.write("trace_vcd: trace.vcd\n")
 
     result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
     print(f"equiv: eqcheck exit {result.returncode} (0 equal, 1 different, 2 no answer)")
