@@ -30,6 +30,7 @@ include tools/tools.mk
 include flow/eco.mk
 include scripts/scripts.mk
 include flow/handoff.mk
+include tools/mutant_equiv.mk
 
 TECH_LEF  := $(KIT_CELLS)/lef/sg13g2_tech.lef
 SC_LEF    := $(KIT_CELLS)/lef/sg13g2_stdcell.lef
