@@ -400,10 +400,12 @@ given below, and the survivor numbers are those of ``mutants/mutants.csv``.
    Control logic   15 of 20        15 of 20        16 of 20         18 of 20         19 of 20         14 of 20
    ==============  ==============  ==============  ===============  ===============  ===============  ========
 
-The figure over all modules stays below its bar. The five survivors left there change no output
-in zero-delay simulation, so 25 of 30 is the most that this draw allows. On the fixed RTL and bench of
+The figure over all modules stays below its bar. The five survivors left there were seen to
+change no output in zero-delay simulation. On the fixed RTL and bench of
 release 1.2 (``signoff/aralia_src_eco.toml``, run eco-k10-a) the check drew the same 30 and 20
-mutants and caught 25 and 19, with the same survivors. The survivors of
+mutants and caught 25 and 19, with the same survivors. On the RTL of release 1.3 (commit e455dcc)
+it caught 25 and 18, with the same five survivors over all modules and mutants 95 and 101 in
+control logic. Section 6.2 compares each survivor with the RTL at the ports. The survivors of
 ``build/so_mutants_3`` and later rounds, their state in ``build/so_mutants_r3`` and
 ``build/so_mutants_r5``, the test that catches each or the reason that it remains, and the cover
 count of section 6.1 for the graph builder's survivors (space / conductor, over the six runs of
@@ -415,33 +417,14 @@ such.
    ====  ===================================  ========  ========  ==================================
    No.   Mutant                               In r3     In r5     Test or reason
    ====  ===================================  ========  ========  ==================================
-   0     Merge table: clock of one entry's    survives  survives  The field loads half a cycle
-         source label inverted (space                             early with the same value, while
-         entry 36)                                                the entry is still free, so no
-                                                                  lookup reads it. No port shows
-                                                                  it.
-   2     Label pool: label 123 of one class   survives  survives  The stuck input feeds only the
-         reported free by the free search                         choice of the group of eight. A
-                                                                  free label in a lower group wins
-                                                                  that choice, and the found flag
-                                                                  is the OR of all requests, so
-                                                                  the choice is read only when a
-                                                                  label is free. No port shows it,
-                                                                  and a formal comparison of the
-                                                                  mutated netlist finds no
-                                                                  register or output that differs
-                                                                  (run mutants-k10). The ``bound``
-                                                                  case takes all 126 labels of
-                                                                  each class (``busy_most``
-                                                                  126 / 126, ``take_123_busy``
-                                                                  12 / 14).
-   5     BIST command of SRAM 0: write bit    survives  survives  A read of a March element that
-         stuck at 1                                               also writes is joined by the
-                                                                  write of the same word with the
-                                                                  value the element writes next,
-                                                                  so BIST passes, and no later
-                                                                  result reads the words left. No
-                                                                  port shows it.
+   0     Merge table: clock of one entry's    survives  survives  No port shows it by reasoning,
+         source label inverted (space                             not proved (section 6.2)
+         entry 36)
+   2     Label pool: label 123 of one class   survives  survives  Proved equal at the ports
+         reported free by the free search                         (section 6.2)
+   5     BIST command: write bit stuck at 1   survives  survives  No port shows it in zero-delay
+         at every SRAM                                            simulation, by reasoning, not
+                                                                  proved (section 6.2)
    6     Graph builder: west marker test      survives  caught    ``test=overflow``: a space branch
          with the class of the west pixel                         whose first pixel follows a
          inverted                                                 conductor pixel that met a label
@@ -452,18 +435,12 @@ such.
                                                                   is freed twice and handed out
                                                                   between the two frees
                                                                   (``insert_58_used`` 5 / 1)
-   14    Classifier: output register bit not  survives  survives  The bit is loaded at every edge,
-         reset                                                    and takes its reset value while
-                                                                  the pipeline is in reset, which
-                                                                  lasts two edges at least. No
-                                                                  port shows it.
-   24    Status receiver: capture on the      survives  survives  The copy is taken one ``hclk``
-         acknowledge instead of before it                         later, and again while the
-                                                                  request stays high, with the
-                                                                  same snapshot. The delay stays
-                                                                  inside the snapshot age and the
-                                                                  first snapshot time that the
-                                                                  specification allows.
+   14    Classifier: output register bit not  survives  survives  No port shows it by reasoning,
+         reset                                                    not proved (section 6.2)
+   24    Status receiver: capture on the      survives  survives  Found different at ``hrdata``
+         acknowledge instead of before it                         (section 6.2), within the
+                                                                  latencies that the
+                                                                  specification allows
    26    Merge table: entry 45 made at the    survives  caught    ``test=graph``: the space comb's
          line end never ages (space)                              merge in the last pair takes
                                                                   entry 45, and its label, never
@@ -480,19 +457,9 @@ such.
          every cycle (space)                                      space comb on entry 39, looked up
                                                                   in the next line (``hit_39``
                                                                   1 / 1)
-   101   Merge table: release not raised in   survives  survives  A release is lost only when the
-         a cycle where a closed label is                          first release after a line end
-         freed (conductor)                                        meets a closed label's release in
-                                                                  the same cycle. Closes reach the
-                                                                  update stage five cycles after
-                                                                  the line end at the earliest, so
-                                                                  the close must be left over from
-                                                                  the line before, which needs more
-                                                                  than about 512 record operations
-                                                                  in a line. The most inside the
-                                                                  bound is 301 in the bench and 321
-                                                                  in the search
-                                                                  (``release_on_close`` 0 / 0).
+   101   Merge table: release not raised in   survives  survives  Needs more than about 512 record
+         a cycle where a closed label is                          operations in one line, not
+         freed (conductor)                                        proved (section 6.2)
    102   Merge table: entry 36 expires in     survives  caught    ``test=graph``: the spirals of the
          the line after the merge                                 conductor swaths on entry 36,
          (conductor)                                              looked up in the next line
@@ -630,6 +597,105 @@ stroke holds two parts, so every line has a run of one pair fewer than the strok
 Each such pair pushes an update into both queues while one update leaves in a cycle, so the
 8-entry queues hold a run of 13 pairs and not the 16 of the bound in section 7.1. This is an open
 item between the specification and the RTL (section 2.2).
+
+6.2 Port comparison of the survivors
+------------------------------------
+
+Each survivor of the release 1.3 draw is compared with the RTL at the ports by ``make
+mutant-proofs``. The mutant is a patch in ``tests/mutants/``, written from the change that the
+sign-off report gives and applied to a copy of the RTL, and the copy is synthesized with the
+block's own settings. The formal equivalence check then compares that netlist with the unchanged
+RTL in functional mode, with ``scan_en`` and ``test_mode`` held at 0, from the reset of both
+domains. It compares every output and the pins of every SRAM, so a change that reaches an SRAM pin
+counts as a difference even where no port shows it. Later resets are free inputs of the check,
+and may be shorter than the specification's minimum. Exit 0 is a proof, exit 1 a difference with
+its trace, and exit 2 no answer within the wall budget of 1,800 s. Where the check gives no proof,
+the reason that the mutant stays is given as reasoning, not as a proof. The unchanged RTL, run as
+the control of the same job, proves equal in 15 s.
+
+The check was seen to fail on mutants that the testbench catches (``make mutant-proofs-fault``).
+Mutant 96, which holds ``m_axis_tvalid`` high, is found different at that port in 176 s (exit 1).
+Mutant 1, which the ``shapes`` run catches through four thinning stages, gets no answer in
+1,351 s (exit 2), so exit 2 leaves a mutant open either way. The outcome for each survivor is
+given below, with the cover counts of section 6.1 (space / conductor) where there are any. Each
+run is kept in ``build/mutants/NUMBER``.
+
+.. list-table:: Port comparison of the survivors
+   :header-rows: 1
+   :widths: 5 22 14 49 10
+
+   * - No.
+     - Change
+     - Cover count
+     - Outcome
+     - Run folder
+   * - 0
+     - Clock pin of the source-label clock gate of space merge-table entry 36 inverted
+     - none
+     - No answer (exit 2, 1,311 s). The check takes the inverted clock and finds runs in which the
+       entry's source field differs, but none that reaches a port. By reasoning, the field loads on
+       the falling edge of the cycle in which the entry is written, with the value that it would
+       take at the next rising edge. The entry is still free in that cycle, and every read of a
+       source field is qualified by its used bit (the lookup match) or by its expired age (the
+       release), so no register samples the early value. Not proved.
+     - ``build/mutants/0``
+   * - 2
+     - Request 123 of the conductor free-label search stuck at 1 where it chooses the group of
+       eight
+     - ``busy_most`` 126 / 126, ``take_123_busy`` 12 / 14
+     - Proved equal at the ports and SRAM pins (exit 0, 16 s). The found flag is the OR of the
+       requests, and a free label in a lower group wins the choice.
+     - ``build/mutants/2``
+   * - 5
+     - Write bit of the broadcast BIST command stuck at 1 at all 13 SRAMs
+     - none
+     - Different at an SRAM pin only (exit 1, 160 s). The trace sets ``A_BIST_WEN`` of the
+       classifier's SRAM after reset while its BIST enable is low, when the macro ignores its BIST
+       pins. The check compares SRAMs at their pins, so it cannot decide the ports. By reasoning,
+       while BIST runs, each read of a March element also writes the word with the value that the
+       element writes next, and the simulation model returns the old word to a read and a write of
+       one address in the same cycle, so BIST passes. No later result reads the words left, since
+       the specification has BIST overwrite the SRAM contents. This holds only for the model's
+       same-address behaviour, and the mutant enables both BIST ports at once, which the SRAM
+       wrapper's own assertion forbids. Not proved.
+     - ``build/mutants/5``
+   * - 14
+     - Mask bit of the classifier's left output pixel (``out_pixels.left.mask``) never reset
+     - none
+     - No answer (exit 2, 1,335 s). By reasoning, the bit is loaded at every ``pix_clk`` edge, and
+       the graph builder reads it only in the mask of a run, which is qualified by ``s5_valid``.
+       The valid flags are reset, so a pixel that reaches the run was loaded at an edge out of
+       reset, where both designs load the same value. This holds for a reset of any length. Not
+       proved.
+     - ``build/mutants/14``
+   * - 24
+     - Status receiver captures on the acknowledge instead of before it
+     - none
+     - Different at a port (exit 1, 248 s), so it is not port-equivalent. The copy of each status
+       snapshot is taken one ``hclk`` later, and again while the request stays high. In the trace,
+       a read of ``BIST_STATUS`` in the cycle after a snapshot arrives returns 0x08 (refused)
+       from the RTL and 0x10 (not run), the snapshot before, from the mutant. The trace uses
+       resets of one cycle, but the one-cycle delay does not rest on them. The delay stays inside
+       the snapshot age and the first snapshot time that the specification allows
+       (*Aralia-SRC skeleton rule checker interface*, section 8.4), so a test of the
+       specification cannot catch it. A test needs
+       the exact status latency of the RTL, which the specification does not give.
+     - ``build/mutants/24``
+   * - 101
+     - Release load no longer enables ``release_valid`` of the conductor merge table
+     - ``release_on_close`` 0 / 0, ``line_all_ops_most`` 301 / 301
+     - No answer (exit 2, 1,299 s). The mutant changes the ports in principle: a release is lost,
+       and the label leaks, when the first release after a line end meets a closed label's release
+       in the same cycle. Closes reach the update stage no earlier than the fifth cycle after the
+       line end, so the close must be left over from the line before, which needs more than about
+       512 record operations in one line. The most inside the density bound is 301 in the bench
+       and 321 in the case search. Not proved.
+     - ``build/mutants/101``
+
+The patches follow the mutated netlist of the sign-off check, which names each mutant's cell and
+its loads. Mutant 2's stuck input reaches only the choice of the group, because the sign-off netlist
+builds the found flag from the requests directly, and mutant 5's write bit reaches the BIST
+registers of all 13 SRAMs, which are its only loads.
 
 7 Review cases
 ==============
