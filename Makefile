@@ -18,6 +18,7 @@ include flow/config.mk
 include tools/tools.mk
 include scripts/scripts.mk
 include flow/handoff.mk
+include tools/mutant_equiv.mk
 
 TECH_LEF  := $(KIT_CELLS)/lef/sg13g2_tech.lef
 SC_LEF    := $(KIT_CELLS)/lef/sg13g2_stdcell.lef
