@@ -703,3 +703,16 @@ the plan was, against the requirements and the revised plan only. The findings a
        layers alone, and their cost, 0.08% of the core. A stage's cluster is centred at the
        median of its own cells.
      - Spare list of the release run
+   * - G7
+     - Row V7 said that the five survivors of the default draw change nothing at the ports.
+       Compared formally with the RTL at the ports, mutant 24 (the status receiver captures on
+       the acknowledge) is found different at ``hrdata``: a ``BIST_STATUS`` read in the cycle
+       after a status snapshot arrives returns the previous snapshot, because the copy is taken
+       one ``hclk`` later.
+     - minor
+     - Open. The later copy stays within the status age that section 8.4 of the specification
+       allows, so a test written from the specification cannot tell the two apart. Catching it
+       needs an exact status latency in the specification. Mutant 2 is proved equal at the
+       ports, mutant 5 differs only at an SRAM's BIST write pin while BIST is off, and mutants
+       0 and 14 are undecided and stand by reasoning (test plan, section 6.2).
+     - Port comparison of the survivors (run mutant-proofs-k10)
