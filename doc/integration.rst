@@ -32,11 +32,12 @@ the integrator the changes are the following.
   ``hresetn`` to ``hreadyout`` (section 10).
 - The layout holds 384 spare gates for metal-only changes (section 10.1).
 - The timing views are rebuilt from the new layout. The worst hold of the block, ports included,
-  is @HOLDPORT@, against +0.121 ns in release 1.2.
+  is +0.051 ns (``hrdata``, capture, fast corner), against +0.121 ns in release 1.2.
 
-Figures that name run route-k10-e or earlier were measured on the layout of releases 1.0 to 1.2 and
-are kept where the new layout repeats the method; figures taken from the specification hold at every
-K.
+The outline is that of run route-k10-e and unchanged. The supply current, clock arrival, BIST
+result by SRAM and cost of the views that name run route-k10-e were measured on the layout of
+releases 1.0 and 1.1 and were not measured again on release 1.3; the BIST of the release 1.3
+netlist passed on every SRAM (section 11). Figures taken from the specification hold at every K.
 
 The block is not signed off. The sign-off's mutant bar over all modules is missed (25 of 30
 caught, 26 needed), and streams inside the specification's density bound that fill the update
@@ -186,21 +187,21 @@ The chip's tester supply cannot take every flop switching on one edge, so the re
 into four shift groups, each gated on its own phase of ``test_clk``. Group g shifts on every fourth
 ``test_clk`` cycle, at 10g ns in each 40 ns period, so each group shifts at 25 MHz and the groups'
 edges are 10 ns apart. Eight chains are stitched, two in each group. The chains of run
-route-k10-e are listed below.
+route-k10-g, release 1.3, are listed below.
 
-.. table:: Scan chains, run route-k10-e
+.. table:: Scan chains, run route-k10-g
 
    =====  ===========================  ===========================  =====  ==========  ========
    Chain  Input                        Output                       Group  Shift edge  Length
    =====  ===========================  ===========================  =====  ==========  ========
    0      ``scan_in[0]``               ``scan_out[0]``              0      0 ns        1,211
    1      ``scan_in[1]``               ``scan_out[1]``              0      0 ns        1,211
-   2      ``scan_in[2]``               ``scan_out[2]``              1      10 ns       1,199
-   3      ``scan_in[3]``               ``scan_out[3]``              1      10 ns       1,199
-   4      ``scan_in[4]``               ``scan_out[4]``              2      20 ns       1,199
-   5      ``scan_in[5]``               ``scan_out[5]``              2      20 ns       1,199
-   6      ``scan_in[6]``               ``scan_out[6]``              3      30 ns       1,172
-   7      ``scan_in[7]``               ``scan_out[7]``              3      30 ns       1,173
+   2      ``scan_in[2]``               ``scan_out[2]``              1      10 ns       1,208
+   3      ``scan_in[3]``               ``scan_out[3]``              1      10 ns       1,208
+   4      ``scan_in[4]``               ``scan_out[4]``              2      20 ns       1,208
+   5      ``scan_in[5]``               ``scan_out[5]``              2      20 ns       1,208
+   6      ``scan_in[6]``               ``scan_out[6]``              3      30 ns       1,230
+   7      ``scan_in[7]``               ``scan_out[7]``              3      30 ns       1,231
    =====  ===========================  ===========================  =====  ==========  ========
 
 The chain definition of the hand-off gives each chain's registers in order from ``scan_in`` to
@@ -217,14 +218,14 @@ A pattern is applied in the steps below.
 2. Raise ``scan_en`` and run ``test_clk`` at 100 MHz. Each chain's ``scan_in`` is sampled, and its
    ``scan_out`` launched, on its own group's edge. The tester has 16 ns of the 40 ns period on each
    side, and holds the functional inputs steady while their outputs are masked. A load takes as
-   many 40 ns periods as the longest chain has registers (1,211 on run route-k10-e, 48.4 us).
+   many 40 ns periods as the longest chain has registers (1,231 on run route-k10-g, 49.2 us).
 3. Lower ``scan_en`` and give the capture pulses on ``test_clk`` at 100 MHz. Every group captures
    on every pulse. The tester drives ``scan_en`` and the functional inputs, and strobes the
    outputs, at 40% of the 10 ns period.
 4. Raise ``scan_en`` again and unload while the next pattern is loaded.
 
-The shift edges of different groups stay at least 8 ns apart at both corners. On run route-k10-e
-the closest groups, 2 and 3, are 9.61 ns apart at the slow corner and 9.76 ns at the fast one, from
+The shift edges of different groups stay at least 8 ns apart at both corners. On run route-k10-g
+the closest groups, 2 and 3, are 9.42 ns apart at the slow corner and 9.67 ns at the fast one, from
 the layout's extracted wires scaled to each corner.
 
 8 Memory BIST
@@ -277,17 +278,17 @@ gave ``BIST_STATUS`` = 0x0000_0006. The result of each SRAM is listed below.
 ===================
 
 The power of each workload and the static IR drop of each rail are given below, from the sign-off
-of run route-k10-e at the typical corner. Functional power comes from the testbench's dense
+of run route-k10-g at the typical corner. Functional power comes from the testbench's dense
 fine-pitch swath, and shift power from random fill shifting in all four groups. The drop is
 measured from the ten taps with ideal supplies there.
 
-.. table:: Power and static IR drop, run route-k10-e
+.. table:: Power and static IR drop, run route-k10-g
 
    ==========  ==========  ===================  ===================  ============
    Workload    Power (mW)  VDD drop             VSS drop             Limit
    ==========  ==========  ===================  ===================  ============
-   functional  157.2       10.6 mV (0.886%)     10.5 mV (0.874%)     1.6%
-   shift       24.7        1.77 mV (0.147%)     1.76 mV (0.147%)     1.6%
+   functional  157.9       10.5 mV (0.874%)     10.4 mV (0.869%)     1.6%
+   shift       24.9        1.81 mV (0.151%)     2.05 mV (0.171%)     1.6%
    ==========  ==========  ===================  ===================  ============
 
 The limit of 1.6% at the simulated power is the specification's 2% at 1.25 times that power. The
@@ -296,29 +297,29 @@ budget. The maps below show the worst drop in each 10 um tile, on one scale from
 to the limit (red). Grey tiles hold no cell supply pin, which marks the SRAMs and the die margin.
 The committed pictures are refreshed from the hand-off views with ``make ir-pictures RUN=NAME``.
 
-.. figure:: ../runs/ir-route-k10-e-functional-VDD.png
+.. figure:: ../runs/ir-route-k10-g-functional-VDD.png
    :width: 480
-   :alt: VDD drop map of the functional workload, run route-k10-e
+   :alt: VDD drop map of the functional workload, run route-k10-g
 
-   VDD drop, functional workload, run route-k10-e
+   VDD drop, functional workload, run route-k10-g
 
-.. figure:: ../runs/ir-route-k10-e-functional-VSS.png
+.. figure:: ../runs/ir-route-k10-g-functional-VSS.png
    :width: 480
-   :alt: VSS drop map of the functional workload, run route-k10-e
+   :alt: VSS drop map of the functional workload, run route-k10-g
 
-   VSS drop, functional workload, run route-k10-e
+   VSS drop, functional workload, run route-k10-g
 
-.. figure:: ../runs/ir-route-k10-e-shift-VDD.png
+.. figure:: ../runs/ir-route-k10-g-shift-VDD.png
    :width: 480
-   :alt: VDD drop map of the shift workload, run route-k10-e
+   :alt: VDD drop map of the shift workload, run route-k10-g
 
-   VDD drop, shift workload, run route-k10-e
+   VDD drop, shift workload, run route-k10-g
 
-.. figure:: ../runs/ir-route-k10-e-shift-VSS.png
+.. figure:: ../runs/ir-route-k10-g-shift-VSS.png
    :width: 480
-   :alt: VSS drop map of the shift workload, run route-k10-e
+   :alt: VSS drop map of the shift workload, run route-k10-g
 
-   VSS drop, shift workload, run route-k10-e
+   VSS drop, shift workload, run route-k10-g
 
 10 Hand-off views
 =================
@@ -433,45 +434,48 @@ in both workloads, shift simulation runs through every chain of the final netlis
 passes on every SRAM, and STA arrivals at both corners show no two groups' shift edges closer than
 8 ns. ``make signoff`` ends with ``make exit-excerpts``, which gathers the lines that show each of
 these into ``build/handoff/exit_criteria.txt`` and fails where one can't be shown. Their state on
-run eco-k10-a, release 1.2, is given below, and it equals that of run route-k10-e. Slack is the sign-off's, with extracted parasitics and 5% derates.
+run route-k10-g, release 1.3, is given below. Slack is the sign-off's, with extracted parasitics
+and 5% derates.
 
-.. table:: Exit criteria, run eco-k10-a
+.. table:: Exit criteria, run route-k10-g
 
    ==========================  ===================================================  ========
    Criterion                   Result                                               State
    ==========================  ===================================================  ========
-   Shift through every chain   8 chains, 1,311 shifts of each group, 0 wrong bits   met
+   Shift through every chain   8 chains, 1,331 shifts of each group, 0 wrong bits   met
    Memory BIST on every SRAM   all 13 SRAMs pass by name in 8 BIST runs,            met
                                ``BIST_STATUS`` 0x0000_0006 in each
-   Shift edges 8 ns apart      9.61 ns slow, 9.76 ns fast                           met
-   Setup, func                 +0.657 ns at the slow corner                         met
-   Setup, capture              +0.567 ns at the slow corner                         met
-   Setup, shift                +1.769 ns at the slow corner                         met
-   Hold, every mode            +0.130 ns at the fast corner (shift)                 met
-   IR drop, both workloads     0.886% functional, 0.147% shift                      met
+   Shift edges 8 ns apart      9.42 ns slow, 9.67 ns fast                           met
+   Setup, func                 +0.997 ns at the slow corner                         met
+   Setup, capture              +1.098 ns at the slow corner                         met
+   Setup, shift                +1.876 ns at the slow corner                         met
+   Hold, every mode            +0.132 ns at the fast corner (func and capture)      met
+   IR drop, both workloads     0.874% functional, 0.171% shift                      met
    ==========================  ===================================================  ========
 
 The hold row counts register ends. The worst hold of the block, ports included, is the output
-``hreadyout`` in capture mode at the fast corner, at +0.121 ns (run eco-k10-a).
+``hrdata[28]`` in capture mode at the fast corner, at +0.051 ns (run route-k10-g).
 
 12 Open items
 =============
 
-Every exit criterion of section 11 is met on run route-k10-e, again on run route-k10-f, and on
-run eco-k10-a of release 1.2, but the block is not signed off. The sign-off of release 1.2 passed
-30 checks and left the mutant check open. The items below are open. Each is also tracked in the project's pending list where it is a sign-off item.
+Every exit criterion of section 11 is met on run route-k10-g of release 1.3, but the block is not
+signed off. The sign-off of release 1.3 passed 30 checks and left the mutant check open. The items
+below are open. Each is also tracked in the project's pending list where it is a sign-off item.
 
-- The mutant bar over all modules is not met. Run eco-k10-a caught 25 of 30 mutants (26
-  needed) and 19 of 20 in control logic, the same as run route-k10-f, after two more rounds of better tests (run
-  mutants-k10). The five survivors over all modules change no output, so 25 is the most that the
-  draw allows. The survivors and their reasons are named in the *Aralia-SRC test plan*.
-- The release variant of the sign-off (``--release``) ran on the build of eco-k10-a in a clean
-  checkout of commit 136941c, which holds the record. It passed 31 checks, the record and frozen checks
-  among them, and failed on the open mutant item, which the release bars do not allow.
-- A run of 14 to 16 consecutive pixel pairs, each holding labelled pixels of two branch parts,
-  overflows the update queues inside the density bound of the specification, counts label
-  overflow and loses records. The queues hold 13 pairs. The fix is an RTL change, left to a later
-  release.
+- The mutant bar over all modules is not met. Run route-k10-g caught 25 of 30 mutants (26
+  needed) and 19 of 20 in control logic. Of the five survivors over all modules, mutant 2 is
+  proved equal at the ports, mutant 24 shows at ``hrdata`` only within the status age that the
+  specification allows, and the others stand by reasoning. They are named in the *Aralia-SRC
+  test plan*, section 6.
+- @RELEASE_ITEM@
+- Streams inside the density bound of the specification can still fill the update queues, which
+  drain one update a cycle, or the merge tables: runs of two-part pairs close together, merges in
+  or before a run, runs near the line ends, strokes at a pitch of 3 pixels, and more than 64
+  merges of one class in a line. The block then counts label overflow and flags the branches
+  concerned, which are not checked. A source that keeps every line to single runs of at most 16
+  such pairs with empty queues between them, and to at most 64 merges of a class, is checked
+  exactly.
 - Review row R8 of the *Aralia-SRC design review* is settled only for free 45-degree ends of odd
   run up to 7 pixels. It is open for even runs and runs of 8 pixels or more. Ends of even run read
   one pixel less than the trace's width, and ends of runs of 9 or more up to two less, so the width

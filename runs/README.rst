@@ -19,7 +19,8 @@ script. Area is the logic cell area without SRAMs, and
 the cell count is logic cells without buffers and ties. The commit names the sources that the
 run was made from. Run eco-k10-a is the ECO of release 1.2 on the routed database that the same make
 built as in route-k10-f. It routes only the changed nets, so it has no overflow figure, and its
-cell count comes from the synthesis of the fixed RTL.
+cell count comes from the synthesis of the fixed RTL. Run route-k10-g is release 1.3, a new layout
+on the floorplan and pins of release 1.2.
 
 .. table:: Runs
 
@@ -47,6 +48,8 @@ cell count comes from the synthesis of the fixed RTL.
    eco-k10-a_           10       ECO,          +0.657      0.000       +0.121    n/a      clean  37,916      1,057,343     3133ce1
                                  sign-off,
                                  release 1.2
+   route-k10-g_         10       sign-off,     +0.997      0.000       +0.051    0.0%     clean  39,629      1,086,615     28700a8
+                                 release 1.3
    ===================  =======  ============  ==========  ==========  ========  =======  =====  ==========  ============  ==========================
 
 .. _route-k10-a: route-k10-a.rst
@@ -56,6 +59,7 @@ cell count comes from the synthesis of the fixed RTL.
 .. _route-k10-e: route-k10-e.rst
 .. _route-k10-f: route-k10-f.rst
 .. _eco-k10-a: eco-k10-a.rst
+.. _route-k10-g: route-k10-g.rst
 .. _synth-k10: synth-k10.rst
 .. _place-k10: place-k10.rst
 .. _place-k8: place-k8.rst
