@@ -315,7 +315,8 @@ to 3,903 us. The sign-off bench check (``--only lock,design,bench -j 3``) passed
 an ``rtl_simulation_s`` figure of 44.1 s, in output folder ``build/so_bench``, and gave the same
 44.1 s for the bench of the RTL change before these cases (``build/so_bench_base``), both on a
 loaded machine. The runs miss the 40 s aim by 4 s there, and the added case costs about 1.3 s
-of the 3.3 s that the overflow run took in that check.
+of the 3.3 s that the overflow run took in that check. In the release run route-k10-g the figure
+was 39.7 s, within the aim.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -603,9 +604,11 @@ such.
    31    Thinning window, stage 9:            caught    caught    ``test=shapes``: a block beside a
          deletions of the south-east                              short stroke two pixels thick
          neighbour of an odd column masked
-   95    Graph builder: merge reserved for    survives  caught    ``test=graph``: the searched
-         two roots that touch (conductor)                         corner shapes of section 6.1
-                                                                  (``touching_at_bound`` 2 / 1)
+   95    Graph builder: merge reserved for    survives  caught    ``test=graph``: the queue corner
+         two roots that touch (conductor)                         of round 6 at 10 queue entries
+                                                                  (``touching_at_bound`` 0 / 1),
+                                                                  before that the searched corner
+                                                                  shapes of section 6.1
    98    Merge table: entry 39 target loaded  survives  caught    ``test=graph``: a spiral of the
          every cycle (space)                                      space comb on entry 39, looked up
                                                                   in the next line (``hit_39``
@@ -664,7 +667,9 @@ the conductor queue one entry short, and becomes a marker. The run then reports:
     642221.7 ns  ERROR  graph: 1 label overflow events counted
 
 The control survivor left is mutant 101, whose condition no case inside the bound reaches (section
-6.1).
+6.1). The release run route-k10-g (``make signoff`` at commit 28700a8) drew the same mutants and
+caught 25 of 30 and 19 of 20, with the five survivors above over all modules and mutant 101 in
+control logic.
 
 6.1 Cover counts and case search
 --------------------------------
