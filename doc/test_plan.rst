@@ -401,9 +401,9 @@ was 39.7 s, within the aim.
        other sizes, write 1 to clear, ``irq`` and its enables, and a clear in the cycle of a new
        event. Transfers that start in the first or second cycle after ``hresetn`` rises, after
        ``hresetn`` alone and both resets, at the minimum length and at 337 ns (see below).
-       From release 1.2 (a patch then, in the testbench from release 1.3), a held read or write from the first
-       or second cycle after an ``hresetn`` release, met by ``hresetn`` again in either of the
-       next two cycles, after the rising or at the falling edge. ``hreadyout`` stays high and
+       From release 1.2 (a patch then, part of the testbench from release 1.3), a held read
+       or write from the first or second cycle after an ``hresetn`` release, met by ``hresetn``
+       again in either of the next two cycles, after the rising or at the falling edge. ``hreadyout`` stays high and
        ``hresp`` OKAY from the assertion on at every ``hclk`` edge of that reset, and the first
        transfers after its release are served.
      - 8, 10, 12
