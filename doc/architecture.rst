@@ -372,6 +372,14 @@ below.
    3      rule evaluator, register file on both sides, memory BIST
    =====  ==========================================================================
 
+The table was rebalanced from the scan stitching of the layouts since. In release 1.3 group 0
+holds the input, the classifier, BIST with the registers at every SRAM and eight stages, groups
+1 and 2 the merge tables, label pools and update queues of one class each, one stage and one
+FIFO entry, and group 3 the rest of the graph builder, the evaluator, the register file and the
+other thirteen FIFO entries: 2,422, 2,416, 2,416 and 2,461 registers, in chains of 1,208 to
+1,231 (run route-k10-g). Two FIFO entries moved to group 3 when the deeper update queues added
+76 registers to each of groups 1 and 2.
+
 Scan flops are swapped in after the floorplan, so that placed timing includes them, and chains are
 stitched by location after global placement. No chain ends on the first stage of a synchronizer.
 
