@@ -468,7 +468,9 @@ below are open. Each is also tracked in the project's pending list where it is a
   proved equal at the ports, mutant 24 shows at ``hrdata`` only within the status age that the
   specification allows, and the others stand by reasoning. They are named in the *Aralia-SRC
   test plan*, section 6.
-- @RELEASE_ITEM@
+- The release variant of the sign-off (``--release``) ran on the build of route-k10-g in a clean
+  checkout of commit 1c2707d, which holds the record. It passed 31 checks, the record and frozen
+  checks among them, and failed on the open mutant item, which the release bars do not allow.
 - Streams inside the density bound of the specification can still fill the update queues, which
   drain one update a cycle, or the merge tables: runs of two-part pairs close together, merges in
   or before a run, runs near the line ends, strokes at a pitch of 3 pixels, and more than 64

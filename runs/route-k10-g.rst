@@ -11,7 +11,8 @@ This run is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 2
 empty build folder, at the pinned thread count of 8. It builds release 1.3 from synthesis to GDS
 on the floorplan and pins of release 1.2, runs the whole sign-off for the functional workload and
 power and IR for the shift workload, then the project's own checks, the hand-off views and the
-exit criteria. The layout took about 15 minutes and the sign-off 66. A development build of the
+exit criteria. The make took 83 minutes, of which the layout took about 15 and the sign-off of the functional
+workload 55. A development build of the
 same sources (commit 7d93ef8 of the flow changes) gave the same netlists, layout and slack.
 
 1 Changes
@@ -55,7 +56,18 @@ The sign-off's verdict lines are given below.
 
 The control draw caught 19 of 20, mutant 95 among them, which the queue corner of the ``graph``
 case catches since the queues grew (test plan, section 6). The own checks passed except
-``make check-dense-runs``, which is a listed miss (section 5). @RELEASE@
+``make check-dense-runs``, which is a listed miss (section 5). The release variant, ``signoff run signoff/aralia_src.toml --release -j 8`` on the same
+build in a clean clone of commit 1c2707d, which holds the record, gave the lines below in 58
+minutes.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF FAIL aralia_src-workload (not signed off): 31 passed; failed: mutants; not applicable:
+   rebuilt, levels
+
+The release bars allow no open item, so the open mutant check fails there.
 
 3 Worst paths
 =============
@@ -115,8 +127,8 @@ sign-off's, in ns. Hold buffers are the cells that the flow's hold repair added.
    Port register spread, capture         0.173 ns            0.273 ns
    Power, functional workload            157.2 mW            157.9 mW
    IR drop, functional workload          0.886%              0.874%
-   Power, shift workload                 24.7 mW             @SHIFTP@
-   IR drop, shift workload               0.147%              @SHIFTIR@
+   Power, shift workload                 24.7 mW             24.9 mW
+   IR drop, shift workload               0.147%              0.171%
    line_cycles                           512                 512
    Coverage, lines / branches            98.8% / 97.5%       99.1% / 98.2%
    Mutants, all / control                25 of 30 / 19 of 20 25 of 30 / 19 of 20
