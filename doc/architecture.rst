@@ -543,18 +543,18 @@ its centre and legalized with the rest of the cells.
 
 .. table:: Spare cells of one cluster
 
-   =================  =====  =============================================
-   Cell               Count  Use
-   =================  =====  =============================================
-   ``sg13g2_inv_2``   4      inversion, small repeater
-   ``sg13g2_buf_2``   4      repeater, delay for hold
-   ``sg13g2_nand2_1`` 4      two-input logic
-   ``sg13g2_nor2_1``  4      two-input logic
-   ``sg13g2_a21oi_1`` 3      AND-OR with inversion
-   ``sg13g2_o21ai_1`` 3      OR-AND with inversion
-   ``sg13g2_mux2_1``  2      select
-   ``sg13g2_tielo``   6      holds the 48 inputs low, 8 at most a cell
-   =================  =====  =============================================
+   ====================  =====  =============================================
+   Cell                  Count  Use
+   ====================  =====  =============================================
+   ``sg13g2_inv_2``      4      inversion, small repeater
+   ``sg13g2_buf_2``      4      repeater, delay for hold
+   ``sg13g2_nand2_1``    4      two-input logic
+   ``sg13g2_nor2_1``     4      two-input logic
+   ``sg13g2_a21oi_1``    3      AND-OR with inversion
+   ``sg13g2_o21ai_1``    3      OR-AND with inversion
+   ``sg13g2_mux2_1``     2      select
+   ``sg13g2_tielo``      6      holds the 48 inputs low, 8 at most a cell
+   ====================  =====  =============================================
 
 This gives 384 gates, 1% of the logic cells, and 96 tie cells, 480 cells in all. Every input
 is tied low and every output is left open, so the spares draw no switching power, and each is

@@ -3,9 +3,9 @@
    route-k10-g.rst : release 1.3, a new layout from a clean clone
    ----------------------------------------------------------------------------
 
-=======================================================
+=========================================================
 route-k10-g: release 1.3, a new layout from a clean clone
-=======================================================
+=========================================================
 
 This run is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 28700a8 with an
 empty build folder, at the pinned thread count of 8. It builds release 1.3 from synthesis to GDS
@@ -131,7 +131,8 @@ sign-off's, in ns. Hold buffers are the cells that the flow's hold repair added.
    IR drop, shift workload               0.147%              0.171%
    line_cycles                           512                 512
    Coverage, lines / branches            98.8% / 97.5%       99.1% / 98.2%
-   Mutants, all / control                25 of 30 / 19 of 20 25 of 30 / 19 of 20
+   Mutants, all / control                25 of 30 /          25 of 30 /
+                                         19 of 20            19 of 20
    rtl_simulation_s                      44.6 s              39.7 s
    ====================================  ==================  ==================
 
