@@ -66,3 +66,98 @@ LAYOUT_CMD = $(LAYOUT_EXE) -exit -no_init -threads $(TOOL_THREADS)
 EQUIV_WALL = 300
 
 EQUIV_CMD = python3 tools/equiv.py --threads $(TOOL_THREADS) --wall $(EQUIV_WALL)
+
+# ----------------------------------------------------------------------------
+# Hold triage
+# ----------------------------------------------------------------------------
+# The routed repair's view of hold at the fast corner, with both corners
+# loaded as the repair loads them, in one session for each mode and one for
+# the constraints that the repair itself read, on the routed database of
+# HOLD_TRIAGE_BUILD; then the breakdown against that build's sign-off.
+# Results go to HOLD_TRIAGE_DIR, never into the build that is read.
+HOLD_TRIAGE_BUILD   ?= build
+HOLD_TRIAGE_DIR     ?= build/hold_triage
+HOLD_TRIAGE_THREADS ?= 4
+HOLD_TRIAGE_PRICING ?= selective
+HOLD_TRIAGE_RESULTS  = $(HOLD_TRIAGE_BUILD)/flow/results/ihp-sg13g2/$(DESIGN)/base
+HOLD_TRIAGE_DB       = $(HOLD_TRIAGE_RESULTS)/5_2_route.odb
+
+HOLD_TRIAGE_ENV = PLATFORM_DIR=$(KIT_CELLS) \
+                  HOLD_TRIAGE_SLOW_LIBS="$(SLOW_LIBS)" \
+                  HOLD_TRIAGE_FAST_LIBS="$(FAST_LIBS)" \
+                  HOLD_TRIAGE_PRICING=$(HOLD_TRIAGE_PRICING) \
+                  HOLD_TRIAGE_DB=$(abspath $(HOLD_TRIAGE_DB))
+
+HOLD_TRIAGE_CMD = python3 tools/hold_triage.py \
+                  --routed-repair tools/routed_repair.tcl \
+                  --lef $(SC_LEF) $(SRAM_LEFS)
+
+# Each repair view as name=constraints
+HOLD_TRIAGE_VIEWS = $(foreach mode,$(MODES),$(mode)=$(abspath constraints/$(mode).sdc)) \
+                    flow=$(abspath $(HOLD_TRIAGE_RESULTS)/5_1_grt.sdc)
+
+.PHONY: hold-triage hold-triage-faults
+
+hold-triage:
+	@test -f $(HOLD_TRIAGE_DB) || { echo "hold-triage: no routed database $(HOLD_TRIAGE_DB)"; exit 1; }
+	mkdir -p $(HOLD_TRIAGE_DIR)
+	for view in $(HOLD_TRIAGE_VIEWS); do \
+	    name=$${view%%=*}; log=$(HOLD_TRIAGE_DIR)/repair_$${name}_fast.log; \
+	    $(HOLD_TRIAGE_ENV) HOLD_TRIAGE_SDC=$${view#*=} \
+	        HOLD_TRIAGE_OUT=$(abspath $(HOLD_TRIAGE_DIR))/repair_$${name}_fast.tsv \
+	        $(LAYOUT_EXE) -exit -no_init -threads $(HOLD_TRIAGE_THREADS) tools/hold_triage.tcl \
+	        > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	    tail -1 $$log; \
+	done
+	$(HOLD_TRIAGE_CMD) --build $(HOLD_TRIAGE_BUILD) --repair-view $(HOLD_TRIAGE_DIR) \
+	    --csv $(HOLD_TRIAGE_DIR)/hold_buffers.csv --tables $(HOLD_TRIAGE_DIR)/hold_tables.csv \
+	    --summary $(HOLD_TRIAGE_DIR)/summary.txt
+
+# Each fault case: a copy of the inputs, made of links into the build read,
+# with one input removed or cut, on which the triage must stop with its error.
+HOLD_TRIAGE_FAULTS = $(HOLD_TRIAGE_DIR)/faults
+HOLD_TRIAGE_LOGS   = flow/logs/ihp-sg13g2/$(DESIGN)/base
+HOLD_TRIAGE_INPUTS = flow/placed.def flow/4_cts.def flow/5_route.def \
+                     $(foreach log,4_1_cts 5_1_grt 5_2_route,$(HOLD_TRIAGE_LOGS)/$(log).log) \
+                     flow/results/ihp-sg13g2/$(DESIGN)/base/floorplan_areas.txt \
+                     $(foreach mode,$(MODES),$(foreach corner,fast_1p32V_m40C typ_1p20V_25C slow_1p08V_125C, \
+                         signoff/aralia_src-workload/timing/$(mode)/$(corner)/sta.tsv))
+HOLD_TRIAGE_CASES  = missing-routed-log routed-rounds-cut missing-areas \
+                     signoff-hold-cut repair-view-short
+
+hold-triage-faults:
+	@test -f $(HOLD_TRIAGE_DIR)/repair_flow_fast.tsv || { echo "hold-triage-faults: run make hold-triage first"; exit 1; }
+	rm -rf $(HOLD_TRIAGE_FAULTS)
+	@for fault in $(HOLD_TRIAGE_CASES); do \
+	    shadow=$(abspath $(HOLD_TRIAGE_FAULTS))/$$fault; \
+	    for input in $(HOLD_TRIAGE_INPUTS); do \
+	        mkdir -p $$shadow/build/$$(dirname $$input); \
+	        ln -s $(abspath $(HOLD_TRIAGE_BUILD))/$$input $$shadow/build/$$input; \
+	    done; \
+	    mkdir -p $$shadow/views; \
+	    for view in $(MODES) flow; do \
+	        ln -s $(abspath $(HOLD_TRIAGE_DIR))/repair_$${view}_fast.tsv $$shadow/views/; \
+	    done; \
+	    log=$$shadow/build/$(HOLD_TRIAGE_LOGS)/5_2_route.log; \
+	    table=$$shadow/build/signoff/aralia_src-workload/timing/capture/fast_1p32V_m40C/sta.tsv; \
+	    view=$$shadow/views/repair_shift_fast.tsv; \
+	    case $$fault in \
+	        missing-routed-log) rm $$log; expect="missing input .*5_2_route.log";; \
+	        routed-rounds-cut)  rm $$log; grep -v "RCX-0911" $(HOLD_TRIAGE_BUILD)/$(HOLD_TRIAGE_LOGS)/5_2_route.log > $$log; \
+	                            expect="routed repair has 0 kept rounds";; \
+	        missing-areas)      rm $$shadow/build/flow/results/ihp-sg13g2/$(DESIGN)/base/floorplan_areas.txt; \
+	                            expect="missing input .*floorplan_areas.txt";; \
+	        signoff-hold-cut)   rm $$table; grep -Pv '^slack\tmin' $(HOLD_TRIAGE_BUILD)/signoff/aralia_src-workload/timing/capture/fast_1p32V_m40C/sta.tsv > $$table; \
+	                            expect="has no early slack section";; \
+	        repair-view-short)  rm $$view; head -n -10 $(HOLD_TRIAGE_DIR)/repair_shift_fast.tsv > $$view; \
+	                            expect="declares [0-9]+ endpoint paths and holds";; \
+	    esac; \
+	    $(HOLD_TRIAGE_CMD) --build $$shadow/build --repair-view $$shadow/views \
+	        --csv $$shadow/hold_buffers.csv --tables $$shadow/hold_tables.csv \
+	        --summary $$shadow/summary.txt > $$shadow/run.log 2>&1; \
+	    code=$$?; \
+	    if [ $$code -eq 0 ]; then echo "hold-triage-faults: $$fault passed"; exit 1; fi; \
+	    grep -Eq "^hold_triage: .*$$expect" $$shadow/run.log \
+	        || { echo "hold-triage-faults: $$fault failed for another reason"; tail -3 $$shadow/run.log; exit 1; }; \
+	    echo "hold-triage-faults: $$fault stopped as expected: $$(tail -1 $$shadow/run.log)"; \
+	done
