@@ -99,8 +99,30 @@ The table below gives the modes that bind each buffer's endpoint at the fast cor
    Total                           6,056       1,269       297         17
    ==============================  ==========  ==========  ==========  ======
 
+The flow's stage reports time each mode apart, on the open timer with the kit's extraction
+rules. The table below gives their worst hold at the fast corner after the clock tree step, after
+routing, and the sign-off's, in ns.
+
+.. table:: Worst hold at the fast corner by stage and mode
+
+   ========  ===========================  ===========  ===========
+   Mode      After the clock tree repair  After the    Sign-off
+             (placement estimate)         routed
+                                          repair
+   ========  ===========================  ===========  ===========
+   func      -0.206 (SCD, stage 3)        +0.126       +0.132
+   shift     -0.757 (``s_axis_tdata``)    +0.083       +0.118
+   capture   -0.443 (``hresp``, output)   +0.042       +0.051
+   ========  ===========================  ===========  ===========
+
+In the stage reports all three modes still failed hold after the clock tree step, although its
+repair had closed the merged constraints to +0.100 ns by its own estimate. After routing all three
+were positive. The worst lines after the clock tree are port paths in shift and capture, which
+the merged constraints time on the functional clocks only.
+
 The scan data paths are timed in all three modes and their slack differs little between them, so
-they bind in all three. The SRAM pins are not timed in shift, where the SRAM enables are held off.
+they bind in all three. The SRAM pins are not timed in shift, where the SRAM enables are held
+off.
 The least slack of every buffered endpoint over the three modes and three corners lies at the fast
 corner, in capture for 6,172 buffers, in shift for 1,290 and in func for 177. After repair, 5,338
 of the 6,936 endpoints read between 0.20 and 0.25 ns at sign-off, and 34 read less than 0.20 ns.
@@ -177,8 +199,8 @@ against 0.97 ns), and the slower slew at its pin (0.26 against 0.17 ns) raises t
 from 0.42 to 0.49 ns. The launching register's clock arrives 0.07 ns later too, and its data 0.04
 ns sooner after it, so the arrival moves by only 0.03 ns. On the last net of that branch, from
 ``clkbuf_leaf_8_ram_clk_tree`` in the column foot to the B port clocks of stage 7's SRAM, the
-router's extraction gives the same capacitance as sign-off's (0.178 pF) but 725 ohm of resistance
-against 1,306 ohm. Without stage 7's SRAM, the largest difference is +0.083 ns (a register D pin),
+router's extraction gives 725 ohm of resistance against sign-off's 1,306 ohm, with the same
+nominal capacitance (0.178 pF, which sign-off scales to 0.157 pF at the fast corner). Without stage 7's SRAM, the largest difference is +0.083 ns (a register D pin),
 and no other SRAM exceeds +0.072 ns.
 
 Port paths do not correlate in this way. Their budgets count from a reference clock pin that each
