@@ -1010,7 +1010,7 @@ module aralia_src_tb;
     wait_commit_done("commit");
   endtask
 
-  // A status snapshot is at most 32 pixel and 4 fabric cycles old
+  // Well beyond the oldest status read
   task automatic wait_snapshot();
     #(34.0 * pix_period + 6.0 * HCLK_PERIOD);
   endtask
@@ -1992,6 +1992,134 @@ module aralia_src_tb;
   endtask
 
   // ==========================================================================
+  // Status age case
+  // ==========================================================================
+  // STATUS is read in every hclk cycle. Each round resets the pixel domain
+  // alone and sends one beat outside any swath after a varied wait. The
+  // reset start steps through the hclk phase, so the rounds meet the status
+  // handshake at many phases of the two clocks.
+  localparam int STATUS_FRAME_ERROR = 3;
+  localparam int AGE_ROUNDS         = 128;
+
+  bit  age_reading      = 1'b0;
+  bit  age_reader_done  = 1'b0;
+  bit  age_seen         = 1'b0;
+  real age_release_ns   = 0.0;
+  real age_set_ns       = -1.0;
+  real age_bound_ns     = 0.0;
+  real age_oldest_ns    = 0.0;
+  int  age_judged_reads = 0;
+
+  // 8 hclk cycles, and twice the whole hclk cycles next above 3 pix_clk cycles
+  function automatic real status_age_bound();
+    int leg_cycles;
+    leg_cycles = int'($floor(3.0 * pix_period / HCLK_PERIOD)) + 1;
+    return real'(8 + 2 * leg_cycles) * HCLK_PERIOD;
+  endfunction
+
+  // A read sampled at sample_ns. Until the frame error shows, its age is
+  // counted from the pix_clk edge that set the bit, because the snapshot
+  // it returns was taken at that edge or before.
+  function automatic void age_judge(input real sample_ns, input logic [31:0] data);
+    real age;
+
+    if ($isunknown(data[STATUS_FRAME_ERROR])) begin
+      fail("status age: STATUS.frame error unknown");
+      return;
+    end
+    if (sample_ns <= age_release_ns) return;
+    if (age_set_ns < 0.0 || sample_ns <= age_set_ns) begin
+      if (data[STATUS_FRAME_ERROR]) fail("status age: STATUS.frame error set before the beat that sets it");
+      return;
+    end
+    if (age_seen) return;
+    if (data[STATUS_FRAME_ERROR]) begin
+      age_seen = 1'b1;
+      return;
+    end
+
+    age = sample_ns - age_set_ns;
+    age_judged_reads++;
+    if (age > age_oldest_ns) age_oldest_ns = age;
+    if (age > age_bound_ns) fail($sformatf("status age: read of STATUS %0.3f ns after the frame error was set still returns the snapshot before, bound %0.3f ns",
+                                           age, age_bound_ns));
+  endfunction
+
+  // Reads of STATUS back to back. At a falling edge of hclk the read
+  // addressed one cycle earlier is in its data phase, and the master samples
+  // hrdata at the coming rising edge.
+  task automatic age_reads();
+    @(negedge hclk);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = REG_STATUS;
+    hwrite = 1'b0;
+    hsize  = 3'd2;
+    hwdata = 32'hDEAD_BEEF;
+    @(negedge hclk);
+    while (age_reading) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("status age: wait state or ERROR on a STATUS read");
+      age_judge($realtime + HCLK_PERIOD / 2.0, hrdata);
+      @(negedge hclk);
+    end
+
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    haddr  = 12'hFFC;
+    @(negedge hclk);
+    age_reader_done = 1'b1;
+  endtask
+
+  task automatic run_status_age();
+    int seen_rounds;
+
+    power_on();
+    age_bound_ns  = status_age_bound();
+    age_oldest_ns = 0.0;
+    seen_rounds   = 0;
+    age_reading   = 1'b1;
+    fork
+      age_reads();
+    join_none
+
+    for (int round = 0; round < AGE_ROUNDS; round++) begin
+      // Pixel reset, started at a stepped hclk phase
+      @(negedge hclk);
+      #(real'((round * 37) % 100) / 10.0);
+      reset_assert(1'b1, 1'b0);
+      reset_release();
+      age_release_ns = $realtime;
+      age_set_ns     = -1.0;
+      age_seen       = 1'b0;
+      wait_ready_after_reset();
+      wait_pix((round * 5) % 13);
+
+      // Beat outside any swath: taken at the coming rising edge, frame error
+      // set at the one after
+      s_axis_tdata  = 8'h00;
+      s_axis_tlast  = 1'b0;
+      s_axis_tuser  = 2'b00;
+      s_axis_tvalid = 1'b1;
+      while (s_axis_tready !== 1'b1) @(negedge pix_clk);
+      age_set_ns = $realtime + 1.5 * pix_period;
+      @(negedge pix_clk);
+      s_axis_tvalid = 1'b0;
+
+      // A window of fixed length, so that every design under test meets the
+      // same phases in every round
+      while ($realtime < age_set_ns + age_bound_ns + 4.0 * HCLK_PERIOD) @(negedge hclk);
+      if (age_seen) seen_rounds++;
+      else fail($sformatf("status age: round %0d, STATUS.frame error not read within %0.3f ns", round, age_bound_ns + 4.0 * HCLK_PERIOD));
+    end
+
+    age_reading = 1'b0;
+    wait (age_reader_done);
+    $display("status age: %0d of %0d rounds read back, %0d reads judged, oldest %0.3f ns, bound %0.3f ns",
+             seen_rounds, AGE_ROUNDS, age_judged_reads, age_oldest_ns, age_bound_ns);
+    $display("FIGURE status_age_ps %0d", longint'(age_oldest_ns * 1000.0));
+  endtask
+
+  // ==========================================================================
   // Memory BIST run
   // ==========================================================================
   task automatic bist_start();
@@ -2643,7 +2771,11 @@ module aralia_src_tb;
       "backpressure": run_backpressure();
       "overflow":     run_overflow();
       "resets":       run_resets();
-      "ahb":          run_ahb();
+      "ahb":          begin
+                        run_ahb();
+                        run_status_age();
+                      end
+      "status":       run_status_age();
       "bist":         run_bist();
       "shift":        run_shift();
       "swaths":       run_swaths();
