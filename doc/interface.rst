@@ -409,7 +409,25 @@ values.
 The pixel side sends a snapshot of its counters and status bits by the same kind of handshake, again
 as soon as the previous one is acknowledged, whether the pipeline is busy or idle. All fields of one
 snapshot are taken in the same cycle, so the status registers read together are consistent. A read
-returns the last snapshot, which is at most 32 pixel clock cycles plus 4 fabric clock cycles old.
+returns the last snapshot to arrive. Its age runs from the ``pix_clk`` edge at which the snapshot
+is taken, which holds the fields as they stood before that edge, to the ``hclk`` edge at which the
+master samples ``hrdata``. The age is at most 8 ``hclk`` cycles plus twice n ``hclk`` cycles, where
+n is the smallest whole number of ``hclk`` cycles longer than 3 ``pix_clk`` cycles. At the nominal
+clocks n is 3, so a read is at most 14 ``hclk`` cycles (140 ns) old. For any ratio of the clocks
+the age is at most 6 ``pix_clk`` cycles plus 10 ``hclk`` cycles.
+
+The bound covers one transfer and the start of the next. The request reaches the fabric side's
+synchronizer within one ``hclk`` cycle, passes its two stages, and the copy is loaded at the third
+``hclk`` edge, where the acknowledge rises. The pixel side lowers the request at the third
+``pix_clk`` edge after that, and the fabric side sees the fall within n cycles of the acknowledge's
+rise and lowers the acknowledge two cycles later. The pixel side takes the next snapshot at the
+third ``pix_clk`` edge after the fall, which the fabric side sees within n cycles of the
+acknowledge's fall and loads two cycles later. The last read of the old copy is sampled one cycle after that load, because
+``hrdata`` is registered at the end of the address phase. This gives 3 + (n + 2) + (n + 2) + 1
+cycles. At the nominal clocks a snapshot is taken every 10 to 12 ``pix_clk`` cycles.
+``FRAME_ERROR`` and the line count of ``SWATH`` change at the ``pix_clk`` edge after the one that
+accepts the beat that sets them.
+
 After ``hresetn`` the pixel-domain registers read their reset values until the first snapshot
 arrives, within 16 fabric clock cycles. While the pixel domain is in reset, ``STATUS`` bit 1 is
 high, bits 2 and 3 read 0, and ``RECORDS``, ``BRANCHES`` and
