@@ -297,6 +297,53 @@ is complete. The pixel side ignores requests until ``hresetn`` has been released
 returns by the same kind of handshake and is sent again as soon as the last copy is acknowledged,
 whether the pipeline is busy or idle.
 
+The age of a status read follows from the steps of one status transfer and the start of the
+next, listed below for a snapshot taken at ``pix_clk`` edge P. Each synchronizer has two stages,
+a signal launched at an edge of one clock is first taken at the next edge of the other, and n is
+the smallest whole number of ``hclk`` cycles longer than three ``pix_clk`` cycles.
+
+.. table:: Status transfer steps
+
+   ====  ===============================================================  =====================
+   Step  Event                                                            Latest
+   ====  ===============================================================  =====================
+   1     Snapshot registers load and the request rises (edge P)           P
+   2     Request through the fabric side's two stages; copy loaded and    3 ``hclk`` cycles
+         acknowledge raised at the next edge (edge C)                     after P
+   3     Acknowledge through the pixel side's two stages; request         3 ``pix_clk`` cycles
+         lowered at the next edge                                         after C
+   4     Fall of the request taken by the fabric side's first stage       n ``hclk`` cycles
+                                                                          after C
+   5     Second stage, then the acknowledge lowered (edge A)              2 ``hclk`` cycles
+                                                                          later
+   6     Acknowledge's fall through the pixel side's stages; next         3 ``pix_clk`` cycles
+         snapshot and request at the next edge (edge P')                  after A
+   7     Request taken by the fabric side's first stage                   n ``hclk`` cycles
+                                                                          after A
+   8     Second stage, then the next copy loaded (edge C')                2 ``hclk`` cycles
+                                                                          later
+   9     Last read of the old copy: ``hrdata`` registered at C' from      1 ``hclk`` cycle
+         the old copy, sampled by the master at the next edge             after C'
+   ====  ===============================================================  =====================
+
+The steps add up to 3 + (n + 2) + (n + 2) + 1 = 8 + 2n ``hclk`` cycles. Steps 3 and 4 begin on
+an ``hclk`` edge, take at most 3 ``pix_clk`` cycles (25.53 ns) on the pixel side and end on the
+next ``hclk`` edge, so at the nominal clocks they end within 30 ns and n is 3. A status read is
+therefore at most 14 ``hclk`` cycles (140 ns) old. Since n ``hclk`` cycles are at most 3
+``pix_clk`` cycles plus one ``hclk`` cycle, the bound for any ratio of the clocks is 6 ``pix_clk``
+cycles plus 10 ``hclk`` cycles (151.06 ns at the nominal clocks), which is reached only when every
+crossing just misses an edge. The ratio of 117.5 MHz to 100 MHz does not allow that. The snapshot
+interval, steps 2 to 6, is more than 77.02 ns and at most 105.53 ns, so a snapshot is taken every
+10 to 12 ``pix_clk`` cycles. A receiver that loads the copy one cycle after the acknowledge rises
+(mutant 24 of the test plan) makes step 9 one cycle later, 15 cycles in all.
+
+These figures hold at zero delay between the domains, as in simulation. In the layout the delay of
+the request into the fabric side's first stage adds once to the age, and the delays of the
+acknowledge and the request add to the 25.53 ns of steps 3 and 4 and of steps 6 and 7. The bound
+of 14 cycles plus the request delay therefore holds while those two delays together stay below
+4.47 ns. The crossing constraint of section 6 allows up to 8.51 ns each, and the routed delays of
+these paths have not been checked against the 4.47 ns.
+
 3.3 Test modes
 --------------
 
