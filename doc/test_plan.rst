@@ -318,6 +318,14 @@ loaded machine. The runs miss the 40 s aim by 4 s there, and the added case cost
 of the 3.3 s that the overflow run took in that check. In the release run route-k10-g the figure
 was 39.7 s, within the aim.
 
+The ``test=ahb`` run ends with the status age case of section 8.4 of the specification, because
+the sign-off command takes at most twelve runs, and ``+test=status`` runs the case alone. The case
+adds 53.6 us of simulated time to the ahb run (12.8 us to 66.4 us, from the ``$finish`` lines of
+the Verilator build at commits 1916749 and 1940384), which takes the twelve runs from 3,903 us to
+3,957 us. Run alone on a machine at a load average of 11, it took 0.8 to 1.1 s, so the twelve runs
+can exceed the 40 s aim by up to 1 s where they stood at 39.7 s. No sign-off bench check has been
+run since it was added.
+
 .. list-table:: Testbench runs
    :header-rows: 1
    :widths: 14 10 56 20
@@ -407,6 +415,15 @@ was 39.7 s, within the aim.
        ``hresp`` OKAY from the assertion on at every ``hclk`` edge of that reset, and the first
        transfers after its release are served.
      - 8, 10, 12
+   * - ``test=ahb``, status age case (``+test=status`` alone)
+     - none
+     - ``STATUS`` read in every ``hclk`` cycle through 128 rounds. Each round is a pixel reset
+       alone at the minimum length, started at a phase stepped by 3.7 ns through the ``hclk``
+       period, then one beat outside any swath after 0 to 12 cycles, which sets ``FRAME_ERROR``
+       at a known ``pix_clk`` edge. A read that still returns the bit clear after that edge
+       must be at most 14 ``hclk`` cycles (140 ns) after it, and the bit must show within
+       180 ns (see below).
+     - 3.1, 8.4
    * - ``test=bist``
      - ``smoke``
      - BIST on every SRAM ends with ``done``, ``pass`` and an empty failing map. After each BIST
@@ -433,6 +450,18 @@ was 39.7 s, within the aim.
 The ``scan_out`` ports are tied low in the RTL until the flow inserts scan, so the
 ``test=shift`` run checks no chain content. Chains are checked on the netlist by the shift
 simulation of section 5.
+
+The status age case measures each read against the ``pix_clk`` edge at which the frame error is
+set. The snapshot that a read returns was taken at that edge or before it, so the measured age is
+never more than the true one, and equals it when the edge is also a snapshot edge. The bound is
+14 ``hclk`` cycles, the specification's for the bench's periods of 8.51 ns and 10 ns. The oldest
+read on the RTL is 139.795 ns, 0.205 ns inside the bound, among 1,206 judged reads, and in 10 of
+the 128 rounds a read is older than 130 ns (``+test=status`` at commit 1940384, alike in Verilator
+and the four-state simulator). Inside the ``test=ahb`` run, which starts the case at another
+phase, the oldest read is 139.505 ns. Every round takes a fixed time, so a
+design under test that answers later still meets the same phases. With the bound set one ``hclk``
+cycle lower, 130 ns, the case fails on the RTL with 10 reads between 130.415 ns and 139.795 ns,
+which are the reads that make mutant 24 fail (section 6.2).
 
 The second swath of the ``rules`` case holds a conductor stroke and a space gap of K pixels
 and of K+1 pixels, between regions too wide to reduce, with a minimum width of K+1 for both
@@ -591,10 +620,11 @@ such.
                                                                   (``insert_58_used`` 5 / 1)
    14    Classifier: output register bit not  survives  survives  No port shows it by reasoning,
          reset                                                    not proved (section 6.2)
-   24    Status receiver: capture on the      survives  survives  Found different at ``hrdata``
-         acknowledge instead of before it                         (section 6.2), within the
-                                                                  latencies that the
-                                                                  specification allows
+   24    Status receiver: capture on the      survives  survives  ``test=ahb``, status age case: a
+         acknowledge instead of before it                         read of an old copy 149.795 ns
+                                                                  after the change, bound 140 ns
+                                                                  (section 6.2), on a patched
+                                                                  copy, not in a sign-off round
    26    Merge table: entry 45 made at the    survives  caught    ``test=graph``: the space comb's
          line end never ages (space)                              merge in the last pair takes
                                                                   entry 45, and its label, never
@@ -960,11 +990,15 @@ run is kept in ``build/mutants/NUMBER``.
        snapshot is taken one ``hclk`` later, and again while the request stays high. In the trace,
        a read of ``BIST_STATUS`` in the cycle after a snapshot arrives returns 0x08 (refused)
        from the RTL and 0x10 (not run), the snapshot before, from the mutant. The trace uses
-       resets of one cycle, but the one-cycle delay does not rest on them. The delay stays inside
-       the snapshot age and the first snapshot time that the specification allows
-       (*Aralia-SRC skeleton rule checker interface*, section 8.4), so a test of the
-       specification cannot catch it. A test needs
-       the exact status latency of the RTL, which the specification does not give.
+       resets of one cycle, but the one-cycle delay does not rest on them. The specification
+       (*Aralia-SRC skeleton rule checker interface*, section 8.4) now gives the exact status
+       age, at most 14 ``hclk`` cycles (140 ns) at the nominal clocks, and the mutant's last
+       read of an old copy comes one cycle later, at up to 15 cycles. The status age case of
+       the ``test=ahb`` run catches it on a copy of the RTL with the patch, applied as for the
+       port comparison: ``+test=status`` fails with 10 reads older than 140 ns, the oldest
+       149.795 ns, and ``test=ahb`` with 11, the oldest 149.505 ns (commit 1940384, Verilator;
+       the four-state simulator gives the same 10 for ``+test=status``). Both pass on the
+       unchanged RTL. No sign-off mutant round has run since the case was added.
      - ``build/mutants/24``
    * - 101
      - Release load no longer enables ``release_valid`` of the conductor merge table
