@@ -323,8 +323,10 @@ the sign-off command takes at most twelve runs, and ``+test=status`` runs the ca
 adds 53.6 us of simulated time to the ahb run (12.8 us to 66.4 us, from the ``$finish`` lines of
 the Verilator build at commits 1916749 and 1940384), which takes the twelve runs from 3,903 us to
 3,957 us. Run alone on a machine at a load average of 11, it took 0.8 to 1.1 s, so the twelve runs
-can exceed the 40 s aim by up to 1 s where they stood at 39.7 s. No sign-off bench check has been
-run since it was added.
+can exceed the 40 s aim by up to 1 s where they stood at 39.7 s. The sign-off bench check
+(``--only lock,design,bench -j 4``) then passed every run with an ``rtl_simulation_s`` figure of
+46.1 s, in output folder ``build/so_bench_status`` at commit 745e149 and a load average of 8 to 11,
+against the 44.1 s of ``build/so_bench`` on a loaded machine.
 
 .. list-table:: Testbench runs
    :header-rows: 1
