@@ -152,3 +152,8 @@ extra_rules = false
 [[fault]]
 patch = "tests/faults/no_reset_gate.patch"
 fails = "bench:run/test=ahb"
+
+# A status copy one hclk later must fail the ahb run's status age case.
+[[fault]]
+patch = "tests/faults/status_copy_late.patch"
+fails = "bench:run/test=ahb"
