@@ -308,3 +308,23 @@ DENSE_RUN_CASES = $(sort $(wildcard tests/cases/dense_runs_*))
 check-dense-runs:
 	test -n "$(DENSE_RUN_CASES)" || { echo "dense_runs: FAIL, no case found"; exit 1; }
 	$(call pair_run_check,$(DENSE_RUN_DIR),$(DENSE_RUN_CASES))
+
+# ----------------------------------------------------------------------------
+# Density bound
+# ----------------------------------------------------------------------------
+# The bound checker must find every case below inside the bound of the
+# interface specification (section 7.1), and must find dense_runs_1, whose
+# runs of two-part pairs fill the update queues, beyond it.
+BOUND_DIR         = build/density_bound
+BOUND_FAULT_CASE  = tests/cases/dense_runs_1
+BOUND_CASES       = $(sort $(wildcard tests/cases/pair_run_* tests/cases/dense_runs_*_at)) \
+                    tests/cases/smoke tests/cases/swaths tests/cases/workload tests/cases/fifo \
+                    tests/cases/rules tests/cases/graph tests/cases/bound
+
+check-bound:
+	python3 model/density_bound.py $(BOUND_CASES)
+
+check-bound-faults:
+	mkdir -p $(BOUND_DIR)
+	! python3 model/density_bound.py $(BOUND_FAULT_CASE) > $(BOUND_DIR)/faults.log 2>&1
+	grep "^dense_runs_1 beyond work margin -" $(BOUND_DIR)/faults.log

@@ -1,0 +1,335 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# density_bound.py : checks streams against the density bound
+# ----------------------------------------------------------------------------
+
+import argparse
+import json
+import pathlib
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import aralia_model as model  # noqa: E402
+from check_cases import CaseError, read_words  # noqa: E402
+
+# ----------------------------------------------------------------------------
+# Constants
+# ----------------------------------------------------------------------------
+
+LABELS        = model.LABELS
+TABLE_ENTRIES = model.TABLE_ENTRIES
+QUEUE_DEPTH   = model.QUEUE_DEPTH
+PAIRS         = model.PAIRS
+CLASSES       = (model.SPACE, model.CONDUCTOR)
+TERMS         = ("parts", "work", "merges")
+
+# ----------------------------------------------------------------------------
+# Record work of a stream
+# ----------------------------------------------------------------------------
+
+
+@dataclass
+class Work:
+    """Per-cycle label stage events of swaths streamed back to back, one pair
+    a cycle with no idle cycles, each array indexed [cycle, class]."""
+    group:     np.ndarray
+    needed:    np.ndarray
+    open_row:  np.ndarray
+    entries:   np.ndarray
+    folds:     np.ndarray
+    starts:    list
+    events:    list = field(default_factory=list)
+
+    @property
+    def cycles(self):
+        return self.group.shape[0]
+
+    def operations(self):
+        return self.entries + self.folds
+
+
+def stream_work(swaths, stages):
+    groups, needed, extends, folds, events, starts = [], [], [], [], [], []
+    start = 0
+    for swath in swaths:
+        cls = swath.conductor.astype(np.int8)
+        alive, layer = model.thin(cls, stages)
+        labelled = model.classify(cls, alive, layer, stages, swath.mask).labelled
+        found = model.pair_events(labelled, cls)
+        events.append(found)
+        starts.append(start)
+        start += swath.lines
+        groups.append(found.group.reshape(-1, 2))
+        extends.append(found.extend.reshape(-1, 2))
+        folds.append((found.group & found.merge).reshape(-1, 2))
+        needed.append(((found.group & ~found.extend).astype(np.int64) + found.reserve).reshape(-1, 2))
+    group = np.concatenate(groups) if groups else np.zeros((0, 2), dtype=bool)
+    extend = np.concatenate(extends) if extends else np.zeros((0, 2), dtype=bool)
+    fold = np.concatenate(folds).astype(np.int64) if folds else np.zeros((0, 2), dtype=np.int64)
+
+    # A row is open from its group to the first cycle that does not extend it,
+    # in which its entry is pushed; lines and swaths follow back to back
+    open_row = np.zeros_like(group)
+    open_row[1:] = group[:-1]
+    row_end = open_row & ~(group & extend)
+    entries = row_end.astype(np.int64) + fold
+    return Work(group=group, needed=np.concatenate(needed) if needed else np.zeros((0, 2), dtype=np.int64),
+                open_row=open_row, entries=entries, folds=fold, starts=starts, events=events)
+
+# ----------------------------------------------------------------------------
+# Queue bound
+# ----------------------------------------------------------------------------
+
+
+@dataclass
+class QueueBound:
+    """Backlog in record operations at the start of each cycle, before its
+    issue slot, and the bound on each class's queue entries."""
+    backlog: np.ndarray
+    entries: np.ndarray
+
+
+def queue_bound(work):
+    """Bound each class's entries from the pushes alone.
+
+    The issue slot serves one operation a cycle while any is queued, so the
+    backlog W is exact. For class c at cycle t take tau, the last cycle of the
+    busy period in which the issue slot chose the other class d, or found c
+    empty. If c was empty, its entries at t are its pushes since tau, less
+    one a cycle served, plus the fold halves among them. If d was the fuller
+    queue, d keeps all but one of its entries while c is served, so
+    2 E_c <= W + 1 - [c is conductor] + the entries of c less those of d
+    pushed since tau, less the cycles served, plus the folds of c in the busy
+    period. A fold of d chosen at tau holds c off for one more cycle. Tau is
+    unknown, so both forms are taken at their largest over the busy period.
+    """
+    cycles = work.cycles
+    operations = work.operations()
+    balance = work.entries - work.entries[:, ::-1]
+    total = operations.sum(axis=1)
+    backlog = np.zeros(cycles + 1, dtype=np.int64)
+    bound = np.zeros((cycles + 1, 2), dtype=np.int64)
+
+    # Largest pushes less cycles over windows from tau to t - 1 in the busy period
+    lowest = -(1 << 40)
+    own_window = [lowest, lowest]
+    balance_window = [lowest, lowest]
+    folds_seen = [0, 0]
+    for t in range(1, cycles + 1):
+        backlog[t] = max(backlog[t - 1] - 1, 0) + total[t - 1]
+        continuing = backlog[t - 1] > 0
+        own_older = [lowest, lowest]
+        balance_older = [lowest, lowest]
+        folds_before = [0, 0]
+        for c in CLASSES:
+            own_step = int(operations[t - 1, c])
+            balance_step = int(balance[t - 1, c])
+            if continuing:
+                own_older[c] = own_window[c] + own_step - 1
+                balance_older[c] = balance_window[c] + balance_step - 1
+                folds_before[c] = folds_seen[c]
+            own_window[c] = max(own_step, own_older[c])
+            balance_window[c] = max(balance_step, balance_older[c])
+            folds_seen[c] = folds_before[c] + int(work.folds[t - 1, c])
+        if backlog[t] == 0:
+            continue
+
+        for c in CLASSES:
+            later = 1 if folds_before[1 - c] else 0
+            own_best = max(int(operations[t - 1, c]), own_older[c] + later)
+            balance_best = max(int(balance[t - 1, c]), balance_older[c] + later)
+            empty_case = own_best - int(work.folds[t - 1, c])
+            fuller_case = (int(backlog[t]) + 1 - c + balance_best + folds_before[c]) // 2
+            bound[t, c] = min(int(backlog[t]), max(empty_case, fuller_case, 0))
+    return QueueBound(backlog=backlog, entries=bound)
+
+
+def simulate_queues(work):
+    """Entries of each queue at the start of each cycle, simulated as the
+    label stage serves them, with the depth unlimited. For the cross-check."""
+    cycles = work.cycles
+    entries = np.zeros((cycles + 1, 2), dtype=np.int64)
+    queues = ([], [])
+    fold_pending = False
+    fold_class = 0
+    for t in range(cycles):
+        pop = -1
+        if fold_pending:
+            pop = fold_class
+            fold_pending = False
+        elif queues[0] or queues[1]:
+            serve = 1 if queues[1] and (not queues[0] or len(queues[1]) >= len(queues[0])) else 0
+            if queues[serve][0]:
+                fold_pending = True
+                fold_class = serve
+            else:
+                pop = serve
+        for c in CLASSES:
+            if pop == c:
+                queues[c].pop(0)
+            rows = int(work.entries[t, c] - work.folds[t, c])
+            queues[c].extend([False] * rows + [True] * int(work.folds[t, c]))
+            entries[t + 1, c] = len(queues[c])
+    return entries
+
+# ----------------------------------------------------------------------------
+# Terms of the bound
+# ----------------------------------------------------------------------------
+
+
+@dataclass
+class BoundResult:
+    inside:  bool
+    terms:   dict
+    worst:   dict
+    binding: str
+    work:    Work = None
+    queue:   QueueBound = None
+
+
+def _place(work, line, pair, cls):
+    """(swath, line, pair, class) of a global line; the lines after a swath's
+    last are the next swath's first, or flush lines after the last swath."""
+    starts = work.starts
+    swath = max(0, int(np.searchsorted(starts, line, side="right")) - 1)
+    return (swath, int(line - starts[swath]) if starts else int(line), int(pair), int(cls))
+
+
+def _first_pair(work, events, line, cls):
+    """First pair of a global line flagged in one event array, or 0."""
+    place = _place(work, line, 0, cls)
+    swath, local = place[0], place[1]
+    if swath < len(work.events):
+        flags = getattr(work.events[swath], events)
+        if local < flags.shape[0]:
+            found = np.flatnonzero(flags[local, :, cls])
+            if found.size:
+                return int(found[0] if events == "new" else found[-1])
+    return 0
+
+
+def parts_term(work, used):
+    """Labels in use at each line where a part starts: its open parts, and
+    the labels being freed in it, one more while any is."""
+    margin, worst = LABELS, None
+    for cls in CLASSES:
+        need = np.where(used.takes[:, cls] > 0, used.label_need[:, cls], 0)
+        if not need.size:
+            continue
+        line = int(np.argmax(need))
+        if worst is None or LABELS - int(need[line]) < margin:
+            margin = min(margin, LABELS - int(need[line]))
+            worst = _place(work, line, _first_pair(work, "new", line, cls), cls)
+    return margin, worst
+
+
+def work_term(work, queue, used):
+    """Room left in the update queue of each group, with the entries bounded
+    from the record work, and issue slots left for the closes of each line."""
+    if not work.cycles:
+        return QUEUE_DEPTH, None
+    use = queue.entries[:-1] + work.open_row + work.needed
+    room = np.where(work.group, QUEUE_DEPTH - use, QUEUE_DEPTH)
+    cycle, cls = np.unravel_index(int(np.argmin(room)), room.shape)
+    margin = int(room[cycle, cls])
+    worst = _place(work, cycle // PAIRS, cycle % PAIRS, cls)
+
+    # Closed records are read in the cycles that the queues leave empty
+    lines = work.cycles // PAIRS
+    idle = np.full(used.closed.shape[0], PAIRS, dtype=np.int64)
+    idle[:lines] = (queue.backlog[:-1] == 0).reshape(lines, PAIRS).sum(axis=1)
+    spare = idle - used.closed.sum(axis=1)
+    line = int(np.argmin(spare))
+    if spare[line] < 0 and spare[line] < margin:
+        margin = int(spare[line])
+        worst = _place(work, line, 0, model.CONDUCTOR)
+    return margin, worst
+
+
+def merges_term(work, used):
+    """Merge-table entries held at once: a line's merges and those of the
+    two lines before it, which expire at the end of the next line and are
+    released in the line after."""
+    margin, worst = TABLE_ENTRIES, None
+    for cls in CLASSES:
+        need = used.table_need[:, cls]
+        if not need.size:
+            continue
+        line = int(np.argmax(need))
+        if TABLE_ENTRIES - int(need[line]) < margin or worst is None:
+            margin = min(margin, TABLE_ENTRIES - int(need[line]))
+            worst = _place(work, line, _first_pair(work, "merge", line, cls), cls)
+    return margin, worst
+
+
+def check_bound(swaths, stages):
+    """Evaluate the three terms of the density bound on swaths streamed back
+    to back. A stream is inside when every margin is 0 or more."""
+    work = stream_work(swaths, stages)
+    queue = queue_bound(work)
+    used = model.resources(swaths, stages)
+    found = {
+        "parts":  parts_term(work, used),
+        "work":   work_term(work, queue, used),
+        "merges": merges_term(work, used),
+    }
+    terms = {name: int(found[name][0]) for name in TERMS}
+    worst = {name: found[name][1] for name in TERMS}
+    binding = min(TERMS, key=lambda name: terms[name])
+    return BoundResult(inside=all(value >= 0 for value in terms.values()), terms=terms, worst=worst,
+                       binding=binding, work=work, queue=queue)
+
+# ----------------------------------------------------------------------------
+# Case folders
+# ----------------------------------------------------------------------------
+
+
+def read_case(folder):
+    """Swaths and K of a case folder."""
+    folder = pathlib.Path(folder)
+    meta = read_words(folder / "meta.hex")
+    lines = read_words(folder / "lines.hex")
+    beats = read_words(folder / "beats.hex")
+    if len(meta) != 16 or meta[1] != len(lines):
+        raise CaseError(f"meta.hex of {folder.name} does not match lines.hex")
+    images = model.decode_beats(beats, lines)
+    return [model.Swath(conductor, mask) for conductor, mask in images], meta[0]
+
+
+def describe(name, result):
+    where = "  ".join(f"{term} {result.terms[term]} at {result.worst[term]}" for term in TERMS)
+    state = "inside" if result.inside else "beyond"
+    return f"{name} {state} {result.binding} margin {result.terms[result.binding]} ({where})"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check case streams against the density bound.")
+    parser.add_argument("cases", nargs="+", type=pathlib.Path, help="case folders")
+    parser.add_argument("--json", action="store_true", help="print one JSON object a case")
+    args = parser.parse_args()
+
+    status = 0
+    for folder in args.cases:
+        try:
+            swaths, stages = read_case(folder)
+            result = check_bound(swaths, stages)
+        except (CaseError, ValueError, OSError) as error:
+            print(f"{folder.name} error {error}")
+            status = 1
+            continue
+        if args.json:
+            print(json.dumps({"case": folder.name, "inside": result.inside, "binding": result.binding,
+                              "terms": result.terms, "worst": result.worst}))
+        else:
+            print(describe(folder.name, result))
+        if not result.inside:
+            status = 1
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
