@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import bisect
 import json
 import pathlib
 import sys
@@ -93,19 +94,39 @@ class QueueBound:
     entries: np.ndarray
 
 
+def fifo_entries(weights, operations):
+    """Most entries that `operations` queued operations can be, given the
+    cumulative weights of a class's entries in push order: a queue holds its
+    latest entries, a fold weighs two and its head may be half served."""
+    if operations < 0:
+        return 0
+    pushed = len(weights) - 1
+    first = bisect.bisect_left(weights, weights[-1] - operations - 1)
+    count = pushed - first
+    if count and weights[-1] - weights[first] - (weights[first + 1] - weights[first] == 2) > operations:
+        count -= 1
+    return count
+
+
 def queue_bound(work):
     """Bound each class's entries from the pushes alone.
 
     The issue slot serves one operation a cycle while any is queued, so the
     backlog W is exact. For class c at cycle t take tau, the last cycle of the
     busy period in which the issue slot chose the other class d, or found c
-    empty. If c was empty, its entries at t are its pushes since tau, less
-    one a cycle served, plus the fold halves among them. If d was the fuller
-    queue, d keeps all but one of its entries while c is served, so
-    2 E_c <= W + 1 - [c is conductor] + the entries of c less those of d
-    pushed since tau, less the cycles served, plus the folds of c in the busy
-    period. A fold of d chosen at tau holds c off for one more cycle. Tau is
-    unknown, so both forms are taken at their largest over the busy period.
+    empty; a fold of d chosen at tau holds c off for one more cycle. Since
+    tau is unknown, each form below is taken at its largest over the busy
+    period.
+
+    If c was empty at tau, its queued operations are its own pushed since
+    tau less one a cycle served, and its queue holds its latest entries.
+
+    If d was the fuller queue at tau with E_c(tau) = e, d keeps all but one
+    of its entries while c is served, so W >= E_c + e + [c is space] - 1 +
+    entries of d pushed since tau, and E_c <= e + entries of c pushed since
+    tau - cycles served + fold halves, at most the folds of c in the busy
+    period. Adding the two removes e. Taking e no larger than the entries d
+    pushed before tau gives the second limit.
     """
     cycles = work.cycles
     operations = work.operations()
@@ -114,37 +135,61 @@ def queue_bound(work):
     backlog = np.zeros(cycles + 1, dtype=np.int64)
     bound = np.zeros((cycles + 1, 2), dtype=np.int64)
 
-    # Largest pushes less cycles over windows from tau to t - 1 in the busy period
+    # Largest sums over windows from tau to t - 1 of the busy period, less
+    # the cycles after tau; the older windows end before t - 1
     lowest = -(1 << 40)
     own_window = [lowest, lowest]
     balance_window = [lowest, lowest]
+    held_window = [lowest, lowest]
     folds_seen = [0, 0]
+    entries_seen = [0, 0]
+    weights = ([0], [0])
+    pushes = total.tolist()
     for t in range(1, cycles + 1):
-        backlog[t] = max(backlog[t - 1] - 1, 0) + total[t - 1]
+        if not pushes[t - 1] and not backlog[t - 1]:
+            continue
+        backlog[t] = max(backlog[t - 1] - 1, 0) + pushes[t - 1]
         continuing = backlog[t - 1] > 0
+        if not continuing:
+            folds_seen = [0, 0]
+            entries_seen = [0, 0]
+            weights = ([0], [0])
+        own_step = [int(operations[t - 1, c]) for c in CLASSES]
+        # The fuller-queue form needs e >= 1, so d held 1 + [c is conductor]
+        # entries at tau
+        fuller_at = [entries_seen[1 - c] >= 1 + c for c in CLASSES]
+        balance_step = [int(balance[t - 1, c]) if fuller_at[c] else lowest for c in CLASSES]
+        held_step = [entries_seen[1 - c] + int(work.entries[t - 1, c]) if fuller_at[c] else lowest
+                     for c in CLASSES]
         own_older = [lowest, lowest]
         balance_older = [lowest, lowest]
-        folds_before = [0, 0]
+        held_older = [lowest, lowest]
+        folds_before = list(folds_seen)
         for c in CLASSES:
-            own_step = int(operations[t - 1, c])
-            balance_step = int(balance[t - 1, c])
             if continuing:
-                own_older[c] = own_window[c] + own_step - 1
-                balance_older[c] = balance_window[c] + balance_step - 1
-                folds_before[c] = folds_seen[c]
-            own_window[c] = max(own_step, own_older[c])
-            balance_window[c] = max(balance_step, balance_older[c])
-            folds_seen[c] = folds_before[c] + int(work.folds[t - 1, c])
+                own_older[c] = own_window[c] + own_step[c] - 1
+                balance_older[c] = balance_window[c] + balance_step[c] - 1
+                held_older[c] = held_window[c] + int(work.entries[t - 1, c]) - 1
+            own_window[c] = max(own_step[c], own_older[c])
+            balance_window[c] = max(balance_step[c], balance_older[c])
+            held_window[c] = max(held_step[c], held_older[c])
+            folds_seen[c] += int(work.folds[t - 1, c])
+            entries_seen[c] += int(work.entries[t - 1, c])
+            rows = int(work.entries[t - 1, c] - work.folds[t - 1, c])
+            for weight in [1] * rows + [2] * int(work.folds[t - 1, c]):
+                weights[c].append(weights[c][-1] + weight)
         if backlog[t] == 0:
             continue
 
         for c in CLASSES:
             later = 1 if folds_before[1 - c] else 0
-            own_best = max(int(operations[t - 1, c]), own_older[c] + later)
-            balance_best = max(int(balance[t - 1, c]), balance_older[c] + later)
-            empty_case = own_best - int(work.folds[t - 1, c])
+            own_best = max(own_step[c], own_older[c] + later)
+            empty_case = fifo_entries(weights[c], own_best)
+            balance_best = max(balance_step[c], balance_older[c] + later)
             fuller_case = (int(backlog[t]) + 1 - c + balance_best + folds_before[c]) // 2
-            bound[t, c] = min(int(backlog[t]), max(empty_case, fuller_case, 0))
+            held_case = max(held_step[c], held_older[c] + later) - c + folds_before[c]
+            limit = min(int(backlog[t]), entries_seen[c])
+            bound[t, c] = min(limit, max(empty_case, min(fuller_case, held_case), 0))
     return QueueBound(backlog=backlog, entries=bound)
 
 
@@ -189,6 +234,7 @@ class BoundResult:
     binding: str
     work:    Work = None
     queue:   QueueBound = None
+    used:    model.Resources = None
 
 
 def _place(work, line, pair, cls):
@@ -281,7 +327,7 @@ def check_bound(swaths, stages):
     worst = {name: found[name][1] for name in TERMS}
     binding = min(TERMS, key=lambda name: terms[name])
     return BoundResult(inside=all(value >= 0 for value in terms.values()), terms=terms, worst=worst,
-                       binding=binding, work=work, queue=queue)
+                       binding=binding, work=work, queue=queue, used=used)
 
 # ----------------------------------------------------------------------------
 # Case folders
