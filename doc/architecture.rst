@@ -157,13 +157,13 @@ before the next, and closed records are read only in cycles that the queues leav
 queues grow while more cycles of work arrive than pass, whatever the pattern, and a class's queue
 also keeps one entry free for its open row.
 
-The depth is derived from the densest run that section 7.1 of the interface specification names,
-16 consecutive pairs that each hold skeleton pixels of two parts. Every such pair ends a row in
-each class, so two entries join and one leaves in every cycle, and the record stage serves the
-fuller queue. Each queue gains one entry every two pairs, and after a run of n pairs holds
-n/2 + 1 entries, rounded down, beside its free entry. A queue of D entries thus holds a run of
-2D - 3 pairs that meets empty queues and holds no merge, so 10 entries hold 17 pairs, one more
-than the bound. The model's simulation of the queues gives the figures below for such runs.
+The depth was first set by runs of consecutive pairs that each hold skeleton pixels of two parts,
+the densest work that a line holds for long. Every such pair ends a row in each class, so two
+entries join and one leaves in every cycle, and the record stage serves the fuller queue. Each
+queue gains one entry every two pairs, and after a run of n pairs holds n/2 + 1 entries, rounded
+down, beside its free entry. A queue of D entries thus holds a run of 2D - 3 pairs that meets
+empty queues and holds no merge, so 10 entries hold 17 pairs. The model's simulation of the
+queues gives the figures below for such runs.
 
 .. table:: Update queue occupancy against run length, model of the label stage
 
@@ -183,13 +183,113 @@ Eight entries, as in releases 1.0 to 1.2, hold 13 pairs. Ten entries add 152 reg
 synthesis of release 1.3 gives 41,225 cells with 9,721 registers, against 39,272 cells with 9,569
 registers for release 1.2 (runs route-k10-g and eco-k10-a).
 
-The run limit of section 7.1 does not bound the work in the queues. Entries left by earlier pairs,
-merges in or before a run, fine strokes whose pairs end rows at more than one a cycle without
-being two-part pairs, and runs close together in time, also across a line end, all add to it
-while the stream stays inside the bound. The occupancy that the bound allows is then set by the
-open parts alone, and it is far beyond 10 entries. This release does not hold such streams
-(design review, section 8). Holding them needs a bound in issue cycles over a window, or a
-record path that takes two operations a cycle.
+A run limit alone does not bound the queues, because the record memory drains one operation a
+cycle whatever their depth. Entries left by earlier runs, merges, fine strokes and runs on both
+sides of a line end all add to the same work. The queues, labels and merge tables are fixed by
+the requirements, so the density bound of the interface specification (section 7.1) is stated in
+the work that they hold. Its three terms are derived below for the label stage as the model runs
+it, one pair a cycle, with lines and swaths back to back. The 8 idle cycles after each line and a
+flush line between swaths only drain the queues and free labels, so a stream inside the bound is
+held by the block.
+
+**Backlog.** Let p(t) be the record operations pushed in cycle t by both classes, one for each
+row end and two for each fold. The record stage takes one operation in every cycle in which any
+is queued, and decides it before that cycle's pushes, so the backlog at the start of cycle t is
+exactly
+
+.. code-block:: text
+
+   W(t) = max(0, max over s < t of [p(s) + ... + p(t-1) - (t-1-s)])
+
+A busy period is a stretch of cycles with W > 0. Both queues are empty at its start.
+
+**Entries of one class.** The issue slot serves the class with more entries, ties to the
+conductor class. For class c at cycle t, let tau be the last cycle of the busy period in which
+the slot did not serve c, and L the cycles since in which it did (t - 1 - tau, one less when the
+other class d started a fold at tau). Then either c held no entry at tau, or d held at least
+E_c(tau) entries, one more when c is the conductor class.
+
+- In the first case the queue of c holds its latest entries, and their operations are those
+  that c pushed since tau, less L. The entries are the most of c's latest entries whose
+  operations fit, a fold counting two, or one when it is at the head and half served.
+- In the second case d is served once in the window (twice for a fold) and keeps its other
+  entries, while c gains its entries pushed since tau and loses fewer than L, short by the first
+  halves of its folds, which are at most F_c, the folds of c in the busy period. W(t) is at least
+  the entries of both classes, and adding the two limits removes E_c(tau):
+
+  .. code-block:: text
+
+     2 E_c(t) <= W(t) + 1 - [c is conductor] + a_c(tau..t-1) - a_d(tau..t-1) - L + F_c
+
+  with a_c and a_d the entries pushed. Since d held E_c(tau) + [c is conductor] entries at
+  tau, E_c(t) is also at most the entries d pushed in the busy period before tau, less
+  [c is conductor], plus a_c(tau..t-1) - L + F_c. The second case needs d to have pushed at
+  least 1 + [c is conductor] entries before tau.
+
+Tau is not known from the image, so the bound B_c(t) takes each form at its largest over tau in
+the busy period, the larger of the two cases, and at most W(t). Each maximum follows a recursion
+of one step a cycle, as W does.
+
+**Work term.** A group of class c in cycle t meets no queue shortage when
+
+.. code-block:: text
+
+   B_c(t) + A_c(t) + N_c(t) <= D
+
+where D is the queue depth, A_c(t) is 1 when the row of c is still open from cycle t - 1, and
+N_c(t) the entries that the group needs: one unless it extends the row to its west, and one more
+for a possible fold. The work margin of a stream is the least D - (B + A + N) over its groups.
+Closed records are read in the cycles in which W = 0, so the closes of each line must also stay
+within its idle cycles.
+
+Where both classes push alike, as in a run of two-part pairs, the second case at tau = t - 1
+gives B_c = (W + 1 - [c is conductor]) / 2, rounded down. A pair that starts a row in each class
+beside an open row then holds when W stays within the total room before it, and each class
+within the class room. A run from empty queues reaches W = 16 before its pair 16, the last of a
+run of 17, and 17 before the next, so 17 pairs are held and 18 are not, as in the table above. The constants of the bound follow in the table
+below.
+
+.. table:: Constants of the density bound
+
+   ================  =====  =====================================================================
+   Constant          Value  Derivation
+   ================  =====  =====================================================================
+   queue depth D     10     entries of each class's update queue
+   class room        8      D - 2, entries of one class beside its open row and the new entry
+   total room        16     2 (D - 2) operations of backlog before a pair that ends a row and
+                            starts one in each class
+   labels            126    labels of each class
+   merge entries     64     merge-table entries of each class
+   ================  =====  =====================================================================
+
+The constant form holds only where both classes push alike and no fold is reserved, so the bound
+is the form per group above. Without merges it equals the simulated entries in every cycle of
+300 streams of drawn pushes (``python3 -m pytest tests/model/test_density_bound.py``). With
+merges, where F_c also counts folds already served, it can exceed them. In the committed cases
+its peak exceeds the simulated peak only in ``dense_runs_zigzag_strokes``, by one conductor entry
+(``python3 model/density_bound.py --occupancy tests/cases/*``), and by more in drawn streams rich
+in folds.
+
+**Parts term.** A label is in use from the first line of its part through the line after its
+last. It is freed in the next line, when its closed record is read, and a merged label a line
+later through the merge table. The model counts a label being freed as in use for that whole
+line, and one label more while any is being freed, since a label freed in the cycle before a take
+reaches the ready register a cycle late. A line in which a part of class c starts therefore needs
+
+.. code-block:: text
+
+   open parts + labels being freed + [any being freed] <= 126
+
+The earlier limit of 120 open parts keeps 6 labels, which covers 5 labels being freed in a line
+where parts start and no more. With 120 open parts and 10 labels of one class being freed in such
+a line the model needs 130 labels, so the term counts the freed labels itself.
+
+**Merge term.** A merge-table entry made in line y is looked up through line y + 1, expires at
+its end, and is released in line y + 2, one a cycle in every cycle in which no closed label of the
+class is freed. A line frees at most 126 closed labels of a class in its 520 cycles, so every
+expired entry is released within the line. The table therefore holds the merges of a line and of
+the two lines before, which must stay within 64 for each class. The count of the line two before
+is conservative, since its entries leave during the line.
 
 2.5 Rule evaluator
 ------------------

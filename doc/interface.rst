@@ -297,29 +297,79 @@ one further line. The line after the last line of a swath is the next swath's fi
 flush line (section 5.2). The parts of a swath's last line are therefore still open while the first
 line of a swath that follows without a flush line is labelled, and they count on that line too.
 
-Each class has 126 labels. The block checks without overflow every stream in which at most 120
-parts of each class, 240 in all, are open at any line, counted across swath boundaries as above,
-and in which no run of more than 16 consecutive pairs holds labelled pixels of two different parts
-in both of its pixels. A full line of parallel strokes meets this bound at a mean pitch of 9 pixels
-or coarser inside a swath. Where such strokes cross from one swath into the next, the last line of
-the one and the first line of the other share the bound, which they meet together at a mean pitch
-of 18 pixels or coarser. A source that pauses for more than 64 cycles after the last beat of a swath
-starts a flush line, which closes the swath's parts before the next swath begins, so each of the
-two swaths is then bounded alone.
+Each class has 126 labels and 64 merge-table entries, and each class's record updates wait in a
+queue of 10 entries ahead of a record memory that takes one operation a cycle for both classes.
+The block checks without overflow every stream that meets the three terms below, counted on the
+labelled pixels (section 4.3) and across swath boundaries as above. The terms take one pair a
+cycle, with lines and swaths back to back. The idle cycles after each line, and a flush line
+between swaths, only ease them. The derivation is in the architecture (section 2.4).
+
+The work term is counted in groups and operations. A *group* is the labelled pixels of one class
+in one pair. A group *extends* the row of its class when its left pixel is labelled and the pixel
+west of it, in the same line, holds a label of that class. A row ends in the first pair that does
+not extend it, or at the next line, and its end is one operation. The west side of a group is the
+pixel above its left column and, when its left pixel is labelled, the pixels west and north-west of
+that pixel. Its east side is the pixel above its right column and, when its right pixel is
+labelled, the pixel north-east of that pixel. A group whose two sides hold labels of two different
+parts of its class merges them, which is a fold of two operations. A group needs one queue entry
+when it does not extend a row, and one more when both sides hold a label of its class and the
+pixels above its two columns are not both labelled. The terms and their limits are given in the
+table below.
+
+.. table:: Terms of the density bound, limits per class
+
+   ======  ===================================================================================  =====
+   Term    Count                                                                                Limit
+   ======  ===================================================================================  =====
+   parts   at each line where a part of the class starts, its open parts, plus the labels         126
+           being freed in that line (parts whose last line was two lines before, and parts
+           merged two lines before), plus 1 while any is being freed
+   work    at each group, the bound B of its class's queued entries from the operations of       10
+           the stream (architecture, section 2.4), plus 1 while the class's row is open from
+           the previous pair, plus the entries that the group needs
+   merges  the merges of a line and of the two lines before it                                     64
+   ======  ===================================================================================  =====
+
+The work term also requires the closed records of each line to fit in the cycles of that line in
+which no operation is queued, since closed records are read only then. Where both
+classes push alike and no fold is reserved, as in a run of pairs that each hold labelled pixels of
+two parts, B is half the backlog W of queued operations, rounded down, or half of W + 1 for the
+space class. A group that starts a row in each class beside an open row is then held while W stays
+within 16 operations, so a run of 17 such pairs from empty queues is held and one of 18 is not.
+The model's checker of the bound (``model/density_bound.py``) evaluates the three terms on a
+stream and gives the margin of each.
+
+For board designers the terms read as follows. Parallel strokes one pixel wide across a whole line
+are held at a mean pitch of 9 pixels or coarser, which the parts term sets (113 strokes, margin 13,
+while 127 strokes at a pitch of 8 are one label beyond). The work term holds such a line from a
+pitch of 4 pixels, so the parts term binds. Finer pitches are held over a stretch that starts with
+the queues empty, as the table below gives.
+
+.. table:: Longest stretch of strokes one pixel wide held, by pitch (``python3 model/density_bound.py --strokes``, commit 35ee677)
+
+   =======  ===============  ==============  =============
+   Pitch    Strokes held     Width (pixels)  Next stroke
+   =======  ===============  ==============  =============
+   2        18               35              beyond work
+   3        36               106             beyond work
+   4 to 7   126              501 to 876      beyond parts
+   8        116              921             line end
+   =======  ===============  ==============  =============
+
+At a pitch of 2 pixels the 18 strokes are a run of 17 pairs. A stretch that follows another closely
+shares its work. After a run of 16 such pairs, a second run 12 pairs further is held up to 12 pairs
+and not at 13 (cases ``dense_runs_work_at`` and ``dense_runs_work_beyond``). Where strokes cross
+from one swath into the next without a flush line, the last line of the one and the first line of
+the other share the parts term, which they meet together at a mean pitch of 17 pixels or coarser
+(63 strokes at a pitch of 16 reach 126 labels exactly). A source that pauses for more than 64
+cycles after the last beat of a swath starts a flush line, which closes the swath's parts before
+the next swath begins, so each of the two swaths is then bounded alone.
 
 Beyond the bound the graph builder can run out of free labels, merge-table entries or record-update
 queue space. Each such shortage adds one to ``LABEL_OVERFLOW`` and sets the overflow bit of the
-branches concerned, which are then not checked. A branch none of whose pixels got a label leaves no
-record, and only the counter shows it. A branch that meets no shortage is recorded exactly as
-section 4.4 says.
-
-Release 1.3 does not hold every stream inside this bound. It holds a run of up to 17 such pairs
-that starts with the update queues empty and holds no merge. Runs that follow one another with
-few pairs between them, also across a line end, merges in or just before a run, and fine strokes
-whose pairs end more than one row a cycle can run short of update-queue room while fewer than 120
-parts of each class are open, and a line with more than 64 merges of one class can run short of
-merge-table entries (design review, section 8). Such a shortage is counted and flagged as
-described above.
+branches concerned, which are then not checked and leave no violation record. A branch none of
+whose pixels got a label leaves no record either, and only the counter shows it. A branch that
+meets no shortage is recorded exactly as section 4.4 says.
 
 7.2 Violation FIFO
 ------------------

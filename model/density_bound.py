@@ -121,12 +121,13 @@ def queue_bound(work):
     If c was empty at tau, its queued operations are its own pushed since
     tau less one a cycle served, and its queue holds its latest entries.
 
-    If d was the fuller queue at tau with E_c(tau) = e, d keeps all but one
-    of its entries while c is served, so W >= E_c + e + [c is space] - 1 +
-    entries of d pushed since tau, and E_c <= e + entries of c pushed since
-    tau - cycles served + fold halves, at most the folds of c in the busy
-    period. Adding the two removes e. Taking e no larger than the entries d
-    pushed before tau gives the second limit.
+    If d was the fuller queue at tau with E_c(tau) = e >= 1, d keeps all but
+    one of its entries while c is served, so W >= E_c + e + [c is conductor]
+    - 1 + entries of d pushed since tau, and E_c <= e + entries of c pushed
+    since tau - cycles served + fold halves, at most the folds of c in the
+    busy period. Adding the two removes e. Taking e no larger than the
+    entries d pushed before tau, less [c is conductor], gives the second
+    limit.
     """
     cycles = work.cycles
     operations = work.operations()
@@ -398,6 +399,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check case streams against the density bound.")
     parser.add_argument("cases", nargs="*", type=pathlib.Path, help="case folders")
     parser.add_argument("--json", action="store_true", help="print one JSON object a case")
+    parser.add_argument("--occupancy", action="store_true",
+                        help="add the peak queue bound and simulated entries of each case")
     parser.add_argument("--strokes", action="store_true", help="print the stroke pitch figures")
     parser.add_argument("--k", type=int, default=10, help="number of thinning stages for --strokes")
     args = parser.parse_args()
@@ -425,6 +428,11 @@ def main():
                               "terms": result.terms, "worst": result.worst}))
         else:
             print(describe(folder.name, result))
+        if args.occupancy:
+            bound = result.queue.entries.max(axis=0, initial=0)
+            simulated = simulate_queues(result.work).max(axis=0, initial=0)
+            print(f"  queue peak space/conductor: bound {bound[0]}/{bound[1]}, "
+                  f"simulated {simulated[0]}/{simulated[1]}")
         if not result.inside:
             status = 1
     return status
