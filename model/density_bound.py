@@ -334,30 +334,32 @@ def check_bound(swaths, stages):
 # Stroke pitch figures
 # ----------------------------------------------------------------------------
 
-PITCHES = range(2, 11)
+PITCHES = range(2, 19)
 
 
-def stroke_swaths(pitch, count, left, top=2, bottom=12):
-    """Strokes one pixel wide at a pitch, one swath of 16 lines."""
+def stroke_swaths(pitch, count, left, top=2, bottom=12, swaths=1):
+    """Strokes one pixel wide at a pitch, in swaths of 16 lines."""
     conductor = np.zeros((16, model.COLUMNS), dtype=bool)
     for stroke in range(count):
         conductor[top:bottom, left + pitch * stroke] = True
-    return [model.Swath(conductor, np.zeros_like(conductor))]
+    return [model.Swath(conductor, np.zeros_like(conductor)) for _ in range(swaths)]
 
 
 def stroke_table(stages):
     """For each pitch, the margins of strokes across a whole line through
-    the swath, and the most strokes held from column 100 or 101 on lines 2
-    to 11 with the queues empty before them."""
+    one swath and through two swaths back to back, and the most strokes held
+    from column 100 or 101 on lines 2 to 11 with the queues empty before
+    them."""
     rows = []
     for pitch in PITCHES:
         count = (model.COLUMNS - 2) // pitch
         whole = check_bound(stroke_swaths(pitch, count, 1, 0, 16), stages)
+        joined = check_bound(stroke_swaths(pitch, count, 1, 0, 16, swaths=2), stages)
 
         # Even columns for pitch 2 put the two parts in one pair
         left = 100 if pitch == 2 else 101
         low, high = 1, (model.COLUMNS - 1 - left) // pitch + 1
-        if check_bound(stroke_swaths(pitch, high, left), stages).inside:
+        if whole.inside or check_bound(stroke_swaths(pitch, high, left), stages).inside:
             low = high
         while high - low > 1:
             middle = (low + high) // 2
@@ -367,7 +369,7 @@ def stroke_table(stages):
                 high = middle
         beyond = check_bound(stroke_swaths(pitch, low + 1, left), stages) if low < high else None
         rows.append({"pitch": pitch, "line_strokes": count, "line_terms": whole.terms,
-                     "held": low, "span": (low - 1) * pitch + 1,
+                     "joined_terms": joined.terms, "held": low, "span": (low - 1) * pitch + 1,
                      "binding": beyond.binding if beyond else None})
     return rows
 
@@ -411,8 +413,9 @@ def main():
     if args.strokes:
         for row in stroke_table(args.k):
             line = " ".join(f"{term} {row['line_terms'][term]}" for term in TERMS)
+            joined = " ".join(f"{term} {row['joined_terms'][term]}" for term in TERMS)
             print(f"pitch {row['pitch']:2d}: whole line of {row['line_strokes']} strokes {line}; "
-                  f"{row['held']} strokes held over {row['span']} pixels, "
+                  f"through two swaths {joined}; {row['held']} strokes held over {row['span']} pixels, "
                   f"{'next beyond ' + row['binding'] if row['binding'] else 'to the line end'}")
 
     for folder in args.cases:
