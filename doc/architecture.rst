@@ -188,9 +188,10 @@ cycle whatever their depth. Entries left by earlier runs, merges, fine strokes a
 sides of a line end all add to the same work. The queues, labels and merge tables are fixed by
 the requirements, so the density bound of the interface specification (section 7.1) is stated in
 the work that they hold. Its three terms are derived below for the label stage as the model runs
-it, one pair a cycle, with lines and swaths back to back. The 8 idle cycles after each line and a
-flush line between swaths only drain the queues and free labels, so a stream inside the bound is
-held by the block.
+it, one pair a cycle, with lines and swaths back to back. Idle cycles (the 8 after each line, a
+source that stalls, or a flush line between swaths) add no push and lengthen every window across
+them, so the backlog and each form of the entry bound below can only fall, and a stream inside
+the bound is held by the block.
 
 **Backlog.** Let p(t) be the record operations pushed in cycle t by both classes, one for each
 row end and two for each fold. The record stage takes one operation in every cycle in which any

@@ -341,11 +341,11 @@ stream and gives the margin of each.
 
 For board designers the terms read as follows. Parallel strokes one pixel wide across a whole line
 are held at a mean pitch of 9 pixels or coarser, which the parts term sets (113 strokes, margin 13,
-while 127 strokes at a pitch of 8 are one label beyond). The work term holds such a line from a
+while 127 strokes at a pitch of 8 are one label beyond, by the command of the table below). The work term holds such a line from a
 pitch of 4 pixels, so the parts term binds. Finer pitches are held over a stretch that starts with
 the queues empty, as the table below gives.
 
-.. table:: Longest stretch of strokes one pixel wide held, by pitch (``python3 model/density_bound.py --strokes``, commit 35ee677)
+.. table:: Longest stretch of strokes one pixel wide held, by pitch (``python3 model/density_bound.py --strokes``, commit d0992fa)
 
    =======  ===============  ==============  =============
    Pitch    Strokes held     Width (pixels)  Next stroke
@@ -361,7 +361,7 @@ shares its work. After a run of 16 such pairs, a second run 12 pairs further is 
 and not at 13 (cases ``dense_runs_work_at`` and ``dense_runs_work_beyond``). Where strokes cross
 from one swath into the next without a flush line, the last line of the one and the first line of
 the other share the parts term, which they meet together at a mean pitch of 17 pixels or coarser
-(63 strokes at a pitch of 16 reach 126 labels exactly). A source that pauses for more than 64
+(63 strokes at a pitch of 16 reach 126 labels exactly, by the same command). A source that pauses for more than 64
 cycles after the last beat of a swath starts a flush line, which closes the swath's parts before
 the next swath begins, so each of the two swaths is then bounded alone.
 
