@@ -215,21 +215,23 @@ E_c(tau) entries, one more when c is the conductor class.
   operations fit, a fold counting two, or one when it is at the head and half served.
 - In the second case d is served once in the window (twice for a fold) and keeps its other
   entries, while c gains its entries pushed since tau and loses fewer than L, short by the first
-  halves of its folds, which are at most F_c, the folds of c in the busy period. W(t) is at least
-  the entries of both classes, and adding the two limits removes E_c(tau):
+  halves H_c of its folds. These are folds of c in the busy period that are not among its latest
+  E_c(t) - 1 entries, and at most one in two of the L cycles. W(t) is at least the entries of
+  both classes, and adding the two limits removes E_c(tau):
 
   .. code-block:: text
 
-     2 E_c(t) <= W(t) + 1 - [c is conductor] + a_c(tau..t-1) - a_d(tau..t-1) - L + F_c
+     2 E_c(t) <= W(t) + 1 - [c is conductor] + a_c(tau..t-1) - a_d(tau..t-1) - L + H_c
 
   with a_c and a_d the entries pushed. Since d held E_c(tau) + [c is conductor] entries at
   tau, E_c(t) is also at most the entries d pushed in the busy period before tau, less
-  [c is conductor], plus a_c(tau..t-1) - L + F_c. The second case needs d to have pushed at
+  [c is conductor], plus a_c(tau..t-1) - L + H_c. The second case needs d to have pushed at
   least 1 + [c is conductor] entries before tau.
 
 Tau is not known from the image, so the bound B_c(t) takes each form at its largest over tau in
-the busy period, the larger of the two cases, and at most W(t). Each maximum follows a recursion
-of one step a cycle, as W does.
+the busy period, the larger of the two cases, and at most W(t) and the entries that c pushed in
+the busy period. Each maximum follows a recursion of one step a cycle, as W does, and the limit
+on H_c that depends on E_c(t) is met by a search over E_c(t).
 
 **Work term.** A group of class c in cycle t meets no queue shortage when
 
@@ -266,10 +268,10 @@ below.
 The constant form holds only where both classes push alike and no fold is reserved, so the bound
 is the form per group above. Without merges it equals the simulated entries in every cycle of
 300 streams of drawn pushes (``python3 -m pytest tests/model/test_density_bound.py``). With
-merges, where F_c also counts folds already served, it can exceed them. In the committed cases
-its peak exceeds the simulated peak only in ``dense_runs_zigzag_strokes``, by one conductor entry
-(``python3 model/density_bound.py --occupancy tests/cases/*``), and by more in drawn streams rich
-in folds.
+merges, where H_c can count folds that the other case does not serve, it can exceed them. Its
+peak equals the simulated peak of each class in every committed case
+(``python3 model/density_bound.py --occupancy tests/cases/*``), and exceeds it in drawn streams
+rich in folds.
 
 **Parts term.** A label is in use from the first line of its part through the line after its
 last. It is freed in the next line, when its closed record is read, and a merged label a line

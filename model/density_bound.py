@@ -108,6 +108,22 @@ def fifo_entries(weights, operations):
     return count
 
 
+def most_entries(limit, slope, fold_counts, folds_before):
+    """Most entries E of a class with slope * E - H(E) <= limit, where H(E)
+    bounds the fold halves served: the folds among its entries that are not
+    among its latest E - 1, and not pushed in the last cycle."""
+    pushed = len(fold_counts) - 1
+    low, high = 0, pushed
+    while low < high:
+        middle = (low + high + 1) // 2
+        halves = min(fold_counts[min(pushed, pushed - middle + 1)], folds_before)
+        if slope * middle - halves <= limit:
+            low = middle
+        else:
+            high = middle - 1
+    return low
+
+
 def queue_bound(work):
     """Bound each class's entries from the pushes alone.
 
@@ -124,8 +140,9 @@ def queue_bound(work):
     If d was the fuller queue at tau with E_c(tau) = e >= 1, d keeps all but
     one of its entries while c is served, so W >= E_c + e + [c is conductor]
     - 1 + entries of d pushed since tau, and E_c <= e + entries of c pushed
-    since tau - cycles served + fold halves, at most the folds of c in the
-    busy period. Adding the two removes e. Taking e no larger than the
+    since tau - cycles served + fold halves: folds of c in the busy period
+    not among its latest E_c - 1 entries, and one in two cycles served at
+    most. Adding the two removes e. Taking e no larger than the
     entries d pushed before tau, less [c is conductor], gives the second
     limit.
     """
@@ -142,9 +159,12 @@ def queue_bound(work):
     own_window = [lowest, lowest]
     balance_window = [lowest, lowest]
     held_window = [lowest, lowest]
+    balance_halves = [lowest, lowest]
+    held_halves = [lowest, lowest]
     folds_seen = [0, 0]
     entries_seen = [0, 0]
     weights = ([0], [0])
+    fold_counts = ([0], [0])
     pushes = total.tolist()
     for t in range(1, cycles + 1):
         if not pushes[t - 1] and not backlog[t - 1]:
@@ -155,6 +175,7 @@ def queue_bound(work):
             folds_seen = [0, 0]
             entries_seen = [0, 0]
             weights = ([0], [0])
+            fold_counts = ([0], [0])
         own_step = [int(operations[t - 1, c]) for c in CLASSES]
         # The fuller-queue form needs e >= 1, so d held 1 + [c is conductor]
         # entries at tau
@@ -165,20 +186,27 @@ def queue_bound(work):
         own_older = [lowest, lowest]
         balance_older = [lowest, lowest]
         held_older = [lowest, lowest]
+        balance_halves_older = [lowest, lowest]
+        held_halves_older = [lowest, lowest]
         folds_before = list(folds_seen)
         for c in CLASSES:
             if continuing:
                 own_older[c] = own_window[c] + own_step[c] - 1
                 balance_older[c] = balance_window[c] + balance_step[c] - 1
                 held_older[c] = held_window[c] + int(work.entries[t - 1, c]) - 1
+                balance_halves_older[c] = balance_halves[c] + 2 * balance_step[c] - 1
+                held_halves_older[c] = held_halves[c] + 2 * int(work.entries[t - 1, c]) - 1
             own_window[c] = max(own_step[c], own_older[c])
             balance_window[c] = max(balance_step[c], balance_older[c])
             held_window[c] = max(held_step[c], held_older[c])
+            balance_halves[c] = max(2 * balance_step[c], balance_halves_older[c])
+            held_halves[c] = max(2 * held_step[c], held_halves_older[c])
             folds_seen[c] += int(work.folds[t - 1, c])
             entries_seen[c] += int(work.entries[t - 1, c])
             rows = int(work.entries[t - 1, c] - work.folds[t - 1, c])
             for weight in [1] * rows + [2] * int(work.folds[t - 1, c]):
                 weights[c].append(weights[c][-1] + weight)
+                fold_counts[c].append(fold_counts[c][-1] + (weight == 2))
         if backlog[t] == 0:
             continue
 
@@ -187,8 +215,15 @@ def queue_bound(work):
             own_best = max(own_step[c], own_older[c] + later)
             empty_case = fifo_entries(weights[c], own_best)
             balance_best = max(balance_step[c], balance_older[c] + later)
-            fuller_case = (int(backlog[t]) + 1 - c + balance_best + folds_before[c]) // 2
-            held_case = max(held_step[c], held_older[c] + later) - c + folds_before[c]
+            held_best = max(held_step[c], held_older[c] + later)
+            fuller_case = most_entries(int(backlog[t]) + 1 - c + balance_best, 2, fold_counts[c], folds_before[c])
+            held_case = most_entries(held_best - c, 1, fold_counts[c], folds_before[c])
+
+            # Fold halves are also at most one in two cycles served
+            balance_halves_best = max(2 * balance_step[c], balance_halves_older[c] + later)
+            held_halves_best = max(2 * held_step[c], held_halves_older[c] + later)
+            fuller_case = min(fuller_case, (int(backlog[t]) + 1 - c + (balance_halves_best + 1) // 2) // 2)
+            held_case = min(held_case, (held_halves_best + 1) // 2 - c)
             limit = min(int(backlog[t]), entries_seen[c])
             bound[t, c] = min(limit, max(empty_case, min(fuller_case, held_case), 0))
     return QueueBound(backlog=backlog, entries=bound)
