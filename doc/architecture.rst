@@ -285,7 +285,10 @@ reaches the ready register a cycle late. A line in which a part of class c start
 
 The earlier limit of 120 open parts keeps 6 labels, which covers 5 labels being freed in a line
 where parts start and no more. With 120 open parts and 10 labels of one class being freed in such
-a line the model needs 130 labels, so the term counts the freed labels itself.
+a line the model needs 130 labels, so the term counts the freed labels itself. The RTL holds that
+stream (110 strokes through the swath and 10 that stop and start again, as the ``graph`` run in
+``build/dense_bound``, commit c517569), because freed labels return early in the line, but the
+model's count cannot show it, and the term keeps to the model.
 
 **Merge term.** A merge-table entry made in line y is looked up through line y + 1, expires at
 its end, and is released in line y + 2, one a cycle in every cycle in which no closed label of the
