@@ -249,8 +249,8 @@ Where both classes push alike, as in a run of two-part pairs, the second case at
 gives B_c = (W + 1 - [c is conductor]) / 2, rounded down. A pair that starts a row in each class
 beside an open row then holds when W stays within the total room before it, and each class
 within the class room. A run from empty queues reaches W = 16 before its pair 16, the last of a
-run of 17, and 17 before the next, so 17 pairs are held and 18 are not, as in the table above. The constants of the bound follow in the table
-below.
+run of 17, and 17 before the next, so 17 pairs are held and 18 are not, as in the table above.
+The constants of the bound follow in the table below.
 
 .. table:: Constants of the density bound
 
