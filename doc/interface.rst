@@ -318,17 +318,17 @@ table below.
 
 .. table:: Terms of the density bound, limits per class
 
-   ======  ===================================================================================  =====
-   Term    Count                                                                                Limit
-   ======  ===================================================================================  =====
-   parts   at each line where a part of the class starts, its open parts, plus the labels         126
+   ======  ==================================================================================  =====
+   Term    Count                                                                               Limit
+   ======  ==================================================================================  =====
+   parts   at each line where a part of the class starts, its open parts, plus the labels        126
            being freed in that line (parts whose last line was two lines before, and parts
            merged two lines before), plus 1 while any is being freed
    work    at each group, the bound B of its class's queued entries from the operations of       10
            the stream (architecture, section 2.4), plus 1 while the class's row is open from
            the previous pair, plus the entries that the group needs
-   merges  the merges of a line and of the two lines before it                                     64
-   ======  ===================================================================================  =====
+   merges  the merges of a line and of the two lines before it                                    64
+   ======  ==================================================================================  =====
 
 The work term also requires the closed records of each line to fit in the cycles of that line in
 which no operation is queued, since closed records are read only then. Where both
@@ -341,11 +341,12 @@ stream and gives the margin of each.
 
 For board designers the terms read as follows. Parallel strokes one pixel wide across a whole line
 are held at a mean pitch of 9 pixels or coarser, which the parts term sets (113 strokes, margin 13,
-while 127 strokes at a pitch of 8 are one label beyond, by the command of the table below). The work term holds such a line from a
-pitch of 4 pixels, so the parts term binds. Finer pitches are held over a stretch that starts with
-the queues empty, as the table below gives.
+while 127 strokes at a pitch of 8 are one label beyond, by the command of the table below). The work
+term holds such a line from a pitch of 4 pixels, so the parts term binds. Finer pitches are held
+over a stretch that starts with the queues empty, as the table below gives.
 
-.. table:: Longest stretch of strokes one pixel wide held, by pitch (``python3 model/density_bound.py --strokes``, commit d0992fa)
+.. table:: Longest stretch of strokes one pixel wide held, by pitch
+   (``python3 model/density_bound.py --strokes``, commit d0992fa)
 
    =======  ===============  ==============  =============
    Pitch    Strokes held     Width (pixels)  Next stroke
