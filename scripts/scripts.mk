@@ -328,3 +328,47 @@ check-bound-faults:
 	mkdir -p $(BOUND_DIR)
 	! python3 model/density_bound.py $(BOUND_FAULT_CASE) > $(BOUND_DIR)/faults.log 2>&1
 	grep "^dense_runs_1 beyond work margin -" $(BOUND_DIR)/faults.log
+
+# Each case at a term of the bound must pass as the graph run of its own cases
+# folder, as a dense-run case does, and each case a step beyond must count
+# label overflow there.
+BOUND_RTL_DIR      = build/bound_cases
+BOUND_AT_CASES     = $(sort $(wildcard tests/cases/dense_runs_*_at))
+BOUND_BEYOND_CASES = $(sort $(wildcard tests/cases/dense_runs_*_beyond))
+
+check-bound-cases:
+	test -n "$(BOUND_AT_CASES)" -a -n "$(BOUND_BEYOND_CASES)" || { echo "bound_cases: FAIL, no case found"; exit 1; }
+	$(call cover_build,$(BOUND_RTL_DIR),scripts/graph_cover.sv)
+	status=0; \
+	for case in $(BOUND_AT_CASES) $(BOUND_BEYOND_CASES); do \
+	    name=$$(basename $$case); root=$(BOUND_RTL_DIR)/root_$$name; log=$(BOUND_RTL_DIR)/$$name.log; \
+	    rm -rf $$root; mkdir -p $$root; \
+	    ln -s $(abspath tests/cases/smoke) $$root/smoke; ln -s $(abspath tests/cases/bound) $$root/bound; \
+	    ln -s $$(realpath $$case) $$root/graph; \
+	    $(BOUND_RTL_DIR)/obj/cover +verilator+seed+1 +verilator+rand+reset+1 +verilator+error+limit+1000 \
+	        +test=graph +cases=$$root > $$log 2>&1; \
+	    events=$$(sed -n 's/.*ERROR  graph: \([0-9]*\) label overflow events counted.*/\1/p' $$log); \
+	    case " $(BOUND_AT_CASES) " in \
+	    *" $$case "*) \
+	        if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL\|ERROR" $$log; then \
+	            echo "bound_cases: $$name pass"; \
+	        else \
+	            echo "bound_cases: $$name FAIL, $$(grep -m 1 'ERROR' $$log | sed 's/.*ERROR *//')"; status=1; \
+	        fi ;; \
+	    *) \
+	        if [ -n "$$events" ]; then \
+	            echo "bound_cases: $$name pass, $$events label overflow events"; \
+	        else \
+	            echo "bound_cases: $$name FAIL, no label overflow counted"; status=1; \
+	        fi ;; \
+	    esac; \
+	done; \
+	test $$status -eq 0
+
+# With the work cases swapped, both runs must fail.
+check-bound-cases-faults:
+	mkdir -p $(BOUND_RTL_DIR)
+	! $(MAKE) --no-print-directory check-bound-cases BOUND_AT_CASES=tests/cases/dense_runs_work_beyond \
+	    BOUND_BEYOND_CASES=tests/cases/dense_runs_work_at > $(BOUND_RTL_DIR)/faults.log 2>&1
+	grep "^bound_cases: dense_runs_work_beyond FAIL, graph: record missing" $(BOUND_RTL_DIR)/faults.log
+	grep "^bound_cases: dense_runs_work_at FAIL, no label overflow counted" $(BOUND_RTL_DIR)/faults.log
