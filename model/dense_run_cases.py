@@ -10,6 +10,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import aralia_model as model  # noqa: E402
+from bound_classes import CheckerError, classify  # noqa: E402
 from check_cases import HEADERS  # noqa: E402
 from generate_cases import REPORT_ALL, Artwork, Case, case_problems, write_case  # noqa: E402
 
@@ -106,6 +107,22 @@ CASES = (
 )
 
 
+def dense_case(name, swath, stages):
+    """A case inside the density bound expects every record exactly. One
+    beyond it expects label overflow, and its classes are checked branch by
+    branch where the model names every branch that meets a shortage, which
+    it does for queue shortages alone. Label and merge-table shortages
+    change the queue traffic of both classes, since one issue slot serves
+    them, so a case that meets one has no class checked branch by branch."""
+    found, term, margin = classify([swath], stages)
+    if found == "inside":
+        return Case(name, [swath], every=True), found, term, margin
+    unmodelled = [problem for problem in model.resources([swath], stages).problems() if " queue short " not in problem]
+    branches = {branch.cls for branch in model.run([swath], stages).branches}
+    exact = () if unmodelled else tuple((0, cls) for cls in (model.SPACE, model.CONDUCTOR) if cls in branches)
+    return Case(name, [swath], overflow=True, every=True, exact=exact), found, term, margin
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the cases of dense update-queue traffic.")
     parser.add_argument("--k", type=int, default=10, help="number of thinning stages")
@@ -115,7 +132,11 @@ def main():
 
     failed = False
     for name, draw, pair_run in CASES:
-        case = Case(name, [draw().swath(REPORT_ALL)], every=True)
+        try:
+            case, found, term, margin = dense_case(name, draw().swath(REPORT_ALL), args.k)
+        except CheckerError as error:
+            print(f"{name}: error: {error}")
+            return 1
         result = model.run(case.swaths, args.k)
         problems = case_problems(case, result, args.k)
         if result.pair_run != pair_run:
@@ -135,7 +156,10 @@ def main():
             for path in (args.out / name).glob("*.hex"):
                 text = path.read_text()
                 path.write_text(text.replace(HEADERS[0], HEADER, 1))
-        print(f"{name}: pair run {result.pair_run}, parts {result.parts[model.SPACE]}/"
+        checked = ("every record exact" if found == "inside" else
+                   f"by branch in {len(case.exact)} class{'es' if len(case.exact) > 1 else ''}" if case.exact else "records a subset")
+        print(f"{name}: {found} the bound, {term} margin {margin}, {checked}")
+        print(f"  pair run {result.pair_run}, parts {result.parts[model.SPACE]}/"
               f"{result.parts[model.CONDUCTOR]} (space/conductor), density {result.density}, "
               f"branches {result.branches_closed}, queue peak {peak[model.SPACE]}/{peak[model.CONDUCTOR]} "
               f"unlimited, depth needed {needed}, first shortage at {model.QUEUE_DEPTH} entries {first}, "

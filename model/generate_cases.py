@@ -860,8 +860,9 @@ def bound_problems(case, result, stages):
     """The density bound of the interface, counted across swath boundaries."""
     problems = []
     if case.overflow:
-        if max(result.parts) <= LABELS and not model.queue_shortages(case.swaths, stages).events:
-            problems.append(f"open parts {result.parts} not above {LABELS} labels, and no queue shortage")
+        short = model.queue_shortages(case.swaths, stages).events or model.resources(case.swaths, stages).problems()
+        if max(result.parts) <= LABELS and not short:
+            problems.append(f"open parts {result.parts} not above {LABELS} labels, and no shortage found")
         return problems
     if case.beyond:
         if max(result.parts) <= model.PARTS_BOUND:

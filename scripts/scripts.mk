@@ -24,14 +24,14 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 .PHONY: cover cover-faults check-scripts check-scripts-faults check-reset-x check-reset-x-faults check-chains check-chains-faults \
         check-shift check-shift-faults check-shift-edges check-shift-edges-faults check-utilization \
-        check-utilization-faults check-pair-runs check-pair-runs-faults check-dense-runs spare-list \
+        check-utilization-faults check-pair-runs check-pair-runs-faults check-dense-runs check-dense-runs-faults spare-list \
         check-spare-list check-spare-list-faults
 
 check-scripts: check-reset-x check-chains check-shift check-shift-edges check-utilization check-pair-runs \
                check-dense-runs check-spare-list
 
 check-scripts-faults: check-reset-x-faults check-chains-faults check-shift-faults check-shift-edges-faults \
-                      check-utilization-faults check-pair-runs-faults check-spare-list-faults
+                      check-utilization-faults check-pair-runs-faults check-dense-runs-faults check-spare-list-faults
 
 # ----------------------------------------------------------------------------
 # Unknown control outputs after reset
@@ -251,27 +251,38 @@ cover-faults:
 # Each case of tests/cases/pair_run_N holds a run of N pairs with two parts in
 # every line, inside the bound of the interface specification, and runs as the
 # graph run of its own cases folder, which streams the bound case after it.
-# Every case must pass. The runs are checked on the RTL and bench of the
-# checkout, which hold the deeper update queues, and not on a patched copy.
+# The bound checker classifies every case first, and the class must be the
+# one committed in the list of classes. The bench then checks a case inside
+# the bound exactly, and one beyond it as the specification allows. Every
+# case must pass. The runs are checked on the RTL and bench of the checkout,
+# which hold the deeper update queues, and not on a patched copy.
 PAIR_RUN_DIR   = build/pair_runs
 PAIR_RUN_CASES = $(sort $(wildcard tests/cases/pair_run_*))
 PAIR_RUN_RTL  ?= $(RTL_FILES)
+BOUND_CLASSES ?= tests/cases/bound_classes.txt
 
-# $(1) folder, $(2) case folders
+# $(1) folder, $(2) case folders, $(3) name of the check, $(4) folders to
+# classify, the committed set when empty
 define pair_run_check
 	$(call cover_build,$(1),scripts/graph_cover.sv)
 	status=0; \
+	python3 model/bound_classes.py --list $(BOUND_CLASSES) --out $(1)/classes.txt $(4) > $(1)/classes.log 2>&1 || status=1; \
+	cat $(1)/classes.log; \
 	for case in $(2); do \
 	    name=$$(basename $$case); root=$(1)/root_$$name; \
+	    bound=$$(awk -v name=$$name '$$1 == name { print $$2 ", " $$3 " margin " $$4 }' $(1)/classes.txt 2>/dev/null); \
+	    class=$${bound%%,*}; \
+	    if [ -z "$$class" ]; then echo "$(3): $$name FAIL, no class from the bound checker"; status=1; continue; fi; \
 	    rm -rf $$root; mkdir -p $$root; \
 	    ln -s $(abspath tests/cases/smoke) $$root/smoke; ln -s $(abspath tests/cases/bound) $$root/bound; \
 	    ln -s $$(realpath $$case) $$root/graph; \
 	    $(1)/obj/cover +verilator+seed+1 +verilator+rand+reset+1 +verilator+error+limit+1000 \
-	        +test=graph +cases=$$root > $(1)/$$name.log 2>&1; \
+	        +test=graph +cases=$$root +bound_class=$$class > $(1)/$$name.log 2>&1; \
+	    check=$$(grep -m 1 "^bound_check:" $(1)/$$name.log | sed 's/^bound_check: [a-z]*, //'); \
 	    if grep -qx "BENCH PASS" $(1)/$$name.log && ! grep -q "BENCH FAIL\|ERROR" $(1)/$$name.log; then \
-	        echo "pair_runs: $$name pass"; \
+	        echo "$(3): $$name $$bound, pass, $$check"; \
 	    else \
-	        echo "pair_runs: $$name FAIL, $$(grep -m 1 'ERROR' $(1)/$$name.log | sed 's/.*ERROR *//')"; status=1; \
+	        echo "$(3): $$name $$bound, FAIL, $$check, $$(grep -c ' ERROR ' $(1)/$$name.log) errors, $$(grep -m 1 'ERROR' $(1)/$$name.log | sed 's/.*ERROR *//')"; status=1; \
 	    fi; \
 	done; \
 	test $$status -eq 0
@@ -279,32 +290,75 @@ endef
 
 check-pair-runs: CHECK_RTL_FILES = $(PAIR_RUN_RTL)
 check-pair-runs:
-	$(call pair_run_check,$(PAIR_RUN_DIR),$(PAIR_RUN_CASES))
+	$(call pair_run_check,$(PAIR_RUN_DIR),$(PAIR_RUN_CASES),pair_runs,$(PAIR_RUN_CASES))
 
 # A case whose expected record is changed must fail.
 PAIR_RUN_FAULT = $(PAIR_RUN_DIR)/fault
 
 check-pair-runs-faults:
-	rm -rf $(PAIR_RUN_FAULT)/pair_run_bad; mkdir -p $(PAIR_RUN_FAULT)
-	cp -r tests/cases/pair_run_13 $(PAIR_RUN_FAULT)/pair_run_bad
-	sed -i '2s/^./f/' $(PAIR_RUN_FAULT)/pair_run_bad/expected.hex
-	! cmp -s tests/cases/pair_run_13/expected.hex $(PAIR_RUN_FAULT)/pair_run_bad/expected.hex
+	rm -rf $(PAIR_RUN_FAULT)/pair_run_13; mkdir -p $(PAIR_RUN_FAULT)
+	cp -r tests/cases/pair_run_13 $(PAIR_RUN_FAULT)/pair_run_13
+	sed -i '2s/^./f/' $(PAIR_RUN_FAULT)/pair_run_13/expected.hex
+	! cmp -s tests/cases/pair_run_13/expected.hex $(PAIR_RUN_FAULT)/pair_run_13/expected.hex
 	! $(MAKE) --no-print-directory check-pair-runs PAIR_RUN_DIR=$(PAIR_RUN_FAULT) \
-	    PAIR_RUN_CASES=$(PAIR_RUN_FAULT)/pair_run_bad > $(PAIR_RUN_FAULT)/check.log 2>&1
-	grep "^pair_runs: pair_run_bad FAIL, graph: record" $(PAIR_RUN_FAULT)/check.log
+	    PAIR_RUN_CASES=$(PAIR_RUN_FAULT)/pair_run_13 > $(PAIR_RUN_FAULT)/check.log 2>&1
+	grep "^pair_runs: pair_run_13 .*FAIL, .*graph: record" $(PAIR_RUN_FAULT)/check.log
 
 # ----------------------------------------------------------------------------
-# Dense update-queue and merge-table traffic inside the density bound
+# Dense update-queue and merge-table traffic against the density bound
 # ----------------------------------------------------------------------------
-# Each case of tests/cases/dense_runs_* is a stream inside the bound that
-# fills the update queues or a merge table: runs of 16 two-part pairs apart by
-# gaps of a few pairs, zigzags, runs at both line ends and strokes at a pitch
-# of 3. Each runs as the graph run of its own cases folder, as a pair-run case
-# does. Every case must pass. An empty case list fails, since the loop would
-# pass it.
-DENSE_RUN_DIR   = build/dense_runs
-DENSE_RUN_CASES = $(sort $(wildcard tests/cases/dense_runs_*))
+# Each case of tests/cases/dense_runs_* is a stream that fills the update
+# queues or a merge table: runs of 16 two-part pairs apart by gaps of a few
+# pairs, zigzags, runs at both line ends, strokes at a pitch of 3, and the
+# cases at and beyond each term of the bound. The check first classifies every
+# case of the committed list, the pair runs, the queue_overflow and rules
+# cases and the rules case's runs among them, and fails where a class differs
+# from the list. Each dense case then runs as the graph run of its own cases
+# folder, as a pair-run case does, and must pass the check of its class. An
+# empty case list fails, since the loop would pass it.
+DENSE_RUN_DIR       = build/dense_runs
+DENSE_RUN_CASES     = $(sort $(wildcard tests/cases/dense_runs_*))
+DENSE_RUN_CLASSIFY ?=
 
 check-dense-runs:
 	test -n "$(DENSE_RUN_CASES)" || { echo "dense_runs: FAIL, no case found"; exit 1; }
-	$(call pair_run_check,$(DENSE_RUN_DIR),$(DENSE_RUN_CASES))
+	$(call pair_run_check,$(DENSE_RUN_DIR),$(DENSE_RUN_CASES),dense_runs,$(DENSE_RUN_CLASSIFY))
+
+# Three bad inputs must each fail: a case inside the bound with one expected
+# record changed, a case beyond it whose committed class reads inside, and a
+# case beyond it checked branch by branch with the expected record of a
+# branch that meets no shortage removed. The cases are the first of each kind
+# in the list, copied under their own names so that the list still names them.
+DENSE_RUN_FAULT = $(DENSE_RUN_DIR)/fault
+DENSE_FAULT_RUN = $(MAKE) --no-print-directory check-dense-runs
+
+check-dense-runs-faults:
+	rm -rf $(DENSE_RUN_FAULT); mkdir -p $(DENSE_RUN_FAULT)/inside $(DENSE_RUN_FAULT)/unconcerned
+	inside=$$(awk '$$1 ~ /^dense_runs_/ && $$2 == "inside" { print $$1; exit }' $(BOUND_CLASSES)); \
+	test -n "$$inside" || { echo "dense_runs_faults: FAIL, no dense case inside the bound"; exit 1; }; \
+	cp -r tests/cases/$$inside $(DENSE_RUN_FAULT)/inside/; \
+	awk 'NR == 2 { digit = index("0123456789abcdef", substr($$0, 16, 1)); $$0 = substr($$0, 1, 15) substr("123456789abcdef0", digit, 1) } 1' \
+	    tests/cases/$$inside/expected.hex > $(DENSE_RUN_FAULT)/inside/$$inside/expected.hex; \
+	! cmp -s tests/cases/$$inside/expected.hex $(DENSE_RUN_FAULT)/inside/$$inside/expected.hex; \
+	! $(DENSE_FAULT_RUN) DENSE_RUN_DIR=$(DENSE_RUN_FAULT)/inside DENSE_RUN_CASES=$(DENSE_RUN_FAULT)/inside/$$inside \
+	    DENSE_RUN_CLASSIFY=$(DENSE_RUN_FAULT)/inside/$$inside > $(DENSE_RUN_FAULT)/inside.log 2>&1; \
+	grep "^dense_runs: $$inside inside, .*FAIL, .*graph: record" $(DENSE_RUN_FAULT)/inside.log
+	beyond=$$(awk '$$1 ~ /^dense_runs_/ && $$2 == "beyond" { print $$1; exit }' $(BOUND_CLASSES)); \
+	test -n "$$beyond" || { echo "dense_runs_faults: FAIL, no dense case beyond the bound"; exit 1; }; \
+	sed "s/^$$beyond beyond$$/$$beyond inside/" $(BOUND_CLASSES) > $(DENSE_RUN_FAULT)/classes.txt; \
+	! cmp -s $(BOUND_CLASSES) $(DENSE_RUN_FAULT)/classes.txt; \
+	! python3 model/bound_classes.py --list $(DENSE_RUN_FAULT)/classes.txt tests/cases/$$beyond > $(DENSE_RUN_FAULT)/class.log 2>&1; \
+	grep "^bound_class: $$beyond beyond .*FAIL, committed inside" $(DENSE_RUN_FAULT)/class.log
+	for name in $$(awk '$$1 ~ /^dense_runs_/ && $$2 == "beyond" { print $$1 }' $(BOUND_CLASSES)); do \
+	    test $$(sed -n 10p tests/cases/$$name/meta.hex) != 00000000 && { beyond=$$name; break; }; \
+	done; \
+	test -n "$$beyond" || { echo "dense_runs_faults: FAIL, no dense case beyond the bound checked branch by branch"; exit 1; }; \
+	cp -r tests/cases/$$beyond $(DENSE_RUN_FAULT)/unconcerned/; \
+	folder=$(DENSE_RUN_FAULT)/unconcerned/$$beyond; \
+	awk 'NR > 1 && !done && index("01234567", substr($$0, 3, 1)) { done = 1; next } 1' tests/cases/$$beyond/expected.hex > $$folder/expected.hex; \
+	test $$(wc -l < $$folder/expected.hex) -eq $$(( $$(wc -l < tests/cases/$$beyond/expected.hex) - 1 )); \
+	records=$$(( $$(wc -l < $$folder/expected.hex) - 1 )); \
+	awk -v records=$$records 'NR == 5 { $$0 = sprintf("%08x", records) } 1' tests/cases/$$beyond/meta.hex > $$folder/meta.hex; \
+	! $(DENSE_FAULT_RUN) DENSE_RUN_DIR=$(DENSE_RUN_FAULT)/unconcerned DENSE_RUN_CASES=$$folder \
+	    DENSE_RUN_CLASSIFY=$$folder > $(DENSE_RUN_FAULT)/unconcerned.log 2>&1; \
+	grep "^dense_runs: $$beyond beyond, .*FAIL, .*record not expected" $(DENSE_RUN_FAULT)/unconcerned.log

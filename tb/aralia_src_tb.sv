@@ -372,8 +372,9 @@ module aralia_src_tb;
   // Classes named in the case are checked branch by branch in a case beyond
   // the bound. An expected record with bit 55 set belongs to a branch that
   // meets a shortage, carries the overflow bit and must not arrive. Every
-  // other record of the class must arrive. Swath numbers are those since
-  // pix_rst_n.
+  // other record of the class must arrive. A class whose every branch meets
+  // a shortage is still checked, since none of its records may arrive.
+  // Swath numbers are those since pix_rst_n.
   task automatic check_exact_classes(input string what);
     logic [63:0] wanted [$];
     logic [63:0] seen   [$];
@@ -391,7 +392,7 @@ module aralia_src_tb;
           else wanted.push_back(expected_q[i]);
         end
         foreach (received_q[i]) if (int'(received_q[i][33:26]) == s && received_q[i][52] == c) seen.push_back(received_q[i]);
-        if (wanted.size() == 0) fail($sformatf("%s: swath %0d class %0d has no expected record", what, s, c));
+        if (wanted.size() == 0 && concerned == 0) fail($sformatf("%s: swath %0d class %0d has no expected record", what, s, c));
         mismatches = compare_sets(wanted, seen, 1'b0, $sformatf("%s, swath %0d %s", what, s, c ? "conductor" : "space"), 1'b0);
         $display("%s: swath %0d class %0d checked whole, %0d records, %0d of branches with a shortage left out, %0d mismatches",
                  what, s, c, wanted.size(), concerned, mismatches);
@@ -1778,31 +1779,75 @@ module aralia_src_tb;
   // last line of one swath meets the first line of the next in the windows.
   // The bound case follows after a flush, with no pixel reset, so that a
   // label lost in the merges of the graph case shows as a shortage there.
+  //
+  // A dense case streamed as the graph case comes with its class against the
+  // density bound (+bound_class=inside or beyond), which the make of the
+  // dense runs has checked. A case beyond the bound must count label
+  // overflow, and every record that arrives must be expected. In the classes
+  // that the case checks branch by branch, exactly the branches that the
+  // model finds short leave no record. The bound case after it must then
+  // arrive exactly with no further overflow event, since the flush has
+  // closed every part.
+  string bound_class = "inside";
+
   task automatic run_graph();
-    int      records;
-    int      branches;
-    limits_t limits;
+    int          records;
+    int          branches;
+    int          overflow_events;
+    bit          beyond;
+    limits_t     limits;
+    logic [31:0] value;
+
+    void'($value$plusargs("bound_class=%s", bound_class));
+    if (bound_class != "inside" && bound_class != "beyond") abandon($sformatf("bound class %s, inside or beyond expected", bound_class));
+    beyond = (bound_class == "beyond");
 
     power_on();
     // A case beyond the density bound is one that the model shows safe
     load_case("graph");
-    if (meta[7] > DENSITY_BOUND && meta[9] != 1) fail($sformatf("graph density %0d is beyond the bound", meta[7]));
+    if (!beyond && meta[7] > DENSITY_BOUND && meta[9] != 1) fail($sformatf("graph density %0d is beyond the bound", meta[7]));
+    if (beyond && (meta[5] != 1 || meta[6] != 1)) fail("graph case beyond the bound does not expect label overflow");
+    if (!beyond && meta[5] != 0) fail("graph case inside the bound expects label overflow");
+    if (beyond && meta[8][1:0] != 0) begin
+      $display("bound_check: beyond, branch by branch in %0s%0s%0s", meta[8][0] ? "space" : "", (meta[8][1:0] == 2'b11) ? " and " : "",
+               meta[8][1] ? "conductor" : "");
+    end else if (beyond) begin
+      $display("bound_check: beyond, received records a subset");
+    end else begin
+      $display("bound_check: inside, every record exact");
+    end
     commit_limits(case_limits(0));
     latency_check = 1'b1;
     stream_case(0, 0);
     wait_closure();
-    check_records("graph", 1'b0);
-    check_counters("graph", case_records, 0, case_branches(), 1'b0);
-    records  = case_records;
-    branches = case_branches();
-    limits   = case_limits(case_swaths - 1);
+    if (beyond) begin
+      records = received_total - received_at_pix_reset;
+      check_records("graph beyond the bound", 1'b1);
+      check_counters("graph beyond the bound", records, 0, -1, 1'b1);
+      ahb_read(REG_BRANCHES, value);
+      overflow_events = int'(value[31:16]);
+      branches = -1;
+    end else begin
+      check_records("graph", 1'b0);
+      check_counters("graph", case_records, 0, case_branches(), 1'b0);
+      overflow_events = 0;
+      records  = case_records;
+      branches = case_branches();
+    end
+    limits = case_limits(case_swaths - 1);
 
     load_case("bound");
     if (case_limits(0) != limits) commit_limits(case_limits(0));
     stream_case(0, 0);
     wait_closure();
     check_records("bound after graph", 1'b0);
-    check_counters("bound after graph", records + case_records, 0, branches + case_branches(), 1'b0);
+    check_counters("bound after graph", records + case_records, 0, (branches < 0) ? -1 : branches + case_branches(), beyond);
+    if (beyond) begin
+      ahb_read(REG_BRANCHES, value);
+      if (int'(value[31:16]) != overflow_events) begin
+        fail($sformatf("bound after graph: LABEL_OVERFLOW %0d, %0d after the graph case", value[31:16], overflow_events));
+      end
+    end
   endtask
 
   // ==========================================================================
