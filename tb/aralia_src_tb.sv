@@ -1795,6 +1795,7 @@ module aralia_src_tb;
     int          branches;
     int          overflow_events;
     bit          beyond;
+    string       checked;
     limits_t     limits;
     logic [31:0] value;
 
@@ -1809,8 +1810,12 @@ module aralia_src_tb;
     if (beyond && (meta[5] != 1 || meta[6] != 1)) fail("graph case beyond the bound does not expect label overflow");
     if (!beyond && meta[5] != 0) fail("graph case inside the bound expects label overflow");
     if (beyond && meta[8][1:0] != 0) begin
-      $display("bound_check: beyond, branch by branch in %0s%0s%0s", meta[8][0] ? "space" : "", (meta[8][1:0] == 2'b11) ? " and " : "",
-               meta[8][1] ? "conductor" : "");
+      case (meta[8][1:0])
+        2'b01:   checked = "space";
+        2'b10:   checked = "conductor";
+        default: checked = "space and conductor";
+      endcase
+      $display("bound_check: beyond, branch by branch in %0s", checked);
     end else if (beyond) begin
       $display("bound_check: beyond, received records a subset");
     end else begin
