@@ -328,14 +328,15 @@ check-dense-runs:
 # record changed, a case beyond it whose committed class reads inside, and a
 # case beyond it checked branch by branch with the expected record of a
 # branch that meets no shortage removed. The cases are the first of each kind
-# in the list, copied under their own names so that the list still names them.
+# in the list, a pair-run case where no dense case is inside the bound, and
+# are copied under their own names so that the list still names them.
 DENSE_RUN_FAULT = $(DENSE_RUN_DIR)/fault
 DENSE_FAULT_RUN = $(MAKE) --no-print-directory check-dense-runs
 
 check-dense-runs-faults:
 	rm -rf $(DENSE_RUN_FAULT); mkdir -p $(DENSE_RUN_FAULT)/inside $(DENSE_RUN_FAULT)/unconcerned
-	inside=$$(awk '$$1 ~ /^dense_runs_/ && $$2 == "inside" { print $$1; exit }' $(BOUND_CLASSES)); \
-	test -n "$$inside" || { echo "dense_runs_faults: FAIL, no dense case inside the bound"; exit 1; }; \
+	inside=$$(awk '$$1 ~ /^(dense_runs|pair_run)_/ && $$2 == "inside" { print $$1 }' $(BOUND_CLASSES) | sort | head -1); \
+	test -n "$$inside" || { echo "dense_runs_faults: FAIL, no dense or pair-run case inside the bound"; exit 1; }; \
 	cp -r tests/cases/$$inside $(DENSE_RUN_FAULT)/inside/; \
 	awk 'NR == 2 { digit = index("0123456789abcdef", substr($$0, 16, 1)); $$0 = substr($$0, 1, 15) substr("123456789abcdef0", digit, 1) } 1' \
 	    tests/cases/$$inside/expected.hex > $(DENSE_RUN_FAULT)/inside/$$inside/expected.hex; \
