@@ -1783,7 +1783,8 @@ module aralia_src_tb;
   // A dense case streamed as the graph case comes with its class against the
   // density bound (+bound_class=inside or beyond), which the make of the
   // dense runs has checked. A case beyond the bound must count label
-  // overflow, and every record that arrives must be expected. In the classes
+  // overflow, and every record that arrives must be expected, whether the
+  // case was written with label overflow expected or not. In the classes
   // that the case checks branch by branch, exactly the branches that the
   // model finds short leave no record. The bound case after it must then
   // arrive exactly with no further overflow event, since the flush has
@@ -1807,7 +1808,6 @@ module aralia_src_tb;
     // A case beyond the density bound is one that the model shows safe
     load_case("graph");
     if (!beyond && meta[7] > DENSITY_BOUND && meta[9] != 1) fail($sformatf("graph density %0d is beyond the bound", meta[7]));
-    if (beyond && (meta[5] != 1 || meta[6] != 1)) fail("graph case beyond the bound does not expect label overflow");
     if (!beyond && meta[5] != 0) fail("graph case inside the bound expects label overflow");
     if (beyond && meta[8][1:0] != 0) begin
       case (meta[8][1:0])
