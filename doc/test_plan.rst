@@ -162,10 +162,14 @@ non-zero ``LABEL_OVERFLOW``.
 The rules case holds runs of 13 to 17 pairs, which must pass with no label overflow, and the
 ``queue_overflow`` case runs of 18 to 30 pairs beside a run of 17, which the ``test=overflow``
 run checks branch by branch. The runs of 13 to 16 pairs of the case search (section 6.1) stand
-in ``make check-pair-runs``. It streams each case of ``tests/cases/pair_run_N`` (written by
-``model/pair_run_cases.py``) as the ``graph`` run of its own cases folder, on the RTL and bench
-of the checkout, and fails unless every run passes. ``make check-pair-runs-faults`` shows it
-failing on a case whose expected record is changed.
+in ``make check-pair-runs``. It classifies each case of ``tests/cases/pair_run_N`` (written by
+``model/pair_run_cases.py``) with the bound checker, which finds all four inside the bound
+(section 2.4), streams each as the ``graph`` run of its own cases folder, on the RTL and bench
+of the checkout, and fails unless every class agrees with the committed list and every run
+passes exactly. ``make check-pair-runs-faults`` shows it failing on a case whose expected record
+is changed. The bound checker also finds the ``rules`` case and each of its six runs, drawn
+alone, inside the bound, the runs of 16 and 17 pairs at margin 0, and the ``queue_overflow``
+case beyond it.
 
 The model and the RTL give the same shortages and the same lost records at both depths, as
 listed below. The RTL of release 1.2 is the RTL of release 1.3 with ``QUEUE_DEPTH`` set back to
@@ -219,79 +223,197 @@ west end of the next line starts. A line of 65 merges needs 65 entries of a merg
 holds 64, with 66 parts open.
 
 ``model/dense_run_cases.py`` writes the cases below, each of one swath of 16 lines with every
-branch reported. It checks each case against the bound as the case generator does, and against
-the pair run that the artwork is drawn for, and prints the model's figures at K = 10. The two
-cases of runs of 16 pairs hold strokes one pixel wide on lines 2 to 11 under a bar on line 2,
-whose pixels are junctions, so that every stroke and every space between two strokes is a part of
-its own. From column 100, seven runs of 16 pairs alternate between (conductor, space) and (space,
-conductor) pairs, and each gap of g pairs is a conductor or a space 2g pixels wide, which holds no
-pair of two parts. The zigzags and sawtooths have their peaks on line 6, 2h pixels apart for a
-height of h lines.
+branch reported. It classifies each case with the bound checker and writes it for its class
+(see below), checks it against the bound as the case generator does and against the pair run
+that the artwork is drawn for, and prints the model's figures at K = 10. The two cases of runs of
+16 pairs hold strokes one pixel wide on lines 2 to 11 under a bar on line 2, whose pixels are
+junctions, so that every stroke and every space between two strokes is a part of its own. From
+column 100, seven runs of 16 pairs alternate between (conductor, space) and (space, conductor)
+pairs, and each gap of g pairs is a conductor or a space 2g pixels wide, which holds no pair of
+two parts. The zigzags and sawtooths have their peaks on line 6, 2h pixels apart for a height of
+h lines.
 
 The model's need is the fewest entries that a class queue needs for no shortage, the reserved
-entry among them, and, where it exceeds 64, the merge-table entries of the fullest line. The RTL
-result comes from ``make check-dense-runs`` at commit 26d5c1c (RTL of commit e455dcc), which
-streams each case as the ``graph`` run of its own cases folder in its run folder,
-``build/dense_runs``. Overflow
-events are the ``LABEL_OVERFLOW`` count, with the queue shortages of each class (space/conductor)
-from the cover harness (section 6.1).
+entry among them, and, where it exceeds 64, the merge-table entries of the fullest line. The
+figures below are those of ``python3 model/dense_run_cases.py --dry-run`` at commit 3eb8f52.
 
-.. table:: Dense queue and merge-table cases, model at K = 10 and on the RTL
+.. table:: Dense queue and merge-table cases, model at K = 10
 
-   ==============================  ================================  =========  ========  ===========  ==================================  =========================
-   Case                            Stream                            Parts S/C  Pair run  Model need   RTL result                          Run folder, commit
-   ==============================  ================================  =========  ========  ===========  ==================================  =========================
-   ``dense_runs_1``                seven runs of 16 pairs, gaps of   115/116    16        58 entries   fail, 142 of 237 records,           build/dense_runs, 26d5c1c
-                                   1 pair, columns 100 to 336                                          95 overflow events (63/32)          and 792e180
-   ``dense_runs_1_2_4_8``          the same with gaps of 1, 2, 4,    114/117    16        51 entries   fail, 154 of 237 records,           build/dense_runs, 26d5c1c
-                                   8, 1 and 2 pairs, columns 100                                       83 overflow events (54/29)          and 792e180
+   ==============================  ================================  =========  ========  ===========  ===============
+   Case                            Stream                            Parts S/C  Pair run  Model need   Queue shortages
+   ==============================  ================================  =========  ========  ===========  ===============
+   ``dense_runs_1``                seven runs of 16 pairs, gaps of   115/116    16        58 entries   665
+                                   1 pair, columns 100 to 336
+   ``dense_runs_1_2_4_8``          the same with gaps of 1, 2, 4,    114/117    16        51 entries   568
+                                   8, 1 and 2 pairs, columns 100
                                    to 360
-   ``dense_runs_zigzag_8``         zigzag of height 1, 8 peaks,      0/8        0         11 entries   fail, 0 of 1 record,                build/dense_runs, 26d5c1c
-                                   columns 101 to 115                                                  1 overflow event (0/1)
-   ``dense_runs_sawtooth_16``      sawtooth of height 2, 16 peaks,   0/16       0         12 entries   fail, 0 of 1 record,                build/dense_runs, 26d5c1c
-                                   columns 101 to 161                                                  1 overflow event (0/1)
-   ``dense_runs_zigzag_strokes``   zigzag of height 1, 4 peaks at    15/18      13        11 entries   fail, 29 of 31 records,             build/dense_runs, 26d5c1c
-                                   columns 101 to 107, then 14                                         2 overflow events (1/1)
+   ``dense_runs_zigzag_8``         zigzag of height 1, 8 peaks,      0/8        0         11 entries   1
+                                   columns 101 to 115
+   ``dense_runs_sawtooth_16``      sawtooth of height 2, 16 peaks,   0/16       0         12 entries   1
+                                   columns 101 to 161
+   ``dense_runs_zigzag_strokes``   zigzag of height 1, 4 peaks at    15/18      13        11 entries   2
+                                   columns 101 to 107, then 14
                                    strokes at pitch 2 from column
                                    110, lines 2 to 11
-   ``dense_runs_line_ends``        14 strokes at pitch 2 at columns  26/28      13        11 entries   pass, 55 of 55 records,             build/dense_runs, 26d5c1c
-                                   989 to 1015 on lines 2 to 9, and                                    no overflow event
+   ``dense_runs_line_ends``        14 strokes at pitch 2 at columns  26/28      13        11 entries   6
+                                   989 to 1015 on lines 2 to 9, and
                                    14 at columns 8 to 34 on lines 6
                                    to 13
-   ``dense_runs_line_ends_4``      the same 4 pixels from the line   26/28      13        13 entries   fail, 50 of 55 records,             build/dense_runs, 26d5c1c
-                                   ends, columns 993 to 1019 and 4                                     5 overflow events (3/2)
+   ``dense_runs_line_ends_4``      the same 4 pixels from the line   26/28      13        13 entries   15
+                                   ends, columns 993 to 1019 and 4
                                    to 30
-   ``dense_runs_pitch_3_38``       38 strokes at pitch 3, columns    37/38      1         11 entries   fail, 74 of 75 records,             build/dense_runs, 26d5c1c
-                                   101 to 212, lines 2 to 11                                           1 overflow event (1/0)
-   ``dense_runs_pitch_3_60``       60 such strokes, columns 101 to   59/60      1         16 entries   fail, 107 of 119 records,           build/dense_runs, 26d5c1c
-                                   278                                                                 12 overflow events (12/0)
-   ``dense_runs_zigzag_66``        zigzag of height 1, 66 peaks,     0/66       0         88 entries,  fail, 0 of 1 record,                build/dense_runs, 26d5c1c
-                                   columns 101 to 231                                     65 merge     39 overflow events (0/39),
-                                                                                          entries      26 merge entries in use
-   ``dense_runs_sawtooth_66``      sawtooth of height 3, 66 peaks,   0/66       0         3 entries,   fail, 0 of 1 record,                build/dense_runs, 26d5c1c
-                                   columns 101 to 491, lines 6 to 9                       65 merge     1 overflow event (0/0),
-                                                                                          entries      64 merge entries in use
-   ==============================  ================================  =========  ========  ===========  ==================================  =========================
+   ``dense_runs_pitch_3_38``       38 strokes at pitch 3, columns    37/38      1         11 entries   10
+                                   101 to 212, lines 2 to 11
+   ``dense_runs_pitch_3_60``       60 such strokes, columns 101 to   59/60      1         16 entries   120
+                                   278
+   ``dense_runs_zigzag_66``        zigzag of height 1, 66 peaks,     0/66       0         88 entries,  39
+                                   columns 101 to 231                                     65 merge
+                                                                                          entries
+   ``dense_runs_sawtooth_66``      sawtooth of height 3, 66 peaks,   0/66       0         3 entries,   0
+                                   columns 101 to 491, lines 6 to 9                       65 merge
+                                                                                          entries
+   ==============================  ================================  =========  ========  ===========  ===============
 
-Every case fails on the RTL except ``dense_runs_line_ends``. In every failing case the overflow
-count is at least the number of missing records. The two cases of runs of 16 pairs give the same figures as at commit 792e180.
-The model judges the queues pair by pair with no cycle at the line end, and is conservative there
-by one or two entries: ``dense_runs_line_ends`` passes on the RTL although the model asks for 11
-entries, while the same artwork 4 pixels nearer the line ends, which the model gives 13, fails.
-The zigzag of 66 peaks runs short of queue room before its merge table fills, and a merge is not
-made while its queue is short, so its merge table never holds more than 26 entries. The sawtooth of
-66 peaks, whose valleys are three pairs apart, keeps the queues at 2 entries and fills the
-conductor merge table. Its 65th merge finds no free entry, which is counted as one overflow event,
-and the branch is flagged and not recorded. The RTL therefore counts every merge-table shortage
-and does not lose the record silently.
+Queue shortages are counted with the depth of 10 entries, one for each pair and class that is
+short, including the pairs of a group that meets the marker again.
 
-``make check-dense-runs`` streams every case of ``tests/cases/dense_runs_*`` and fails unless
-every run passes. It also fails when it finds no case, since an empty loop would pass. It has no
-fault case of its own, because its pass condition is that of the pair-run check, whose fault case
-shows it failing. The failing cases are a listed miss until the queues and the merge tables hold
-the bound (design review, section 8). ``dense_runs_line_ends`` passes and stays in the same check
-rather than in the ``graph`` run, because it marks the line-end margin of the queues beside the
-case that fails, and the ``graph`` run and its cover counts are shared by the mutant check.
+2.4 Dense runs against the density bound
+----------------------------------------
+
+The bound checker (``check_bound()`` in ``model/density_bound.py``) evaluates the three terms of
+the density bound of the specification on a stream: the labels in use where a part starts, the
+update-queue room of every group with the entries bounded from the record work, and the
+merge-table entries over three lines. It gives each term a margin, negative beyond the bound,
+and the binding term, the one of least margin. A case is inside the bound when every margin is
+zero or more.
+
+``model/bound_classes.py`` runs the checker on every case of the committed list
+``tests/cases/bound_classes.txt``, which it writes with ``--write``: the dense cases, the cases
+at margin 0 and one step beyond each term (written by ``model/bound_term_cases.py``), the
+``pair_run_13`` to ``pair_run_16`` cases, the ``queue_overflow`` and ``rules`` cases, and each of
+the six runs of the rules case's second swath drawn alone. It prints one line for each, with the
+class, the binding term and its margin, and fails where the class differs from the list or where
+a case inside the bound expects label overflow. ``model/dense_run_cases.py`` writes a dense case
+from the same checker, so that a case beyond the bound expects label overflow (``meta.hex``
+words 5 and 6).
+
+``make check-dense-runs`` classifies the whole list first, then streams each case of
+``tests/cases/dense_runs_*`` as the ``graph`` run of its own cases folder with its class as
+``+bound_class=inside`` or ``+bound_class=beyond``, and fails unless every case passes the check
+of its class and the list agrees. ``make check-pair-runs`` does the same for its four cases. The
+checks are listed below.
+
+.. table:: Checks by class
+
+   ===================  =========================================================================
+   Class and rule       Check of the ``graph`` run
+   ===================  =========================================================================
+   inside               Every record and ``RECORDS`` and ``BRANCHES`` exact, ``LABEL_OVERFLOW``
+                        zero.
+   beyond, by branch    ``LABEL_OVERFLOW`` non-zero. In each class named in ``meta.hex`` word 8,
+                        the records that the generator marks with bit 55 (branches that meet a
+                        queue shortage in ``queue_shortages()``) are absent and every other
+                        record of the class arrives exactly. No record arrives that the case
+                        does not expect. ``RECORDS`` equals the records received.
+   beyond, subset       ``LABEL_OVERFLOW`` non-zero. Every record that arrives is one that the
+                        case expects, and an expected record may be absent. ``RECORDS`` equals
+                        the records received.
+   ===================  =========================================================================
+
+A branch that meets a shortage carries the overflow bit, is not checked and so leaves no record,
+and bit 55 of a record is 0 at the port, so absent is the only form a flagged branch takes there.
+In both beyond rules the ``bound`` case then follows after a flush with no pixel reset, and must
+arrive exactly with ``LABEL_OVERFLOW`` unchanged, which shows that the flush has freed every
+label and table entry.
+
+A dense case gets the rule by branch when the model finds only queue shortages in it. Where
+``resources()`` finds a merge-table or label shortage, ``queue_shortages()``, which takes labels
+and table entries as always free, does not hold, and the case gets the subset rule in both
+classes, because the one issue slot serves both queues and a shortage in one class changes the
+queue traffic of the other. This applies to ``dense_runs_zigzag_66`` and
+``dense_runs_sawtooth_66``, whose conductor merge-table need is 65. The term cases beyond the
+bound are written expecting every record, with no branch marked, and so get the subset rule.
+
+The results on the RTL of the checkout come from ``make check-dense-runs`` at commit 3eb8f52 (RTL
+unchanged since commit 1916749), run folder ``build/dense_runs``, and are listed below. Records
+are those received against those expected, and the overflow events the ``LABEL_OVERFLOW`` count.
+
+.. table:: Dense cases by class, bound checker and RTL
+
+   ==============================  ======  =======  ======  ==========  ================  =========  ======
+   Case                            Class   Term     Margin  Rule        Records           Overflow   Result
+   ==============================  ======  =======  ======  ==========  ================  =========  ======
+   ``dense_runs_1``                beyond  work     -48     by branch   142 of 237        95         pass
+   ``dense_runs_1_2_4_8``          beyond  work     -41     by branch   154 of 237        83         pass
+   ``dense_runs_zigzag_8``         beyond  work     -1      by branch   0 of 1            1          pass
+   ``dense_runs_sawtooth_16``      beyond  work     -2      by branch   0 of 1            1          pass
+   ``dense_runs_zigzag_strokes``   beyond  work     -2      by branch   29 of 31          2          pass
+   ``dense_runs_line_ends``        beyond  work     -1      by branch   55 of 55          0          fail
+   ``dense_runs_line_ends_4``      beyond  work     -3      by branch   50 of 55          5          fail
+   ``dense_runs_pitch_3_38``       beyond  work     -1      by branch   74 of 75          1          pass
+   ``dense_runs_pitch_3_60``       beyond  work     -6      by branch   107 of 119        12         pass
+   ``dense_runs_zigzag_66``        beyond  work     -78     subset      0 of 1            39         pass
+   ``dense_runs_sawtooth_66``      beyond  merges   -1      subset      0 of 1            1          pass
+   ``dense_runs_parts_at``         inside  parts    0       exact       254 of 254        0          pass
+   ``dense_runs_parts_beyond``     beyond  parts    -1      subset      237 of 238        1          pass
+   ``dense_runs_work_at``          inside  work     0       exact       58 of 58          0          pass
+   ``dense_runs_work_beyond``      beyond  work     -1      subset      58 of 60          2          pass
+   ``dense_runs_merges_at``        inside  merges   0       exact       2 of 2            0          pass
+   ``dense_runs_merges_beyond``    beyond  merges   -1      subset      1 of 2            1          pass
+   ==============================  ======  =======  ======  ==========  ================  =========  ======
+
+Every case inside the bound passes. Of the cases beyond it, the two at the line ends fail, and
+they are a listed miss. ``dense_runs_line_ends`` arrives whole with no overflow event, so the
+run fails on ``LABEL_OVERFLOW`` being zero and on the two records that the model marks (space at
+column 33 of line 14, conductor at column 34 of line 13), 6 errors in all. In
+``dense_runs_line_ends_4`` the RTL counts 5 overflow events and loses 5 records, as the model
+predicts, but three of the five are one pair further east: the model marks the space branches
+ending at columns 21, 25 and 27 and the conductor branches at 22 and 28, and the RTL loses the
+space branches at 23, 27 and 29 and the conductor branches at 24 and 30 (12 errors). The model
+and the bound checker serve the queues one pair a cycle with no idle cycle, while the label stage
+of the RTL saw one idle cycle before the first pair of each line from line 6 of the case on, in
+this run, so its queues drain one entry more a line. A copy of ``queue_shortages()`` with one
+extra issue cycle at each line end, run outside the repository, names exactly the branches that
+the RTL loses in both cases (none in ``dense_runs_line_ends``) and changes no other dense,
+pair-run, ``queue_overflow``, ``rules``, ``overflow``, ``graph`` or ``bound`` case. The model is
+therefore conservative at the line end, and a line with many rows open at both ends can be
+beyond the bound and still be held whole. The checks of the other cases beyond the bound confirm
+the model branch by branch: in each, exactly the branches that ``queue_shortages()`` names are
+absent.
+
+The classes of the other cases in the list, from the same run, are given below. Each agrees with
+the list, and the runs that check them are ``make check-pair-runs`` and the ``test=overflow`` and
+``test=rules`` runs (section 3).
+
+.. table:: Classes of the pair runs, the queue_overflow and rules cases, and the rules runs
+
+   ===================================  ======  =====  ======  ===================================
+   Case or run                          Class   Term   Margin  Check and result
+   ===================================  ======  =====  ======  ===================================
+   ``pair_run_13``                      inside  work   2       exact, pass
+   ``pair_run_14``                      inside  work   1       exact, pass
+   ``pair_run_15``                      inside  work   1       exact, pass
+   ``pair_run_16``                      inside  work   0       exact, pass
+   ``queue_overflow``                   beyond  work   -7      by branch, pass (``test=overflow``)
+   ``rules``                            inside  work   0       exact, pass (``test=rules``)
+   rules run of 13 pairs at column 400  inside  work   2       within the ``rules`` case
+   rules run of 14 pairs at column 500  inside  work   1       within the ``rules`` case
+   rules run of 15 pairs at column 590  inside  work   1       within the ``rules`` case
+   rules run of 13 pairs at column 700  inside  work   2       within the ``rules`` case
+   rules run of 16 pairs at column 800  inside  work   0       within the ``rules`` case
+   rules run of 17 pairs at column 910  inside  work   0       within the ``rules`` case
+   ===================================  ======  =====  ======  ===================================
+
+``make check-dense-runs-faults`` shows the check failing on three bad inputs, each a copy under
+the case's own name in ``build/dense_runs/fault``: the first case inside the bound in the list
+(``dense_runs_merges_at``) with the last hex digit of its first expected record changed, which
+fails with a record missing and one not expected; the first dense case beyond the bound
+(``dense_runs_1``) with its committed class set to inside, which the classification refuses;
+and the first dense case beyond the bound checked branch by branch (``dense_runs_1``) with the
+first expected record of a branch that meets no shortage removed, which fails as that record
+arrives and is not expected. ``make check-pair-runs-faults`` shows the same for a changed record
+of ``pair_run_13``. The check also fails when it finds no case, since an empty loop would pass,
+and when the bound checker cannot be loaded.
 
 3 Testbench runs
 ================
@@ -359,8 +481,9 @@ was 39.7 s, within the aim.
        the expected set exactly. After a pixel reset, the runs of the ``queue_overflow`` case
        beyond the update queues count in ``LABEL_OVERFLOW`` (26), the 26 branches that meet a
        shortage leave no record, and the other 199 records of both classes arrive exactly
-       (section 2.2). With ``m_axis_tready`` held low the FIFO keeps 16 records, the rest are
-       counted in ``DROPPED``, and the 16 drain unchanged.
+       (section 2.2). The bound checker finds the ``queue_overflow`` case beyond the bound, work
+       margin -7 (section 2.4). With ``m_axis_tready`` held low the FIFO keeps 16 records, the
+       rest are counted in ``DROPPED``, and the 16 drain unchanged.
      - 7.1, 7.2
    * - ``test=shapes``
      - built in the bench
