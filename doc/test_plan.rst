@@ -274,8 +274,9 @@ figures below are those of ``python3 model/dense_run_cases.py --dry-run`` at com
                                                                                           entries
    ==============================  ================================  =========  ========  ===========  ===============
 
-Queue shortages are counted with the depth of 10 entries, one for each pair and class that is
-short, including the pairs of a group that meets the marker again.
+Queue shortages are the pairs and classes that ``resources()`` finds short of room with 10
+entries. It lets no group take the marker, so a group below a shortage counts again, and the
+figure is larger than the overflow events of the RTL.
 
 2.4 Dense runs against the density bound
 ----------------------------------------
@@ -335,7 +336,8 @@ queue traffic of the other. This applies to ``dense_runs_zigzag_66`` and
 bound are written expecting every record, with no branch marked, and so get the subset rule.
 
 The results on the RTL of the checkout come from ``make check-dense-runs`` at commit 3eb8f52 (RTL
-unchanged since commit 1916749), run folder ``build/dense_runs``, and are listed below. Records
+unchanged since commit 1916749), run folder ``build/dense_runs``, and are listed below. The run at
+commit 137e538, with the bound checker's later changes, gave the same classes, margins and results. Records
 are those received against those expected, and the overflow events the ``LABEL_OVERFLOW`` count.
 
 .. table:: Dense cases by class, bound checker and RTL
