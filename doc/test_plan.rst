@@ -369,12 +369,13 @@ they are a listed miss. ``dense_runs_line_ends`` arrives whole with no overflow 
 run fails on ``LABEL_OVERFLOW`` being zero and on the two records that the model marks (space at
 column 33 of line 14, conductor at column 34 of line 13), 6 errors in all. In
 ``dense_runs_line_ends_4`` the RTL counts 5 overflow events and loses 5 records, as the model
-predicts, but three of the five are one pair further east: the model marks the space branches
-ending at columns 21, 25 and 27 and the conductor branches at 22 and 28, and the RTL loses the
-space branches at 23, 27 and 29 and the conductor branches at 24 and 30 (12 errors). The model
-and the bound checker serve the queues one pair a cycle with no idle cycle, while the label stage
-of the RTL saw one idle cycle before the first pair of each line from line 6 of the case on, in
-this run, so its queues drain one entry more a line. A copy of ``queue_shortages()`` with one
+predicts, but each one pair further east: the model marks the space branches ending at columns
+21, 25 and 27 and the conductor branches at 22 and 28, and the RTL loses the space branches at
+23, 27 and 29 and the conductor branches at 24 and 30 (12 errors). The model and the bound
+checker serve the queues one pair a cycle with no idle cycle. In this run the label stage of the
+RTL had one idle cycle before the first pair of each line from line 6 of the case on, so its
+queues drain one entry more a line. This was seen with a temporary probe bound into the graph
+builder, which the repository does not keep. A copy of ``queue_shortages()`` with one
 extra issue cycle at each line end, run outside the repository, names exactly the branches that
 the RTL loses in both cases (none in ``dense_runs_line_ends``) and changes no other dense,
 pair-run, ``queue_overflow``, ``rules``, ``overflow``, ``graph`` or ``bound`` case. The model is
