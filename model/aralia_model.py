@@ -689,8 +689,9 @@ def queue_use(swaths, stages):
 # Update queue shortages
 # ----------------------------------------------------------------------------
 
-MARKER    = -1
-CONCERNED = 1 << 55
+MARKER     = -1
+CONCERNED  = 1 << 55
+FLUSH_IDLE = 64
 
 
 @dataclass
@@ -701,9 +702,17 @@ class Shortages:
     concerned: set
 
 
-def queue_shortages(swaths, stages):
+def queue_shortages(swaths, stages, flush_idle=0):
     """Label the swaths pair by pair as the label stage does, with the update
     queues and the issue slot, and find the groups short of queue room.
+
+    With `flush_idle` set, the stream ends in flush lines that start after
+    that many idle cycles (section 5.2 of the specification). The label
+    stage takes line y of the last swath only once the K + 1 lines after it
+    have entered, so from line lines - K - 1 on its lines wait for the flush
+    lines: the first by `flush_idle` cycles, and each later one by the one
+    idle cycle between two flush lines. The issue slot serves the queues in
+    those cycles.
 
     Free labels and merge-table entries are taken as always at hand, so the
     result holds only where resources() finds no label or table shortage. A
@@ -729,6 +738,21 @@ def queue_shortages(swaths, stages):
     fold_pending = False
     fold_class = 0
     accumulating = [False, False]
+
+    # Issue slot of a cycle with no pair
+    def idle_cycle():
+        nonlocal fold_pending, fold_class
+        if fold_pending:
+            queues[fold_class].pop(0)
+            fold_pending = False
+        elif queues[0] or queues[1]:
+            serve = 1 if queues[1] and (not queues[0] or len(queues[1]) >= len(queues[0])) else 0
+            if queues[serve][0]:
+                fold_pending = True
+                fold_class = serve
+            else:
+                queues[serve].pop(0)
+
     for number, swath in enumerate(swaths):
         cls = swath.conductor.astype(np.int8)
         alive, layer = thin(cls, stages)
@@ -737,7 +761,11 @@ def queue_shortages(swaths, stages):
         marker = np.zeros(labelled.shape, dtype=bool)
         above = np.zeros(COLUMNS + 2, dtype=np.int64)
         above_cls = np.full(COLUMNS + 2, -1, dtype=np.int8)
+        flushed = lines - stages - 1 if flush_idle and number == len(swaths) - 1 else lines
         for line in range(lines):
+            if line >= flushed:
+                for _ in range(flush_idle if line == flushed else 1):
+                    idle_cycle()
             current = np.zeros(COLUMNS + 2, dtype=np.int64)
             row_cls = np.full(COLUMNS + 2, -1, dtype=np.int8)
             row_cls[1:-1] = np.where(labelled[line], cls[line], -1)

@@ -34,10 +34,11 @@ class CaseError(Exception):
 def case_records(result, swaths, stages, exact):
     """Expected records of a case. In the classes checked branch by branch,
     given as (swath, class), the records of branches that meet a queue
-    shortage have bit 55 set."""
+    shortage have bit 55 set. The bench streams every case alone and ends
+    it in flush lines."""
     if not exact:
         return result.records
-    concerned = model.queue_shortages(swaths, stages).concerned
+    concerned = model.queue_shortages(swaths, stages, flush_idle=model.FLUSH_IDLE).concerned
     return model.mark_concerned(result.records, concerned, set(exact))
 
 
