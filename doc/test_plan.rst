@@ -154,7 +154,8 @@ A branch that holds a marker pixel therefore carries the overflow bit in all its
 and leaves no record, and every other branch is recorded exactly. The model finds these branches
 (``queue_shortages()`` in the model) by labelling the swaths pair by pair with the queues and the
 issue slot, taking labels and merge-table entries as always free, which ``resources()`` must
-confirm for the swath. In the classes that a case checks branch by branch (``meta.hex`` word 8),
+confirm for the swath, and with the idle cycles of the flush lines that end each case in the
+bench (section 2.4). In the classes that a case checks branch by branch (``meta.hex`` word 8),
 the generator sets bit 55, which is 0 at the port, in the expected records of such branches. The
 ``test=overflow`` run then requires every unmarked record of those classes and no other, and a
 non-zero ``LABEL_OVERFLOW``.
@@ -235,7 +236,7 @@ h lines.
 
 The model's need is the fewest entries that a class queue needs for no shortage, the reserved
 entry among them, and, where it exceeds 64, the merge-table entries of the fullest line. The
-figures below are those of ``python3 model/dense_run_cases.py --dry-run`` at commit 3eb8f52.
+figures below are those of ``python3 model/dense_run_cases.py --dry-run`` at commit 0c3f8f3.
 
 .. table:: Dense queue and merge-table cases, model at K = 10
 
@@ -335,9 +336,8 @@ queue traffic of the other. This applies to ``dense_runs_zigzag_66`` and
 ``dense_runs_sawtooth_66``, whose conductor merge-table need is 65. The term cases beyond the
 bound are written expecting every record, with no branch marked, and so get the subset rule.
 
-The results on the RTL of the checkout come from ``make check-dense-runs`` at commit 3eb8f52 (RTL
-unchanged since commit 1916749), run folder ``build/dense_runs``, and are listed below. The run at
-commit 137e538, with the bound checker's later changes, gave the same classes, margins and results. Records
+The results on the RTL of the checkout come from ``make check-dense-runs`` at commit 0c3f8f3 (RTL
+unchanged since commit 1916749), run folder ``build/dense_runs``, and are listed below. Records
 are those received against those expected, and the overflow events the ``LABEL_OVERFLOW`` count.
 
 .. table:: Dense cases by class, bound checker and RTL
@@ -351,7 +351,7 @@ are those received against those expected, and the overflow events the ``LABEL_O
    ``dense_runs_sawtooth_16``      beyond  work     -2      by branch   0 of 1            1          pass
    ``dense_runs_zigzag_strokes``   beyond  work     -2      by branch   29 of 31          2          pass
    ``dense_runs_line_ends``        beyond  work     -1      by branch   55 of 55          0          fail
-   ``dense_runs_line_ends_4``      beyond  work     -3      by branch   50 of 55          5          fail
+   ``dense_runs_line_ends_4``      beyond  work     -3      by branch   50 of 55          5          pass
    ``dense_runs_pitch_3_38``       beyond  work     -1      by branch   74 of 75          1          pass
    ``dense_runs_pitch_3_60``       beyond  work     -6      by branch   107 of 119        12         pass
    ``dense_runs_zigzag_66``        beyond  work     -78     subset      0 of 1            39         pass
@@ -364,25 +364,29 @@ are those received against those expected, and the overflow events the ``LABEL_O
    ``dense_runs_merges_beyond``    beyond  merges   -1      subset      1 of 2            1          pass
    ==============================  ======  =======  ======  ==========  ================  =========  ======
 
-Every case inside the bound passes. Of the cases beyond it, the two at the line ends fail, and
-they are a listed miss. ``dense_runs_line_ends`` arrives whole with no overflow event, so the
-run fails on ``LABEL_OVERFLOW`` being zero and on the two records that the model marks (space at
-column 33 of line 14, conductor at column 34 of line 13), 6 errors in all. In
-``dense_runs_line_ends_4`` the RTL counts 5 overflow events and loses 5 records, as the model
-predicts, but each one pair further east: the model marks the space branches ending at columns
-21, 25 and 27 and the conductor branches at 22 and 28, and the RTL loses the space branches at
-23, 27 and 29 and the conductor branches at 24 and 30 (12 errors). The model and the bound
-checker serve the queues one pair a cycle with no idle cycle. In this run the label stage of the
-RTL had one idle cycle before the first pair of each line from line 6 of the case on, so its
-queues drain one entry more a line. This was seen with a temporary probe bound into the graph
-builder, which the repository does not keep. A copy of ``queue_shortages()`` with one
-extra issue cycle at each line end, run outside the repository, names exactly the branches that
-the RTL loses in both cases (none in ``dense_runs_line_ends``) and changes no other dense,
-pair-run, ``queue_overflow``, ``rules``, ``overflow``, ``graph`` or ``bound`` case. The model is
-therefore conservative at the line end, and a line with many rows open at both ends can be
-beyond the bound and still be held whole. The checks of the other cases beyond the bound confirm
-the model branch by branch: in each, exactly the branches that ``queue_shortages()`` names are
-absent.
+Every case inside the bound passes, and every case beyond it but ``dense_runs_line_ends``, which
+is a listed miss. The bound checker finds that case one entry beyond the bound (work margin -1),
+but the RTL holds it whole in the ``graph`` run and counts no overflow event, so the run fails on
+``LABEL_OVERFLOW`` being zero, once after the case and once after the bound case (2 errors).
+The case runs short only in a stream that goes on: streamed as two swaths back to back, outside
+the repository, its first swath loses exactly the two branches that the model without a flush
+names (space at column 33 of line 14, conductor at column 34 of line 13), with two overflow
+events.
+
+The reason is the flush. The label stage takes a line only once the K+1 lines after it have
+entered the stages, so the last K+1 lines of a case streamed alone reach it as flush lines push
+them: line 5 of a swath of 16 lines at K = 10 waits 64 idle cycles for the first flush line, and
+each later line waits one idle cycle, because a flush line starts in the cycle after the one
+before ends. A temporary probe bound into the graph builder, which the repository does not keep,
+showed these gaps in the run of ``dense_runs_line_ends_4``. The issue slot drains the queues in
+those cycles, while the bound checker serves them one pair a cycle with no idle cycle, which
+stays a bound for every stream. ``queue_shortages()`` takes the flush into account when given
+``flush_idle`` (``FLUSH_IDLE``, 64 cycles), as the generators do for every case checked branch
+by branch, and ``tests/model/test_queue_flush.py`` holds its results for the two line-end cases
+and for ``queue_overflow``. Without the flush, ``dense_runs_line_ends_4`` marked five branches
+one pair west of those that the RTL loses, and failed with 12 errors at commit 3eb8f52. With it,
+the model names exactly the branches that the RTL loses in every case checked branch by branch,
+and its marks change in no case but the two at the line ends.
 
 The classes of the other cases in the list, from the same run, are given below. Each agrees with
 the list, and the runs that check them are ``make check-pair-runs`` and the ``test=overflow`` and
