@@ -336,7 +336,7 @@ queue traffic of the other. This applies to ``dense_runs_zigzag_66`` and
 ``dense_runs_sawtooth_66``, whose conductor merge-table need is 65. The term cases beyond the
 bound are written expecting every record, with no branch marked, and so get the subset rule.
 
-The results on the RTL of the checkout come from ``make check-dense-runs`` at commit 0c3f8f3 (RTL
+The results on the RTL of the checkout come from ``make check-dense-runs`` at commit 88289f6 (RTL
 unchanged since commit 1916749), run folder ``build/dense_runs``, and are listed below. Records
 are those received against those expected, and the overflow events the ``LABEL_OVERFLOW`` count.
 
@@ -349,7 +349,7 @@ are those received against those expected, and the overflow events the ``LABEL_O
    ``dense_runs_1_2_4_8``          beyond  work     -41     by branch   154 of 237        83         pass
    ``dense_runs_zigzag_8``         beyond  work     -1      by branch   0 of 1            1          pass
    ``dense_runs_sawtooth_16``      beyond  work     -2      by branch   0 of 1            1          pass
-   ``dense_runs_zigzag_strokes``   beyond  work     -2      by branch   29 of 31          2          pass
+   ``dense_runs_zigzag_strokes``   beyond  work     -1      by branch   29 of 31          2          pass
    ``dense_runs_line_ends``        beyond  work     -1      by branch   55 of 55          0          fail
    ``dense_runs_line_ends_4``      beyond  work     -3      by branch   50 of 55          5          pass
    ``dense_runs_pitch_3_38``       beyond  work     -1      by branch   74 of 75          1          pass
