@@ -193,6 +193,17 @@ source that stalls, or a flush line between swaths) add no push and lengthen eve
 them, so the backlog and each form of the entry bound below can only fall, and a stream inside
 the bound is held by the block.
 
+The idle cycles of a stream's end are counted, because the block itself inserts them. The label
+stage takes a line once the K + 1 lines after it have entered, so after the last swath the last
+K + 1 lines wait for the flush lines (interface specification, section 5.2). The first waits for
+the pause of more than 64 cycles that starts them, and each later one for the idle cycle between
+two flush lines, since a flush line starts in the cycle after the one before ends. The bound
+counts 64 idle cycles ahead of line L - K - 1 of the last swath, of L lines, and one ahead of
+each later line. This holds while the source sends no beat until the flush lines are done, as at
+the end of a stream. A swath followed by another is counted with no idle cycle. A line of 16
+pairs at each line end, case ``dense_runs_line_ends``, is held at work margin 0 with the idle
+cycles of the end, and is one entry beyond without them.
+
 **Backlog.** Let p(t) be the record operations pushed in cycle t by both classes, one for each
 row end and two for each fold. The record stage takes one operation in every cycle in which any
 is queued, and decides it before that cycle's pushes, so the backlog at the start of cycle t is
@@ -285,10 +296,11 @@ reaches the ready register a cycle late. A line in which a part of class c start
 
 The earlier limit of 120 open parts keeps 6 labels, which covers 5 labels being freed in a line
 where parts start and no more. With 120 open parts and 10 labels of one class being freed in such
-a line the model needs 130 labels, so the term counts the freed labels itself. The RTL holds that
-stream (110 strokes through the swath and 10 that stop and start again, as the ``graph`` run in
-``build/dense_bound``, commit c517569), because freed labels return early in the line, but the
-model's count cannot show it, and the term keeps to the model.
+a line the model needs 130 labels, so the term counts the freed labels itself. Such a stream (110
+strokes through the swath and 10 that stop and start again) ran in the bench's ``graph`` run at
+commit c517569 without overflow, because freed labels return early in the line. It is not a
+committed case. The model's count cannot show that margin, so the term keeps to the model, and a
+stream beyond the parts term can still be held.
 
 **Merge term.** A merge-table entry made in line y is looked up through line y + 1, expires at
 its end, and is released in line y + 2, one a cycle in every cycle in which no closed label of the

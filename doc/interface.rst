@@ -222,7 +222,7 @@ branch's last pixel.
 A new swath pushes the previous one out of the pipeline with no gap, because rows of another swath
 are background to every stage. When ``s_axis_tvalid`` has been low for more than 64 consecutive cycles after the last beat of a
 swath (``s_axis_tuser[1]``), the block inserts background flush lines, K+2 in all, to close the
-swath's last branches. A flush line is never cut short. If the first beat of a new swath arrives
+swath's last branches. Flush lines follow each other with one idle cycle between them. A flush line is never cut short. If the first beat of a new swath arrives
 during a flush line, it waits until that line ends, and no further flush line starts. A stream whose
 swaths follow each other with gaps of at most 64 cycles never waits for a flush.
 
@@ -301,8 +301,12 @@ Each class has 126 labels and 64 merge-table entries, and each class's record up
 queue of 10 entries ahead of a record memory that takes one operation a cycle for both classes.
 The block checks without overflow every stream that meets the three terms below, counted on the
 labelled pixels (section 4.3) and across swath boundaries as above. The terms take one pair a
-cycle, with lines and swaths back to back. The idle cycles after each line, and a flush line
-between swaths, only ease them. The derivation is in the architecture (section 2.4).
+cycle, with lines and swaths back to back, and count only the idle cycles of a stream's end. When
+the source pauses for more than 64 cycles after the last swath and sends no beat until the flush
+lines are done, the last K+1 lines of that swath are labelled as the flush lines enter, the first
+after 64 idle cycles and each later one after the idle cycle between two flush lines (section
+5.2). Every other idle cycle, such as those after each line or those of a source that stalls, only
+eases the terms. The derivation is in the architecture (section 2.4).
 
 The work term is counted in groups and operations. A *group* is the labelled pixels of one class
 in one pair. A group *extends* the row of its class when its left pixel is labelled and the pixel

@@ -26,6 +26,7 @@ TABLE_ENTRIES = model.TABLE_ENTRIES
 QUEUE_DEPTH   = model.QUEUE_DEPTH
 PAIRS         = model.PAIRS
 CLASSES       = (model.SPACE, model.CONDUCTOR)
+FLUSH_IDLE    = model.FLUSH_IDLE
 TERMS         = ("parts", "work", "merges")
 
 # ----------------------------------------------------------------------------
@@ -36,7 +37,10 @@ TERMS         = ("parts", "work", "merges")
 @dataclass
 class Work:
     """Per-cycle label stage events of swaths streamed back to back, one pair
-    a cycle with no idle cycles, each array indexed [cycle, class]."""
+    a cycle, each array indexed [cycle, class]. The only idle cycles are
+    those ahead of the lines that wait for the flush lines after the last
+    swath; `line_of` and `pair_of` give each cycle's place (pair -1 when
+    idle)."""
     group:     np.ndarray
     needed:    np.ndarray
     open_row:  np.ndarray
@@ -44,16 +48,45 @@ class Work:
     folds:     np.ndarray
     starts:    list
     events:    list = field(default_factory=list)
+    line_of:   np.ndarray = None
+    pair_of:   np.ndarray = None
+
+    def __post_init__(self):
+        if self.line_of is None:
+            cycle = np.arange(self.group.shape[0])
+            self.line_of = cycle // PAIRS
+            self.pair_of = cycle % PAIRS
 
     @property
     def cycles(self):
         return self.group.shape[0]
 
+    @property
+    def real(self):
+        return self.pair_of >= 0
+
     def operations(self):
         return self.entries + self.folds
 
 
-def stream_work(swaths, stages):
+def flush_waits(lines, stages, flush_idle):
+    """Idle cycles ahead of each line of the last swath. The label stage
+    takes a line once the K + 1 lines after it have entered, so its last
+    K + 1 lines wait for the flush lines (section 5.2 of the specification):
+    the first for the pause of `flush_idle` cycles that starts them, each
+    later one for the idle cycle between two flush lines."""
+    waits = np.zeros(lines, dtype=np.int64)
+    first = lines - stages - 1
+    if flush_idle and first >= 0:
+        waits[first] = flush_idle
+        waits[first + 1:] = 1
+    return waits
+
+
+def stream_work(swaths, stages, flush_idle=FLUSH_IDLE):
+    """Record work of swaths streamed back to back. With `flush_idle` set,
+    the stream ends in a pause, and the flush lines that follow push its
+    last swath's last lines through."""
     groups, needed, extends, folds, events, starts = [], [], [], [], [], []
     start = 0
     for swath in swaths:
@@ -71,6 +104,24 @@ def stream_work(swaths, stages):
     group = np.concatenate(groups) if groups else np.zeros((0, 2), dtype=bool)
     extend = np.concatenate(extends) if extends else np.zeros((0, 2), dtype=bool)
     fold = np.concatenate(folds).astype(np.int64) if folds else np.zeros((0, 2), dtype=np.int64)
+    need = np.concatenate(needed) if needed else np.zeros((0, 2), dtype=np.int64)
+
+    # Idle cycles of the flush, as cycles without a group
+    lines = group.shape[0] // PAIRS
+    waits = np.zeros(lines, dtype=np.int64)
+    if swaths:
+        waits[start - swaths[-1].lines:] = flush_waits(swaths[-1].lines, stages, flush_idle)
+    line_of = np.arange(lines).repeat(waits + PAIRS)
+    pair_of = np.concatenate([np.concatenate([np.full(wait, -1), np.arange(PAIRS)]) for wait in waits]) \
+        if lines else np.zeros(0, dtype=np.int64)
+    real = pair_of >= 0
+
+    def spread(values):
+        full = np.zeros((line_of.shape[0], 2), dtype=values.dtype)
+        full[real] = values
+        return full
+
+    group, extend, fold, need = spread(group), spread(extend), spread(fold), spread(need)
 
     # A row is open from its group to the first cycle that does not extend it,
     # in which its entry is pushed; lines and swaths follow back to back
@@ -78,8 +129,8 @@ def stream_work(swaths, stages):
     open_row[1:] = group[:-1]
     row_end = open_row & ~(group & extend)
     entries = row_end.astype(np.int64) + fold
-    return Work(group=group, needed=np.concatenate(needed) if needed else np.zeros((0, 2), dtype=np.int64),
-                open_row=open_row, entries=entries, folds=fold, starts=starts, events=events)
+    return Work(group=group, needed=need, open_row=open_row, entries=entries, folds=fold, starts=starts,
+                events=events, line_of=line_of, pair_of=pair_of)
 
 # ----------------------------------------------------------------------------
 # Queue bound
@@ -318,12 +369,13 @@ def work_term(work, queue, used):
     room = np.where(work.group, QUEUE_DEPTH - use, QUEUE_DEPTH)
     cycle, cls = np.unravel_index(int(np.argmin(room)), room.shape)
     margin = int(room[cycle, cls])
-    worst = _place(work, cycle // PAIRS, cycle % PAIRS, cls)
+    worst = _place(work, int(work.line_of[cycle]), int(work.pair_of[cycle]), cls)
 
-    # Closed records are read in the cycles that the queues leave empty
-    lines = work.cycles // PAIRS
+    # Closed records are read in the cycles that the queues leave empty,
+    # counted in the pair cycles of each line alone
+    lines = int(work.real.sum()) // PAIRS
     idle = np.full(used.closed.shape[0], PAIRS, dtype=np.int64)
-    idle[:lines] = (queue.backlog[:-1] == 0).reshape(lines, PAIRS).sum(axis=1)
+    idle[:lines] = (queue.backlog[:-1][work.real] == 0).reshape(lines, PAIRS).sum(axis=1)
     spare = idle - used.closed.sum(axis=1)
     line = int(np.argmin(spare))
     if spare[line] < 0 and spare[line] < margin:
@@ -348,10 +400,11 @@ def merges_term(work, used):
     return margin, worst
 
 
-def check_bound(swaths, stages):
+def check_bound(swaths, stages, flush_idle=FLUSH_IDLE):
     """Evaluate the three terms of the density bound on swaths streamed back
-    to back. A stream is inside when every margin is 0 or more."""
-    work = stream_work(swaths, stages)
+    to back and ended by a pause, or followed by more swaths when
+    `flush_idle` is 0. A stream is inside when every margin is 0 or more."""
+    work = stream_work(swaths, stages, flush_idle)
     queue = queue_bound(work)
     used = model.resources(swaths, stages)
     found = {
@@ -388,21 +441,21 @@ def stroke_table(stages):
     rows = []
     for pitch in PITCHES:
         count = (model.COLUMNS - 2) // pitch
-        whole = check_bound(stroke_swaths(pitch, count, 1, 0, 16), stages)
-        joined = check_bound(stroke_swaths(pitch, count, 1, 0, 16, swaths=2), stages)
+        whole = check_bound(stroke_swaths(pitch, count, 1, 0, 16), stages, 0)
+        joined = check_bound(stroke_swaths(pitch, count, 1, 0, 16, swaths=2), stages, 0)
 
         # Even columns for pitch 2 put the two parts in one pair
         left = 100 if pitch == 2 else 101
         low, high = 1, (model.COLUMNS - 1 - left) // pitch + 1
-        if whole.inside or check_bound(stroke_swaths(pitch, high, left), stages).inside:
+        if whole.inside or check_bound(stroke_swaths(pitch, high, left), stages, 0).inside:
             low = high
         while high - low > 1:
             middle = (low + high) // 2
-            if check_bound(stroke_swaths(pitch, middle, left), stages).inside:
+            if check_bound(stroke_swaths(pitch, middle, left), stages, 0).inside:
                 low = middle
             else:
                 high = middle
-        beyond = check_bound(stroke_swaths(pitch, low + 1, left), stages) if low < high else None
+        beyond = check_bound(stroke_swaths(pitch, low + 1, left), stages, 0) if low < high else None
         rows.append({"pitch": pitch, "line_strokes": count, "line_terms": whole.terms,
                      "joined_terms": joined.terms, "held": low, "span": (low - 1) * pitch + 1,
                      "binding": beyond.binding if beyond else None})

@@ -17,7 +17,8 @@ NAMES = ("smoke", "workload", "rules", "swaths", "overflow", "queue_overflow", "
         + tuple(f"pair_run_{run}" for run in (13, 14, 15, 16)) \
         + tuple(f"dense_runs_{name}" for name in ("1", "1_2_4_8", "zigzag_8", "sawtooth_16", "zigzag_strokes",
                                                   "line_ends", "line_ends_4", "pitch_3_38", "pitch_3_60",
-                                                  "zigzag_66", "sawtooth_66"))
+                                                  "zigzag_66", "sawtooth_66", "parts_at", "parts_beyond",
+                                                  "work_at", "work_beyond", "merges_at", "merges_beyond"))
 
 
 def test_every_case_is_present():

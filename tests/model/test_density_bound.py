@@ -97,11 +97,21 @@ def cross_check(swaths):
     simulated = density_bound.simulate_queues(found.work)
     assert (found.queue.entries >= simulated).all()
     if found.inside:
-        assert found.used.problems() == []
+        problems = [text for text in found.used.problems() if "queue short" not in text]
+        assert problems == []
+        assert model.queue_shortages(swaths, STAGES, flush_idle=model.FLUSH_IDLE).events == []
+
+    # Followed by more swaths, without the flush's idle cycles
+    joined = density_bound.check_bound(swaths, STAGES, flush_idle=0)
+    simulated = density_bound.simulate_queues(joined.work)
+    assert (joined.queue.entries >= simulated).all()
+    if joined.inside:
+        assert joined.used.problems() == []
         assert model.queue_shortages(swaths, STAGES).events == []
-        lines = found.work.cycles // model.PAIRS
+        lines = joined.work.cycles // model.PAIRS
         peak = simulated[1:].reshape(lines, model.PAIRS, 2).max(axis=1)
-        assert np.array_equal(peak, found.used.queue_peak[:lines])
+        assert np.array_equal(peak, joined.used.queue_peak[:lines])
+    assert found.inside or not joined.inside
     return found
 
 
