@@ -336,7 +336,7 @@ queue traffic of the other. This applies to ``dense_runs_zigzag_66`` and
 ``dense_runs_sawtooth_66``, whose conductor merge-table need is 65. The term cases beyond the
 bound are written expecting every record, with no branch marked, and so get the subset rule.
 
-The results on the RTL of the checkout come from ``make check-dense-runs`` at commit 88289f6 (RTL
+The results on the RTL of the checkout come from ``make check-dense-runs`` at commit 597a2d1 (RTL
 unchanged since commit 1916749), run folder ``build/dense_runs``, and are listed below. Records
 are those received against those expected, and the overflow events the ``LABEL_OVERFLOW`` count.
 
@@ -350,8 +350,8 @@ are those received against those expected, and the overflow events the ``LABEL_O
    ``dense_runs_zigzag_8``         beyond  work     -1      by branch   0 of 1            1          pass
    ``dense_runs_sawtooth_16``      beyond  work     -2      by branch   0 of 1            1          pass
    ``dense_runs_zigzag_strokes``   beyond  work     -1      by branch   29 of 31          2          pass
-   ``dense_runs_line_ends``        beyond  work     -1      by branch   55 of 55          0          fail
-   ``dense_runs_line_ends_4``      beyond  work     -3      by branch   50 of 55          5          pass
+   ``dense_runs_line_ends``        inside  work     0       exact       55 of 55          0          pass
+   ``dense_runs_line_ends_4``      beyond  work     -2      by branch   50 of 55          5          pass
    ``dense_runs_pitch_3_38``       beyond  work     -1      by branch   74 of 75          1          pass
    ``dense_runs_pitch_3_60``       beyond  work     -6      by branch   107 of 119        12         pass
    ``dense_runs_zigzag_66``        beyond  work     -78     subset      0 of 1            39         pass
@@ -364,14 +364,13 @@ are those received against those expected, and the overflow events the ``LABEL_O
    ``dense_runs_merges_beyond``    beyond  merges   -1      subset      1 of 2            1          pass
    ==============================  ======  =======  ======  ==========  ================  =========  ======
 
-Every case inside the bound passes, and every case beyond it but ``dense_runs_line_ends``, which
-is a listed miss. The bound checker finds that case one entry beyond the bound (work margin -1),
-but the RTL holds it whole in the ``graph`` run and counts no overflow event, so the run fails on
-``LABEL_OVERFLOW`` being zero, once after the case and once after the bound case (2 errors).
-The case runs short only in a stream that goes on: streamed as two swaths back to back, outside
-the repository, its first swath loses exactly the two branches that the model without a flush
-names (space at column 33 of line 14, conductor at column 34 of line 13), with two overflow
-events.
+Every case passes the check of its class. ``dense_runs_line_ends`` is inside the bound at work
+margin 0 only through the idle cycles of the stream's end, which the bound counts (interface
+specification, section 7.1). Streamed as two swaths back to back, outside the repository, it is
+one entry beyond, and its first swath loses exactly the two branches that the model without a
+flush names (space at column 33 of line 14, conductor at column 34 of line 13), with two overflow
+events. Before the bound counted those idle cycles, at commit 88289f6, the checker put the case
+one entry beyond while the RTL held it whole, and the run failed on ``LABEL_OVERFLOW`` being zero.
 
 The reason is the flush. The label stage takes a line only once the K+1 lines after it have
 entered the stages, so the last K+1 lines of a case streamed alone reach it as flush lines push
@@ -379,8 +378,8 @@ them: line 5 of a swath of 16 lines at K = 10 waits 64 idle cycles for the first
 each later line waits one idle cycle, because a flush line starts in the cycle after the one
 before ends. A temporary probe bound into the graph builder, which the repository does not keep,
 showed these gaps in the run of ``dense_runs_line_ends_4``. The issue slot drains the queues in
-those cycles, while the bound checker serves them one pair a cycle with no idle cycle, which
-stays a bound for every stream. ``queue_shortages()`` takes the flush into account when given
+those cycles. The bound checker counts them for the last swath of a case, 64 ahead of its line
+L - K - 1 and one ahead of each later line, and counts none elsewhere. ``queue_shortages()`` takes the flush into account when given
 ``flush_idle`` (``FLUSH_IDLE``, 64 cycles), as the generators do for every case checked branch
 by branch, and ``tests/model/test_queue_flush.py`` holds its results for the two line-end cases
 and for ``queue_overflow``. Without the flush, ``dense_runs_line_ends_4`` marked five branches
