@@ -11,15 +11,17 @@ import shlex
 import shutil
 import subprocess
 import sys
-from concurrent.futures import ThreadPoolExecutor
+from concurrent.futures import ProcessPoolExecutor, ThreadPoolExecutor
+from dataclasses import dataclass
 
 import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import aralia_model as model  # noqa: E402
-from generate_cases import (CASES_FOLDER, REPORT_ALL, Artwork, Case,  # noqa: E402
+from generate_cases import (CASES_FOLDER, DENSITY_HOLD, REPORT_ALL, Artwork, Case,  # noqa: E402
                             bound_problems, write_case)
+from dense_run_cases import zigzag  # noqa: E402
 
 STAGES       = 10
 LINES        = 20
@@ -404,6 +406,409 @@ def summary(entries):
         print(f"summary: {family:9s} {' '.join(shown)}")
 
 # ----------------------------------------------------------------------------
+# Corners of the density bound
+# ----------------------------------------------------------------------------
+# Streams drawn by shape and parameter, each checked against the three terms
+# of the density bound (open parts, record work, merges). The streams closest
+# to the bound from inside, and a few just beyond it, are run on the RTL.
+
+TERMS      = ("parts", "work", "merges")
+SEARCH_TOP = 2
+SEARCH_END = 12
+
+
+@dataclass
+class Stream:
+    """Swaths of one stream. With `flush` set the last swath follows after a
+    flush line, so that the graph run streams it as its follower case."""
+    shape:  str
+    name:   str
+    swaths: list
+    flush:  bool = False
+
+
+def one_swath(art):
+    return [art.swath(REPORT_ALL)]
+
+
+def stroke_field(art, left, count, pitch, top=SEARCH_TOP, bottom=SEARCH_END, width=1):
+    for stroke in range(count):
+        column = left + pitch * stroke
+        if column + width > model.COLUMNS:
+            break
+        art.vertical(column, width, top, bottom)
+    return left + pitch * count
+
+
+def zigzag_width(peaks, height):
+    return 2 * height * (peaks - 1) + 1
+
+
+def shape_zigzag():
+    """Zigzags of height 1, alone or two stacked, at the west end, in the
+    middle and at the east end of a line."""
+    for peaks in range(2, 71):
+        width = zigzag_width(peaks, 1)
+        for place, left in (("west", 1), ("middle", 400), ("east", model.COLUMNS - 1 - width)):
+            if left + width > model.COLUMNS - 1:
+                continue
+            yield f"peaks {peaks} {place}", one_swath(zigzag(Artwork(16), peaks, 1, left, 6))
+        if peaks % 4 == 0:
+            for spacing in (3, 4):
+                art = zigzag(Artwork(16), peaks, 1, 101, 4)
+                yield f"peaks {peaks} stacked {spacing}", one_swath(zigzag(art, peaks, 1, 101, 4 + spacing))
+
+
+def shape_sawtooth():
+    """Sawtooths of height 2 to 5, with their valleys 2 to 5 pairs apart."""
+    for height in (2, 3, 4, 5):
+        for peaks in range(2, 71):
+            width = zigzag_width(peaks, height)
+            if 101 + width > model.COLUMNS - 1:
+                continue
+            yield f"height {height} peaks {peaks}", one_swath(zigzag(Artwork(16), peaks, height, 101, 5))
+            if peaks % 8 == 0 and 8 + height + 2 + height < 16:
+                art = zigzag(Artwork(16), peaks, height, 101, 2)
+                yield f"height {height} peaks {peaks} stacked", one_swath(zigzag(art, peaks, height, 101,
+                                                                                   4 + height))
+
+
+def shape_merge_run():
+    """A zigzag whose valleys merge on line 7, then after a gap a field of
+    strokes at a pitch of 2, whose pairs of two parts run in the same line."""
+    for height in (1, 2):
+        for peaks in (1, 2, 4, 8, 16, 32):
+            for gap in (1, 2, 3, 4, 6, 8, 16):
+                for count in range(8, 19):
+                    art = zigzag(Artwork(16), peaks, height, 101, 7 - height)
+                    end = 101 + zigzag_width(peaks, height) - 1
+                    stroke_field(art, end + gap, count, 2)
+                    yield f"height {height} peaks {peaks} gap {gap} strokes {count}", one_swath(art)
+
+
+def shape_line_ends():
+    """Strokes at a pitch of 2 at the east end of lines 2 to 9 and at the
+    west end of lines 6 to 13, `margin` pixels from the line ends."""
+    for margin in range(0, 13):
+        for east in range(6, 19, 2):
+            for west in range(6, 19, 2):
+                if abs(east - west) > 4:
+                    continue
+                art = Artwork(16)
+                for stroke in range(east):
+                    art.vertical(model.COLUMNS - 1 - margin - 2 * stroke, 1, 2, 10)
+                stroke_field(art, margin, west, 2, 6, 14)
+                yield f"margin {margin} east {east} west {west}", one_swath(art)
+
+
+def shape_fine():
+    """Strokes one pixel wide at a pitch of 2, 3 and 4, as one field or as
+    groups of fields apart by a gap."""
+    for pitch, counts in ((2, range(2, 41)), (3, range(4, 121, 2)), (4, range(4, 161, 3))):
+        for count in counts:
+            art = Artwork(16)
+            if stroke_field(art, 101, count, pitch) <= model.COLUMNS:
+                yield f"pitch {pitch} strokes {count}", one_swath(art)
+    for count in range(4, 19, 2):
+        for gap in (2, 4, 6, 8, 12, 16, 24, 32, 48):
+            for groups in (2, 3, 4, 6, 8):
+                art = Artwork(16)
+                left = 101
+                for group in range(groups):
+                    left = stroke_field(art, left, count, 2) + gap
+                if left < model.COLUMNS:
+                    yield f"pitch 2 strokes {count} gap {gap} groups {groups}", one_swath(art)
+
+
+def alternating_runs(run, gaps, groups):
+    """Runs of `run` pairs each of a conductor and a space pixel, under a bar
+    of junctions, the classes of each pair swapped from run to run and the
+    runs apart by gaps of whole pairs of one class."""
+    columns = []
+    conductor_first = True
+    for group in range(groups):
+        columns += ([True, False] if conductor_first else [False, True]) * run
+        if group < groups - 1:
+            columns += [conductor_first] * (2 * gaps[group % len(gaps)])
+            conductor_first = not conductor_first
+    if not columns[-1]:
+        columns.append(True)
+    art = Artwork(16)
+    for offset, copper in enumerate(columns):
+        if copper:
+            art.vertical(101 + offset, 1, SEARCH_TOP, SEARCH_END)
+    art.horizontal(SEARCH_TOP, 1, 101, 101 + len(columns))
+    return art
+
+
+def space_zigzag(art, peaks, height, left, top):
+    """A bare zigzag one pixel wide cut into a copper plane, so that its
+    valleys merge space parts."""
+    width = zigzag_width(peaks, height)
+    art.copper(top - 3, top + height + 4, left - 3, left + width + 3)
+    cut = zigzag(Artwork(art.lines), peaks, height, left, top)
+    art.conductor &= ~cut.conductor
+    return art
+
+
+def shape_mixed():
+    """Both classes at once: alternating runs of two-part pairs, a space
+    zigzag in copper, and a space zigzag beside a conductor zigzag on the
+    same lines."""
+    for run in range(4, 17, 2):
+        for gap in (1, 2, 3, 4, 6, 8):
+            for groups in (2, 3, 4, 5, 6, 7):
+                yield f"runs {run} gap {gap} groups {groups}", one_swath(alternating_runs(run, (gap,), groups))
+    for peaks in range(2, 71, 2):
+        for height in (1, 2):
+            width = zigzag_width(peaks, height)
+            if 104 + width + 3 > model.COLUMNS:
+                continue
+            yield f"space zigzag height {height} peaks {peaks}", one_swath(space_zigzag(Artwork(16), peaks, height,
+                                                                                         104, 6))
+            left = 104 + width + 8
+            if left + width + 1 < model.COLUMNS:
+                art = zigzag(space_zigzag(Artwork(16), peaks, height, 104, 6), peaks, height, left, 6)
+                yield f"both zigzags height {height} peaks {peaks}", one_swath(art)
+
+
+def crossing_pair(pitch, count, left, lines_each, width=1):
+    """Two swaths of 16 lines with strokes that run through the last
+    `lines_each` lines of the first into the first lines of the second."""
+    first = Artwork(16)
+    second = Artwork(16)
+    stroke_field(first, left, count, pitch, 16 - lines_each, 16, width)
+    stroke_field(second, left, count, pitch, 0, lines_each, width)
+    return [first.swath(REPORT_ALL), second.swath(REPORT_ALL)]
+
+
+def shape_boundary():
+    """Strokes that cross from one swath into the next, at pitches about the
+    18 pixels at which a full line of them meets the bound, and fine strokes
+    and zigzags at the boundary, each with and without a flush line."""
+    for pitch in range(8, 25):
+        full = (model.COLUMNS - 4) // pitch + 1
+        for count in sorted({full, full - 1, full - 4, full // 2}):
+            for lines_each in (1, 4):
+                swaths = crossing_pair(pitch, count, 2, lines_each)
+                yield f"pitch {pitch} strokes {count} lines {lines_each}", swaths, False
+                yield f"pitch {pitch} strokes {count} lines {lines_each} flush", swaths, True
+    for count in range(4, 19, 2):
+        for margin in (0, 4, 100):
+            left = model.COLUMNS - margin - 2 * count if margin < 100 else 101
+            swaths = crossing_pair(2, count, left, 4)
+            yield f"pitch 2 strokes {count} margin {margin}", swaths, False
+            yield f"pitch 2 strokes {count} margin {margin} flush", swaths, True
+    for peaks in (8, 16, 32, 48, 60, 64, 66, 70):
+        first = zigzag(Artwork(16), peaks, 1, 101, 14)
+        second = zigzag(Artwork(16), peaks, 1, 101, 0)
+        swaths = [first.swath(REPORT_ALL), second.swath(REPORT_ALL)]
+        yield f"zigzags peaks {peaks}", swaths, False
+        yield f"zigzags peaks {peaks} flush", swaths, True
+
+
+SHAPES = {
+    "zigzag":    shape_zigzag,
+    "sawtooth":  shape_sawtooth,
+    "merge_run": shape_merge_run,
+    "line_ends": shape_line_ends,
+    "fine":      shape_fine,
+    "mixed":     shape_mixed,
+    "boundary":  shape_boundary,
+}
+
+
+def shape_streams(shape):
+    for item in SHAPES[shape]():
+        name, swaths = item[:2]
+        flush = item[2] if len(item) > 2 else False
+        yield Stream(shape, name, swaths, flush)
+
+def term_margin(term):
+    """Margin of one term, given as a number, a mapping or an object."""
+    if isinstance(term, dict):
+        return term["margin"]
+    return getattr(term, "margin", term)
+
+
+def bound_margins(swaths, flush):
+    """Margin of each term and the binding term of a stream. Where a flush
+    line comes before the last swath, each side is bounded alone and the
+    smaller margin counts."""
+    import density_bound
+
+    groups = [swaths[:-1], swaths[-1:]] if flush else [swaths]
+    margins = {term: None for term in TERMS}
+    binding = None
+    for group in groups:
+        found = density_bound.check_bound(group, STAGES)
+        for term in TERMS:
+            value = term_margin(found.terms[term])
+            if margins[term] is None or value < margins[term]:
+                margins[term] = value
+        if binding is None or not found.inside:
+            binding = found.binding
+    inside = all(value >= 0 for value in margins.values())
+    return margins, inside, binding
+
+
+def model_screen(swaths, flush):
+    """Shortages that the model finds: resource problems and queue shortage events."""
+    groups = [swaths[:-1], swaths[-1:]] if flush else [swaths]
+    problems = []
+    for group in groups:
+        problems += model.resources(group, STAGES).problems()
+        problems += [f"queue shortage at swath {event[0]} line {event[1]} pair {event[2]}"
+                     for event in model.queue_shortages(group, STAGES).events[:4]]
+    return problems
+
+
+def evaluate(stream):
+    margins, inside, binding = bound_margins(stream.swaths, stream.flush)
+    groups = [stream.swaths[:-1], stream.swaths[-1:]] if stream.flush else [stream.swaths]
+    results = [model.run(group, STAGES) for group in groups]
+    return {
+        "shape":    stream.shape,
+        "name":     stream.name,
+        "flush":    stream.flush,
+        "margins":  margins,
+        "inside":   inside,
+        "binding":  binding,
+        "parts":    [max(result.parts[cls] for result in results) for cls in CLASSES],
+        "density":  max(result.density for result in results),
+        "pair_run": max(result.pair_run for result in results),
+        "branches": sum(result.branches_closed for result in results),
+        "screen":   model_screen(stream.swaths, stream.flush),
+    }
+
+
+def evaluate_all(shapes, jobs):
+    streams = [stream for shape in shapes for stream in shape_streams(shape)]
+    with ProcessPoolExecutor(max_workers=jobs) as pool:
+        entries = list(pool.map(evaluate, streams, chunksize=8))
+    return streams, entries
+
+
+def closest(entries, inside_count, beyond_count):
+    """Per shape and term, the inside streams of least margin and the beyond
+    streams of margin nearest zero, as indices into `entries`."""
+    chosen = []
+    for shape in sorted({entry["shape"] for entry in entries}):
+        for term in TERMS:
+            mine = [i for i, entry in enumerate(entries) if entry["shape"] == shape]
+            inside = sorted((i for i in mine if entries[i]["inside"]), key=lambda i: entries[i]["margins"][term])
+            beyond = sorted((i for i in mine if entries[i]["margins"][term] < 0),
+                            key=lambda i: -entries[i]["margins"][term])
+            chosen += inside[:inside_count] + beyond[:beyond_count]
+    return sorted(set(chosen))
+
+
+def stream_case(stream, name):
+    """The graph case of a stream, and its follower case where a flush line
+    comes before the last swath."""
+    made = stream.swaths[:-1] if stream.flush else stream.swaths
+    follower = Case("bound", stream.swaths[-1:], every=True) if stream.flush else None
+    return Case(name, made, every=True), follower
+
+
+def write_stream(folder, stream):
+    """Cases folder of one stream for the graph run, or the problems that
+    stop it from being written."""
+    shutil.rmtree(folder, ignore_errors=True)
+    (folder / "smoke").mkdir(parents=True)
+    shutil.copy(CASES_FOLDER / "smoke" / "meta.hex", folder / "smoke" / "meta.hex")
+    case, follower = stream_case(stream, "graph")
+    result = model.run(case.swaths, STAGES)
+    if result.density > DENSITY_HOLD:
+        return [f"density {result.density} above {DENSITY_HOLD}, which the graph run refuses"]
+    problems = write_case(case, result, STAGES, folder / "graph")
+    if follower is None:
+        (folder / "bound").symlink_to((CASES_FOLDER / "bound").resolve(), target_is_directory=True)
+    else:
+        problems += write_case(follower, model.run(follower.swaths, STAGES), STAGES, folder / "bound")
+    return problems
+
+
+def run_graph(bench, folder):
+    """Verdict of the graph run on one cases folder, its first error and its counts."""
+    run = subprocess.run([str(bench), "+verilator+seed+1", "+verilator+rand+reset+1", "+verilator+error+limit+1000",
+                          "+test=graph", f"+cases={folder}"], capture_output=True, text=True, timeout=600)
+    (folder / "graph.log").write_text(run.stdout + run.stderr)
+    counts, verdict = read_counts(run.stdout)
+    errors = [line.split("ERROR", 1)[1].strip() for line in run.stdout.splitlines() if "ERROR" in line]
+    # The counter runs on through the follower, so the last count holds all
+    overflow = max((int(found.group(1)) for found in
+                    (re.search(r"(\d+) label overflow events counted", line) for line in errors) if found), default=0)
+    return verdict or "no verdict", errors, overflow, counts
+
+
+def bound_search(args):
+    shapes = args.shape
+    streams, entries = evaluate_all(shapes, args.jobs)
+    chosen = closest(entries, args.inside, args.beyond)
+    args.root.mkdir(parents=True, exist_ok=True)
+
+    def rtl(index):
+        entry = entries[index]
+        folder = args.root / f"{entry['shape']}_{index}"
+        problems = write_stream(folder, streams[index])
+        if problems:
+            entry["rtl"] = "not run: " + "; ".join(problems)
+            return entry
+        verdict, errors, overflow, counts = run_graph(args.bench, folder)
+        entry["folder"] = str(folder)
+        entry["rtl"] = verdict
+        entry["errors"] = errors[:3]
+        entry["overflow"] = overflow
+        entry["queue_most"] = [counts.get(f"queue_most.{cls}", -1) for cls in CLASSES]
+        entry["entries_most"] = [counts.get(f"entries_most.{cls}", -1) for cls in CLASSES]
+        entry["queue_short"] = [counts.get(f"queue_short.{cls}", -1) for cls in CLASSES]
+        return entry
+
+    if not args.model_only:
+        with ThreadPoolExecutor(max_workers=args.rtl_jobs) as pool:
+            list(pool.map(rtl, chosen))
+
+    findings = []
+    for index, entry in enumerate(entries):
+        entry["index"] = index
+        failed = entry.get("rtl") not in (None, "PASS")
+        if entry["inside"] and (entry["screen"] or failed):
+            findings.append(entry)
+        if args.log:
+            with args.log.open("a") as log:
+                log.write(json.dumps(entry) + "\n")
+        if "rtl" in entry:
+            margins = " ".join(f"{term}={entry['margins'][term]}" for term in TERMS)
+            place = "inside" if entry["inside"] else "beyond"
+            print(f"{entry['shape']:9s} {index:5d} {place} {margins} binding {entry['binding']} "
+                  f"model {'clean' if not entry['screen'] else entry['screen'][0]} rtl {entry['rtl']} "
+                  f"overflow {entry.get('overflow', '-')} [{entry['name']}{', flush' if entry['flush'] else ''}]")
+    bound_summary(entries)
+    for entry in findings:
+        print(f"finding: {entry['shape']} {entry['index']} [{entry['name']}] inside with margins {entry['margins']}, "
+              f"model {entry['screen'][:1]}, rtl {entry.get('rtl', 'not run')} {entry.get('errors', [])[:1]} "
+              f"{entry.get('folder', '')}")
+    return 1 if findings else 0
+
+
+def bound_summary(entries):
+    """Per shape: streams inside and beyond, the least margin of each term
+    from inside with its stream, and the RTL outcome of the streams run."""
+    print("bound: shape     streams inside beyond  run pass fail  " + "  ".join(f"{term:>16s}" for term in TERMS))
+    for shape in sorted({entry["shape"] for entry in entries}):
+        mine = [entry for entry in entries if entry["shape"] == shape]
+        inside = [entry for entry in mine if entry["inside"]]
+        run = [entry for entry in mine if entry.get("rtl") in ("PASS", "FAIL", "no verdict")]
+        passed = sum(1 for entry in run if entry["rtl"] == "PASS")
+        worst = []
+        for term in TERMS:
+            least = min(inside, key=lambda entry: entry["margins"][term], default=None)
+            worst.append(f"{least['margins'][term]:>6} ({least['index']:5d})" if least else f"{'none':>16s}")
+        print(f"bound: {shape:9s} {len(mine):7d} {len(inside):6d} {len(mine) - len(inside):6d} {len(run):4d} "
+              f"{passed:4d} {len(run) - passed:4d}  " + "  ".join(f"{text:>16s}" for text in worst))
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -423,7 +828,15 @@ def main():
                              "the counts are the candidate's own")
     parser.add_argument("--mutant-command", type=str, help="command that runs MUTANT TEST PLUSARGS on the mutated design")
     parser.add_argument("--log", type=pathlib.Path, help="JSON lines of every candidate")
+    parser.add_argument("--shape", choices=sorted(SHAPES), action="append",
+                        help="search the corners of the density bound with streams of these shapes")
+    parser.add_argument("--inside", type=int, default=3, help="inside streams run on the RTL for each shape and term")
+    parser.add_argument("--beyond", type=int, default=1, help="beyond streams run on the RTL for each shape and term")
+    parser.add_argument("--rtl-jobs", type=int, default=2, help="graph runs at once in the bound search")
+    parser.add_argument("--model-only", action="store_true", help="bound search without RTL runs")
     args = parser.parse_args()
+    if args.shape:
+        return bound_search(args)
 
     first, last = (int(value) for value in args.seeds.split("-"))
     work = [(family, seed) for seed in range(first, last + 1) for family in (args.family or sorted(FAMILIES))]
