@@ -599,12 +599,38 @@ def shape_boundary():
             swaths = crossing_pair(2, count, left, 4)
             yield f"pitch 2 strokes {count} margin {margin}", swaths, False
             yield f"pitch 2 strokes {count} margin {margin} flush", swaths, True
-    for peaks in (8, 16, 32, 48, 60, 64, 66, 70):
-        first = zigzag(Artwork(16), peaks, 1, 101, 14)
-        second = zigzag(Artwork(16), peaks, 1, 101, 0)
-        swaths = [first.swath(REPORT_ALL), second.swath(REPORT_ALL)]
-        yield f"zigzags peaks {peaks}", swaths, False
-        yield f"zigzags peaks {peaks} flush", swaths, True
+    for height in (1, 2, 3):
+        for peaks in list(range(2, 13)) + [16, 24, 32, 48, 60, 64, 65, 66]:
+            if 101 + zigzag_width(peaks, height) > model.COLUMNS - 1:
+                continue
+            first = zigzag(Artwork(16), peaks, height, 101, 15 - height)
+            second = zigzag(Artwork(16), peaks, height, 101, 0)
+            swaths = [first.swath(REPORT_ALL), second.swath(REPORT_ALL)]
+            yield f"zigzags height {height} peaks {peaks}", swaths, False
+            yield f"zigzags height {height} peaks {peaks} flush", swaths, True
+
+    # A run at the east end of the last line, then one at the west end of
+    # the next swath's first line
+    for margin in (0, 2, 4, 8):
+        for count in range(6, 19, 2):
+            first = Artwork(16)
+            second = Artwork(16)
+            stroke_field(first, model.COLUMNS - 1 - margin - 2 * (count - 1), count, 2, 10, 16)
+            stroke_field(second, margin, count, 2, 0, 6)
+            swaths = [first.swath(REPORT_ALL), second.swath(REPORT_ALL)]
+            yield f"line ends margin {margin} strokes {count}", swaths, False
+            yield f"line ends margin {margin} strokes {count} flush", swaths, True
+
+    # Valleys that merge on the last line beside strokes that cross it
+    for peaks in (2, 4, 6, 8):
+        for count in range(8, 19, 2):
+            first = zigzag(Artwork(16), peaks, 1, 101, 14)
+            stroke_field(first, 101 + zigzag_width(peaks, 1) + 1, count, 2, 10, 16)
+            second = Artwork(16)
+            stroke_field(second, 101 + zigzag_width(peaks, 1) + 1, count, 2, 0, 6)
+            swaths = [first.swath(REPORT_ALL), second.swath(REPORT_ALL)]
+            yield f"merges and strokes peaks {peaks} strokes {count}", swaths, False
+            yield f"merges and strokes peaks {peaks} strokes {count} flush", swaths, True
 
 
 SHAPES = {
@@ -689,10 +715,12 @@ def evaluate_all(shapes, jobs):
     return streams, entries
 
 
-def closest(entries, inside_count, beyond_count):
+def closest(entries, inside_count, beyond_count, near):
     """Per shape and term, the inside streams of least margin and the beyond
-    streams of margin nearest zero, as indices into `entries`."""
-    chosen = []
+    streams of margin nearest zero, as indices into `entries`, and every
+    inside stream within `near` of the bound in some term."""
+    chosen = [i for i, entry in enumerate(entries)
+              if entry["inside"] and any(entry["margins"][term] <= near[term] for term in TERMS)]
     for shape in sorted({entry["shape"] for entry in entries}):
         for term in TERMS:
             mine = [i for i, entry in enumerate(entries) if entry["shape"] == shape]
@@ -718,14 +746,19 @@ def write_stream(folder, stream):
     (folder / "smoke").mkdir(parents=True)
     shutil.copy(CASES_FOLDER / "smoke" / "meta.hex", folder / "smoke" / "meta.hex")
     case, follower = stream_case(stream, "graph")
-    result = model.run(case.swaths, STAGES)
-    if result.density > DENSITY_HOLD:
-        return [f"density {result.density} above {DENSITY_HOLD}, which the graph run refuses"]
-    problems = write_case(case, result, STAGES, folder / "graph")
-    if follower is None:
-        (folder / "bound").symlink_to((CASES_FOLDER / "bound").resolve(), target_is_directory=True)
-    else:
-        problems += write_case(follower, model.run(follower.swaths, STAGES), STAGES, folder / "bound")
+    problems = []
+    for made, where in ((case, "graph"), (follower, "bound")):
+        if made is None:
+            (folder / "bound").symlink_to((CASES_FOLDER / "bound").resolve(), target_is_directory=True)
+            continue
+        result = model.run(made.swaths, STAGES)
+
+        # Above 240 parts the graph run takes a case only with the beyond
+        # flag, which needs the model to find no shortage
+        made.beyond = result.density > DENSITY_HOLD
+        if made.beyond and model.resources(made.swaths, STAGES).problems():
+            return [f"{where} density {result.density} above {DENSITY_HOLD} with a model shortage"]
+        problems += write_case(made, result, STAGES, folder / where)
     return problems
 
 
@@ -745,7 +778,9 @@ def run_graph(bench, folder):
 def bound_search(args):
     shapes = args.shape
     streams, entries = evaluate_all(shapes, args.jobs)
-    chosen = closest(entries, args.inside, args.beyond)
+    near = {term: int(value) for term, value in (item.split("=") for item in args.near.split(","))}
+    chosen = closest(entries, args.inside, args.beyond, near)
+    print(f"bound: {len(entries)} streams, {len(chosen)} to run on the RTL")
     args.root.mkdir(parents=True, exist_ok=True)
 
     def rtl(index):
@@ -772,7 +807,7 @@ def bound_search(args):
     findings = []
     for index, entry in enumerate(entries):
         entry["index"] = index
-        failed = entry.get("rtl") not in (None, "PASS")
+        failed = entry.get("rtl") in ("FAIL", "no verdict")
         if entry["inside"] and (entry["screen"] or failed):
             findings.append(entry)
         if args.log:
@@ -783,7 +818,7 @@ def bound_search(args):
             place = "inside" if entry["inside"] else "beyond"
             print(f"{entry['shape']:9s} {index:5d} {place} {margins} binding {entry['binding']} "
                   f"model {'clean' if not entry['screen'] else entry['screen'][0]} rtl {entry['rtl']} "
-                  f"overflow {entry.get('overflow', '-')} [{entry['name']}{', flush' if entry['flush'] else ''}]")
+                  f"overflow {entry.get('overflow', '-')} queue short {entry.get('queue_short', '-')} [{entry['name']}{', flush' if entry['flush'] else ''}]")
     bound_summary(entries)
     for entry in findings:
         print(f"finding: {entry['shape']} {entry['index']} [{entry['name']}] inside with margins {entry['margins']}, "
@@ -832,6 +867,8 @@ def main():
                         help="search the corners of the density bound with streams of these shapes")
     parser.add_argument("--inside", type=int, default=3, help="inside streams run on the RTL for each shape and term")
     parser.add_argument("--beyond", type=int, default=1, help="beyond streams run on the RTL for each shape and term")
+    parser.add_argument("--near", type=str, default="parts=4,work=1,merges=2",
+                        help="inside streams within these margins run on the RTL as well")
     parser.add_argument("--rtl-jobs", type=int, default=2, help="graph runs at once in the bound search")
     parser.add_argument("--model-only", action="store_true", help="bound search without RTL runs")
     args = parser.parse_args()
