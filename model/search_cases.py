@@ -800,9 +800,27 @@ def bound_search(args):
         entry["queue_short"] = [counts.get(f"queue_short.{cls}", -1) for cls in CLASSES]
         return entry
 
+    # Graph runs of an earlier search, by stream, are taken as they are
+    earlier = {}
+    for path in args.reuse or []:
+        for line in path.read_text().splitlines():
+            entry = json.loads(line)
+            if entry.get("rtl") in ("PASS", "FAIL", "no verdict"):
+                earlier[(entry["shape"], entry["name"], entry["flush"])] = entry
+    fresh = []
+    for index in chosen:
+        entry = entries[index]
+        found = earlier.get((entry["shape"], entry["name"], entry["flush"]))
+        if found:
+            for key in ("folder", "rtl", "errors", "overflow", "queue_most", "entries_most", "queue_short"):
+                entry[key] = found.get(key)
+        else:
+            fresh.append(index)
+    print(f"bound: {len(chosen) - len(fresh)} graph runs taken from earlier searches, {len(fresh)} to run")
+
     if not args.model_only:
         with ThreadPoolExecutor(max_workers=args.rtl_jobs) as pool:
-            list(pool.map(rtl, chosen))
+            list(pool.map(rtl, fresh))
 
     findings = []
     for index, entry in enumerate(entries):
@@ -843,6 +861,52 @@ def bound_summary(entries):
         print(f"bound: {shape:9s} {len(mine):7d} {len(inside):6d} {len(mine) - len(inside):6d} {len(run):4d} "
               f"{passed:4d} {len(run) - passed:4d}  " + "  ".join(f"{text:>16s}" for text in worst))
 
+# Streams of the bound search kept as committed cases: shape, stream and
+# case name
+BOUND_KEPT = ()
+
+
+def find_stream(shape, name):
+    for stream in shape_streams(shape):
+        if stream.name == name:
+            return stream
+    raise KeyError(f"no stream '{name}' of shape {shape}")
+
+
+def write_kept(out):
+    """Write each kept stream as a case folder, with the search header. A
+    kept stream must lie inside the bound with no shortage in the model."""
+    from check_cases import HEADER, check_case
+    from generate_cases import case_problems
+
+    header = HEADER.replace("generate_cases.py", "search_cases.py")
+    failed = False
+    for shape, name, case_name in BOUND_KEPT:
+        stream = find_stream(shape, name)
+        case = Case(case_name, stream.swaths, every=True)
+        result = model.run(case.swaths, STAGES)
+        problems = case_problems(case, result, STAGES)
+        margins, inside, binding = bound_margins(stream.swaths, stream.flush)
+        if stream.flush:
+            problems.append("a stream with a flush line has no single case folder")
+        if not inside:
+            problems.append(f"beyond the bound, margins {margins}")
+        problems += model_screen(stream.swaths, stream.flush)
+        if not problems:
+            folder = out / case_name
+            problems = write_case(case, result, STAGES, folder)
+            for path in folder.glob("*.hex"):
+                path.write_text(path.read_text().replace(HEADER, header, 1))
+            problems += check_case(folder)
+        shown = " ".join(f"{term} {margins[term]}" for term in TERMS)
+        print(f"{case_name}: {shape} [{name}], margins {shown}, binding {binding}, parts "
+              f"{result.parts[model.SPACE]}/{result.parts[model.CONDUCTOR]}, density {result.density}, "
+              f"pair run {result.pair_run}, branches {result.branches_closed}")
+        for problem in problems:
+            print(f"  error: {problem}")
+        failed |= bool(problems)
+    return 1 if failed else 0
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -850,8 +914,8 @@ def bound_summary(entries):
 
 def main():
     parser = argparse.ArgumentParser(description="Score random graph shapes with the cover harness.")
-    parser.add_argument("--bench", type=pathlib.Path, required=True, help="testbench built with the cover harness")
-    parser.add_argument("--root", type=pathlib.Path, required=True, help="scratch cases root")
+    parser.add_argument("--bench", type=pathlib.Path, help="testbench built with the cover harness")
+    parser.add_argument("--root", type=pathlib.Path, help="scratch cases root")
     parser.add_argument("--family", choices=sorted(FAMILIES) + ["kept", "pitch2"], action="append",
                         help="families to draw from, or the kept candidates together")
     parser.add_argument("--seeds", type=str, default="1-20", help="seed range FIRST-LAST")
@@ -870,8 +934,16 @@ def main():
     parser.add_argument("--near", type=str, default="parts=4,work=1,merges=2",
                         help="inside streams within these margins run on the RTL as well")
     parser.add_argument("--rtl-jobs", type=int, default=2, help="graph runs at once in the bound search")
+    parser.add_argument("--reuse", type=pathlib.Path, action="append",
+                        help="JSON log of an earlier bound search whose graph runs are taken again")
     parser.add_argument("--model-only", action="store_true", help="bound search without RTL runs")
+    parser.add_argument("--write-kept", type=pathlib.Path, metavar="FOLDER",
+                        help="write the kept streams of the bound search as case folders into FOLDER")
     args = parser.parse_args()
+    if args.write_kept:
+        return write_kept(args.write_kept)
+    if args.root is None or (args.bench is None and not args.model_only):
+        parser.error("--root and --bench are needed, or --root and --model-only with --shape")
     if args.shape:
         return bound_search(args)
 
