@@ -520,6 +520,31 @@ def shape_fine():
                     yield f"pitch 2 strokes {count} gap {gap} groups {groups}", one_swath(art)
 
 
+def shape_wide_fine():
+    """Strokes two pixels wide at a pitch of 3 and 4, and diagonal strokes
+    one pixel wide at a pitch of 2 to 4, whose pairs shift from line to line."""
+    for pitch, counts in ((3, range(4, 121, 2)), (4, range(4, 161, 3))):
+        for count in counts:
+            art = Artwork(16)
+            if stroke_field(art, 101, count, pitch, width=2) <= model.COLUMNS:
+                yield f"width 2 pitch {pitch} strokes {count}", one_swath(art)
+    for pitch in (2, 3, 4):
+        for count in range(4, 161, 2 if pitch < 4 else 3):
+            art = Artwork(16)
+            if 101 + pitch * count + 12 > model.COLUMNS:
+                continue
+            for stroke in range(count):
+                art.diagonal(SEARCH_TOP, SEARCH_END, 101 + pitch * stroke, 1)
+            yield f"diagonal pitch {pitch} strokes {count}", one_swath(art)
+
+
+def shape_random():
+    """Candidates of the random families above, two swaths each."""
+    for family in sorted(FAMILIES):
+        for seed in range(1, 41):
+            yield f"{family} seed {seed}", candidate_swaths(family, seed, 2)
+
+
 def alternating_runs(run, gaps, groups):
     """Runs of `run` pairs each of a conductor and a space pixel, under a bar
     of junctions, the classes of each pair swapped from run to run and the
@@ -641,6 +666,8 @@ SHAPES = {
     "fine":      shape_fine,
     "mixed":     shape_mixed,
     "boundary":  shape_boundary,
+    "wide_fine": shape_wide_fine,
+    "random":    shape_random,
 }
 
 
@@ -863,7 +890,17 @@ def bound_summary(entries):
 
 # Streams of the bound search kept as committed cases: shape, stream and
 # case name
-BOUND_KEPT = ()
+BOUND_KEPT = (
+    ("zigzag",    "peaks 7 west",                 "search_zigzag_7"),
+    ("sawtooth",  "height 4 peaks 65",            "search_sawtooth_65"),
+    ("merge_run", "height 1 peaks 1 gap 1 strokes 17",
+     "search_merge_run_17"),
+    ("line_ends", "margin 0 east 10 west 10",     "search_line_ends_10"),
+    ("fine",      "pitch 3 strokes 34",           "search_fine_34"),
+    ("mixed",     "runs 4 gap 2 groups 5",        "search_mixed_4"),
+    ("boundary",  "pitch 16 strokes 60 lines 4",  "search_boundary_16"),
+    ("boundary",  "pitch 2 strokes 18 margin 0",  "search_boundary_2"),
+)
 
 
 def find_stream(shape, name):

@@ -328,3 +328,42 @@ check-bound-faults:
 	mkdir -p $(BOUND_DIR)
 	! python3 model/density_bound.py $(BOUND_FAULT_CASE) > $(BOUND_DIR)/faults.log 2>&1
 	grep "^dense_runs_1 beyond work margin -" $(BOUND_DIR)/faults.log
+
+# ----------------------------------------------------------------------------
+# Search of the density bound
+# ----------------------------------------------------------------------------
+# The search draws streams of each shape, checks them against the terms of
+# the density bound, and runs those nearest the bound on the cover harness.
+# It fails when a stream inside the bound meets a shortage in the model or
+# fails its graph run. The cases kept from it, tests/cases/search_*, must lie
+# inside the bound and pass as the graph run of their own cases folder, as a
+# pair-run case does. An empty case list fails, since the loop would pass it.
+SEARCH_DIR    = build/search_bound
+SEARCH_SHAPES = zigzag sawtooth merge_run line_ends fine mixed boundary
+SEARCH_CASES  = $(sort $(wildcard tests/cases/search_*))
+
+.PHONY: search-bound check-search-cases check-search-cases-faults
+
+search-bound:
+	$(call cover_build,$(SEARCH_DIR),scripts/graph_cover.sv)
+	rm -rf $(SEARCH_DIR)/streams $(SEARCH_DIR)/streams.jsonl
+	python3 model/search_cases.py --bench $(SEARCH_DIR)/obj/cover --root $(SEARCH_DIR)/streams \
+	    --log $(SEARCH_DIR)/streams.jsonl $(foreach shape,$(SEARCH_SHAPES),--shape $(shape))
+
+check-search-cases:
+	test -n "$(SEARCH_CASES)" || { echo "search_cases: FAIL, no case found"; exit 1; }
+	python3 model/density_bound.py $(SEARCH_CASES)
+	$(call pair_run_check,$(SEARCH_DIR),$(SEARCH_CASES))
+
+# A kept case whose expected record is changed must fail.
+SEARCH_FAULT = $(SEARCH_DIR)/fault
+
+check-search-cases-faults:
+	test -n "$(SEARCH_CASES)" || { echo "search_cases: FAIL, no case found"; exit 1; }
+	rm -rf $(SEARCH_FAULT)/search_bad; mkdir -p $(SEARCH_FAULT)
+	cp -r $(firstword $(SEARCH_CASES)) $(SEARCH_FAULT)/search_bad
+	sed -i '2s/^./f/' $(SEARCH_FAULT)/search_bad/expected.hex
+	! cmp -s $(firstword $(SEARCH_CASES))/expected.hex $(SEARCH_FAULT)/search_bad/expected.hex
+	! $(MAKE) --no-print-directory check-search-cases SEARCH_DIR=$(SEARCH_FAULT) \
+	    SEARCH_CASES=$(SEARCH_FAULT)/search_bad > $(SEARCH_FAULT)/check.log 2>&1
+	grep "^pair_runs: search_bad FAIL, graph: record" $(SEARCH_FAULT)/check.log

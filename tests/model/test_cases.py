@@ -17,7 +17,9 @@ NAMES = ("smoke", "workload", "rules", "swaths", "overflow", "queue_overflow", "
         + tuple(f"pair_run_{run}" for run in (13, 14, 15, 16)) \
         + tuple(f"dense_runs_{name}" for name in ("1", "1_2_4_8", "zigzag_8", "sawtooth_16", "zigzag_strokes",
                                                   "line_ends", "line_ends_4", "pitch_3_38", "pitch_3_60",
-                                                  "zigzag_66", "sawtooth_66"))
+                                                  "zigzag_66", "sawtooth_66")) \
+        + tuple(f"search_{name}" for name in ("zigzag_7", "sawtooth_65", "merge_run_17", "line_ends_10", "fine_34",
+                                              "mixed_4", "boundary_16", "boundary_2"))
 
 
 def test_every_case_is_present():
