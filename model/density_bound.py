@@ -108,6 +108,22 @@ def fifo_entries(weights, operations):
     return count
 
 
+def most_entries(limit, slope, fold_counts, folds_before):
+    """Most entries E of a class with slope * E - H(E) <= limit, where H(E)
+    bounds the fold halves served: the folds among its entries that are not
+    among its latest E - 1, and not pushed in the last cycle."""
+    pushed = len(fold_counts) - 1
+    low, high = 0, pushed
+    while low < high:
+        middle = (low + high + 1) // 2
+        halves = min(fold_counts[min(pushed, pushed - middle + 1)], folds_before)
+        if slope * middle - halves <= limit:
+            low = middle
+        else:
+            high = middle - 1
+    return low
+
+
 def queue_bound(work):
     """Bound each class's entries from the pushes alone.
 
@@ -121,12 +137,14 @@ def queue_bound(work):
     If c was empty at tau, its queued operations are its own pushed since
     tau less one a cycle served, and its queue holds its latest entries.
 
-    If d was the fuller queue at tau with E_c(tau) = e, d keeps all but one
-    of its entries while c is served, so W >= E_c + e + [c is space] - 1 +
-    entries of d pushed since tau, and E_c <= e + entries of c pushed since
-    tau - cycles served + fold halves, at most the folds of c in the busy
-    period. Adding the two removes e. Taking e no larger than the entries d
-    pushed before tau gives the second limit.
+    If d was the fuller queue at tau with E_c(tau) = e >= 1, d keeps all but
+    one of its entries while c is served, so W >= E_c + e + [c is conductor]
+    - 1 + entries of d pushed since tau, and E_c <= e + entries of c pushed
+    since tau - cycles served + fold halves: folds of c in the busy period
+    not among its latest E_c - 1 entries, and one in two cycles served at
+    most. Adding the two removes e. Taking e no larger than the
+    entries d pushed before tau, less [c is conductor], gives the second
+    limit.
     """
     cycles = work.cycles
     operations = work.operations()
@@ -141,9 +159,12 @@ def queue_bound(work):
     own_window = [lowest, lowest]
     balance_window = [lowest, lowest]
     held_window = [lowest, lowest]
+    balance_halves = [lowest, lowest]
+    held_halves = [lowest, lowest]
     folds_seen = [0, 0]
     entries_seen = [0, 0]
     weights = ([0], [0])
+    fold_counts = ([0], [0])
     pushes = total.tolist()
     for t in range(1, cycles + 1):
         if not pushes[t - 1] and not backlog[t - 1]:
@@ -154,6 +175,7 @@ def queue_bound(work):
             folds_seen = [0, 0]
             entries_seen = [0, 0]
             weights = ([0], [0])
+            fold_counts = ([0], [0])
         own_step = [int(operations[t - 1, c]) for c in CLASSES]
         # The fuller-queue form needs e >= 1, so d held 1 + [c is conductor]
         # entries at tau
@@ -164,20 +186,27 @@ def queue_bound(work):
         own_older = [lowest, lowest]
         balance_older = [lowest, lowest]
         held_older = [lowest, lowest]
+        balance_halves_older = [lowest, lowest]
+        held_halves_older = [lowest, lowest]
         folds_before = list(folds_seen)
         for c in CLASSES:
             if continuing:
                 own_older[c] = own_window[c] + own_step[c] - 1
                 balance_older[c] = balance_window[c] + balance_step[c] - 1
                 held_older[c] = held_window[c] + int(work.entries[t - 1, c]) - 1
+                balance_halves_older[c] = balance_halves[c] + 2 * balance_step[c] - 1
+                held_halves_older[c] = held_halves[c] + 2 * int(work.entries[t - 1, c]) - 1
             own_window[c] = max(own_step[c], own_older[c])
             balance_window[c] = max(balance_step[c], balance_older[c])
             held_window[c] = max(held_step[c], held_older[c])
+            balance_halves[c] = max(2 * balance_step[c], balance_halves_older[c])
+            held_halves[c] = max(2 * held_step[c], held_halves_older[c])
             folds_seen[c] += int(work.folds[t - 1, c])
             entries_seen[c] += int(work.entries[t - 1, c])
             rows = int(work.entries[t - 1, c] - work.folds[t - 1, c])
             for weight in [1] * rows + [2] * int(work.folds[t - 1, c]):
                 weights[c].append(weights[c][-1] + weight)
+                fold_counts[c].append(fold_counts[c][-1] + (weight == 2))
         if backlog[t] == 0:
             continue
 
@@ -186,8 +215,15 @@ def queue_bound(work):
             own_best = max(own_step[c], own_older[c] + later)
             empty_case = fifo_entries(weights[c], own_best)
             balance_best = max(balance_step[c], balance_older[c] + later)
-            fuller_case = (int(backlog[t]) + 1 - c + balance_best + folds_before[c]) // 2
-            held_case = max(held_step[c], held_older[c] + later) - c + folds_before[c]
+            held_best = max(held_step[c], held_older[c] + later)
+            fuller_case = most_entries(int(backlog[t]) + 1 - c + balance_best, 2, fold_counts[c], folds_before[c])
+            held_case = most_entries(held_best - c, 1, fold_counts[c], folds_before[c])
+
+            # Fold halves are also at most one in two cycles served
+            balance_halves_best = max(2 * balance_step[c], balance_halves_older[c] + later)
+            held_halves_best = max(2 * held_step[c], held_halves_older[c] + later)
+            fuller_case = min(fuller_case, (int(backlog[t]) + 1 - c + (balance_halves_best + 1) // 2) // 2)
+            held_case = min(held_case, (held_halves_best + 1) // 2 - c)
             limit = min(int(backlog[t]), entries_seen[c])
             bound[t, c] = min(limit, max(empty_case, min(fuller_case, held_case), 0))
     return QueueBound(backlog=backlog, entries=bound)
@@ -333,30 +369,32 @@ def check_bound(swaths, stages):
 # Stroke pitch figures
 # ----------------------------------------------------------------------------
 
-PITCHES = range(2, 11)
+PITCHES = range(2, 19)
 
 
-def stroke_swaths(pitch, count, left, top=2, bottom=12):
-    """Strokes one pixel wide at a pitch, one swath of 16 lines."""
+def stroke_swaths(pitch, count, left, top=2, bottom=12, swaths=1):
+    """Strokes one pixel wide at a pitch, in swaths of 16 lines."""
     conductor = np.zeros((16, model.COLUMNS), dtype=bool)
     for stroke in range(count):
         conductor[top:bottom, left + pitch * stroke] = True
-    return [model.Swath(conductor, np.zeros_like(conductor))]
+    return [model.Swath(conductor, np.zeros_like(conductor)) for _ in range(swaths)]
 
 
 def stroke_table(stages):
     """For each pitch, the margins of strokes across a whole line through
-    the swath, and the most strokes held from column 100 or 101 on lines 2
-    to 11 with the queues empty before them."""
+    one swath and through two swaths back to back, and the most strokes held
+    from column 100 or 101 on lines 2 to 11 with the queues empty before
+    them."""
     rows = []
     for pitch in PITCHES:
         count = (model.COLUMNS - 2) // pitch
         whole = check_bound(stroke_swaths(pitch, count, 1, 0, 16), stages)
+        joined = check_bound(stroke_swaths(pitch, count, 1, 0, 16, swaths=2), stages)
 
         # Even columns for pitch 2 put the two parts in one pair
         left = 100 if pitch == 2 else 101
         low, high = 1, (model.COLUMNS - 1 - left) // pitch + 1
-        if check_bound(stroke_swaths(pitch, high, left), stages).inside:
+        if whole.inside or check_bound(stroke_swaths(pitch, high, left), stages).inside:
             low = high
         while high - low > 1:
             middle = (low + high) // 2
@@ -366,7 +404,7 @@ def stroke_table(stages):
                 high = middle
         beyond = check_bound(stroke_swaths(pitch, low + 1, left), stages) if low < high else None
         rows.append({"pitch": pitch, "line_strokes": count, "line_terms": whole.terms,
-                     "held": low, "span": (low - 1) * pitch + 1,
+                     "joined_terms": joined.terms, "held": low, "span": (low - 1) * pitch + 1,
                      "binding": beyond.binding if beyond else None})
     return rows
 
@@ -398,6 +436,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check case streams against the density bound.")
     parser.add_argument("cases", nargs="*", type=pathlib.Path, help="case folders")
     parser.add_argument("--json", action="store_true", help="print one JSON object a case")
+    parser.add_argument("--occupancy", action="store_true",
+                        help="add the peak queue bound and simulated entries of each case")
     parser.add_argument("--strokes", action="store_true", help="print the stroke pitch figures")
     parser.add_argument("--k", type=int, default=10, help="number of thinning stages for --strokes")
     args = parser.parse_args()
@@ -408,8 +448,9 @@ def main():
     if args.strokes:
         for row in stroke_table(args.k):
             line = " ".join(f"{term} {row['line_terms'][term]}" for term in TERMS)
+            joined = " ".join(f"{term} {row['joined_terms'][term]}" for term in TERMS)
             print(f"pitch {row['pitch']:2d}: whole line of {row['line_strokes']} strokes {line}; "
-                  f"{row['held']} strokes held over {row['span']} pixels, "
+                  f"through two swaths {joined}; {row['held']} strokes held over {row['span']} pixels, "
                   f"{'next beyond ' + row['binding'] if row['binding'] else 'to the line end'}")
 
     for folder in args.cases:
@@ -425,6 +466,11 @@ def main():
                               "terms": result.terms, "worst": result.worst}))
         else:
             print(describe(folder.name, result))
+        if args.occupancy:
+            bound = result.queue.entries.max(axis=0, initial=0)
+            simulated = simulate_queues(result.work).max(axis=0, initial=0)
+            print(f"  queue peak space/conductor: bound {bound[0]}/{bound[1]}, "
+                  f"simulated {simulated[0]}/{simulated[1]}")
         if not result.inside:
             status = 1
     return status
