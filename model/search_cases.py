@@ -898,7 +898,7 @@ BOUND_KEPT = (
     ("line_ends", "margin 0 east 10 west 10",     "search_line_ends_10"),
     ("fine",      "pitch 3 strokes 34",           "search_fine_34"),
     ("mixed",     "runs 4 gap 2 groups 5",        "search_mixed_4"),
-    ("boundary",  "pitch 16 strokes 60 lines 4",  "search_boundary_16"),
+    ("boundary",  "pitch 16 strokes 63 lines 4",  "search_boundary_16"),
     ("boundary",  "pitch 2 strokes 18 margin 0",  "search_boundary_2"),
 )
 
@@ -922,6 +922,10 @@ def write_kept(out):
         stream = find_stream(shape, name)
         case = Case(case_name, stream.swaths, every=True)
         result = model.run(case.swaths, STAGES)
+
+        # The case generator flags more than 120 open parts of a class as
+        # beyond, which the model must then show free of shortage
+        case.beyond = max(result.parts) > model.PARTS_BOUND
         problems = case_problems(case, result, STAGES)
         margins, inside, binding = bound_margins(stream.swaths, stream.flush)
         if stream.flush:
