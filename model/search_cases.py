@@ -538,6 +538,19 @@ def shape_wide_fine():
             yield f"diagonal pitch {pitch} strokes {count}", one_swath(art)
 
 
+def shape_turnover():
+    """Strokes at a pitch of 8 that end on one line, and strokes between
+    them that start 0 to 3 lines after, so that new parts take labels
+    while the labels of the ended ones are freed."""
+    for ended in (40, 63, 80, 100, 110, 120):
+        for started in range(max(2, 118 - ended), min(127, 135 - ended)):
+            for gap in (0, 1, 2, 3):
+                art = Artwork(16)
+                stroke_field(art, 2, ended, 8, 1, 8)
+                stroke_field(art, 6, started, 8, 8 + gap, 15)
+                yield f"ended {ended} started {started} gap {gap}", one_swath(art)
+
+
 def shape_random():
     """Candidates of the random families above, two swaths each."""
     for family in sorted(FAMILIES):
@@ -667,6 +680,7 @@ SHAPES = {
     "mixed":     shape_mixed,
     "boundary":  shape_boundary,
     "wide_fine": shape_wide_fine,
+    "turnover":  shape_turnover,
     "random":    shape_random,
 }
 

@@ -383,7 +383,7 @@ check-bound-cases-faults:
 # inside the bound and pass as the graph run of their own cases folder, as a
 # pair-run case does. An empty case list fails, since the loop would pass it.
 SEARCH_DIR    = build/search_bound
-SEARCH_SHAPES = zigzag sawtooth merge_run line_ends fine wide_fine mixed boundary random
+SEARCH_SHAPES = zigzag sawtooth merge_run line_ends fine wide_fine mixed boundary turnover random
 SEARCH_CASES  = $(sort $(wildcard tests/cases/search_*))
 
 .PHONY: search-bound check-search-cases check-search-cases-faults
