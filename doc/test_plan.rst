@@ -883,6 +883,155 @@ pushes an update into both queues while one update leaves in a cycle, so the 10-
 one run of 17 pairs, one more than the bound allows, but not runs of 16 pairs close together
 (section 2.3). This is an open item between the specification and the RTL (design review, rows G2 and G3).
 
+The search was then aimed at the three terms of the density bound as the specification states it
+(section 7.1): labels in use where parts start (parts), update-queue entries bounded from the record
+work (work) and merge-table entries over three lines (merges). With ``--shape`` it draws streams of
+the shapes below by parameter rather than by seed, and takes the margin of each term from the
+model's checker (``check_bound()`` in ``model/density_bound.py``), a negative margin lying beyond.
+Every stream is also screened with the model (``resources()`` and ``queue_shortages()``). The
+streams run on the RTL are every stream inside the bound that lies within 4 labels, 1 queue entry
+or 2 merge-table entries of a term, and for each shape and term the three inside streams of least
+margin and the two beyond streams nearest the bound. Each is written as a cases folder of its own
+and streamed by the ``graph`` run of the cover harness, which checks every record exactly and
+fails on any label overflow, and streams the ``bound`` case after a flush. Where a flush line
+comes before the second swath of a stream, the first swath is the ``graph`` case and the second
+follows as the case after the flush, and the checker bounds each swath alone. A stream of more
+than 240 open parts takes the beyond flag that the ``graph`` run requires, and is run only where
+the model finds no shortage in it. The search fails when a stream inside the bound meets a
+shortage in the model or fails its run. ``make search-bound`` builds the harness and runs it on
+every shape.
+
+The shapes are listed below. Strokes stand on lines 2 to 11 of a swath of 16 lines unless given.
+
+.. table:: Shapes of the bound search
+
+   ===========  ===========================================================================================
+   Shape        Streams
+   ===========  ===========================================================================================
+   zigzag       zigzags of height 1 with 2 to 70 peaks at the west end, in the middle and at the east end
+                of a line, and pairs of them stacked 3 or 4 lines apart
+   sawtooth     sawtooths of height 2 to 5 with 2 to 70 peaks, alone or stacked
+   merge_run    a zigzag of height 1 or 2 with 1 to 32 peaks, then after a gap of 1 to 16 pixels 8 to 18
+                strokes at a pitch of 2, whose pairs run in the line of the merges
+   line_ends    6 to 18 strokes at a pitch of 2 at the east end of lines 2 to 9, and as many, within 4,
+                at the west end of lines 6 to 13, 0 to 12 pixels from the line ends
+   fine         strokes one pixel wide at a pitch of 2, 3 and 4, as one field, or as 2 to 8 fields of 4
+                to 18 strokes at a pitch of 2 apart by gaps of 2 to 48 pixels
+   wide_fine    strokes two pixels wide at a pitch of 3 and 4, and diagonal strokes one pixel wide at a
+                pitch of 2 to 4
+   mixed        runs of 4 to 16 pairs of a conductor and a space pixel, the classes swapped from run to
+                run, a space zigzag cut into copper, and a space zigzag beside a conductor zigzag
+   boundary     two swaths of 16 lines, each stream with and without a flush line between them: strokes
+                at a pitch of 8 to 24 through the last lines of the one and the first of the other, up to
+                a whole line, strokes at a pitch of 2 at and away from the line end, zigzags of height 1
+                to 3 whose valleys merge on the last line, runs at the east end of the last line and the
+                west end of the first, and merges on the last line beside strokes that cross it
+   turnover     40 to 120 strokes at a pitch of 8 on lines 1 to 7, and between them strokes on lines 8
+                to 14 that start 0 to 3 lines later, as many as bring a class near 126 labels
+   random       the five families above, seeds 1 to 40, two swaths of 20 lines each
+   ===========  ===========================================================================================
+
+The outcome of each shape is given below, from ``make search-bound`` at commit f39ffd4 (folder
+``build/search_bound``), and for the turnover shape from ``python3 model/search_cases.py --bench
+build/search_bound/obj/cover --root build/search/b5 --shape turnover`` at commit d7225d2. The margin
+columns give the least margin of each term over the streams inside the bound, in labels, queue
+entries and merge-table entries. Every run streams the ``bound`` case after the stream.
+
+.. table:: Bound search, least margin from inside and graph runs
+
+   =========  =======  ======  =====  ====  ======  ==================  ==================
+   Shape      Streams  Inside  Parts  Work  Merges  Inside runs passed  Beyond runs passed
+   =========  =======  ======  =====  ====  ======  ==================  ==================
+   zigzag     241      20      117    0     58      4 of 4              0 of 3
+   sawtooth   284      205     61     0     0       12 of 12            0 of 3
+   merge_run  924      467     100    0     57      197 of 197          0 of 1
+   line_ends  377      200     96     0     64      68 of 68            1 of 1
+   fine       511      254     2      0     64      47 of 47            0 of 1
+   wide_fine  323      223     0      0     64      15 of 15            0 of 1
+   mixed      392      84      59     0     53      25 of 25            0 of 3
+   boundary   538      381     0      0     52      43 of 43            0 of 2
+   turnover   392      12      0      8     64      12 of 12            1 of 1
+   random     200      153     0      0     22      98 of 98            1 of 2
+   all        4182     1999                         521 of 521          3 of 18
+   =========  =======  ======  =====  ====  ======  ==================  ==================
+
+The stream that reached each least margin is given below. Each of them passed its graph run.
+
+.. table:: Streams at the least margin from inside
+
+   =========  ==================================  ==================================  ==================================
+   Shape      Parts                               Work                                Merges
+   =========  ==================================  ==================================  ==================================
+   zigzag     peaks 4, stacked 3 apart            peaks 7, west end                   peaks 7, west end
+   sawtooth   height 3, peaks 65                  height 2, peaks 12                  height 3, peaks 65
+   merge_run  height 2, peaks 8, gap 16, 18       height 1, peaks 1, gap 1, 17        height 2, peaks 8, gap 1, 8
+              strokes                             strokes                             strokes
+   line_ends  margin 12, 14 east, 16 west         margin 0, 8 east, 12 west           margin 0, 6 east, 6 west
+   fine       pitch 4, 124 strokes                pitch 2, 17 strokes                 pitch 2, 2 strokes
+   wide_fine  diagonal, pitch 2, 126 strokes      width 2, pitch 3, 34 strokes        width 2, pitch 3, 4 strokes
+   mixed      runs of 8, gap 8, 7 runs            runs of 4, gap 2, 5 runs            space zigzag, height 2, peaks 12
+   boundary   pitch 16, 63 strokes, 4 lines       pitch 2, 18 strokes at the line     zigzags of height 1, peaks 7
+              each side                           end
+   turnover   110 ended, 8 started 2 lines        110 ended, 8 started at once        110 ended, 8 started at once
+              later
+   random     mix, seed 34                        combs, seed 7                       spirals, seed 3
+   =========  ==================================  ==================================  ==================================
+
+Every stream inside the bound that was run passed, with every record exact and no label overflow,
+and the model found no shortage in any of the 1,999 inside streams, so the search has no finding.
+Every term reached margin 0 from inside in some shape: the parts term with 126 labels in use (63
+strokes at a pitch of 16 across a swath boundary, 126 diagonal strokes at a pitch of 2, and the
+turnover streams, where freed labels count), the work term with update queues of 10 entries full
+to the last entry (``queue_most`` 10 in the harness) and no shortage, and the merges term with 64
+entries of the conductor merge table in use (``entries_most`` 64). The 1,478 inside streams further
+from the bound were checked in the model only.
+
+Of the 18 beyond streams run, 15 failed with their shortages counted and 3 passed, where the
+checker is conservative: 10 strokes at the east end and 12 at the west end of the next line, 0
+pixels from the line ends (work margin -1), the closes candidate of seed 1 (parts margin -2) and
+110 ended beside 9 started strokes (parts margin -1). The mix candidates of seeds 2, 5 and 14,
+which lost records inside the former bound, lie beyond the work term (margins -1, -1 and -3). A
+zigzag of 66 peaks whose valleys merge on the last line of a swath, with a flush line after it, is
+beyond the work and merges terms, and lost 35 of 67 records with 66 / 83 queue shortages counted by the
+harness. Three beyond streams of 127 strokes were not run, since the ``graph`` run takes more than
+240 open parts only with the beyond flag, which needs a stream that the model finds free of
+shortage. The streams with a flush line were checked with the flush complete before the second
+swath, as the ``graph`` run streams them, and not with the second swath's first beat arriving
+during a flush line. Every run used one seed (``+verilator+seed+1``) at K = 10.
+
+The eight streams below are kept as cases ``tests/cases/search_*``, written by ``python3
+model/search_cases.py --write-kept tests/cases`` (``BOUND_KEPT`` in the search). The case
+``search_boundary_16`` holds 126 open conductor parts, more than the 120 that the case generator
+takes inside, so it carries the generator's beyond flag, with which the model must find no
+shortage. ``make check-search-cases`` checks each with the bound checker and streams it as the
+``graph`` run of its own cases folder, and fails unless every case lies inside and passes. At
+commit f39ffd4 it gave 8 passes of 8, with the harness counts below (space / conductor), which
+include the ``bound`` case streamed after each. ``make check-search-cases-faults`` shows it failing
+on a case whose expected record is changed.
+
+.. table:: Kept cases of the bound search
+
+   =======================  ====================================  =============  ===========  =============  ======
+   Case                     Stream                                Binding term   Parts        Queue entries  Run
+                                                                  and margin     (S/C)        (most)
+   =======================  ====================================  =============  ===========  =============  ======
+   ``search_zigzag_7``      zigzag, peaks 7 at the west end       work 0         0 / 7        1 / 9          pass
+   ``search_sawtooth_65``   sawtooth, height 4, peaks 65          merges 0       0 / 65       1 / 2          pass
+   ``search_merge_run_17``  zigzag of 1 peak, gap 1, 17 strokes   work 0         16 / 17      9 / 9          pass
+                            at a pitch of 2
+   ``search_line_ends_10``  10 strokes at each line end, margin   work 0         18 / 18      9 / 9          pass
+                            0
+   ``search_fine_34``       34 strokes at a pitch of 3            work 0         33 / 34      10 / 9         pass
+   ``search_mixed_4``       5 runs of 4 pairs, gaps of 2 pairs    work 0         22 / 23      9 / 9          pass
+   ``search_boundary_16``   63 strokes at a pitch of 16, 4 lines  parts 0        0 / 126      1 / 1          pass
+                            each side of a swath boundary
+   ``search_boundary_2``    18 strokes at a pitch of 2 at the     work 0         34 / 36      10 / 10        pass
+                            line end, across a swath boundary
+   =======================  ====================================  =============  ===========  =============  ======
+
+The ``sawtooth_65`` case holds 64 conductor merge-table entries at once (``entries_most`` 64) with no
+shortage.
+
 6.2 Port comparison of the survivors
 ------------------------------------
 
