@@ -70,7 +70,8 @@ def rules_runs():
 
 def default_folders():
     dense = sorted(path for path in FOLDER.glob("dense_runs_*") if path.is_dir())
-    return dense + [FOLDER / name for name in OTHER_CASES]
+    search = sorted(path for path in FOLDER.glob("search_*") if path.is_dir())
+    return dense + [FOLDER / name for name in OTHER_CASES] + search
 
 
 def read_list(path):

@@ -28,10 +28,11 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
         check-spare-list check-spare-list-faults
 
 check-scripts: check-reset-x check-chains check-shift check-shift-edges check-utilization check-pair-runs \
-               check-dense-runs check-spare-list
+               check-dense-runs check-bound check-search-cases check-spare-list
 
 check-scripts-faults: check-reset-x-faults check-chains-faults check-shift-faults check-shift-edges-faults \
-                      check-utilization-faults check-pair-runs-faults check-dense-runs-faults check-spare-list-faults
+                      check-utilization-faults check-pair-runs-faults check-dense-runs-faults check-bound-faults \
+                      check-search-cases-faults check-spare-list-faults
 
 # ----------------------------------------------------------------------------
 # Unknown control outputs after reset
@@ -452,17 +453,17 @@ search-bound:
 check-search-cases:
 	test -n "$(SEARCH_CASES)" || { echo "search_cases: FAIL, no case found"; exit 1; }
 	python3 model/density_bound.py $(SEARCH_CASES)
-	$(call pair_run_check,$(SEARCH_DIR),$(SEARCH_CASES))
+	$(call pair_run_check,$(SEARCH_DIR),$(SEARCH_CASES),search_cases,$(SEARCH_CASES))
 
 # A kept case whose expected record is changed must fail.
 SEARCH_FAULT = $(SEARCH_DIR)/fault
 
 check-search-cases-faults:
 	test -n "$(SEARCH_CASES)" || { echo "search_cases: FAIL, no case found"; exit 1; }
-	rm -rf $(SEARCH_FAULT)/search_bad; mkdir -p $(SEARCH_FAULT)
-	cp -r $(firstword $(SEARCH_CASES)) $(SEARCH_FAULT)/search_bad
-	sed -i '2s/^./f/' $(SEARCH_FAULT)/search_bad/expected.hex
-	! cmp -s $(firstword $(SEARCH_CASES))/expected.hex $(SEARCH_FAULT)/search_bad/expected.hex
+	rm -rf $(SEARCH_FAULT)/cases; mkdir -p $(SEARCH_FAULT)/cases
+	cp -r $(firstword $(SEARCH_CASES)) $(SEARCH_FAULT)/cases/
+	sed -i '2s/^./f/' $(SEARCH_FAULT)/cases/$(notdir $(firstword $(SEARCH_CASES)))/expected.hex
+	! cmp -s $(firstword $(SEARCH_CASES))/expected.hex $(SEARCH_FAULT)/cases/$(notdir $(firstword $(SEARCH_CASES)))/expected.hex
 	! $(MAKE) --no-print-directory check-search-cases SEARCH_DIR=$(SEARCH_FAULT) \
-	    SEARCH_CASES=$(SEARCH_FAULT)/search_bad > $(SEARCH_FAULT)/check.log 2>&1
-	grep "^pair_runs: search_bad FAIL, graph: record" $(SEARCH_FAULT)/check.log
+	    SEARCH_CASES=$(SEARCH_FAULT)/cases/$(notdir $(firstword $(SEARCH_CASES))) > $(SEARCH_FAULT)/check.log 2>&1
+	grep "^search_cases: $(notdir $(firstword $(SEARCH_CASES))) .*FAIL, .*graph: record" $(SEARCH_FAULT)/check.log
