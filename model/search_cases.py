@@ -720,13 +720,14 @@ def bound_margins(swaths, flush):
 
 
 def model_screen(swaths, flush):
-    """Shortages that the model finds: resource problems and queue shortage events."""
+    """Shortages that the model finds: label and table problems, and queue
+    shortage events with the idle cycles of the flush that ends each group."""
     groups = [swaths[:-1], swaths[-1:]] if flush else [swaths]
     problems = []
     for group in groups:
-        problems += model.resources(group, STAGES).problems()
+        problems += [problem for problem in model.resources(group, STAGES).problems() if "queue short" not in problem]
         problems += [f"queue shortage at swath {event[0]} line {event[1]} pair {event[2]}"
-                     for event in model.queue_shortages(group, STAGES).events[:4]]
+                     for event in model.queue_shortages(group, STAGES, flush_idle=model.FLUSH_IDLE).events[:4]]
     return problems
 
 
