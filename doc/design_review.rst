@@ -716,3 +716,85 @@ the plan was, against the requirements and the revised plan only. The findings a
        ports, mutant 5 differs only at an SRAM's BIST write pin while BIST is off, and mutants
        0 and 14 are undecided and stand by reasoning (test plan, section 6.2).
      - Port comparison of the survivors (run mutant-proofs-k10)
+
+9 Release 1.4 change
+====================
+
+Release 1.4 restates the density bound of the specification as the work that the record path
+and the merge tables hold, and checks every dense case against it. The RTL and the layout are
+those of release 1.3. The change was reviewed against the requirements and the plan only, and
+the findings are listed below.
+
+.. list-table:: Release 1.4 findings
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or verdict
+     - Covered by
+   * - H1
+     - Rows G2 to G4: the bound of section 7.1 (120 open parts of each class and runs of at
+       most 16 two-part pairs) does not describe what the block holds. The record memory has
+       one write port and the merge table 64 entries a class, both fixed by the requirements,
+       and the cases found need up to 58 queue entries a class or 65 table entries.
+     - serious
+     - Fixed in the specification. Section 7.1 states three terms that a source can evaluate
+       from the image: labels in use (126 a class), a work term that bounds each queue's
+       entries from the record operations of every window of cycles, and the merges of three
+       lines (64 a class). The derivation is in the plan (section 2.4). Every case of G2 to G4
+       stays in the bench and is beyond the bound, by work margins of -1 to -78 and a merges
+       margin of -1, and the bench checks what section 7.1 says beyond it.
+     - ``make check-dense-runs`` (17 cases), ``make check-bound``, the model test of the bound
+   * - H2
+     - The 120-part limit keeps 6 labels, enough for 5 labels being freed in a line where parts
+       start. A line with 120 open parts and 10 labels being freed needs 130 labels in the
+       model's count.
+     - serious
+     - Fixed. The parts term counts the open parts, the labels being freed and one more while
+       any is, against 126. The RTL held one such stream without overflow, since freed labels
+       return early in the line, and the term keeps to the model's count.
+     - ``dense_runs_parts_at`` (126 held) and ``dense_runs_parts_beyond`` (127, counted)
+   * - H3
+     - Row G3 and the test plan said that the model is conservative at the line ends. The real
+       cause of the difference is the flush: the last K+1 lines of a stream wait for the flush
+       lines, 64 idle cycles for the first and one for each later line, and the queues drain
+       in them. The checker without them put ``dense_runs_line_ends`` one entry beyond while
+       the RTL held it whole.
+     - minor
+     - Fixed. The bound counts the idle cycles of a stream's end, and no others. The case is
+       inside at work margin 0 and held exactly. Streamed as two swaths back to back it is one
+       entry beyond, and loses exactly the two branches that the model names.
+     - ``dense_runs_line_ends`` and ``dense_runs_line_ends_4``, the model test of the flush
+   * - H4
+     - Row G7: mutant 24 survives because section 8.4 allowed a status age of 32 ``pix_clk``
+       plus 4 ``hclk`` cycles, far above what the handshake gives.
+     - minor
+     - Fixed in the specification and the bench. The age is at most 8 ``hclk`` cycles plus
+       twice the whole ``hclk`` cycles next above 3 ``pix_clk`` cycles, 14 cycles (140 ns) at
+       the nominal clocks (plan, section 3.2). The status age case of the ``ahb`` run reads
+       ``STATUS`` every ``hclk`` cycle over 128 phases of the two clocks. The bound takes the
+       crossing delays as zero and holds while the request and acknowledge crossings together
+       stay under 4.47 ns. The constraints allow 8.51 ns each, so a later layout must measure
+       them or constrain them tighter.
+     - ``ahb`` run, the late status copy under ``[[fault]]`` in the sign-off configuration
+   * - H5
+     - The routed repair's hold margin of 0.2 ns was not tied to a measurement, and 7,639 hold
+       buffers stand in the channels that the requirements name as a risk.
+     - minor
+     - Analysed, flow unchanged. Three quarters of the buffers serve the scan data pins of the
+       chains. The repair's slack differs from the sign-off's by +0.008 ns on average and at
+       most +0.159 ns at the fast corner on register and SRAM pins, which supports a routed
+       margin of about 0.17 ns. Port paths do not correlate: the repair's constraints time the
+       data ports on the functional clocks only.
+     - Run hold-triage-k10-g
+   * - H6
+     - The bench's check that a graph case lies inside the density bound still counts 240 open
+       parts, while the parts term allows up to 126 labels a class. A kept search case with 126
+       conductor parts carries the generator's flag for a case above 240 parts although the
+       checker puts it inside.
+     - minor
+     - Open. The check is a sanity limit of the bench and the case is classified by the
+       checker. The limit should follow the parts term in a later bench change.
+     - ``search_boundary_16``
