@@ -1160,6 +1160,15 @@ shortage. The streams with a flush line were checked with the flush complete bef
 swath, as the ``graph`` run streams them, and not with the second swath's first beat arriving
 during a flush line. Every run used one seed (``+verilator+seed+1``) at K = 10.
 
+The search above ran before the bound counted the idle cycles of a stream's end. Counting them
+(commit 597a2d1) moves 30 more ``line_ends`` streams inside, 230 of 377, and changes no other
+shape's count. ``make search-bound SEARCH_SHAPES=line_ends`` at commit 1c700c1, with the model
+screen given the flush's idle cycles, ran 71 streams of that shape on the RTL. The 70 inside
+streams passed, among them the stream of 10 strokes at the east end and 12 at the west end that
+passed beyond the former checker and now lies inside at work margin 0. The one beyond stream (10
+east, 14 west, work margin -1) counted two overflow events. The model found no shortage in any of
+the 230 inside streams.
+
 The eight streams below are kept as cases ``tests/cases/search_*``, written by ``python3
 model/search_cases.py --write-kept tests/cases`` (``BOUND_KEPT`` in the search). The case
 ``search_boundary_16`` holds 126 open conductor parts, more than the 120 that the case generator
