@@ -459,8 +459,11 @@ These figures hold at zero delay between the domains, as in simulation. In the l
 the request into the fabric side's first stage adds once to the age, and the delays of the
 acknowledge and the request add to the 25.53 ns of steps 3 and 4 and of steps 6 and 7. The bound
 of 14 cycles plus the request delay therefore holds while those two delays together stay below
-4.47 ns. The crossing constraint of section 6 allows up to 8.51 ns each, and the routed delays of
-these paths have not been checked against the 4.47 ns.
+4.47 ns. The crossing constraint of section 6 allows up to 8.51 ns each. In the layout of releases
+1.3 and 1.4 the sign-off finds +7.055 ns of slack on the request's bound and +6.861 ns on the
+acknowledge's at the slow corner (func mode, run route-k10-g), so the two take under 3.2 ns
+together, setup times included. A new layout must be checked against the 4.47 ns again, since
+the constraints alone do not hold it.
 
 3.3 Test modes
 --------------

@@ -469,7 +469,10 @@ is taken, which holds the fields as they stood before that edge, to the ``hclk``
 master samples ``hrdata``. The age is at most 8 ``hclk`` cycles plus twice n ``hclk`` cycles, where
 n is the smallest whole number of ``hclk`` cycles longer than 3 ``pix_clk`` cycles. At the nominal
 clocks n is 3, so a read is at most 14 ``hclk`` cycles (140 ns) old. For any ratio of the clocks
-the age is at most 6 ``pix_clk`` cycles plus 10 ``hclk`` cycles.
+the age is at most 6 ``pix_clk`` cycles plus 10 ``hclk`` cycles. These figures take the delays
+between the domains as zero. In the block the request's delay into the fabric side adds once,
+which is under 1.5 ns, and the request and acknowledge delays together stay under the 4.47 ns that
+keeps n at 3.
 
 The bound covers one transfer and the start of the next. The request reaches the fabric side's
 synchronizer within one ``hclk`` cycle, passes its two stages, and the copy is loaded at the third
