@@ -1010,8 +1010,9 @@ fewer than the strokes. Its results with 8 entries (``build/search/t5``) and wit
    19       18        beyond the bound     beyond      none           none
    =======  ========  ===================  ==========  =============  ==========
 
-The worst occupancy of each resource reached inside the density bound is given below against its
-capacity, over the committed cases, the pair-run and dense-run cases and both search passes.
+The worst occupancy of each resource reached inside the density bound of release 1.3 (120 open
+parts of each class and runs of at most 16 two-part pairs) is given below against its capacity,
+over the committed cases, the pair-run and dense-run cases and both search passes.
 Figures of the ``graph`` and ``overflow`` runs are used only where the swath that reaches them is
 known to lie inside the bound.
 
@@ -1039,10 +1040,14 @@ known to lie inside the bound.
                                                             run), where records are dropped and counted
    ====================  ================  ===============  ===============================================
 
-Every resource but the update queues keeps a margin inside the bound. Each pair of two parts
+Inside that bound every resource but the update queues kept a margin. Each pair of two parts
 pushes an update into both queues while one update leaves in a cycle, so the 10-entry queues hold
-one run of 17 pairs, one more than the bound allows, but not runs of 16 pairs close together
-(section 2.3). This is an open item between the specification and the RTL (design review, rows G2 and G3).
+one run of 17 pairs but not runs of 16 pairs close together (design review, rows G2 and G3).
+Release 1.4 restates the bound in the work that the record path holds (design review, row H1),
+and every case of the update queue row above lies beyond it. Inside the restated bound the search
+below fills the update queues to 10 of 10 with no shortage (``search_boundary_2``), the conductor
+merge table to 64 entries (``search_sawtooth_65``) and the conductor labels to 126 in use
+(``search_boundary_16``), and every such stream run on the RTL passed.
 
 The search was then aimed at the three terms of the density bound as the specification states it
 (section 7.1): labels in use where parts start (parts), update-queue entries bounded from the record
