@@ -830,7 +830,10 @@ the conductor queue one entry short, and becomes a marker. The run then reports:
 The control survivor left is mutant 101, whose condition no case inside the bound reaches (section
 6.1). The release run route-k10-g (``make signoff`` at commit 28700a8) drew the same mutants and
 caught 25 of 30 and 19 of 20, with the five survivors above over all modules and mutant 101 in
-control logic.
+control logic. With the status age case of the ``ahb`` run (section 3), the sign-off's check at
+commit d99af6f (CI, ``--only lock,design,bench,coverage,mutants``) drew the same mutants and caught
+26 of 30 and 19 of 20, mutant 24 among them, which meets both bars. The survivors left over all
+modules are mutants 0, 2, 5 and 14. The release run route-k10-h gave the figures of the README.
 
 6.1 Cover counts and case search
 --------------------------------
