@@ -3,6 +3,7 @@ aralia_src-workload,bench_cycles,27339
 aralia_src-workload,bench_line_cycles,512
 aralia_src-workload,bench_shift_end_ns,40713
 aralia_src-workload,bench_shift_start_ns,713
+aralia_src-workload,bench_status_age_ps,139505
 aralia_src-workload,bench_workload_end_ns,232272
 aralia_src-workload,bench_workload_start_ns,332
 aralia_src-workload,cell_area_um2,1.08662e+06
