@@ -657,7 +657,7 @@ the plan was, against the requirements and the revised plan only. The findings a
        56% +- 2 points, and 58 entries would cost several times that. The fix needs a bound in
        issue cycles over a window in section 7.1, or a record path that takes two operations a
        cycle, and is left to a later release. The specification states the limitation in
-       section 7.1.
+       section 7.1. Release 1.4 restates the bound (row H1).
      - ``make check-dense-runs`` (fails), cover counts ``queue_most`` and ``queue_short``
    * - G3
      - The depth was first derived from the run length alone. Streams with no long run also
@@ -673,7 +673,8 @@ the plan was, against the requirements and the revised plan only. The findings a
        as drawn and fail 4 pixels nearer the ends, since the model is conservative there by one
        or two entries. The plan now sizes the queues in issue cycles and states that 10 entries
        hold a run of 17 pairs only from empty queues and with no merge, and the specification
-       (section 7.1) names the cases that the release does not hold.
+       (section 7.1) names the cases that the release does not hold. Release 1.4 restates the
+       bound (rows H1 and H3).
      - ``make check-dense-runs`` (test plan, section 2.3)
    * - G4
      - A one-pixel zigzag of 66 peaks (66 parts, pair run 0) makes 65 conductor merges in one
@@ -684,7 +685,8 @@ the plan was, against the requirements and the revised plan only. The findings a
        entries, and its 65th merge finds no free table entry on the RTL: one overflow event, the
        branch flagged and not recorded. The table's size is fixed by the requirements at 128
        entries. The fix needs a bound on merges in section 7.1 or a larger table, and is left to
-       a later release. The specification states the limitation in section 7.1.
+       a later release. The specification states the limitation in section 7.1. Release 1.4
+       bounds the merges of three lines at 64 a class (row H1).
      - ``make check-dense-runs``, case ``dense_runs_sawtooth_66`` (test plan, section 2.3)
    * - G5
      - Spare gates whose inputs are tied and whose outputs are open could be removed as dead
@@ -714,7 +716,8 @@ the plan was, against the requirements and the revised plan only. The findings a
        allows, so a test written from the specification cannot tell the two apart. Catching it
        needs an exact status latency in the specification. Mutant 2 is proved equal at the
        ports, mutant 5 differs only at an SRAM's BIST write pin while BIST is off, and mutants
-       0 and 14 are undecided and stand by reasoning (test plan, section 6.2).
+       0 and 14 are undecided and stand by reasoning (test plan, section 6.2). Release 1.4 states
+       the exact status age, which catches mutant 24 (row H4).
      - Port comparison of the survivors (run mutant-proofs-k10)
 
 9 Release 1.4 change
@@ -798,3 +801,14 @@ the findings are listed below.
      - Open. The check is a sanity limit of the bench and the case is classified by the
        checker. The limit should follow the parts term in a later bench change.
      - ``search_boundary_16``
+   * - H7
+     - The restated bound is safe but not exact. Two searched streams beyond it were held on the
+       RTL without overflow (the closes candidate of seed 1, parts margin -2, and 110 strokes that
+       end beside 9 that start, parts margin -1), and streams rich in folds get a queue bound
+       above the simulated entries.
+     - minor
+     - Accepted. The parts term counts a label being freed as busy for its whole line, where the
+       RTL returns it early, and the queue bound takes the worst order of folds. The bound keeps
+       to the model's conservative side, so the block holds every stream inside it, and a stream
+       beyond it may still be held.
+     - Bound search (test plan, section 6.1), the model test of the bound

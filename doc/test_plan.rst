@@ -336,8 +336,10 @@ queue traffic of the other. This applies to ``dense_runs_zigzag_66`` and
 ``dense_runs_sawtooth_66``, whose conductor merge-table need is 65. The term cases beyond the
 bound are written expecting every record, with no branch marked, and so get the subset rule.
 
-The results on the RTL of the checkout come from ``make check-dense-runs`` at commit 597a2d1 (RTL
-unchanged since commit 1916749), run folder ``build/dense_runs``, and are listed below. Records
+The results on the RTL come from ``make check-dense-runs`` at commit 597a2d1 (RTL unchanged since
+commit 1916749), run folder ``build/dense_runs``, and are listed below. The release run
+route-k10-h (commit ffea5d6) gave the same class, margin, overflow count and result for every
+case. Records
 are those received against those expected, and the overflow events the ``LABEL_OVERFLOW`` count.
 
 .. table:: Dense cases by class, bound checker and RTL

@@ -50,6 +50,8 @@ on the floorplan and pins of release 1.2.
                                  release 1.2
    route-k10-g_         10       sign-off,     +0.997      0.000       +0.051    0.0%     clean  39,629      1,086,615     28700a8
                                  release 1.3
+   route-k10-h_         10       sign-off,     +0.997      0.000       +0.051    0.0%     clean  39,629      1,086,615     ffea5d6
+                                 release 1.4
    ===================  =======  ============  ==========  ==========  ========  =======  =====  ==========  ============  ==========================
 
 .. _route-k10-a: route-k10-a.rst
@@ -60,6 +62,7 @@ on the floorplan and pins of release 1.2.
 .. _route-k10-f: route-k10-f.rst
 .. _eco-k10-a: eco-k10-a.rst
 .. _route-k10-g: route-k10-g.rst
+.. _route-k10-h: route-k10-h.rst
 .. _synth-k10: synth-k10.rst
 .. _place-k10: place-k10.rst
 .. _place-k8: place-k8.rst
@@ -67,4 +70,5 @@ on the floorplan and pins of release 1.2.
 .. _route-k8-b: route-k8-b.rst
 .. _route-k8-c: route-k8-c.rst
 
-The mutant rounds at K = 10 are recorded in ``mutants-k10.rst``.
+The mutant rounds at K = 10 are recorded in ``mutants-k10.rst``. The hold buffers of run route-k10-g, which run route-k10-h repeats, are broken down in
+``hold-triage-k10-g.rst``.
