@@ -45,9 +45,11 @@ SYNTH_UNITS_CMD = $(SYNTH_ENV) \
 # The stock flow runs every layout step in the layout tool, from the
 # synthesized netlist; it redoes synthesis unless its two results are marked
 # as made.
+ROUTED_REPAIR_SCRIPT = tools/routed_repair.tcl
+
 ORFS_ENV = OPENROAD_EXE=$(LAYOUT_EXE) \
            NUM_CORES=$(TOOL_THREADS) \
-           ROUTED_REPAIR_TCL=$(abspath tools/routed_repair.tcl) \
+           ROUTED_REPAIR_TCL=$(abspath $(ROUTED_REPAIR_SCRIPT)) \
            SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(DESIGN).v)
 
 ORFS_CMD = $(ORFS_ENV) $(MAKE) -f $(FLOW_HOME)/Makefile \
