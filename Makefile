@@ -85,8 +85,9 @@ $(ORFS_RESULTS)/1_2_yosys.sdc: constraints/flow.sdc
 # The stock flow follows only its own results, so a change of the outline or
 # of a flow script starts the layout again from the floorplan. Scripts of the
 # clock tree and routing restart only their own stages.
-LATE_SCRIPTS  := flow/pre_cts.tcl flow/clock_branches.tcl flow/post_cts.tcl flow/pre_global_route.tcl \
-                 flow/post_route.tcl flow/report_stage.tcl flow/stage_def.tcl flow/report_density.tcl
+LATE_SCRIPTS  := flow/pre_cts.tcl flow/clock_branches.tcl flow/chain_leaves.tcl flow/post_cts.tcl \
+                 flow/mode_scenes.tcl flow/pre_global_route.tcl flow/post_route.tcl flow/report_stage.tcl \
+                 flow/stage_def.tcl flow/report_density.tcl
 LAYOUT_INPUTS := $(FLOW_DIR)/outline.mk $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc \
                  $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) flow/config.mk $(PIN_FRAME_DEF)
 
@@ -190,7 +191,8 @@ cts: $(FLOW_DIR)/cts.done
 
 STAGE_SCRIPTS := flow/report_stage.tcl flow/stage_def.tcl
 
-$(FLOW_DIR)/cts.done: $(FLOW_DIR)/place.done flow/pre_cts.tcl flow/clock_branches.tcl flow/post_cts.tcl $(STAGE_SCRIPTS)
+$(FLOW_DIR)/cts.done: $(FLOW_DIR)/place.done flow/pre_cts.tcl flow/clock_branches.tcl flow/chain_leaves.tcl \
+                      flow/post_cts.tcl flow/mode_scenes.tcl $(STAGE_SCRIPTS)
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
 	$(ORFS_CMD) cts
 	grep -h "^clock_branches:" $(ORFS_LOGS)/4_1_cts.log
@@ -199,7 +201,7 @@ $(FLOW_DIR)/cts.done: $(FLOW_DIR)/place.done flow/pre_cts.tcl flow/clock_branche
 
 grt: $(FLOW_DIR)/grt.done
 
-$(FLOW_DIR)/grt.done: $(FLOW_DIR)/cts.done flow/fastroute.tcl flow/pre_global_route.tcl
+$(FLOW_DIR)/grt.done: $(FLOW_DIR)/cts.done flow/fastroute.tcl flow/pre_global_route.tcl flow/mode_scenes.tcl
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
 	$(ORFS_CMD) grt
 	grep -h "GRT-9011\|GRT-0018\|antenna violations" $(ORFS_LOGS)/5_1_grt.log
@@ -207,7 +209,7 @@ $(FLOW_DIR)/grt.done: $(FLOW_DIR)/cts.done flow/fastroute.tcl flow/pre_global_ro
 
 route: $(FLOW_DIR)/route.done
 
-$(FLOW_DIR)/route.done: $(FLOW_DIR)/grt.done flow/post_route.tcl
+$(FLOW_DIR)/route.done: $(FLOW_DIR)/grt.done flow/post_route.tcl flow/mode_scenes.tcl $(ROUTED_REPAIR_SCRIPT)
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
 	$(ORFS_CMD) route
 	$(call stage_report,5_route)

@@ -38,12 +38,15 @@ proc centre {iterms} {
     list [microns [expr {$sum_x / [llength $iterms]}]] [microns [expr {$sum_y / [llength $iterms]}]]
 }
 
-# Delay cells go in ahead of a branch's buffer, the longest first, each while
-# the branch is more than half its delay short of the target.
+# Delay cells go in ahead of a branch's buffer, the longest first. A delay
+# cell goes in while the branch is more than three quarters of its delay
+# short of the target, so that it overshoots by a quarter at most, and the
+# buffer closes the rest to half its own delay. The SRAM branch must not end
+# late: its read paths take any lateness from their setup slack.
 proc delay_branch {branch pins target location} {
     set delays 0
-    foreach {cell step} {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_4 0.12} {
-        while {$target - [mean_arrival $pins] > $step / 2} {
+    foreach {cell step share} {sg13g2_dlygate4sd3_1 0.60 0.75 sg13g2_dlygate4sd1_1 0.25 0.75 sg13g2_buf_4 0.12 0.5} {
+        while {$target - [mean_arrival $pins] > $step * $share} {
             insert_buffer -buffer_cell $cell -load_pins [get_pins [get_full_name $branch]/A] \
                 -location $location -buffer_name clock_delay -net_name clock_delay
             estimate_parasitics -placement
@@ -129,9 +132,32 @@ set ram_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16]
 [$ram_root findITerm X] connect $ram_net
 $ram_root setLocation {*}[[$driver getInst] getLocation]
 $ram_root setPlacementStatus PLACED
+
+# Each SRAM's four clock pins get a leaf buffer of their own at their centre,
+# so that the tree's last nets are short. A tree built to the bare pins left
+# leaf nets of up to 700 um, and on such a net the router's extraction and
+# sign-off's disagreed on resistance by nearly two to one.
+set ram_pins_of [dict create]
 foreach entry $::ram_clock_pins {
     lassign $entry inst_name pin
-    [[$block findInst $inst_name] findITerm $pin] connect $ram_net
+    dict lappend ram_pins_of $inst_name $pin
+}
+set ram_leaves 0
+dict for {inst_name pins} $ram_pins_of {
+    set inst  [$block findInst $inst_name]
+    set iterms [lmap pin $pins {$inst findITerm $pin}]
+    set leaf_net [odb::dbNet_create $block ram_clk_leaf_$ram_leaves]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ram_clock_leaf_$ram_leaves]
+    [$leaf findITerm A] connect $ram_net
+    [$leaf findITerm X] connect $leaf_net
+    foreach iterm $iterms {
+        $iterm connect $leaf_net
+    }
+    set micron [$block getDbUnitsPerMicron]
+    lassign [centre $iterms] x y
+    $leaf setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    $leaf setPlacementStatus PLACED
+    incr ram_leaves
 }
 global_connect
 
@@ -142,8 +168,8 @@ set ram_pins [lmap entry $::ram_clock_pins {iterm_pin [[$block findInst [lindex 
 estimate_parasitics -placement
 set delays [delay_branch $ram_root $ram_pins [expr {$register_arrival - $ram_clock_offset}] $mux_location]
 set ram_arrival [mean_arrival $ram_pins]
-puts [format "clock_branches: %d SRAM clock pins, %d delay cells, registers at %.3f ns, SRAMs at %.3f ns, offset %.3f ns" \
-    [llength $ram_pins] $delays $register_arrival $ram_arrival [expr {$register_arrival - $ram_arrival}]]
+puts [format "clock_branches: %d SRAM clock pins on %d leaves, %d delay cells, registers at %.3f ns, SRAMs at %.3f ns, offset %.3f ns" \
+    [llength $ram_pins] $ram_leaves $delays $register_arrival $ram_arrival [expr {$register_arrival - $ram_arrival}]]
 
 # ----------------------------------------------------------------------------
 # Test control registers
@@ -183,4 +209,4 @@ dict for {root iterms} $early {
         [llength $iterms] [$root getName] $delays [mean_arrival $pins] $target]
 }
 
-set_dont_touch [get_nets -quiet {ram_clk_tree* test_clk_branch* clock_delay*}]
+set_dont_touch [get_nets -quiet {ram_clk_tree* ram_clk_leaf* test_clk_branch* clock_delay*}]

@@ -103,8 +103,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
+export MODE_SDC_DIR           = $(PROJECT_DIR)/constraints
 export FLOW_SCRIPTS
-export HOLD_SLACK_MARGIN      = 0.1
+
+# Hold is repaired in every mode's own constraints from the tree on. Before
+# routing, only misses are mended: the routed repair alone keeps a margin.
+export HOLD_SLACK_MARGIN      = 0.0
 
 # Sign-off extracts the slow corner at 1.12 times the nominal capacitance, so
 # slew and capacitance are repaired with 15% in hand.

@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
-# pre_global_route.tcl : wire estimates that follow extraction
+# pre_global_route.tcl : wire estimates and repair scenes
 # ----------------------------------------------------------------------------
 
 # Repair after global routing reads wires by the kit's extraction rules, so
-# that its slack is the one that sign-off extracts.
+# that its slack is the one that sign-off extracts, in every mode.
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(FLOW_SCRIPTS)/mode_scenes.tcl
