@@ -459,11 +459,40 @@ These figures hold at zero delay between the domains, as in simulation. In the l
 the request into the fabric side's first stage adds once to the age, and the delays of the
 acknowledge and the request add to the 25.53 ns of steps 3 and 4 and of steps 6 and 7. The bound
 of 14 cycles plus the request delay therefore holds while those two delays together stay below
-4.47 ns. The crossing constraint of section 6 allows up to 8.51 ns each. In the layout of releases
-1.3 and 1.4 the sign-off finds +7.055 ns of slack on the request's bound and +6.861 ns on the
-acknowledge's at the slow corner (func mode, run route-k10-g), so the two take under 3.2 ns
-together, setup times included. A new layout must be checked against the 4.47 ns again, since
-the constraints alone do not hold it.
+30 - 25.53 = 4.47 ns, setup times included.
+
+The constraints of func mode and of the layout bound the two crossings by their register
+pins. The request is bounded at 1.8 ns and the acknowledge at 2.0 ns, each from the clock pin of
+the launch register to the data pin of the first synchronizer stage (section 6). These bounds take
+precedence over the one-period bound of the other crossings. The 3.8 ns together leave 0.67 ns of
+the 4.47 ns, which covers the 0.26 ns setup uncertainty of both captures with 0.15 ns to spare.
+The bounds leave out clock latency. Around the loop each domain's tree delay appears once at a
+launch and once at a capture, so it cancels except for the skew between the two registers of a
+domain, which is about 1 ps in the layout below. The acknowledge gets the larger share because in
+the test modes its capture register is clocked later than its launch register, so hold repair adds
+delay to it. With these bounds a status read is at most 14 ``hclk`` cycles plus 1.8 ns old at the
+nominal clocks. In the test modes ``test_clk`` clocks both sides, so both paths belong to one clock
+and are timed against its period, and the status age does not apply.
+
+The two crossings on the final layout of release 1.4 are listed below. The delays and slacks under
+the new bounds come from the router's timer with the kit's extraction rules, on the final DEF of a
+rebuild of that layout by ``make gds`` at commit e0d075e, in func mode at the slow corner. Under the
+former 8.51 ns bound the same timer gives +7.065 ns and +6.862 ns of slack, within 0.01 ns of the
+sign-off of run route-k10-g, whose delays form the last column.
+
+.. table:: Status crossings on the layout of release 1.4, func mode, slow corner
+
+   ===========  ========  ===================  ============  ==========================
+   Crossing     Bound     Delay with setup,    Slack,        Delay with setup,
+                          router's timer       router's      sign-off of route-k10-g
+                                               timer
+   ===========  ========  ===================  ============  ==========================
+   Request      1.8 ns    1.445 ns             +0.355 ns     1.455 ns
+   Acknowledge  2.0 ns    1.648 ns             +0.352 ns     1.649 ns
+   Together     3.8 ns    3.093 ns                           3.104 ns
+   ===========  ========  ===================  ============  ==========================
+
+The sign-off figures under the new bounds come from the next release run, route-k10-i.
 
 3.3 Test modes
 --------------
@@ -818,6 +847,8 @@ uncertainty. The SRAM figures come from the kit's Liberty at 0.19 ns slew and 10
    FIFO register to ``m_axis`` ports             8.51 - 4.26 - 0.26 = 3.99 ns
    AHB address and data phase                    10 - 4.5 - 0.26 = 5.24 ns each way
    Crossings and asynchronous inputs             ``set_max_delay`` of at most 8.51 ns
+   Status request and acknowledge crossings      1.8 ns and 2.0 ns by register pins, 3.8 ns of
+                                                 the 4.47 ns of section 3.2
    Shift paths between chain neighbours          40 ns, hold at the fast corner against the skew
                                                  within a group
    Scan ports in shift                           16 ns of the 40 ns period on each side

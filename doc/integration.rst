@@ -29,7 +29,9 @@ integrator the changes are the following.
   streams beyond it are reported through ``LABEL_OVERFLOW`` (section 12).
 - The specification states the exact age of a status read, 14 ``hclk`` cycles (140 ns) at the
   nominal clocks, which holds while the status request and acknowledge crossings together take
-  under 4.47 ns. In this layout they take under 3.2 ns at the slow corner.
+  under 4.47 ns. In this layout they take under 3.2 ns at the slow corner. After release 1.4
+  the constraints bound the two crossings by name, at 1.8 ns and 2.0 ns, so that later layouts
+  keep the age (section 13).
 
 The outline is that of run route-k10-e and unchanged. The supply current, clock arrival, BIST
 result by SRAM and cost of the views that name run route-k10-e were measured on the layout of
@@ -496,8 +498,11 @@ Every exit criterion of section 11 is met, and the sign-off of release 1.4 passe
 below are open. Each is also tracked in the project's pending list where it is a sign-off item.
 
 - The status age of section 8.4 holds while the status request and acknowledge crossings stay
-  under 4.47 ns together. The constraints bound each crossing at 8.51 ns, so a new layout must be
-  checked against the 4.47 ns.
+  under 4.47 ns together. The constraints of func mode and of the layout now bound the request at
+  1.8 ns and the acknowledge at 2.0 ns by their register pins, and every other crossing keeps the
+  8.51 ns bound. On the layout of release 1.4 the router's timer gives +0.355 ns and +0.352 ns of
+  slack on these bounds at the slow corner (*Aralia-SRC architecture*, section 3.2). The sign-off
+  of the bounds comes with the next release run, route-k10-i.
 - Review row R8 of the *Aralia-SRC design review* is settled only for free 45-degree ends of odd
   run up to 7 pixels. It is open for even runs and runs of 8 pixels or more. Ends of even run read
   one pixel less than the trace's width, and ends of runs of 9 or more up to two less, so the width

@@ -470,9 +470,11 @@ master samples ``hrdata``. The age is at most 8 ``hclk`` cycles plus twice n ``h
 n is the smallest whole number of ``hclk`` cycles longer than 3 ``pix_clk`` cycles. At the nominal
 clocks n is 3, so a read is at most 14 ``hclk`` cycles (140 ns) old. For any ratio of the clocks
 the age is at most 6 ``pix_clk`` cycles plus 10 ``hclk`` cycles. These figures take the delays
-between the domains as zero. In the block the request's delay into the fabric side adds once,
-which is under 1.5 ns, and the request and acknowledge delays together stay under the 4.47 ns that
-keeps n at 3.
+between the domains as zero. In the block the request's delay into the fabric side's first
+synchronizer stage adds once to the age. That delay is at most 1.8 ns and the acknowledge's delay
+into the pixel side's first stage at most 2.0 ns, setup time included, so together they stay under
+the 4.47 ns that keeps n at 3. At the nominal clocks a read is therefore at most 140 ns plus 1.8 ns
+old.
 
 The bound covers one transfer and the start of the next. The request reaches the fabric side's
 synchronizer within one ``hclk`` cycle, passes its two stages, and the copy is loaded at the third
