@@ -107,21 +107,6 @@ set_max_delay 8.51 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 # No hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks pix_clk]
 
-# Status handshake
-set status_request_launch      [get_pins {u_csr.u_status_sender.req*/CLK}]
-set status_request_capture     [get_pins {u_csr.u_status_receiver.u_req_sync.stage1_q*/D}]
-set status_acknowledge_launch  [get_pins {u_csr.u_status_receiver.ack*/CLK}]
-set status_acknowledge_capture [get_pins {u_csr.u_status_sender.u_ack_sync.stage1_q*/D}]
-
-# The age of a status read holds only while the request and the acknowledge
-# take under 4.47 ns together. Bounds of 1.8 and 2.0 ns leave 0.67 ns of that
-# for the setup uncertainty of both captures.
-set_max_delay 1.8 -ignore_clock_latency -from $status_request_launch -to $status_request_capture
-
-# The acknowledge gets the larger share, because in the test modes its capture
-# clock arrives later than its launch clock, and hold repair adds delay to it.
-set_max_delay 2.0 -ignore_clock_latency -from $status_acknowledge_launch -to $status_acknowledge_capture
-
 # ----------------------------------------------------------------------------
 # Asynchronous reset inputs
 # ----------------------------------------------------------------------------

@@ -461,18 +461,20 @@ acknowledge and the request add to the 25.53 ns of steps 3 and 4 and of steps 6 
 of 14 cycles plus the request delay therefore holds while those two delays together stay below
 30 - 25.53 = 4.47 ns, setup times included.
 
-The constraints of func mode and of the layout bound the two crossings by their register
-pins. The request is bounded at 1.8 ns and the acknowledge at 2.0 ns, each from the clock pin of
-the launch register to the data pin of the first synchronizer stage (section 6). These bounds take
-precedence over the one-period bound of the other crossings. The 3.8 ns together leave 0.67 ns of
-the 4.47 ns, which covers the 0.26 ns setup uncertainty of both captures with 0.15 ns to spare.
-The bounds leave out clock latency. Around the loop each domain's tree delay appears once at a
-launch and once at a capture, so it cancels except for the skew between the two registers of a
-domain, which is about 1 ps in the layout below. The acknowledge gets the larger share because in
-the test modes its capture register is clocked later than its launch register, so hold repair adds
-delay to it. With these bounds a status read is at most 14 ``hclk`` cycles plus 1.8 ns old at the
-nominal clocks. In the test modes ``test_clk`` clocks both sides, so both paths belong to one clock
-and are timed against its period, and the status age does not apply.
+The constraints of func mode bound the two crossings by their register pins. The layout's repairs
+time each mode's own constraints from the clock tree on, so they hold the bounds too, while
+synthesis and placement keep the merged constraints and their one-period bound. The request is
+bounded at 1.8 ns and the acknowledge at 2.0 ns, each from the clock pin of the launch register to
+the data pin of the first synchronizer stage (section 6). These bounds take precedence over the
+one-period bound of the other crossings. The 3.8 ns together leave 0.67 ns of the 4.47 ns, which
+covers the 0.26 ns setup uncertainty of both captures with 0.15 ns to spare. The bounds leave out
+clock latency. Around the loop each domain's tree delay appears once at a launch and once at a
+capture, so it cancels except for the skew between the two registers of a domain, which is about 1
+ps in the layout below. The acknowledge gets the larger share because in the test modes its capture
+register is clocked later than its launch register, so hold repair adds delay to it. With these
+bounds a status read is at most 14 ``hclk`` cycles plus 1.8 ns old at the nominal clocks. In the
+test modes ``test_clk`` clocks both sides, so both paths belong to one clock and are timed against
+its period, and the status age does not apply.
 
 The two crossings on the final layout of release 1.4 are listed below. The delays and slacks under
 the new bounds come from the router's timer with the kit's extraction rules, on the final DEF of a

@@ -780,9 +780,9 @@ the findings are listed below.
        ``STATUS`` every ``hclk`` cycle over 128 phases of the two clocks. The bound takes the
        crossing delays as zero and holds while the request and acknowledge crossings together
        stay under 4.47 ns. The two crossings are bounded by name, the request at 1.8 ns and the
-       acknowledge at 2.0 ns, in every mode where they are timed as crossings (func and the
-       layout's constraints). In the test modes both ends run on ``test_clk`` and are timed by
-       its period. On the layout of release 1.4 the router's timer gives +0.355 ns and
+       acknowledge at 2.0 ns, in func mode, the only mode where they are timed as crossings,
+       which the layout's repairs also time. In the test modes both ends run on ``test_clk``
+       and are timed by its period. On the layout of release 1.4 the router's timer gives +0.355 ns and
        +0.352 ns of slack at the slow corner (plan, section 3.2).
      - ``ahb`` run, the late status copy under ``[[fault]]`` in the sign-off configuration, and
        the timing of the two bounds in the next release run, route-k10-i

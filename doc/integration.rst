@@ -498,7 +498,7 @@ Every exit criterion of section 11 is met, and the sign-off of release 1.4 passe
 below are open. Each is also tracked in the project's pending list where it is a sign-off item.
 
 - The status age of section 8.4 holds while the status request and acknowledge crossings stay
-  under 4.47 ns together. The constraints of func mode and of the layout now bound the request at
+  under 4.47 ns together. The constraints of func mode now bound the request at
   1.8 ns and the acknowledge at 2.0 ns by their register pins, and every other crossing keeps the
   8.51 ns bound. On the layout of release 1.4 the router's timer gives +0.355 ns and +0.352 ns of
   slack on these bounds at the slow corner (*Aralia-SRC architecture*, section 3.2). The sign-off
