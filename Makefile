@@ -31,7 +31,7 @@ export SLOW_LIB_FILES := $(SLOW_LIBS)
 export PLATFORM_DIR   := $(KIT_CELLS)
 
 .PHONY: synth count outline floorplan place cts grt route gds layout-image signoff timing equiv early check-floorplan check-floorplan-faults \
-        check-place-faults pin-frame check-pin-frame-faults equiv-fault ci ci-layout ci-signoff ci-model ci-place ci-floorplan
+        report-regions report-regions-faults check-place-faults pin-frame check-pin-frame-faults equiv-fault ci ci-layout ci-signoff ci-model ci-place ci-floorplan
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -86,7 +86,8 @@ $(ORFS_RESULTS)/1_2_yosys.sdc: constraints/flow.sdc
 # of a flow script starts the layout again from the floorplan. Scripts of the
 # clock tree and routing restart only their own stages.
 LATE_SCRIPTS  := flow/pre_cts.tcl flow/clock_branches.tcl flow/post_cts.tcl flow/pre_global_route.tcl \
-                 flow/post_route.tcl flow/report_stage.tcl flow/stage_def.tcl flow/report_density.tcl
+                 flow/post_route.tcl flow/report_stage.tcl flow/stage_def.tcl flow/report_density.tcl \
+                 flow/report_regions.tcl
 LAYOUT_INPUTS := $(FLOW_DIR)/outline.mk $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc \
                  $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) flow/config.mk $(PIN_FRAME_DEF)
 
@@ -117,6 +118,53 @@ define density_report
 	    || { tail -20 $(FLOW_DIR)/density_$(1).log; exit 1; }
 	grep "^report_density:" $(FLOW_DIR)/density_$(1).log | tee $(FLOW_DIR)/density_$(1).rpt
 endef
+
+# Density, hold buffers and global route use of every channel and region at
+# each stage of the layout in REGIONS_BUILD, which is read in place. Stages
+# without global routes are routed in the report's own session.
+REGIONS_BUILD   ?= build
+REGIONS_DIR     ?= build/regions
+REGIONS_STAGES  ?= 3_place 4_cts 5_1_grt 5_route
+REGIONS_THREADS ?= 4
+REGIONS_RESULTS  = $(REGIONS_BUILD)/flow/results/ihp-sg13g2/$(DESIGN)/base
+REGIONS_FAULTS   = $(REGIONS_DIR)/faults
+
+report-regions report-regions-faults: TOOL_THREADS = $(REGIONS_THREADS)
+
+define regions_run
+	REGIONS_DB=$(abspath $(1)) FLOORPLAN_AREAS=$(abspath $(2)) REGIONS_OUT=$(abspath $(3)) \
+	    $(LAYOUT_CMD) flow/report_regions.tcl > $(3).log 2>&1
+endef
+
+report-regions:
+	mkdir -p $(REGIONS_DIR)
+	for stage in $(REGIONS_STAGES); do \
+	    $(call regions_run,$(REGIONS_RESULTS)/$$stage.odb,$(REGIONS_RESULTS)/floorplan_areas.txt,$(REGIONS_DIR)/$$stage) \
+	        || { tail -5 $(REGIONS_DIR)/$$stage.log; exit 1; }; \
+	    echo "report-regions: $$stage"; cat $(REGIONS_DIR)/$$stage.txt; \
+	done
+
+# Each bad input must stop the report with its own error: the areas file
+# missing, an area that the east region is cut by missing, an area outside
+# the core, and a layer of the routing range without capacity.
+define regions_fault
+	$(4) $(call regions_run,$(REGIONS_RESULTS)/5_1_grt.odb,$(2),$(REGIONS_FAULTS)/$(1)); \
+	    test $$? -ne 0 || { echo "report-regions-faults: $(1) passed"; exit 1; }
+	grep -E "$(3)" $(REGIONS_FAULTS)/$(1).log \
+	    || { echo "report-regions-faults: $(1) failed for another reason"; tail -3 $(REGIONS_FAULTS)/$(1).log; exit 1; }
+endef
+
+report-regions-faults:
+	rm -rf $(REGIONS_FAULTS)
+	mkdir -p $(REGIONS_FAULTS)
+	test -f $(REGIONS_RESULTS)/5_1_grt.odb
+	$(call regions_fault,missing-areas,$(REGIONS_FAULTS)/floorplan_areas.txt,FLW-0100.*missing input: FLOORPLAN_AREAS)
+	grep -v "^south band|" $(REGIONS_RESULTS)/floorplan_areas.txt > $(REGIONS_FAULTS)/no_band.txt
+	$(call regions_fault,no-band,$(REGIONS_FAULTS)/no_band.txt,FLW-0102.*no area named \"south band\")
+	{ cat $(REGIONS_RESULTS)/floorplan_areas.txt; echo "beyond|u_graph|0|3000.00 30.24 3100.00 100.00"; } \
+	    > $(REGIONS_FAULTS)/beyond.txt
+	$(call regions_fault,beyond-core,$(REGIONS_FAULTS)/beyond.txt,FLW-0102.*area \"beyond\".*matches nothing)
+	$(call regions_fault,layer-without-capacity,$(REGIONS_RESULTS)/floorplan_areas.txt,FLW-0104.*layer Metal1 has no capacity,MIN_ROUTING_LAYER=Metal1)
 
 # The bad case holds one fault of each kind, and each must be reported.
 PLACE_FAULTS := "warnings while reading the constraints" "unconstrained endpoints" \
