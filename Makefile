@@ -121,12 +121,14 @@ endef
 
 # Density, hold buffers and global route use of every channel and region at
 # each stage of the layout in REGIONS_BUILD, which is read in place. Stages
-# without global routes are routed in the report's own session.
+# without global routes are routed in the report's own session. REGIONS_AREAS
+# can give other boxes in the same form as the floorplan's areas.
 REGIONS_BUILD   ?= build
 REGIONS_DIR     ?= build/regions
 REGIONS_STAGES  ?= 3_place 4_cts 5_1_grt 5_route
 REGIONS_THREADS ?= 4
 REGIONS_RESULTS  = $(REGIONS_BUILD)/flow/results/ihp-sg13g2/$(DESIGN)/base
+REGIONS_AREAS   ?= $(REGIONS_RESULTS)/floorplan_areas.txt
 REGIONS_FAULTS   = $(REGIONS_DIR)/faults
 
 report-regions report-regions-faults: TOOL_THREADS = $(REGIONS_THREADS)
@@ -139,14 +141,14 @@ endef
 report-regions:
 	mkdir -p $(REGIONS_DIR)
 	for stage in $(REGIONS_STAGES); do \
-	    $(call regions_run,$(REGIONS_RESULTS)/$$stage.odb,$(REGIONS_RESULTS)/floorplan_areas.txt,$(REGIONS_DIR)/$$stage) \
+	    $(call regions_run,$(REGIONS_RESULTS)/$$stage.odb,$(REGIONS_AREAS),$(REGIONS_DIR)/$$stage) \
 	        || { tail -5 $(REGIONS_DIR)/$$stage.log; exit 1; }; \
 	    echo "report-regions: $$stage"; cat $(REGIONS_DIR)/$$stage.txt; \
 	done
 
 # Each bad input must stop the report with its own error: the areas file
-# missing, an area that the east region is cut by missing, an area outside
-# the core, and a layer of the routing range without capacity.
+# missing, the register-file band that bounds the free south-east missing,
+# an area outside the core, and a routing layer without capacity.
 define regions_fault
 	$(4) $(call regions_run,$(REGIONS_RESULTS)/5_1_grt.odb,$(2),$(REGIONS_FAULTS)/$(1)); \
 	    test $$? -ne 0 || { echo "report-regions-faults: $(1) passed"; exit 1; }
