@@ -397,6 +397,7 @@ set gcells   [lrepeat $row_count 0]
 set worst    [lrepeat $row_count {-1 - 0 0}]
 set over_90  [lrepeat $row_count 0]
 set over_100 [lrepeat $row_count 0]
+set layers_over_100 [lrepeat $row_count 0]
 set overflows {}
 set layer_capacity [lrepeat [llength $layers] 0]
 set layer_objects  [lmap name $layers {$tech findLayer $name}]
@@ -407,6 +408,7 @@ for {set i 0} {$i < $columns} {incr i} {
         set y [microns [expr {([lindex $grid_y $j] + [lindex $grid_y [expr {$j + 1}]]) / 2}]]
         set gcell_use -1.0
         set gcell_layer -
+        set layers_over 0
         set layer_index 0
         set counts {}
         foreach name $layers layer $layer_objects {
@@ -425,6 +427,9 @@ for {set i 0} {$i < $columns} {incr i} {
                 set use inf
             } else {
                 set use -1.0
+            }
+            if {$use > 1.0} {
+                incr layers_over
             }
             if {$use > $gcell_use} {
                 set gcell_use $use
@@ -453,6 +458,7 @@ for {set i 0} {$i < $columns} {incr i} {
             if {$gcell_use > 1.0} {
                 lset over_100 $row [expr {[lindex $over_100 $row] + 1}]
             }
+            lset layers_over_100 $row [expr {[lindex $layers_over_100 $row] + $layers_over}]
         }
     }
 }
@@ -490,7 +496,7 @@ set header {area units box_um2 site_um2 cells cell_um2 density_pct hold_cells ho
 foreach name $layers {
     lappend header ${name}_wires ${name}_capacity ${name}_use_pct
 }
-lappend header worst_gcell_pct worst_layer worst_x_um worst_y_um gcells_over_90 gcells_over_100
+lappend header worst_gcell_pct worst_layer worst_x_um worst_y_um gcells_over_90 gcells_over_100 gcell_layers_over_100
 puts $tsv [join $header \t]
 for {set row 0} {$row < $row_count} {incr row} {
     set values [list [lindex $names $row] [lindex $units_of $row] [format %.0f [lindex $box_area $row]] \
@@ -501,7 +507,8 @@ for {set row 0} {$row < $row_count} {incr row} {
         lappend values [format %.0f $wire] [format %.0f $free] [format %.1f [percent $wire $free]]
     }
     lassign [lindex $worst $row] use layer x y
-    lappend values [use_text $use] $layer [format %.1f $x] [format %.1f $y] [lindex $over_90 $row] [lindex $over_100 $row]
+    lappend values [use_text $use] $layer [format %.1f $x] [format %.1f $y] [lindex $over_90 $row] [lindex $over_100 $row] \
+        [lindex $layers_over_100 $row]
     puts $tsv [join $values \t]
 }
 close $tsv
