@@ -304,7 +304,8 @@ foreach inst [$block getInsts] {
 # A database without global routes is routed here with the flow's layers and
 # adjustments, in this session only. A routed database keeps the gcell grid
 # of the global routing step, from before the routed repair, so its wires
-# are dropped in this session and its placement is routed again.
+# and metal fill are dropped in this session and its placement is routed
+# again.
 set layers {}
 set bottom [$tech findLayer $::env(MIN_ROUTING_LAYER)]
 set top    [$tech findLayer $::env(MAX_ROUTING_LAYER)]
@@ -326,6 +327,9 @@ if {[grt::have_detailed_routes]} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+    }
+    foreach fill [$block getFills] {
+        odb::dbFill_destroy $fill
     }
     set route_source "global route of this session on the routed placement"
 } elseif {[grt::have_routes]} {
