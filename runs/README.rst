@@ -72,3 +72,5 @@ on the floorplan and pins of release 1.2.
 
 The mutant rounds at K = 10 are recorded in ``mutants-k10.rst``. The hold buffers of run route-k10-g, which run route-k10-h repeats, are broken down in
 ``hold-triage-k10-g.rst``.
+The density, hold buffers and global route use of each floorplan area of run route-k10-h, with
+an estimate of a wider graph region, are given in ``regions-k10-h.rst``.
