@@ -276,8 +276,8 @@ proc rows_of {x y} {
 # ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
-# Fill and decap cells are left out. Hold buffers are the repair's cells
-# named hold and a number.
+# Fill and decap cells are left out. Hold buffers are the cells whose names
+# begin with hold, as the repair names them.
 set cells     [lrepeat $row_count 0]
 set cell_area [lrepeat $row_count 0.0]
 set holds     [lrepeat $row_count 0]
