@@ -43,9 +43,9 @@ proc centre {iterms} {
 # short of the target, so that it overshoots by a quarter at most, and the
 # buffer closes the rest to half its own delay. The SRAM branch must not end
 # late: its read paths take any lateness from their setup slack.
-proc delay_branch {branch pins target location} {
+proc delay_branch {branch pins target location {cells {sg13g2_dlygate4sd3_1 0.60 0.75 sg13g2_dlygate4sd1_1 0.25 0.75 sg13g2_buf_4 0.12 0.5}}} {
     set delays 0
-    foreach {cell step share} {sg13g2_dlygate4sd3_1 0.60 0.75 sg13g2_dlygate4sd1_1 0.25 0.75 sg13g2_buf_4 0.12 0.5} {
+    foreach {cell step share} $cells {
         while {$target - [mean_arrival $pins] > $step * $share} {
             insert_buffer -buffer_cell $cell -load_pins [get_pins [get_full_name $branch]/A] \
                 -location $location -buffer_name clock_delay -net_name clock_delay
@@ -179,7 +179,10 @@ puts [format "clock_branches: %d SRAM clock pins on %d leaves, %d delay cells, r
 # registers behind the same root where the tree left them early, so that the
 # reset trees leave on the registers' own edge, and in shift mode, where they
 # are test_clk's only registers, the port budgets count from the arrival that
-# the chains see.
+# the chains see. These branches are made of buffers alone: delay cells gain
+# more than the tree's buffers at the fast corner, and a branch balanced by
+# two of them at the slow corner reached its registers 0.23 ns before the
+# chains at the fast one, which made every tester input a hold path in shift.
 set early [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -203,7 +206,7 @@ dict for {root iterms} $early {
         set branch [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -load_pins_on_diff_nets \
             -location $location -buffer_name test_clock_branch -net_name test_clk_branch]
         estimate_parasitics -placement
-        set delays [delay_branch $branch $pins $target $location]
+        set delays [delay_branch $branch $pins $target $location {sg13g2_buf_4 0.12 0.5}]
     }
     puts [format "clock_branches: %d registers on %s, %d delay cells, at %.3f ns against %.3f ns" \
         [llength $iterms] [$root getName] $delays [mean_arrival $pins] $target]
