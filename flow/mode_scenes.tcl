@@ -18,9 +18,35 @@ foreach mode [lrange $modes 1 end] {
     define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
     define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
 }
+
+# The port budgets take the register nearest a clock's mean arrival as their
+# reference. The router's timer does not mark the SRAMs as macros, so the
+# clock pins of the SRAMs, 0.8 ns early, counted as registers: in shift mode,
+# where test_clk clocks only the SRAMs and six control registers directly,
+# the tester inputs took an SRAM pin 0.35 ns ahead of the chains as their
+# reference at the fast corner, and their hold padding cost the functional
+# paths from m_axis_tready 0.76 ns of setup. While the constraints are read,
+# an instance of a block master counts as a macro, as in sign-off's timer,
+# and only the scenes of the mode being read are listed, since sign-off reads
+# one mode at a time.
+rename ::get_property ::get_property_of_timer
+proc ::get_property {object property} {
+    if {$property eq "is_macro"} {
+        set inst [[ord::get_db_block] findInst [get_full_name $object]]
+        return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}]
+    }
+    ::get_property_of_timer $object $property
+}
+rename ::sta::scenes ::sta::all_scenes
 foreach mode $modes {
+    proc ::sta::scenes {} [list lmap scene [::sta::all_scenes] \
+        "expr {\[::sta::scene_mode_name \$scene\] eq \"$mode\" ? \$scene : \[continue\]}"]
     read_sdc -mode $mode $::env(MODE_SDC_DIR)/$mode.sdc
 }
+rename ::sta::scenes ""
+rename ::sta::all_scenes ::sta::scenes
+rename ::get_property ""
+rename ::get_property_of_timer ::get_property
 set_mode func
 
 set scene_names [lmap scene [sta::scenes] {$scene name}]
