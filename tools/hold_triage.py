@@ -5,12 +5,16 @@
 """Breaks down the hold buffers of a routed build by the endpoint that each
 one serves, the modes that bind that endpoint at sign-off and the floorplan
 area that holds it, and compares the routed repair's hold slack with the
-sign-off's at the fast corner. Every input must be present and parse, or the
-script stops with an error."""
+sign-off's at the fast corner. Given "measure" first, it reads the router's
+views of every mode and corner with and without the hold buffers instead, and
+tables the slack without them, the margins, the chain neighbours by clock
+leaf and the error of the model. Every input must be present and parse, or
+the script stops with an error."""
 
 import argparse
 import bisect
 import csv
+import math
 import os
 import re
 import statistics
@@ -606,5 +610,458 @@ def main():
     print("\n".join(lines))
 
 
+# ----------------------------------------------------------------------------
+# Hold slack without the hold buffers
+# ----------------------------------------------------------------------------
+MEASURE_FIELDS = ("view", "endpoint", "slack", "startpoint", "buffer_delay", "buffer_wire", "buffers",
+                  "launch_clock", "capture_clock", "clock_to_output", "hold_time", "crpr",
+                  "launch_net", "capture_net")
+TIMES = ("slack", "buffer_delay", "buffer_wire", "launch_clock", "capture_clock", "clock_to_output",
+         "hold_time", "crpr")
+SHORT = {"fast_1p32V_m40C": "fast", "typ_1p20V_25C": "typ", "slow_1p08V_125C": "slow"}
+REPAIR_CELLS = ("sg13g2_buf_1", "sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1")
+MAIN_CLASSES = ("scan data from a chain register", "scan data from a scan_in port", "register data (D)",
+                "SRAM functional pin", "SRAM BIST pin", "output port")
+CHAIN_HEAD = re.compile(r"^chain (\d+) group (\d+) (\S+) (\S+) (\d+)$")
+CHAINS_FILE = "flow/results/ihp-sg13g2/aralia_src/base/scan_chains.txt"
+CHANGED = 0.0005
+
+
+def read_measure_view(path, views):
+    """Rows of each view by endpoint, the least slack where two clocks
+    capture one endpoint; the declared counts of the session must match."""
+    rows = {view: {} for view in views}
+    lines = Counter()
+    declared = None
+    header = None
+    with open(need(path)) as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            if line.startswith("#"):
+                found = re.match(r"# endpoints (.*)$", line)
+                if found:
+                    words = found.group(1).split()
+                    declared = dict(zip(words[::2], (int(word) for word in words[1::2])))
+                continue
+            fields = line.split("\t")
+            if fields[0] == "view":
+                header = tuple(fields)
+                continue
+            if len(fields) != len(MEASURE_FIELDS) or fields[0] not in rows:
+                fail(f"unparsed line in {path}: {line[:100]}")
+            row = dict(zip(MEASURE_FIELDS, fields))
+            for key in TIMES:
+                row[key] = float(row[key]) if row[key] else None
+            row["buffers"] = [entry.split(":") for entry in row["buffers"].split(",")] if row["buffers"] else []
+            lines[fields[0]] += 1
+            known = rows[fields[0]].get(row["endpoint"])
+            if known is None or row["slack"] < known["slack"]:
+                rows[fields[0]][row["endpoint"]] = row
+    if header != MEASURE_FIELDS:
+        fail(f"{path} has no header line of the measuring views")
+    if declared is None or any(declared.get(view) != lines[view] or not rows[view] for view in views):
+        fail(f"{path} declares {declared} endpoint paths and holds {dict(lines)}")
+    if any(set(rows[view]) != set(rows[views[0]]) for view in views):
+        fail(f"{path}: the views time different endpoints")
+    return rows
+
+
+def read_chains(path):
+    """Neighbour pairs (launching, capturing register) of every chain, and the
+    first register of each chain with its scan_in port."""
+    pairs = []
+    heads = []
+    chain = None
+    with open(need(path)) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            found = CHAIN_HEAD.match(line.strip())
+            if found:
+                if chain and len(chain["registers"]) != chain["length"]:
+                    fail(f"{path}: chain {chain['name']} lists {len(chain['registers'])} registers, "
+                         f"its head line {chain['length']}")
+                chain = {"name": found.group(1), "scan_in": found.group(3),
+                         "length": int(found.group(5)), "registers": []}
+                heads.append(chain)
+                continue
+            if chain is None or not line.startswith("  "):
+                fail(f"unparsed line in {path}: {line.strip()}")
+            chain["registers"].append(line.strip())
+    if not heads:
+        fail(f"no chains in {path}")
+    if len(chain["registers"]) != chain["length"]:
+        fail(f"{path}: chain {chain['name']} lists {len(chain['registers'])} registers, "
+             f"its head line {chain['length']}")
+    for chain in heads:
+        registers = chain["registers"]
+        pairs += list(zip(registers, registers[1:]))
+    return pairs, heads
+
+
+def spread(values):
+    """Count, least, p10, median, p90 and most of a list of values."""
+    if not values:
+        return {"count": 0}
+    return {"count": len(values), "min": min(values), "p10": quantile(values, 0.1),
+            "median": quantile(values, 0.5), "p90": quantile(values, 0.9), "max": max(values)}
+
+
+def error_figures(values):
+    if not values:
+        return {"count": 0}
+    return {"count": len(values), "mean": statistics.mean(values), "sd": statistics.pstdev(values),
+            "p1": quantile(values, 0.01), "median": quantile(values, 0.5), "p99": quantile(values, 0.99),
+            "min": min(values), "max": max(values)}
+
+
+def instance_of(pin):
+    return pin.rsplit("/", 1)[0] if "/" in pin else pin
+
+
+def measure_main(argv):
+    parser = argparse.ArgumentParser(prog="hold_triage.py measure",
+                                     description="Hold slack of every endpoint without its hold buffers.")
+    parser.add_argument("--build", required=True, help="build folder of the run")
+    parser.add_argument("--views", required=True,
+                        help="folder of corner_, placement_ and removal_ views from tools/hold_triage.tcl")
+    parser.add_argument("--repair-view", help="folder of repair_<mode>_fast.tsv of make hold-triage")
+    parser.add_argument("--signoff", default="signoff/aralia_src-workload",
+                        help="sign-off folder inside the build")
+    parser.add_argument("--margins", default="0,0.025,0.05,0.075,0.1,0.125,0.15,0.175,0.2",
+                        help="repair margins to tabulate, in ns")
+    parser.add_argument("--endpoints", required=True, help="one row per endpoint")
+    parser.add_argument("--tables", required=True, help="the tables as CSV")
+    parser.add_argument("--summary", required=True)
+    args = parser.parse_args(argv)
+    build = args.build
+    margins = [float(value) for value in args.margins.split(",")]
+
+    # Views of the router's timer
+    corner = {}
+    for mode in MODES:
+        for name in CORNERS:
+            corner[(mode, name)] = read_measure_view(
+                os.path.join(args.views, f"corner_{mode}_{SHORT[name]}.tsv"), ("with", "without"))
+    placement = {mode: read_measure_view(os.path.join(args.views, f"placement_{mode}_fast.tsv"),
+                                         ("with", "without")) for mode in MODES}
+    removal = {mode: read_measure_view(os.path.join(args.views, f"removal_{mode}_fast.tsv"),
+                                       ("with", "removed")) for mode in MODES}
+    signoff = {key: read_signoff(os.path.join(build, args.signoff, "timing", key[0], key[1], "sta.tsv"))
+               for key in corner}
+    repair = {mode: read_repair_view(os.path.join(args.repair_view, f"repair_{mode}_fast.tsv"))
+              for mode in MODES} if args.repair_view else None
+    pairs, heads = read_chains(os.path.join(build, CHAINS_FILE))
+
+    endpoints = set()
+    for views in corner.values():
+        endpoints.update(views["with"])
+    start_of = {}
+    for key in [(mode, FAST) for mode in reversed(MODES)] + list(corner):
+        for endpoint, row in corner[key]["with"].items():
+            start_of.setdefault(endpoint, row["startpoint"])
+    kind = {endpoint: endpoint_class(endpoint, start_of[endpoint]) for endpoint in endpoints}
+
+    def delta(key, endpoint):
+        views = corner[key]
+        return views["with"][endpoint]["slack"] - views["without"][endpoint]["slack"]
+    buffered = {endpoint for endpoint in endpoints
+                if any(endpoint in corner[key]["with"] and delta(key, endpoint) > CHANGED for key in corner)}
+
+    # The model against the worst path alone
+    checks = []
+    for key, views in corner.items():
+        moved = bypass = others = 0
+        widest = 0.0
+        for endpoint, row in views["with"].items():
+            alone = row["slack"] - row["buffer_delay"]
+            after = views["without"][endpoint]
+            if after["slack"] < alone - CHANGED:
+                moved += 1
+                widest = max(widest, alone - after["slack"])
+                if not after["buffers"]:
+                    bypass += 1
+                elif {entry[0] for entry in after["buffers"]} != {entry[0] for entry in row["buffers"]}:
+                    others += 1
+        checks.append({"mode": key[0], "corner": SHORT[key[1]], "endpoints": len(views["with"]),
+                       "on path": sum(1 for row in views["with"].values() if row["buffers"]),
+                       "changed": sum(1 for endpoint in views["with"] if delta(key, endpoint) > CHANGED),
+                       "other path worst": moved, "other buffers": others, "bypassing": bypass,
+                       "largest shift": widest})
+
+    # The model against the buffers taken out, on placement wires
+    validation = {}
+    unmoved = {}
+    for mode in MODES:
+        model, taken = placement[mode], removal[mode]
+        for endpoint, row in model["with"].items():
+            if abs(row["slack"] - taken["with"][endpoint]["slack"]) > 1e-6:
+                fail(f"{mode}: the placement sessions differ at {endpoint} before any change")
+            change = row["slack"] - model["without"][endpoint]["slack"]
+            error = model["without"][endpoint]["slack"] - taken["removed"][endpoint]["slack"]
+            if change > CHANGED:
+                validation.setdefault((mode, kind.get(endpoint) or endpoint_class(endpoint, row["startpoint"])),
+                                      []).append(error)
+            else:
+                unmoved.setdefault(mode, []).append(row["slack"] - taken["removed"][endpoint]["slack"])
+    if not validation:
+        fail("no endpoint changed in the placement sessions")
+
+    # Router's view against sign-off's, with the buffers
+    offsets = {}
+    unmatched = Counter()
+    for key, views in corner.items():
+        for endpoint, row in views["with"].items():
+            if endpoint not in signoff[key]:
+                unmatched[key] += 1
+                continue
+            offset = row["slack"] - signoff[key][endpoint][0]
+            name = "port path" if is_port_path(endpoint, row["startpoint"]) else kind[endpoint]
+            offsets.setdefault((key, name, endpoint in buffered), []).append(offset)
+        share = unmatched[key] / len(views["with"])
+        if share > 0.01:
+            fail(f"{key[0]} {key[1]}: {unmatched[key]} of {len(views['with'])} endpoints are not in sign-off's table")
+
+    # Slack without buffers in each view, least over modes and corners
+    def least(values):
+        values = [value for value in values if value is not None]
+        return min(values) if values else None
+    router = {}
+    anchored = {}
+    repaired = {}
+    fast_router = {}
+    for endpoint in endpoints:
+        router[endpoint] = least(corner[key]["without"][endpoint]["slack"]
+                                 for key in corner if endpoint in corner[key]["with"])
+        fast_router[endpoint] = least(corner[(mode, FAST)]["without"][endpoint]["slack"]
+                                      for mode in MODES if endpoint in corner[(mode, FAST)]["with"])
+        anchored[endpoint] = least(signoff[key][endpoint][0] - delta(key, endpoint)
+                                   for key in corner if endpoint in corner[key]["with"] and endpoint in signoff[key])
+        if repair:
+            repaired[endpoint] = least(repair[mode][endpoint][0] - delta((mode, FAST), endpoint)
+                                       for mode in MODES
+                                       if endpoint in corner[(mode, FAST)]["with"] and endpoint in repair[mode])
+    worst_key = Counter()
+    for endpoint in buffered:
+        cases = [(corner[key]["without"][endpoint]["slack"], key) for key in corner if endpoint in corner[key]["with"]]
+        worst_key[min(cases)[1]] += 1
+
+    # Delays of the repair's cells at the fast corner
+    delays = defaultdict(dict)
+    for mode in reversed(MODES):
+        for row in corner[(mode, FAST)]["with"].values():
+            for buffer, cell, value in row["buffers"]:
+                delays[cell].setdefault(buffer, float(value))
+    for cell in REPAIR_CELLS:
+        if not delays.get(cell):
+            fail(f"no {cell} on any worst path at the fast corner")
+    cell_delay = {cell: quantile(list(values.values()), 0.5) for cell, values in delays.items()}
+    step = cell_delay["sg13g2_dlygate4sd3_1"]
+
+    def buffers_for(deficit):
+        return math.ceil(deficit / step - 1e-9) if deficit > 0 else 0
+
+    # Buffers by margin and class
+    margin_rows = []
+    # The sign-off view with the median error of the model in capture taken
+    # off each buffered endpoint of a class that the removal measured.
+    bias = {name: quantile(values, 0.5) for (mode, name), values in validation.items() if mode == "capture"}
+    corrected = {endpoint: (value - bias.get(kind[endpoint], 0.0) if endpoint in buffered else value)
+                 for endpoint, value in anchored.items() if value is not None}
+    for view_name, slacks in (("router", router), ("router, fast corner", fast_router),
+                              ("sign-off", anchored), ("sign-off, model error taken off", corrected),
+                              ("repair", repaired)):
+        if not slacks:
+            continue
+        for margin in margins:
+            for name in sorted(set(kind.values())):
+                members = [endpoint for endpoint in endpoints if kind[endpoint] == name
+                           and slacks.get(endpoint) is not None]
+                missing = [endpoint for endpoint in members if slacks[endpoint] < margin]
+                margin_rows.append({"view": view_name, "margin": margin, "class": name,
+                                    "endpoints": len(missing),
+                                    "buffers": sum(buffers_for(margin - slacks[endpoint]) for endpoint in missing),
+                                    "buf_1 only": sum(math.ceil((margin - slacks[endpoint]) / cell_delay["sg13g2_buf_1"] - 1e-9)
+                                                      for endpoint in missing)})
+
+    # Scan data pairs by clock leaf
+    pair_rows = {}
+    strays = Counter()
+    for mode in MODES:
+        views = corner[(mode, FAST)]
+        for launch, capture in pairs:
+            endpoint = f"{capture}/SCD"
+            row = views["with"].get(endpoint)
+            if row is None:
+                strays[(mode, "not timed")] += 1
+                continue
+            if instance_of(row["startpoint"]) != launch or row["launch_clock"] is None or row["capture_clock"] is None:
+                strays[(mode, "other start")] += 1
+                continue
+            group = "same leaf net" if row["launch_net"] == row["capture_net"] else "different leaf nets"
+            credit = -row["crpr"] if row["crpr"] < 0 else row["crpr"]
+            pair_rows.setdefault(("SCD", mode, group), []).append({
+                "skew": row["capture_clock"] - row["launch_clock"] - credit,
+                "raw skew": row["capture_clock"] - row["launch_clock"], "credit": credit,
+                "clock to output": row["clock_to_output"], "hold time": row["hold_time"],
+                "with": row["slack"], "without": views["without"][endpoint]["slack"]})
+        for endpoint, row in views["with"].items():
+            if kind[endpoint] != "register data (D)" or endpoint not in buffered:
+                continue
+            if row["launch_clock"] is None or row["capture_clock"] is None:
+                continue
+            # A path between two clock edges has no skew to compare.
+            if abs(row["capture_clock"] - row["launch_clock"]) > 2.0:
+                strays[(mode, "D pins between clock edges")] += 1
+                continue
+            group = "same leaf net" if row["launch_net"] == row["capture_net"] else "different leaf nets"
+            credit = -row["crpr"] if row["crpr"] < 0 else row["crpr"]
+            pair_rows.setdefault(("D, buffered", mode, group), []).append({
+                "skew": row["capture_clock"] - row["launch_clock"] - credit,
+                "raw skew": row["capture_clock"] - row["launch_clock"], "credit": credit,
+                "clock to output": row["clock_to_output"], "hold time": row["hold_time"],
+                "with": row["slack"], "without": views["without"][endpoint]["slack"]})
+    if not any(key[0] == "SCD" for key in pair_rows):
+        fail("no scan data pair of the chain file is timed")
+
+    # Endpoint rows
+    keys = list(corner)
+    with open(args.endpoints, "w", newline="") as handle:
+        handle.write(f"# Generated by tools/hold_triage.py measure from {os.path.abspath(build)}\n")
+        writer = csv.writer(handle)
+        writer.writerow(["endpoint", "class", "startpoint", "buffered", "router_least", "signoff_least"]
+                        + [f"{label}_{mode}_{SHORT[name]}" for mode, name in keys
+                           for label in ("with", "without", "signoff")])
+        for endpoint in sorted(endpoints):
+            cells = []
+            for key in keys:
+                views = corner[key]
+                if endpoint in views["with"]:
+                    cells += [f"{views['with'][endpoint]['slack']:.4f}", f"{views['without'][endpoint]['slack']:.4f}",
+                              f"{signoff[key][endpoint][0]:.4f}" if endpoint in signoff[key] else ""]
+                else:
+                    cells += ["", "", ""]
+            writer.writerow([endpoint, kind[endpoint], start_of[endpoint], int(endpoint in buffered),
+                             f"{router[endpoint]:.4f}",
+                             f"{anchored[endpoint]:.4f}" if anchored[endpoint] is not None else ""] + cells)
+
+    # Tables
+    lines = [f"hold_triage measure: {len(endpoints)} endpoints, {len(buffered)} whose slack moves "
+             f"without the hold buffers, in {os.path.abspath(build)}", ""]
+    with open(args.tables, "w", newline="") as handle:
+        handle.write(f"# Generated by tools/hold_triage.py measure from {os.path.abspath(build)}\n")
+        writer = csv.writer(handle)
+        writer.writerow(["table", "key", "detail", "figure", "value"])
+
+        lines.append("Worst path alone against the timer's own search, by mode and corner:")
+        for check in checks:
+            for figure in ("endpoints", "on path", "changed", "other path worst", "other buffers", "bypassing",
+                           "largest shift"):
+                writer.writerow(["model check", f"{check['mode']} {check['corner']}", "", figure,
+                                 f"{check[figure]:.4f}" if figure == "largest shift" else check[figure]])
+            lines.append(f"  {check['mode']:<8} {check['corner']:<5} endpoints {check['endpoints']:>6}  "
+                         f"buffer on worst path {check['on path']:>6}  changed {check['changed']:>6}  "
+                         f"other path worst {check['other path worst']:>5} (other buffers {check['other buffers']:>5}, "
+                         f"bypassing {check['bypassing']:>4}, "
+                         f"largest {check['largest shift']:.3f} ns)")
+        lines.append("")
+
+        lines.append("Model minus buffers taken out, placement wires, fast corner, ns:")
+        for (mode, name), values in sorted(validation.items(), key=lambda item: (MODES.index(item[0][0]), item[0][1])):
+            figures = error_figures(values)
+            for figure, value in figures.items():
+                writer.writerow(["model minus removal", mode, name, figure,
+                                 value if figure == "count" else f"{value:.4f}"])
+            lines.append(f"  {mode:<8} {name:<34} n {figures['count']:>6}  mean {figures['mean']:+.4f}  "
+                         f"sd {figures['sd']:.4f}  p1 {figures['p1']:+.4f}  median {figures['median']:+.4f}  "
+                         f"p99 {figures['p99']:+.4f}  min {figures['min']:+.4f}  max {figures['max']:+.4f}")
+        for mode, values in unmoved.items():
+            figures = error_figures(values)
+            for figure, value in figures.items():
+                writer.writerow(["removal on endpoints without buffers", mode, "", figure,
+                                 value if figure == "count" else f"{value:.4f}"])
+            lines.append(f"  {mode:<8} {'endpoints the model leaves alone':<34} n {figures['count']:>6}  "
+                         f"with minus removed: p1 {figures['p1']:+.4f}  median {figures['median']:+.4f}  "
+                         f"min {figures['min']:+.4f}  max {figures['max']:+.4f}")
+        lines.append("")
+
+        lines.append("Router's slack minus sign-off's, with the buffers, ns:")
+        for (key, name, moved), values in sorted(offsets.items(), key=lambda item: (
+                MODES.index(item[0][0][0]), CORNERS.index(item[0][0][1]), item[0][1], item[0][2])):
+            figures = error_figures(values)
+            label = f"{key[0]} {SHORT[key[1]]}"
+            detail = f"{name}{', buffered' if moved else ''}"
+            for figure, value in figures.items():
+                writer.writerow(["router minus sign-off", label, detail, figure,
+                                 value if figure == "count" else f"{value:.4f}"])
+            if name in MAIN_CLASSES or name == "port path":
+                lines.append(f"  {label:<14} {detail:<44} n {figures['count']:>6}  mean {figures['mean']:+.4f}  "
+                             f"median {figures['median']:+.4f}  p1 {figures['p1']:+.4f}  p99 {figures['p99']:+.4f}  "
+                             f"min {figures['min']:+.4f}  max {figures['max']:+.4f}")
+        for key, count in sorted(unmatched.items()):
+            writer.writerow(["router minus sign-off", f"{key[0]} {SHORT[key[1]]}", "not in sign-off's table",
+                             "count", count])
+        lines.append("")
+
+        lines.append("Repair cells on worst paths at the fast corner, arc delay in ns:")
+        for cell, values in sorted(delays.items()):
+            figures = spread(list(values.values()))
+            for figure, value in figures.items():
+                writer.writerow(["repair cell delay, fast corner", cell, "", figure,
+                                 value if figure == "count" else f"{value:.4f}"])
+            lines.append(f"  {cell:<24} n {figures['count']:>5}  min {figures['min']:.4f}  p10 {figures['p10']:.4f}  "
+                         f"median {figures['median']:.4f}  p90 {figures['p90']:.4f}  max {figures['max']:.4f}")
+        lines.append(f"  model: ceil(deficit / {step:.4f}) cells of sg13g2_dlygate4sd3_1's median delay")
+        lines.append("")
+
+        lines.append("Worst mode and corner without the buffers, buffered endpoints:")
+        for key, count in worst_key.most_common():
+            writer.writerow(["worst mode and corner without buffers", f"{key[0]} {SHORT[key[1]]}", "", "count", count])
+            lines.append(f"  {key[0]:<8} {SHORT[key[1]]:<5} {count:>6}")
+        lines.append("")
+
+        for row in margin_rows:
+            for figure in ("endpoints", "buffers", "buf_1 only"):
+                writer.writerow([f"margin, {row['view']} view", f"{row['margin']:.3f}", row["class"], figure, row[figure]])
+        for view_name in dict.fromkeys(row["view"] for row in margin_rows):
+            lines.append(f"Endpoints under each margin and buffers to reach it, {view_name} view:")
+            lines.append("  margin  " + "  ".join(f"{name[:22]:>22}" for name in MAIN_CLASSES) + "   other      total")
+            for margin in margins:
+                chosen = [row for row in margin_rows if row["view"] == view_name and row["margin"] == margin]
+                by_class = {row["class"]: row for row in chosen}
+                other = [row for row in chosen if row["class"] not in MAIN_CLASSES]
+                cells = [f"{by_class[name]['endpoints']:>9} {by_class[name]['buffers']:>6}" if name in by_class
+                         else f"{0:>9} {0:>6}" for name in MAIN_CLASSES]
+                lines.append(f"  {margin:.3f}   " + "  ".join(f"{cell:>22}" for cell in cells)
+                             + f"   {sum(row['endpoints'] for row in other):>3} {sum(row['buffers'] for row in other):>3}"
+                             + f"   {sum(row['endpoints'] for row in chosen):>6} {sum(row['buffers'] for row in chosen):>6}")
+            lines.append("")
+
+        lines.append("Chain neighbours and buffered D pins by clock leaf, fast corner, ns:")
+        for (what, mode, group), rows in sorted(pair_rows.items(), key=lambda item: (item[0][0], MODES.index(item[0][1]), item[0][2])):
+            figures = {field: spread([row[field] for row in rows]) for field in rows[0]}
+            for field, values in figures.items():
+                for figure, value in values.items():
+                    writer.writerow([f"{what} by clock leaf", f"{mode}, {group}", field, figure,
+                                     value if figure == "count" else f"{value:.4f}"])
+            lines.append(f"  {what} {mode:<8} {group:<20} n {len(rows):>5}  skew {figures['skew']['median']:+.4f} "
+                         f"({figures['skew']['min']:+.4f} to {figures['skew']['max']:+.4f})  credit {figures['credit']['median']:.4f}  "
+                         f"clock to Q {figures['clock to output']['median']:.4f}  hold time {figures['hold time']['median']:+.4f}  "
+                         f"with min {figures['with']['min']:.4f} p10 {figures['with']['p10']:.4f} median {figures['with']['median']:.4f}  "
+                         f"without min {figures['without']['min']:+.4f} p10 {figures['without']['p10']:+.4f} "
+                         f"median {figures['without']['median']:+.4f}")
+        for (mode, reason), count in sorted(strays.items()):
+            writer.writerow(["SCD by clock leaf", mode, reason, "count", count])
+            lines.append(f"  SCD {mode:<8} pairs left out, {reason}: {count}")
+        lines.append(f"  chains {len(heads)}, neighbour pairs {len(pairs)}")
+
+    with open(args.summary, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
 if __name__ == "__main__":
-    main()
+    if sys.argv[1:2] == ["measure"]:
+        measure_main(sys.argv[2:])
+    else:
+        main()
