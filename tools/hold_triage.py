@@ -904,7 +904,8 @@ def measure_main(argv):
                 "skew": row["capture_clock"] - row["launch_clock"] - credit,
                 "raw skew": row["capture_clock"] - row["launch_clock"], "credit": credit,
                 "clock to output": row["clock_to_output"], "hold time": row["hold_time"],
-                "with": row["slack"], "without": views["without"][endpoint]["slack"]})
+                "with": row["slack"], "without": views["without"][endpoint]["slack"],
+                "buffered": int(delta((mode, FAST), endpoint) > CHANGED)})
         for endpoint, row in views["with"].items():
             if kind[endpoint] != "register data (D)" or endpoint not in buffered:
                 continue
@@ -920,7 +921,8 @@ def measure_main(argv):
                 "skew": row["capture_clock"] - row["launch_clock"] - credit,
                 "raw skew": row["capture_clock"] - row["launch_clock"], "credit": credit,
                 "clock to output": row["clock_to_output"], "hold time": row["hold_time"],
-                "with": row["slack"], "without": views["without"][endpoint]["slack"]})
+                "with": row["slack"], "without": views["without"][endpoint]["slack"],
+                "buffered": int(delta((mode, FAST), endpoint) > CHANGED)})
     if not any(key[0] == "SCD" for key in pair_rows):
         fail("no scan data pair of the chain file is timed")
 
@@ -1039,12 +1041,14 @@ def measure_main(argv):
 
         lines.append("Chain neighbours and buffered D pins by clock leaf, fast corner, ns:")
         for (what, mode, group), rows in sorted(pair_rows.items(), key=lambda item: (item[0][0], MODES.index(item[0][1]), item[0][2])):
-            figures = {field: spread([row[field] for row in rows]) for field in rows[0]}
+            figures = {field: spread([row[field] for row in rows]) for field in rows[0] if field != "buffered"}
             for field, values in figures.items():
                 for figure, value in values.items():
                     writer.writerow([f"{what} by clock leaf", f"{mode}, {group}", field, figure,
                                      value if figure == "count" else f"{value:.4f}"])
-            lines.append(f"  {what} {mode:<8} {group:<20} n {len(rows):>5}  skew {figures['skew']['median']:+.4f} "
+            moved = sum(row["buffered"] for row in rows)
+            writer.writerow([f"{what} by clock leaf", f"{mode}, {group}", "buffered", "count", moved])
+            lines.append(f"  {what} {mode:<8} {group:<20} n {len(rows):>5}  buffered {moved:>5}  skew {figures['skew']['median']:+.4f} "
                          f"({figures['skew']['min']:+.4f} to {figures['skew']['max']:+.4f})  credit {figures['credit']['median']:.4f}  "
                          f"clock to Q {figures['clock to output']['median']:.4f}  hold time {figures['hold time']['median']:+.4f}  "
                          f"with min {figures['with']['min']:.4f} p10 {figures['with']['p10']:.4f} median {figures['with']['median']:.4f}  "
