@@ -71,4 +71,5 @@ on the floorplan and pins of release 1.2.
 .. _route-k8-c: route-k8-c.rst
 
 The mutant rounds at K = 10 are recorded in ``mutants-k10.rst``. The hold buffers of run route-k10-g, which run route-k10-h repeats, are broken down in
-``hold-triage-k10-g.rst``.
+``hold-triage-k10-g.rst``, and their hold slack without them, with the buffers that each routed
+margin would need, in ``hold-measure-k10-h.rst``.
