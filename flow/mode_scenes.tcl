@@ -19,6 +19,17 @@ foreach mode [lrange $modes 1 end] {
     define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
 }
 
+# The port references come from the clock arrivals, so the wires are priced
+# once every scene exists and before the constraints are read: extracted on a routed design, estimated
+# from the placement before it. Without wires the shift mode took a
+# reference 0.1 ns from sign-off's.
+if {[info exists ::routed_wires] && $::routed_wires} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+
 # The port budgets take the register nearest a clock's mean arrival as their
 # reference. The router's timer does not mark the SRAMs as macros, so the
 # clock pins of the SRAMs, 0.8 ns early, counted as registers: in shift mode,
@@ -27,8 +38,9 @@ foreach mode [lrange $modes 1 end] {
 # reference at the fast corner, and their hold padding cost the functional
 # paths from m_axis_tready 0.76 ns of setup. While the constraints are read,
 # an instance of a block master counts as a macro, as in sign-off's timer,
-# and only the scenes of the mode being read are listed, since sign-off reads
-# one mode at a time.
+# and only the fast scene of the mode being read is listed. Sign-off reads
+# one mode and one corner at a time, and hold, which the references decide,
+# binds at the fast corner.
 rename ::get_property ::get_property_of_timer
 proc ::get_property {object property} {
     if {$property eq "is_macro"} {
@@ -39,8 +51,9 @@ proc ::get_property {object property} {
 }
 rename ::sta::scenes ::sta::all_scenes
 foreach mode $modes {
+    set fast [expr {$mode eq "func" ? "fast" : "${mode}_fast"}]
     proc ::sta::scenes {} [list lmap scene [::sta::all_scenes] \
-        "expr {\[::sta::scene_mode_name \$scene\] eq \"$mode\" ? \$scene : \[continue\]}"]
+        "expr {\[\$scene name\] eq \"$fast\" ? \$scene : \[continue\]}"]
     read_sdc -mode $mode $::env(MODE_SDC_DIR)/$mode.sdc
 }
 rename ::sta::scenes ""

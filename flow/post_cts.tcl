@@ -9,5 +9,10 @@ source $::env(FLOW_SCRIPTS)/chain_leaves.tcl
 # which exists only once the tree is built, so the constraints are read here.
 source $::env(FLOW_SCRIPTS)/mode_scenes.tcl
 
-repair_timing_helper
+# Repaired only to zero setup slack in the modes' own constraints, the
+# functional paths from m_axis_tready and a few graph builder paths came out
+# 0.5 to 0.9 ns short of the 1.0 ns that release 1.4 signed off. Setup is
+# repaired here, on placement wires, to 1.1 ns, so that routing leaves 0.9 ns.
+set setup_target 1.1
+repair_timing_helper -setup_margin $setup_target
 detailed_placement

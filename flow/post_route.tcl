@@ -29,6 +29,7 @@ puts "post_route: $released repair cells taken out of the read register fences"
 # so setup, hold, slew and capacitance are repaired once more on the routed
 # wires in every mode by the router's own step, which the tool layer names.
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set ::routed_wires 1
 source $::env(FLOW_SCRIPTS)/mode_scenes.tcl
 if {![info exists ::env(ROUTED_REPAIR_TCL)]} {
     utl::error FLW 60 "ROUTED_REPAIR_TCL names no repair step for the routed wires"
