@@ -50,8 +50,15 @@ if {$job eq "repair"} {
 # ----------------------------------------------------------------------------
 read_db $database
 set ::clock_tree_built 1
-read_sdc $::env(HOLD_TRIAGE_SDC)
-set_propagated_clock [all_clocks]
+if {$job eq "repair" && [info exists ::env(HOLD_TRIAGE_SCENES)]} {
+    # The flow's own repair scenes: every mode at both corners
+    set ::routed_wires 1
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(HOLD_TRIAGE_SCENES)
+} else {
+    read_sdc $::env(HOLD_TRIAGE_SDC)
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 switch $job {
@@ -78,7 +85,11 @@ switch $job {
 # ----------------------------------------------------------------------------
 if {$job eq "repair"} {
     set pricing $::env(HOLD_TRIAGE_PRICING)
-    set ends [find_timing_paths -path_delay min -corner fast -group_path_count 10000000 \
+    set scene_args [list -corner fast]
+    if {[info exists ::env(HOLD_TRIAGE_SCENES)]} {
+        set scene_args [expr {$::env(HOLD_TRIAGE_SCENE) eq "all" ? {} : [list -corner $::env(HOLD_TRIAGE_SCENE)]}]
+    }
+    set ends [find_timing_paths -path_delay min {*}$scene_args -group_path_count 10000000 \
                   -endpoint_path_count 1 -unique_paths_to_endpoint]
     if {![llength $ends]} {
         utl::error FLW 90 "no hold endpoints at the fast corner"

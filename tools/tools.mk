@@ -72,10 +72,11 @@ EQUIV_CMD = python3 tools/equiv.py --threads $(TOOL_THREADS) --wall $(EQUIV_WALL
 # ----------------------------------------------------------------------------
 # Hold triage
 # ----------------------------------------------------------------------------
-# The routed repair's view of hold at the fast corner, with both corners
-# loaded as the repair loads them, in one session for each mode and one for
-# the constraints that the repair itself read, on the routed database of
-# HOLD_TRIAGE_BUILD; then the breakdown against that build's sign-off.
+# The routed repair's view of hold at the fast corner, in the flow's repair
+# scenes (every mode at both corners, as the repair loads them), one session
+# for each mode's fast scene and one for all scenes together, on the routed
+# database of HOLD_TRIAGE_BUILD; then the breakdown against that build's
+# sign-off.
 # Results go to HOLD_TRIAGE_DIR, never into the build that is read.
 HOLD_TRIAGE_BUILD   ?= build
 HOLD_TRIAGE_DIR     ?= build/hold_triage
@@ -85,6 +86,9 @@ HOLD_TRIAGE_RESULTS  = $(HOLD_TRIAGE_BUILD)/flow/results/ihp-sg13g2/$(DESIGN)/ba
 HOLD_TRIAGE_DB       = $(HOLD_TRIAGE_RESULTS)/5_2_route.odb
 
 HOLD_TRIAGE_ENV = PLATFORM_DIR=$(KIT_CELLS) \
+                  HOLD_TRIAGE_SCENES=$(abspath flow/mode_scenes.tcl) \
+                  MODE_SDC_DIR=$(abspath constraints) \
+                  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
                   HOLD_TRIAGE_SLOW_LIBS="$(SLOW_LIBS)" \
                   HOLD_TRIAGE_FAST_LIBS="$(FAST_LIBS)" \
                   HOLD_TRIAGE_PRICING=$(HOLD_TRIAGE_PRICING) \
@@ -94,9 +98,9 @@ HOLD_TRIAGE_CMD = python3 tools/hold_triage.py \
                   --routed-repair tools/routed_repair.tcl \
                   --lef $(SC_LEF) $(SRAM_LEFS)
 
-# Each repair view as name=constraints
-HOLD_TRIAGE_VIEWS = $(foreach mode,$(MODES),$(mode)=$(abspath constraints/$(mode).sdc)) \
-                    flow=$(abspath $(HOLD_TRIAGE_RESULTS)/5_1_grt.sdc)
+# Each repair view as name=scene of the flow's repair scenes: each mode's
+# fast scene, and all scenes together as the repair itself sees them
+HOLD_TRIAGE_VIEWS = func=fast shift=shift_fast capture=capture_fast flow=all
 
 .PHONY: hold-triage hold-triage-faults
 
@@ -105,7 +109,7 @@ hold-triage:
 	mkdir -p $(HOLD_TRIAGE_DIR)
 	for view in $(HOLD_TRIAGE_VIEWS); do \
 	    name=$${view%%=*}; log=$(HOLD_TRIAGE_DIR)/repair_$${name}_fast.log; \
-	    $(HOLD_TRIAGE_ENV) HOLD_TRIAGE_SDC=$${view#*=} \
+	    $(HOLD_TRIAGE_ENV) HOLD_TRIAGE_SCENE=$${view#*=} HOLD_TRIAGE_SDC="repair scenes, $${view#*=}" \
 	        HOLD_TRIAGE_OUT=$(abspath $(HOLD_TRIAGE_DIR))/repair_$${name}_fast.tsv \
 	        $(LAYOUT_EXE) -exit -no_init -threads $(HOLD_TRIAGE_THREADS) tools/hold_triage.tcl \
 	        > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
