@@ -179,10 +179,8 @@ puts [format "clock_branches: %d SRAM clock pins on %d leaves, %d delay cells, r
 # registers behind the same root where the tree left them early, so that the
 # reset trees leave on the registers' own edge, and in shift mode, where they
 # are test_clk's only registers, the port budgets count from the arrival that
-# the chains see. These branches are made of buffers alone: delay cells gain
-# more than the tree's buffers at the fast corner, and a branch balanced by
-# two of them at the slow corner reached its registers 0.23 ns before the
-# chains at the fast one, which made every tester input a hold path in shift.
+# the chains see. These branches are made of buffers alone, which follow the
+# tree's own cells across the corners as delay cells do not.
 set early [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
