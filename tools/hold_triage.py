@@ -521,13 +521,13 @@ def main():
         f"the same, repair slack under {args.window} ns": near,
         "the same, with hold buffers": [row for row in near if row["endpoint"] in buffered],
         "port paths": [row for row in all_rows if row["port"]],
-        f"merged constraints, under {args.window} ns": merged_rows,
+        f"all repair scenes, under {args.window} ns": merged_rows,
     }
     for mode in MODES:
         views[f"{mode}, under {args.window} ns"] = [row for row in near if row["mode"] == mode]
     for mode in MODES:
         views[f"port paths, {mode}"] = [row for row in views["port paths"] if row["mode"] == mode]
-    views["port paths, merged constraints"] = [row for row in merged_correlation(merged, signoff)
+    views["port paths, all repair scenes"] = [row for row in merged_correlation(merged, signoff)
                                                if row["port"]]
     for kind in sorted({row["class"] for row in near}):
         views[f"{kind}, under {args.window} ns"] = [row for row in near if row["class"] == kind]
@@ -571,7 +571,7 @@ def main():
                                  value if key == "endpoints" else f"{value:.4f}"])
 
     lines = [f"hold_triage: {total} hold buffers in {os.path.abspath(build)}", ""]
-    lines.append("Repair steps (all on the flow's merged constraints):")
+    lines.append("Repair steps (on the flow's repair constraints of each step):")
     for step in steps:
         extra = f", worst hold after {step['slack_after']:.3f} ns" if "slack_after" in step else ""
         lines.append(f"  {step['step']:<16} margin {step['margin']:.2f} ns  {step['count']:>5} buffers{extra}")
