@@ -162,10 +162,12 @@ def read_placed_repair(path, step):
         text = handle.read()
     margins = [m.group(1) for m in map(REPAIR_COMMAND.match, text.splitlines()) if m]
     counts = [int(count) for count in HOLD_INSERTED.findall(text)]
-    if len(margins) != 1 or len(counts) != 1:
+    # One repair may report its hold buffers in more than one pass, a second
+    # pass for the ends that take setup slack.
+    if len(margins) != 1 or not counts:
         fail(f"{path}: expected one hold repair of {step}, found {len(margins)} commands "
              f"and {len(counts)} hold counts")
-    return [{"step": step, "margin": float(margins[0]), "count": counts[0], "log": path}]
+    return [{"step": step, "margin": float(margins[0]), "count": sum(counts), "log": path}]
 
 
 def read_routed_repair(path, script):
@@ -176,11 +178,19 @@ def read_routed_repair(path, script):
     if not margin:
         fail(f"{script}: no hold margin of the routed repair")
     start = ROUTED_START.search(text)
-    rounds = ROUTED_ROUND.findall(text)
-    body = text[start.end():] if start else ""
-    counts = [int(count) for count in HOLD_INSERTED.findall(body)]
-    if not start or not rounds or len(counts) != len(rounds):
-        fail(f"{path}: routed repair has {len(rounds)} kept rounds and {len(counts)} hold counts")
+    marks = list(ROUTED_ROUND.finditer(text))
+    rounds = [mark.groups() for mark in marks]
+    # Each kept round counts the hold buffers reported since the round before;
+    # a round of setup or limits alone reports none.
+    counts = []
+    begin = start.end() if start else 0
+    for mark in marks:
+        counts.append(sum(int(count) for count in HOLD_INSERTED.findall(text[begin:mark.start()])))
+        begin = mark.end()
+    stray = HOLD_INSERTED.findall(text[begin:]) if marks else []
+    if not start or not rounds or stray or not any(counts):
+        fail(f"{path}: routed repair has {len(rounds)} kept rounds and {sum(counts)} hold buffers "
+             f"in them, {len(stray)} hold counts after the last")
     steps = []
     for (number, slack), count in zip(rounds, counts):
         steps.append({"step": f"routed round {number}", "margin": float(margin.group(1)),
