@@ -581,6 +581,11 @@ other thirteen FIFO entries: 2,422, 2,416, 2,416 and 2,461 registers, in chains 
 
 Scan flops are swapped in after the floorplan, so that placed timing includes them, and chains are
 stitched by location after global placement. No chain ends on the first stage of a synchronizer.
+From release 1.5, once the clock tree is built, each chain keeps its registers, its first and its
+last, and is put in order again so that registers on one leaf net follow each other and leaves
+under one branch buffer follow each other. A chain neighbour on the same leaf meets hold without
+a buffer (section 4.7). In the layouts of release 1.5 this keeps 8,106 of the 9,682 neighbours
+on one leaf, against 4,052 before, and lengthens the chains' path from 300 to 352 mm.
 
 The shift edges of different groups must stay at least 8 ns apart at both corners. With edges
 10 ns apart, this bounds the latency spread between group branches to 2 ns.
@@ -719,6 +724,13 @@ which leaves the typical corner below the bar, and bounds the skew of each tree 
 capture every scan register is a port register, since ``scan_en`` reaches all of them, so the
 bound must hold across the branches behind the four group clock gates and the fabric gate. The
 SRAM clock pins hang on their own early branch, 0.8 ns ahead of the mean register (section 6).
+From release 1.5 each SRAM has a leaf buffer at the centre of its four clock pins, and the tree
+builder builds the branch down to these buffers. The tree's last nets are then 20 to 40 um long.
+Built to the bare pins, the branch ended on leaf nets of up to 700 um, whose resistance the
+router's extraction and sign-off's read nearly two to one apart. Delay cells that balance a branch
+may overshoot their target by a quarter of their delay, and a buffer closes the rest, so that the
+SRAM branch never ends late, since its read paths would pay for it. The branches of the test
+control registers are balanced with buffers alone.
 
 On run route-k10-c the sign-off measured 114.1 ps of clock-pin slew at the typical corner and
 0.204 ns of port register spread from the mean (capture, slow corner). The project's shift edge
@@ -769,6 +781,46 @@ builder, and one left free would be clocked by the tree, join a scan chain and a
 netlist as a register that the RTL does not have. A fix that needs state must therefore be a
 full layout change. The spare list, with each cell's instance, cell, place and region, is
 written from the final layout (integration notes, section 10).
+
+4.7 Timing repair and hold margins
+----------------------------------
+
+From the clock tree on, every repair times the three modes' own constraints at both corners, six
+scenes in all, so that the port budgets of the test modes and their clocks reach the repairs as
+they reach sign-off. The merged layout constraints, which leave ``scan_en`` and ``test_mode`` free
+and time the data ports on the functional clocks only, serve synthesis and placement alone. The
+repair after the tree aims at +1.1 ns of setup on placement wires and the routed repair at
++1.0 ns on extracted wires, so that the functional paths keep the +0.9 ns of release 1.4.
+
+Hold is repaired without a margin before routing. The routed repair keeps a margin that covers
+only the difference between the router's extraction and timer and sign-off's; the 0.05 ns hold
+uncertainty of the constraints stays as it is. The margin is derived from the correlation of the
+two at the fast corner, for the endpoints that the repair sees under 0.4 ns, measured on layout
+j2 of run route-k10-j once the SRAM branch and the repair scenes were fixed. It is given below by
+endpoint class, in ns.
+
+.. table:: Repair optimism and hold margin by endpoint class
+
+   ==============================  =======  =======  ======================
+   Endpoint class                  p99.9    Max      Margin the class needs
+   ==============================  =======  =======  ======================
+   Scan data of a chain register   +0.040   +0.067   0.07
+   Register D                      +0.071   +0.077   0.08
+   SRAM functional pin             +0.068   +0.068   0.07
+   SRAM BIST pin                   +0.037   +0.037   0.04
+   Port paths, all                 +0.096   +0.119   see below
+   Port paths, repair under 0.3    n/a      +0.052   0.06
+   ==============================  =======  =======  ======================
+
+The router's repair takes one hold margin for the whole block, so the block takes the largest
+that a class needs, 0.08 ns. The port paths that read more than 0.08 ns optimistic are the scan
+inputs into the first register of their chain, at 0.6 ns of repair slack and more, and the AHB
+read data outputs in shift, at 0.40 ns, both far from the margin. The outputs read apart because
+in shift mode the repair and sign-off take different registers as the reference of ``test_clk``
+(design review, row I5), which makes the repair pessimistic for the inputs by the same amount. The hold slack of every endpoint without its buffers (run
+hold-measure-k10-h) shows what the margin costs. On one clock leaf a scan data pin has 0.207 ns
+without a buffer, so any margin under about 0.15 ns leaves the chains without hold buffers, and
+the 0.2 ns of release 1.4 put one on nearly every scan data pin.
 
 5 Power grid and IR drop
 ========================

@@ -794,7 +794,8 @@ the findings are listed below.
        chains. The repair's slack differs from the sign-off's by +0.008 ns on average and at
        most +0.159 ns at the fast corner on register and SRAM pins, which supports a routed
        margin of about 0.17 ns. Port paths do not correlate: the repair's constraints time the
-       data ports on the functional clocks only.
+       data ports on the functional clocks only. Release 1.5 derives the margin and repairs
+       in every mode (rows I1 to I4).
      - Run hold-triage-k10-g
    * - H6
      - The bench's check that a graph case lies inside the density bound still counts 240 open
@@ -816,3 +817,76 @@ the findings are listed below.
        to the model's conservative side, so the block holds every stream inside it, and a stream
        beyond it may still be held.
      - Bound search (test plan, section 6.1), the model test of the bound
+
+10 Release 1.5 change
+=====================
+
+Release 1.5 keeps the RTL, bench and frame of release 1.4 and changes the clock tree, the scan
+chain order, the timing repairs and their margins, to recover the area and power of the hold
+buffers. The change was reviewed against the requirements, the plan and the measurements of runs
+hold-measure-k10-h and hold-triage-k10-g, and the findings are listed below.
+
+.. list-table:: Release 1.5 findings
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or verdict
+     - Covered by
+   * - I1
+     - On one clock leaf, a chain neighbour's scan data pin has 0.207 ns of hold slack without a
+       buffer at the fast corner (clock to output 0.162 ns, scan data hold time -0.095 ns, less
+       the 0.05 ns uncertainty). The routed repair's margin of 0.2 ns therefore padded nearly
+       every scan data pin, and 5,711 buffers served them.
+     - minor
+     - The routed margin is derived from the correlation of the repair with sign-off (plan,
+       section 4.7): 0.08 ns for the block. The scan data pins then take no buffer on one leaf.
+     - Runs hold-measure-k10-h and route-k10-k, ``make hold-triage``
+   * - I2
+     - Chains stitched by location before the tree put 5,655 of 9,682 neighbours on different
+       leaves, where the skew reaches +0.207 ns and the slack without a buffer falls to
+       -0.028 ns.
+     - minor
+     - After the tree each chain keeps its registers, first and last, and follows its leaves and
+       their branches, which keeps 8,106 neighbours on one leaf and lengthens the chains' path
+       from 300 to 352 mm. Chain balance and the shift edges are unchanged.
+     - Chain and shift checks of the release run
+   * - I3
+     - Stage 7's SRAM took the worst repair optimism, +0.16 ns: the SRAM branch ended on leaf
+       nets of up to 700 um, whose resistance the router's extraction and sign-off's read 725
+       and 1,306 ohm.
+     - minor
+     - Each SRAM has a leaf buffer at its four clock pins, so the last nets are 20 to 40 um. The
+       SRAM pins now read within the register pins' figure (+0.068 ns at most).
+     - Run route-k10-j, ``make hold-triage``
+   * - I4
+     - The repairs timed the merged layout constraints, which time the data ports on the
+       functional clocks only, so port hold in the test modes was left to the margin.
+     - minor
+     - From the tree on, every repair times the three modes' own constraints at both corners.
+     - Run route-k10-k, ``make hold-triage``
+   * - I5
+     - The router's timer does not mark the SRAMs as macros, so the clock pins of the SRAMs
+       counted as registers when the constraints chose the reference of each port budget. In
+       shift mode that made the tester inputs 0.35 ns early, and their hold buffers took
+       0.76 ns of functional setup from ``m_axis_tready``.
+     - serious
+     - While the repair scenes read the constraints, an instance of a block master counts as a
+       macro and only the mode's fast scene is listed. In shift mode the repair still takes the
+       fabric reset synchronizer as reference where sign-off takes the pixel one, 0.09 ns apart,
+       which pads the tester inputs by up to 0.1 ns more than needed. This stays open.
+     - Runs route-k10-i and route-k10-j
+   * - I6
+     - Repaired to zero setup slack in the modes' own constraints, the functional paths from
+       ``m_axis_tready`` came out at +0.48 ns, against +1.0 ns in release 1.4.
+     - minor
+     - The repair after the tree aims at +1.1 ns on placement wires.
+     - Run route-k10-k
+   * - I7
+     - A delay cell at the end of the SRAM branch overshot its target, so the SRAMs were
+       clocked 0.107 ns late against their 0.8 ns offset, which the read paths pay in setup.
+     - minor
+     - A delay cell may overshoot by a quarter of its delay, and a buffer closes the rest.
+     - Clock branch lines of the release run's log
