@@ -117,7 +117,8 @@ The block takes three clocks, listed below with their sources.
 ``pix_clk`` and ``hclk`` are asynchronous to each other, and the block carries its own crossings
 between them. The setup uncertainty is 0.26 ns and the hold uncertainty 50 ps. Timing is signed
 off at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C) with 5% OCV. Each
-clock has its own tree inside the block, with an early branch to the SRAM clock pins. In
+clock has its own tree inside the block, with an early branch to the SRAM clock pins. From release
+1.5 that branch ends on a leaf buffer at each SRAM's clock pins. In
 functional use ``test_clk`` reaches only the shift phase counter, which is held clear while
 ``scan_en`` is low, so ``test_clk`` may stop.
 
@@ -204,7 +205,10 @@ route-k10-g, release 1.3, are listed below.
 
 The chain definition of the hand-off gives each chain's registers in order from ``scan_in`` to
 ``scan_out``, with the port settings of each mode. Six test control registers (the shift phase
-counter and reset synchronizers) are left out of the chains.
+counter and reset synchronizers) are left out of the chains. From release 1.5 the order within a
+chain follows the clock tree's leaves, so the registers of a chain and its lengths are those of
+release 1.3 while their order differs. A pattern set must be generated from the chain definition
+of the release that it tests.
 
 7.3 Procedure
 -------------
