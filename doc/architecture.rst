@@ -494,7 +494,11 @@ sign-off of run route-k10-g, whose delays form the last column.
    Together     3.8 ns    3.093 ns                           3.104 ns
    ===========  ========  ===================  ============  ==========================
 
-The sign-off figures under the new bounds come from the next release run, route-k10-i.
+The sign-off of release 1.5 (run route-k10-l) times the two bounds on its own layout at the slow
+corner: the request takes 0.692 ns with setup, +1.108 ns of slack, and the acknowledge 0.997 ns,
++1.003 ns, 1.69 ns together. The repairs of release 1.5 aim at 1.0 ns of setup slack on these
+bounds as on every functional path, which leaves the acknowledge's hold in the test modes at
++0.048 ns, the block's worst hold.
 
 3.3 Test modes
 --------------

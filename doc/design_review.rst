@@ -782,10 +782,10 @@ the findings are listed below.
        stay under 4.47 ns. The two crossings are bounded by name, the request at 1.8 ns and the
        acknowledge at 2.0 ns, in func mode, the only mode where they are timed as crossings,
        which the layout's repairs also time. In the test modes both ends run on ``test_clk``
-       and are timed by its period. On the layout of release 1.4 the router's timer gives +0.355 ns and
-       +0.352 ns of slack at the slow corner (plan, section 3.2).
+       and are timed by its period. The sign-off of release 1.5 gives +1.108 ns and +1.003 ns of
+       slack on them at the slow corner, 1.69 ns of the 4.47 ns together (plan, section 3.2).
      - ``ahb`` run, the late status copy under ``[[fault]]`` in the sign-off configuration, and
-       the timing of the two bounds in the next release run, route-k10-i
+       the timing of the two bounds in release run route-k10-l
    * - H5
      - The routed repair's hold margin of 0.2 ns was not tied to a measurement, and 7,639 hold
        buffers stand in the channels that the requirements name as a risk.
@@ -866,7 +866,7 @@ hold-measure-k10-h and hold-triage-k10-g, and the findings are listed below.
        functional clocks only, so port hold in the test modes was left to the margin.
      - minor
      - From the tree on, every repair times the three modes' own constraints at both corners.
-     - Run route-k10-k, ``make hold-triage``
+     - Runs route-k10-k and route-k10-l, ``make hold-triage``
    * - I5
      - The router's timer does not mark the SRAMs as macros, so the clock pins of the SRAMs
        counted as registers when the constraints chose the reference of each port budget. In
@@ -877,7 +877,7 @@ hold-measure-k10-h and hold-triage-k10-g, and the findings are listed below.
        macro and only the mode's fast scene is listed. In shift mode the repair still takes the
        fabric reset synchronizer as reference where sign-off takes the pixel one, 0.09 ns apart,
        which pads the tester inputs by up to 0.1 ns more than needed. This stays open.
-     - Runs route-k10-i and route-k10-j
+     - Runs route-k10-i, route-k10-j and route-k10-l
    * - I6
      - Repaired to zero setup slack in the modes' own constraints, the functional paths from
        ``m_axis_tready`` came out at +0.48 ns, against +1.0 ns in release 1.4.

@@ -16,22 +16,27 @@ violation records to the DMA from its east edge. Control and test enter from the
 supply enters from the chip's TopMetal2 straps at ten taps on the north and south edges. The
 function, formats and registers are given in the *Aralia-SRC skeleton rule checker interface*.
 
-The block is built at K = 10 with 13 SRAMs. This is release 1.4, built by run route-k10-h, the
-release run of ``make signoff`` from a clean checkout of commit ffea5d6. Its RTL and layout are
-those of release 1.3 (run route-k10-g, commit 28700a8), rebuilt by the same flow: the netlists and
-the placed, clock-tree and routed DEFs are equal byte for byte, and so is every figure of the
-sign-off's layout checks, so the figures of run route-k10-g below hold for release 1.4. For the
-integrator the changes are the following.
+The block is built at K = 10 with 13 SRAMs. This is release 1.5, built by run route-k10-l, the
+release run of ``make signoff`` from a clean checkout of commit 2174695. Its RTL, synthesized
+netlist, outline, pins and placement are those of release 1.4. From the clock tree on the layout
+is new: the chains are ordered by clock leaf, each SRAM has a leaf buffer on its clock branch, and
+the timing repairs time every mode's own constraints with a hold margin derived from their
+correlation with sign-off. For the integrator the changes are the following.
 
-- Nothing changes at the pins, in the layout or in the hand-off views. The frozen check passed
-  against release 1.2, as for release 1.3.
-- The density bound of the specification is restated in three terms that the image decides, and
-  streams beyond it are reported through ``LABEL_OVERFLOW`` (section 12).
-- The specification states the exact age of a status read, 14 ``hclk`` cycles (140 ns) at the
-  nominal clocks, which holds while the status request and acknowledge crossings together take
-  under 4.47 ns. In this layout they take under 3.2 ns at the slow corner. After release 1.4
-  the constraints bound the two crossings by name, at 1.8 ns and 2.0 ns, so that later layouts
-  keep the age (section 13).
+- The pins, pin shapes, pin order, die and core are those of release 1.2; the frozen check passed
+  4 of 4. The hand-off views are built again from the new layout.
+- The hold buffers fall from 7,639 to 712 and the placed cells from 60,724 to 54,396. Functional
+  power is 157.3 mW against 157.9 mW and shift power 24.4 mW against 24.9 mW (section 9).
+- The functional setup slack is +0.843 ns against +0.997 ns in release 1.4, on the paths from
+  ``m_axis_tready`` (section 13).
+- The order of the registers in each chain changes, not their membership or count (section 7.2).
+  Patterns must come from the chain definition of release 1.5.
+- The constraints bound the status request crossing at 1.8 ns and the acknowledge at 2.0 ns by
+  name, so that the status age of 14 ``hclk`` cycles holds in every later layout. In this layout
+  they take 0.69 ns and 1.00 ns, setup included, at the slow corner, 1.69 ns of the 4.47 ns.
+
+Release 1.4 (run route-k10-h, commit ffea5d6) stays buildable from its commit and remains the
+signed-off layout of the earlier views.
 
 The outline is that of run route-k10-e and unchanged. The supply current, clock arrival, BIST
 result by SRAM and cost of the views that name run route-k10-e were measured on the layout of
@@ -226,8 +231,8 @@ A pattern is applied in the steps below.
    outputs, at 40% of the 10 ns period.
 4. Raise ``scan_en`` again and unload while the next pattern is loaded.
 
-The shift edges of different groups stay at least 8 ns apart at both corners. On run route-k10-g
-the closest groups, 2 and 3, are 9.42 ns apart at the slow corner and 9.67 ns at the fast one, from
+The shift edges of different groups stay at least 8 ns apart at both corners. On run route-k10-l
+the closest groups, 2 and 3, are 9.40 ns apart at the slow corner and 9.68 ns at the fast one, from
 the layout's extracted wires scaled to each corner.
 
 8 Memory BIST
@@ -280,18 +285,24 @@ gave ``BIST_STATUS`` = 0x0000_0006. The result of each SRAM is listed below.
 ===================
 
 The power of each workload and the static IR drop of each rail are given below, from the sign-off
-of run route-k10-g at the typical corner. Functional power comes from the testbench's dense
-fine-pitch swath, and shift power from random fill shifting in all four groups. The drop is
-measured from the ten taps with ideal supplies there.
+of run route-k10-l, release 1.5, at the typical corner. Functional power comes from the
+testbench's dense fine-pitch swath, and shift power from random fill shifting in all four groups.
+The drop is measured from the ten taps with ideal supplies there.
 
-.. table:: Power and static IR drop, run route-k10-g
+.. table:: Power and static IR drop, run route-k10-l
 
    ==========  ==========  ===================  ===================  ============
    Workload    Power (mW)  VDD drop             VSS drop             Limit
    ==========  ==========  ===================  ===================  ============
-   functional  157.9       10.5 mV (0.874%)     10.4 mV (0.869%)     1.6%
-   shift       24.9        1.81 mV (0.151%)     2.05 mV (0.171%)     1.6%
+   functional  157.3       10.6 mV (0.881%)     10.4 mV (0.866%)     1.6%
+   shift       24.4        1.76 mV (0.146%)     1.72 mV (0.143%)     1.6%
    ==========  ==========  ===================  ===================  ============
+
+Against release 1.4 (run route-k10-h, 157.9 mW and 24.9 mW) the functional power is 0.58 mW
+lower and the shift power 0.50 mW lower, and the leakage 16.0 against 17.0 uW in the functional
+workload. Most of the saving is the hold buffers' own power, 0.57 mW against 0.08 mW in the
+functional workload and 0.46 mW against 0.05 mW in shift. The chains' longer path of release
+1.5 (section 7.2) takes part of it back in shift.
 
 The limit of 1.6% at the simulated power is the specification's 2% at 1.25 times that power. The
 drop in the chip's straps up to the taps adds to the block's own, so the two must share the chip's
@@ -299,29 +310,29 @@ budget. The maps below show the worst drop in each 10 um tile, on one scale from
 to the limit (red). Grey tiles hold no cell supply pin, which marks the SRAMs and the die margin.
 The committed pictures are refreshed from the hand-off views with ``make ir-pictures RUN=NAME``.
 
-.. figure:: ../runs/ir-route-k10-g-functional-VDD.png
+.. figure:: ../runs/ir-route-k10-l-functional-VDD.png
    :width: 480
-   :alt: VDD drop map of the functional workload, run route-k10-g
+   :alt: VDD drop map of the functional workload, run route-k10-l
 
-   VDD drop, functional workload, run route-k10-g
+   VDD drop, functional workload, run route-k10-l
 
-.. figure:: ../runs/ir-route-k10-g-functional-VSS.png
+.. figure:: ../runs/ir-route-k10-l-functional-VSS.png
    :width: 480
-   :alt: VSS drop map of the functional workload, run route-k10-g
+   :alt: VSS drop map of the functional workload, run route-k10-l
 
-   VSS drop, functional workload, run route-k10-g
+   VSS drop, functional workload, run route-k10-l
 
-.. figure:: ../runs/ir-route-k10-g-shift-VDD.png
+.. figure:: ../runs/ir-route-k10-l-shift-VDD.png
    :width: 480
-   :alt: VDD drop map of the shift workload, run route-k10-g
+   :alt: VDD drop map of the shift workload, run route-k10-l
 
-   VDD drop, shift workload, run route-k10-g
+   VDD drop, shift workload, run route-k10-l
 
-.. figure:: ../runs/ir-route-k10-g-shift-VSS.png
+.. figure:: ../runs/ir-route-k10-l-shift-VSS.png
    :width: 480
-   :alt: VSS drop map of the shift workload, run route-k10-g
+   :alt: VSS drop map of the shift workload, run route-k10-l
 
-   VSS drop, shift workload, run route-k10-g
+   VSS drop, shift workload, run route-k10-l
 
 10 Hand-off views
 =================
@@ -436,10 +447,10 @@ in both workloads, shift simulation runs through every chain of the final netlis
 passes on every SRAM, and STA arrivals at both corners show no two groups' shift edges closer than
 8 ns. ``make signoff`` ends with ``make exit-excerpts``, which gathers the lines that show each of
 these into ``build/handoff/exit_criteria.txt`` and fails where one can't be shown. Their state on
-run route-k10-g, release 1.3, which run route-k10-h of release 1.4 repeats, is given below. Slack is the sign-off's, with extracted parasitics
+run route-k10-l, release 1.5, is given below. Slack is the sign-off's, with extracted parasitics
 and 5% derates.
 
-.. table:: Exit criteria, run route-k10-g
+.. table:: Exit criteria, run route-k10-l
 
    ==========================  ===================================================  ========
    Criterion                   Result                                               State
@@ -447,16 +458,19 @@ and 5% derates.
    Shift through every chain   8 chains, 1,331 shifts of each group, 0 wrong bits   met
    Memory BIST on every SRAM   all 13 SRAMs pass by name in 8 BIST runs,            met
                                ``BIST_STATUS`` 0x0000_0006 in each
-   Shift edges 8 ns apart      9.42 ns slow, 9.67 ns fast                           met
-   Setup, func                 +0.997 ns at the slow corner                         met
-   Setup, capture              +1.098 ns at the slow corner                         met
-   Setup, shift                +1.876 ns at the slow corner                         met
-   Hold, every mode            +0.132 ns at the fast corner (func and capture)      met
-   IR drop, both workloads     0.874% functional, 0.171% shift                      met
+   Shift edges 8 ns apart      9.40 ns slow, 9.68 ns fast                           met
+   Setup, func                 +0.843 ns at the slow corner                         met
+   Setup, capture              +1.545 ns at the slow corner                         met
+   Setup, shift                +2.172 ns at the slow corner                         met
+   Hold, every mode            +0.048 ns at the fast corner (shift and capture)     met
+   IR drop, both workloads     0.881% functional, 0.146% shift                      met
    ==========================  ===================================================  ========
 
-The hold row counts register ends. The worst hold of the block, ports included, is the output
-``hrdata[28]`` in capture mode at the fast corner, at +0.051 ns (run route-k10-g).
+The worst hold of the block is the status acknowledge crossing,
+``u_csr.u_status_receiver.ack`` to the first stage of its synchronizer, in the test modes, where
+``test_clk`` clocks both ends. The port paths read +0.172 ns and more, the worst from ``scan_en``
+in capture; the worst output is ``m_axis_tdata[28]`` at +0.195 ns in func. The functional setup is set by the paths from ``m_axis_tready`` into the violation FIFO
+(section 13).
 
 12 Density bound and label overflow
 ===================================
@@ -498,15 +512,18 @@ each term (``make check-dense-runs``, run route-k10-h).
 13 Open items
 =============
 
-Every exit criterion of section 11 is met, and the sign-off of release 1.4 passed. The items
+Every exit criterion of section 11 is met, and the sign-off of release 1.5 passed. The items
 below are open. Each is also tracked in the project's pending list where it is a sign-off item.
 
-- The status age of section 8.4 holds while the status request and acknowledge crossings stay
-  under 4.47 ns together. The constraints of func mode now bound the request at
-  1.8 ns and the acknowledge at 2.0 ns by their register pins, and every other crossing keeps the
-  8.51 ns bound. On the layout of release 1.4 the router's timer gives +0.355 ns and +0.352 ns of
-  slack on these bounds at the slow corner (*Aralia-SRC architecture*, section 3.2). The sign-off
-  of the bounds comes with the next release run, route-k10-i.
+- The functional setup slack is +0.843 ns, under the +0.9 ns aimed at for release 1.5 and the
+  +0.997 ns of release 1.4. It is set by the 60 paths from ``m_axis_tready`` into the load
+  enable of the violation FIFO's output word. Their 4.26 ns budget counts from the register
+  nearest the mean arrival of ``pix_clk``, while the FIFO's registers hang on a branch of the tree
+  0.6 ns earlier. Three repair targets were tried (runs route-k10-j and route-k10-k). A DMA
+  that drives ``m_axis_tready`` later than 4.26 ns before the edge has 0.84 ns to spare.
+- The repair takes another reference register than sign-off for the port budgets of
+  ``test_clk`` in shift mode, 0.09 ns apart, which pads the tester inputs by up to 0.1 ns more
+  than they need (*Aralia-SRC design review*, row I5).
 - Review row R8 of the *Aralia-SRC design review* is settled only for free 45-degree ends of odd
   run up to 7 pixels. It is open for even runs and runs of 8 pixels or more. Ends of even run read
   one pixel less than the trace's width, and ends of runs of 9 or more up to two less, so the width

@@ -20,7 +20,9 @@ the cell count is logic cells without buffers and ties. The commit names the sou
 run was made from. Run eco-k10-a is the ECO of release 1.2 on the routed database that the same make
 built as in route-k10-f. It routes only the changed nets, so it has no overflow figure, and its
 cell count comes from the synthesis of the fixed RTL. Run route-k10-g is release 1.3, a new layout
-on the floorplan and pins of release 1.2.
+on the floorplan and pins of release 1.2. Runs route-k10-i to route-k10-k are development layouts
+of release 1.5 from the clock tree on, timed by the sign-off's timing checks alone; the row of
+route-k10-j gives its second build and that of route-k10-k its build k2, which release 1.5 keeps.
 
 .. table:: Runs
 
@@ -52,6 +54,14 @@ on the floorplan and pins of release 1.2.
                                  release 1.3
    route-k10-h_         10       sign-off,     +0.997      0.000       +0.051    0.0%     clean  39,629      1,086,615     ffea5d6
                                  release 1.4
+   route-k10-i_         10       routed,       +0.333      0.000       +0.094    n/a      n/a    39,629      n/a           d138b6d
+                                 timing only
+   route-k10-j_         10       routed,       +0.484      0.000       +0.085    n/a      n/a    39,629      n/a           8a54457
+                                 timing only
+   route-k10-k_         10       routed,       +0.843      0.000       +0.048    n/a      n/a    39,629      n/a           b9e4c31
+                                 timing only
+   route-k10-l_         10       sign-off,     +0.843      0.000       +0.048    0.0%     clean  39,629      1,023,924     2174695
+                                 release 1.5
    ===================  =======  ============  ==========  ==========  ========  =======  =====  ==========  ============  ==========================
 
 .. _route-k10-a: route-k10-a.rst
@@ -63,6 +73,10 @@ on the floorplan and pins of release 1.2.
 .. _eco-k10-a: eco-k10-a.rst
 .. _route-k10-g: route-k10-g.rst
 .. _route-k10-h: route-k10-h.rst
+.. _route-k10-i: route-k10-i.rst
+.. _route-k10-j: route-k10-j.rst
+.. _route-k10-k: route-k10-k.rst
+.. _route-k10-l: route-k10-l.rst
 .. _synth-k10: synth-k10.rst
 .. _place-k10: place-k10.rst
 .. _place-k8: place-k8.rst
