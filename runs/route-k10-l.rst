@@ -191,11 +191,19 @@ stays as the room for the tree, repair and spare cells that the plan gives it.
 7 Release variant
 =================
 
-The release variant was run after the record; its lines follow.
+The release variant, in a clean clone of commit 7909e08 on this run's build, gave the lines below
+in 44 minutes. The kit's extra DRC rules are not run for a release of over 10,000 cells, as the
+sign-off notes.
 
 .. code-block:: text
 
-   (pending)
+   PASS  lock         3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  faults       2 of 2 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS aralia_src-workload: 32 passed; not applicable: rebuilt, levels
+
+Release 1.5 is therefore signed off.
 
 8 Not done
 ==========
