@@ -57,7 +57,6 @@ def test_free_diagonal_end_keeps_its_width():
     assert min(b.width for b in branches) >= 3
 
 
-@pytest.mark.xfail(strict=True, reason="R8 open: free 45-degree ends of even run or of 8 pixels and more read low")
 @pytest.mark.parametrize("slope", (1, -1))
 def test_free_diagonal_ends_read_the_body_width(slope):
     # Ends between pads set the body width; free ends must read the same
@@ -71,6 +70,51 @@ def test_free_diagonal_ends_read_the_body_width(slope):
         (free_branch,) = conductor_branches(free)[0]
         body = min(b.width for b in conductor_branches(held, mask=mask)[0] if b.length > 20)
         assert free_branch.width == body, run
+
+
+def space_branches(conductor):
+    result = model.run([model.Swath(conductor, np.zeros_like(conductor), model.Limits())], STAGES)
+    return [b for b in result.branches if b.cls == model.SPACE]
+
+
+@pytest.mark.parametrize("slope", (1, -1))
+def test_free_diagonal_slot_ends_read_the_body_width(slope):
+    # A slot cut into a plane ends free; the same slot opening into wide
+    # bare board at both ends sets the body width
+    for run in range(3, 12):
+        plane = np.zeros((48, model.COLUMNS), dtype=bool)
+        plane[:, 300:560] = True
+        free = plane & ~diagonal(48, 6, 42, 400, run, slope)
+        held = free.copy()
+        held[0:6, 360:480] = False
+        held[42:48, 320:520] = False
+        (free_branch,) = [b for b in space_branches(free) if not b.edge]
+        body = min(b.width for b in space_branches(held) if b.length > 20 and not b.edge)
+        assert (free_branch.width, free_branch.endpoints) == (body, 2), run
+
+
+def neck_at_free_end(body, neck, lines, slope):
+    # A trace of run `body` whose last `lines` lines narrow to run `neck`
+    conductor = np.zeros((64, model.COLUMNS), dtype=bool)
+    for line in range(4, 30 + lines):
+        run = body if line < 30 else neck
+        start = 400 + slope * (line - 4) + (0 if line < 30 else (body - neck) // 2)
+        conductor[line, start:start + run] = True
+    return conductor
+
+
+@pytest.mark.parametrize("slope", (0, 1, -1))
+def test_neck_at_the_guard_length_is_reported(slope):
+    # A neck of NECK_GUARD lines at a free end reads its own width, so a
+    # limit between the neck's width and the body's reports it
+    for body, neck in ((6, 2), (9, 3), (11, 5), (11, 8)):
+        neck_width = min(b.width for b in conductor_branches(neck_at_free_end(neck, neck, 30, slope))[0])
+        body_width = min(b.width for b in conductor_branches(neck_at_free_end(body, body, 30, slope))[0])
+        assert neck_width < body_width
+        limits = model.Limits(cond_width=body_width, cond_spur=0, cond_break=0)
+        branches, records = conductor_branches(neck_at_free_end(body, neck, model.NECK_GUARD, slope), limits)
+        assert [b.width for b in branches] == [neck_width], (body, neck)
+        assert len(records) == 1
 
 
 # ----------------------------------------------------------------------------
