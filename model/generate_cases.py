@@ -817,12 +817,166 @@ def case_bound(stages):
 
 
 # ----------------------------------------------------------------------------
+# free_ends
+# ----------------------------------------------------------------------------
+
+# The specification gives the free-end rule for K = 10. At another K the
+# ends that the model reads low are expected as width records.
+FREE_RUNS       = range(3, 12)
+FREE_END_STAGES = 10
+FREE_LINES      = 24
+FRAGMENT_LINES  = (4, 20)
+NECK_TOP        = 3
+NECK_BODY       = 10
+SHAPE_GAP       = 14
+
+
+def tapered(draw, top, left, body, neck, slope, neck_lines=model.NECK_GUARD):
+    """A trace of run `body` whose last `neck_lines` lines narrow to run
+    `neck`, centred; slope 0 draws a vertical trace."""
+    for step in range(NECK_BODY + neck_lines):
+        run = body if step < NECK_BODY else neck
+        start = left + slope * step + (0 if step < NECK_BODY else (body - neck) // 2)
+        draw(top + step, top + step + 1, start, start + run)
+
+
+def trace_width(run, slope, cls, stages, held):
+    """Width of a 45-degree or vertical trace of 32 lines, free or with both
+    ends held: between masked pads for a conductor, opening into bare board
+    for a slot in a plane. None where no branch is left at this K."""
+    art = Artwork(64)
+    left = 420 if slope >= 0 else 460
+    if cls == model.CONDUCTOR:
+        art.diagonal(16, 48, left, run, slope)
+        if held:
+            art.pad(0, 16, 340, 540)
+            art.pad(48, 64, 340, 540)
+    else:
+        art.copper(0, 64, 300, 580)
+        for line in range(16, 48):
+            start = left + slope * (line - 16)
+            art.bare(line, line + 1, start, start + run)
+        if held:
+            art.bare(0, 16, 360, 520)
+            art.bare(48, 64, 360, 520)
+    branches, _ = model.swath_branches(art.swath(model.Limits()), stages)
+    widths = [b.width for b in branches if b.cls == cls and b.length > 20 and 300 <= b.column < 580]
+    return min(widths) if widths else None
+
+
+class FreeEndSwath:
+    """Shapes placed west to east, each in its own columns."""
+
+    def __init__(self, number):
+        self.art = Artwork(FREE_LINES)
+        self.number = number
+        self.cursor = 8
+        self.expects = []
+
+    def place(self, run, lines, slope):
+        span = run + (lines - 1) * abs(slope)
+        left = self.cursor + (lines - 1 if slope < 0 else 0)
+        columns = (self.cursor, self.cursor + span - 1)
+        self.cursor += span + SHAPE_GAP
+        return left, columns
+
+    def fragment(self, draw, cls, run, slope, low):
+        top, bottom = FRAGMENT_LINES
+        left, columns = self.place(run, bottom - top, slope)
+        for line in range(top, bottom):
+            start = left + slope * (line - top)
+            draw(line, line + 1, start, start + run)
+        if low:
+            note = f"free end of run {run}, slope {slope}, read low at this K"
+            self.expects.append(Expect(self.number, cls, ("width",), columns, FRAGMENT_LINES, note))
+
+    def neck(self, draw, cls, body, neck, slope, low=False):
+        left, columns = self.place(body, NECK_BODY + model.NECK_GUARD, slope)
+        tapered(draw, NECK_TOP, left, body, neck, slope)
+        lines = (NECK_TOP, NECK_TOP + NECK_BODY + model.NECK_GUARD)
+        if neck != body:
+            note = f"neck of run {neck} on a trace of run {body}, slope {slope}"
+            self.expects.append(Expect(self.number, cls, ("width",), columns, lines, note))
+        elif low:
+            note = f"trace of run {body} without a neck, slope {slope}, read low at this K"
+            self.expects.append(Expect(self.number, cls, ("width",), columns, lines, note))
+
+
+def free_end_widths(stages):
+    """Body widths by class, slope and run, where the run reduces at this K."""
+    widths = {}
+    for cls in (model.CONDUCTOR, model.SPACE):
+        for slope in (0, 1, -1):
+            for run in range(1, max(FREE_RUNS) + 1):
+                width = trace_width(run, slope, cls, stages, held=True)
+                if width is not None:
+                    widths[cls, slope, run] = width
+    return widths
+
+
+def case_free_ends(stages):
+    """Free 45-degree fragments of runs 3 to 11, both slopes, as conductor and
+    as slots in a plane, one swath for each body width with that width as
+    the class's limit, so an end read one pixel low gives a record. Each
+    swath also holds traces of the body width that narrow toward their free
+    end for NECK_GUARD lines, which must give a record at the neck's width,
+    and the same traces without the neck, which must not."""
+    widths = free_end_widths(stages)
+    if stages == FREE_END_STAGES:
+        for cls in (model.CONDUCTOR, model.SPACE):
+            for run in FREE_RUNS:
+                if widths.get((cls, 1, run)) is None or widths.get((cls, 1, run)) != widths.get((cls, -1, run)):
+                    raise ValueError(f"class {cls}: run {run} reads {widths.get((cls, 1, run))} and "
+                                     f"{widths.get((cls, -1, run))} on the two slopes")
+    groups = sorted({widths[cls, slope, run] for (cls, slope, run) in widths
+                     if slope != 0 and run in FREE_RUNS})
+    swaths = []
+    expects = []
+    for number, width in enumerate(groups):
+        shapes = FreeEndSwath(number)
+        cut = np.zeros_like(shapes.art.conductor)
+
+        def slot(top, bottom, left, right):
+            cut[top:bottom, left:right] = True
+
+        for cls in (model.CONDUCTOR, model.SPACE):
+            if cls == model.SPACE:
+                plane_left = shapes.cursor
+                shapes.cursor += 16
+            draw = shapes.art.copper if cls == model.CONDUCTOR else slot
+            for run in FREE_RUNS:
+                if widths.get((cls, 1, run)) == width:
+                    for slope in (1, -1):
+                        free = trace_width(run, slope, cls, stages, held=False)
+                        shapes.fragment(draw, cls, run, slope, free is not None and free < width)
+
+            # Necks narrower than the body, where the class has one
+            for slope in (0, 1, -1):
+                bodies = [run for run in range(1, max(FREE_RUNS) + 1) if widths.get((cls, slope, run)) == width]
+                necks = [run for run in range(1, max(FREE_RUNS) + 1) if widths.get((cls, slope, run), width) < width]
+                if bodies and necks:
+                    body = max(bodies)
+                    free = trace_width(body, slope, cls, stages, held=False)
+                    shapes.neck(draw, cls, body, max(necks), slope)
+                    shapes.neck(draw, cls, body, body, slope, free is not None and free < width)
+        plane_right = shapes.cursor - SHAPE_GAP + 16
+        if plane_right > model.COLUMNS - 8:
+            raise ValueError(f"free ends of width {width} need {plane_right} columns")
+
+        # Slots are cut into a plane laid around them
+        shapes.art.copper(0, FREE_LINES, plane_left, plane_right)
+        shapes.art.conductor &= ~cut
+        swaths.append(shapes.art.swath(model.Limits(cond_width=width, space_width=width)))
+        expects.extend(shapes.expects)
+    return Case("free_ends", swaths, expects)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
 
 CASES = (case_smoke, case_workload, case_rules, case_swaths, case_overflow, case_queue_overflow, case_fifo, case_graph,
-         case_bound)
+         case_bound, case_free_ends)
 
 
 def match_expects(case, result):
@@ -912,6 +1066,13 @@ def case_problems(case, result, stages):
             for name, bit in RULE_NAMES.items():
                 if not any(model.decode_record(r)["class"] == cls and r & bit for r in result.records):
                     problems.append(f"no {name} violation of class {cls}")
+    if case.name == "free_ends" and stages == FREE_END_STAGES:
+        low = [expect.note for expect in case.expects if "read low" in expect.note]
+        problems += [f"{note} at K = {stages}" for note in low]
+        for cls in (model.CONDUCTOR, model.SPACE):
+            notes = [e.note for e in case.expects if e.cls == cls and e.note.startswith("neck")]
+            if len(notes) != 3 * len(case.swaths):
+                problems.append(f"class {cls}: {len(notes)} necks for {len(case.swaths)} swaths")
     if case.name == "fifo":
         closing = Counter(model.decode_record(r)["line"] for r in result.records)
         if max(closing.values(), default=0) <= 16:

@@ -375,7 +375,7 @@ BOUND_DIR         = build/density_bound
 BOUND_FAULT_CASE  = tests/cases/dense_runs_1
 BOUND_CASES       = $(sort $(wildcard tests/cases/pair_run_* tests/cases/dense_runs_*_at)) \
                     tests/cases/smoke tests/cases/swaths tests/cases/workload tests/cases/fifo \
-                    tests/cases/rules tests/cases/graph tests/cases/bound
+                    tests/cases/rules tests/cases/graph tests/cases/bound tests/cases/free_ends
 
 check-bound:
 	python3 model/density_bound.py $(BOUND_CASES)

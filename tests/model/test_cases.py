@@ -13,7 +13,7 @@ import check_cases
 import generate_cases
 
 CASES = sorted(p for p in check_cases.CASES_FOLDER.iterdir() if p.is_dir()) if check_cases.CASES_FOLDER.is_dir() else []
-NAMES = ("smoke", "workload", "rules", "swaths", "overflow", "queue_overflow", "fifo", "graph", "bound") \
+NAMES = ("smoke", "workload", "rules", "swaths", "overflow", "queue_overflow", "fifo", "graph", "bound", "free_ends") \
         + tuple(f"pair_run_{run}" for run in (13, 14, 15, 16)) \
         + tuple(f"dense_runs_{name}" for name in ("1", "1_2_4_8", "zigzag_8", "sawtooth_16", "zigzag_strokes",
                                                   "line_ends", "line_ends_4", "pitch_3_38", "pitch_3_60",
