@@ -73,6 +73,13 @@ The generated cases are listed below. The expected records of each case come fro
                        last pair, and thick strokes at both line ends.
    ``bound``           One swath of 16 lines of strokes and gaps 4 pixels wide, 126 open parts of each
                        class from the first line, every branch reported.
+   ``free_ends``       Five swaths of 24 lines, one for each body width of 2 to 6 pixels, with the
+                       minimum width of both classes at that width. Each holds free 45-degree
+                       fragments of 16 lines of the runs that read that width (runs 3 to 11), in both
+                       directions, as conductor on bare board and as slots cut into a conductor
+                       plane. Each also holds, in both classes, traces of the body width that narrow
+                       toward their free end for 8 lines (*NECK_GUARD*), vertical and at 45 degrees
+                       both ways, and the same traces without the neck (section 3).
    ==================  ===============================================================================
 
 2.1 Merge tables and labels
@@ -478,7 +485,7 @@ against the 44.1 s of ``build/so_bench`` on a loaded machine.
        gives the functional power.
      - 3.2, 5.2, 7.1
    * - ``test=rules``
-     - ``rules``
+     - ``rules``, ``free_ends``
      - Width, space, spur and break of both classes. Strokes of widths K and K+1 against a
        minimum width of K+1 (see below). Mixed-class pairs, wide regions, narrow traces and
        gaps meeting wide areas, and a short spur on a long trace. Swath 3 holds the shapes of
@@ -486,7 +493,9 @@ against the 44.1 s of ``build/so_bench`` on a loaded machine.
        overflow (section 2.2). On the RTL of release 1.2, with 8-entry update queues, the run
        fails with 15 errors, the first
        ``598270.0 ns  ERROR  rules: record missing 0148404004003e11 (swath 1 line 15 column 529
-       space width 1 length 16 ends 2 mask 0 edge 1 rules 001)``.
+       space width 1 length 16 ends 2 mask 0 edge 1 rules 001)``. The ``free_ends`` case
+       follows with no pixel reset, and its records and the counters since the reset must be
+       exact (see below).
      - 4.2 to 4.4, 6, 7.1
    * - ``test=backpressure``
      - ``workload``
@@ -602,6 +611,33 @@ classes. At K = 10 the strokes of 10 pixels give width violations of width 10, w
 pixel at column 44 (conductor) and 155 (space). The strokes of 11 pixels reduce to branches of
 width 11, which break no rule and give no record. The run shows that they reduce, because it
 checks ``BRANCHES`` exactly and a stroke left too wide would leave no branch.
+
+The ``free_ends`` case checks the trimming of free ends with the rise bit (section 4.2 of the
+specification, review row R8). Its limits are the body widths that the model reads on the same
+traces held at both ends, between masked pads for a conductor and opening into bare board for a
+slot, and spur and break rules are off. A free end that reads the body's width gives no record,
+and one read a pixel low gives a width record that is not expected. The 36 fragments give no
+record. The 30 expected records are those of the necks, at the neck's width, one for each class,
+swath and direction (vertical and both 45-degree slopes). The same traces without the neck give
+none. The case is streamed after the ``rules`` case in the ``test=rules`` run, because the bench
+holds twelve runs already, and the limits of each of its swaths are committed after the first
+beat of the swath before. The bound checker puts it inside the density bound at work margin 8
+(``python3 model/density_bound.py tests/cases/free_ends``), with at most 13 open parts of a
+class. It adds 61,440 beats, and the simulated time of the run goes from 598 us to 1,180 us
+(``$finish`` lines of ``build/signoff/bench_base`` and ``build/signoff/bench_r15``, commit d2180ff).
+
+On the RTL of release 1.5, which trims a free end only below its neighbour's layer, the run fails
+(``signoff run signoff/aralia_src.toml --only bench -j 4 --out build/signoff/bench_r15`` at commit
+d2180ff). The ``free_ends`` case receives 62 records for 30 expected, with 40 mismatches: 32
+records of free ends read a pixel low, in both classes (fragments of even runs and of runs 9 and
+11, and the 45-degree traces of runs 9 and 11 without a neck), and the four 45-degree necks of run
+9, which read width 4 for 5 and four pixels longer, as 4 records missing and 4 not expected. The first of them is
+``1179358.4 ns  ERROR  free_ends: record not expected 0108804414004d61 (swath 5 line 19 column 353
+space width 2 length 17 ends 2 mask 0 edge 0 rules 001)``, a slot of run 4 read at width 2 against
+its body's 3. The rules case in the same run fails with the 10 mismatches of its regenerated
+expected records. The model with the trimming rule of release 1.5 gives the same 36 records not
+expected and 4 missing, and reads the fragments of runs 3, 5 and 7 at the body's width, as
+release 1.5 claimed.
 
 The ``test=shapes`` run builds its image in the bench and works out its expected records and
 ``BRANCHES`` count itself, independently of the model and its cases. It applies the K thinning
@@ -1343,7 +1379,12 @@ below.
    R7    ``test=rules``,         45-degree traces of even run between pads (rules swath 3), and
          ``test=shapes``         a staircase two pixels thick worked out by the bench.
    R8    ``test=rules``,         45-degree fragments of runs 4 to 7 with free ends (rules swath
-         ``test=shapes``         3), and a 45-degree stroke five pixels thick with free ends.
+         ``test=shapes``         3), and a 45-degree stroke five pixels thick with free ends. The
+                                 ``free_ends`` case: free 45-degree conductors and slots of runs
+                                 3 to 11 in both directions against a minimum width at the body's
+                                 width, necks of 8 lines that must give a record, and the same
+                                 traces without a neck that must not. It fails on the RTL of
+                                 release 1.5 with 40 mismatches (section 3).
    R9    ``test=rules``,         Strokes across the first and last line and the line ends, and
          ``test=shapes``         strokes along the border that thin away and leave no branch.
    R10   ``test=rules``,         A stub leaving a masked pad and a broken trace joined to a pad
