@@ -234,9 +234,12 @@ listed. The RTL of R7 to R10 follows the rules of the specification. The finding
      - In part. An end pixel whose one neighbour holds a larger layer is trimmed in every stage
        (section 4.2), so the tip below the body's layer is removed. Ends of odd run up to 7 read
        the body's width. Ends of even run read one less, and runs of 9 and more up to two less,
-       because the tip ends in two pixels of equal layer. Open for these.
-     - Model test of run 5 passes. The model test of runs 3 to 11 against traces held by pads
-       is a strict expected failure
+       because the tip ends in two pixels of equal layer. Open for these. Three rules with a
+       rise bit were tried, and the last was rejected by review because it hides real narrow
+       defects (section 11).
+     - Model test of run 5 passes. The model tests of runs 3 to 11 against traces held by pads,
+       for conductors and for slots, are strict expected failures. The ``free_ends`` bench case
+       fails on the RTL
    * - R9
      - A stroke that crosses the first or last line of a swath is thinned from that edge, so its
        skeleton stops short of the edge line. The edge bit stays clear, and the cut end counts
@@ -890,3 +893,100 @@ hold-measure-k10-h and hold-triage-k10-g, and the findings are listed below.
      - minor
      - A delay cell may overshoot by a quarter of its delay, and a buffer closes the rest.
      - Clock branch lines of the release run's log
+
+11 Free-end trimming proposal
+=============================
+
+Row R8 of section 3 asked for a rule by which a free 45-degree end reads the body's width. The
+tip of such an end holds two or three skeleton pixels of one layer before the next larger layer,
+so the trimming of section 4.2 of the *Aralia-SRC interface specification*, which removes an end
+pixel only below its neighbour, stops there. Three rules were tried in the reference model, each
+with one added bit per pixel in the spare bit of the stage word (the *rise* bit, set on a pixel
+beside a larger layer), and an end pixel trimmed also when its one neighbour is level and rises.
+
+.. table:: Rules tried for free 45-degree ends (reference model, K = 10)
+
+   =========================================  ==================================================
+   Rise bit                                   Outcome
+   =========================================  ==================================================
+   Set beside a larger layer only             Runs 3 to 11 read the body's width except run 8
+                                              (three pixels of layer 3 at the lower tip)
+   Also passed on from a level rising pixel,  Runs 3 to 11 read the body's width, but the rise
+   in every stage                             climbs any run of one layer within the stages
+                                              left: stubs leaving a trace 8 wide by 2 to 9
+                                              pixels are shortened or removed, necks of up to
+                                              7 lines at a free end are hidden, and run 12
+                                              loses an endpoint
+   Passed on from a level rising pixel in     Runs 3 to 11 read the body's width, necks of 8
+   odd stages only (two pixels at most)       lines or more read the neck's width; reviewed
+                                              below and rejected
+   =========================================  ==================================================
+
+The third rule, with its specification text, worked example and neck statement, was given to a
+reviewer with the requirements and the reference model only. The findings are listed below. They
+were all reproduced in the model. The rule is not adopted, the RTL is unchanged, and row R8 stays
+open. The model tests of section 3 keep free 45-degree ends of conductors and of slots as strict
+expected failures, and the cases of J1 to J4 are now model tests that any later rule must pass.
+
+.. list-table:: Free-end trimming findings
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or verdict
+     - Covered by
+   * - J1
+     - An L-shaped fragment two pixels thick (arms of 2 by 5 and 6 by 2 pixels) reads width 3 and
+       length 4 under the rule, against width 2 and length 7 without trimming, so a width limit
+       of 3 reports nothing. Its corner holds a larger layer than its arms, so the arms are taken
+       for a tip. A slot of the same shape in copper behaves alike.
+     - serious
+     - Rule rejected. A skeleton tip and a short narrow arm cannot be told apart in a 3x3 window
+       from layers alone.
+     - Model test ``test_thick_l_fragment_reads_its_arm_width`` (fails on the rule, passes on the
+       specification's rule)
+   * - J2
+     - A speck one pixel wide (``001``, ``101``, ``111``) reads width 6 and length 1, against width
+       1 and length 5. A late trim leaves a pixel that the thinning term deletes, which takes the
+       stage number as its layer, and its neighbours copy that layer.
+     - serious
+     - Rule rejected. Any later rule must keep the layer of a pixel deleted only because a
+       neighbour was trimmed.
+     - Model test ``test_speck_reads_its_width``
+   * - J3
+     - A stub 3 wide leaving a masked pad and capped by a T-bar ends with 0 endpoints, because the
+       pixels left after trimming are tagged wide, so no spur record can arrive. A stub 8 wide
+       ending in two 45-degree arms gives no record at all.
+     - serious
+     - Rule rejected. The specification's statement that ends held by a junction are unchanged
+       did not hold.
+     - Model test ``test_capped_stub_from_a_pad_keeps_its_free_ends``
+   * - J4
+     - A trace 7 wide tapering to 1 pixel over 8 to 10 lines, the usual shape of an over-etched
+       end, reads 6 and 4, against 3 under the specification's rule, so a width limit of 4
+       reports nothing. The rise climbs every layer step of a taper, one step a stage.
+     - serious
+     - Rule rejected. A later rule must stop at a fixed distance from the free end, not at a
+       run of one layer.
+     - Model test ``test_taper_at_a_free_end_is_reported``
+   * - J5
+     - Free ends of 26.6-degree traces (2 columns a line) of runs 14 to 20 read one to three
+       below the body under the rule and under the specification's rule.
+     - minor
+     - The angles that a rule covers must be stated. Open with R8.
+     - None yet
+   * - J6
+     - The statement that a stub leaving a wider trace by fewer than five pixels can be trimmed
+       is wrong by one, and a stub 3 wide by 5 reads 4, neither its width nor the trace's.
+     - minor
+     - Text withdrawn with the rule.
+     - None
+   * - J7
+     - A free 45-degree end loses up to 6 pixels of length against no trimming (run 10: 39 to
+       33), and a piece of 45-degree trace up to half its length, so a break limit taken from
+       the drawing flags pieces that are long enough.
+     - minor
+     - Text withdrawn with the rule. Any later rule must state the length change it makes.
+     - None

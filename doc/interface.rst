@@ -145,50 +145,14 @@ The staircase term is the upper pixel of each step of a 45-degree run two pixels
 thinning term never deletes because A(p) = 2. Deleting it leaves one 8-connected pixel per step.
 Both terms apply in every stage and to both classes.
 
-A deletable pixel is no longer alive and takes layer k. An alive pixel p that is not deletable, and
-whose mask bit is clear, is *trimmed* when B(p) = 1 and its one set neighbour q, in the image stage k
-reads, either holds a larger layer than p or holds the same layer as p and has its rise bit set. A
-trimmed pixel is no longer alive and keeps its layer. An alive pixel that is neither deletable nor
-trimmed takes the largest of its own layer and the layers of its neighbours that are of its class,
-inside the swath, and deletable in the previous stage. A pixel that was already not alive keeps its
-layer. Both classes are thinned in the same stage, each against the alive pixels of its own class.
-
-Every pixel also carries a *rise* bit, clear at the input. Stage k sets it on a pixel that stays
-alive when one of its neighbours that is alive, of its class and inside the swath holds, in the
-image stage k reads, a layer larger than the pixel's new layer. In odd stages the bit is also set
-when such a neighbour holds the same layer as the pixel's new layer and has its rise bit set. The
-bit is clear on every other pixel. It marks a pixel with a larger layer beside it, or with one pixel
-of its own layer between it and a larger layer.
-
-Trimming removes the tip that a skeleton leaves in an acute corner of a stroke, such as the free
-end of a 45-degree trace. Along such a tip the layer grows by less than one a pixel, so the tip
-holds up to three pixels of one layer before the next larger one. The rise bit lets the tip's end
-pixel see the larger layer beyond them. A tip is removed one pixel a stage, so the remaining end
-reads the body's width. The trimmed pixels are no longer part of the branch, so the branch's
-length falls by the tip's pixels, up to four on each free 45-degree end of runs 3 to 11. An end
-held by a pad of the reference (mask bit set), a junction, a wide region or the swath border has
-more than one set neighbour or is never trimmed, so it is unchanged.
-
-The worked example below is the lower free end of a 45-degree trace of run 8 (8 pixels a line,
-lines 4 to 35), whose body reads width 5 between pads.
-
-.. table:: Lower end of a free 45-degree trace of run 8 after stage 10
-
-   =====  ===================================  ==================================================
-   Line   Skeleton layers, no rise bit         Skeleton layers, with the rise bit
-   =====  ===================================  ==================================================
-   32     4                                    4
-   33     4, 3                                 4, and 3 with rise set in stage 6, deleted in stage 10
-   34     3, 3                                 first 3 rises in stage 7, both trimmed in stages 8, 9
-   Width  4 (one below the body)               5, as between pads
-   =====  ===================================  ==================================================
-
-The rise bit reaches at most three pixels of equal layer, so a run of four or more pixels of one
-layer at a free end stops the trimming. A trace that narrows toward its free end for *NECK_GUARD* = 8
-lines or more (8 pixels along a horizontal trace) keeps part of its neck after K = 10 stages, and
-its record reads the neck's width. A shorter neck, or a stub that leaves a wider trace by fewer than five pixels, can
-be trimmed back into the wider part and then reads that part's width, as the tip of a 45-degree
-end does. Spur and break records of such branches still arrive, with the shorter length.
+A deletable pixel is no longer alive and takes layer k. An alive pixel p that is not deletable is
+*trimmed* when B(p) = 1 and its one set neighbour holds a larger layer than p in the image stage k
+reads. A trimmed pixel is no longer alive and keeps its layer. Trimming removes, one pixel a stage,
+the thin tip that a skeleton leaves in an acute corner of a stroke. An alive pixel that is neither
+deletable nor trimmed takes the largest of its own layer and the layers of its neighbours that are
+of its class, inside the swath, and deletable in the previous stage. A pixel that was already not
+alive keeps its layer. Both classes are thinned in the same stage, each against the alive pixels of
+its own class.
 
 A stroke or space that runs along the swath border, close enough for K stages to reach the border
 from its inner side, thins away entirely, because the border counts as set. It leaves no branch and is not checked, which is the

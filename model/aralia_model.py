@@ -20,7 +20,6 @@ LENGTH_HOLD      = 4095
 ENDPOINTS_HOLD   = 3
 PARTS_BOUND      = 120
 PAIR_RUN_BOUND   = 16
-NECK_GUARD       = 8
 
 CONDUCTOR        = 1
 SPACE            = 0
@@ -179,30 +178,10 @@ def _neighbour_layer(neighbours, layer):
     return largest
 
 
-def _tapered_end(alive, neighbours, layer, rise):
-    # End pixel below the layer of its only neighbour, or level with it where
-    # the neighbour rises, the tip of an acute corner
+def _tapered_end(alive, neighbours, layer):
+    # End pixel below the layer of its only neighbour, the tip of an acute corner
     count, _ = _counts(neighbours)
-    layer_padded = _pad(layer, 0)
-    rise_padded = _pad(rise, False)
-    lower = np.zeros(layer.shape, dtype=bool)
-    for offset, is_set in zip(NEIGHBOURS, neighbours):
-        neighbour = _shifted(layer_padded, offset, layer.shape)
-        lower |= is_set & ((neighbour > layer) | ((neighbour == layer) & _shifted(rise_padded, offset, layer.shape)))
-    return alive & (count == 1) & lower
-
-
-def _rises(neighbours, layer, rise, new_layer, level):
-    # A set neighbour above the new layer, or level with it and rising
-    layer_padded = _pad(layer, 0)
-    rise_padded = _pad(rise, False)
-    found = np.zeros(layer.shape, dtype=bool)
-    for offset, is_set in zip(NEIGHBOURS, neighbours):
-        neighbour = _shifted(layer_padded, offset, layer.shape)
-        found |= is_set & (neighbour > new_layer)
-        if level:
-            found |= is_set & (neighbour == new_layer) & _shifted(rise_padded, offset, layer.shape)
-    return found
+    return alive & (count == 1) & (_neighbour_layer(neighbours, layer) > layer)
 
 
 def _deleted_neighbour_layer(cls, alive, layer):
@@ -219,36 +198,24 @@ def _deleted_neighbour_layer(cls, alive, layer):
 # Thinning and classification
 # ----------------------------------------------------------------------------
 
-def rising_stage(cls, alive, layer, rise, stage, mask=None):
-    """Return alive, layer and rise after thinning stage number `stage` (from 1)."""
+def thinning_stage(cls, alive, layer, stage):
+    """Return alive and layer after thinning stage number `stage` (from 1)."""
     neighbours = _set_neighbours(cls, alive, outside_set=True)
     delete = _deletable(alive, neighbours, stage)
     delete |= _staircase(alive, neighbours)
-    # An end inside a pad of the reference is held, so it is never trimmed
-    tip = _tapered_end(alive, neighbours, layer, rise) & ~delete
-    if mask is not None:
-        tip &= ~mask
+    tip = _tapered_end(alive, neighbours, layer) & ~delete
     keep = alive & ~delete & ~tip
     new_layer = layer.copy()
     new_layer[keep] = np.maximum(layer, _deleted_neighbour_layer(cls, alive, layer))[keep]
     new_layer[delete] = stage
-    inside = _set_neighbours(cls, alive)
-    new_rise = keep & _rises(inside, layer, rise, new_layer, stage % 2 == 1)
-    return keep, new_layer, new_rise
-
-
-def thinning_stage(cls, alive, layer, stage):
-    """Return alive and layer after one stage from an image without rise bits."""
-    keep, new_layer, _ = rising_stage(cls, alive, layer, np.zeros(cls.shape, dtype=bool), stage)
     return keep, new_layer
 
 
-def thin(cls, stages, mask=None):
+def thin(cls, stages):
     alive = np.ones(cls.shape, dtype=bool)
     layer = np.zeros(cls.shape, dtype=np.uint8)
-    rise = np.zeros(cls.shape, dtype=bool)
     for stage in range(1, stages + 1):
-        alive, layer, rise = rising_stage(cls, alive, layer, rise, stage, mask)
+        alive, layer = thinning_stage(cls, alive, layer, stage)
     return alive, layer
 
 
@@ -335,7 +302,7 @@ def connected_components(labelled, cls):
 
 def swath_branches(swath, stages, swath_number=0):
     cls = swath.conductor.astype(np.int8)
-    alive, layer = thin(cls, stages, swath.mask)
+    alive, layer = thin(cls, stages)
     classified = classify(cls, alive, layer, stages, swath.mask)
     pixels, root = connected_components(classified.labelled, cls)
     lines = swath.lines
@@ -626,7 +593,7 @@ def resources(swaths, stages, queue_depth=QUEUE_DEPTH):
     start = 0
     for swath in swaths:
         cls = swath.conductor.astype(np.int8)
-        alive, layer = thin(cls, stages, swath.mask)
+        alive, layer = thin(cls, stages)
         classified = classify(cls, alive, layer, stages, swath.mask)
         found = pair_events(classified.labelled, cls)
         events.append(found)
@@ -788,7 +755,7 @@ def queue_shortages(swaths, stages, flush_idle=0):
 
     for number, swath in enumerate(swaths):
         cls = swath.conductor.astype(np.int8)
-        alive, layer = thin(cls, stages, swath.mask)
+        alive, layer = thin(cls, stages)
         labelled = classify(cls, alive, layer, stages, swath.mask).labelled
         lines = swath.lines
         marker = np.zeros(labelled.shape, dtype=bool)

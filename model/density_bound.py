@@ -91,7 +91,7 @@ def stream_work(swaths, stages, flush_idle=FLUSH_IDLE):
     start = 0
     for swath in swaths:
         cls = swath.conductor.astype(np.int8)
-        alive, layer = model.thin(cls, stages, swath.mask)
+        alive, layer = model.thin(cls, stages)
         labelled = model.classify(cls, alive, layer, stages, swath.mask).labelled
         found = model.pair_events(labelled, cls)
         events.append(found)

@@ -478,7 +478,7 @@ def rules_findings(number):
             start = left if slope == 1 else left + 20
             art.diagonal(12, 30, start, run, slope)
             end = start + slope * 17
-            rules = "break"
+            rules = "width+break" if run == 4 else "break"
             expects.append(conductor(number, rules, (min(start, end) - 2, max(start, end) + run + 2),
                                      note=f"45-degree fragment of run {run}"))
             left += 40
