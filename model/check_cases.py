@@ -28,6 +28,12 @@ DIGITS = {
 }
 
 
+# Cases whose expected records are the intended ones, which the model is
+# known not to give, with the open review row
+LISTED_MISSES = {"free_ends": "R8 open"}
+MODEL_DIFFERS = "expected.hex differs from the model"
+
+
 class CaseError(Exception):
     pass
 
@@ -124,6 +130,19 @@ def check_case(folder):
     return problems
 
 
+def listed_miss(folder, problems):
+    """Split the model's difference off the problems of a listed case. A
+    listed case that agrees with the model fails, since its row is settled."""
+    reason = LISTED_MISSES.get(pathlib.Path(folder).name)
+    if reason is None:
+        return problems, []
+    differs = [problem for problem in problems if problem.startswith(MODEL_DIFFERS)]
+    others = [problem for problem in problems if not problem.startswith(MODEL_DIFFERS)]
+    if not differs:
+        others.append(f"agrees with the model, so it is no longer a listed miss ({reason})")
+    return others, [f"listed miss ({reason}): {problem}" for problem in differs]
+
+
 def main():
     folders = [pathlib.Path(arg) for arg in sys.argv[1:]] or sorted(p for p in CASES_FOLDER.iterdir() if p.is_dir())
     if not folders:
@@ -131,9 +150,9 @@ def main():
         return 1
     failed = False
     for folder in folders:
-        problems = check_case(folder)
-        print(f"{folder.name:9s} {'FAIL' if problems else 'pass'}")
-        for problem in problems:
+        problems, misses = listed_miss(folder, check_case(folder))
+        print(f"{folder.name:9s} {'FAIL' if problems else 'miss' if misses else 'pass'}")
+        for problem in problems + misses:
             print(f"  {problem}")
         failed |= bool(problems)
     return 1 if failed else 0

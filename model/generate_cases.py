@@ -7,14 +7,14 @@ import argparse
 import pathlib
 import sys
 from collections import Counter
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import aralia_model as model  # noqa: E402
-from check_cases import DIGITS, HEADER, case_records, check_case  # noqa: E402
+from check_cases import DIGITS, HEADER, case_records, check_case, listed_miss  # noqa: E402
 
 REPOSITORY   = pathlib.Path(__file__).resolve().parent.parent
 CASES_FOLDER = REPOSITORY / "tests" / "cases"
@@ -120,6 +120,7 @@ class Case:
     every:      bool = False
     beyond:     bool = False
     exact:      tuple = ()
+    intended:   list = None
 
 
 def conductor(swath, rules, columns, lines=(0, model.MAX_LINES), note=""):
@@ -820,8 +821,7 @@ def case_bound(stages):
 # free_ends
 # ----------------------------------------------------------------------------
 
-# The specification gives the free-end rule for K = 10. At another K the
-# ends that the model reads low are expected as width records.
+# Free-end shapes are checked in full at K = 10, where every run reduces
 FREE_RUNS       = range(3, 12)
 FREE_END_STAGES = 10
 FREE_LINES      = 24
@@ -830,47 +830,60 @@ NECK_TOP        = 3
 NECK_BODY       = 10
 SHAPE_GAP       = 14
 
+# A trace that narrows toward its free end for this many lines is a real
+# narrow defect. Any rule for free ends must still report it, at the neck's
+# width (design review, section 11).
+NECK_LINES      = 8
 
-def tapered(draw, top, left, body, neck, slope, neck_lines=model.NECK_GUARD):
-    """A trace of run `body` whose last `neck_lines` lines narrow to run
+
+@dataclass
+class Shape:
+    cls:     int
+    columns: tuple
+    width:   int
+
+
+def tapered(draw, top, left, body, neck, slope):
+    """A trace of run `body` whose last NECK_LINES lines narrow to run
     `neck`, centred; slope 0 draws a vertical trace."""
-    for step in range(NECK_BODY + neck_lines):
+    for step in range(NECK_BODY + NECK_LINES):
         run = body if step < NECK_BODY else neck
         start = left + slope * step + (0 if step < NECK_BODY else (body - neck) // 2)
         draw(top + step, top + step + 1, start, start + run)
 
 
-def trace_width(run, slope, cls, stages, held):
-    """Width of a 45-degree or vertical trace of 32 lines, free or with both
-    ends held: between masked pads for a conductor, opening into bare board
-    for a slot in a plane. None where no branch is left at this K."""
+def held_width(run, slope, cls, stages):
+    """Width of a 45-degree or vertical trace of 32 lines held at both ends,
+    between masked pads for a conductor, opening into bare board for a slot
+    in a plane, so that no free end takes part. None where no branch is
+    left at this K."""
     art = Artwork(64)
     left = 420 if slope >= 0 else 460
     if cls == model.CONDUCTOR:
         art.diagonal(16, 48, left, run, slope)
-        if held:
-            art.pad(0, 16, 340, 540)
-            art.pad(48, 64, 340, 540)
+        art.pad(0, 16, 340, 540)
+        art.pad(48, 64, 340, 540)
     else:
         art.copper(0, 64, 300, 580)
         for line in range(16, 48):
             start = left + slope * (line - 16)
             art.bare(line, line + 1, start, start + run)
-        if held:
-            art.bare(0, 16, 360, 520)
-            art.bare(48, 64, 360, 520)
+        art.bare(0, 16, 360, 520)
+        art.bare(48, 64, 360, 520)
     branches, _ = model.swath_branches(art.swath(model.Limits()), stages)
     widths = [b.width for b in branches if b.cls == cls and b.length > 20 and 300 <= b.column < 580]
     return min(widths) if widths else None
 
 
 class FreeEndSwath:
-    """Shapes placed west to east, each in its own columns."""
+    """Shapes placed west to east, each in its own columns, with the width
+    that each must read."""
 
     def __init__(self, number):
         self.art = Artwork(FREE_LINES)
         self.number = number
         self.cursor = 8
+        self.shapes = []
         self.expects = []
 
     def place(self, run, lines, slope):
@@ -880,47 +893,70 @@ class FreeEndSwath:
         self.cursor += span + SHAPE_GAP
         return left, columns
 
-    def fragment(self, draw, cls, run, slope, low):
+    def fragment(self, draw, cls, run, slope, width):
         top, bottom = FRAGMENT_LINES
         left, columns = self.place(run, bottom - top, slope)
         for line in range(top, bottom):
             start = left + slope * (line - top)
             draw(line, line + 1, start, start + run)
-        if low:
-            note = f"free end of run {run}, slope {slope}, read low at this K"
-            self.expects.append(Expect(self.number, cls, ("width",), columns, FRAGMENT_LINES, note))
+        self.shapes.append(Shape(cls, columns, width))
 
-    def neck(self, draw, cls, body, neck, slope, low=False):
-        left, columns = self.place(body, NECK_BODY + model.NECK_GUARD, slope)
+    def neck(self, draw, cls, body, neck, slope, width):
+        left, columns = self.place(body, NECK_BODY + NECK_LINES, slope)
         tapered(draw, NECK_TOP, left, body, neck, slope)
-        lines = (NECK_TOP, NECK_TOP + NECK_BODY + model.NECK_GUARD)
+        self.shapes.append(Shape(cls, columns, width))
         if neck != body:
+            lines = (NECK_TOP, NECK_TOP + NECK_BODY + NECK_LINES)
             note = f"neck of run {neck} on a trace of run {body}, slope {slope}"
-            self.expects.append(Expect(self.number, cls, ("width",), columns, lines, note))
-        elif low:
-            note = f"trace of run {body} without a neck, slope {slope}, read low at this K"
             self.expects.append(Expect(self.number, cls, ("width",), columns, lines, note))
 
 
 def free_end_widths(stages):
-    """Body widths by class, slope and run, where the run reduces at this K."""
+    """Held widths by class, slope and run, where the run reduces at this K."""
     widths = {}
     for cls in (model.CONDUCTOR, model.SPACE):
         for slope in (0, 1, -1):
             for run in range(1, max(FREE_RUNS) + 1):
-                width = trace_width(run, slope, cls, stages, held=True)
+                width = held_width(run, slope, cls, stages)
                 if width is not None:
                     widths[cls, slope, run] = width
     return widths
 
 
+def intended_records(swaths, shapes, stages):
+    """Records where each shape reads its held width. A branch inside a
+    shape takes the shape's width and keeps the model's length, ends and
+    place; every shape must hold exactly one branch of its class."""
+    records = []
+    for number, swath in enumerate(swaths):
+        branches, _ = model.swath_branches(swath, stages, number)
+        owned = Counter()
+        for branch in branches:
+            owners = [i for i, shape in enumerate(shapes[number])
+                      if shape.cls == branch.cls and shape.columns[0] <= branch.column <= shape.columns[1]]
+            if owners:
+                branch.min_layer = shapes[number][owners[0]].width - 1
+            owned.update(owners)
+            branch.rules = model.rules_broken(branch, swath.limits)
+            if branch.rules:
+                records.append(model.encode_record(branch))
+        for i, shape in enumerate(shapes[number]):
+            if owned[i] != 1:
+                raise ValueError(f"swath {number}: shape of class {shape.cls} at columns {shape.columns} "
+                                 f"holds {owned[i]} branches")
+    return sorted(records)
+
+
 def case_free_ends(stages):
     """Free 45-degree fragments of runs 3 to 11, both slopes, as conductor and
-    as slots in a plane, one swath for each body width with that width as
-    the class's limit, so an end read one pixel low gives a record. Each
-    swath also holds traces of the body width that narrow toward their free
-    end for NECK_GUARD lines, which must give a record at the neck's width,
-    and the same traces without the neck, which must not."""
+    as slots in a plane, one swath for each held width with that width as
+    the class's limit. Each swath also holds traces of the held width that
+    narrow toward their free end for NECK_LINES lines, and the same traces
+    without the neck. The expected records are the intended ones, where a
+    free end reads the width of the same shape held at both ends: the
+    fragments and the traces without a neck give none, and each neck gives
+    one at the neck's held width. The model of the specification reads some
+    free ends low (design review row R8), so it differs from the case."""
     widths = free_end_widths(stages)
     if stages == FREE_END_STAGES:
         for cls in (model.CONDUCTOR, model.SPACE):
@@ -932,23 +968,23 @@ def case_free_ends(stages):
                      if slope != 0 and run in FREE_RUNS})
     swaths = []
     expects = []
+    shapes = []
     for number, width in enumerate(groups):
-        shapes = FreeEndSwath(number)
-        cut = np.zeros_like(shapes.art.conductor)
+        placed = FreeEndSwath(number)
+        cut = np.zeros_like(placed.art.conductor)
 
         def slot(top, bottom, left, right):
             cut[top:bottom, left:right] = True
 
         for cls in (model.CONDUCTOR, model.SPACE):
             if cls == model.SPACE:
-                plane_left = shapes.cursor
-                shapes.cursor += 16
-            draw = shapes.art.copper if cls == model.CONDUCTOR else slot
+                plane_left = placed.cursor
+                placed.cursor += 16
+            draw = placed.art.copper if cls == model.CONDUCTOR else slot
             for run in FREE_RUNS:
                 if widths.get((cls, 1, run)) == width:
                     for slope in (1, -1):
-                        free = trace_width(run, slope, cls, stages, held=False)
-                        shapes.fragment(draw, cls, run, slope, free is not None and free < width)
+                        placed.fragment(draw, cls, run, slope, width)
 
             # Necks narrower than the body, where the class has one
             for slope in (0, 1, -1):
@@ -956,19 +992,20 @@ def case_free_ends(stages):
                 necks = [run for run in range(1, max(FREE_RUNS) + 1) if widths.get((cls, slope, run), width) < width]
                 if bodies and necks:
                     body = max(bodies)
-                    free = trace_width(body, slope, cls, stages, held=False)
-                    shapes.neck(draw, cls, body, max(necks), slope)
-                    shapes.neck(draw, cls, body, body, slope, free is not None and free < width)
-        plane_right = shapes.cursor - SHAPE_GAP + 16
+                    neck = max(necks)
+                    placed.neck(draw, cls, body, neck, slope, widths[cls, slope, neck])
+                    placed.neck(draw, cls, body, body, slope, width)
+        plane_right = placed.cursor - SHAPE_GAP + 16
         if plane_right > model.COLUMNS - 8:
             raise ValueError(f"free ends of width {width} need {plane_right} columns")
 
         # Slots are cut into a plane laid around them
-        shapes.art.copper(0, FREE_LINES, plane_left, plane_right)
-        shapes.art.conductor &= ~cut
-        swaths.append(shapes.art.swath(model.Limits(cond_width=width, space_width=width)))
-        expects.extend(shapes.expects)
-    return Case("free_ends", swaths, expects)
+        placed.art.copper(0, FREE_LINES, plane_left, plane_right)
+        placed.art.conductor &= ~cut
+        swaths.append(placed.art.swath(model.Limits(cond_width=width, space_width=width)))
+        expects.extend(placed.expects)
+        shapes.append(placed.shapes)
+    return Case("free_ends", swaths, expects, intended=intended_records(swaths, shapes, stages))
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -1035,7 +1072,15 @@ def bound_problems(case, result, stages):
     return problems
 
 
+def intended_result(case, result):
+    """The model's result, with the case's intended records where it has them."""
+    if case.intended is None:
+        return result
+    return replace(result, records=sorted(case.intended))
+
+
 def case_problems(case, result, stages):
+    result = intended_result(case, result)
     problems = bound_problems(case, result, stages)
     for swath, cls in case.exact:
         branches = [b for b in result.branches if b.swath == swath and b.cls == cls]
@@ -1067,8 +1112,6 @@ def case_problems(case, result, stages):
                 if not any(model.decode_record(r)["class"] == cls and r & bit for r in result.records):
                     problems.append(f"no {name} violation of class {cls}")
     if case.name == "free_ends" and stages == FREE_END_STAGES:
-        low = [expect.note for expect in case.expects if "read low" in expect.note]
-        problems += [f"{note} at K = {stages}" for note in low]
         for cls in (model.CONDUCTOR, model.SPACE):
             notes = [e.note for e in case.expects if e.cls == cls and e.note.startswith("neck")]
             if len(notes) != 3 * len(case.swaths):
@@ -1142,14 +1185,18 @@ def main():
     failed = False
     for build in CASES:
         case = build(args.k)
-        result = model.run(case.swaths, args.k)
+        result = intended_result(case, model.run(case.swaths, args.k))
         problems = case_problems(case, result, args.k)
+        misses = []
         beats = sum(swath.lines for swath in case.swaths) * model.BEATS_PER_LINE
         if not args.dry_run and not problems:
-            problems = write_case(case, result, args.k, args.out / case.name)
+            folder = args.out / case.name
+            problems, misses = listed_miss(folder, write_case(case, result, args.k, folder))
         print(summary_line(case, result, beats))
         for problem in problems:
             print(f"  error: {problem}")
+        for miss in misses:
+            print(f"  {miss}")
         failed |= bool(problems)
 
     if not args.dry_run and not failed:

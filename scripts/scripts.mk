@@ -25,7 +25,7 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 .PHONY: cover cover-faults check-scripts check-scripts-faults check-reset-x check-reset-x-faults check-chains check-chains-faults \
         check-shift check-shift-faults check-shift-edges check-shift-edges-faults check-utilization \
         check-utilization-faults check-pair-runs check-pair-runs-faults check-dense-runs check-dense-runs-faults spare-list \
-        check-spare-list check-spare-list-faults
+        check-spare-list check-spare-list-faults check-free-ends check-free-ends-faults
 
 check-scripts: check-reset-x check-chains check-shift check-shift-edges check-utilization check-pair-runs \
                check-dense-runs check-bound check-search-cases check-spare-list
@@ -366,6 +366,56 @@ check-dense-runs-faults:
 	grep "^dense_runs: $$beyond beyond, .*FAIL, .*record not expected" $(DENSE_RUN_FAULT)/unconcerned.log
 
 # ----------------------------------------------------------------------------
+# Free ends of review row R8
+# ----------------------------------------------------------------------------
+# The free_ends case holds the records that row R8 of the design review asks
+# for, where a free 45-degree end reads the width of the same shape held at
+# both ends. The bound checker must find it inside the bound, and it then
+# runs as the rules run of its own cases folder, on the RTL and bench of the
+# checkout, with every record and counter checked. The check fails while R8
+# is open, so it is not part of check-scripts.
+FREE_END_DIR  = build/free_ends
+FREE_END_CASE = tests/cases/free_ends
+
+check-free-ends:
+	test -f $(FREE_END_CASE)/meta.hex || { echo "free_ends: FAIL, no case at $(FREE_END_CASE)"; exit 1; }
+	$(call cover_build,$(FREE_END_DIR),)
+	status=0; root=$(FREE_END_DIR)/root; log=$(FREE_END_DIR)/free_ends.log; \
+	python3 model/density_bound.py $(FREE_END_CASE) > $(FREE_END_DIR)/bound.log 2>&1 || status=1; \
+	cat $(FREE_END_DIR)/bound.log; \
+	rm -rf $$root; mkdir -p $$root; \
+	ln -s $(abspath tests/cases/smoke) $$root/smoke; ln -s $$(realpath $(FREE_END_CASE)) $$root/rules; \
+	$(FREE_END_DIR)/obj/cover +verilator+seed+1 +verilator+rand+reset+1 +verilator+error+limit+1000 \
+	    +test=rules +cases=$$root > $$log 2>&1; \
+	if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL\|ERROR" $$log; then \
+	    echo "free_ends: pass, $$(grep -m 1 '^rules: .* mismatches' $$log)"; \
+	else \
+	    echo "free_ends: FAIL, $$(grep -m 1 '^[0-9]* errors$$' $$log || echo 'no error count'), $$(grep -m 1 '^rules: .* mismatches' $$log), first $$(grep -m 1 'ERROR' $$log | sed 's/.*ERROR *//')"; status=1; \
+	fi; \
+	test $$status -eq 0
+
+# Two bad inputs must each fail: a missing case, and a copy with the first
+# expected record removed, which must add one mismatch to those of row R8.
+FREE_END_FAULT = $(FREE_END_DIR)/fault
+
+check-free-ends-faults:
+	rm -rf $(FREE_END_FAULT); mkdir -p $(FREE_END_FAULT)/free_ends
+	! $(MAKE) --no-print-directory check-free-ends FREE_END_DIR=$(FREE_END_FAULT) \
+	    FREE_END_CASE=$(FREE_END_FAULT)/none > $(FREE_END_FAULT)/none.log 2>&1
+	grep "^free_ends: FAIL, no case" $(FREE_END_FAULT)/none.log
+	! $(MAKE) --no-print-directory check-free-ends > $(FREE_END_FAULT)/case.log 2>&1
+	mismatches=$$(sed -n 's/^free_ends: FAIL, .* \([0-9]*\) mismatches, .*/\1/p' $(FREE_END_FAULT)/case.log); \
+	test -n "$$mismatches" || { echo "free_ends_faults: FAIL, no mismatch count"; exit 1; }; \
+	folder=$(FREE_END_FAULT)/free_ends; \
+	cp tests/cases/free_ends/*.hex $$folder/; \
+	sed -i 2d $$folder/expected.hex; \
+	awk -v records=$$(( $$(wc -l < $$folder/expected.hex) - 1 )) 'NR == 5 { $$0 = sprintf("%08x", records) } 1' \
+	    tests/cases/free_ends/meta.hex > $$folder/meta.hex; \
+	! $(MAKE) --no-print-directory check-free-ends FREE_END_DIR=$(FREE_END_FAULT) \
+	    FREE_END_CASE=$$folder > $(FREE_END_FAULT)/removed.log 2>&1; \
+	grep "^free_ends: FAIL, .* $$(( mismatches + 1 )) mismatches, " $(FREE_END_FAULT)/removed.log
+
+# ----------------------------------------------------------------------------
 # Density bound
 # ----------------------------------------------------------------------------
 # The bound checker must find every case below inside the bound of the
@@ -375,7 +425,7 @@ BOUND_DIR         = build/density_bound
 BOUND_FAULT_CASE  = tests/cases/dense_runs_1
 BOUND_CASES       = $(sort $(wildcard tests/cases/pair_run_* tests/cases/dense_runs_*_at)) \
                     tests/cases/smoke tests/cases/swaths tests/cases/workload tests/cases/fifo \
-                    tests/cases/rules tests/cases/graph tests/cases/bound tests/cases/free_ends
+                    tests/cases/rules tests/cases/graph tests/cases/bound
 
 check-bound:
 	python3 model/density_bound.py $(BOUND_CASES)

@@ -27,9 +27,28 @@ def test_every_case_is_present():
     assert sorted(p.name for p in CASES) == sorted(NAMES)
 
 
-@pytest.mark.parametrize("folder", CASES, ids=[p.name for p in CASES])
+# A listed miss holds the intended records, which the model does not give
+AGREEING = [pytest.param(p, marks=pytest.mark.xfail(strict=True, reason=check_cases.LISTED_MISSES[p.name]))
+            if p.name in check_cases.LISTED_MISSES else p for p in CASES]
+
+
+@pytest.mark.parametrize("folder", AGREEING, ids=[p.name for p in CASES])
 def test_case_agrees_with_model(folder):
     assert check_cases.check_case(folder) == []
+
+
+def test_listed_miss_gives_only_the_model_difference():
+    folder = check_cases.CASES_FOLDER / "free_ends"
+    problems, misses = check_cases.listed_miss(folder, check_cases.check_case(folder))
+    assert problems == []
+    assert len(misses) == 1
+
+
+def test_listed_miss_that_agrees_fails(tmp_path):
+    folder = tmp_path / "free_ends"
+    shutil.copytree(check_cases.CASES_FOLDER / "smoke", folder)
+    problems, misses = check_cases.listed_miss(folder, check_cases.check_case(folder))
+    assert problems and not misses
 
 
 def corrupt_copy(tmp_path, edit):
