@@ -97,6 +97,21 @@ freed in the cycle before a new part reaches the ready register one cycle late. 
 queues and the issue slot are simulated pair by pair. The model can therefore show a case beyond
 the density bound to be free of shortage, and ``meta.hex`` word 9 marks such a case.
 
+The generators also write the parts term of each class, the largest label need on a line where a
+part of that class starts, into ``meta.hex`` words 10 (space) and 11 (conductor), and the case
+check holds both to the model. Before the ``test=workload`` and ``test=graph`` runs stream a case
+inside the bound, the bench checks that neither exceeds the specification's 126 labels, and it
+fails a case that gives no term in either class. This check replaced a limit of 240 open parts of
+both classes together (review row H6), which let through a case one label beyond the parts term
+of one class. Streamed as an inside graph case, ``dense_runs_parts_beyond`` (127 conductor labels,
+238 open parts) now fails before its first beat with ``170.2 ns  ERROR  graph: parts term 127 of
+the conductor class is beyond the bound of 126 labels``, where the former bench let it through and
+failed only on its lost record. A graph case whose words 10 and 11 are zero fails with ``graph:
+meta.hex gives no parts term``. Both were run on the bench of release 1.5 built by ``signoff run
+signoff/aralia_src.toml --only bench -j 4`` (logs in ``build/h6``). The graph case (126 / 124) and
+``search_boundary_16`` (0 / 126) lie inside by class, so the beyond flag that they carry is no
+longer what lets them through.
+
 The swaths of the graph case and the bound case are listed below, with the model's figures at
 K = 10 (``python3 model/generate_cases.py``). Parts and label need are the largest of a line,
 the need on lines where parts start. Merges and table entries are those of the merging class.
@@ -480,8 +495,8 @@ against the 44.1 s of ``build/so_bench`` on a loaded machine.
      - 3, 4, 6, 8.1
    * - ``test=workload``
      - ``workload``
-     - ``s_axis_tvalid`` held high across the swath boundary. Records equal the expected set with
-       no label overflow. Prints ``FIGURE line_cycles N``, which must be at most 520. Its activity
+     - ``s_axis_tvalid`` held high across the swath boundary. The parts term of each class is
+       within 126 labels (section 2.1). Records equal the expected set with no label overflow. Prints ``FIGURE line_cycles N``, which must be at most 520. Its activity
        gives the functional power.
      - 3.2, 5.2, 7.1
    * - ``test=rules``
@@ -527,8 +542,9 @@ against the 44.1 s of ``build/so_bench`` on a loaded machine.
      - 4.1 to 4.4, 6
    * - ``test=graph``
      - ``graph``, ``bound``
-     - Records and ``RECORDS`` and ``BRANCHES`` equal the expected values exactly, with no label
-       overflow, for parts that merge in one line and are looked up after later merges, and
+     - The parts term of each class is within 126 labels (section 2.1), unless the run is
+       given ``+bound_class=beyond``. Records and ``RECORDS`` and ``BRANCHES`` equal the expected
+       values exactly, with no label overflow, for parts that merge in one line and are looked up after later merges, and
        for merge tables filled to 60 entries and more, and for the searched corner shapes of
        section 6.1. The bound case follows after a flush with no pixel reset, and its records
        and the counters since the reset are checked the same way.
@@ -1103,8 +1119,8 @@ and streamed by the ``graph`` run of the cover harness, which checks every recor
 fails on any label overflow, and streams the ``bound`` case after a flush. Where a flush line
 comes before the second swath of a stream, the first swath is the ``graph`` case and the second
 follows as the case after the flush, and the checker bounds each swath alone. A stream of more
-than 240 open parts takes the beyond flag that the ``graph`` run requires, and is run only where
-the model finds no shortage in it. The search fails when a stream inside the bound meets a
+than 240 open parts takes the beyond flag, which the ``graph`` run required before it checked the
+parts term by class (section 2.1), and is run only where the model finds no shortage in it. The search fails when a stream inside the bound meets a
 shortage in the model or fails its run. ``make search-bound`` builds the harness and runs it on
 every shape.
 

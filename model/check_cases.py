@@ -6,6 +6,8 @@
 import pathlib
 import sys
 
+import numpy as np
+
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import aralia_model as model  # noqa: E402
@@ -80,8 +82,8 @@ def check_case(folder):
     if len(meta) != 16:
         return [f"meta.hex holds {len(meta)} words, not 16"]
     stages, swath_count, beat_count, record_count, branches, overflow, subset, density, exact, beyond = meta[:10]
-    if any(meta[10:]):
-        problems.append("meta.hex words 10 to 15 are not zero")
+    if any(meta[12:]):
+        problems.append("meta.hex words 12 to 15 are not zero")
     if beyond not in (0, 1) or (beyond and overflow):
         problems.append(f"meta beyond flag {beyond} with overflow flag {overflow}")
     if exact >> (2 * swath_count) or (exact and not overflow):
@@ -125,6 +127,11 @@ def check_case(folder):
         problems.append("meta branches closed must be 0xFFFFFFFF when overflow is expected")
     if density != result.density:
         problems.append(f"meta density {density}, model {result.density}")
+    used = model.resources(swaths, stages)
+    need = [int(np.where(used.takes[:, cls] > 0, used.label_need[:, cls], 0).max(initial=0))
+            for cls in (model.SPACE, model.CONDUCTOR)]
+    if meta[10:12] != need:
+        problems.append(f"meta parts term {meta[10]}/{meta[11]}, model {need[0]}/{need[1]}")
     if beyond:
         problems += [f"beyond the bound: {problem}" for problem in model.resources(swaths, stages).problems()]
     return problems

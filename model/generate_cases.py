@@ -1133,6 +1133,14 @@ def write_words(path, words):
     path.write_text(f"{HEADER}\n{text}\n")
 
 
+def parts_term(swaths, stages):
+    """Largest label need of each class (space, conductor) at a line where
+    one of its parts starts, the parts term of the density bound."""
+    used = model.resources(swaths, stages)
+    need = np.where(used.takes > 0, used.label_need, 0)
+    return [int(need[:, cls].max(initial=0)) for cls in (model.SPACE, model.CONDUCTOR)]
+
+
 def meta_words(case, result, stages, beats):
     return [
         stages,
@@ -1145,7 +1153,7 @@ def meta_words(case, result, stages, beats):
         result.density,
         sum(1 << (2 * swath + cls) for swath, cls in case.exact),
         1 if case.beyond else 0,
-    ] + [0] * 6
+    ] + parts_term(case.swaths, stages) + [0] * 4
 
 
 def write_case(case, result, stages, folder):

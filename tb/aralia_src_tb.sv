@@ -13,7 +13,7 @@ module aralia_src_tb;
   localparam int  LINE_TIME      = 520;
   localparam int  FLUSH_IDLE     = 64;
   localparam int  FIFO_DEPTH     = 16;
-  localparam int  DENSITY_BOUND  = 240;
+  localparam int  PARTS_LABELS   = 126;
   localparam int  MAX_BEATS      = 1 << 17;
   localparam int  MAX_RECORDS    = 1 << 12;
   localparam int  MAX_SWATHS     = 8;
@@ -291,8 +291,21 @@ module aralia_src_tb;
       if (int'(expected_words[r][33:26]) >= case_swaths) abandon($sformatf("case %s: record %0d names swath %0d", name, r, expected_words[r][33:26]));
     end
 
-    $display("case %s: %0d swaths, %0d beats, %0d records, %0d branches, density %0d",
-             name, case_swaths, case_beats, case_records, meta[4], meta[7]);
+    $display("case %s: %0d swaths, %0d beats, %0d records, %0d branches, density %0d, parts term %0d / %0d",
+             name, case_swaths, case_beats, case_records, meta[4], meta[7], meta[10], meta[11]);
+  endtask
+
+  // Parts term of the density bound, by class, from meta.hex words 10
+  // (space) and 11 (conductor). A case with no part in either class gives
+  // no term to check.
+  task automatic check_parts_term(input string what);
+    if (meta[10] == 0 && meta[11] == 0) fail($sformatf("%s: meta.hex gives no parts term", what));
+    for (int c = 0; c < 2; c++) begin
+      if (meta[10 + c] > PARTS_LABELS) begin
+        fail($sformatf("%s: parts term %0d of the %s class is beyond the bound of %0d labels",
+                       what, meta[10 + c], c ? "conductor" : "space", PARTS_LABELS));
+      end
+    end
   endtask
 
   function automatic limits_t case_limits(input int swath);
@@ -1231,7 +1244,7 @@ module aralia_src_tb;
 
     power_on();
     load_case("workload");
-    if (meta[7] > DENSITY_BOUND) fail($sformatf("workload density %0d is beyond the bound", meta[7]));
+    check_parts_term("workload");
     commit_limits(case_limits(0));
     latency_check = 1'b1;
     $display("FIGURE workload_start_ns %0d", longint'($realtime));
@@ -1805,9 +1818,8 @@ module aralia_src_tb;
     beyond = (bound_class == "beyond");
 
     power_on();
-    // A case beyond the density bound is one that the model shows safe
     load_case("graph");
-    if (!beyond && meta[7] > DENSITY_BOUND && meta[9] != 1) fail($sformatf("graph density %0d is beyond the bound", meta[7]));
+    if (!beyond) check_parts_term("graph");
     if (!beyond && meta[5] != 0) fail("graph case inside the bound expects label overflow");
     if (beyond && meta[8][1:0] != 0) begin
       case (meta[8][1:0])

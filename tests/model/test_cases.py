@@ -88,6 +88,15 @@ def test_record_of_a_concerned_branch_without_its_mark_fails(tmp_path):
     assert check_cases.check_case(folder)
 
 
+def test_changed_parts_term_fails(tmp_path):
+    def edit(folder):
+        path = folder / "meta.hex"
+        lines = path.read_text().splitlines()
+        lines[12] = f"{int(lines[12], 16) - 1:08x}"
+        path.write_text("\n".join(lines) + "\n")
+    assert corrupt_copy(tmp_path, edit)
+
+
 def test_missing_file_fails(tmp_path):
     assert corrupt_copy(tmp_path, lambda folder: (folder / "limits.hex").unlink())
 
