@@ -806,9 +806,15 @@ the findings are listed below.
        conductor parts carries the generator's flag for a case above 240 parts although the
        checker puts it inside.
      - minor
-     - Open. The check is a sanity limit of the bench and the case is classified by the
-       checker. The limit should follow the parts term in a later bench change.
-     - ``search_boundary_16``
+     - Fixed in the bench. The generators write the parts term of each class into
+       ``meta.hex``, the case check holds it to the model, and the ``workload`` and ``graph``
+       runs fail a case inside the bound whose term exceeds 126 labels in a class, or that
+       gives no term (test plan, section 2.1). Streamed as an inside graph case,
+       ``dense_runs_parts_beyond`` fails with ``170.2 ns  ERROR  graph: parts term 127 of the
+       conductor class is beyond the bound of 126 labels``, and the graph case with no term
+       with ``170.2 ns  ERROR  graph: meta.hex gives no parts term``.
+     - ``workload`` and ``graph`` runs, ``search_boundary_16``, sign-off bench run
+       ``build/signoff/bench``
    * - H7
      - The restated bound is safe but not exact. Two searched streams beyond it were held on the
        RTL without overflow (the closes candidate of seed 1, parts margin -2, and 110 strokes that
