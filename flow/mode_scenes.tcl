@@ -20,11 +20,13 @@ foreach mode [lrange $modes 1 end] {
 }
 
 # The port references come from the clock arrivals, so the wires are priced
-# once every scene exists and before the constraints are read: extracted on a routed design, estimated
-# from the placement before it. Without wires the shift mode took a
-# reference 0.1 ns from sign-off's.
+# once every scene exists and before the constraints are read: extracted on
+# a routed design, estimated from the placement before it. The extraction
+# must reach the timer at once (-for_timing). Without it the routed repair
+# chose its references on a design without wires, and in shift mode took
+# the fabric reset synchronizer, 0.09 ns ahead of sign-off's reference.
 if {[info exists ::routed_wires] && $::routed_wires} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }
@@ -49,12 +51,20 @@ proc ::get_property {object property} {
     }
     ::get_property_of_timer $object $property
 }
+
+# The reference of each clock that times the data ports is logged, to be
+# compared with sign-off's.
+set reference_clocks {func {pix_clk hclk} shift test_clk capture test_clk}
 rename ::sta::scenes ::sta::all_scenes
 foreach mode $modes {
     set fast [expr {$mode eq "func" ? "fast" : "${mode}_fast"}]
     proc ::sta::scenes {} [list lmap scene [::sta::all_scenes] \
         "expr {\[\$scene name\] eq \"$fast\" ? \$scene : \[continue\]}"]
     read_sdc -mode $mode $::env(MODE_SDC_DIR)/$mode.sdc
+    set_mode $mode
+    foreach clock [dict get $reference_clocks $mode] {
+        puts "mode_scenes: $mode $clock reference [get_full_name [lindex [at_mean_arrival $clock] 3]]"
+    }
 }
 rename ::sta::scenes ""
 rename ::sta::all_scenes ::sta::scenes
