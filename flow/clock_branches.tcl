@@ -210,4 +210,53 @@ dict for {root iterms} $early {
         [llength $iterms] [$root getName] $delays [mean_arrival $pins] $target]
 }
 
-set_dont_touch [get_nets -quiet {ram_clk_tree* ram_clk_leaf* test_clk_branch* clock_delay*}]
+# ----------------------------------------------------------------------------
+# Violation interface
+# ----------------------------------------------------------------------------
+# The budgets of m_axis_tready and of the m_axis outputs count from the
+# register nearest the mean arrival of the pixel clock. The registers that
+# take m_axis_tready, and those that drive the outputs, are brought to that
+# mean where the tree left a leaf of them early, since the input's paths pay
+# for their skew in setup. Each such leaf gets a branch buffer of its own.
+# A leaf left late stays, because the outputs have the setup to spare.
+proc interface_registers {} {
+    set block [ord::get_db_block]
+    set pins [concat [get_fanout -from [get_ports m_axis_tready] -endpoints_only] \
+                     [get_fanin -to [get_ports {m_axis_tdata[*] m_axis_tvalid}] -startpoints_only]]
+    set found [dict create]
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        set cut [string last / $name]
+        if {$cut < 0} continue
+        set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL"} continue
+        dict set found [$inst getName] [$inst findITerm CLK]
+    }
+    dict values $found
+}
+
+set interface [interface_registers]
+if {![llength $interface]} {
+    utl::error FLW 64 "no registers found at the violation ports"
+}
+set interface_leaves [dict create]
+foreach iterm $interface {
+    dict lappend interface_leaves [[$iterm getNet] getName] $iterm
+}
+set branched 0
+set delays 0
+dict for {leaf iterms} $interface_leaves {
+    set pins [lmap iterm $iterms {iterm_pin $iterm}]
+    if {$register_arrival - [mean_arrival $pins] <= 0.09} continue
+    set location [centre $iterms]
+    set branch [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+        -location $location -buffer_name violation_clock_branch -net_name violation_clk_branch]
+    estimate_parasitics -placement
+    incr delays [delay_branch $branch $pins $register_arrival $location {sg13g2_buf_4 0.12 0.5}]
+    incr branched
+}
+set interface_pins [lmap iterm $interface {iterm_pin $iterm}]
+puts [format "clock_branches: violation interface %d registers on %d leaves, %d branched, %d delay cells, at %.3f ns against %.3f ns" \
+    [llength $interface] [dict size $interface_leaves] $branched $delays [mean_arrival $interface_pins] $register_arrival]
+
+set_dont_touch [get_nets -quiet {ram_clk_tree* ram_clk_leaf* test_clk_branch* violation_clk_branch* clock_delay*}]
