@@ -22,11 +22,15 @@ foreach mode [lrange $modes 1 end] {
 # The port references come from the clock arrivals, so the wires are priced
 # once every scene exists and before the constraints are read: extracted on
 # a routed design, estimated from the placement before it. The extraction
-# must reach the timer at once (-for_timing). Without it the routed repair
-# chose its references on a design without wires, and in shift mode took
-# the fabric reset synchronizer, 0.09 ns ahead of sign-off's reference.
+# reaches the timer only through a parasitics file. Without one the routed
+# repair chose its references on a design without wires, and in shift mode
+# took the fabric reset synchronizer, 0.09 ns ahead of sign-off's reference.
 if {[info exists ::routed_wires] && $::routed_wires} {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    close [file tempfile spef_file .spef]
+    write_spef $spef_file
+    read_spef $spef_file
+    file delete $spef_file
 } else {
     estimate_parasitics -placement
 }

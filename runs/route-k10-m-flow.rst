@@ -12,9 +12,10 @@ placement of release 1.5 (run route-k10-l), at six threads. It was timed by ``si
 --only timing`` and by ``signoff run --only power`` for both workloads, at commit 1749d8e. The
 clock-tree database of the build is byte for byte that of release 1.5 (its checksum in the flow
 log is the same), so every change below lies in the routed repair. The build took 12 minutes to
-the routed database. It was built again at commit 347b38c, which adds the interface branch step,
-and gave the same clock-tree and routed databases by checksum, so the figures below stand for
-that commit too.
+the routed database. It was built again with the interface branch step (commit 347b38c), and
+its routing step once more with the routed wires passed to the timer through a parasitics file
+(the commit of this record). Both gave the same clock-tree and routed databases by checksum, so
+the figures below stand for this commit.
 
 1 Diagnosis
 ===========
@@ -48,8 +49,8 @@ that 0.27 ns back.
 The data path held a hold buffer, ``hold77795`` (0.156 ns at the slow corner), put in by the
 routed repair. Sign-off reads the input's hold at +0.219 ns in shift mode at the fast corner
 with that buffer. The routed repair chose its port references on a design without wires: the
-layout tool hands an extraction to the timer only through a parasitics file or with
-``-for_timing``, so when the repair scenes read the constraints the timer had no wires. In shift
+router's extraction reaches the timer only through a parasitics file, so when the repair scenes
+read the constraints the timer had no wires. In shift
 mode the repair's clock arrivals of the six registers that ``test_clk`` clocks directly were then
 those below, against sign-off's.
 
@@ -73,8 +74,9 @@ after the tree and after global routing, on placement wires, were already sign-o
 2 Changes
 =========
 
-- The repair scenes extract the routed wires with ``-for_timing`` before the constraints are
-  read, and log the reference of each clock that times the data ports (``flow/mode_scenes.tcl``).
+- The repair scenes extract the routed wires and read them back as a parasitics file before the
+  constraints are read, and log the reference of each clock that times the data ports
+  (``flow/mode_scenes.tcl``).
 - After the tree, the registers that take ``m_axis_tready`` and those that drive ``m_axis_tdata``
   and ``m_axis_tvalid`` are found from the ports by query and brought to the mean arrival of the
   pixel registers, each leaf of them that lies more than 0.09 ns early on a branch buffer of its
