@@ -1,11 +1,11 @@
 ..
    ----------------------------------------------------------------------------
-   route-k10-m-flow.rst : violation interface clocking and repair references
+   route-k10-m.rst : violation interface clocking and repair references
    ----------------------------------------------------------------------------
 
-==========================================================================
-route-k10-m-flow: violation interface clocking and the repair's references
-==========================================================================
+=====================================================================
+route-k10-m: violation interface clocking and the repair's references
+=====================================================================
 
 This run is one development build from the clock tree step on, on the synthesis, floorplan and
 placement of release 1.5 (run route-k10-l), at six threads. It was timed by ``signoff run
@@ -110,7 +110,7 @@ slow corner and hold at the fast corner.
 .. table:: Release 1.5 against this build
 
    ======================================  ===========  ================
-   Figure                                  route-k10-l  route-k10-m-flow
+   Figure                                  route-k10-l  route-k10-m     
    ======================================  ===========  ================
    Setup, func (ns)                        +0.843       +0.906
    Setup, paths from m_axis_tready (ns)    +0.843       +0.931
