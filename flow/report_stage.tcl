@@ -39,9 +39,6 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
 read_def $::env(STAGE_DEF)
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[string match 5_route* $stage] || [string match 6_* $stage]} {
     define_process_corner -ext_model_index 0 X
@@ -52,6 +49,13 @@ if {[string match 5_route* $stage] || [string match 6_* $stage]} {
 } else {
     estimate_parasitics -placement
 }
+
+# The port budgets count from clock arrivals, so the constraints are read
+# once the wires are priced. Read before them, the references were those of
+# a design without wires.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
