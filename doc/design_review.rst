@@ -879,8 +879,13 @@ hold-measure-k10-h and hold-triage-k10-g, and the findings are listed below.
      - While the repair scenes read the constraints, an instance of a block master counts as a
        macro and only the mode's fast scene is listed. In shift mode the repair still takes the
        fabric reset synchronizer as reference where sign-off takes the pixel one, 0.09 ns apart,
-       which pads the tester inputs by up to 0.1 ns more than needed. This stays open.
-     - Runs route-k10-i, route-k10-j and route-k10-l
+       which pads the tester inputs by up to 0.1 ns more than needed. The routed repair read the
+       constraints before the router's extraction reached the timer, which it does only through
+       a parasitics file. The repair scenes now write and read the routed wires back before the
+       constraints, so every mode's reference is sign-off's, 0.013 ns apart by extraction, and
+       the hold buffer on ``m_axis_tready`` is gone. Closed.
+     - Runs route-k10-i, route-k10-j and route-k10-l; route-k10-m (shift reference
+       ``u_pix_reset_sync`` in the repair's log, functional setup +0.906 ns)
    * - I6
      - Repaired to zero setup slack in the modes' own constraints, the functional paths from
        ``m_axis_tready`` came out at +0.48 ns, against +1.0 ns in release 1.4.
