@@ -39,7 +39,8 @@ HANDOFF_IR         = $(foreach workload,$(HANDOFF_WORKLOADS),$(foreach net,VDD V
                      $(addprefix $(HANDOFF_DIR)/ir/$(workload)/$(net).,voltage.csv current.csv png)))
 HANDOFF_READS      = $(addprefix $(HANDOFF_CHECKS)/,read_layout.done read_timer.done read_netlist.done read_gds.done)
 
-.PHONY: handoff handoff-views handoff-read handoff-faults pin-table ir-pictures exit-excerpts
+.PHONY: handoff handoff-views handoff-read handoff-faults pin-table ir-pictures exit-excerpts clock-arrivals \
+        clock-arrivals-faults
 
 handoff: handoff-views handoff-read handoff-faults
 
@@ -238,6 +239,46 @@ ir-pictures: $(filter %.png,$(HANDOFF_IR))
 	for workload in $(HANDOFF_WORKLOADS); do for net in VDD VSS; do \
 	    cp $(HANDOFF_DIR)/ir/$$workload/$$net.png runs/ir-$(RUN)-$$workload-$$net.png; \
 	done; done
+
+# ----------------------------------------------------------------------------
+# Clock arrivals of the integration notes
+# ----------------------------------------------------------------------------
+# Functional mode, one corner a session, on the final DEF with sign-off's
+# extraction at that corner. A missing parasitics file, and one cut off
+# halfway, must each fail the run.
+ARRIVAL_DIR     ?= build/clock_arrivals
+ARRIVAL_THREADS ?= 3
+ARRIVAL_TIMER    = openroad -exit -no_init -threads $(ARRIVAL_THREADS)
+ARRIVAL_CORNERS  = slow fast
+ARRIVAL_SPEF_slow = $(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+ARRIVAL_SPEF_fast = $(HANDOFF_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+ARRIVAL_LIBS_slow = $(SCRIPTS_SLOW_LIBS)
+ARRIVAL_LIBS_fast = $(SCRIPTS_FAST_LIBS)
+
+# $(1) log name, $(2) corner, $(3) parasitics
+define arrival_run
+	ARRIVAL_CORNER=$(2) ARRIVAL_LIBS="$(ARRIVAL_LIBS_$(2))" ARRIVAL_LEFS="$(SCRIPTS_LEFS)" ARRIVAL_DEF=$(FINAL_DEF) \
+	ARRIVAL_SPEF=$(3) ARRIVAL_SDC=constraints/func.sdc ARRIVAL_CHAINS=$(SCAN_CHAINS) ARRIVAL_SRAMS=$$(( $(K) + 3 )) \
+	    $(ARRIVAL_TIMER) flow/clock_arrivals.tcl > $(ARRIVAL_DIR)/$(1).log 2>&1; status=$$?; \
+	grep "^clock_arrivals:" $(ARRIVAL_DIR)/$(1).log; \
+	test $$status -eq 0 && grep -q "^clock_arrivals: $(2) pass" $(ARRIVAL_DIR)/$(1).log
+endef
+
+clock-arrivals: $(FINAL_DEF) $(SCAN_CHAINS) flow/clock_arrivals.tcl
+	mkdir -p $(ARRIVAL_DIR)
+	status=0; \
+	$(foreach corner,$(ARRIVAL_CORNERS),( $(call arrival_run,func_$(corner),$(corner),$(ARRIVAL_SPEF_$(corner))) ) || status=1;) \
+	exit $$status
+
+clock-arrivals-faults: $(FINAL_DEF) $(SCAN_CHAINS) flow/clock_arrivals.tcl
+	mkdir -p $(ARRIVAL_DIR)
+	! ( $(call arrival_run,fault_no_spef,slow,$(ARRIVAL_DIR)/missing.spef) )
+	grep -q "^clock_arrivals: FAIL slow missing input ARRIVAL_SPEF" $(ARRIVAL_DIR)/fault_no_spef.log
+	$(call handoff_cut,$(ARRIVAL_SPEF_slow),$(ARRIVAL_DIR)/cut.spef)
+	! ( $(call arrival_run,fault_cut_spef,slow,$(ARRIVAL_DIR)/cut.spef) )
+	grep -q "^clock_arrivals: FAIL slow \(parasitics not read\|[0-9]* drivers with loads have no parasitics\)" \
+	    $(ARRIVAL_DIR)/fault_cut_spef.log
+	rm -f $(ARRIVAL_DIR)/cut.spef
 
 # ----------------------------------------------------------------------------
 # Exit criteria excerpts of the final netlist
