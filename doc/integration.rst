@@ -38,13 +38,16 @@ correlation with sign-off. For the integrator the changes are the following.
 Release 1.4 (run route-k10-h, commit ffea5d6) stays buildable from its commit and remains the
 signed-off layout of the earlier views.
 
-The outline is that of run route-k10-e and unchanged. The supply current, clock arrival, BIST
-result by SRAM and cost of the views that name run route-k10-e were measured on the layout of
-releases 1.0 and 1.1 and were not measured again on release 1.3; the BIST of the release 1.3
-netlist passed on every SRAM (section 11). Figures taken from the specification hold at every K.
+The outline is that of run route-k10-e and unchanged. The supply current, clock arrivals and
+BIST result by SRAM (sections 4, 5 and 8) were measured on the layout of run route-k10-l. The cost
+of the views (section 10) was measured on run route-k10-e, the layout of releases 1.0 and 1.1, and
+was not measured again. Figures taken from the specification hold at every K.
 
-The block is signed off: the sign-off of run route-k10-h gave SIGNOFF PASS, and every check of
-the project passed (section 11).
+The block is signed off by run route-k10-l. Its sign-off, ``make signoff`` from commit 2174695
+with the record committed at 7909e08, gave SIGNOFF PASS with 30 checks passed, and the release
+variant on the same build at commit 7909e08 gave SIGNOFF PASS with 32 passed. The project's own
+checks passed on that build, the spare-list check once the list had been written again from the
+layout (section 10.1). The exit criteria are given in section 11.
 
 2 Outline and origin
 ====================
@@ -91,16 +94,17 @@ along the cell rows, TopMetal1 and TopMetal2 stripes 10 um wide at a pitch of 75
 net, and Metal5 stripes over the SRAMs, which join their Metal4 supply pins.
 
 The supply currents below follow from the sign-off power of each workload at the typical corner
-(1.2 V), shared evenly over the five taps of a net, at 1.25 times that power as the specification
-counts it.
+(1.2 V), at 1.25 times that power as the specification counts it, shared evenly over the five
+taps of a net. The power is that of the sign-off of run route-k10-l, functional from its whole
+run and shift from its run of power and IR with the shift workload.
 
-.. table:: Supply current, run route-k10-e
+.. table:: Supply current, run route-k10-l
 
    ==========  ==========  ===================  ==========================
    Workload    Power (mW)  Current a net (mA)   Mean current a tap (mA)
    ==========  ==========  ===================  ==========================
-   functional  157.2       164 at 1.25 times    32.8
-   shift       24.7        26 at 1.25 times     5.2
+   functional  157.32      163.9 at 1.25 times  32.8
+   shift       24.40       25.4 at 1.25 times   5.1
    ==========  ==========  ===================  ==========================
 
 5 Clocks
@@ -127,18 +131,27 @@ clock has its own tree inside the block, with an early branch to the SRAM clock 
 functional use ``test_clk`` reaches only the shift phase counter, which is held clear while
 ``scan_en`` is low, so ``test_clk`` may stop.
 
-The insertion delays of the tree in functional mode are given below, from the flow's timing report
-of the routed database at each corner. The Liberty models carry them in their arcs, so the chip's
-tree needs no allowance beyond the models.
+The insertion delays of the tree in functional mode are given below. They are the late arrivals
+at the clock pins, with the 5% derate of the constraints, timed on the final DEF of run
+route-k10-l with sign-off's extraction at each corner, one corner in a session of its own. The
+registers are grouped by the shift group of their chain, whichever clock reaches them in
+functional mode. ``make clock-arrivals`` repeats the measurement. The Liberty models carry these
+delays in their arcs, so the chip's tree needs no allowance beyond the models.
 
-.. table:: Clock arrival at the block's sinks, func mode, run route-k10-e
+.. table:: Clock arrival at the block's sinks, func mode, run route-k10-l
 
    ==========================  =========================  =========================
    Sinks                       Slow, mean (min to max)    Fast, mean (min to max)
    ==========================  =========================  =========================
-   SRAM clock pins             1.83 (1.81 to 1.87) ns     0.95 (0.89 to 0.99) ns
-   Registers, mean of a group  2.48 to 2.64 ns            1.21 to 1.33 ns
+   SRAM clock pins (26)        2.01 (1.91 to 2.07) ns     0.94 (0.90 to 0.98) ns
+   Registers, group 0 (2,422)  2.88 ns                    1.33 ns
+   Registers, group 1 (2,416)  2.86 ns                    1.32 ns
+   Registers, group 2 (2,416)  2.86 ns                    1.32 ns
+   Registers, group 3 (2,461)  2.66 ns                    1.20 ns
    ==========================  =========================  =========================
+
+Group 3 reads earlier because it holds the 548 registers of ``u_csr``, among them those on
+``hclk``, whose tree is shorter. Its earliest register is at 1.40 ns slow and 0.56 ns fast.
 
 6 Resets
 ========
@@ -256,30 +269,35 @@ SRAM n is stage n+1's memory for n below K, then the classifier's (n = K), the l
 short by ``pix_rst_n`` reads back as not run (bit 4). BIST overwrites the SRAM contents, which no
 later result depends on.
 
-The testbench's BIST run on the routed netlist of run route-k10-e ran with four seeds, each with
-two BIST runs, and each BIST run took about 5,140 ``pix_clk`` cycles. Every one of the eight reads
-gave ``BIST_STATUS`` = 0x0000_0006. The result of each SRAM is listed below.
+The testbench's BIST run was simulated on the routed netlist of run route-k10-l with the kit's
+cell and SRAM models and without cell timing, eight times: in four states from an unknown start
+with seeds 1 to 4, and in two states from random start states with seeds 1 to 4. Each simulation
+holds two BIST runs, and each BIST run took about 5,140 ``pix_clk`` cycles. Every one of the 16
+reads gave ``BIST_STATUS`` = 0x0000_0006, and every simulation ended with the bench passing. In
+four states the seed changes only the bench's own choices, which the BIST run does not use. The
+SRAM models are the kit's behavioral ones, so the runs check the BIST logic and its connections
+to the macros, not the memory arrays. The result of each SRAM is listed below.
 
-.. table:: BIST result by SRAM, routed netlist, run route-k10-e
+.. table:: BIST result by SRAM, routed netlist, run route-k10-l
 
-   =====  ===============================  ==========  ==============
+   =====  ===============================  ==========  ===============
    SRAM   Instance                         Words x     Result
                                            bits
-   =====  ===============================  ==========  ==============
-   0      ``g_stage[0].u_thin.u_ram``      512 x 32    pass in 8 runs
-   1      ``g_stage[1].u_thin.u_ram``      512 x 32    pass in 8 runs
-   2      ``g_stage[2].u_thin.u_ram``      512 x 32    pass in 8 runs
-   3      ``g_stage[3].u_thin.u_ram``      512 x 32    pass in 8 runs
-   4      ``g_stage[4].u_thin.u_ram``      512 x 32    pass in 8 runs
-   5      ``g_stage[5].u_thin.u_ram``      512 x 32    pass in 8 runs
-   6      ``g_stage[6].u_thin.u_ram``      512 x 32    pass in 8 runs
-   7      ``g_stage[7].u_thin.u_ram``      512 x 32    pass in 8 runs
-   8      ``g_stage[8].u_thin.u_ram``      512 x 32    pass in 8 runs
-   9      ``g_stage[9].u_thin.u_ram``      512 x 32    pass in 8 runs
-   10     ``u_classifier.u_ram``           512 x 32    pass in 8 runs
-   11     ``u_graph.u_label_ram``          512 x 16    pass in 8 runs
-   12     ``u_graph.u_record_ram``         256 x 32    pass in 8 runs
-   =====  ===============================  ==========  ==============
+   =====  ===============================  ==========  ===============
+   0      ``g_stage[0].u_thin.u_ram``      512 x 32    pass in 16 runs
+   1      ``g_stage[1].u_thin.u_ram``      512 x 32    pass in 16 runs
+   2      ``g_stage[2].u_thin.u_ram``      512 x 32    pass in 16 runs
+   3      ``g_stage[3].u_thin.u_ram``      512 x 32    pass in 16 runs
+   4      ``g_stage[4].u_thin.u_ram``      512 x 32    pass in 16 runs
+   5      ``g_stage[5].u_thin.u_ram``      512 x 32    pass in 16 runs
+   6      ``g_stage[6].u_thin.u_ram``      512 x 32    pass in 16 runs
+   7      ``g_stage[7].u_thin.u_ram``      512 x 32    pass in 16 runs
+   8      ``g_stage[8].u_thin.u_ram``      512 x 32    pass in 16 runs
+   9      ``g_stage[9].u_thin.u_ram``      512 x 32    pass in 16 runs
+   10     ``u_classifier.u_ram``           512 x 32    pass in 16 runs
+   11     ``u_graph.u_label_ram``          512 x 16    pass in 16 runs
+   12     ``u_graph.u_record_ram``         256 x 32    pass in 16 runs
+   =====  ===============================  ==========  ===============
 
 9 Power and IR drop
 ===================
@@ -305,8 +323,28 @@ functional workload and 0.46 mW against 0.05 mW in shift. The chains' longer pat
 1.5 (section 7.2) takes part of it back in shift.
 
 The limit of 1.6% at the simulated power is the specification's 2% at 1.25 times that power. The
-drop in the chip's straps up to the taps adds to the block's own, so the two must share the chip's
-budget. The maps below show the worst drop in each 10 um tile, on one scale from no drop (blue)
+drop in the chip's straps up to the taps adds to the block's own, so the two share that 2%.
+Static drop scales with the current, so the block's drop at 1.25 times the power is its drop at
+the simulated power times 1.25. The block's share of the budget at 1.25 times the power of each
+workload, and what remains for the chip's straps up to the taps, are given below at 1.2 V. They
+are scaled from the sign-off drops of run route-k10-l, not simulated at that power.
+
+.. table:: Share of the 2% IR budget at 1.25 times the power, run route-k10-l
+
+   ==========  ====  ======================  ===================================
+   Workload    Net   Block, taps to cells    Chip straps up to the taps
+   ==========  ====  ======================  ===================================
+   functional  VDD   1.10% (13.2 mV)         0.90% (10.8 mV) at 163.9 mA a net
+   functional  VSS   1.08% (13.0 mV)         0.92% (11.0 mV) at 163.9 mA a net
+   shift       VDD   0.18% (2.2 mV)          1.82% (21.8 mV) at 25.4 mA a net
+   shift       VSS   0.18% (2.2 mV)          1.82% (21.8 mV) at 25.4 mA a net
+   ==========  ====  ======================  ===================================
+
+The functional workload binds. The block's side of the budget is 1.10% on VDD and 1.08% on VSS,
+and the chip's straps may drop 0.90% (10.8 mV) on VDD and 0.92% (11.0 mV) on VSS from the supply
+up to the taps, with a mean of 32.8 mA a tap (section 4).
+
+The maps below show the worst drop in each 10 um tile, on one scale from no drop (blue)
 to the limit (red). Grey tiles hold no cell supply pin, which marks the SRAMs and the die margin.
 The committed pictures are refreshed from the hand-off views with ``make ir-pictures RUN=NAME``.
 
@@ -507,7 +545,7 @@ carry the overflow bit, are not checked and leave no violation record. Every oth
 recorded exactly. The chip's software should treat a swath with a non-zero ``LABEL_OVERFLOW``
 increase as not fully inspected. The bench checks 17 dense cases against their class, among them
 the streams of the earlier findings, all beyond the bound, and one case at and one a step beyond
-each term (``make check-dense-runs``, run route-k10-h).
+each term (``make check-dense-runs``, run route-k10-l).
 
 13 Open items
 =============
@@ -531,4 +569,3 @@ below are open. Each is also tracked in the project's pending list where it is a
 - The Liberty models leave out timing exceptions given with ``-to`` or ``-through``, such as the
   bounds on the crossings between ``pix_clk`` and ``hclk``. A port path that crosses between them
   may read tighter in the models than at sign-off.
-- The share of the 2% IR budget between the chip's straps and the block is not yet agreed.
