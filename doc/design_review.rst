@@ -238,8 +238,8 @@ listed. The RTL of R7 to R10 follows the rules of the specification. The finding
        rise bit were tried, and the last was rejected by review because it hides real narrow
        defects (section 11).
      - Model test of run 5 passes. The model tests of runs 3 to 11 against traces held by pads,
-       for conductors and for slots, are strict expected failures. The ``free_ends`` bench case
-       fails on the RTL
+       for conductors and for slots, are strict expected failures. The ``free_ends`` case fails
+       on the RTL with 40 mismatches (``make check-free-ends``), listed in the pending list
    * - R9
      - A stroke that crosses the first or last line of a swath is thinned from that edge, so its
        skeleton stops short of the edge line. The edge bit stays clear, and the cut end counts
