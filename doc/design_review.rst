@@ -931,12 +931,21 @@ beside a larger layer), and an end pixel trimmed also when its one neighbour is 
    Passed on from a level rising pixel in     Runs 3 to 11 read the body's width, necks of 8
    odd stages only (two pixels at most)       lines or more read the neck's width; reviewed
                                               below and rejected
+   As the third, but a tip pixel stays alive  Runs 2 to 11 read the body's width as conductors
+   with a code above every layer (up to four  and as slots, with lengths and endpoints
+   a free end) and is left out of the width   unchanged, so J2, J3 and J7 do not arise; J1 and
+                                              J4 still fail, and a hook one pixel wide reads
+                                              width 2; tried in the model only, not reviewed
    =========================================  ==================================================
 
 The third rule, with its specification text, worked example and neck statement, was given to a
-reviewer with the requirements and the reference model only. The findings are listed below. They
+reviewer with the requirements, the specification and the reference model only. The findings are listed below. They
 were all reproduced in the model. The rule is not adopted, the RTL is unchanged, and row R8 stays
-open. The model tests of section 3 keep free 45-degree ends of conductors and of slots as strict
+open. The fourth rule answered the faults that came from removing pixels, but not those of J1
+and J4: in a stroke two pixels wide the layer depends on which subiteration peeled it, so a
+corner or a pixel beside an early deletion reads one layer above the stroke and looks like the
+body of a tip. A rule that tells a tip from a short narrow arm needs the length of the larger
+layer beyond the tip, which a 3x3 window with one spare bit a pixel does not give. The model tests of section 3 keep free 45-degree ends of conductors and of slots as strict
 expected failures, and the cases of J1 to J4 are now model tests that any later rule must pass.
 
 .. list-table:: Free-end trimming findings
