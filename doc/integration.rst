@@ -555,17 +555,16 @@ below are open. Each is also tracked in the project's pending list where it is a
 
 - The functional setup slack is +0.843 ns, under the +0.9 ns aimed at for release 1.5 and the
   +0.997 ns of release 1.4. It is set by the 60 paths from ``m_axis_tready`` into the load
-  enable of the violation FIFO's output word. Their 4.26 ns budget counts from the register
-  nearest the mean arrival of ``pix_clk``, while the FIFO's registers hang on a branch of the tree
-  0.6 ns earlier. Three repair targets were tried (runs route-k10-j and route-k10-k). A DMA
-  that drives ``m_axis_tready`` later than 4.26 ns before the edge has 0.84 ns to spare.
-- The repair takes another reference register than sign-off for the port budgets of
-  ``test_clk`` in shift mode, 0.09 ns apart, which pads the tester inputs by up to 0.1 ns more
-  than they need (*Aralia-SRC design review*, row I5).
+  enable of the violation FIFO's output word, which carry a hold buffer that the routed repair
+  added with a port reference chosen before its wires reached the timer. A DMA that drives
+  ``m_axis_tready`` later than 4.26 ns before the edge has 0.84 ns to spare. The flow has since
+  been fixed, and the layout of run route-k10-m, not yet released, gives +0.906 ns.
 - Review row R8 of the *Aralia-SRC design review* is settled only for free 45-degree ends of odd
-  run up to 7 pixels. It is open for even runs and runs of 8 pixels or more. Ends of even run read
-  one pixel less than the trace's width, and ends of runs of 9 or more up to two less, so the width
-  rule can report a false violation there. Two model tests hold these cases as expected failures.
+  run up to 7 pixels. Ends of even run read one pixel less than the trace's width, and ends of
+  runs of 9 or more up to two less, as conductors and as slots, so the width rule can report a
+  false violation there. The chip's software can expect such records at free ends of diagonal
+  traces whose width lies within two pixels of the limit. Section 11 of the review gives the
+  rules tried.
 - The Liberty models leave out timing exceptions given with ``-to`` or ``-through``, such as the
   bounds on the crossings between ``pix_clk`` and ``hclk``. A port path that crosses between them
   may read tighter in the models than at sign-off.

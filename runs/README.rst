@@ -62,6 +62,7 @@ route-k10-j gives its second build and that of route-k10-k its build k2, which r
                                  timing only
    route-k10-l_         10       sign-off,     +0.843      0.000       +0.048    0.0%     clean  39,629      1,023,924     2174695
                                  release 1.5
+   route-k10-m_         10       sign-off      +0.906      0.000       +0.048    0.0%     clean  39,629      1,023,581     2405756
    ===================  =======  ============  ==========  ==========  ========  =======  =====  ==========  ============  ==========================
 
 .. _route-k10-a: route-k10-a.rst
@@ -77,6 +78,7 @@ route-k10-j gives its second build and that of route-k10-k its build k2, which r
 .. _route-k10-j: route-k10-j.rst
 .. _route-k10-k: route-k10-k.rst
 .. _route-k10-l: route-k10-l.rst
+.. _route-k10-m: route-k10-m.rst
 .. _synth-k10: synth-k10.rst
 .. _place-k10: place-k10.rst
 .. _place-k8: place-k8.rst
@@ -88,4 +90,5 @@ The mutant rounds at K = 10 are recorded in ``mutants-k10.rst``. The hold buffer
 ``hold-triage-k10-g.rst``, and their hold slack without them, with the buffers that each routed
 margin would need, in ``hold-measure-k10-h.rst``. The density, hold buffers and global route use
 of each floorplan area of run route-k10-h, with an estimate of a wider graph region, are given in
-``regions-k10-h.rst``.
+``regions-k10-h.rst``. The hold buffers of run route-k10-m are broken down in
+``hold-triage-k10-m.csv`` and in section 5 of its record.

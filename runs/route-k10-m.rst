@@ -134,12 +134,85 @@ merge table 0, at +0.906 ns, the same figure as in release 1.5, since the layout
 is unchanged. The worst hold is still the status acknowledge crossing in the test modes,
 +0.048 ns, and every timing check passed.
 
-4 Not done
+4 Whole sign-off from a clean clone
+===================================
+
+The layout was then built again by ``make signoff TOOL_THREADS=8`` in a clean clone of commit
+2405756, with an empty build folder, in 74 minutes. The clone lies outside the project's parent
+folder, so the lock check had nothing to compare. The flow's stage report of that commit reads
+its constraints after the wires, and now gives ``s_axis_tdata[0]`` +0.097 ns of shift hold
+against sign-off's +0.096 ns, where it gave -0.028 ns before. The synthesized netlist and placed
+DEF equal those of release 1.5, and the routed DEF equals the build above byte for byte at 8
+threads against 6. The sign-off gave the lines below.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 511 s
+   PASS  slack        57 of 57 items passed, 791 s
+   PASS  lvs          12 of 12 items passed, 1868 s
+   PASS  mutants      2 of 2 items passed, 2065 s
+   PASS  drc          3 of 3 items passed, 2359 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS aralia_src-workload: 31 passed; not applicable: lock, rebuilt, levels
+   check_shift_edges: slow pass, closest groups 9.402 ns apart
+   check_shift_edges: fast pass, closest groups 9.683 ns apart
+   check_spare_list: pass, build/scripts/spare_cells.csv equals runs/spare_cells.csv
+
+Power and IR of the shift workload passed, and every check of the project, the hand-off views
+with their read-back and the exit criteria passed, so the ``make`` ended with status 0. The
+figures of the whole sign-off are given below.
+
+.. table:: Whole sign-off, release 1.5 against this layout
+
+   ======================================  ==============  ==============
+   Figure                                  route-k10-l     route-k10-m
+   ======================================  ==============  ==============
+   Setup, func / shift / capture (ns)      +0.843 /        +0.906 /
+                                           +2.172 /        +2.207 /
+                                           +1.545          +1.546
+   Hold (ns)                               +0.048          +0.048
+   Placed cells                            54,396          54,349
+   Cell area (um2)                         1,023,924       1,023,581
+   Utilization                             56.2%           56.2%
+   Wire (um)                               4,244,905       4,244,415
+   Functional power (mW)                   157.32          157.32
+   Shift power (mW)                        24.40           24.40
+   IR, VDD, functional / shift             0.881% /        0.881% /
+                                           0.146%          0.146%
+   Clock-pin slew (ps)                     90.7            90.7
+   Port register spread (ns)               0.294           0.295
+   Shift edges, slow / fast (ns)           9.403 / 9.684   9.402 / 9.683
+   ======================================  ==============  ==============
+
+5 Hold margin of this layout
+============================
+
+``make hold-triage`` on the build of section 4 breaks down the 664 hold buffers (table in
+``runs/hold-triage-k10-m.csv``): 338 on SRAM functional pins, 117 on output ports, 113 on register
+D pins, 91 on SRAM BIST pins and 5 on scan data pins; 102 after the tree, 91 after global routing
+and 471 in the routed repair. The repair's hold slack minus sign-off's at the fast corner, where
+the repair reads under 0.4 ns, is given below by endpoint class.
+
+.. table:: Repair slack minus sign-off slack at the fast corner, repair slack under 0.4 ns
+
+   ===============================  ======  ========  ========  ========
+   Endpoint class                   Count   Mean      p99.9     Max
+   ===============================  ======  ========  ========  ========
+   Scan data from a chain register  28,422  +0.005    +0.039    +0.065
+   Register D                       19,625  +0.007    +0.066    +0.071
+   SRAM functional pin              1,126   +0.006    +0.049    +0.049
+   SRAM BIST pin                    1,306   +0.008    +0.050    +0.050
+   Port paths, any repair slack     10,243  -0.018    +0.055    +0.104
+   ===============================  ======  ========  ========  ========
+
+Every register and SRAM class stays under the routed margin of 0.08 ns, the worst at +0.071 ns on
+register D pins of stage 8's window (a stage 7 output read 0.07 ns wide of sign-off), so the
+margin derived in release 1.5 holds for this layout and is kept. The widest port paths are those
+of ``scan_en`` in capture, where the repair reads 0.11 ns less slack than sign-off, the safe side.
+
+6 Not done
 ==========
 
-- Only the timing and power checks were run on this build: DRC, LVS, IR, the crossings and the
-  project's own checks were not, and no hold triage or correlation table was made.
-- The flow's own stage report reads the constraints before its wires, so its port references
-  are those of a design without wires. It showed ``s_axis_tdata[0]`` at -0.028 ns of hold in
-  shift mode, where sign-off reads +0.096 ns.
-- The build has not been rebuilt from synthesis.
+- No ECO was needed, and none was run.
+- This layout is not a release. Its RTL is that of release 1.5, and review row R8 stays open
+  (design review, section 11), so the ``free_ends`` case fails on it as on release 1.5.
