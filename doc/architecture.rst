@@ -820,8 +820,11 @@ The router's repair takes one hold margin for the whole block, so the block take
 that a class needs, 0.08 ns. The port paths that read more than 0.08 ns optimistic are the scan
 inputs into the first register of their chain, at 0.6 ns of repair slack and more, and the AHB
 read data outputs in shift, at 0.40 ns, both far from the margin. The outputs read apart because
-in shift mode the repair and sign-off take different registers as the reference of ``test_clk``
-(design review, row I5), which makes the repair pessimistic for the inputs by the same amount. The hold slack of every endpoint without its buffers (run
+in shift mode the repair and sign-off took different registers as the reference of ``test_clk``
+(design review, row I5). Since run route-k10-m the routed repair reads the references on its
+wires and takes sign-off's. On that layout every register and SRAM class stays within +0.071 ns
+(register D pins) and the port paths within +0.104 ns at any slack, so the margin of 0.08 ns is
+kept (run route-k10-m, section 5). The hold slack of every endpoint without its buffers (run
 hold-measure-k10-h) shows what the margin costs. On one clock leaf a scan data pin has 0.207 ns
 without a buffer, so any margin under about 0.15 ns leaves the chains without hold buffers, and
 the 0.2 ns of release 1.4 put one on nearly every scan data pin.
