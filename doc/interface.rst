@@ -116,8 +116,9 @@ cycles and a swath boundary costs no cycle. ``line_cycles`` (mean cycles per acc
 4.1 Pixel state
 ---------------
 
-Inside the pipeline each pixel carries a class (1 conductor, 0 space), its mask bit, an alive bit
-and a 4-bit peel layer. At the input every pixel is alive with layer 0. Pixels outside the line
+Inside the pipeline each pixel carries a class (1 conductor, 0 space), its mask bit, an alive bit,
+a 4-bit peel layer and an end mark (section 4.2). At the input every pixel is alive with layer 0
+and unmarked. Pixels outside the line
 (columns -1 and 1,024), rows above the first line of a swath, rows of another swath and flush rows
 are *outside*. An outside pixel is never alive, belongs to no class and has layer 0.
 
@@ -154,6 +155,46 @@ of its class, inside the swath, and deletable in the previous stage. A pixel tha
 alive keeps its layer. Both classes are thinned in the same stage, each against the alive pixels of
 its own class.
 
+**End marks.** The last four stages (k = K-3 to K) also mark the pixels near each free end, so that
+the tip of a free end does not set the width of its branch (section 4.3). In these stages a pixel
+that stays alive, being neither deletable nor trimmed, is marked when, in the image the stage
+reads, it was marked, or its mask bit is clear and B(p) <= 1 (a free end), or B(p) <= 3, A(p) <= 2
+and a neighbour of its class is marked. B and A are counted as in the thinning rule. A pixel that
+is not alive is unmarked. In stages 1 to K-4 no pixel is marked.
+
+Marks change no alive bit and no layer, so every stage's image, every branch, its length and its
+endpoint weights are those of the same stages without marks. A mark spreads one pixel a stage and
+never through a branch point (B(p) >= 4 or A(p) >= 3), so a free end that is present in the image
+read by stage K-3 marks itself and the next three pixels of its branch. A free end that appears
+later, or one that trimming still shortens in the last four stages, marks fewer. A masked end pixel
+is no seed, and a stroke cut by the swath border has no end there, because the border counts as
+set: the pixels of an end held by a pad, a junction, a wide region or the border are not marked
+from that end.
+
+Worked example, K = 10: the lower end of a 45-degree trace of run 10 (ten pixels a line, one column
+to the right a line). Alive skeleton pixels show their width code in hexadecimal (section 4.3),
+other pixels of the trace show as dots. The end pixel and the three pixels before it are marked,
+with layers 3, 3, 4 and 4, codes e, e, f and f, and the branch reads the width of its body, 6. With
+the layers alone it would read 4.
+
+.. code-block:: text
+
+       ..5....
+        ...5....
+         ....5....
+          .....5....
+           ....5ff...
+            ......ee..
+             ..........
+
+Free 45-degree ends of runs 3 to 11, of conductors and of spaces such as slot ends, and square ends
+of traces at 0 and 90 degrees, read the width of their body. Ends at other angles are not covered:
+a 26.6-degree end (two columns a line) keeps a tip longer than four pixels and reads up to four
+below its body (design review, section 11). A trace that narrows toward a free end for 8 lines or
+more reads the width of the neck, for necks and bodies of 2 to 11 pixels at 0, 90 and 45 degrees.
+A neck or taper shorter than that, within the last four skeleton pixels of the end, is not
+measured: a taper is read at the fifth skeleton pixel from its end.
+
 A stroke or space that runs along the swath border, close enough for K stages to reach the border
 from its inner side, thins away entirely, because the border counts as set. It leaves no branch and is not checked, which is the
 intent for a band of bare board between a feature and the border.
@@ -163,7 +204,11 @@ intent for a band of bare board between a feature and the border.
 
 The classifier reads the image left by stage K and applies the layer rule of section 4.2 once more,
 without deleting, so that deletions of stage K reach the pixels beside them. The *width* of an alive
-pixel is then its layer plus one. K stages reduce strokes up to K+1 pixels wide to one pixel.
+pixel is then its layer plus one. K stages reduce strokes up to K+1 pixels wide to one pixel. The
+*width code* of a pixel is its layer when it is unmarked, and K+1+min(layer, 14-K) when it is
+marked (section 4.2): 11 to 14 for layers 0 to 3 and 15 for layer 4 or more at K = 10. Codes above
+K sort above every layer, so the smallest code of a branch is its smallest unmarked layer, or, when
+every pixel is marked, its smallest marked layer, with 15 standing for 14-K or more.
 
 An alive pixel is *wide* when it is deletable by stage K+1 (section 4.2, trimming excluded), or
 when it lies in any 2x2 block of four alive pixels of its class inside the swath. Wide pixels are
@@ -190,7 +235,7 @@ Each branch has one record with these fields.
    =========  ====  ============================================================================
    Field      Bits  Content
    =========  ====  ============================================================================
-   min_layer  4     smallest layer of its pixels
+   min_layer  4     smallest width code of its pixels (section 4.3)
    length     12    number of its pixels, held at 4,095 when larger
    endpoints  2     sum of its pixels' endpoint weights, held at 3 when larger
    class      1     1 conductor, 0 space
@@ -245,7 +290,11 @@ The limits of each class (conductor and space) are a minimum width, a minimum sp
 minimum break length. For the space class the minimum width is the minimum space. A closed record of
 class c is checked against the limits of c in its swath's bank:
 
-- **width**: min_layer + 1 is below the minimum width,
+- **width**: the branch's width is below the minimum width. The width is min_layer + 1 when
+  min_layer is K or less, min_layer - K from K+1 to 14, and 15 when min_layer is 15. A branch whose
+  pixels are all marked, with layers of 14-K or more, thus reads width 15 and breaks no width
+  limit: every pixel of it lies near a free end, eight pixels or fewer in each bench case, and the
+  spur and break rules check it,
 - **spur**: endpoints is 1, edge is clear, and length is below the minimum spur length,
 - **break**: endpoints is 2 or 3, edge is clear, and length is below the minimum break length.
 
@@ -270,7 +319,7 @@ The 64-bit violation record on ``m_axis_tdata`` has this format.
    25:10    line of the branch's last pixel, counted from 0 in its swath
    33:26    swath number, counted from 0 after ``pix_rst_n``, modulo 256
    45:34    length
-   49:46    width (min_layer + 1)
+   49:46    width (section 6.1)
    51:50    endpoints
    52       class
    53       mask

@@ -198,8 +198,24 @@ def _deleted_neighbour_layer(cls, alive, layer):
 # Thinning and classification
 # ----------------------------------------------------------------------------
 
-def thinning_stage(cls, alive, layer, stage):
-    """Return alive and layer after thinning stage number `stage` (from 1)."""
+# The last END_STAGES stages mark the pixels near each free end (section 4.2)
+END_STAGES = 4
+
+
+def _end_marks(cls, alive, keep, neighbours, end, mask):
+    # A free end pixel of the image read is marked, and a mark spreads one
+    # pixel a stage to an alive neighbour that is no branch point. Marks of
+    # pixels that leave the skeleton go with them.
+    count, transitions = _counts(neighbours)
+    free = ~mask if mask is not None else np.ones(cls.shape, dtype=bool)
+    seed = alive & (count <= 1) & free
+    spread = alive & (count <= 3) & (transitions <= 2) & np.logical_or.reduce(_set_neighbours(cls, end))
+    return keep & (end | seed | spread)
+
+
+def thinning_stage(cls, alive, layer, stage, stages=None, end=None, mask=None):
+    """Return alive and layer after thinning stage number `stage` (from 1),
+    and the end marks when the marks of the previous stage are given."""
     neighbours = _set_neighbours(cls, alive, outside_set=True)
     delete = _deletable(alive, neighbours, stage)
     delete |= _staircase(alive, neighbours)
@@ -208,15 +224,38 @@ def thinning_stage(cls, alive, layer, stage):
     new_layer = layer.copy()
     new_layer[keep] = np.maximum(layer, _deleted_neighbour_layer(cls, alive, layer))[keep]
     new_layer[delete] = stage
-    return keep, new_layer
+    if end is None:
+        return keep, new_layer
+    if stage > stages - END_STAGES:
+        end = _end_marks(cls, alive, keep, neighbours, end, mask)
+    return keep, new_layer, end
 
 
-def thin(cls, stages):
+def thin(cls, stages, mask=None, ends=False):
+    """Alive and layer after `stages` stages, and the end marks if `ends`."""
     alive = np.ones(cls.shape, dtype=bool)
     layer = np.zeros(cls.shape, dtype=np.uint8)
+    end = np.zeros(cls.shape, dtype=bool)
     for stage in range(1, stages + 1):
-        alive, layer = thinning_stage(cls, alive, layer, stage)
+        alive, layer, end = thinning_stage(cls, alive, layer, stage, stages, end, mask)
+    if ends:
+        return alive, layer, end
     return alive, layer
+
+
+def width_code(layer, end, stages):
+    """Width code of section 4.3: the layer, or above K for a marked pixel."""
+    return np.where(end, stages + 1 + np.minimum(layer, 14 - stages), layer).astype(np.uint8)
+
+
+WIDE_CODE = 15
+
+
+def code_layer(code, stages):
+    """Layer that a width code reports (section 6.1). The top code, a branch
+    whose pixels are all marked with layers of 14 - K or more, reports width
+    15, which breaks no width limit."""
+    return np.where(code == WIDE_CODE, WIDE_CODE - 1, np.where(code > stages, code - stages - 1, code))
 
 
 @dataclass
@@ -227,9 +266,10 @@ class Classified:
     junction:  np.ndarray
     labelled:  np.ndarray
     weight:    np.ndarray
+    code:      np.ndarray
 
 
-def classify(cls, alive, layer, stages, mask=None):
+def classify(cls, alive, layer, stages, mask=None, end=None):
     layer = layer.copy()
     layer[alive] = np.maximum(layer, _deleted_neighbour_layer(cls, alive, layer))[alive]
 
@@ -253,7 +293,8 @@ def classify(cls, alive, layer, stages, mask=None):
     labelled = skeleton & ~junction
     free = labelled if mask is None else labelled & ~mask
     weight = np.where(free & (count == 1), 1, 0) + np.where(free & (count == 0), 2, 0)
-    return Classified(alive, layer, wide, junction, labelled, weight.astype(np.uint8))
+    code = layer if end is None else width_code(layer, end, stages)
+    return Classified(alive, layer, wide, junction, labelled, weight.astype(np.uint8), code)
 
 # ----------------------------------------------------------------------------
 # Branches
@@ -302,8 +343,8 @@ def connected_components(labelled, cls):
 
 def swath_branches(swath, stages, swath_number=0):
     cls = swath.conductor.astype(np.int8)
-    alive, layer = thin(cls, stages)
-    classified = classify(cls, alive, layer, stages, swath.mask)
+    alive, layer, end = thin(cls, stages, swath.mask, ends=True)
+    classified = classify(cls, alive, layer, stages, swath.mask, end)
     pixels, root = connected_components(classified.labelled, cls)
     lines = swath.lines
 
@@ -314,14 +355,14 @@ def swath_branches(swath, stages, swath_number=0):
     order = np.argsort(root, kind="stable")
     sorted_root = root[order]
     starts = np.flatnonzero(np.r_[True, sorted_root[1:] != sorted_root[:-1]])
-    flat_layer = classified.layer.ravel()[pixels][order]
+    flat_code = classified.code.ravel()[pixels][order]
     flat_weight = classified.weight.ravel()[pixels][order].astype(np.int64)
     flat_mask = swath.mask.ravel()[pixels][order]
     flat_line = pixels[order] // COLUMNS
     flat_column = pixels[order] % COLUMNS
     flat_edge = (flat_line == 0) | (flat_line == lines - 1) | (flat_column == 0) | (flat_column == COLUMNS - 1)
 
-    min_layer = np.minimum.reduceat(flat_layer, starts)
+    min_layer = code_layer(np.minimum.reduceat(flat_code, starts), stages)
     length = np.diff(np.r_[starts, order.size])
     endpoints = np.add.reduceat(flat_weight, starts)
     mask = np.logical_or.reduceat(flat_mask, starts)

@@ -32,7 +32,7 @@ DIGITS = {
 
 # Cases whose expected records are the intended ones, which the model is
 # known not to give, with the open review row
-LISTED_MISSES = {"free_ends": "R8 open"}
+LISTED_MISSES = {}
 MODEL_DIFFERS = "expected.hex differs from the model"
 
 

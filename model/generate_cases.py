@@ -473,13 +473,14 @@ def rules_findings(number):
                                          note=f"45-degree trace of run {run} between pads"))
             left += 50
 
-    # 45-degree fragments with free ends
+    # 45-degree fragments with free ends, which read the width of the same
+    # trace between pads (section 4.2), so none is below the width limit
     for run in (4, 5, 6, 7):
         for slope in (1, -1):
             start = left if slope == 1 else left + 20
             art.diagonal(12, 30, start, run, slope)
             end = start + slope * 17
-            rules = "width+break" if run == 4 else "break"
+            rules = "break"
             expects.append(conductor(number, rules, (min(start, end) - 2, max(start, end) + run + 2),
                                      note=f"45-degree fragment of run {run}"))
             left += 40
@@ -955,8 +956,7 @@ def case_free_ends(stages):
     without the neck. The expected records are the intended ones, where a
     free end reads the width of the same shape held at both ends: the
     fragments and the traces without a neck give none, and each neck gives
-    one at the neck's held width. The model of the specification reads some
-    free ends low (design review row R8), so it differs from the case."""
+    one at the neck's held width. The model must give the same records."""
     widths = free_end_widths(stages)
     if stages == FREE_END_STAGES:
         for cls in (model.CONDUCTOR, model.SPACE):

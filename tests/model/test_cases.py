@@ -37,16 +37,30 @@ def test_case_agrees_with_model(folder):
     assert check_cases.check_case(folder) == []
 
 
-def test_listed_miss_gives_only_the_model_difference():
-    folder = check_cases.CASES_FOLDER / "free_ends"
+def listed_copy(tmp_path, monkeypatch, drop_record):
+    # A copy of the smoke case listed as a miss, with its first expected
+    # record removed when drop_record is set
+    folder = tmp_path / "listed"
+    shutil.copytree(check_cases.CASES_FOLDER / "smoke", folder)
+    if drop_record:
+        lines = (folder / "expected.hex").read_text().splitlines()
+        (folder / "expected.hex").write_text("\n".join(lines[:1] + lines[2:]) + "\n")
+        meta = (folder / "meta.hex").read_text().splitlines()
+        meta[4] = f"{len(lines) - 2:08x}"
+        (folder / "meta.hex").write_text("\n".join(meta) + "\n")
+    monkeypatch.setitem(check_cases.LISTED_MISSES, "listed", "a listed miss")
+    return folder
+
+
+def test_listed_miss_gives_only_the_model_difference(tmp_path, monkeypatch):
+    folder = listed_copy(tmp_path, monkeypatch, True)
     problems, misses = check_cases.listed_miss(folder, check_cases.check_case(folder))
     assert problems == []
     assert len(misses) == 1
 
 
-def test_listed_miss_that_agrees_fails(tmp_path):
-    folder = tmp_path / "free_ends"
-    shutil.copytree(check_cases.CASES_FOLDER / "smoke", folder)
+def test_listed_miss_that_agrees_fails(tmp_path, monkeypatch):
+    folder = listed_copy(tmp_path, monkeypatch, False)
     problems, misses = check_cases.listed_miss(folder, check_cases.check_case(folder))
     assert problems and not misses
 
