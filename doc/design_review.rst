@@ -905,8 +905,8 @@ hold-measure-k10-h and hold-triage-k10-g, and the findings are listed below.
      - A delay cell may overshoot by a quarter of its delay, and a buffer closes the rest.
      - Clock branch lines of the release run's log
 
-11 Free-end trimming proposal
-=============================
+11 Free-end rule
+================
 
 Row R8 of section 3 asked for a rule by which a free 45-degree end reads the body's width. The
 tip of such an end holds two or three skeleton pixels of one layer before the next larger layer,
@@ -936,6 +936,10 @@ beside a larger layer), and an end pixel trimmed also when its one neighbour is 
    a free end) and is left out of the width   unchanged, so J2, J3 and J7 do not arise; J1 and
                                               J4 still fail, and a hook one pixel wide reads
                                               width 2; tried in the model only, not reviewed
+   No trimming change; the last four stages   Runs 3 to 11 read the body's width as conductors
+   mark each free end and the pixels within   and as slots, with every branch, length and
+   three steps of it, and marked pixels are   endpoint count unchanged; necks of 8 lines read
+   left out of the width (end marks)          the neck's width; reviewed below and adopted
    =========================================  ==================================================
 
 The third rule, with its specification text, worked example and neck statement, was given to a
@@ -1010,3 +1014,71 @@ expected failures, and the cases of J1 to J4 are now model tests that any later 
      - minor
      - Text withdrawn with the rule. Any later rule must state the length change it makes.
      - None
+
+The fifth rule leaves the tip in place and changes only which pixels set the width. The spare bit
+of the stage word becomes an end mark, set in stage K-3 on each free end and spread one pixel a
+stage through pixels that are no branch points, and the classifier gives a marked pixel a width
+code above every layer (section 4.2 and 4.3 of the *Aralia-SRC interface specification*). Because
+no pixel is removed, J2, J3, J6 and J7 cannot arise. It is a fixed distance from the free end, as
+J4 asked, so it climbs no layer steps. The rule, with its specification text, worked example, angle
+and neck statements, was given to a reviewer with the requirements, the specification and the
+reference model only. The findings are listed below. They were reproduced in the model, the rule
+was changed for K1 and K2 and its text for K3 and K4, and the changed rule was adopted.
+
+.. list-table:: End-mark findings
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or verdict
+     - Covering test
+   * - K1
+     - A branch whose pixels are all marked read its smallest marked layer held at 14-K, so a
+       piece of trace 9 by 13, stubs of 3 and 4 pixels off a trace 9 wide and specks of 6 by 6
+       and 7 by 7 read width 5 (3 at K = 12) and broke a width limit of 6 falsely.
+     - serious
+     - Fixed. Code 15 reads width 15, which breaks no width limit (section 6.1). Such a branch
+       lies within four pixels of a free end everywhere, and the spur and break rules check it.
+     - Model test ``test_wide_piece_marked_everywhere_breaks_no_width_limit`` at K = 10 and 12
+   * - K2
+     - Ends that last a stage or two while a region is still being thinned seeded marks on
+       branches with no free end: a blob 13 by 12 with a cut corner and a nick gave two false
+       width records at a limit of 6, and the space around a thin hook one.
+     - serious
+     - Fixed. Only stage K-3 seeds marks, and later stages only spread them. Runs 3 to 11 and
+       the neck statement still hold.
+     - Model test ``test_ends_of_a_region_being_thinned_mark_nothing``
+   * - K3
+     - At the bend of an L two pixels thick, a mark takes the corner pixel and the pixel after
+       it in one step, so the foot's end marks five pixels, not four.
+     - minor
+     - Text corrected in section 4.2.
+     - Model test ``test_end_of_a_bend_two_pixels_thick_marks_one_pixel_more``
+   * - K4
+     - A trace 11 wide tapering over 10 lines at a free end marks only two pixels, because its
+       end appears after stage K-3, so the taper is read at its third pixel, not its fifth.
+     - minor
+     - Text corrected to "at the fifth skeleton pixel from its end or nearer". Nearer reads
+       narrower, so it hides nothing.
+     - None
+   * - K5
+     - A 45-degree trace of run 10 that leaves the swath through column 1,023 reads width 2,
+       with and without marks, against 6 for its body, so a width limit of 3 or more reports it
+       falsely. The end is held by the border, which the rule must leave unchanged.
+     - serious
+     - Open. Not caused by the end marks, and not part of row R8. An end at the side border is
+       not a free end, so the rule does not apply to it.
+     - Model test ``test_diagonal_leaving_through_the_side_border_reads_its_body``, a strict
+       expected failure
+
+Two weaknesses of the adopted rule were known before the review and stay. A taper or a neck
+shorter than 8 lines at a free end is not measured: the taper of J4 (7 to 1 pixel over 10 lines)
+reads 5, against 3 without marks, so its model test ``test_taper_at_a_free_end_is_reported`` is
+now a strict expected failure, and the same taper over 14 lines or more is reported. A stub
+shorter than 8 lines that leaves a pad or a wide trace is such a neck: its marked pixels leave
+the width to the pixels where it widens into the pad, so a stub 3 wide and 4 lines long reads 8.
+The spur rule, not the width rule, is the check for such stubs. Stubs of 8 lines read their width
+(model test ``test_stub_of_neck_length_reads_its_width``). J5 stays open: 26.6-degree ends keep
+tips longer than the marks.

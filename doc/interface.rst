@@ -158,18 +158,20 @@ its own class.
 **End marks.** The last four stages (k = K-3 to K) also mark the pixels near each free end, so that
 the tip of a free end does not set the width of its branch (section 4.3). In these stages a pixel
 that stays alive, being neither deletable nor trimmed, is marked when, in the image the stage
-reads, it was marked, or its mask bit is clear and B(p) <= 1 (a free end), or B(p) <= 3, A(p) <= 2
-and a neighbour of its class is marked. B and A are counted as in the thinning rule. A pixel that
-is not alive is unmarked. In stages 1 to K-4 no pixel is marked.
+reads, it was marked, or B(p) <= 3, A(p) <= 2 and a neighbour of its class is marked. In stage K-3
+alone, such a pixel is also marked when its mask bit is clear and B(p) <= 1 (a free end). B and A
+are counted as in the thinning rule. A pixel that is not alive is unmarked. In stages 1 to K-4 no
+pixel is marked.
 
 Marks change no alive bit and no layer, so every stage's image, every branch, its length and its
 endpoint weights are those of the same stages without marks. A mark spreads one pixel a stage and
 never through a branch point (B(p) >= 4 or A(p) >= 3), so a free end that is present in the image
-read by stage K-3 marks itself and the next three pixels of its branch. A free end that appears
-later, or one that trimming still shortens in the last four stages, marks fewer. A masked end pixel
-is no seed, and a stroke cut by the swath border has no end there, because the border counts as
-set: the pixels of an end held by a pad, a junction, a wide region or the border are not marked
-from that end.
+read by stage K-3 marks itself and the next three pixels of its branch, and one pixel more where a
+step takes both the corner pixel of a bend two pixels thick and the pixel after it. Ends that
+appear in a later stage mark nothing, because many of them last only a stage or two in a region
+that is still being thinned. A masked end pixel is no seed, and a stroke cut by the swath border
+has no end there, because the border counts as set: the pixels of an end held by a pad, a
+junction, a wide region or the border are not marked from that end.
 
 Worked example, K = 10: the lower end of a 45-degree trace of run 10 (ten pixels a line, one column
 to the right a line). Alive skeleton pixels show their width code in hexadecimal (section 4.3),
@@ -193,7 +195,7 @@ a 26.6-degree end (two columns a line) keeps a tip longer than four pixels and r
 below its body (design review, section 11). A trace that narrows toward a free end for 8 lines or
 more reads the width of the neck, for necks and bodies of 2 to 11 pixels at 0, 90 and 45 degrees.
 A neck or taper shorter than that, within the last four skeleton pixels of the end, is not
-measured: a taper is read at the fifth skeleton pixel from its end.
+measured: a taper is read at the fifth skeleton pixel from its end or nearer.
 
 A stroke or space that runs along the swath border, close enough for K stages to reach the border
 from its inner side, thins away entirely, because the border counts as set. It leaves no branch and is not checked, which is the

@@ -202,13 +202,15 @@ def _deleted_neighbour_layer(cls, alive, layer):
 END_STAGES = 4
 
 
-def _end_marks(cls, alive, keep, neighbours, end, mask):
-    # A free end pixel of the image read is marked, and a mark spreads one
-    # pixel a stage to an alive neighbour that is no branch point. Marks of
-    # pixels that leave the skeleton go with them.
+def _end_marks(cls, alive, keep, neighbours, end, mask, first):
+    # The first marking stage marks the free end pixels of the image it
+    # reads, and every marking stage spreads a mark one pixel to an alive
+    # neighbour that is no branch point. Marks of pixels that leave the
+    # skeleton go with them. Ends that appear later, often for a stage or
+    # two in a region still being thinned, are not marked.
     count, transitions = _counts(neighbours)
     free = ~mask if mask is not None else np.ones(cls.shape, dtype=bool)
-    seed = alive & (count <= 1) & free
+    seed = alive & (count <= 1) & free & first
     spread = alive & (count <= 3) & (transitions <= 2) & np.logical_or.reduce(_set_neighbours(cls, end))
     return keep & (end | seed | spread)
 
@@ -227,7 +229,7 @@ def thinning_stage(cls, alive, layer, stage, stages=None, end=None, mask=None):
     if end is None:
         return keep, new_layer
     if stage > stages - END_STAGES:
-        end = _end_marks(cls, alive, keep, neighbours, end, mask)
+        end = _end_marks(cls, alive, keep, neighbours, end, mask, stage == stages - END_STAGES + 1)
     return keep, new_layer, end
 
 

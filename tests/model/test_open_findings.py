@@ -210,15 +210,101 @@ def test_marks_change_only_widths_of_branches_with_free_ends():
 
 
 def test_branch_marked_everywhere_reads_the_top_code_from_layer_four():
-    # A bump of 1 by 2 pixels on a trace 6 wide leaves a spur of one marked
-    # pixel of layer 4 or more, which reads width 15 and breaks no width
-    # limit; the L fragment and the speck above read their marked layers
+    # A speck 6 by 6 pixels leaves one marked skeleton pixel of layer 4 or
+    # more, which reads width 15 and breaks no width limit; the L fragment
+    # and the speck above read their marked layers
+    conductor = np.zeros((32, model.COLUMNS), dtype=bool)
+    conductor[10:16, 300:306] = True
+    branches, records = conductor_branches(conductor, model.Limits(cond_width=15, cond_spur=0, cond_break=0))
+    assert [b.width for b in branches] == [15]
+    assert records == []
+
+
+def wide_pieces():
+    # A piece of broken trace 9 by 13, stubs of 3 and 4 off a trunk 9 wide,
+    # and specks of 6 by 6 and 7 by 7 pixels
+    pieces = []
+    piece = np.zeros((64, model.COLUMNS), dtype=bool)
+    piece[20:33, 300:309] = True
+    pieces.append(piece)
+    for stub in (3, 4):
+        piece = np.zeros((64, model.COLUMNS), dtype=bool)
+        piece[:, 300:309] = True
+        piece[26:35, 309:309 + stub] = True
+        pieces.append(piece)
+    for size in (6, 7):
+        piece = np.zeros((64, model.COLUMNS), dtype=bool)
+        piece[20:20 + size, 300:300 + size] = True
+        pieces.append(piece)
+    return pieces
+
+
+@pytest.mark.parametrize("stages", (10, 12))
+def test_wide_piece_marked_everywhere_breaks_no_width_limit(stages):
+    # Copper 6 pixels wide or more gives no width record up to a limit of 6
+    for piece in wide_pieces():
+        for limit in range(2, 7):
+            result = model.run([model.Swath(piece, np.zeros_like(piece), model.Limits(cond_width=limit))], stages)
+            assert result.records == [], limit
+
+
+def late_end_shapes():
+    # A blob with a cut corner and a nick, and a thin hook whose space reads
+    # ends only while it is thinned
+    blob = np.zeros((64, model.COLUMNS), dtype=bool)
+    blob[20:32, 434:447] = True
+    blob[20, 434:438] = False
+    blob[27, 446] = blob[29, 446] = blob[30, 446] = False
+    blob[28, 445:447] = False
+    hook = np.zeros((64, model.COLUMNS), dtype=bool)
+    hook[47, 405:415] = True
+    hook[48, 405:411] = True
+    hook[48, 414] = hook[49, 405] = hook[49, 414] = hook[50, 414] = hook[51, 414] = True
+    return blob, hook
+
+
+def test_ends_of_a_region_being_thinned_mark_nothing():
+    # The blob's copper and the space around the hook give no width record,
+    # and their branches without a free end read as without marks
+    blob, hook = late_end_shapes()
+    for shape, limits in ((blob, model.Limits(cond_width=6)), (hook, model.Limits(space_width=6))):
+        swath = model.Swath(shape, np.zeros_like(shape), limits)
+        assert model.run([swath], STAGES).records == []
+        marked, _ = model.swath_branches(swath, STAGES)
+        saved = model.END_STAGES
+        try:
+            model.END_STAGES = 0
+            plain, _ = model.swath_branches(swath, STAGES)
+        finally:
+            model.END_STAGES = saved
+        assert [b.width for b in marked if b.endpoints == 0] == [b.width for b in plain if b.endpoints == 0]
+
+
+def test_end_of_a_bend_two_pixels_thick_marks_one_pixel_more():
+    # The foot of an L two pixels thick: the mark takes the corner pixel and
+    # the pixel after it in one step
+    conductor = np.zeros((32, model.COLUMNS), dtype=bool)
+    conductor[5:17, 300:302] = True
+    conductor[15:17, 300:305] = True
+    cls = conductor.astype(np.int8)
+    alive, layer, end = model.thin(cls, STAGES, np.zeros_like(conductor), ends=True)
+    labelled = model.classify(cls, alive, layer, STAGES, None, end).labelled
+    assert (end & labelled).sum() == 9
+
+
+@pytest.mark.xfail(strict=True, reason="listed miss: a 45-degree trace leaving through the side border reads "
+                   "width 2 with and without marks (design review, section 11)")
+def test_diagonal_leaving_through_the_side_border_reads_its_body():
     conductor = np.zeros((40, model.COLUMNS), dtype=bool)
-    conductor[4:36, 400:406] = True
-    conductor[18, 406:408] = True
-    branches, records = conductor_branches(conductor, model.Limits(cond_width=7, cond_spur=0, cond_break=0))
-    assert sorted(b.width for b in branches) == [6, 6, 15]
-    assert len(records) == 2
+    for line in range(31):
+        start = 984 + line
+        conductor[line, start:min(start + 10, model.COLUMNS)] = True
+    body = diagonal(48, 6, 42, 400, 10)
+    body[0:6, 360:480] = body[42:48, 320:520] = True
+    mask = np.zeros_like(body)
+    mask[0:6, :] = mask[42:48, :] = True
+    body_width = min(b.width for b in conductor_branches(body, mask=mask)[0] if b.length > 20)
+    assert min(b.width for b in conductor_branches(conductor)[0]) == body_width
 
 
 # ----------------------------------------------------------------------------
