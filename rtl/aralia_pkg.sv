@@ -16,7 +16,7 @@ package aralia_pkg;
   // Pixel inside the thinning stages (8 bits, as stored in the stage SRAMs)
   // --------------------------------------------------------------------------
   typedef struct packed {
-    logic       spare;
+    logic       end_mark;
     logic [3:0] layer;
     logic       alive;
     logic       mask;
@@ -49,7 +49,7 @@ package aralia_pkg;
     logic       conductor;
     logic       mask;
     logic [1:0] endpoint_weight;
-    logic [3:0] layer;         // final layer, width is layer + 1
+    logic [3:0] code;          // width code
   } class_pixel_t;
 
   typedef struct packed {

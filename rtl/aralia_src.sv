@@ -152,7 +152,8 @@ module aralia_src
   // --------------------------------------------------------------------------
   for (genvar k = 0; k < K; k++) begin : g_stage
     thin_stage #(
-      .STAGE (k + 1)
+      .STAGE (k + 1),
+      .K     (K)
     ) u_thin (
       .clk          (group_clk[STAGE_GROUP[k]]),
       .ram_clk      (ram_clk),
@@ -231,7 +232,9 @@ module aralia_src
     assign fifo_entry_clk[entry] = group_clk[FIFO_ENTRY_GROUP[entry]];
   end
 
-  rule_evaluator u_evaluator (
+  rule_evaluator #(
+    .K (K)
+  ) u_evaluator (
     .clk            (group_clk[EVALUATOR_GROUP]),
     .fifo_entry_clk (fifo_entry_clk),
     .rst_n          (pix_reset_n),

@@ -442,8 +442,8 @@ module graph_builder
       // Contribution of the group's pixels
       pixels_run[c].length    = 11'(in_left[c]) + 11'(in_right[c]);
       pixels_run[c].min_layer = (in_left[c] && in_right[c])
-                              ? min_layer(s5.left.layer, s5.right.layer)
-                              : in_left[c] ? s5.left.layer : s5.right.layer;
+                              ? min_layer(s5.left.code, s5.right.code)
+                              : in_left[c] ? s5.left.code : s5.right.code;
       pixels_run[c].endpoints = add_endpoints(in_left[c] ? s5.left.endpoint_weight : 2'd0,
                                               in_right[c] ? s5.right.endpoint_weight : 2'd0);
       pixels_run[c].mask      = (in_left[c] && s5.left.mask) || (in_right[c] && s5.right.mask);

@@ -4,7 +4,9 @@
 
 module rule_evaluator
   import aralia_pkg::*;
-(
+#(
+  parameter int K = 10
+) (
   input  logic           clk,
   input  logic [14:0]    fifo_entry_clk,   // shift-group clock of each FIFO entry
   input  logic           rst_n,
@@ -90,7 +92,18 @@ module rule_evaluator
   logic       break_broken;
   logic       violation;
 
-  assign width        = {1'b0, closed.min_layer} + 5'd1;
+  // Width codes above K belong to branches marked everywhere, and the top
+  // code stands for a marked layer too large to hold, so it breaks no limit.
+  always_comb begin
+    if (closed.min_layer == 4'd15) begin
+      width = 5'd15;
+    end else if (closed.min_layer > 4'(K)) begin
+      width = {1'b0, closed.min_layer} - 5'(K);
+    end else begin
+      width = {1'b0, closed.min_layer} + 5'd1;
+    end
+  end
+
   assign free_ends    = ~closed.at_edge;
   assign width_broken = (width < {1'b0, min_width});
   assign spur_broken  = free_ends & (closed.endpoints == 2'd1) & (closed.length < min_spur);

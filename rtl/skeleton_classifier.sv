@@ -22,6 +22,10 @@ module skeleton_classifier
   // Wide pixels are those that stage K+1 would still delete.
   localparam int SUBITERATION = ((K + 1) % 2 == 1) ? 1 : 2;
 
+  // Width codes of marked pixels start above every layer
+  localparam logic [3:0] MARKED_BASE = 4'(K + 1);
+  localparam logic [3:0] MARKED_HOLD = 4'(14 - K);
+
   // --------------------------------------------------------------------------
   // Line store and window
   // --------------------------------------------------------------------------
@@ -40,6 +44,7 @@ module skeleton_classifier
   logic [2:0][3:0]      window_deleted;
   logic [2:0][3:0]      window_outside;
   logic [2:0][3:0][3:0] window_layer;
+  logic [2:0][3:0]      window_end_mark;
   logic [1:0]           centre_mask;
   logic [1:0][3:0]      centre_layer;
 
@@ -62,7 +67,8 @@ module skeleton_classifier
   );
 
   window_3x3 #(
-    .PREVIOUS_STAGE (K)
+    .PREVIOUS_STAGE (K),
+    .END_MARKS      (1'b1)
   ) u_window (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -83,6 +89,7 @@ module skeleton_classifier
     .window_deleted    (window_deleted),
     .window_outside    (window_outside),
     .window_layer      (window_layer),
+    .window_end_mark   (window_end_mark),
     .centre_mask       (centre_mask),
     .centre_layer      (centre_layer)
   );
@@ -115,6 +122,7 @@ module skeleton_classifier
     logic                 labelled;
     logic                 free;
     logic [3:0]           layer;
+    logic [3:0]           code;
 
     for (genvar row = 0; row < 3; row++) begin : g_row
       assign conductor[row] = window_conductor[row][pixel +: 3];
@@ -189,12 +197,21 @@ module skeleton_classifier
       end
     end
 
+    // Width code
+    always_comb begin
+      if (window_end_mark[1][pixel + 1]) begin
+        code = MARKED_BASE + ((layer < MARKED_HOLD) ? layer : MARKED_HOLD);
+      end else begin
+        code = layer;
+      end
+    end
+
     assign result[pixel] = '{
       labelled:        labelled,
       conductor:       conductor[1][1] & in_swath,
       mask:            masked,
       endpoint_weight: {free & (set_count == 4'd0), free & (set_count == 4'd1)},
-      layer:           layer
+      code:            code
     };
   end
 

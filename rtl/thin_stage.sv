@@ -5,7 +5,8 @@
 module thin_stage
   import aralia_pkg::*;
 #(
-  parameter int STAGE = 1
+  parameter int STAGE = 1,
+  parameter int K     = 10
 ) (
   input  logic        clk,
   input  logic        ram_clk,
@@ -20,6 +21,10 @@ module thin_stage
 );
 
   localparam int SUBITERATION = (STAGE % 2 == 1) ? 1 : 2;
+
+  // End marks: the last four stages mark, the first of them seeds
+  localparam bit MARKING = (STAGE >= K - 3);
+  localparam bit SEEDING = (STAGE == K - 3);
 
   // --------------------------------------------------------------------------
   // Line store and window
@@ -39,6 +44,7 @@ module thin_stage
   logic [2:0][3:0]      window_deleted;
   logic [2:0][3:0]      window_outside;
   logic [2:0][3:0][3:0] window_layer;
+  logic [2:0][3:0]      window_end_mark;
   logic [1:0]           centre_mask;
   logic [1:0][3:0]      centre_layer;
 
@@ -61,7 +67,8 @@ module thin_stage
   );
 
   window_3x3 #(
-    .PREVIOUS_STAGE (STAGE - 1)
+    .PREVIOUS_STAGE (STAGE - 1),
+    .END_MARKS      (STAGE > K - 3)
   ) u_window (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -82,6 +89,7 @@ module thin_stage
     .window_deleted    (window_deleted),
     .window_outside    (window_outside),
     .window_layer      (window_layer),
+    .window_end_mark   (window_end_mark),
     .centre_mask       (centre_mask),
     .centre_layer      (centre_layer)
   );
@@ -97,6 +105,9 @@ module thin_stage
     logic [2:0][2:0]      deleted;
     logic [2:0][2:0]      outside;
     logic [2:0][2:0][3:0] layers;
+    logic [2:0][2:0]      end_marks;
+    logic [7:0]           neighbours;
+    logic [7:0]           neighbour_end_marks;
     logic [7:0]           thinning_neighbours;
     logic [3:0]           neighbour_layer;
     logic                 deleted_neighbour;
@@ -106,6 +117,10 @@ module thin_stage
     logic                 centre_alive;
     logic                 in_swath;
     logic                 trimmed;
+    logic                 kept;
+    logic                 free_end;
+    logic                 path;
+    logic                 end_mark;
     logic [3:0]           layer;
 
     for (genvar row = 0; row < 3; row++) begin : g_row
@@ -114,22 +129,20 @@ module thin_stage
       assign deleted[row]   = window_deleted[row][pixel +: 3];
       assign outside[row]   = window_outside[row][pixel +: 3];
       assign layers[row]    = window_layer[row][pixel +: 3];
+      assign end_marks[row] = window_end_mark[row][pixel +: 3];
     end
 
-    // The inside-only neighbours serve the classifier alone.
-    /* verilator lint_off PINCONNECTEMPTY */
     neighbourhood u_neighbourhood (
       .conductor           (conductor),
       .alive               (alive),
       .deleted             (deleted),
       .outside             (outside),
       .layer               (layers),
-      .neighbours          (),
+      .neighbours          (neighbours),
       .thinning_neighbours (thinning_neighbours),
       .neighbour_layer     (neighbour_layer),
       .deleted_neighbour   (deleted_neighbour)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     neighbour_count u_count (
       .neighbours       (thinning_neighbours),
@@ -152,6 +165,14 @@ module thin_stage
     // Tip trimming
     assign trimmed = centre_alive & ~deletable & (set_count == 4'd1)
                    & (neighbour_layer > centre_layer[pixel]);
+    assign kept    = centre_alive & ~deletable & ~trimmed;
+
+    // End marks, neighbours in P2 to P9 order as in neighbourhood
+    assign neighbour_end_marks = {end_marks[0][0], end_marks[1][0], end_marks[2][0], end_marks[2][1],
+                                  end_marks[2][2], end_marks[1][2], end_marks[0][2], end_marks[0][1]};
+    assign free_end = SEEDING & ~centre_mask[pixel] & (set_count <= 4'd1);
+    assign path     = (set_count <= 4'd3) & (transition_count <= 3'd2) & |(neighbour_end_marks & neighbours);
+    assign end_mark = MARKING & kept & (end_marks[1][1] | free_end | path);
 
     // A trimmed pixel keeps a layer of at most STAGE - 2, so the next stage
     // never takes it for one of its own deletions.
@@ -168,9 +189,9 @@ module thin_stage
     end
 
     assign result[pixel] = '{
-      spare:     1'b0,
+      end_mark:  end_mark,
       layer:     layer,
-      alive:     centre_alive & ~deletable & ~trimmed,
+      alive:     kept,
       mask:      centre_mask[pixel] & in_swath,
       conductor: conductor[1][1] & in_swath
     };

@@ -5,12 +5,13 @@
 module window_3x3
   import aralia_pkg::*;
 #(
-  parameter int PREVIOUS_STAGE = 0
+  parameter int PREVIOUS_STAGE = 0,
+  parameter bit END_MARKS      = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
 
-  // The spare pixel bit is not carried through the window units.
+  // Without END_MARKS the image holds no marks, and bit 7 is stored as 0.
   /* verilator lint_off UNUSEDSIGNAL */
   input  pair_bus_t            in_pairs,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -34,6 +35,7 @@ module window_3x3
   output logic [2:0][3:0]      window_deleted,
   output logic [2:0][3:0]      window_outside,
   output logic [2:0][3:0][3:0] window_layer,
+  output logic [2:0][3:0]      window_end_mark,
   output logic [1:0]           centre_mask,
   output logic [1:0][3:0]      centre_layer
 );
@@ -51,16 +53,16 @@ module window_3x3
   // --------------------------------------------------------------------------
   logic       input_valid;
   logic [8:0] input_pair;
-  logic [6:0] input_left;
-  logic [6:0] input_right;
+  logic [7:0] input_left;
+  logic [7:0] input_right;
 
   logic       column_valid;
   logic [8:0] column_pair;
   logic       column_line_start;
   logic       column_centre_first;
   logic       column_line_end;
-  logic [6:0] column_left;
-  logic [6:0] column_right;
+  logic [7:0] column_left;
+  logic [7:0] column_right;
   logic       line_end_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,8 +85,8 @@ module window_3x3
 
   always_ff @(posedge clk) begin
     input_pair   <= in_pairs.pair;
-    input_left   <= in_pairs.left[6:0];
-    input_right  <= in_pairs.right[6:0];
+    input_left   <= {in_pairs.left.end_mark & END_MARKS, in_pairs.left[6:0]};
+    input_right  <= {in_pairs.right.end_mark & END_MARKS, in_pairs.right[6:0]};
     column_pair  <= input_pair;
     column_left  <= input_left;
     column_right <= input_right;
@@ -104,7 +106,7 @@ module window_3x3
   // and written in one cycle.
   assign write_enable  = column_valid;
   assign write_address = column_pair;
-  assign write_data    = {1'b0, column_right, 1'b0, column_left, read_q[31:16]};
+  assign write_data    = {column_right, column_left, read_q[31:16]};
 
   // --------------------------------------------------------------------------
   // Column of the newest pair, [row][pixel]
@@ -114,13 +116,14 @@ module window_3x3
   logic   [2:0][1:0]      column_alive;
   logic   [2:0][1:0]      column_deleted;
   logic   [2:0][1:0][3:0] column_layer;
+  logic   [2:0][1:0]      column_end_mark;
 
   assign column_pixel[0][0] = read_q[7:0];
   assign column_pixel[0][1] = read_q[15:8];
   assign column_pixel[1][0] = read_q[23:16];
   assign column_pixel[1][1] = read_q[31:24];
-  assign column_pixel[2][0] = {1'b0, column_left};
-  assign column_pixel[2][1] = {1'b0, column_right};
+  assign column_pixel[2][0] = column_left;
+  assign column_pixel[2][1] = column_right;
 
   // Only pixels deleted by the previous stage (layer PREVIOUS_STAGE) can raise
   // the layer of an alive neighbour here. Earlier deletions have raised it in
@@ -130,6 +133,7 @@ module window_3x3
       assign column_conductor[row][pixel] = column_pixel[row][pixel].conductor;
       assign column_alive[row][pixel]     = column_pixel[row][pixel].alive;
       assign column_layer[row][pixel]     = column_pixel[row][pixel].layer;
+      assign column_end_mark[row][pixel]  = column_pixel[row][pixel].end_mark & END_MARKS;
       if (PREVIOUS_STAGE > 0) begin : g_deletion
         assign column_deleted[row][pixel] = ~column_pixel[row][pixel].alive
                                           & (column_pixel[row][pixel].layer == 4'(PREVIOUS_STAGE));
@@ -146,6 +150,7 @@ module window_3x3
   logic [2:0][2:0]      stored_alive;
   logic [2:0][2:0]      stored_deleted;
   logic [2:0][2:0][3:0] stored_layer;
+  logic [2:0][2:0]      stored_end_mark;
   logic [1:0]           stored_mask;
 
   always_ff @(posedge clk) begin
@@ -155,6 +160,7 @@ module window_3x3
         stored_alive[row]     <= {column_alive[row], stored_alive[row][2]};
         stored_deleted[row]   <= {column_deleted[row], stored_deleted[row][2]};
         stored_layer[row]     <= {column_layer[row], stored_layer[row][2]};
+        stored_end_mark[row]  <= {column_end_mark[row], stored_end_mark[row][2]};
       end
       stored_mask <= {column_pixel[1][1].mask, column_pixel[1][0].mask};
     end
@@ -222,6 +228,8 @@ module window_3x3
     for (genvar column = 0; column < 4; column++) begin : g_window_column
       assign window_layer[row][column] = row_layer[row][column] & {4{~window_outside[row][column]}};
     end
+
+    assign window_end_mark[row] = {column_end_mark[row][0], stored_end_mark[row]} & ~window_outside[row];
   end
 
   assign centre_mask  = stored_mask;
