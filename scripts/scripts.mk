@@ -28,11 +28,11 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
         check-spare-list check-spare-list-faults check-free-ends check-free-ends-faults
 
 check-scripts: check-reset-x check-chains check-shift check-shift-edges check-utilization check-pair-runs \
-               check-dense-runs check-bound check-search-cases check-spare-list
+               check-dense-runs check-bound check-search-cases check-spare-list check-free-ends
 
 check-scripts-faults: check-reset-x-faults check-chains-faults check-shift-faults check-shift-edges-faults \
                       check-utilization-faults check-pair-runs-faults check-dense-runs-faults check-bound-faults \
-                      check-search-cases-faults check-spare-list-faults
+                      check-search-cases-faults check-spare-list-faults check-free-ends-faults
 
 # ----------------------------------------------------------------------------
 # Unknown control outputs after reset
@@ -372,8 +372,7 @@ check-dense-runs-faults:
 # for, where a free 45-degree end reads the width of the same shape held at
 # both ends. The bound checker must find it inside the bound, and it then
 # runs as the rules run of its own cases folder, on the RTL and bench of the
-# checkout, with every record and counter checked. The check fails while R8
-# is open, so it is not part of check-scripts.
+# checkout, with every record and counter checked.
 FREE_END_DIR  = build/free_ends
 FREE_END_CASE = tests/cases/free_ends
 
@@ -395,7 +394,7 @@ check-free-ends:
 	test $$status -eq 0
 
 # Two bad inputs must each fail: a missing case, and a copy with the first
-# expected record removed, which must add one mismatch to those of row R8.
+# expected record removed, which must give exactly one mismatch.
 FREE_END_FAULT = $(FREE_END_DIR)/fault
 
 check-free-ends-faults:
@@ -403,9 +402,6 @@ check-free-ends-faults:
 	! $(MAKE) --no-print-directory check-free-ends FREE_END_DIR=$(FREE_END_FAULT) \
 	    FREE_END_CASE=$(FREE_END_FAULT)/none > $(FREE_END_FAULT)/none.log 2>&1
 	grep "^free_ends: FAIL, no case" $(FREE_END_FAULT)/none.log
-	! $(MAKE) --no-print-directory check-free-ends > $(FREE_END_FAULT)/case.log 2>&1
-	mismatches=$$(sed -n 's/^free_ends: FAIL, .* \([0-9]*\) mismatches, .*/\1/p' $(FREE_END_FAULT)/case.log); \
-	test -n "$$mismatches" || { echo "free_ends_faults: FAIL, no mismatch count"; exit 1; }; \
 	folder=$(FREE_END_FAULT)/free_ends; \
 	cp tests/cases/free_ends/*.hex $$folder/; \
 	sed -i 2d $$folder/expected.hex; \
@@ -413,7 +409,7 @@ check-free-ends-faults:
 	    tests/cases/free_ends/meta.hex > $$folder/meta.hex; \
 	! $(MAKE) --no-print-directory check-free-ends FREE_END_DIR=$(FREE_END_FAULT) \
 	    FREE_END_CASE=$$folder > $(FREE_END_FAULT)/removed.log 2>&1; \
-	grep "^free_ends: FAIL, .* $$(( mismatches + 1 )) mismatches, " $(FREE_END_FAULT)/removed.log
+	grep "^free_ends: FAIL, .* 1 mismatches, " $(FREE_END_FAULT)/removed.log
 
 # ----------------------------------------------------------------------------
 # Density bound
