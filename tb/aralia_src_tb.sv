@@ -1369,6 +1369,8 @@ module aralia_src_tb;
   localparam int SHAPE_COLUMNS  = 1024;
   localparam int MEANDER_ARMS   = 90;
   localparam int BOUNDARY_LINES = 16;
+  localparam int END_STAGES     = 4;
+  localparam int TOP_CODE       = 15;
 
   // Neighbours P2 to P9
   localparam int LINE_STEP   [8] = '{-1, -1, 0, 1, 1, 1, 0, -1};
@@ -1510,8 +1512,10 @@ module aralia_src_tb;
   bit          work_class [SHAPE_LINES][SHAPE_COLUMNS];
   bit          work_alive [SHAPE_LINES][SHAPE_COLUMNS];
   logic [3:0]  work_layer [SHAPE_LINES][SHAPE_COLUMNS];
+  bit          work_end   [SHAPE_LINES][SHAPE_COLUMNS];
   bit          next_alive [SHAPE_LINES][SHAPE_COLUMNS];
   logic [3:0]  next_layer [SHAPE_LINES][SHAPE_COLUMNS];
+  bit          next_end   [SHAPE_LINES][SHAPE_COLUMNS];
   int          shape_branches = 0;
 
   function automatic bit work_inside(input int line, input int column);
@@ -1576,12 +1580,36 @@ module aralia_src_tb;
     return 4'd0;
   endfunction
 
+  // Any neighbour of the pixel's class, inside the swath, marked
+  function automatic bit marked_neighbour(input int line, input int column);
+    for (int n = 0; n < 8; n++) begin
+      int nl;
+      int nc;
+      nl = line + LINE_STEP[n];
+      nc = column + COLUMN_STEP[n];
+      if (work_inside(nl, nc) && work_end[nl][nc] && work_class[nl][nc] == work_class[line][column]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // End mark of a pixel that stays alive in one of the last END_STAGES
+  // stages. Only the first of them seeds marks at free ends.
+  function automatic bit end_mark(input int line, input int column, input logic [7:0] set, input int stage);
+    bit spread;
+    bit seed;
+    if (stage <= stages - END_STAGES) return 1'b0;
+    spread = $countones(set) <= 3 && transitions(set) <= 2 && marked_neighbour(line, column);
+    seed   = stage == stages - END_STAGES + 1 && !shape_mask[line][column] && $countones(set) <= 1;
+    return work_end[line][column] || spread || seed;
+  endfunction
+
   function automatic void thinning_stage(input int stage);
     for (int l = 0; l < work_lines; l++) begin
       for (int c = 0; c < SHAPE_COLUMNS; c++) begin
         logic [7:0] set;
         next_alive[l][c] = work_alive[l][c];
         next_layer[l][c] = work_layer[l][c];
+        next_end[l][c]   = 1'b0;
         if (!work_alive[l][c]) continue;
         set = set_neighbours(l, c, 1'b1);
         if (deletable(set, stage)) begin
@@ -1591,15 +1619,33 @@ module aralia_src_tb;
           next_alive[l][c] = 1'b0;
         end else begin
           next_layer[l][c] = deleted_layer(l, c);
+          next_end[l][c]   = end_mark(l, c, set, stage);
         end
       end
     end
     work_alive = next_alive;
     work_layer = next_layer;
+    work_end   = next_end;
+  endfunction
+
+  // Width code of a pixel, above K when marked
+  function automatic int width_code(input int line, input int column);
+    int layer;
+    layer = int'(work_layer[line][column]);
+    if (!work_end[line][column]) return layer;
+    return stages + 1 + ((layer < TOP_CODE - 1 - stages) ? layer : TOP_CODE - 1 - stages);
+  endfunction
+
+  // Width of a branch from its smallest code
+  function automatic int code_width(input int code);
+    if (code <= stages) return code + 1;
+    if (code < TOP_CODE) return code - stages;
+    return TOP_CODE;
   endfunction
 
   // Expected records of one swath of the image under its limits. A minimum
-  // width of 15 reports every branch with its width.
+  // width of 15 reports every branch with its width, except one that reads
+  // 15 because all its pixels are marked.
   task automatic expect_shapes(input int swath, input bit stroke_class, input limits_t limits);
     bit  wide      [SHAPE_LINES][SHAPE_COLUMNS];
     bit  labelled  [SHAPE_LINES][SHAPE_COLUMNS];
@@ -1612,6 +1658,7 @@ module aralia_src_tb;
       work_class[l][c] = shape_stroke[l][c] ^ !stroke_class;
       work_alive[l][c] = (l < work_lines);
       work_layer[l][c] = '0;
+      work_end[l][c]   = 1'b0;
     end
     for (int stage = 1; stage <= stages; stage++) thinning_stage(stage);
 
@@ -1656,7 +1703,8 @@ module aralia_src_tb;
       for (int c = 0; c < SHAPE_COLUMNS; c++) begin
         int          length;
         int          endpoints;
-        int          min_layer;
+        int          min_code;
+        int          width;
         bit          mask;
         bit          on_edge;
         bit          branch_class;
@@ -1671,7 +1719,7 @@ module aralia_src_tb;
         branch_class = work_class[l][c];
         length       = 0;
         endpoints    = 0;
-        min_layer    = 15;
+        min_code     = TOP_CODE;
         mask         = 1'b0;
         on_edge      = 1'b0;
         last         = 0;
@@ -1686,7 +1734,7 @@ module aralia_src_tb;
           pc    = pixel % SHAPE_COLUMNS;
           length++;
           endpoints += weight[pl][pc];
-          if (int'(work_layer[pl][pc]) < min_layer) min_layer = int'(work_layer[pl][pc]);
+          if (width_code(pl, pc) < min_code) min_code = width_code(pl, pc);
           mask    |= shape_mask[pl][pc];
           on_edge |= (pl == 0 || pl == work_lines - 1 || pc == 0 || pc == SHAPE_COLUMNS - 1);
           if (pixel > last) last = pixel;
@@ -1708,8 +1756,9 @@ module aralia_src_tb;
         spur_limit  = int'(limits[branch_class ? 1 : 4]);
         break_limit = int'(limits[branch_class ? 2 : 5]);
         if (endpoints > 3) endpoints = 3;
+        width    = code_width(min_code);
         rules    = '0;
-        rules[0] = (min_layer + 1 < width_limit);
+        rules[0] = (width < width_limit);
         rules[1] = (spur_limit != 0 && !on_edge && endpoints == 1 && length < spur_limit);
         rules[2] = (break_limit != 0 && !on_edge && endpoints >= 2 && length < break_limit);
         if (rules == 0) continue;
@@ -1718,7 +1767,7 @@ module aralia_src_tb;
         record[25:10] = 16'(last / SHAPE_COLUMNS);
         record[33:26] = 8'(swath);
         record[45:34] = 12'((length > 4095) ? 4095 : length);
-        record[49:46] = 4'(min_layer + 1);
+        record[49:46] = 4'(width);
         record[51:50] = 2'(endpoints);
         record[52]    = branch_class;
         record[53]    = mask;
