@@ -94,7 +94,7 @@ Inside the pipeline a pixel travels as 8 bits, as given below.
    1     reference mask
    2     alive
    6:3   peel layer
-   7     spare
+   7     end mark, set in stages K-3 to K only
    ====  ===========================================
 
 The memories hold the words listed below. Each SRAM is a two-port macro of the kit that writes on
@@ -109,7 +109,7 @@ port A and reads on port B.
                                      in bits 7:0 and 15:8, of the newer in bits 23:16 and 31:24
    Classifier, 512x32      pair p    as a stage
    Line labels, 512x16     pair p    8-bit labels of pixels 2p and 2p+1 of the previous line
-   Branch records, 256x32  label     minimum layer 4, length 12, endpoints 2, class 1, mask 1,
+   Branch records, 256x32  label     smallest width code 4, length 12, endpoints 2, class 1, mask 1,
                                      edge 1, overflow 1 and column 10 bits
    ======================  ========  =========================================================
 
@@ -127,6 +127,13 @@ in the same pass, each against the alive pixels of its own class. A pixel delete
 layer k, and an alive pixel takes the largest layer of its deleted neighbours of the same class.
 A skeleton pixel's width is its layer plus one, so ten stages reduce strokes up to 11 pixels wide.
 
+The last four stages also carry the end marks of section 4.2 of the *Aralia-SRC interface
+specification* in bit 7 of the pixel. Stage K-3 marks each free end, and stages K-2 to K spread
+the marks one pixel a stage along the skeleton, from the marks of the 3x3 window that their line
+store returns. Only the windows of stages K-2 to K and of the classifier hold the mark, so the
+earlier stages write bit 7 as 0. Marks change no alive bit or layer. From release 1.6 this adds
+about 50 cells to each of the last four stages (``make count``).
+
 2.4 Classifier and graph builder
 --------------------------------
 
@@ -135,8 +142,11 @@ more for the deletions of stage K. It then tags as wide every alive pixel that o
 could delete or that lies in an alive 2x2 block of its class. This covers both the border and the
 inside of a region too wide to reduce. Wide pixels get no label and are not checked themselves.
 The remaining skeleton pixels are junctions or labelled pixels, and each labelled pixel carries
-its endpoint weight. Junction pixels carry no label either, so every arm that meets a junction or
-a wide region is a branch of its own and is width-checked.
+its endpoint weight and its width code, the layer or, for a marked pixel, a code above every
+layer. Junction pixels carry no label either, so every arm that meets a junction or a wide region
+is a branch of its own and is width-checked. The graph builder keeps the smallest code of each
+branch, as it kept the smallest layer before release 1.6, and the rule evaluator turns the code
+into the width of the record.
 
 The graph builder labels each pixel of the pair in one cycle and chooses only among neighbours of
 the same class, because a pair can hold a conductor and a space skeleton pixel side by side. The

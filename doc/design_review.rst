@@ -202,9 +202,8 @@ interface*. The findings are listed below.
 ==========================
 
 Writing the reference model and its cases from the specification showed the faults below. R7, R9,
-R10, R11 and R12 are settled in the specification and the model. R8 is settled in part: the rule in the
-specification corrects free 45-degree ends of odd run up to 7 pixels a line, and the rest stays
-listed. The RTL of R7 to R10 follows the rules of the specification. The findings are listed below.
+R10, R11 and R12 are settled in the specification and the model. R8 is settled in release 1.6 by
+the end marks of the specification, for free ends at 0, 45 and 90 degrees. The RTL of R7 to R10 follows the rules of the specification. The findings are listed below.
 
 .. list-table:: Reference model findings
    :header-rows: 1
@@ -231,15 +230,14 @@ listed. The RTL of R7 to R10 follows the rules of the specification. The finding
      - A 45-degree trace with a free end reads width 2 whatever its true width, because the
        peel layers meet at its tip. The branch then breaks the width rule falsely.
      - serious
-     - In part. An end pixel whose one neighbour holds a larger layer is trimmed in every stage
-       (section 4.2), so the tip below the body's layer is removed. Ends of odd run up to 7 read
-       the body's width. Ends of even run read one less, and runs of 9 and more up to two less,
-       because the tip ends in two pixels of equal layer. Open for these. Three rules with a
-       rise bit were tried, and the last was rejected by review because it hides real narrow
-       defects (section 11).
-     - Model test of run 5 passes. The model tests of runs 3 to 11 against traces held by pads,
-       for conductors and for slots, are strict expected failures. The ``free_ends`` case fails
-       on the RTL with 40 mismatches (``make check-free-ends``), listed in the pending list
+     - Settled in release 1.6 for 0, 45 and 90 degrees. An end pixel whose one neighbour holds a
+       larger layer is trimmed in every stage, and the tip that is left, two or three pixels of
+       equal layer, is marked by the end marks of the last four stages and left out of the width
+       (section 4.2). Ends of runs 3 to 11 read the body's width. Four trimming rules were tried
+       before, the third rejected by review (section 11). Ends at 26.6 degrees stay open (J5).
+     - Model tests of runs 3 to 11 against traces held by pads, for conductors and for slots,
+       pass. The ``free_ends`` case passes on the RTL with 0 mismatches
+       (``make check-free-ends``, an own check of sign-off)
    * - R9
      - A stroke that crosses the first or last line of a swath is thinned from that edge, so its
        skeleton stops short of the edge line. The edge bit stays clear, and the cut end counts
@@ -358,8 +356,8 @@ column names the test or run that covers each one.
      - serious
      - Each rule is settled in the specification and the model, built, and each expected-failure
        model test becomes a passing one with a bench case. R10 is settled the same way.
-     - Rows R7 to R10 of section 3. R7, R9 and R10 are closed, and R8 is open for even runs and
-       runs of 8 pixels or more
+     - Rows R7 to R10 of section 3. R7, R9 and R10 are closed, and R8 is closed in release 1.6
+       for free ends at 0, 45 and 90 degrees
    * - F6
      - The die of the first pass is 2,647.20 x 1,787.94 um, 1.48 to 1, because only the core was
        made 3:2.
@@ -944,13 +942,14 @@ beside a larger layer), and an end pixel trimmed also when its one neighbour is 
 
 The third rule, with its specification text, worked example and neck statement, was given to a
 reviewer with the requirements, the specification and the reference model only. The findings are listed below. They
-were all reproduced in the model. The rule is not adopted, the RTL is unchanged, and row R8 stays
-open. The fourth rule answered the faults that came from removing pixels, but not those of J1
+were all reproduced in the model. The rule was not adopted, and the RTL stayed that of release
+1.5. The fourth rule answered the faults that came from removing pixels, but not those of J1
 and J4: in a stroke two pixels wide the layer depends on which subiteration peeled it, so a
 corner or a pixel beside an early deletion reads one layer above the stroke and looks like the
 body of a tip. A rule that tells a tip from a short narrow arm needs the length of the larger
-layer beyond the tip, which a 3x3 window with one spare bit a pixel does not give. The model tests of section 3 keep free 45-degree ends of conductors and of slots as strict
-expected failures, and the cases of J1 to J4 are now model tests that any later rule must pass.
+layer beyond the tip, which a 3x3 window with one spare bit a pixel does not give. The model tests
+of section 3 kept free 45-degree ends of conductors and of slots as strict expected failures, and
+the cases of J1 to J4 became model tests that any later rule must pass.
 
 .. list-table:: Free-end trimming findings
    :header-rows: 1
@@ -993,13 +992,16 @@ expected failures, and the cases of J1 to J4 are now model tests that any later 
        reports nothing. The rise climbs every layer step of a taper, one step a stage.
      - serious
      - Rule rejected. A later rule must stop at a fixed distance from the free end, not at a
-       run of one layer.
-     - Model test ``test_taper_at_a_free_end_is_reported``
+       run of one layer. The end marks stop at four pixels, but the taper of 10 lines still
+       reads 5 under them (listed below the end-mark findings).
+     - Model test ``test_taper_at_a_free_end_is_reported``, a strict expected failure under the
+       end marks
    * - J5
      - Free ends of 26.6-degree traces (2 columns a line) of runs 14 to 20 read one to three
        below the body under the rule and under the specification's rule.
      - minor
-     - The angles that a rule covers must be stated. Open with R8.
+     - The angles that a rule covers must be stated. Open: the end marks of release 1.6 state
+       theirs (0, 45 and 90 degrees), and 26.6-degree ends read up to four below the body.
      - None yet
    * - J6
      - The statement that a stub leaving a wider trace by fewer than five pixels can be trimmed

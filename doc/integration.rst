@@ -559,12 +559,15 @@ below are open. Each is also tracked in the project's pending list where it is a
   added with a port reference chosen before its wires reached the timer. A DMA that drives
   ``m_axis_tready`` later than 4.26 ns before the edge has 0.84 ns to spare. The flow has since
   been fixed, and the layout of run route-k10-m, not yet released, gives +0.906 ns.
-- Review row R8 of the *Aralia-SRC design review* is settled only for free 45-degree ends of odd
-  run up to 7 pixels. Ends of even run read one pixel less than the trace's width, and ends of
-  runs of 9 or more up to two less, as conductors and as slots, so the width rule can report a
-  false violation there. The chip's software can expect such records at free ends of diagonal
-  traces whose width lies within two pixels of the limit. Section 11 of the review gives the
-  rules tried.
+- From release 1.6 the last four skeleton pixels of a free end do not set the width of their
+  branch (end marks, section 4.2 of the *Aralia-SRC interface specification*), so free 45-degree
+  ends of runs 3 to 11 read the trace's width, as conductors and as slots. A neck or taper
+  shorter than 8 lines at a free end, and a stub shorter than 8 lines leaving a pad, are not
+  measured by the width rule. Such a stub is a spur, which the spur rule reports when its length
+  is below the spur limit. A branch marked everywhere with layers of 4 or more reports width 15.
+  Free ends at other angles than 0, 45 and 90 degrees may still read low, up to four pixels at
+  26.6 degrees, and a 45-degree trace leaving through the side border reads width 2 (review rows
+  J5 and K5).
 - The Liberty models leave out timing exceptions given with ``-to`` or ``-through``, such as the
   bounds on the crossings between ``pix_clk`` and ``hclk``. A port path that crosses between them
   may read tighter in the models than at sign-off.

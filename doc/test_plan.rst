@@ -80,8 +80,8 @@ The generated cases are listed below. The expected records of each case come fro
                        cut into a conductor plane. Each also holds, in both classes, traces of that
                        width that narrow toward their free end for 8 lines, vertical and at 45
                        degrees both ways, and the same traces without the neck. Its expected
-                       records are those that review row R8 asks for, not the model's, and it runs
-                       outside the sign-off bench (section 3).
+                       records are those that review row R8 asks for, and it runs outside the
+                       sign-off bench (section 3).
    ==================  ===============================================================================
 
 2.1 Merge tables and labels
@@ -635,45 +635,66 @@ pixel at column 44 (conductor) and 155 (space). The strokes of 11 pixels reduce 
 width 11, which break no rule and give no record. The run shows that they reduce, because it
 checks ``BRANCHES`` exactly and a stroke left too wide would leave no branch.
 
-The ``free_ends`` case records what review row R8 requires of free ends, and it fails on the
-RTL while the row is open, so it is kept as a listed miss. Its expected records are not the
-model's. The generator takes them from a reference that no free-end rule enters, the same shapes
-held at both ends, between masked pads for a conductor and opening into bare board for a slot.
-Each free end must read the width of its shape held that way. The limits of each swath are that
-width, and spur and break rules are off. The 36 fragments and the 30 traces without a neck
-therefore give no record, and each of the 30 necks gives one width record at the width of a
-trace of the neck's run held at both ends. The length, ends and place of each record are those
-of the model's branch. The neck length of 8 lines is ``NECK_LINES`` in the generator, and any
-later rule for free ends must still report such a neck. The case check lists the case as a miss
-(R8 open), reports the model's difference and fails the case if the model ever agrees with it,
-and in the model tests it is a strict expected failure.
+The ``free_ends`` case records what review row R8 requires of free ends. Its expected records are
+not simply the model's. The generator takes them from a reference that no free-end rule enters,
+the same shapes held at both ends, between masked pads for a conductor and opening into bare board
+for a slot. Each free end must read the width of its shape held that way. The limits of each swath
+are that width, and spur and break rules are off. The 36 fragments and the 30 traces without a
+neck therefore give no record, and each of the 30 necks gives one width record at the width of a
+trace of the neck's run held at both ends. The length, ends and place of each record are those of
+the model's branch. The neck length of 8 lines is ``NECK_LINES`` in the generator, the shortest
+neck at a free end that section 4.2 of the *Aralia-SRC interface specification* measures. The
+model with the end marks of that section gives exactly these records, and the case check fails
+the case if it ever differs.
 
 ``make check-free-ends`` runs the case outside the sign-off bench, as ``check-pair-runs`` runs its
-cases. The bound checker puts it inside the density bound at work margin 8. The case then runs as
-the ``test=rules`` run of its own cases folder, after a pixel reset, and every record and the
-``RECORDS`` and ``BRANCHES`` counters must be exact. The target is not part of ``make signoff``.
-``make check-free-ends-faults`` shows it failing on a missing case, and counting one more
-mismatch (41) when the first expected record is removed.
+cases, and ``check-scripts`` runs it with the other own checks. The bound checker puts it inside
+the density bound at work margin 8. The case then runs as the ``test=rules`` run of its own cases
+folder, after a pixel reset, and every record and the ``RECORDS`` and ``BRANCHES`` counters must
+be exact. ``make check-free-ends-faults`` shows it failing on a missing case, and with exactly one
+mismatch when the first expected record is removed.
 
-On the RTL of release 1.5 the check fails (``make check-free-ends`` at commit 91ee731):
+On the RTL of release 1.5 the check failed (``make check-free-ends`` at commit 91ee731):
 ``free_ends: FAIL, 41 errors, rules: 62 records received, 30 expected, 40 mismatches``, the first
 ``580841.5 ns  ERROR  rules: record not expected 0108804404004d61 (swath 1 line 19 column 353
 space width 2 length 17 ends 2 mask 0 edge 0 rules 001)``, a slot of run 4 read at width 2 where
-the same slot held at both ends reads 3. The model of the specification gives the same 62
-records, 36 of them not expected: fragments of even runs and of runs 9 and 11, and the 45-degree
-traces of runs 9 and 11 without a neck, read a pixel low in both classes. The four 45-degree
-necks of run 9 read width 4 where the neck held at both ends reads 5, as 4 records missing and 4
-not expected.
-With the model's 62 records in place of the expected ones, the same run passes with 0
-mismatches, so the RTL gives exactly the records of the specification's rule and the check fails
-on row R8 alone.
+the same slot held at both ends reads 3. Fragments of even runs and of runs 9 and 11, and the
+45-degree traces of runs 9 and 11 without a neck, read a pixel low in both classes, and the four
+45-degree necks of run 9 read one low. On the RTL with the end marks it passes (commit b1ffaeb):
+``free_ends: pass, rules: 30 records received, 30 expected, 0 mismatches``.
+
+The end marks change, against release 1.5, only the width field of records of branches with a
+free end, and the width flag of two records. The generated cases were written again, and the
+changed records are listed below with their cause.
+
+.. table:: Case records changed by the end marks
+
+   =======================  =======  ===================================================================
+   Case                     Records  Change and cause
+   =======================  =======  ===================================================================
+   ``graph``                234      Width 7 to 8 (165 breaks of 5 and 6 pixels), 3 to 5 or 7 (65
+                                     spurs of 7 to 9 pixels), 3 to 5 and 1 to 2 (4 breaks), in both
+                                     classes: the marked tips of the spiral and comb arms leave the
+                                     width to the rest of the branch. Every record keeps its width
+                                     flag at the case's limit.
+   ``rules``                9        The two 45-degree fragments of run 4 read 3, the width of the
+                                     same trace between pads, and lose their width flag. Those of run
+                                     6 read 4 (break only). Five short spurs and breaks read 4, 10 or
+                                     15 in place of 3 or 5.
+   ``swaths``               8        Spurs and breaks of 1 to 4 pixels, 6 wide, read 15, the width of a
+                                     branch marked everywhere with layers of 4 or more (section 6.1).
+   ``smoke``                1        A spur of 5 pixels reads 4 in place of 3.
+   ``search_merge_run_17``  1        A break of 10 pixels reads 2 in place of 1.
+   =======================  =======  ===================================================================
 
 The ``test=shapes`` run builds its image in the bench and works out its expected records and
 ``BRANCHES`` count itself, independently of the model and its cases. It applies the K thinning
 stages of the specification to both classes of each swath, with the swath border set in the
 thinning rule and the wide test and not set in the junction and endpoint tests, the staircase
-term, tip trimming and the layer rule, then the classifier's wide, junction and endpoint tests
-with endpoint weight 0 for masked pixels, and joins labelled pixels of one class into branches.
+term, tip trimming, the layer rule and the end marks of the last four stages, then the
+classifier's wide, junction and endpoint tests with endpoint weight 0 for masked pixels and its
+width codes, and joins labelled pixels of one class into branches, each reading the width of its
+smallest code.
 Both classes have a minimum width of 15, a spur length of 12 and a break length of 20 in every
 swath, so every branch leaves a record that shows its width, endpoints, mask and edge bits.
 At K = 10 the run expects 597 records and 597 branches. The reference model, given the same
@@ -1409,12 +1430,11 @@ below.
          ``test=shapes``         a staircase two pixels thick worked out by the bench.
    R8    ``test=rules``,         45-degree fragments of runs 4 to 7 with free ends (rules swath
          ``test=shapes``,        3), and a 45-degree stroke five pixels thick with free ends.
-         ``check-free-ends``     The ``free_ends`` case, a listed miss outside the sign-off
-                                 bench: free 45-degree conductors and slots of runs 3 to 11 in
-                                 both directions against a minimum width at their held width,
-                                 necks of 8 lines that must give a record, and the same traces
-                                 without a neck that must not. It fails on the RTL with 40
-                                 mismatches (section 3).
+         ``check-free-ends``     The ``free_ends`` case, outside the sign-off bench: free
+                                 45-degree conductors and slots of runs 3 to 11 in both
+                                 directions against a minimum width at their held width, necks
+                                 of 8 lines that must give a record, and the same traces without
+                                 a neck that must not. It passes with 0 mismatches (section 3).
    R9    ``test=rules``,         Strokes across the first and last line and the line ends, and
          ``test=shapes``         strokes along the border that thin away and leave no branch.
    R10   ``test=rules``,         A stub leaving a masked pad and a broken trace joined to a pad
