@@ -168,8 +168,28 @@ set ram_pins [lmap entry $::ram_clock_pins {iterm_pin [[$block findInst [lindex 
 estimate_parasitics -placement
 set delays [delay_branch $ram_root $ram_pins [expr {$register_arrival - $ram_clock_offset}] $mux_location]
 set ram_arrival [mean_arrival $ram_pins]
-puts [format "clock_branches: %d SRAM clock pins on %d leaves, %d delay cells, registers at %.3f ns, SRAMs at %.3f ns, offset %.3f ns" \
-    [llength $ram_pins] $ram_leaves $delays $register_arrival $ram_arrival [expr {$register_arrival - $ram_arrival}]]
+
+# Where the register trees came out too short for the SRAM branch to lead
+# them by the offset, the registers are delayed instead: a buffer takes every
+# load of the clock root but the SRAM branch, with delay cells ahead of it.
+set register_delays 0
+if {$register_arrival - $ram_arrival < $ram_clock_offset - 0.02} {
+    set register_loads {}
+    foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "ram_clock_root"} {
+            lappend register_loads [iterm_pin $iterm]
+        }
+    }
+    set register_root [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $register_loads \
+        -location $mux_location -buffer_name register_clock_delay -net_name register_clk_delay]
+    estimate_parasitics -placement
+    set scan_pins [lmap iterm $scan_clocks {iterm_pin $iterm}]
+    set register_delays [expr {1 + [delay_branch $register_root $scan_pins [expr {$ram_arrival + $ram_clock_offset}] \
+        $mux_location {sg13g2_dlygate4sd1_1 0.25 0.75 sg13g2_buf_4 0.12 0.5}]}]
+    set register_arrival [mean_arrival $scan_pins]
+}
+puts [format "clock_branches: %d SRAM clock pins on %d leaves, %d delay cells, %d on the registers, registers at %.3f ns, SRAMs at %.3f ns, offset %.3f ns" \
+    [llength $ram_pins] $ram_leaves $delays $register_delays $register_arrival $ram_arrival [expr {$register_arrival - $ram_arrival}]]
 
 # ----------------------------------------------------------------------------
 # Test control registers
@@ -259,4 +279,4 @@ set interface_pins [lmap iterm $interface {iterm_pin $iterm}]
 puts [format "clock_branches: violation interface %d registers on %d leaves, %d branched, %d delay cells, at %.3f ns against %.3f ns" \
     [llength $interface] [dict size $interface_leaves] $branched $delays [mean_arrival $interface_pins] $register_arrival]
 
-set_dont_touch [get_nets -quiet {ram_clk_tree* ram_clk_leaf* test_clk_branch* violation_clk_branch* clock_delay*}]
+set_dont_touch [get_nets -quiet {ram_clk_tree* ram_clk_leaf* register_clk_delay* test_clk_branch* violation_clk_branch* clock_delay*}]

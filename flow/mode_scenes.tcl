@@ -76,11 +76,12 @@ rename ::get_property ""
 rename ::get_property_of_timer ::get_property
 
 # Sign-off extracts the slow corner at 1.12 times the nominal capacitance that
-# the flow sees, so nets are held to 0.26 pF against the cells' 0.3 pF, as
-# the layout constraints hold them.
+# the flow sees, so nets are held to 0.26 pF against the cells' 0.3 pF, and
+# data slews to 1 ns, as the layout constraints hold them.
 foreach mode $modes {
     set_mode $mode
     set_max_capacitance 0.26 [current_design]
+    set_max_transition 1.0 [current_design]
 }
 set_mode func
 
