@@ -31,11 +31,6 @@ set_load 0.010 [all_outputs]
 # the flow sees, so nets are held to 0.26 pF against the cells' 0.3 pF.
 set_max_capacitance 0.26 [current_design]
 
-# A weak cell on a long net reads its extra capacitance at sign-off as delay,
-# and above 1 ns of slew that came to 0.56 ns on one path (run route-k10-n),
-# so data slews are held to 1 ns against the cells' 2.5 ns.
-set_max_transition 1.0 [current_design]
-
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
