@@ -173,6 +173,7 @@ set ram_arrival [mean_arrival $ram_pins]
 # them by the offset, the registers are delayed instead: a buffer takes every
 # load of the clock root but the SRAM branch, with delay cells ahead of it.
 set register_delays 0
+set pixel_before $register_arrival
 if {$register_arrival - $ram_arrival < $ram_clock_offset - 0.02} {
     set register_loads {}
     foreach iterm [$source getITerms] {
@@ -190,6 +191,32 @@ if {$register_arrival - $ram_arrival < $ram_clock_offset - 0.02} {
 }
 puts [format "clock_branches: %d SRAM clock pins on %d leaves, %d delay cells, %d on the registers, registers at %.3f ns, SRAMs at %.3f ns, offset %.3f ns" \
     [llength $ram_pins] $ram_leaves $delays $register_delays $register_arrival $ram_arrival [expr {$register_arrival - $ram_arrival}]]
+
+# The fabric clock's registers are then delayed alike, so that the crossings
+# between the two clocks keep their hold, and the bounds of the status
+# crossing their slack, without hold buffers on the crossing.
+if {$register_delays > 0} {
+    set fabric_mux    [$block findInst u_clock.u_fabric_mux.u_cell]
+    set fabric_output [$fabric_mux findITerm X]
+    set fabric_source [$fabric_output getNet]
+    set fabric_pins   [lmap iterm [registers_behind $fabric_source] {iterm_pin $iterm}]
+    set fabric_before [mean_arrival $fabric_pins]
+    set fabric_loads  {}
+    foreach iterm [$fabric_source getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend fabric_loads [iterm_pin $iterm]
+        }
+    }
+    set fabric_location [centre [list $fabric_output]]
+    set fabric_root [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $fabric_loads \
+        -location $fabric_location -buffer_name fabric_clock_delay -net_name fabric_clk_delay]
+    estimate_parasitics -placement
+    set fabric_target [expr {$fabric_before + $register_arrival - $pixel_before}]
+    set fabric_delays [expr {1 + [delay_branch $fabric_root $fabric_pins $fabric_target $fabric_location \
+        {sg13g2_dlygate4sd1_1 0.25 0.75 sg13g2_buf_4 0.12 0.5}]}]
+    puts [format "clock_branches: %d fabric registers, %d delay cells, at %.3f ns against %.3f ns, %.3f ns before" \
+        [llength $fabric_pins] $fabric_delays [mean_arrival $fabric_pins] $fabric_target $fabric_before]
+}
 
 # ----------------------------------------------------------------------------
 # Test control registers
@@ -279,4 +306,4 @@ set interface_pins [lmap iterm $interface {iterm_pin $iterm}]
 puts [format "clock_branches: violation interface %d registers on %d leaves, %d branched, %d delay cells, at %.3f ns against %.3f ns" \
     [llength $interface] [dict size $interface_leaves] $branched $delays [mean_arrival $interface_pins] $register_arrival]
 
-set_dont_touch [get_nets -quiet {ram_clk_tree* ram_clk_leaf* register_clk_delay* test_clk_branch* violation_clk_branch* clock_delay*}]
+set_dont_touch [get_nets -quiet {ram_clk_tree* ram_clk_leaf* register_clk_delay* fabric_clk_delay* test_clk_branch* violation_clk_branch* clock_delay*}]

@@ -79,13 +79,14 @@ rename ::get_property_of_timer ::get_property
 # the flow sees, so nets are held to 0.26 pF against the cells' 0.3 pF, as
 # the layout constraints hold them. On a weak cell driving a long net that
 # capacitance reads as delay: above 1 ns of slew it came to 0.56 ns on one
-# path (run route-k10-n). The routed repair therefore holds data slews to
-# 1 ns. Held from placement on, the same limit came with a clock tree 0.9 ns
-# longer and twice the hold buffers, so it is set on the routed wires alone.
+# path (run route-k10-n). The repairs after the tree and global routing
+# therefore hold data slews to 1 ns. Held from placement on, the limit came
+# with a clock tree 0.9 ns longer, and held on the routed wires, the router's
+# repair left slews of 2.75 ns behind, so neither takes it.
 foreach mode $modes {
     set_mode $mode
     set_max_capacitance 0.26 [current_design]
-    if {[info exists ::routed_wires] && $::routed_wires} {
+    if {!([info exists ::routed_wires] && $::routed_wires)} {
         set_max_transition 1.0 [current_design]
     }
 }
