@@ -30,6 +30,7 @@ CLASSES = ("SRAM functional pin", "SRAM BIST pin", "scan data from a scan_in por
 HOLD_NAME = re.compile(r"^hold(\d+)$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 HOLD_INSERTED = re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers\.")
+HOLD_NONE = re.compile(r"\[INFO RSZ-0033\] No hold violations found")
 REPAIR_COMMAND = re.compile(r"^repair_timing .*-hold_margin (\S+)")
 ROUTED_START = re.compile(r"\[INFO RCX-0910\] Routed: .*hold slack (\S+),")
 ROUTED_ROUND = re.compile(r"\[INFO RCX-0911\] Round (\d+) kept: .*hold slack (\S+),")
@@ -163,8 +164,10 @@ def read_placed_repair(path, step):
     margins = [m.group(1) for m in map(REPAIR_COMMAND.match, text.splitlines()) if m]
     counts = [int(count) for count in HOLD_INSERTED.findall(text)]
     # One repair may report its hold buffers in more than one pass, a second
-    # pass for the ends that take setup slack.
-    if len(margins) != 1 or not counts:
+    # pass for the ends that take setup slack. A repair that found no hold
+    # violation says so and counts none.
+    clean = HOLD_NONE.findall(text)
+    if len(margins) != 1 or not (counts or clean):
         fail(f"{path}: expected one hold repair of {step}, found {len(margins)} commands "
              f"and {len(counts)} hold counts")
     return [{"step": step, "margin": float(margins[0]), "count": sum(counts), "log": path}]
