@@ -746,6 +746,18 @@ may overshoot their target by a quarter of their delay, and a buffer closes the 
 SRAM branch never ends late, since its read paths would pay for it. The branches of the test
 control registers are balanced with buffers alone.
 
+The SRAM branch can only be delayed, not hastened. From release 1.6, where the register trees come
+out too short for the bare SRAM branch to lead them by 0.8 ns, a buffer ahead of the register
+trees of ``pix_clk``, with delay cells if needed, delays the registers instead, and the registers
+of ``hclk`` are delayed by as much, so that the crossings between the two clocks keep their hold.
+In run route-k10-o the register trees came out at 2.376 ns at the slow corner on placement wires,
+0.23 ns shorter than in release 1.5, and the bare SRAM branch at 1.609 ns. One buffer brought the
+registers to 2.544 ns and the offset to 0.936 ns, and the ``hclk`` registers went from 2.372 ns to
+2.561 ns with a buffer and two delay cells. Without the buffer the offset of 0.767 ns put 892 hold
+buffers on SRAM pins, against 497 with it (run route-k10-n). The delay cells of the ``hclk``
+branch do not follow the clock buffers across the corners, and cost hold buffers on the
+configuration crossing in the test modes (section 4.7).
+
 On run route-k10-c the sign-off measured 114.1 ps of clock-pin slew at the typical corner and
 0.204 ns of port register spread from the mean (capture, slow corner). The project's shift edge
 script, on the routed layout with its own extraction, gave the smallest spacing between the
@@ -826,6 +838,12 @@ endpoint class, in ns.
    Port paths, repair under 0.3    n/a      +0.052   0.06
    ==============================  =======  =======  ======================
 
+From release 1.6 the repairs after the tree and after global routing hold data slews to 1 ns,
+against the cells' 2.5 ns. On a weak cell that drives a long net, sign-off's 1.12 times
+capacitance at the slow corner reads as delay: a BIST compare path with 2.1 ns of slew read
++1.33 ns at the router's extraction and +0.77 ns at sign-off (run route-k10-n). The routed repair
+keeps the cells' own limit, since on routed wires its slew repair left nets at 2.75 ns.
+
 The router's repair takes one hold margin for the whole block, so the block takes the largest
 that a class needs, 0.08 ns. The port paths that read more than 0.08 ns optimistic are the scan
 inputs into the first register of their chain, at 0.6 ns of repair slack and more, and the AHB
@@ -834,7 +852,8 @@ in shift mode the repair and sign-off took different registers as the reference 
 (design review, row I5). Since run route-k10-m the routed repair reads the references on its
 wires and takes sign-off's. On that layout every register and SRAM class stays within +0.071 ns
 (register D pins) and the port paths within +0.104 ns at any slack, so the margin of 0.08 ns is
-kept (run route-k10-m, section 5). The hold slack of every endpoint without its buffers (run
+kept (run route-k10-m, section 5). On the layout of release 1.6 the margin that covers every
+register and SRAM endpoint is 0.073 ns (p99.9 0.064 ns), so 0.08 ns stands (run route-k10-o). The hold slack of every endpoint without its buffers (run
 hold-measure-k10-h) shows what the margin costs. On one clock leaf a scan data pin has 0.207 ns
 without a buffer, so any margin under about 0.15 ns leaves the chains without hold buffers, and
 the 0.2 ns of release 1.4 put one on nearly every scan data pin.

@@ -1084,3 +1084,54 @@ the width to the pixels where it widens into the pad, so a stub 3 wide and 4 lin
 The spur rule, not the width rule, is the check for such stubs. Stubs of 8 lines read their width
 (model test ``test_stub_of_neck_length_reads_its_width``). J5 stays open: 26.6-degree ends keep
 tips longer than the marks.
+
+12 Release 1.6 change
+=====================
+
+Release 1.6 brings the end marks of section 11 into the RTL and builds the layout again from
+synthesis, in the frame and on the recipe of release 1.5. The first build of the new netlist (run
+route-k10-n, build n1) showed the faults below, and three more builds led to the layout of the
+release (run route-k10-o).
+
+.. list-table:: Release 1.6 findings
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or verdict
+     - Covered by
+   * - L1
+     - The BIST compare path into ``g_check[4].u_checker.fail_q`` read +0.768 ns of functional
+       setup at sign-off and +1.332 ns at the router's extraction, above the routed repair's aim,
+       so the repair left it. A ``sg13g2_nand2b_1`` drove 224 fF at 2.1 ns of slew, where
+       sign-off's 1.12 times capacitance reads as 0.56 ns of delay.
+     - serious
+     - The repairs after the tree and after global routing hold data slews to 1 ns (plan,
+       section 4.7). Functional setup is +0.950 ns, set by ``m_axis_tready`` again.
+     - Runs route-k10-n and route-k10-o
+   * - L2
+     - The register trees of the new netlist came out 0.23 ns shorter than in release 1.5, so the
+       bare SRAM branch led them by 0.767 ns, under the 0.80 ns that the SRAM pins' hold needs,
+       and 892 hold buffers served SRAM pins (429 in release 1.5).
+     - serious
+     - Where the offset falls short, the register trees of ``pix_clk`` are delayed, and those of
+       ``hclk`` by as much (plan, section 4.5). The SRAM pins take 497 buffers, and the block 797.
+     - ``make hold-triage`` on runs route-k10-n and route-k10-o
+   * - L3
+     - The 1 ns slew limit, held from placement on, came with register trees 0.9 ns longer and
+       over 2,000 hold buffers. Held on routed wires alone, the router's slew repair left two nets
+       at 2.75 ns, over the cells' limit, and rebuilt the ``scan_en`` tree, so capture setup fell
+       to +0.750 ns.
+     - serious
+     - The limit stands only in the repairs after the tree and after global routing.
+     - Run route-k10-n, builds n2 and n3
+   * - L4
+     - The ``hclk`` registers reach their delay with two delay cells, which do not follow the
+       clock buffers across the corners. At the fast corner in the test modes the configuration
+       crossing from ``u_csr.send_q`` to ``u_csr.shadow`` then takes 142 hold buffers.
+     - minor
+     - Open. A branch of buffers alone, as for the test control registers, would spare most of
+       them. The release keeps the layout, which meets the limit of 1,000 hold buffers.
+     - ``make hold-triage`` on run route-k10-o

@@ -16,38 +16,39 @@ violation records to the DMA from its east edge. Control and test enter from the
 supply enters from the chip's TopMetal2 straps at ten taps on the north and south edges. The
 function, formats and registers are given in the *Aralia-SRC skeleton rule checker interface*.
 
-The block is built at K = 10 with 13 SRAMs. This is release 1.5, built by run route-k10-l, the
-release run of ``make signoff`` from a clean checkout of commit 2174695. Its RTL, synthesized
-netlist, outline, pins and placement are those of release 1.4. From the clock tree on the layout
-is new: the chains are ordered by clock leaf, each SRAM has a leaf buffer on its clock branch, and
-the timing repairs time every mode's own constraints with a hold margin derived from their
-correlation with sign-off. For the integrator the changes are the following.
+The block is built at K = 10 with 13 SRAMs. This is release 1.6, built by run route-k10-o, the
+release run of ``make signoff`` from a clean checkout of commit ddbf740. Its RTL carries the end
+marks of the *Aralia-SRC skeleton rule checker interface*, section 4.2, and its layout is new from
+synthesis in the outline, pins and macro placement of release 1.2. For the integrator the changes
+are the following.
 
+- Free 45-degree ends of conductors and slots read the width of their trace, so the width rule
+  no longer reports them falsely. The violation record keeps its format, and its width field of a
+  branch marked everywhere with layers of 4 or more reads 15 (section 13).
 - The pins, pin shapes, pin order, die and core are those of release 1.2; the frozen check passed
   4 of 4. The hand-off views are built again from the new layout.
-- The hold buffers fall from 7,639 to 712 and the placed cells from 60,724 to 54,396. Functional
-  power is 157.3 mW against 157.9 mW and shift power 24.4 mW against 24.9 mW (section 9).
-- The functional setup slack is +0.843 ns against +0.997 ns in release 1.4, on the paths from
-  ``m_axis_tready`` (section 13).
-- The order of the registers in each chain changes, not their membership or count (section 7.2).
-  Patterns must come from the chain definition of release 1.5.
-- The constraints bound the status request crossing at 1.8 ns and the acknowledge at 2.0 ns by
-  name, so that the status age of 14 ``hclk`` cycles holds in every later layout. In this layout
-  they take 0.69 ns and 1.00 ns, setup included, at the slow corner, 1.69 ns of the 4.47 ns.
+- The functional setup slack is +0.950 ns, against +0.843 ns in release 1.5. The hold buffers are
+  797 and the placed cells 54,140. Functional power is 158.1 mW against 157.3 mW and shift power
+  25.0 mW against 24.4 mW (section 9).
+- The registers of both functional clocks now arrive about 0.17 ns later than the bare tree would
+  give, behind a delay buffer, so that the SRAM branch leads them by 0.94 ns (section 5).
+- The chains hold 9,805 registers against 9,715, in new orders and lengths (section 7.2).
+  Patterns must come from the chain definition of release 1.6.
+- The status crossings take 0.70 ns and 0.86 ns of their 1.8 ns and 2.0 ns bounds, setup
+  included, 1.56 ns of the 4.47 ns of section 8.4 of the interface specification.
 
-Release 1.4 (run route-k10-h, commit ffea5d6) stays buildable from its commit and remains the
+Release 1.5 (run route-k10-l, commit 2174695) stays buildable from its commit and remains the
 signed-off layout of the earlier views.
 
 The outline is that of run route-k10-e and unchanged. The supply current, clock arrivals and
-BIST result by SRAM (sections 4, 5 and 8) were measured on the layout of run route-k10-l. The cost
+BIST result by SRAM (sections 4, 5 and 8) were measured on the layout of run route-k10-o. The cost
 of the views (section 10) was measured on run route-k10-e, the layout of releases 1.0 and 1.1, and
 was not measured again. Figures taken from the specification hold at every K.
 
-The block is signed off by run route-k10-l. Its sign-off, ``make signoff`` from commit 2174695
-with the record committed at 7909e08, gave SIGNOFF PASS with 30 checks passed, and the release
-variant on the same build at commit 7909e08 gave SIGNOFF PASS with 32 passed. The project's own
-checks passed on that build, the spare-list check once the list had been written again from the
-layout (section 10.1). The exit criteria are given in section 11.
+The block is signed off by run route-k10-o. Its sign-off, ``make signoff`` from commit ddbf740
+with the record committed at 7aca41b, gave SIGNOFF PASS with 31 checks passed, and the release
+variant on the same build at commit 7aca41b gave SIGNOFF PASS. The project's own checks passed on
+that build. The exit criteria are given in section 11.
 
 2 Outline and origin
 ====================
@@ -95,16 +96,16 @@ net, and Metal5 stripes over the SRAMs, which join their Metal4 supply pins.
 
 The supply currents below follow from the sign-off power of each workload at the typical corner
 (1.2 V), at 1.25 times that power as the specification counts it, shared evenly over the five
-taps of a net. The power is that of the sign-off of run route-k10-l, functional from its whole
+taps of a net. The power is that of the sign-off of run route-k10-o, functional from its whole
 run and shift from its run of power and IR with the shift workload.
 
-.. table:: Supply current, run route-k10-l
+.. table:: Supply current, run route-k10-o
 
    ==========  ==========  ===================  ==========================
    Workload    Power (mW)  Current a net (mA)   Mean current a tap (mA)
    ==========  ==========  ===================  ==========================
-   functional  157.32      163.9 at 1.25 times  32.8
-   shift       24.40       25.4 at 1.25 times   5.1
+   functional  158.07      164.7 at 1.25 times  32.9
+   shift       25.03       26.1 at 1.25 times   5.2
    ==========  ==========  ===================  ==========================
 
 5 Clocks
@@ -127,31 +128,33 @@ The block takes three clocks, listed below with their sources.
 between them. The setup uncertainty is 0.26 ns and the hold uncertainty 50 ps. Timing is signed
 off at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C) with 5% OCV. Each
 clock has its own tree inside the block, with an early branch to the SRAM clock pins. From release
-1.5 that branch ends on a leaf buffer at each SRAM's clock pins. In
+1.5 that branch ends on a leaf buffer at each SRAM's clock pins. From release 1.6 the register
+trees of ``pix_clk`` and ``hclk`` start behind a delay buffer where the SRAM branch could not lead
+them by 0.8 ns otherwise; on run route-k10-o it delays them by 0.17 ns and 0.19 ns. In
 functional use ``test_clk`` reaches only the shift phase counter, which is held clear while
 ``scan_en`` is low, so ``test_clk`` may stop.
 
 The insertion delays of the tree in functional mode are given below. They are the late arrivals
 at the clock pins, with the 5% derate of the constraints, timed on the final DEF of run
-route-k10-l with sign-off's extraction at each corner, one corner in a session of its own. The
+route-k10-o with sign-off's extraction at each corner, one corner in a session of its own. The
 registers are grouped by the shift group of their chain, whichever clock reaches them in
 functional mode. ``make clock-arrivals`` repeats the measurement. The Liberty models carry these
 delays in their arcs, so the chip's tree needs no allowance beyond the models.
 
-.. table:: Clock arrival at the block's sinks, func mode, run route-k10-l
+.. table:: Clock arrival at the block's sinks, func mode, run route-k10-o
 
    ==========================  =========================  =========================
    Sinks                       Slow, mean (min to max)    Fast, mean (min to max)
    ==========================  =========================  =========================
-   SRAM clock pins (26)        2.01 (1.91 to 2.07) ns     0.94 (0.90 to 0.98) ns
-   Registers, group 0 (2,422)  2.88 ns                    1.33 ns
-   Registers, group 1 (2,416)  2.86 ns                    1.32 ns
-   Registers, group 2 (2,416)  2.86 ns                    1.32 ns
-   Registers, group 3 (2,461)  2.66 ns                    1.20 ns
+   SRAM clock pins (26)        1.87 (1.75 to 1.95) ns     0.88 (0.84 to 0.94) ns
+   Registers, group 0 (2,482)  2.83 ns                    1.28 ns
+   Registers, group 1 (2,431)  2.78 ns                    1.26 ns
+   Registers, group 2 (2,431)  2.75 ns                    1.25 ns
+   Registers, group 3 (2,461)  2.64 ns                    1.19 ns
    ==========================  =========================  =========================
 
 Group 3 reads earlier because it holds the 548 registers of ``u_csr``, among them those on
-``hclk``, whose tree is shorter. Its earliest register is at 1.40 ns slow and 0.56 ns fast.
+``hclk``, whose tree is shorter. Its earliest register is at 1.62 ns slow and 0.67 ns fast.
 
 6 Resets
 ========
@@ -204,19 +207,19 @@ The chip's tester supply cannot take every flop switching on one edge, so the re
 into four shift groups, each gated on its own phase of ``test_clk``. Group g shifts on every fourth
 ``test_clk`` cycle, at 10g ns in each 40 ns period, so each group shifts at 25 MHz and the groups'
 edges are 10 ns apart. Eight chains are stitched, two in each group. The chains of run
-route-k10-g, release 1.3, are listed below.
+route-k10-o, release 1.6, are listed below.
 
-.. table:: Scan chains, run route-k10-g
+.. table:: Scan chains, run route-k10-o
 
    =====  ===========================  ===========================  =====  ==========  ========
    Chain  Input                        Output                       Group  Shift edge  Length
    =====  ===========================  ===========================  =====  ==========  ========
-   0      ``scan_in[0]``               ``scan_out[0]``              0      0 ns        1,211
-   1      ``scan_in[1]``               ``scan_out[1]``              0      0 ns        1,211
-   2      ``scan_in[2]``               ``scan_out[2]``              1      10 ns       1,208
-   3      ``scan_in[3]``               ``scan_out[3]``              1      10 ns       1,208
-   4      ``scan_in[4]``               ``scan_out[4]``              2      20 ns       1,208
-   5      ``scan_in[5]``               ``scan_out[5]``              2      20 ns       1,208
+   0      ``scan_in[0]``               ``scan_out[0]``              0      0 ns        1,241
+   1      ``scan_in[1]``               ``scan_out[1]``              0      0 ns        1,241
+   2      ``scan_in[2]``               ``scan_out[2]``              1      10 ns       1,215
+   3      ``scan_in[3]``               ``scan_out[3]``              1      10 ns       1,216
+   4      ``scan_in[4]``               ``scan_out[4]``              2      20 ns       1,215
+   5      ``scan_in[5]``               ``scan_out[5]``              2      20 ns       1,216
    6      ``scan_in[6]``               ``scan_out[6]``              3      30 ns       1,230
    7      ``scan_in[7]``               ``scan_out[7]``              3      30 ns       1,231
    =====  ===========================  ===========================  =====  ==========  ========
@@ -224,9 +227,9 @@ route-k10-g, release 1.3, are listed below.
 The chain definition of the hand-off gives each chain's registers in order from ``scan_in`` to
 ``scan_out``, with the port settings of each mode. Six test control registers (the shift phase
 counter and reset synchronizers) are left out of the chains. From release 1.5 the order within a
-chain follows the clock tree's leaves, so the registers of a chain and its lengths are those of
-release 1.3 while their order differs. A pattern set must be generated from the chain definition
-of the release that it tests.
+chain follows the clock tree's leaves. Release 1.6 adds 90 registers, and its chains are stitched
+anew from its own netlist, so their registers, lengths and order all differ from release 1.5. A
+pattern set must be generated from the chain definition of the release that it tests.
 
 7.3 Procedure
 -------------
@@ -238,15 +241,15 @@ A pattern is applied in the steps below.
 2. Raise ``scan_en`` and run ``test_clk`` at 100 MHz. Each chain's ``scan_in`` is sampled, and its
    ``scan_out`` launched, on its own group's edge. The tester has 16 ns of the 40 ns period on each
    side, and holds the functional inputs steady while their outputs are masked. A load takes as
-   many 40 ns periods as the longest chain has registers (1,231 on run route-k10-g, 49.2 us).
+   many 40 ns periods as the longest chain has registers (1,241 on run route-k10-o, 49.6 us).
 3. Lower ``scan_en`` and give the capture pulses on ``test_clk`` at 100 MHz. Every group captures
    on every pulse. The tester drives ``scan_en`` and the functional inputs, and strobes the
    outputs, at 40% of the 10 ns period.
 4. Raise ``scan_en`` again and unload while the next pattern is loaded.
 
-The shift edges of different groups stay at least 8 ns apart at both corners. On run route-k10-l
-the closest groups, 2 and 3, are 9.40 ns apart at the slow corner and 9.68 ns at the fast one, from
-the layout's extracted wires scaled to each corner.
+The shift edges of different groups stay at least 8 ns apart at both corners. On run route-k10-o
+the closest groups are 0 and 1, 9.55 ns apart at the slow corner, and 2 and 3, 9.79 ns apart at the
+fast one, from the layout's extracted wires scaled to each corner.
 
 8 Memory BIST
 =============
@@ -269,7 +272,8 @@ SRAM n is stage n+1's memory for n below K, then the classifier's (n = K), the l
 short by ``pix_rst_n`` reads back as not run (bit 4). BIST overwrites the SRAM contents, which no
 later result depends on.
 
-The testbench's BIST run was simulated on the routed netlist of run route-k10-l with the kit's
+The testbench's BIST run was simulated on the routed netlist of run route-k10-o (its final
+netlist, the same file by checksum as that of build n4 of run route-k10-n) with the kit's
 cell and SRAM models and without cell timing, eight times: in four states from an unknown start
 with seeds 1 to 4, and in two states from random start states with seeds 1 to 4. Each simulation
 holds two BIST runs, and each BIST run took about 5,140 ``pix_clk`` cycles. Every one of the 16
@@ -278,7 +282,7 @@ four states the seed changes only the bench's own choices, which the BIST run do
 SRAM models are the kit's behavioral ones, so the runs check the BIST logic and its connections
 to the macros, not the memory arrays. The result of each SRAM is listed below.
 
-.. table:: BIST result by SRAM, routed netlist, run route-k10-l
+.. table:: BIST result by SRAM, routed netlist, run route-k10-o
 
    =====  ===============================  ==========  ===============
    SRAM   Instance                         Words x     Result
@@ -303,74 +307,74 @@ to the macros, not the memory arrays. The result of each SRAM is listed below.
 ===================
 
 The power of each workload and the static IR drop of each rail are given below, from the sign-off
-of run route-k10-l, release 1.5, at the typical corner. Functional power comes from the
+of run route-k10-o, release 1.6, at the typical corner. Functional power comes from the
 testbench's dense fine-pitch swath, and shift power from random fill shifting in all four groups.
 The drop is measured from the ten taps with ideal supplies there.
 
-.. table:: Power and static IR drop, run route-k10-l
+.. table:: Power and static IR drop, run route-k10-o
 
    ==========  ==========  ===================  ===================  ============
    Workload    Power (mW)  VDD drop             VSS drop             Limit
    ==========  ==========  ===================  ===================  ============
-   functional  157.3       10.6 mV (0.881%)     10.4 mV (0.866%)     1.6%
-   shift       24.4        1.76 mV (0.146%)     1.72 mV (0.143%)     1.6%
+   functional  158.1       10.9 mV (0.908%)     10.6 mV (0.887%)     1.6%
+   shift       25.0        2.11 mV (0.176%)     1.96 mV (0.163%)     1.6%
    ==========  ==========  ===================  ===================  ============
 
-Against release 1.4 (run route-k10-h, 157.9 mW and 24.9 mW) the functional power is 0.58 mW
-lower and the shift power 0.50 mW lower, and the leakage 16.0 against 17.0 uW in the functional
-workload. Most of the saving is the hold buffers' own power, 0.57 mW against 0.08 mW in the
-functional workload and 0.46 mW against 0.05 mW in shift. The chains' longer path of release
-1.5 (section 7.2) takes part of it back in shift.
+Against release 1.5 (run route-k10-l, 157.3 mW and 24.4 mW) the functional power is 0.75 mW
+higher (0.5%) and the shift power 0.63 mW higher (2.6%). In shift every register toggles, and the
+block holds 90 more, the end marks' among them (0.20 mW), its clock trees start behind the new
+delay buffers (0.29 mW), and the slew repair added 338 buffers to the logic (0.10 mW). The
+leakage is 16.2 uW in the functional workload.
 
 The limit of 1.6% at the simulated power is the specification's 2% at 1.25 times that power. The
 drop in the chip's straps up to the taps adds to the block's own, so the two share that 2%.
 Static drop scales with the current, so the block's drop at 1.25 times the power is its drop at
 the simulated power times 1.25. The block's share of the budget at 1.25 times the power of each
 workload, and what remains for the chip's straps up to the taps, are given below at 1.2 V. They
-are scaled from the sign-off drops of run route-k10-l, not simulated at that power.
+are scaled from the sign-off drops of run route-k10-o, not simulated at that power.
 
-.. table:: Share of the 2% IR budget at 1.25 times the power, run route-k10-l
+.. table:: Share of the 2% IR budget at 1.25 times the power, run route-k10-o
 
    ==========  ====  ======================  ===================================
    Workload    Net   Block, taps to cells    Chip straps up to the taps
    ==========  ====  ======================  ===================================
-   functional  VDD   1.10% (13.2 mV)         0.90% (10.8 mV) at 163.9 mA a net
-   functional  VSS   1.08% (13.0 mV)         0.92% (11.0 mV) at 163.9 mA a net
-   shift       VDD   0.18% (2.2 mV)          1.82% (21.8 mV) at 25.4 mA a net
-   shift       VSS   0.18% (2.2 mV)          1.82% (21.8 mV) at 25.4 mA a net
+   functional  VDD   1.14% (13.6 mV)         0.86% (10.4 mV) at 164.7 mA a net
+   functional  VSS   1.11% (13.3 mV)         0.89% (10.7 mV) at 164.7 mA a net
+   shift       VDD   0.22% (2.6 mV)          1.78% (21.4 mV) at 26.1 mA a net
+   shift       VSS   0.20% (2.4 mV)          1.80% (21.6 mV) at 26.1 mA a net
    ==========  ====  ======================  ===================================
 
-The functional workload binds. The block's side of the budget is 1.10% on VDD and 1.08% on VSS,
-and the chip's straps may drop 0.90% (10.8 mV) on VDD and 0.92% (11.0 mV) on VSS from the supply
-up to the taps, with a mean of 32.8 mA a tap (section 4).
+The functional workload binds. The block's side of the budget is 1.14% on VDD and 1.11% on VSS,
+and the chip's straps may drop 0.86% (10.4 mV) on VDD and 0.89% (10.7 mV) on VSS from the supply
+up to the taps, with a mean of 32.9 mA a tap (section 4).
 
 The maps below show the worst drop in each 10 um tile, on one scale from no drop (blue)
 to the limit (red). Grey tiles hold no cell supply pin, which marks the SRAMs and the die margin.
 The committed pictures are refreshed from the hand-off views with ``make ir-pictures RUN=NAME``.
 
-.. figure:: ../runs/ir-route-k10-l-functional-VDD.png
+.. figure:: ../runs/ir-route-k10-o-functional-VDD.png
    :width: 480
-   :alt: VDD drop map of the functional workload, run route-k10-l
+   :alt: VDD drop map of the functional workload, run route-k10-o
 
-   VDD drop, functional workload, run route-k10-l
+   VDD drop, functional workload, run route-k10-o
 
-.. figure:: ../runs/ir-route-k10-l-functional-VSS.png
+.. figure:: ../runs/ir-route-k10-o-functional-VSS.png
    :width: 480
-   :alt: VSS drop map of the functional workload, run route-k10-l
+   :alt: VSS drop map of the functional workload, run route-k10-o
 
-   VSS drop, functional workload, run route-k10-l
+   VSS drop, functional workload, run route-k10-o
 
-.. figure:: ../runs/ir-route-k10-l-shift-VDD.png
+.. figure:: ../runs/ir-route-k10-o-shift-VDD.png
    :width: 480
-   :alt: VDD drop map of the shift workload, run route-k10-l
+   :alt: VDD drop map of the shift workload, run route-k10-o
 
-   VDD drop, shift workload, run route-k10-l
+   VDD drop, shift workload, run route-k10-o
 
-.. figure:: ../runs/ir-route-k10-l-shift-VSS.png
+.. figure:: ../runs/ir-route-k10-o-shift-VSS.png
    :width: 480
-   :alt: VSS drop map of the shift workload, run route-k10-l
+   :alt: VSS drop map of the shift workload, run route-k10-o
 
-   VSS drop, shift workload, run route-k10-l
+   VSS drop, shift workload, run route-k10-o
 
 10 Hand-off views
 =================
@@ -485,30 +489,29 @@ in both workloads, shift simulation runs through every chain of the final netlis
 passes on every SRAM, and STA arrivals at both corners show no two groups' shift edges closer than
 8 ns. ``make signoff`` ends with ``make exit-excerpts``, which gathers the lines that show each of
 these into ``build/handoff/exit_criteria.txt`` and fails where one can't be shown. Their state on
-run route-k10-l, release 1.5, is given below. Slack is the sign-off's, with extracted parasitics
+run route-k10-o, release 1.6, is given below. Slack is the sign-off's, with extracted parasitics
 and 5% derates.
 
-.. table:: Exit criteria, run route-k10-l
+.. table:: Exit criteria, run route-k10-o
 
    ==========================  ===================================================  ========
    Criterion                   Result                                               State
    ==========================  ===================================================  ========
-   Shift through every chain   8 chains, 1,331 shifts of each group, 0 wrong bits   met
+   Shift through every chain   8 chains, 1,341 shifts of each group, 0 wrong bits   met
    Memory BIST on every SRAM   all 13 SRAMs pass by name in 8 BIST runs,            met
                                ``BIST_STATUS`` 0x0000_0006 in each
-   Shift edges 8 ns apart      9.40 ns slow, 9.68 ns fast                           met
-   Setup, func                 +0.843 ns at the slow corner                         met
-   Setup, capture              +1.545 ns at the slow corner                         met
-   Setup, shift                +2.172 ns at the slow corner                         met
-   Hold, every mode            +0.048 ns at the fast corner (shift and capture)     met
-   IR drop, both workloads     0.881% functional, 0.146% shift                      met
+   Shift edges 8 ns apart      9.55 ns slow, 9.79 ns fast                           met
+   Setup, func                 +0.950 ns at the slow corner                         met
+   Setup, capture              +1.906 ns at the slow corner                         met
+   Setup, shift                +2.052 ns at the slow corner                         met
+   Hold, every mode            +0.093 ns at the fast corner (every mode)            met
+   IR drop, both workloads     0.908% functional, 0.176% shift                      met
    ==========================  ===================================================  ========
 
-The worst hold of the block is the status acknowledge crossing,
-``u_csr.u_status_receiver.ack`` to the first stage of its synchronizer, in the test modes, where
-``test_clk`` clocks both ends. The port paths read +0.172 ns and more, the worst from ``scan_en``
-in capture; the worst output is ``m_axis_tdata[28]`` at +0.195 ns in func. The functional setup is set by the paths from ``m_axis_tready`` into the violation FIFO
-(section 13).
+The worst hold of the block, +0.093 ns in every mode, is between the two stages of the fabric
+reset synchronizer. The status acknowledge crossing, which set the worst hold of release 1.5,
+reads +0.102 ns in the test modes. The functional setup is set by the paths from
+``m_axis_tready`` into the violation FIFO (section 13).
 
 12 Density bound and label overflow
 ===================================
@@ -545,20 +548,17 @@ carry the overflow bit, are not checked and leave no violation record. Every oth
 recorded exactly. The chip's software should treat a swath with a non-zero ``LABEL_OVERFLOW``
 increase as not fully inspected. The bench checks 17 dense cases against their class, among them
 the streams of the earlier findings, all beyond the bound, and one case at and one a step beyond
-each term (``make check-dense-runs``, run route-k10-l).
+each term (``make check-dense-runs``, run route-k10-o).
 
 13 Open items
 =============
 
-Every exit criterion of section 11 is met, and the sign-off of release 1.5 passed. The items
+Every exit criterion of section 11 is met, and the sign-off of release 1.6 passed. The items
 below are open. Each is also tracked in the project's pending list where it is a sign-off item.
 
-- The functional setup slack is +0.843 ns, under the +0.9 ns aimed at for release 1.5 and the
-  +0.997 ns of release 1.4. It is set by the 60 paths from ``m_axis_tready`` into the load
-  enable of the violation FIFO's output word, which carry a hold buffer that the routed repair
-  added with a port reference chosen before its wires reached the timer. A DMA that drives
-  ``m_axis_tready`` later than 4.26 ns before the edge has 0.84 ns to spare. The flow has since
-  been fixed, and the layout of run route-k10-m, not yet released, gives +0.906 ns.
+- The functional setup slack is +0.950 ns, set by the 60 paths from ``m_axis_tready`` into the
+  load enable of the violation FIFO's output word. A DMA that drives ``m_axis_tready`` later than
+  4.26 ns before the edge has 0.95 ns to spare.
 - From release 1.6 the last four skeleton pixels of a free end do not set the width of their
   branch (end marks, section 4.2 of the *Aralia-SRC interface specification*), so free 45-degree
   ends of runs 3 to 11 read the trace's width, as conductors and as slots. A neck or taper

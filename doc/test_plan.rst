@@ -922,6 +922,14 @@ control logic. With the status age case of the ``ahb`` run (section 3), the sign
 commit d99af6f (CI, ``--only lock,design,bench,coverage,mutants``) drew the same mutants and caught
 26 of 30 and 19 of 20, mutant 24 among them, which meets both bars. The survivors left over all
 modules are mutants 0, 2, 5 and 14. The release run route-k10-h gave the figures of the README.
+With the end marks (RTL and bench of commit 4d67308) the check ``signoff run
+signoff/aralia_src.toml --only bench,coverage,mutants -j 4`` drew the same mutants and caught 26 of
+30 and 19 of 20, with the same survivors 0, 2, 5, 14 and 101, and the release run route-k10-o
+gave the same. Coverage is 99.09% of lines (1,083 of 1,093) and 98.25% of branches (394 of 401),
+against 99.07% (1,070 of 1,080) and 98.23% (389 of 396) in release 1.5. The ten lines and seven
+branches left uncovered are those of release 1.5, in the update queue, the BIST sequencer and
+checker, the register file and the graph builder, and every line and branch of the end marks is
+covered.
 
 6.1 Cover counts and case search
 --------------------------------

@@ -23,6 +23,8 @@ cell count comes from the synthesis of the fixed RTL. Run route-k10-g is release
 on the floorplan and pins of release 1.2. Runs route-k10-i to route-k10-k are development layouts
 of release 1.5 from the clock tree on, timed by the sign-off's timing checks alone; the row of
 route-k10-j gives its second build and that of route-k10-k its build k2, which release 1.5 keeps.
+Run route-k10-n holds four development builds of release 1.6, new from synthesis; its row gives
+build n4, whose layout release 1.6 (run route-k10-o) repeats byte for byte.
 
 .. table:: Runs
 
@@ -63,6 +65,10 @@ route-k10-j gives its second build and that of route-k10-k its build k2, which r
    route-k10-l_         10       sign-off,     +0.843      0.000       +0.048    0.0%     clean  39,629      1,023,924     2174695
                                  release 1.5
    route-k10-m_         10       sign-off      +0.906      0.000       +0.048    0.0%     clean  39,629      1,023,581     2405756
+   route-k10-n_         10       routed,       +0.950      0.000       +0.093    n/a      n/a    38,884      n/a           5e92a3b
+                                 timing only
+   route-k10-o_         10       sign-off,     +0.950      0.000       +0.093    0.0%     clean  38,884      1,029,830     ddbf740
+                                 release 1.6
    ===================  =======  ============  ==========  ==========  ========  =======  =====  ==========  ============  ==========================
 
 .. _route-k10-a: route-k10-a.rst
@@ -79,6 +85,8 @@ route-k10-j gives its second build and that of route-k10-k its build k2, which r
 .. _route-k10-k: route-k10-k.rst
 .. _route-k10-l: route-k10-l.rst
 .. _route-k10-m: route-k10-m.rst
+.. _route-k10-n: route-k10-n.rst
+.. _route-k10-o: route-k10-o.rst
 .. _synth-k10: synth-k10.rst
 .. _place-k10: place-k10.rst
 .. _place-k8: place-k8.rst
@@ -91,4 +99,5 @@ The mutant rounds at K = 10 are recorded in ``mutants-k10.rst``. The hold buffer
 margin would need, in ``hold-measure-k10-h.rst``. The density, hold buffers and global route use
 of each floorplan area of run route-k10-h, with an estimate of a wider graph region, are given in
 ``regions-k10-h.rst``. The hold buffers of run route-k10-m are broken down in
-``hold-triage-k10-m.csv`` and in section 5 of its record.
+``hold-triage-k10-m.csv`` and in section 5 of its record, and those of run route-k10-o in
+``hold-triage-k10-o.csv`` and in section 5 of its record.
