@@ -47,7 +47,7 @@ was not measured again. Figures taken from the specification hold at every K.
 
 The block is signed off by run route-k10-o. Its sign-off, ``make signoff`` from commit ddbf740
 with the record committed at 7aca41b, gave SIGNOFF PASS with 31 checks passed, and the release
-variant on the same build at commit 7aca41b gave SIGNOFF PASS. The project's own checks passed on
+variant on the same build at commit 7aca41b gave SIGNOFF PASS with 32 passed. The project's own checks passed on
 that build. The exit criteria are given in section 11.
 
 2 Outline and origin

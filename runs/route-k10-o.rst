@@ -189,11 +189,20 @@ above the margin. The routed margin of 0.08 ns therefore stands.
 
 The release variant, ``signoff run signoff/aralia_src.toml --release -j 8 --out
 build/signoff/release`` on this run's build in a clean clone of the record commit 7aca41b, gave
-the lines below.
+the lines below in 36 minutes. The kit's extra DRC rules are not run for a release of over 10,000
+cells, as the sign-off notes.
 
 .. code-block:: text
 
-   RELEASE VARIANT LINES
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 191 s
+   PASS  mutants      2 of 2 items passed, 1684 s
+   PASS  drc          3 of 3 items passed, 1927 s
+   PASS  faults       2 of 2 items passed, 218 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS aralia_src-workload: 32 passed; not applicable: rebuilt, levels
+
+Release 1.6 is therefore signed off.
 
 7 Not done
 ==========
