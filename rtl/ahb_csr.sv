@@ -34,6 +34,7 @@ module ahb_csr
   // synchronizer, to answer reads of pixel state during the reset.
   input  logic        pix_rst_n,
   // verilator lint_on SYNCASYNCNET
+  input  logic        test_mode,
   input  logic        scan_enable,
   output limits_t     shadow,
   output logic        config_ready,
@@ -232,6 +233,36 @@ module ahb_csr
   assign pix_in_reset = ~pix_active;
 
   // --------------------------------------------------------------------------
+  // Handshake resets
+  // --------------------------------------------------------------------------
+  // A reset of one domain can cut a request short while the data behind it
+  // is loaded at the same edge. Each receiver is therefore held in reset
+  // while the sender's domain is in reset and for two of its own cycles after
+  // the release, and the status sender is held with the fabric side, so that
+  // no request pending across a fabric reset is taken after it.
+  logic pixel_out_of_reset;
+  logic fabric_out_of_reset;
+  logic status_receive_rst_n;
+  logic pixel_handshake_rst_n;
+
+  reset_sync u_pixel_reset_seen (
+    .clk       (hclk),
+    .rst_n_in  (pix_rst_n),
+    .bypass    (test_mode),
+    .rst_n_out (pixel_out_of_reset)
+  );
+
+  reset_sync u_fabric_reset_seen (
+    .clk       (pix_clk),
+    .rst_n_in  (hresetn),
+    .bypass    (test_mode),
+    .rst_n_out (fabric_out_of_reset)
+  );
+
+  assign status_receive_rst_n  = hresetn & pixel_out_of_reset;
+  assign pixel_handshake_rst_n = pix_rst_n & fabric_out_of_reset;
+
+  // --------------------------------------------------------------------------
   // Configuration send side
   // --------------------------------------------------------------------------
   // A transfer in flight is cancelled while the pixel domain is in reset. Its
@@ -297,12 +328,13 @@ module ahb_csr
   logic    status_capture;
   logic    copy_clk;
   logic    copy_valid_q;
+  logic    copy_in_reset_q;
   status_t snapshot_q;
   status_t copy_q;
 
   handshake_receiver u_status_receiver (
     .clk     (hclk),
-    .rst_n   (hresetn),
+    .rst_n   (status_receive_rst_n),
     .req     (status_req),
     .ack     (status_ack),
     .capture (status_capture)
@@ -324,6 +356,17 @@ module ahb_csr
       copy_q <= STATUS_RESET;
     end else begin
       copy_q <= snapshot_q;
+    end
+  end
+
+  // The in-reset flag of STATUS changes at the edge where the copy takes the
+  // reset values, so that a read never shows it with fields of the last
+  // snapshot.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      copy_in_reset_q <= 1'b0;
+    end else begin
+      copy_in_reset_q <= pix_in_reset;
     end
   end
 
@@ -368,19 +411,32 @@ module ahb_csr
   // --------------------------------------------------------------------------
   // BIST request send side
   // --------------------------------------------------------------------------
+  // A request is kept until the pixel side acknowledges it, so that one
+  // written while the pixel domain is in reset, or cut short by that reset,
+  // is sent once the reset has ended.
   logic bist_req;
   logic bist_ack;
+  logic bist_sent;
+  logic bist_pending_q;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      bist_pending_q <= 1'b0;
+    end else begin
+      bist_pending_q <= (write_bist | bist_pending_q) & ~bist_sent;
+    end
+  end
 
   // verilator lint_off PINCONNECTEMPTY
   handshake_sender u_bist_sender (
     .clk    (hclk),
     .rst_n  (hresetn),
-    .start  (write_bist),
+    .start  (bist_pending_q),
     .cancel (pix_in_reset),
     .ack    (bist_ack),
     .req    (bist_req),
     .launch (),
-    .done   ()
+    .done   (bist_sent)
   );
   // verilator lint_on PINCONNECTEMPTY
 
@@ -398,7 +454,7 @@ module ahb_csr
       CONTROL_INDEX:      read_data[3:0] = control_d;
       IRQ_STATUS_INDEX:   read_data[3:0] = irq_status_d;
       STATUS_INDEX:       read_data[3:0] = {copy_q.frame_error, copy_q.swath_open,
-                                            pix_in_reset, commit_busy};
+                                            copy_in_reset_q, commit_busy};
       COND_WIDTH_INDEX:   read_data[3:0] = staging_d.cond_width;
       COND_SPUR_INDEX:    read_data[11:0] = staging_d.cond_spur;
       COND_BREAK_INDEX:   read_data[11:0] = staging_d.cond_break;
@@ -435,7 +491,7 @@ module ahb_csr
 
   handshake_receiver u_config_receiver (
     .clk     (pix_clk),
-    .rst_n   (pix_rst_n),
+    .rst_n   (pixel_handshake_rst_n),
     .req     (config_req),
     .ack     (config_ack),
     .capture (config_capture)
@@ -522,7 +578,7 @@ module ahb_csr
   // verilator lint_off PINCONNECTEMPTY
   handshake_sender u_status_sender (
     .clk    (pix_clk),
-    .rst_n  (pix_rst_n),
+    .rst_n  (pixel_handshake_rst_n),
     .start  (status_run_q),
     .cancel (1'b0),
     .ack    (status_ack),
@@ -565,7 +621,7 @@ module ahb_csr
   // --------------------------------------------------------------------------
   handshake_receiver u_bist_receiver (
     .clk     (pix_clk),
-    .rst_n   (pix_rst_n),
+    .rst_n   (pixel_handshake_rst_n),
     .req     (bist_req),
     .ack     (bist_ack),
     .capture (bist_request)

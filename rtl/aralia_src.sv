@@ -280,6 +280,7 @@ module aralia_src
     .irq             (irq),
     .pix_clk         (group_clk[CSR_GROUP]),
     .pix_rst_n       (pix_reset_n),
+    .test_mode       (test_mode),
     .scan_enable     (scan_en),
     .shadow          (shadow),
     .config_ready    (config_ready),

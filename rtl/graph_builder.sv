@@ -138,6 +138,7 @@ module graph_builder
   logic [7:0]  s6_swath;
   logic [15:0] s6_line;
   logic        s6_line_end;
+  logic        s6_new_swath;
   logic [7:0]  s6_left_label;
   logic [7:0]  s6_right_label;
 
@@ -575,6 +576,8 @@ module graph_builder
   logic [1:0]      line_phase;
   logic [7:0]      swath_history [4];
   logic [15:0]     line_history  [4];
+  logic [3:0]      last_history;
+  logic [1:0]      previous_phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -606,6 +609,7 @@ module graph_builder
     s6_pair        <= s5.pair;
     s6_swath       <= s5.tag.swath;
     s6_line        <= s5.tag.line;
+    s6_new_swath   <= s5.tag.first_line | s5.tag.background;
     s6_left_label  <= left_label;
     s6_right_label <= right_label;
     for (int c = 0; c < 2; c++) begin
@@ -623,10 +627,19 @@ module graph_builder
     end
   end
 
+  assign previous_phase = line_phase - 2'd1;
+
+  // A line that a first-beat mark ends carries no last-line tag, so a line
+  // is also taken as the last of its swath when the line after it starts a
+  // swath or is a flush line.
   always_ff @(posedge clk) begin
     if (s6_valid) begin
       swath_history[line_phase] <= s6_swath;
       line_history[line_phase]  <= s6_line;
+      last_history[line_phase]  <= 1'b0;
+      if (s6_new_swath) begin
+        last_history[previous_phase] <= 1'b1;
+      end
     end
   end
 
@@ -910,7 +923,7 @@ module graph_builder
                         base_record.endpoints,
                         base_record.conductor,
                         base_record.mask,
-                        base_record.at_edge,
+                        base_record.at_edge | last_history[r2_close_phase],
                         r2_close_overflow};
     end
   end

@@ -32,6 +32,7 @@ module pixel_input
 );
 
   localparam int FLUSH_LINES  = K + 2;
+  localparam int MIN_LINES    = 16;
   localparam int QUIET_CYCLES = 64;
   localparam int IDLE_BITS    = $clog2(FLUSH_IDLE_CYCLES) + 1;
   localparam int QUIET_BITS   = $clog2(QUIET_CYCLES) + 1;
@@ -87,11 +88,13 @@ module pixel_input
   assign line_end   = swath_beat & at_last;
   assign end_beat   = line_end & user_q[1];
 
-  // A tlast off beat 511, a swath mark off its beat, or a beat outside a swath
+  // A tlast off beat 511, a swath mark off its beat, a beat outside a swath,
+  // or a first-beat mark that ends a swath of fewer than 16 lines
   assign framing_fault = beat_q & ((last_q != at_last)
                                  | (user_q[0] & ~at_first)
                                  | (user_q[1] & ~at_last)
-                                 | ~(start_beat | swath_open));
+                                 | ~(start_beat | swath_open)
+                                 | (start_beat & swath_open & (swath_lines < 16'(MIN_LINES))));
 
   assign next_number = started_q ? swath_number + 8'd1 : 8'd0;
   assign line_number = start_beat ? 16'd0 : swath_lines;
@@ -110,7 +113,10 @@ module pixel_input
     end else begin
       swath_start <= start_beat;
 
-      if (beat_q) begin
+      // Beats outside a swath leave the count at 0, so that the count follows
+      // the source again at the next first-beat mark after a reset or a
+      // stray beat.
+      if (swath_beat) begin
         position_q <= position_q + 9'd1;
       end
 
