@@ -74,6 +74,13 @@ modes  = ["func"]
 reason = "each reset is asserted asynchronously and released through its own two-stage reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_clock.u_fabric_reset_sync.stage2_q", "u_clock.u_pix_reset_sync.stage2_q"]
+to     = ["u_csr.u_fabric_reset_seen.*", "u_csr.u_pixel_reset_seen.*"]
+modes  = ["func"]
+reason = "each domain's synchronized reset clears a two-stage reset synchronizer in the other domain, which holds that side's handshake registers in reset until two of its own cycles after the release"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_csr.send_q"]
 to     = ["u_csr.shadow"]
