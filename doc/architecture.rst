@@ -425,6 +425,15 @@ is complete. The pixel side ignores requests until ``hresetn`` has been released
 returns by the same kind of handshake and is sent again as soon as the last copy is acknowledged,
 whether the pipeline is busy or idle.
 
+Each receiving side is held in reset by a two-stage reset synchronizer, in its own domain, of the
+sending domain's synchronized reset. The configuration and BIST receivers in the pixel domain are
+held until the fabric logic has been out of reset for two ``pix_clk`` cycles, and the status
+receiver in the fabric domain until the pixel logic has been out of reset for two ``hclk`` cycles.
+A request that a reset cuts short, with its data loaded at the edge where the reset arrived, is
+therefore never taken. The status sender is held with the fabric side, so the first snapshot after
+``hresetn`` is loaded after the release. A BIST request is kept in the fabric domain until the
+pixel side acknowledges it, so that one met by a pixel reset is sent once that reset has ended.
+
 The age of a status read follows from the steps of one status transfer and the start of the
 next, listed below for a snapshot taken at ``pix_clk`` edge P. Each synchronizer has two stages,
 a signal launched at an edge of one clock is first taken at the next edge of the other, and n is

@@ -87,14 +87,18 @@ bit (1 inside a pad or plane of the reference). The beat format is given below.
 
 ``s_axis_tlast`` is high on beat 511 of every line. ``s_axis_tuser[0]`` is high on beat 0 of the
 first line of a swath, and ``s_axis_tuser[1]`` on beat 511 of the last line of a swath. A swath
-holds 16 to 65,535 lines. Beat positions are counted by the block. A ``s_axis_tlast`` that is
-missing on beat 511 or present on another beat sets the sticky ``FRAME_ERROR`` status bit, and the
-block keeps its own count. A beat that arrives while no swath is open, and does not carry
-``s_axis_tuser[0]`` on beat 0, is accepted, discarded and also sets ``FRAME_ERROR``. A swath that a first-beat mark ends before its 16th line also sets ``FRAME_ERROR``. A first-beat
-mark is taken only on beat 0 and a last-beat mark only on beat 511 of the block's own count, and a
-mark on any other beat sets ``FRAME_ERROR`` and is ignored. A
-first-beat
-mark while a swath is open ends that swath after its last complete line and starts a new one.
+holds 16 to 65,535 lines.
+
+Beat positions are counted by the block. The count advances on each beat of an open swath and
+stays at 0 while no swath is open, so that the next first-beat mark opens a swath after a reset
+or a stray beat. A first-beat mark is taken only on beat 0 and a last-beat mark only on beat 511
+of the block's own count, and a mark on any other beat sets the sticky ``FRAME_ERROR`` status bit
+and is ignored. A ``s_axis_tlast`` that is missing on beat 511 or present on another beat also sets
+``FRAME_ERROR``, and the block keeps its own count. A beat that arrives while no swath is open,
+and does not carry ``s_axis_tuser[0]``, is accepted, discarded and also sets ``FRAME_ERROR``.
+A first-beat mark while a swath is open ends that swath after its last complete line, which is
+then the swath's last line, and starts a new one. A swath that a first-beat mark ends before its
+16th line also sets ``FRAME_ERROR``.
 
 3.2 Acceptance
 --------------
@@ -497,8 +501,11 @@ captures the send registers into its shadow bank and acknowledges, whether or no
 pixels are flowing. ``STATUS.commit busy`` is high from the ``COMMIT`` write until the acknowledge
 has returned. A swath uses the shadow bank as it stands at its first beat (section 5.3).
 
-The send registers have no reset and change only between transfers, so that a reset of either
-domain during a transfer can never present a torn or reset value to the pixel side.
+The send registers have no reset and change only between transfers. The pixel side ignores
+configuration requests while ``hresetn`` is asserted and until the fabric side has been out of
+reset for two ``pix_clk`` cycles (section 10), so that it never takes a request that a fabric reset
+cuts short. A reset of either domain during a transfer therefore never presents a torn or reset
+value to the pixel side.
 
 8.3 Fresh copy after a pixel reset
 ----------------------------------
@@ -569,7 +576,10 @@ contents, which no later result depends on.
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own
 domain. Either reset may be asserted alone. Each must be held low for at least 8 cycles of the
 slower of ``pix_clk`` and ``hclk`` (80 ns at the nominal clocks), with both clocks running, so that the other domain sees it
-and every handshake between the domains returns to idle.
+and every handshake between the domains returns to idle. The receiving side of each handshake
+between the domains is held in reset while the sending domain is in reset and until two of its own
+clock cycles after the sending domain's synchronizer releases, so that a request that a reset cuts
+short is never taken. The pixel side's status sender is also held with the fabric side.
 
 The effect of each reset is given below.
 
