@@ -423,6 +423,7 @@ def check_bound(swaths, stages, flush_idle=FLUSH_IDLE):
 # ----------------------------------------------------------------------------
 
 PITCHES = range(2, 19)
+STARTS  = {"even": 100, "odd": 101}
 
 
 def stroke_swaths(pitch, count, left, top=2, bottom=12, swaths=1):
@@ -433,32 +434,47 @@ def stroke_swaths(pitch, count, left, top=2, bottom=12, swaths=1):
     return [model.Swath(conductor, np.zeros_like(conductor)) for _ in range(swaths)]
 
 
+def stretch_held(pitch, left, stages, to_line_end=False):
+    """Most strokes held from column `left` on lines 2 to 11 with the queues
+    empty before them, and the term that one more stroke goes beyond, None
+    at the line end."""
+    low, high = 1, (model.COLUMNS - 1 - left) // pitch + 1
+    if to_line_end or check_bound(stroke_swaths(pitch, high, left), stages, 0).inside:
+        return high, None
+    while high - low > 1:
+        middle = (low + high) // 2
+        if check_bound(stroke_swaths(pitch, middle, left), stages, 0).inside:
+            low = middle
+        else:
+            high = middle
+    return low, check_bound(stroke_swaths(pitch, high, left), stages, 0).binding
+
+
+def stroke_stretch(pitch, stages, to_line_end=False):
+    """Stretch held from a column of either parity: the fewer strokes of the
+    two starts, with the parity that limits it where the other holds more
+    and the stretch ends beyond a term."""
+    found = {parity: stretch_held(pitch, left, stages, to_line_end) for parity, left in STARTS.items()}
+    parity = min(found, key=lambda name: found[name][0])
+    held, binding = found[parity]
+    other = found["odd" if parity == "even" else "even"][0]
+    limited = parity if binding and other > held else None
+    return {"held": held, "span": (held - 1) * pitch + 1, "binding": binding, "parity": limited,
+            "other_held": other}
+
+
 def stroke_table(stages):
     """For each pitch, the margins of strokes across a whole line through
     one swath and through two swaths back to back, and the most strokes held
-    from column 100 or 101 on lines 2 to 11 with the queues empty before
-    them."""
+    from both column 100 and column 101 on lines 2 to 11 with the queues
+    empty before them."""
     rows = []
     for pitch in PITCHES:
         count = (model.COLUMNS - 2) // pitch
         whole = check_bound(stroke_swaths(pitch, count, 1, 0, 16), stages, 0)
         joined = check_bound(stroke_swaths(pitch, count, 1, 0, 16, swaths=2), stages, 0)
-
-        # Even columns for pitch 2 put the two parts in one pair
-        left = 100 if pitch == 2 else 101
-        low, high = 1, (model.COLUMNS - 1 - left) // pitch + 1
-        if whole.inside or check_bound(stroke_swaths(pitch, high, left), stages, 0).inside:
-            low = high
-        while high - low > 1:
-            middle = (low + high) // 2
-            if check_bound(stroke_swaths(pitch, middle, left), stages, 0).inside:
-                low = middle
-            else:
-                high = middle
-        beyond = check_bound(stroke_swaths(pitch, low + 1, left), stages, 0) if low < high else None
         rows.append({"pitch": pitch, "line_strokes": count, "line_terms": whole.terms,
-                     "joined_terms": joined.terms, "held": low, "span": (low - 1) * pitch + 1,
-                     "binding": beyond.binding if beyond else None})
+                     "joined_terms": joined.terms, **stroke_stretch(pitch, stages, whole.inside)})
     return rows
 
 
@@ -504,7 +520,9 @@ def main():
             joined = " ".join(f"{term} {row['joined_terms'][term]}" for term in TERMS)
             print(f"pitch {row['pitch']:2d}: whole line of {row['line_strokes']} strokes {line}; "
                   f"through two swaths {joined}; {row['held']} strokes held over {row['span']} pixels, "
-                  f"{'next beyond ' + row['binding'] if row['binding'] else 'to the line end'}")
+                  f"{'next beyond ' + row['binding'] if row['binding'] else 'to the line end'}"
+                  + (f" from an {row['parity']} column ({row['other_held']} from an "
+                     f"{'odd' if row['parity'] == 'even' else 'even'} column)" if row['parity'] else ""))
 
     for folder in args.cases:
         try:

@@ -169,3 +169,18 @@ def test_term_cases_sit_at_and_beyond_their_term(name, draw, term, margin):
     swaths = [draw().swath(REPORT_ALL)]
     problems = bound_term_cases.case_check(swaths, STAGES, term, margin)[3]
     assert problems == []
+
+
+def test_pitch_3_stretch_is_limited_by_an_even_start():
+    found = density_bound.stroke_stretch(3, STAGES)
+    assert (found["held"], found["span"], found["binding"]) == (35, 103, "work")
+    assert (found["parity"], found["other_held"]) == ("even", 36)
+
+
+@pytest.mark.parametrize("pitch, held", [(2, 18), (4, 126), (5, 126), (6, 126), (7, 126), (8, 116), (9, 103)])
+def test_stretch_is_the_same_from_either_parity(pitch, held):
+    for left in density_bound.STARTS.values():
+        assert density_bound.check_bound(density_bound.stroke_swaths(pitch, held, left), STAGES, 0).inside
+        if left + pitch * held < model.COLUMNS:
+            beyond = density_bound.check_bound(density_bound.stroke_swaths(pitch, held + 1, left), STAGES, 0)
+            assert not beyond.inside
