@@ -537,10 +537,10 @@ software and its board rules.
 
 In board terms, parallel strokes one pixel wide across a whole line are held at a mean pitch of 9
 pixels or coarser, and across a swath boundary with no flush line at 17 pixels or coarser. Finer
-strokes are held over a stretch that starts with empty queues: 17 pairs at a pitch of 2 pixels (35
-pixels), 36 strokes at a pitch of 3 (106 pixels), and 126 strokes at a pitch of 4 to 7. The model's
-checker, ``python3 model/density_bound.py CASE``, gives the margin of each term for a stream
-written as a case folder.
+strokes are held over a stretch that starts with empty queues, from any column: 17 pairs at a
+pitch of 2 pixels (35 pixels), 35 strokes at a pitch of 3 (103 pixels), and 126 strokes at a
+pitch of 4 to 7. The model's checker, ``python3 model/density_bound.py CASE``, gives the margin of
+each term for a stream written as a case folder.
 
 Beyond the bound a shortage of labels, merge-table entries or queue room can occur. Each adds one
 to ``LABEL_OVERFLOW`` (``IRQ_STATUS`` bit 1 and ``irq`` when enabled), and the branches concerned

@@ -189,13 +189,14 @@ the layers alone it would read 4.
             ......ee..
              ..........
 
-Free 45-degree ends of runs 3 to 11, of conductors and of spaces such as slot ends, and square ends
-of traces at 0 and 90 degrees, read the width of their body. Ends at other angles are not covered:
-a 26.6-degree end (two columns a line) keeps a tip longer than four pixels and reads up to four
-below its body (design review, section 11). A trace that narrows toward a free end for 8 lines or
-more reads the width of the neck, for necks and bodies of 2 to 11 pixels at 0, 90 and 45 degrees.
-A neck or taper shorter than that, within the last four skeleton pixels of the end, is not
-measured: a taper is read at the fifth skeleton pixel from its end or nearer.
+Square ends of traces at 0 and 90 degrees read the width of their body. At K = 10 to 12 so do free
+45-degree ends of runs 3 to 11, of conductors and of spaces such as slot ends. At K = 8 free
+45-degree ends of runs 8 to 11 read 4, and at K = 9 those of runs 10 and 11 read 5. Ends at other
+angles are not covered: a 26.6-degree end (two columns a line) keeps a tip longer than four pixels
+and reads up to four below its body (design review, section 11). A trace that narrows toward a free
+end for 8 lines or more reads the width of the neck, for necks and bodies of 2 to 11 pixels at 0, 90
+and 45 degrees. A neck or taper shorter than that, within the last four skeleton pixels of the end,
+is not measured: a taper is read at the fifth skeleton pixel from its end or nearer.
 
 A stroke or space that runs along the swath border, close enough for K stages to reach the border
 from its inner side, thins away entirely, because the border counts as set. It leaves no branch and is not checked, which is the
@@ -398,16 +399,17 @@ For board designers the terms read as follows. Parallel strokes one pixel wide a
 are held at a mean pitch of 9 pixels or coarser, which the parts term sets (113 strokes, margin 13,
 while 127 strokes at a pitch of 8 are one label beyond, by the command of the table below). The work
 term holds such a line from a pitch of 4 pixels, so the parts term binds. Finer pitches are held
-over a stretch that starts with the queues empty, as the table below gives.
+over a stretch that starts with the queues empty, from a first stroke in any column, as the table
+below gives.
 
 .. table:: Longest stretch of strokes one pixel wide held, by pitch
-   (``python3 model/density_bound.py --strokes``, commit d0992fa)
+   (``python3 model/density_bound.py --strokes``, commit a6f1d5b)
 
    =======  ===============  ==============  =============
    Pitch    Strokes held     Width (pixels)  Next stroke
    =======  ===============  ==============  =============
    2        18               35              beyond work
-   3        36               106             beyond work
+   3        35               103             beyond work
    4 to 7   126              501 to 876      beyond parts
    8        116              921             line end
    =======  ===============  ==============  =============
