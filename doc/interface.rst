@@ -205,13 +205,14 @@ intent for a band of bare board between a feature and the border.
 4.3 Classifier
 --------------
 
-The classifier reads the image left by stage K and applies the layer rule of section 4.2 once more,
-without deleting, so that deletions of stage K reach the pixels beside them. The *width* of an alive
-pixel is then its layer plus one. K stages reduce strokes up to K+1 pixels wide to one pixel. The
-*width code* of a pixel is its layer when it is unmarked, and K+1+min(layer, 14-K) when it is
-marked (section 4.2): 11 to 14 for layers 0 to 3 and 15 for layer 4 or more at K = 10. Codes above
-K sort above every layer, so the smallest code of a branch is its smallest unmarked layer, or, when
-every pixel is marked, its smallest marked layer, with 15 standing for 14-K or more.
+The classifier reads the image left by stage K and applies the layer rule of section 4.2 once more
+to every alive pixel, without deleting, so that deletions of stage K reach the pixels beside them.
+The *width* of an alive pixel is then its layer plus one. K stages reduce strokes up to K+1 pixels
+wide to one pixel. The *width code* of a pixel is its layer when it is unmarked, and
+K+1+min(layer, 14-K) when it is marked (section 4.2): 11 to 14 for layers 0 to 3 and 15 for layer 4
+or more at K = 10. Codes above K sort above every layer, so the smallest code of a branch is its
+smallest unmarked layer, or, when every pixel is marked, its smallest marked layer, with 15 standing
+for 14-K or more.
 
 An alive pixel is *wide* when it is deletable by stage K+1 (section 4.2, trimming excluded), or
 when it lies in any 2x2 block of four alive pixels of its class inside the swath. Wide pixels are
@@ -262,7 +263,8 @@ Each of the K stages and the classifier delays the stream by one line and a few 
 closed one line after its last line, and its record is evaluated and written to the violation FIFO
 within the following line. With lines streaming and ``m_axis_tready`` high, a violation record
 leaves within K+3 line times of 520 cycles, counted from the last beat of the line that holds the
-branch's last pixel.
+branch's last pixel. This also holds for the last lines of a swath that flush lines close (section
+5.2).
 
 5.2 Swath boundaries and flushing
 ---------------------------------
@@ -457,7 +459,8 @@ with wait states: ``hreadyout`` is low in its data phase until the slave is out 
 transfer is then served as any other, with its read data or its write and an OKAY or ERROR
 response. A master may therefore start a transfer in the first cycle after ``hresetn`` rises.
 
-The register map is given below. Bits not named read zero.
+The register map is given below. Bits not named, and the write-only registers ``COMMIT`` and
+``BIST_CONTROL``, read zero.
 
 .. table:: Register map
 
@@ -477,7 +480,8 @@ The register map is given below. Bits not named read zero.
    0x024   ``SPACE_SPUR``    RW      0            11:0 space minimum spur length
    0x028   ``SPACE_BREAK``   RW      0            11:0 space minimum break length
    0x030   ``COMMIT``        WO      0            0 write 1 to send the limits to the pixel domain
-   0x040   ``RECORDS``       RO      0            15:0 violation records written, 31:16 dropped
+   0x040   ``RECORDS``       RO      0            15:0 violation records written to the FIFO, 31:16
+                                                  dropped (section 7.2)
    0x044   ``BRANCHES``      RO      0            15:0 branches closed, 31:16 label overflow events
    0x048   ``SWATH``         RO      0            7:0 current swath number, 31:16 lines accepted in
                                                   it
@@ -497,7 +501,8 @@ Limit writes go to staging registers in the fabric domain. A write of 1 to ``COM
 staging registers into send registers and requests a transfer to the pixel domain. The pixel side
 captures the send registers into its shadow bank and acknowledges, whether or not
 pixels are flowing. ``STATUS.commit busy`` is high from the ``COMMIT`` write until the acknowledge
-has returned. A swath uses the shadow bank as it stands at its first beat (section 5.3).
+has returned. It is also high while the fresh copy after a pixel reset (section 8.3) is in flight.
+A swath uses the shadow bank as it stands at its first beat (section 5.3).
 
 The send registers have no reset and change only between transfers, so that a reset of either
 domain during a transfer can never present a torn or reset value to the pixel side.
@@ -542,12 +547,16 @@ cycles. At the nominal clocks a snapshot is taken every 10 to 12 ``pix_clk`` cyc
 accepts the beat that sets them.
 
 After ``hresetn`` the pixel-domain registers read their reset values until the first snapshot
-arrives, within 16 fabric clock cycles. While the pixel domain is in reset, ``STATUS`` bit 1 is
+arrives, within 16 fabric clock cycles.
+Until the first snapshot after ``hresetn`` arrives, ``STATUS`` bits 2 and 3 read 0, and bit 1 can
+read 1 for the two cycles in which its synchronizer leaves reset.
+While the pixel domain is in reset, ``STATUS`` bit 1 is
 high, bits 2 and 3 read 0, and ``RECORDS``, ``BRANCHES`` and
 ``SWATH`` read zero and ``BIST_STATUS`` reads 0x10 (not run). ``IRQ_STATUS`` bits are set when a
 snapshot shows the drop count or the label overflow count increased, when BIST ends, and when a configuration transfer is acknowledged, whether it was started by ``COMMIT`` or
-by the fresh copy after a pixel reset. ``irq`` is high while any ``IRQ_STATUS`` bit and its ``CONTROL`` enable are
-both set.
+by the fresh copy after a pixel reset. The first snapshot after ``hresetn`` sets no bit, and each
+later one is compared with the one before. ``irq`` is high while any ``IRQ_STATUS`` bit and its
+``CONTROL`` enable are both set.
 
 9 Memory BIST
 =============
@@ -555,8 +564,9 @@ both set.
 A write of 1 to ``BIST_CONTROL`` requests a March C- test of every SRAM through the macros' BIST
 ports, all SRAMs together. The request is accepted only while no swath is open, every flush line is done, the input has been
 quiet for 64 cycles and no branch is left in the graph builder. Otherwise it is refused and
-``BIST_STATUS.refused`` is set. When accepted, ``s_axis_tready`` goes low, both ports of every SRAM
-stay idle for at least one cycle before the BIST enable rises and after it falls, and
+``BIST_STATUS.refused`` is set. After ``pix_rst_n`` the input counts as quiet. When accepted,
+``s_axis_tready`` goes low, both ports of every SRAM stay idle for at least one cycle before the
+BIST enable rises and after it falls, and
 ``BIST_STATUS.busy`` is high until the end. At the end, ``done`` is set, ``pass`` tells whether
 every SRAM passed, and bits 31:16 mark the failing SRAMs. ``not run`` (bit 4) is set by
 ``pix_rst_n`` and cleared when a BIST completes, so a BIST cut short by ``pix_rst_n`` reads back as
