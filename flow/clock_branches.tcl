@@ -5,8 +5,10 @@
 # The SRAM data and address pins need 1.03 ns of hold at the slow corner.
 # Their clock pins are clocked this much ahead of the mean register, so that
 # the registers' own clock-to-output covers the rest. Setup of the SRAM
-# inputs is negative, so the early clock costs them nothing.
-set ram_clock_offset 0.80
+# inputs is negative, so the early clock costs them nothing. A lead of
+# 0.78 ns on routed wires left about 1,000 hold buffers at the SRAM inputs,
+# and one of 0.94 ns about 500.
+set ram_clock_offset 1.05
 
 set block  [ord::get_db_block]
 set source [$block findNet $::ram_clock_source]
@@ -174,7 +176,7 @@ set ram_arrival [mean_arrival $ram_pins]
 # load of the clock root but the SRAM branch, with delay cells ahead of it.
 set register_delays 0
 set pixel_before $register_arrival
-if {$register_arrival - $ram_arrival < $ram_clock_offset - 0.02} {
+if {$register_arrival - $ram_arrival < $ram_clock_offset} {
     set register_loads {}
     foreach iterm [$source getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "ram_clock_root"} {
@@ -192,16 +194,19 @@ if {$register_arrival - $ram_arrival < $ram_clock_offset - 0.02} {
 puts [format "clock_branches: %d SRAM clock pins on %d leaves, %d delay cells, %d on the registers, registers at %.3f ns, SRAMs at %.3f ns, offset %.3f ns" \
     [llength $ram_pins] $ram_leaves $delays $register_delays $register_arrival $ram_arrival [expr {$register_arrival - $ram_arrival}]]
 
-# The fabric clock's registers are then delayed alike, so that the crossings
-# between the two clocks keep their hold, and the bounds of the status
-# crossing their slack, without hold buffers on the crossing.
-if {$register_delays > 0} {
-    set fabric_mux    [$block findInst u_clock.u_fabric_mux.u_cell]
-    set fabric_output [$fabric_mux findITerm X]
-    set fabric_source [$fabric_output getNet]
-    set fabric_pins   [lmap iterm [registers_behind $fabric_source] {iterm_pin $iterm}]
-    set fabric_before [mean_arrival $fabric_pins]
-    set fabric_loads  {}
+# The fabric clock's registers are delayed to the arrival of the pixel
+# registers, so that the crossings between the two clocks keep their hold in
+# the test modes, where test_clk drives both, and the bounds of the status
+# crossing their slack, without hold buffers on the crossings. The branch is
+# made of buffers alone, which follow the pixel tree's cells across the
+# corners as delay cells do not.
+set fabric_mux    [$block findInst u_clock.u_fabric_mux.u_cell]
+set fabric_output [$fabric_mux findITerm X]
+set fabric_source [$fabric_output getNet]
+set fabric_pins   [lmap iterm [registers_behind $fabric_source] {iterm_pin $iterm}]
+set fabric_before [mean_arrival $fabric_pins]
+if {$fabric_before < $register_arrival - 0.06} {
+    set fabric_loads {}
     foreach iterm [$fabric_source getITerms] {
         if {[$iterm isInputSignal]} {
             lappend fabric_loads [iterm_pin $iterm]
@@ -211,11 +216,10 @@ if {$register_delays > 0} {
     set fabric_root [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $fabric_loads \
         -location $fabric_location -buffer_name fabric_clock_delay -net_name fabric_clk_delay]
     estimate_parasitics -placement
-    set fabric_target [expr {$fabric_before + $register_arrival - $pixel_before}]
-    set fabric_delays [expr {1 + [delay_branch $fabric_root $fabric_pins $fabric_target $fabric_location \
-        {sg13g2_dlygate4sd1_1 0.25 0.75 sg13g2_buf_4 0.12 0.5}]}]
+    set fabric_delays [expr {1 + [delay_branch $fabric_root $fabric_pins $register_arrival $fabric_location \
+        {sg13g2_buf_4 0.12 0.5}]}]
     puts [format "clock_branches: %d fabric registers, %d delay cells, at %.3f ns against %.3f ns, %.3f ns before" \
-        [llength $fabric_pins] $fabric_delays [mean_arrival $fabric_pins] $fabric_target $fabric_before]
+        [llength $fabric_pins] $fabric_delays [mean_arrival $fabric_pins] $register_arrival $fabric_before]
 }
 
 # ----------------------------------------------------------------------------

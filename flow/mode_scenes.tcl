@@ -38,7 +38,7 @@ if {[info exists ::routed_wires] && $::routed_wires} {
 
 # The port budgets take the register nearest a clock's mean arrival as their
 # reference. The router's timer does not mark the SRAMs as macros, so the
-# clock pins of the SRAMs, 0.8 ns early, counted as registers: in shift mode,
+# clock pins of the SRAMs, clocked early, counted as registers: in shift mode,
 # where test_clk clocks only the SRAMs and six control registers directly,
 # the tester inputs took an SRAM pin 0.35 ns ahead of the chains as their
 # reference at the fast corner, and their hold padding cost the functional
