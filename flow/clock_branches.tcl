@@ -194,18 +194,21 @@ if {$register_arrival - $ram_arrival < $ram_clock_offset} {
 puts [format "clock_branches: %d SRAM clock pins on %d leaves, %d delay cells, %d on the registers, registers at %.3f ns, SRAMs at %.3f ns, offset %.3f ns" \
     [llength $ram_pins] $ram_leaves $delays $register_delays $register_arrival $ram_arrival [expr {$register_arrival - $ram_arrival}]]
 
-# The fabric clock's registers are delayed to the arrival of the pixel
+# The fabric clock's registers are delayed to 0.2 ns ahead of the pixel
 # registers, so that the crossings between the two clocks keep their hold in
 # the test modes, where test_clk drives both, and the bounds of the status
-# crossing their slack, without hold buffers on the crossings. The branch is
-# made of buffers alone, which follow the pixel tree's cells across the
-# corners as delay cells do not.
+# crossing their slack. Level with them, the status request, whose bound is
+# the tighter, missed hold by 0.02 ns, so the acknowledge takes the hold
+# delay instead. The branch is made of buffers alone, which follow the pixel
+# tree's cells across the corners as delay cells do not.
+set fabric_lead 0.2
 set fabric_mux    [$block findInst u_clock.u_fabric_mux.u_cell]
 set fabric_output [$fabric_mux findITerm X]
 set fabric_source [$fabric_output getNet]
 set fabric_pins   [lmap iterm [registers_behind $fabric_source] {iterm_pin $iterm}]
 set fabric_before [mean_arrival $fabric_pins]
-if {$fabric_before < $register_arrival - 0.06} {
+set fabric_target [expr {$register_arrival - $fabric_lead}]
+if {$fabric_before < $fabric_target - 0.06} {
     set fabric_loads {}
     foreach iterm [$fabric_source getITerms] {
         if {[$iterm isInputSignal]} {
@@ -216,10 +219,10 @@ if {$fabric_before < $register_arrival - 0.06} {
     set fabric_root [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $fabric_loads \
         -location $fabric_location -buffer_name fabric_clock_delay -net_name fabric_clk_delay]
     estimate_parasitics -placement
-    set fabric_delays [expr {1 + [delay_branch $fabric_root $fabric_pins $register_arrival $fabric_location \
+    set fabric_delays [expr {1 + [delay_branch $fabric_root $fabric_pins $fabric_target $fabric_location \
         {sg13g2_buf_4 0.12 0.5}]}]
     puts [format "clock_branches: %d fabric registers, %d delay cells, at %.3f ns against %.3f ns, %.3f ns before" \
-        [llength $fabric_pins] $fabric_delays [mean_arrival $fabric_pins] $register_arrival $fabric_before]
+        [llength $fabric_pins] $fabric_delays [mean_arrival $fabric_pins] $fabric_target $fabric_before]
 }
 
 # ----------------------------------------------------------------------------
