@@ -569,7 +569,8 @@ holds the fabric registers. Functional clock gates use ``sg13g2_slgcp_1`` with t
 ``scan_en``. SRAM enables are held off while ``scan_en`` is high in the test modes.
 
 The SRAM clock pins are fed ahead of the registers, on a branch taken near the root. The offset is
-sized from the SRAMs' input hold at the slow corner (section 6), to about 0.8 ns.
+sized from the SRAMs' input hold at the slow corner (section 6) and the hold buffers that a
+shorter lead left at their pins, to 1.05 ns.
 
 In both test modes each reset tree is driven straight from its reset port, past its synchronizer,
 so shifted data can never reset a chain. The phase counter and the reset synchronizers are test
@@ -746,7 +747,8 @@ the typical corner, and registers on port paths within 3% of the period or 500 p
 which leaves the typical corner below the bar, and bounds the skew of each tree to 0.25 ns. In
 capture every scan register is a port register, since ``scan_en`` reaches all of them, so the
 bound must hold across the branches behind the four group clock gates and the fabric gate. The
-SRAM clock pins hang on their own early branch, 0.8 ns ahead of the mean register (section 6).
+SRAM clock pins hang on their own early branch, at least 1.05 ns ahead of the mean register
+(section 6).
 From release 1.5 each SRAM has a leaf buffer at the centre of its four clock pins, and the tree
 builder builds the branch down to these buffers. The tree's last nets are then 20 to 40 um long.
 Built to the bare pins, the branch ended on leaf nets of up to 700 um, whose resistance the
@@ -755,17 +757,18 @@ may overshoot their target by a quarter of their delay, and a buffer closes the 
 SRAM branch never ends late, since its read paths would pay for it. The branches of the test
 control registers are balanced with buffers alone.
 
-The SRAM branch can only be delayed, not hastened. From release 1.6, where the register trees come
-out too short for the bare SRAM branch to lead them by 0.8 ns, a buffer ahead of the register
-trees of ``pix_clk``, with delay cells if needed, delays the registers instead, and the registers
-of ``hclk`` are delayed by as much, so that the crossings between the two clocks keep their hold.
-In run route-k10-o the register trees came out at 2.376 ns at the slow corner on placement wires,
-0.23 ns shorter than in release 1.5, and the bare SRAM branch at 1.609 ns. One buffer brought the
-registers to 2.544 ns and the offset to 0.936 ns, and the ``hclk`` registers went from 2.372 ns to
-2.561 ns with a buffer and two delay cells. Without the buffer the offset of 0.767 ns put 892 hold
-buffers on SRAM pins, against 497 with it (run route-k10-n). The delay cells of the ``hclk``
-branch do not follow the clock buffers across the corners, and cost hold buffers on the
-configuration crossing in the test modes (section 4.7).
+The SRAM branch can only be delayed, not hastened. Where the register trees come out too short
+for the bare SRAM branch to lead them by 1.05 ns, a buffer ahead of the register trees of
+``pix_clk``, with delay cells if needed, delays the registers instead. The registers of ``hclk``
+are then delayed with buffers alone to 0.2 ns ahead of the ``pix_clk`` registers, so that the
+crossings between the two clocks keep their hold in the test modes, where ``test_clk`` drives
+both. The status acknowledge, whose bound is the wider, takes the hold delay there (section 4.7).
+In run route-k10-q the register trees came out at 2.888 ns at the slow corner on placement wires
+and the bare SRAM branch at 1.842 ns. One buffer brought the registers to 3.007 ns and the offset
+to 1.165 ns, and the ``hclk`` registers went from 2.092 ns to 2.771 ns with a buffer and five
+more. In the development builds of run route-k10-p, offsets of 0.787, 0.989 and 1.165 ns on
+placement wires left 1,254, 616 and 44 hold buffers on SRAM pins, and ``hclk`` registers level
+with the ``pix_clk`` registers left a hold miss of 0.018 ns on the status request.
 
 On run route-k10-c the sign-off measured 114.1 ps of clock-pin slew at the typical corner and
 0.204 ns of port register spread from the mean (capture, slow corner). The project's shift edge
@@ -916,13 +919,13 @@ The SRAM read path sets the clock plan. A 2P 512x32 gives its data 6.63 ns after
 slow corner (0.19 ns clock slew, 10 fF load), 6.97 ns with the 5% derate, against 8.25 ns of period
 after setup uncertainty. The read data therefore goes straight into a register placed at the pins.
 The SRAM inputs need long hold at the slow corner (1.03 ns on data and 0.85 ns on address, 0.40 ns
-and 0.34 ns at the fast corner). The SRAM clock pins are therefore clocked about 0.8 ns ahead of the
-registers. The setup times of data and address are negative, so the early clock costs them nothing,
+and 0.34 ns at the fast corner). The SRAM clock pins are therefore clocked at least 1.05 ns ahead
+of the registers. The setup times of data and address are negative, so the early clock costs them nothing,
 but the enables need setup at the slow corner (0.45 ns on ``A_MEN`` and ``B_MEN``, 0.44 ns on
-``A_WEN``, 0.13 ns on ``B_REN``), and the early clock takes its 0.8 ns from their budget. With the 5%
+``A_WEN``, 0.13 ns on ``B_REN``), and the early clock takes its lead from their budget. With the 5%
 derate on the 2 to 3 ns of clock path that the SRAM branch does not share with the registers, the
-early offset shrinks to about 0.5 ns in the hold check, so hold repair adds delay to the SRAM inputs
-inside the pin strips of section 4.4.
+early offset shrinks by about 0.3 ns in the hold check, and hold repair adds delay to the SRAM
+inputs that it leaves short, inside the pin strips of section 4.4.
 
 Port budgets count from the mean clock arrival at the registers of the port's clock, as the
 sign-off command times them, so the insertion delay of the tree is outside every port budget.

@@ -58,8 +58,11 @@ The findings of the plan review are listed below.
        reaches the fabric side while the input is idle.
      - serious
      - Request and acknowledge into a pixel-side shadow bank with a pending bit, independent of
-       pixel flow. A fresh copy after each pixel reset, requests ignored until ``hresetn`` has been
-       released for two cycles, and status sent again as soon as it is acknowledged.
+       pixel flow. A fresh copy after each pixel reset, and status sent again as soon as it is
+       acknowledged. Each receiving side is held in reset by a reset synchronizer of the sending
+       domain's reset, so the pixel side ignores requests until ``hresetn`` has been released for
+       two ``pix_clk`` cycles and the fabric side ignores status until ``pix_rst_n`` has been
+       released for two ``hclk`` cycles. The status sender is held with the fabric side.
      - ``resets`` run, with each reset alone in every cycle of a commit and of a status transfer.
        ``swaths`` run, with limits written while idle
    * - D5
@@ -192,10 +195,11 @@ interface*. The findings are listed below.
      - ``hresetn`` asserted during a configuration transfer could present torn limits to the pixel
        side.
      - serious
-     - The send registers have no reset and change only between transfers, so the pixel side
-       captures a complete set written before the reset (sections 8.2 and 10). Zero-delay
-       simulation cannot show the metastable case, which the sign-off crossing check covers by
-       structure.
+     - The send registers have no reset and change only between transfers, and the pixel side's
+       receiver is held in reset while ``hresetn`` is asserted and for two ``pix_clk`` cycles
+       after, so a request that the reset cuts short, with the send registers loaded at that edge,
+       is never taken (sections 8.2 and 10). Zero-delay simulation cannot show the metastable
+       case, which the sign-off crossing check covers by structure.
      - ``resets`` run, with ``hresetn`` swept over every cycle of a commit
 
 3 Reference model findings

@@ -263,7 +263,9 @@ given in the *Aralia-SRC skeleton rule checker interface*, sections 8 and 9.
 2. Optionally set ``CONTROL`` bit 2 so that ``irq`` rises when BIST ends.
 3. Write 1 to ``BIST_CONTROL`` (0x050). ``s_axis_tready`` goes low for the run.
 4. Poll ``BIST_STATUS`` (0x054). Bit 3 (refused) set means that the input was not idle, and the
-   request must be repeated later. Bit 0 (busy) is high while the test runs.
+   request must be repeated later. Bit 0 (busy) is high while the test runs. A request written
+   while ``pix_rst_n`` is asserted is sent once that reset has ended, so it also ends as refused or
+   done.
 5. When bit 1 (done) is set, bit 2 (pass) tells whether every SRAM passed, and bits 31:16 mark the
    failing SRAMs, bit 16 + n for SRAM n. Clear ``IRQ_STATUS`` bit 2 by writing 1 to it.
 

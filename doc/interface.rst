@@ -554,12 +554,13 @@ cycles. At the nominal clocks a snapshot is taken every 10 to 12 ``pix_clk`` cyc
 accepts the beat that sets them.
 
 After ``hresetn`` the pixel-domain registers read their reset values until the first snapshot
-arrives, within 16 fabric clock cycles.
-Until the first snapshot after ``hresetn`` arrives, ``STATUS`` bits 2 and 3 read 0, and bit 1 can
-read 1 for the two cycles in which its synchronizer leaves reset.
-While the pixel domain is in reset, ``STATUS`` bit 1 is
-high, bits 2 and 3 read 0, and ``RECORDS``, ``BRANCHES`` and
-``SWATH`` read zero and ``BIST_STATUS`` reads 0x10 (not run). ``IRQ_STATUS`` bits are set when a
+arrives, within 16 fabric clock cycles. That snapshot is taken by the pixel side after the
+release, because the status sender is held in reset with the fabric side (section 10). Until it
+arrives, ``STATUS`` bits 2 and 3 read 0, and bit 1 can read 1 for two cycles after the slave leaves
+reset. While the pixel domain is in reset, ``STATUS`` bit 1 is high, bits 2 and 3 read 0, and
+``RECORDS``, ``BRANCHES`` and ``SWATH`` read zero and ``BIST_STATUS`` reads 0x10 (not run). Bit 1
+changes at the same ``hclk`` edge as the fields of the last snapshot take their reset values, so it
+never reads 1 together with bit 2 or 3. ``IRQ_STATUS`` bits are set when a
 snapshot shows the drop count or the label overflow count increased, when BIST ends, and when a configuration transfer is acknowledged, whether it was started by ``COMMIT`` or
 by the fresh copy after a pixel reset. The first snapshot after ``hresetn`` sets no bit, and each
 later one is compared with the one before. ``irq`` is high while any ``IRQ_STATUS`` bit and its
@@ -571,7 +572,9 @@ later one is compared with the one before. ``irq`` is high while any ``IRQ_STATU
 A write of 1 to ``BIST_CONTROL`` requests a March C- test of every SRAM through the macros' BIST
 ports, all SRAMs together. The request is accepted only while no swath is open, every flush line is done, the input has been
 quiet for 64 cycles and no branch is left in the graph builder. Otherwise it is refused and
-``BIST_STATUS.refused`` is set. After ``pix_rst_n`` the input counts as quiet. When accepted,
+``BIST_STATUS.refused`` is set. After ``pix_rst_n`` the input counts as quiet. A request written
+while the pixel domain is in reset, or whose transfer a pixel reset cuts short, is kept and sent
+once the reset has ended, and is then accepted or refused. When accepted,
 ``s_axis_tready`` goes low, both ports of every SRAM stay idle for at least one cycle before the
 BIST enable rises and after it falls, and
 ``BIST_STATUS.busy`` is high until the end. At the end, ``done`` is set, ``pass`` tells whether
@@ -643,6 +646,8 @@ The outcome wherever two requests can meet on one address or resource is given b
    BIST request during traffic                          Refused, ``BIST_STATUS.refused`` set,
                                                         input stalled for at most 4 cycles
    BIST request while BIST runs                         Ignored
+   BIST request while the pixel domain is in reset      Kept, sent when the reset has ended, then
+                                                        accepted or refused
    FIFO full with a new violation record                New record dropped and counted, FIFO
                                                         unchanged
    Two record updates to one label in a cycle           Both applied; min, sum and OR are order-free
