@@ -562,8 +562,9 @@ reset. While the pixel domain is in reset, ``STATUS`` bit 1 is high, bits 2 and 
 changes at the same ``hclk`` edge as the fields of the last snapshot take their reset values, so it
 never reads 1 together with bit 2 or 3. ``IRQ_STATUS`` bits are set when a
 snapshot shows the drop count or the label overflow count increased, when BIST ends, and when a configuration transfer is acknowledged, whether it was started by ``COMMIT`` or
-by the fresh copy after a pixel reset. The first snapshot after ``hresetn`` sets no bit, and each
-later one is compared with the one before. ``irq`` is high while any ``IRQ_STATUS`` bit and its
+by the fresh copy after a pixel reset. The first snapshot after ``hresetn`` is compared with the
+reset values, so it sets bits 0 and 1 where drops or label overflow events were counted before
+the reset, and each later one is compared with the one before. ``irq`` is high while any ``IRQ_STATUS`` bit and its
 ``CONTROL`` enable are both set.
 
 9 Memory BIST
