@@ -370,7 +370,10 @@ module ahb_csr
     end
   end
 
-  // The first snapshot after a fabric reset sets the reference for events
+  // The copy is the reference for events once a snapshot has arrived or the
+  // pixel reset has been seen. After a fabric reset the pixel reset
+  // synchronizer reads asserted for two cycles, so the first snapshot is
+  // compared with the reset values.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       copy_valid_q <= 1'b0;
