@@ -48,6 +48,8 @@ module aralia_src_tb;
   // Bits of STATUS and BIST_STATUS
   localparam int STATUS_COMMIT_BUSY = 0;
   localparam int STATUS_PIX_RESET   = 1;
+  localparam int STATUS_SWATH_OPEN  = 2;
+  localparam int STATUS_FRAME_ERROR = 3;
   localparam int BIST_BUSY          = 0;
   localparam int BIST_REFUSED       = 3;
 
@@ -1834,6 +1836,126 @@ module aralia_src_tb;
     wait_closure();
     check_records("shapes", 1'b0);
     check_counters("shapes", case_records, 0, shape_branches, 1'b0);
+    swaths_ended_by_mark();
+  endtask
+
+  // ==========================================================================
+  // Images as cases
+  // ==========================================================================
+  // Cases drawn in the bench, one swath at a time from the image in
+  // shape_stroke, in copper on bare board. Their records and branches are
+  // worked out as in the shapes run.
+  localparam int SPECKS = 24;
+
+  int image_branches [MAX_SWATHS];
+
+  function automatic void image_case_clear();
+    case_swaths         = 0;
+    case_beats          = 0;
+    case_records        = 0;
+    shape_branches      = 0;
+    swath_first_beat[0] = 0;
+  endfunction
+
+  // Appends the image as the next swath. Without its last-beat mark the swath
+  // is ended by the first-beat mark of the swath after it.
+  task automatic image_swath(input int lines, input limits_t limits, input bit last_mark);
+    int swath;
+    int branches;
+
+    swath                   = case_swaths;
+    branches                = shape_branches;
+    swath_lines[swath]      = lines;
+    work_lines              = lines;
+    swath_first_beat[swath] = case_beats;
+    for (int f = 0; f < 6; f++) limit_words[swath * 6 + f] = limits[f];
+    expect_shapes(swath, 1'b1, limits);
+    image_branches[swath] = shape_branches - branches;
+    for (int l = 0; l < lines; l++) begin
+      for (int b = 0; b < LINE_BEATS; b++) begin
+        logic [11:0] word;
+        word     = '0;
+        word[0]  = shape_stroke[l][2 * b];
+        word[1]  = shape_mask[l][2 * b];
+        word[2]  = shape_stroke[l][2 * b + 1];
+        word[3]  = shape_mask[l][2 * b + 1];
+        word[8]  = (b == LINE_BEATS - 1);
+        word[9]  = (l == 0 && b == 0);
+        word[10] = last_mark && (l == lines - 1 && b == LINE_BEATS - 1);
+        beats[case_beats] = word;
+        case_beats++;
+      end
+    end
+    case_swaths++;
+    swath_first_beat[case_swaths] = case_beats;
+  endtask
+
+  // Isolated conductor pixels, each a branch of length 1 with two endpoints
+  function automatic void draw_specks();
+    shape_clear();
+    for (int k = 0; k < SPECKS; k++) shape_stroke[2 + k % 12][40 + 41 * k] = 1'b1;
+  endfunction
+
+  // Vertical conductor pieces one pixel wide, 2 to 8 lines long, that end on
+  // the swath's last line, and pieces that end one line above it or higher
+  localparam int LAST_LINE_PIECES = 45;
+  localparam int INNER_PIECES     = 15;
+
+  function automatic void draw_last_line_pieces(input int lines);
+    shape_clear();
+    for (int i = 0; i < LAST_LINE_PIECES; i++) shape_vline(7 + 22 * i, lines - 2 - i % 7, lines - 1);
+    for (int i = 0; i < INNER_PIECES; i++) begin
+      if (i < 5) shape_vline(18 + 66 * i, lines - 4 - i, lines - 2);
+      else shape_vline(18 + 66 * i, 3, 4 + i % 5);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Swaths ended by a first-beat mark
+  // ==========================================================================
+  // After a pixel reset, a swath of 18 lines whose pieces end on its last
+  // line, then a bare swath of 15 lines, each ended by the next swath's
+  // first-beat mark, then a swath of specks with both marks. The line before
+  // a first-beat mark is the last line of its swath, so the pieces on it have
+  // edge set and leave no spur or break record. The swath of 18 lines leaves
+  // FRAME_ERROR clear, and the swath of 15 lines sets it.
+  localparam int ENDED_LINES = 18;
+  localparam int SHORT_LINES = 15;
+
+  task automatic swaths_ended_by_mark();
+    limits_t limits;
+
+    reset_assert(1'b1, 1'b0);
+    reset_release();
+    wait_ready_after_reset();
+    limits = '0;
+    for (int f = 0; f < 6; f++) if (f % 3 != 0) limits[f] = 12'd30;
+    image_case_clear();
+    draw_last_line_pieces(ENDED_LINES);
+    image_swath(ENDED_LINES, limits, 1'b0);
+    shape_clear();
+    image_swath(SHORT_LINES, limits, 1'b0);
+    draw_specks();
+    image_swath(16, limits, 1'b1);
+    $display("swaths ended by a first-beat mark: %0d records, %0d branches expected", case_records, shape_branches);
+    commit_limits(limits);
+    latency_check = 1'b1;
+    plan_whole_case(0);
+    fork
+      stream(0);
+      begin
+        wait (dut_swath_count >= 2 && lines_in_swath >= 2);
+        wait_snapshot();
+        ahb_expect(REG_STATUS, 32'hC, 32'h4, $sformatf("STATUS after a first-beat mark ends a swath of %0d lines", ENDED_LINES));
+        wait (dut_swath_count >= 3 && lines_in_swath >= 2);
+        wait_snapshot();
+        ahb_expect(REG_STATUS, 32'hC, 32'hC, $sformatf("STATUS after a first-beat mark ends a swath of %0d lines", SHORT_LINES));
+      end
+    join
+    wait_closure();
+    check_records("swaths ended by a first-beat mark", 1'b0);
+    check_counters("swaths ended by a first-beat mark", case_records, 0, shape_branches, 1'b0);
+    ahb_expect(REG_STATUS, 32'hF, 32'h8, "STATUS after the swaths ended by a first-beat mark");
   endtask
 
   // Edge strokes and nested caps whose parts merge in staggered lines, with
@@ -2109,7 +2231,6 @@ module aralia_src_tb;
   // alone and sends one beat outside any swath after a varied wait. The
   // reset start steps through the hclk phase, so the rounds meet the status
   // handshake at many phases of the two clocks.
-  localparam int STATUS_FRAME_ERROR = 3;
   localparam int AGE_ROUNDS         = 128;
 
   bit  age_reading      = 1'b0;
