@@ -2230,7 +2230,8 @@ module aralia_src_tb;
   // STATUS is read in every hclk cycle. Each round resets the pixel domain
   // alone and sends one beat outside any swath after a varied wait. The
   // reset start steps through the hclk phase, so the rounds meet the status
-  // handshake at many phases of the two clocks.
+  // handshake at many phases of the two clocks. No read may show the
+  // pixel-domain reset flag with the frame error of the round before.
   localparam int AGE_ROUNDS         = 128;
 
   bit  age_reading      = 1'b0;
@@ -2241,6 +2242,7 @@ module aralia_src_tb;
   real age_bound_ns     = 0.0;
   real age_oldest_ns    = 0.0;
   int  age_judged_reads = 0;
+  int  age_mixed_reads  = 0;
 
   // 8 hclk cycles, and twice the whole hclk cycles next above 3 pix_clk cycles
   function automatic real status_age_bound();
@@ -2291,6 +2293,7 @@ module aralia_src_tb;
     @(negedge hclk);
     while (age_reading) begin
       if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("status age: wait state or ERROR on a STATUS read");
+      check_status_mix(hrdata, "status age", age_mixed_reads);
       age_judge($realtime + HCLK_PERIOD / 2.0, hrdata);
       @(negedge hclk);
     end
@@ -2348,6 +2351,7 @@ module aralia_src_tb;
     wait (age_reader_done);
     $display("status age: %0d of %0d rounds read back, %0d reads judged, oldest %0.3f ns, bound %0.3f ns",
              seen_rounds, AGE_ROUNDS, age_judged_reads, age_oldest_ns, age_bound_ns);
+    if (age_mixed_reads > 0) $display("status age: %0d reads with the pixel domain in reset and frame error", age_mixed_reads);
     $display("FIGURE status_age_ps %0d", longint'(age_oldest_ns * 1000.0));
   endtask
 
@@ -2606,6 +2610,181 @@ module aralia_src_tb;
     wait_closure();
     check_records("three swaths with their own limits", 1'b0);
     check_counters("swaths and gaps", received_total - received_at_pix_reset, 0, (probe_branches < 0) ? -1 : 3 * probe_branches, 1'b0);
+    pixel_reset_in_line();
+  endtask
+
+  // ==========================================================================
+  // STATUS read in every hclk cycle
+  // ==========================================================================
+  bit status_watching  = 1'b0;
+  bit status_watch_end = 1'b0;
+  int status_reads     = 0;
+  int status_in_reset  = 0;
+  int status_open      = 0;
+  int status_mixed     = 0;
+
+  // The pixel-domain reset flag never shows with the swath open or frame
+  // error bits of a snapshot. The first such read of a case fails it, and
+  // the case reports how many there were.
+  function automatic void check_status_mix(input logic [31:0] data, input string what, inout int mixed);
+    if (data[STATUS_PIX_RESET] === 1'b1 && data[STATUS_FRAME_ERROR:STATUS_SWATH_OPEN] !== 2'b00) begin
+      if (mixed == 0) fail($sformatf("%s: STATUS reads %0h, pixel domain in reset together with swath open or frame error", what, data[3:0]));
+      mixed++;
+    end
+  endfunction
+
+  // Reads back to back while status_watching is set, as the status age case
+  // reads them
+  task automatic status_watch(input string what);
+    status_watch_end = 1'b0;
+    status_reads     = 0;
+    status_in_reset  = 0;
+    status_open      = 0;
+    status_mixed     = 0;
+    @(negedge hclk);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = REG_STATUS;
+    hwrite = 1'b0;
+    hsize  = 3'd2;
+    hwdata = 32'hDEAD_BEEF;
+    @(negedge hclk);
+    while (status_watching) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) fail($sformatf("%s: wait state or ERROR on a STATUS read", what));
+      check_status_mix(hrdata, what, status_mixed);
+      status_reads++;
+      if (hrdata[STATUS_PIX_RESET] === 1'b1) status_in_reset++;
+      if (hrdata[STATUS_SWATH_OPEN] === 1'b1) status_open++;
+      @(negedge hclk);
+    end
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    haddr  = 12'hFFC;
+    @(negedge hclk);
+    status_watch_end = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Pixel reset in mid-line
+  // ==========================================================================
+  // Three swaths of 16 lines back to back, the last two with conductor specks
+  // that break a minimum width of 2. pix_rst_n cuts the first swath in
+  // mid-line, 3,000 to 7,000 cycles after its first beat. The source is not
+  // reset: the beat it offers stays offered, and once s_axis_tready rises it
+  // offers the rest of the cut swath and then the other two. The block
+  // discards the rest of the cut swath and takes the next two whole. STATUS
+  // is read in every hclk cycle from before the reset until after the block
+  // is ready again.
+  localparam int CUT_FIRST = 3000;
+  localparam int CUT_LAST  = 7000;
+  localparam int CUT_WATCH = 250;
+
+  longint cut_first_beat_cycle = -1;
+
+  // Offers every beat of the case in order. Bookkeeping follows the block's
+  // swath count, which restarts at the reset, so only swaths whose first beat
+  // is taken after it are expected.
+  task automatic stream_past_reset();
+    int epoch;
+    int beat;
+    int swath;
+    int position;
+    int waited;
+    bit pending;
+    bit live;
+
+    epoch   = stream_epoch;
+    beat    = 0;
+    swath   = 0;
+    waited  = 0;
+    pending = 1'b0;
+    live    = 1'b0;
+    while (beat < case_beats) begin
+      @(negedge pix_clk);
+      if (stream_epoch != epoch) begin
+        epoch = stream_epoch;
+        live  = 1'b0;
+      end
+      if (!pending) begin
+        s_axis_tdata  = beats[beat][7:0];
+        s_axis_tlast  = beats[beat][8];
+        s_axis_tuser  = beats[beat][10:9];
+        s_axis_tvalid = 1'b1;
+        pending       = 1'b1;
+        waited        = 0;
+      end
+      if (s_axis_tready === 1'b1) begin
+        while (beat >= swath_first_beat[swath + 1]) swath++;
+        position = beat - swath_first_beat[swath];
+        if (position == 0) begin
+          swath_started(swath, waited);
+          live = 1'b1;
+          if (cut_first_beat_cycle < 0) cut_first_beat_cycle = pix_cycle;
+        end
+        if (live && position % LINE_BEATS == LINE_BEATS - 1) begin
+          line_end_cycle[line_key(current_dut_swath, lines_in_swath)] = pix_cycle;
+          last_line_end_cycle = pix_cycle;
+          lines_in_swath++;
+        end
+        pending = 1'b0;
+        beat++;
+      end else begin
+        waited++;
+        if (waited == 40 * LINE_BEATS) abandon($sformatf("s_axis_tready low for %0d cycles with a beat offered", waited));
+      end
+    end
+    @(negedge pix_clk);
+    s_axis_tvalid = 1'b0;
+  endtask
+
+  task automatic pixel_reset_in_line();
+    limits_t limits;
+    int      cut_cycles;
+    int      records;
+    int      branches;
+
+    reset_assert(1'b1, 1'b0);
+    reset_release();
+    wait_ready_after_reset();
+    limits    = '0;
+    limits[0] = 12'd2;
+    image_case_clear();
+    draw_specks();
+    for (int s = 0; s < 3; s++) image_swath(16, limits, 1'b1);
+    commit_limits(limits);
+    cut_cycles = $urandom_range(CUT_LAST, CUT_FIRST);
+    if (cut_cycles % LINE_BEATS < 16) cut_cycles += 16;
+    cut_first_beat_cycle = -1;
+    fork
+      stream_past_reset();
+      begin
+        wait (cut_first_beat_cycle >= 0);
+        while (pix_cycle < cut_first_beat_cycle + cut_cycles - CUT_WATCH) @(negedge pix_clk);
+        status_watching = 1'b1;
+        fork
+          status_watch("STATUS around a pixel reset in mid-line");
+        join_none
+        while (pix_cycle < cut_first_beat_cycle + cut_cycles) @(posedge pix_clk);
+        #(real'($urandom_range(3900, 100)) / 1000.0);
+        $display("%0.1f ns  pix_rst_n %0d cycles after the first beat, at beat %0d of line %0d",
+                 $realtime, cut_cycles, cut_cycles % LINE_BEATS, cut_cycles / LINE_BEATS);
+        reset_assert(1'b1, 1'b0);
+        reset_release();
+        wait_ready_after_reset();
+        wait_pix(CUT_WATCH);
+        status_watching = 1'b0;
+        wait (status_watch_end);
+      end
+    join
+    $display("STATUS around the pixel reset: %0d reads, %0d with the swath open, %0d with the pixel domain in reset, %0d with both or with frame error",
+             status_reads, status_open, status_in_reset, status_mixed);
+    if (status_open == 0 || status_in_reset == 0) fail("STATUS around the pixel reset: the swath open or the reset never read");
+    records  = expected_q.size();
+    branches = image_branches[1] + image_branches[2];
+    wait_closure();
+    check_records("swaths after a pixel reset in mid-line", 1'b0);
+    check_counters("swaths after a pixel reset in mid-line", records, 0, branches, 1'b0);
+    ahb_expect(REG_STATUS, 32'hF, 32'h8, "STATUS after the swaths that follow a pixel reset in mid-line");
   endtask
 
   // ==========================================================================
