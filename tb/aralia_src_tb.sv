@@ -2224,6 +2224,172 @@ module aralia_src_tb;
     check_counters("after a beat outside a swath", 0, 0, 0, 1'b0);
   endtask
 
+  // A beat outside any swath, then the first-beat mark of the next line,
+  // which opens a swath
+  task automatic swath_after_stray_beat();
+    @(negedge pix_clk);
+    s_axis_tdata  = 8'h00;
+    s_axis_tlast  = 1'b0;
+    s_axis_tuser  = 2'b00;
+    s_axis_tvalid = 1'b1;
+    while (s_axis_tready !== 1'b1) @(negedge pix_clk);
+    for (int b = 0; b < LINE_BEATS; b++) begin
+      @(negedge pix_clk);
+      s_axis_tdata  = 8'h00;
+      s_axis_tlast  = (b == LINE_BEATS - 1);
+      s_axis_tuser  = {1'b0, b == 0};
+      s_axis_tvalid = 1'b1;
+      while (s_axis_tready !== 1'b1) @(negedge pix_clk);
+    end
+    @(negedge pix_clk);
+    s_axis_tvalid = 1'b0;
+    wait_snapshot();
+    ahb_expect(REG_STATUS, 32'hF, 32'hC, "STATUS after a first-beat mark that follows a beat outside a swath");
+    ahb_expect(REG_SWATH, 32'hFFFF_FFFF, 32'h0001_0000, "SWATH after one line of a swath that follows a beat outside a swath");
+  endtask
+
+  // ==========================================================================
+  // First snapshot after hresetn
+  // ==========================================================================
+  // A bare swath of 24 lines streams from a pixel reset. From 1,000 cycles
+  // after its first beat, hresetn alone is asserted for 600 to 1,500 pix_clk
+  // cycles at a random phase, as often as the swath allows, and SWATH is read
+  // back to back from the first hclk cycle after each release. Until the
+  // first snapshot arrives, within 16 hclk cycles, a read returns the reset
+  // value. Every later read returns a line count that was current within the
+  // status age bound of its sample edge, and never the reset value again. The line count moves
+  // on at the pix_clk edge after the one that takes a line's last beat, so
+  // a count from before the reset is far older than the bound.
+  localparam int SNAPSHOT_LINES  = 24;
+  localparam int SNAPSHOT_START  = 1000;
+  localparam int SNAPSHOT_READS  = 40;
+  localparam int FABRIC_LONGEST  = 1500;
+  localparam int FABRIC_SHORTEST = 600;
+  localparam int FIRST_SNAPSHOT  = 16;
+
+  int snapshot_rounds       = 0;
+  int snapshot_first_latest = 0;
+
+  function automatic void bare_case(input int lines);
+    case_swaths         = 1;
+    case_records        = 0;
+    case_beats          = lines * LINE_BEATS;
+    swath_lines[0]      = lines;
+    swath_first_beat[0] = 0;
+    swath_first_beat[1] = case_beats;
+    for (int b = 0; b < case_beats; b++) begin
+      logic [11:0] word;
+      word     = '0;
+      word[8]  = (b % LINE_BEATS == LINE_BEATS - 1);
+      word[9]  = (b == 0);
+      word[10] = (b == case_beats - 1);
+      beats[b] = word;
+    end
+  endfunction
+
+  // Time at which the SWATH line count of the swath leaves the given count,
+  // or -1 while that line is not yet taken
+  function automatic real count_leaves_ns(input int swath, input int count);
+    int key;
+    key = line_key(swath, count);
+    if (!line_end_cycle.exists(key)) return -1.0;
+    return (real'(line_end_cycle[key]) + 1.5) * pix_period;
+  endfunction
+
+  task automatic snapshot_reads(input int round, input int reset_cycles);
+    int          reads;
+    int          first_edge;
+    int          lines;
+    real         sample;
+    real         left;
+    real         bound;
+    logic [31:0] data;
+    string       what;
+
+    bound      = status_age_bound();
+    what       = $sformatf("SWATH after hresetn of %0d pix_clk cycles, round %0d", reset_cycles, round);
+    reads      = 0;
+    first_edge = -1;
+    @(negedge hclk);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = REG_SWATH;
+    hwrite = 1'b0;
+    hsize  = 3'd2;
+    hwdata = 32'hDEAD_BEEF;
+    @(negedge hclk);
+    while (reads < SNAPSHOT_READS) begin
+      if (hreadyout === 1'b1) begin
+        data   = hrdata;
+        sample = $realtime + HCLK_PERIOD / 2.0;
+        reads++;
+        if (hresp !== 1'b0) fail($sformatf("%s: ERROR response", what));
+        if (data === 32'h0) begin
+          if (first_edge >= 0) fail($sformatf("%s: read sampled at hclk edge %0d after the release gives the reset value after a snapshot", what, fabric_edges + 1));
+        end else begin
+          if (first_edge < 0) first_edge = fabric_edges + 1;
+          lines = int'(data[31:16]);
+          left  = count_leaves_ns(current_dut_swath, lines);
+          if (data[15:0] !== 16'(current_dut_swath & 255)) begin
+            fail($sformatf("%s: reads %08h in swath %0d", what, data, current_dut_swath));
+          end else if (left >= 0.0 && sample - left > bound) begin
+            fail($sformatf("%s: read sampled at hclk edge %0d after the release gives %0d lines, %0.3f ns after the count moved on, bound %0.3f ns",
+                           what, fabric_edges + 1, lines, sample - left, bound));
+          end else if (lines > 0 && (count_leaves_ns(current_dut_swath, lines - 1) < 0.0 || count_leaves_ns(current_dut_swath, lines - 1) >= sample)) begin
+            fail($sformatf("%s: reads %0d lines before the block took them", what, lines));
+          end
+        end
+      end
+      @(negedge hclk);
+    end
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    haddr  = 12'hFFC;
+    // The copy loads two edges before the read that returns it is sampled
+    if (first_edge < 0) begin
+      fail($sformatf("%s: no snapshot in %0d reads", what, SNAPSHOT_READS));
+    end else if (first_edge - 2 > FIRST_SNAPSHOT) begin
+      fail($sformatf("%s: first read with a snapshot sampled at hclk edge %0d after the release, copy later than edge %0d",
+                     what, first_edge, FIRST_SNAPSHOT));
+    end else begin
+      $display("first snapshot: hresetn of %0d pix_clk cycles, first read with a snapshot sampled at hclk edge %0d after the release",
+               reset_cycles, first_edge);
+      if (first_edge > snapshot_first_latest) snapshot_first_latest = first_edge;
+    end
+  endtask
+
+  task automatic first_snapshot_after_fabric_reset();
+    int length;
+
+    reset_assert(1'b1, 1'b0);
+    reset_release();
+    wait_ready_after_reset();
+    latency_check = 1'b0;
+    bare_case(SNAPSHOT_LINES);
+    plan_whole_case(0);
+    snapshot_rounds       = 0;
+    snapshot_first_latest = 0;
+    fork
+      stream(0);
+      begin
+        wait (dut_swath_count >= 1);
+        wait_pix(SNAPSHOT_START);
+        while (lines_in_swath < SNAPSHOT_LINES - 4) begin
+          length = $urandom_range(FABRIC_LONGEST, FABRIC_SHORTEST);
+          #(real'($urandom_range(999)) / 100.0);
+          reset_assert(1'b0, 1'b1);
+          wait_pix(length);
+          #(real'($urandom_range(850)) / 100.0);
+          hresetn = 1'b1;
+          snapshot_reads(snapshot_rounds, length);
+          snapshot_rounds++;
+          wait_pix($urandom_range(200, 20));
+        end
+      end
+    join
+    $display("first snapshot: %0d rounds, latest first read sampled at hclk edge %0d after the release", snapshot_rounds, snapshot_first_latest);
+  endtask
+
   // ==========================================================================
   // Status age case
   // ==========================================================================
@@ -3185,6 +3351,8 @@ module aralia_src_tb;
       "ahb":          begin
                         run_ahb();
                         run_status_age();
+                        swath_after_stray_beat();
+                        first_snapshot_after_fabric_reset();
                       end
       "status":       run_status_age();
       "bist":         run_bist();
