@@ -2630,6 +2630,117 @@ module aralia_src_tb;
     bist_wait_done(status, busy_last);
     report_bist(status);
     if (status !== 32'h0000_0006) fail($sformatf("BIST_STATUS %08h after the second BIST", status));
+
+    bist_requests_met_by_resets();
+  endtask
+
+  // ==========================================================================
+  // BIST requests met by a reset
+  // ==========================================================================
+  // A request written 0 to 3 hclk cycles after pix_rst_n falls, or in the
+  // first hclk cycle after it rises, before the fabric side sees the release,
+  // must end as refused or in a run. Each round cuts the run of the round
+  // before with its pixel reset, and the last round waits for the run to end.
+  // A request that hresetn cuts short must not start a BIST. The pixel side
+  // takes a request at its second pix_clk edge after the request rises, which
+  // is no earlier than the hclk edge that ends the write's data phase. The
+  // hresetn rounds assert hresetn 1 ns after the first pix_clk edge that
+  // follows that hclk edge, at three phases of the clocks.
+  localparam int BIST_WAIT_CYCLES  = 20000;
+  localparam int BIST_RESET_ROUNDS = 6;
+  localparam int BIST_CUT_ROUNDS   = 3;
+
+  // Polls BIST_STATUS until the request is refused, runs or, with to_end,
+  // is done
+  task automatic bist_outcome(input string what, input bit to_end, output bit ended);
+    logic [31:0] status;
+    longint      start;
+
+    start = pix_cycle;
+    ended = 1'b0;
+    do begin
+      ahb_read(REG_BIST_STATUS, status);
+      if (status === 32'h0000_0018) ended = 1'b1;
+      if (status[BIST_BUSY] === 1'b1 && !to_end) ended = 1'b1;
+      if (status === 32'h0000_0006) ended = 1'b1;
+    end while (!ended && pix_cycle < start + BIST_WAIT_CYCLES);
+    if (!ended) begin
+      fail($sformatf("%s: BIST_STATUS %08h for %0d pix_clk cycles, refused (00000018) or a run (busy, then 00000006) expected",
+                     what, status, BIST_WAIT_CYCLES));
+    end else begin
+      $display("%s: BIST_STATUS %08h", what, status);
+    end
+  endtask
+
+  task automatic bist_request_in_pixel_reset(input int round, output bit ended);
+    string what;
+    int    delay;
+    bit    after_release;
+
+    after_release = (round >= 4);
+    delay         = after_release ? 0 : round;
+    if (after_release) what = $sformatf("BIST request in the first hclk cycle after pix_rst_n, round %0d", round);
+    else what = $sformatf("BIST request %0d hclk cycles into pix_rst_n", delay);
+    @(negedge hclk);
+    #(real'($urandom_range(990)) / 100.0);
+    reset_assert(1'b1, 1'b0);
+
+    // Release early in an hclk cycle, so that the write's data phase ends
+    // before the fabric side sees the release
+    if (after_release) begin
+      #(reset_length);
+      @(posedge hclk);
+      #(1.0 + real'($urandom_range(300)) / 100.0);
+      pix_rst_n = 1'b1;
+    end
+    repeat (delay) @(negedge hclk);
+    transfer_count = 0;
+    transfer_add(1'b1, REG_BIST_CONTROL, 32'h1);
+    ahb_run();
+    check_okay(0, what);
+    if (!after_release) reset_release();
+    bist_outcome(what, round == BIST_RESET_ROUNDS - 1, ended);
+  endtask
+
+  task automatic bist_request_cut_by_fabric_reset(input int round, output bit kept);
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    real         offset;
+
+    ahb_read(REG_BIST_STATUS, status_before);
+    repeat ($urandom_range(6, 1)) @(negedge hclk);
+    ahb_write(REG_BIST_CONTROL, 32'h1);
+    @(posedge hclk);
+    offset = $realtime;
+    @(posedge pix_clk);
+    offset = $realtime - offset;
+    #(1.0);
+    reset_assert(1'b0, 1'b1);
+    reset_release_on_hclk();
+    #(2000.0);
+    ahb_read(REG_BIST_STATUS, status_after);
+    kept = (status_after === status_before);
+    if (!kept) begin
+      fail($sformatf("BIST request cut by hresetn, round %0d, 1 ns after the first pix_clk edge, %0.3f ns after the data phase: BIST_STATUS %08h, %08h before",
+                     round, offset, status_after, status_before));
+    end else begin
+      $display("BIST request cut by hresetn, round %0d, 1 ns after the first pix_clk edge, %0.3f ns after the data phase: BIST_STATUS %08h",
+               round, offset, status_after);
+    end
+  endtask
+
+  task automatic bist_requests_met_by_resets();
+    bit ended;
+    bit kept;
+
+    for (int round = 0; round < BIST_RESET_ROUNDS; round++) begin
+      bist_request_in_pixel_reset(round, ended);
+      if (!ended) break;
+    end
+    for (int round = 0; round < BIST_CUT_ROUNDS; round++) begin
+      bist_request_cut_by_fabric_reset(round, kept);
+      if (!kept) return;
+    end
   endtask
 
   // ==========================================================================
