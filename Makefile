@@ -376,6 +376,6 @@ ci-floorplan: check-floorplan check-floorplan-faults
 
 # The own checks' fault cases need no layout, so CI runs them all but the
 # shift simulation's, which needs the final netlist.
-ci-scripts: check-reset-x-faults check-chains-faults check-shift-edges-faults check-utilization-faults \
+ci-scripts: check-reset-x-faults check-reset-skew-faults check-chains-faults check-shift-edges-faults check-utilization-faults \
             check-pair-runs-faults check-dense-runs-faults check-bound-faults check-search-cases-faults cover-faults \
             check-pin-frame-faults check-spare-list-faults check-free-ends-faults

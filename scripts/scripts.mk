@@ -25,14 +25,14 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 .PHONY: cover cover-faults check-scripts check-scripts-faults check-reset-x check-reset-x-faults check-chains check-chains-faults \
         check-shift check-shift-faults check-shift-edges check-shift-edges-faults check-utilization \
         check-utilization-faults check-pair-runs check-pair-runs-faults check-dense-runs check-dense-runs-faults spare-list \
-        check-spare-list check-spare-list-faults check-free-ends check-free-ends-faults
+        check-spare-list check-spare-list-faults check-free-ends check-free-ends-faults check-reset-skew check-reset-skew-faults
 
-check-scripts: check-reset-x check-chains check-shift check-shift-edges check-utilization check-pair-runs \
+check-scripts: check-reset-x check-reset-skew check-chains check-shift check-shift-edges check-utilization check-pair-runs \
                check-dense-runs check-bound check-search-cases check-spare-list check-free-ends
 
-check-scripts-faults: check-reset-x-faults check-chains-faults check-shift-faults check-shift-edges-faults \
-                      check-utilization-faults check-pair-runs-faults check-dense-runs-faults check-bound-faults \
-                      check-search-cases-faults check-spare-list-faults check-free-ends-faults
+check-scripts-faults: check-reset-x-faults check-reset-skew-faults check-chains-faults check-shift-faults \
+                      check-shift-edges-faults check-utilization-faults check-pair-runs-faults check-dense-runs-faults \
+                      check-bound-faults check-search-cases-faults check-spare-list-faults check-free-ends-faults
 
 # ----------------------------------------------------------------------------
 # Unknown control outputs after reset
@@ -70,6 +70,71 @@ check-reset-x-faults:
 	$(call reset_x_files,fault,$(patsubst rtl/clock_control.sv,$(RESET_X_FAULT),$(RTL_FILES)))
 	! ( $(call reset_x_run,fault) )
 	grep -q "^reset_x: FAIL" $(RESET_X_DIR)/fault.log
+
+# ----------------------------------------------------------------------------
+# Commit met by a late hresetn at the request
+# ----------------------------------------------------------------------------
+# hresetn reaches the fabric registers through a reset tree that nothing
+# balances against hclk. In a copy of the synthesized netlist the reset pins
+# of the commit's pending bit, the configuration request and the fabric-side
+# pixel reset synchronizer take hresetn 0.3 ns late. hresetn alone then falls
+# 0.1 ns before the hclk edge that launches a commit, with a pix_clk edge
+# inside the request pulse, and the shadow must keep its limits or take the
+# committed ones. The RTL runs the same rounds with the request and the send
+# registers forced as the late reset leaves them.
+RESET_SKEW_DIR        = $(SCRIPTS_DIR)/reset_skew
+RESET_SKEW_NETLIST   ?= $(SYNTH_DIR)/$(DESIGN).v
+RESET_SKEW_NS         = 0.3
+RESET_SKEW_REGISTERS  = u_csr.commit_pending_q u_csr.u_config_sender.req \
+                        u_csr.u_pix_reset_sync.stage1_q u_csr.u_pix_reset_sync.stage2_q
+
+# $(1) run name, $(2) design files, $(3) defines
+define reset_skew_files
+	mkdir -p $(RESET_SKEW_DIR)
+	printf '%s\n' $(3) $(2) $(KIT_MODELS) scripts/reset_skew_tb.sv > $(RESET_SKEW_DIR)/$(1).f
+endef
+
+# $(1) run name, $(2) netlist
+define reset_skew_netlist
+	mkdir -p $(RESET_SKEW_DIR)
+	python3 scripts/skew_netlist.py --netlist $(2) --output $(RESET_SKEW_DIR)/$(1).v --delay $(RESET_SKEW_NS) \
+	    --registers $(RESET_SKEW_REGISTERS)
+	$(call reset_skew_files,$(1),$(RESET_SKEW_DIR)/$(1).v,+define+NETLIST)
+endef
+
+# $(1) run name
+define reset_skew_run
+	$(call SIM_RUN,$(RESET_SKEW_DIR)/$(1).f,reset_skew_tb) > $(RESET_SKEW_DIR)/$(1).log 2>&1; status=$$?; \
+	grep "^reset_skew:" $(RESET_SKEW_DIR)/$(1).log | sed "s/^/$(1) /"; \
+	test $$status -eq 0 && grep -q "^reset_skew: pass" $(RESET_SKEW_DIR)/$(1).log
+endef
+
+check-reset-skew: $(RESET_SKEW_NETLIST)
+	$(call reset_skew_files,rtl,$(RTL_FILES),)
+	$(call reset_skew_netlist,netlist,$(RESET_SKEW_NETLIST))
+	status=0; \
+	( $(call reset_skew_run,rtl) ) || status=1; \
+	( $(call reset_skew_run,netlist) ) || status=1; \
+	exit $$status
+
+# A copy of the RTL whose configuration receiver is reset by pix_rst_n alone
+# must fail round 0 with a zero shadow, as RTL and as the netlist that the
+# same synthesis makes of it.
+RESET_SKEW_FAULT = $(RESET_SKEW_DIR)/fault
+
+check-reset-skew-faults:
+	rm -rf $(RESET_SKEW_FAULT)
+	mkdir -p $(RESET_SKEW_FAULT)
+	cp --parents $(RTL_FILES) $(RESET_SKEW_FAULT)/
+	patch -d $(RESET_SKEW_FAULT) -p1 < tests/scripts/no_handshake_guard.patch
+	! cmp -s rtl/ahb_csr.sv $(RESET_SKEW_FAULT)/rtl/ahb_csr.sv
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(RESET_SKEW_FAULT)/synth RTL_FILES="$(addprefix $(RESET_SKEW_FAULT)/,$(RTL_FILES))"
+	$(call reset_skew_files,fault_rtl,$(addprefix $(RESET_SKEW_FAULT)/,$(RTL_FILES)),)
+	$(call reset_skew_netlist,fault_netlist,$(RESET_SKEW_FAULT)/synth/$(DESIGN).v)
+	! ( $(call reset_skew_run,fault_rtl) )
+	! ( $(call reset_skew_run,fault_netlist) )
+	grep -q "^reset_skew: FAIL round 0: .*shadow cond_width 0," $(RESET_SKEW_DIR)/fault_rtl.log
+	grep -q "^reset_skew: FAIL round 0: .*shadow cond_width 0," $(RESET_SKEW_DIR)/fault_netlist.log
 
 # ----------------------------------------------------------------------------
 # Chain balance, groups and order
