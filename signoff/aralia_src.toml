@@ -157,3 +157,9 @@ fails = "bench:run/test=ahb"
 [[fault]]
 patch = "tests/faults/status_copy_late.patch"
 fails = "bench:run/test=ahb"
+
+# The beat count of release 1.6, which also advances on beats outside a
+# swath, must fail the swaths run's pixel reset in mid-line.
+[[fault]]
+patch = "tests/faults/beat_count_outside_swath.patch"
+fails = "bench:run/test=swaths"
