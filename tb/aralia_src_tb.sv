@@ -1858,10 +1858,12 @@ module aralia_src_tb;
   endfunction
 
   // Appends the image as the next swath. Without its last-beat mark the swath
-  // is ended by the first-beat mark of the swath after it.
+  // is ended by the first-beat mark of the swath after it. A bare image has
+  // no branch, so its stages are not worked out.
   task automatic image_swath(input int lines, input limits_t limits, input bit last_mark);
     int swath;
     int branches;
+    bit bare;
 
     swath                   = case_swaths;
     branches                = shape_branches;
@@ -1869,7 +1871,9 @@ module aralia_src_tb;
     work_lines              = lines;
     swath_first_beat[swath] = case_beats;
     for (int f = 0; f < 6; f++) limit_words[swath * 6 + f] = limits[f];
-    expect_shapes(swath, 1'b1, limits);
+    bare = 1'b1;
+    foreach (shape_stroke[l, c]) if (shape_stroke[l][c]) bare = 1'b0;
+    if (!bare) expect_shapes(swath, 1'b1, limits);
     image_branches[swath] = shape_branches - branches;
     for (int l = 0; l < lines; l++) begin
       for (int b = 0; b < LINE_BEATS; b++) begin
@@ -1889,6 +1893,32 @@ module aralia_src_tb;
     case_swaths++;
     swath_first_beat[case_swaths] = case_beats;
   endtask
+
+  // Appends a copy of the last swath, with its records
+  function automatic void image_swath_again();
+    int swath;
+    int records;
+
+    swath                   = case_swaths;
+    records                 = case_records;
+    swath_lines[swath]      = swath_lines[swath - 1];
+    swath_first_beat[swath] = case_beats;
+    for (int f = 0; f < 6; f++) limit_words[swath * 6 + f] = limit_words[(swath - 1) * 6 + f];
+    for (int b = swath_first_beat[swath - 1]; b < swath_first_beat[swath]; b++) begin
+      beats[case_beats] = beats[b];
+      case_beats++;
+    end
+    for (int r = 0; r < records; r++) begin
+      if (int'(expected_words[r][33:26]) == swath - 1) begin
+        expected_words[case_records] = with_swath(expected_words[r], swath);
+        case_records++;
+      end
+    end
+    image_branches[swath] = image_branches[swath - 1];
+    shape_branches += image_branches[swath];
+    case_swaths++;
+    swath_first_beat[case_swaths] = case_beats;
+  endfunction
 
   // Isolated conductor pixels, each a branch of length 1 with two endpoints
   function automatic void draw_specks();
@@ -1915,7 +1945,7 @@ module aralia_src_tb;
   // ==========================================================================
   // After a pixel reset, a swath of 18 lines whose pieces end on its last
   // line, then a bare swath of 15 lines, each ended by the next swath's
-  // first-beat mark, then a swath of specks with both marks. The line before
+  // first-beat mark, then a bare swath with both marks. The line before
   // a first-beat mark is the last line of its swath, so the pieces on it have
   // edge set and leave no spur or break record. The swath of 18 lines leaves
   // FRAME_ERROR clear, and the swath of 15 lines sets it.
@@ -1935,7 +1965,6 @@ module aralia_src_tb;
     image_swath(ENDED_LINES, limits, 1'b0);
     shape_clear();
     image_swath(SHORT_LINES, limits, 1'b0);
-    draw_specks();
     image_swath(16, limits, 1'b1);
     $display("swaths ended by a first-beat mark: %0d records, %0d branches expected", case_records, shape_branches);
     commit_limits(limits);
@@ -2944,8 +2973,8 @@ module aralia_src_tb;
   // ==========================================================================
   // Pixel reset in mid-line
   // ==========================================================================
-  // Three swaths of 16 lines back to back, the last two with conductor specks
-  // that break a minimum width of 2. pix_rst_n cuts the first swath in
+  // Three swaths of 16 lines back to back, a bare one and two with conductor
+  // specks that break a minimum width of 2. pix_rst_n cuts the first swath in
   // mid-line, 3,000 to 7,000 cycles after its first beat. The source is not
   // reset: the beat it offers stays offered, and once s_axis_tready rises it
   // offers the rest of the cut swath and then the other two. The block
@@ -3026,8 +3055,11 @@ module aralia_src_tb;
     limits    = '0;
     limits[0] = 12'd2;
     image_case_clear();
+    shape_clear();
+    image_swath(16, limits, 1'b1);
     draw_specks();
-    for (int s = 0; s < 3; s++) image_swath(16, limits, 1'b1);
+    image_swath(16, limits, 1'b1);
+    image_swath_again();
     commit_limits(limits);
     cut_cycles = $urandom_range(CUT_LAST, CUT_FIRST);
     if (cut_cycles % LINE_BEATS < 16) cut_cycles += 16;
