@@ -453,6 +453,113 @@ arrives and is not expected. ``make check-pair-runs-faults`` shows the same for 
 of ``pair_run_13``. The check also fails when it finds no case, since an empty loop would pass,
 and when the bound checker cannot be loaded.
 
+2.5 Cases built in the bench
+----------------------------
+
+The cases below are drawn or driven by the bench itself and run inside the runs named, after
+that run's own case. The records of the drawn swaths are worked out by the bench's rules of the
+stages and the classifier, as in the ``test=shapes`` run. Each case is named after the bench task
+that runs it.
+
+.. table:: Cases built in the bench
+
+   ======================================  ===============  ===============================================
+   Case                                    Run              Stimulus and check
+   ======================================  ===============  ===============================================
+   ``swaths_ended_by_mark``                ``test=shapes``  After a pixel reset, spur and break lengths of
+                                                            30 in both classes. A swath of 18 lines holds
+                                                            45 vertical conductor pieces one pixel wide, 2
+                                                            to 8 lines long, that end on its last line, and
+                                                            15 that end one line above it or higher. A bare
+                                                            swath of 15 lines follows, each ended by the
+                                                            next swath's first-beat mark, then a bare swath
+                                                            of 16 lines with both marks. The pieces on the
+                                                            last line read edge 1 and leave no record, every
+                                                            other record and ``RECORDS`` and ``BRANCHES``
+                                                            are exact (15 and 86 at K = 10).
+                                                            ``STATUS`` reads 0x4 in the swath of 15 lines,
+                                                            0xC once a first-beat mark has ended it, and 0x8
+                                                            at the end.
+   ``pixel_reset_in_line``                 ``test=swaths``  Minimum conductor width 2. Three swaths of 16
+                                                            lines back to back, a bare one and two with 24
+                                                            conductor specks. ``pix_rst_n`` at the minimum
+                                                            length, 3,000 to 7,000 cycles after the first
+                                                            beat at a random point of the ``pix_clk``
+                                                            cycle. The source is not reset: its offered beat
+                                                            stays offered, and it sends the rest of the cut
+                                                            swath and then the other two. Both later swaths
+                                                            give their 48 records, ``RECORDS`` and
+                                                            ``BRANCHES`` exactly, and ``STATUS`` reads 0x8
+                                                            after them. ``STATUS`` is read in every ``hclk``
+                                                            cycle from 250 cycles before the reset to 250
+                                                            after the block is ready, and never shows bit 1
+                                                            with bit 2 or 3.
+   ``swath_after_stray_beat``              ``test=ahb``     A beat outside any swath, then one line whose
+                                                            beat 0 carries the first-beat mark. ``STATUS``
+                                                            reads 0xC and ``SWATH`` 0x0001_0000.
+   ``first_snapshot_after_fabric_reset``   ``test=ahb``     A bare swath of 24 lines from a pixel reset.
+                                                            From 1,000 cycles after its first beat,
+                                                            ``hresetn`` alone for 600 to 1,500 ``pix_clk``
+                                                            cycles at random phases, as often as the swath
+                                                            allows (eight times with seed 1). ``SWATH`` is
+                                                            read back to back from the first ``hclk`` cycle
+                                                            after each release. Reads return 0 until the
+                                                            first snapshot, which is loaded within 16
+                                                            ``hclk`` cycles, and then only a line count that
+                                                            was current within 140 ns of the read's sample
+                                                            edge, never 0 again.
+   ``bist_request_in_pixel_reset``         ``test=bist``    A write of 1 to ``BIST_CONTROL`` 0 to 3 ``hclk``
+                                                            cycles after ``pix_rst_n`` falls, and twice in
+                                                            the first ``hclk`` cycle after it rises, with
+                                                            the release early in an ``hclk`` cycle.
+                                                            ``BIST_STATUS`` must read 0x18 (refused) or show
+                                                            a run (busy) within 20,000 ``pix_clk`` cycles.
+                                                            Each round's pixel reset cuts the run of the
+                                                            round before, and the last run must end with
+                                                            0x06.
+   ``bist_request_cut_by_fabric_reset``    ``test=bist``    A write of 1 to ``BIST_CONTROL``, then
+                                                            ``hresetn`` alone 1 ns after the first
+                                                            ``pix_clk`` edge that follows the ``hclk`` edge
+                                                            ending the write's data phase, in three rounds
+                                                            at random phases. The request cannot have passed
+                                                            the pixel side's two-stage synchronizer, so no
+                                                            BIST starts and ``BIST_STATUS`` is unchanged
+                                                            2 us after the release.
+   ======================================  ===============  ===============================================
+
+Each case was run on the RTL of release 1.6 (commit 4565af5) and on the RTL of commit fd318ee,
+with the bench of commit 4e88666, built in Verilator with seed 1. Every case fails on release
+1.6 and passes on fd318ee, as listed below. The four-state simulator gives the same outcome for
+each run, and the runs of ``swaths``, ``bist`` and ``shapes`` with seeds 2 to 5 and of ``ahb``
+with seeds 2 to 13 pass on fd318ee and fail on release 1.6. The other eight runs pass on both.
+
+.. table:: Bench cases on the RTL of release 1.6 and of fd318ee
+
+   ======================================  ===============================================  =========================
+   Case                                    Release 1.6                                      fd318ee
+   ======================================  ===============================================  =========================
+   ``swaths_ended_by_mark``                55 records not expected, all on line 17 with     pass
+                                           edge 0 (45 conductor breaks such as
+                                           ``0418400800004407`` and 10 space spurs),
+                                           ``STATUS`` 0x4 after the swath of 15 lines
+   ``pixel_reset_in_line``                 ``STATUS`` 0x6 once after the reset, 48          pass, no read mixed in
+                                           records missing, ``RECORDS`` 0                   440
+   ``swath_after_stray_beat``              ``STATUS`` 0x8, ``SWATH`` 0                      pass
+   ``first_snapshot_after_fabric_reset``   a read sampled at the 7th ``hclk`` edge after    pass
+                                           the release returns the line count from before
+                                           the reset, 8,408 ns after the count moved on
+   status age case, bit 1 with bit 3       127 reads of 0xA in the 128 rounds               pass, none
+   ``bist_request_in_pixel_reset``         ``BIST_STATUS`` 0x10 for 20,000 cycles in every  pass
+                                           round
+   ``bist_request_cut_by_fabric_reset``    a BIST starts (``BIST_STATUS`` 0x11)             pass
+   ======================================  ===============================================  =========================
+
+Over the seeds 1 to 13 of the ``test=ahb`` run on fd318ee, 109 rounds of
+``first_snapshot_after_fabric_reset``, the first read that returns a snapshot is sampled at the
+8th or 9th ``hclk`` edge after ``hresetn`` rises, so the copy is loaded at the 6th or 7th edge.
+The read before it returns 0. A read sampled at edge N returns the copy as it stood after edge
+N-2, because ``hrdata`` is registered at the end of the address phase.
+
 3 Testbench runs
 ================
 
@@ -487,6 +594,28 @@ can exceed the 40 s aim by up to 1 s where they stood at 39.7 s. The sign-off be
 (``--only lock,design,bench -j 4``) then passed every run with an ``rtl_simulation_s`` figure of
 46.1 s, in output folder ``build/so_bench_status`` at commit 745e149 and a load average of 8 to 11,
 against the 44.1 s of ``build/so_bench`` on a loaded machine.
+
+The cases of section 2.5 run inside four runs, since the bench already has the twelve runs that the
+sign-off command allows. The simulated time of each run is given below, from the ``$finish`` lines
+of the sign-off bench check at commit 4e88666 (``--only bench -j 6``, output folder
+``build/so_bench``), which passed every run with an ``rtl_simulation_s`` figure of 32.7 s at a load
+average of 8. The bench of fd318ee gave 30.9 s in the same check (``build/so_bench_base``) at a
+load average of 3 to 4.
+
+.. table:: Simulated time of the runs, commit 4e88666
+
+   ================  ==============  ================  ==============
+   Run               Time (us)       Run               Time (us)
+   ================  ==============  ================  ==============
+   ``smoke``         147             ``bist``          288
+   ``workload``      233             ``shift``         41
+   ``rules``         599             ``swaths``        541
+   ``backpressure``  280             ``shapes``        574
+   ``overflow``      455             ``graph``         770
+   ``ahb``           176             ``resets``        558
+   ================  ==============  ================  ==============
+
+The twelve runs take 4,662 us together.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -545,8 +674,8 @@ against the 44.1 s of ``build/so_bench`` on a loaded machine.
        stroke two pixels thick. The bench works out
        the records and ``BRANCHES`` itself by the rules of the stages and the classifier, on
        the whole image of each swath (see below). A swath of 16 lines follows swath 0 with no
-       gap.
-     - 4.1 to 4.4, 6
+       gap. Then the case ``swaths_ended_by_mark`` (section 2.5).
+     - 3.1, 4.1 to 4.4, 6
    * - ``test=graph``
      - ``graph``, ``bound``
      - The parts term of each class is within 126 labels (section 2.1), unless the run is
@@ -578,8 +707,9 @@ against the 44.1 s of ``build/so_bench`` on a loaded machine.
        or write from the first or second cycle after an ``hresetn`` release, met by ``hresetn``
        again in either of the next two cycles, after the rising or at the falling edge. ``hreadyout`` stays high and
        ``hresp`` OKAY from the assertion on at every ``hclk`` edge of that reset, and the first
-       transfers after its release are served.
-     - 8, 10, 12
+       transfers after its release are served. After the status age case, the cases
+       ``swath_after_stray_beat`` and ``first_snapshot_after_fabric_reset`` (section 2.5).
+     - 3.1, 8, 10, 12
    * - ``test=ahb``, status age case (``+test=status`` alone)
      - none
      - ``STATUS`` read in every ``hclk`` cycle through 128 rounds. Each round is a pixel reset
@@ -587,7 +717,7 @@ against the 44.1 s of ``build/so_bench`` on a loaded machine.
        period, then one beat outside any swath after 0 to 12 cycles, which sets ``FRAME_ERROR``
        at a known ``pix_clk`` edge. A read that still returns the bit clear after that edge
        must be at most 14 ``hclk`` cycles (140 ns) after it, and the bit must show within
-       180 ns (see below).
+       180 ns (see below). No read shows bit 1 with bit 3, the frame error of the round before.
      - 3.1, 8.4
    * - ``test=bist``
      - ``smoke``
@@ -598,7 +728,9 @@ against the 44.1 s of ``build/so_bench`` on a loaded machine.
        ``u_graph.u_record_ram``). A request during traffic is refused and traffic is
        unaffected. A request during BIST is ignored.
        ``pix_rst_n`` during BIST reads back as not run, and traffic after BIST is correct.
-     - 9, 12
+       Then the cases ``bist_request_in_pixel_reset`` and ``bist_request_cut_by_fabric_reset``
+       (section 2.5).
+     - 9, 10, 12
    * - ``test=shift``
      - none
      - ``test_mode`` and ``scan_en`` high with ``test_clk`` at 10 ns, random fill on all eight
@@ -609,8 +741,9 @@ against the 44.1 s of ``build/so_bench`` on a loaded machine.
      - ``swaths``
      - Different limits in each of three swaths back to back. Gaps of 64 and of 100 cycles
        between swaths, and a first beat during a flush line. A ``COMMIT`` while a commit is busy
-       sends the staging values of the later write.
-     - 3.2, 5.2, 5.3, 12
+       sends the staging values of the later write. Then the case ``pixel_reset_in_line``
+       (section 2.5).
+     - 3.1, 3.2, 5.2, 5.3, 8.4, 10, 12
 
 The ``scan_out`` ports are tied low in the RTL until the flow inserts scan, so the
 ``test=shift`` run checks no chain content. Chains are checked on the netlist by the shift
@@ -771,14 +904,56 @@ a line fails. The scripts are listed below.
    Shift edge spacing                   full sign-off    Two groups' shift edges are closer than
                                                          8 ns in STA arrivals at either corner.
    Four-state reset simulation          full sign-off    A control output is unknown after reset.
+   Reset skew at a commit               full sign-off    The pixel side's shadow takes limits that
+   (``make check-reset-skew``)                           were not written, when ``hresetn`` reaches
+                                                         the request 0.3 ns late (see below).
    Utilization against the outline      full sign-off    The final core is not 3:2, or its
                                                          utilization is off 56% by more than 2
                                                          points.
    ===================================  ===============  =========================================
 
+``make check-reset-skew`` runs ``scripts/reset_skew_tb.sv`` in the four-state simulator at zero
+delay, on the RTL and on the synthesized netlist (``build/flow/synth/aralia_src.v``). A copy of
+the netlist, written by ``scripts/skew_netlist.py``, has the reset pins of ``commit_pending_q``,
+``u_config_sender.req`` and both stages of the fabric-side ``u_pix_reset_sync`` behind a copy of
+their reset net delayed by 0.3 ns. ``COND_WIDTH`` 5 is committed, 9 is written and committed, and
+``hresetn`` alone falls 0.1 ns before the ``hclk`` edge that launches the commit (round 0) or
+0.1 ns after it (round 1). ``pix_clk`` is aligned so that one of its edges falls 0.05 ns after
+the launch edge, inside the request pulse, and the check fails unless the request is high there.
+The shadow's ``cond_width`` must then be 5 or 9. On the RTL, round 0 forces the request high for
+0.2 ns from the launch edge and the send registers to zero, as the late reset leaves them. The
+check fails when a named register matches no flop of the netlist. On fd318ee both rounds keep 5,
+on the RTL and the netlist. ``make check-reset-skew-faults`` patches a copy of the RTL with
+``tests/scripts/no_handshake_guard.patch``, so that the configuration receiver is reset by
+``pix_rst_n`` alone, synthesizes it with the same command and requires round 0 to fail with a
+shadow of 0 on the RTL and the netlist. It does, and round 1 takes 9. The RTL of release 1.6 and
+its netlist give the same (``make check-reset-skew`` with ``RESET_SKEW_NETLIST`` and ``RTL_FILES``
+given). The check covers the configuration request with this one skew. The BIST and status
+requests, other skews and the delays of a routed netlist are not simulated this way.
+
 The sign-off command runs the bench on the RTL and on the synthesized and final netlists, from
 random starts, and measures coverage and mutants on it. Memory BIST on the final netlist is the
 ``test=bist`` run of that netlist simulation, whose log holds the per-SRAM lines.
+
+5.1 Planted faults
+------------------
+
+The sign-off command's fault check (``signoff run signoff/aralia_src.toml --only faults``)
+applies each patch below to a copy of the project and requires the run named to fail.
+
+.. table:: Planted faults of the sign-off configuration
+
+   ==================================  ===============================================  ===================
+   Patch (``tests/faults/``)           Change                                           Run that must fail
+   ==================================  ===============================================  ===================
+   ``no_reset_gate.patch``             ``hreadyout`` follows the wait states of an      ``test=ahb``
+                                       early transfer inside a quick second
+                                       ``hresetn``
+   ``status_copy_late.patch``          The status receiver captures on the              ``test=ahb``
+                                       acknowledge, one ``hclk`` late
+   ``beat_count_outside_swath.patch``  The beat count advances on beats outside a       ``test=swaths``
+                                       swath
+   ==================================  ===============================================  ===================
 
 6 Mutants
 =========
@@ -1458,7 +1633,15 @@ below.
 ===========================
 
 Zero-delay simulation cannot show a metastable capture at a crossing. The crossing structure,
-including the send registers of R6, is covered by the sign-off crossing check. The SRAMs are
+including the send registers of R6, is covered by the sign-off crossing check. A reset that
+reaches one register of a crossing later than another is simulated only for the configuration
+request, by ``make check-reset-skew`` (section 5).
+
+After ``hresetn`` alone, with drops or label overflow events counted before it, no case checks
+``IRQ_STATUS`` bits 0 and 1, which the specification does not settle. In a trial outside the
+bench's runs (the ``overflow`` and ``fifo`` cases, 24 drops and 118 overflow events, then
+``hresetn`` alone for 80, 337 and 1,000 ns), the first snapshot after each release set both bits
+on fd318ee and on release 1.6, with the counts unchanged. The SRAMs are
 simulated with the kit's behavioural models, so the SRAM read and hold timing is covered only by
 static timing. The equivalence proof of each netlist runs with several clocks, which leaves
 glitches and crossings to the crossing check.
