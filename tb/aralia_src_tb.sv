@@ -2674,7 +2674,7 @@ module aralia_src_tb;
   // takes a request at its second pix_clk edge after the request rises, which
   // is no earlier than the hclk edge that ends the write's data phase. The
   // hresetn rounds assert hresetn 1 ns after the first pix_clk edge that
-  // follows that hclk edge, at three phases of the clocks.
+  // follows that hclk edge, in three rounds at random phases.
   localparam int BIST_WAIT_CYCLES  = 20000;
   localparam int BIST_RESET_ROUNDS = 6;
   localparam int BIST_CUT_ROUNDS   = 3;
