@@ -1106,6 +1106,18 @@ branches left uncovered are those of release 1.5, in the update queue, the BIST 
 checker, the register file and the graph builder, and every line and branch of the end marks is
 covered.
 
+The RTL of commit fd318ee changes the draw at one place: mutant 20 is now the request register of
+the BIST sender without its reset. ``signoff run signoff/aralia_src.toml -j 6 --only
+bench,coverage,mutants`` at commit 85ddfff (output folder ``build/so_bcm``) passed the bench and
+coverage and caught 25 of 30 mutants over all modules, below the bar of 26, and 19 of 20 in
+control logic. The survivors are mutants 0, 2, 5, 14 and 20 over all modules and 101 in control
+logic, and mutants 4, 23 and 30 were proved equivalent. The bench of fd318ee, before the cases of
+section 2.5, gives the same figures and survivors (``build/so_mut_base``). No bench case can catch
+mutant 20 within the specification (section 6.2), so the figure over all modules stays at 25 of
+30 on this RTL. Coverage is 99.10% of lines (1,097 of 1,107) and 98.28% of branches (400 of 407).
+The seven branches left uncovered are in the update queue, the BIST sequencer and checker, the
+register file's counters and the graph builder.
+
 6.1 Cover counts and case search
 --------------------------------
 
@@ -1578,6 +1590,19 @@ run is kept in ``build/mutants/NUMBER``.
        512 record operations in one line. The most inside the density bound is 301 in the bench
        and 321 in the case search. Not proved.
      - ``build/mutants/101``
+   * - 20
+     - Request register of the BIST sender (``u_csr.u_bist_sender.req``) never reset
+     - none
+     - No answer (exit 2, 1,230 s, no trace found). By reasoning, ``hresetn`` clears the
+       fabric-side pixel reset synchronizer at once, so the sender's cancel input is high and
+       the request falls at the next ``hclk`` edge, which comes before the fabric side leaves
+       reset. The BIST receiver is held in reset from the fall of ``hresetn`` until two
+       ``pix_clk`` cycles after the fabric side leaves reset, so it never sees the request that
+       the missing reset leaves high. Only with ``test_mode`` high, where both synchronizers are
+       bypassed, would an ``hresetn`` pulse shorter than one ``test_clk`` cycle let it through,
+       and the specification allows no such pulse. The control of the same job proves equal.
+       Not proved.
+     - ``build/mutants/20``
 
 The patches follow the mutated netlist of the sign-off check, which names each mutant's cell and
 its loads. Mutant 2's stuck input reaches only the choice of the group, because the sign-off netlist

@@ -2286,9 +2286,10 @@ module aralia_src_tb;
   // back to back from the first hclk cycle after each release. Until the
   // first snapshot arrives, within 16 hclk cycles, a read returns the reset
   // value. Every later read returns a line count that was current within the
-  // status age bound of its sample edge, and never the reset value again. The line count moves
-  // on at the pix_clk edge after the one that takes a line's last beat, so
-  // a count from before the reset is far older than the bound.
+  // status age bound of its sample edge, and never the reset value again.
+  // The line count moves on at the pix_clk edge after the one that takes a
+  // line's last beat, so a count from before the reset is far older than
+  // the bound.
   localparam int SNAPSHOT_LINES  = 24;
   localparam int SNAPSHOT_START  = 1000;
   localparam int SNAPSHOT_READS  = 40;
