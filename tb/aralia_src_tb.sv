@@ -155,16 +155,26 @@ module aralia_src_tb;
   end
 
   // test_clk runs only in the scan run. In functional use it clocks nothing
-  // that the ports show, and every edge costs simulation time.
-  bit test_clock_on = 1'b0;
+  // that the ports show, and every edge costs simulation time. With
+  // test_clock_from_hclk it copies hclk, so that the AHB master, which steps
+  // on hclk, stays in step with the clock that both domains take in the test
+  // modes. Either way it stops only while low.
+  bit test_clock_on        = 1'b0;
+  bit test_clock_from_hclk = 1'b0;
 
   initial begin
     test_clk = 1'b0;
     #(3.1);
     forever begin
-      if (!test_clock_on && !test_clk) wait (test_clock_on);
-      #(TEST_PERIOD / 2.0);
-      test_clk = ~test_clk;
+      if (test_clock_from_hclk) begin
+        @(hclk);
+        if (test_clock_from_hclk) test_clk = hclk;
+      end else if (test_clock_on || test_clk) begin
+        #(TEST_PERIOD / 2.0);
+        test_clk = ~test_clk;
+      end else begin
+        wait (test_clock_on || test_clock_from_hclk);
+      end
     end
   end
 
@@ -2774,6 +2784,61 @@ module aralia_src_tb;
   endtask
 
   // ==========================================================================
+  // BIST request cut by hresetn in capture mode
+  // ==========================================================================
+  // In the test modes hresetn reaches its registers from the pin, past the
+  // synchronizers, and needs no clock. Of the test_clk edges after the write
+  // returns, the first ends its data phase and sets the pending flag, and the
+  // second raises the BIST request. test_clk is then held low through
+  // hresetn, which lasts the minimum length with pix_clk and hclk running at
+  // their pins. Only the reset itself can therefore clear the request before
+  // the pixel side's synchronizer samples it at the first edge after the
+  // restart. A request taken there is refused in capture mode, which
+  // BIST_STATUS shows.
+  localparam int CAPTURE_SETTLE_CYCLES = 40;
+  localparam int CAPTURE_AFTER_CYCLES  = 300;
+
+  task automatic bist_request_cut_in_capture();
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    string       what;
+
+    what = "BIST request cut by hresetn in capture mode, test_clk stopped after the request edge";
+
+    // test_clk from hclk, switched while both are low
+    test_clock_on = 1'b0;
+    #(TEST_PERIOD + 1.0);
+    @(negedge hclk);
+    test_clock_from_hclk = 1'b1;
+    repeat (CAPTURE_SETTLE_CYCLES) @(negedge test_clk);
+    ahb_read(REG_BIST_STATUS, status_before);
+    if (status_before !== BIST_NOT_RUN) fail($sformatf("%s: BIST_STATUS %08h before the write, %08h expected after pix_rst_n", what, status_before, BIST_NOT_RUN));
+
+    ahb_write(REG_BIST_CONTROL, 32'h1);
+    repeat (2) @(posedge test_clk);
+    @(negedge test_clk);
+    test_clock_from_hclk = 1'b0;
+
+    #(1.0);
+    reset_assert(1'b0, 1'b1);
+    reset_release();
+    @(negedge hclk);
+    test_clock_from_hclk = 1'b1;
+    repeat (CAPTURE_AFTER_CYCLES) @(negedge test_clk);
+    ahb_read(REG_BIST_STATUS, status_after);
+    if (status_after !== status_before) begin
+      fail($sformatf("%s: BIST_STATUS %08h, %08h before", what, status_after, status_before));
+    end else begin
+      $display("%s: BIST_STATUS %08h", what, status_after);
+    end
+
+    // test_clk free again
+    @(negedge test_clk);
+    test_clock_from_hclk = 1'b0;
+    test_clock_on        = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Scan shift run
   // ==========================================================================
   task automatic run_shift();
@@ -2794,6 +2859,7 @@ module aralia_src_tb;
     if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) fail("pix_rst_n in capture mode leaves s_axis_tready or m_axis_tvalid high");
     if (irq !== 1'b0) fail("hresetn in capture mode leaves irq high");
     reset_release();
+    bist_request_cut_in_capture();
     repeat (4) @(negedge test_clk);
     test_mode = 1'b0;
     reset_assert(1'b1, 1'b1);
