@@ -525,6 +525,15 @@ that runs it.
                                                             the pixel side's two-stage synchronizer, so no
                                                             BIST starts and ``BIST_STATUS`` is unchanged
                                                             2 us after the release.
+   ``bist_request_cut_in_capture``         ``test=shift``   In capture mode, with ``test_clk`` copying
+                                                            ``hclk``, a write of 1 to ``BIST_CONTROL``;
+                                                            ``test_clk`` is held low from the edge that
+                                                            raises the request through ``hresetn`` at the
+                                                            minimum length. ``BIST_STATUS`` 300 cycles
+                                                            after the restart must equal its value before
+                                                            the write. It targets a request register
+                                                            without its reset (section 6), and is not a
+                                                            case of the mends below.
    ======================================  ===============  ===============================================
 
 Each case was run on the RTL of release 1.6 (commit 4565af5) and on the RTL of commit fd318ee,
@@ -615,7 +624,8 @@ load average of 3 to 4.
    ``ahb``           176             ``resets``        558
    ================  ==============  ================  ==============
 
-The twelve runs take 4,662 us together.
+The twelve runs take 4,662 us together. The case ``bist_request_cut_in_capture``, added at commit 1e11e5b, takes the
+``shift`` run from 41 us to 45 us.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -736,6 +746,7 @@ The twelve runs take 4,662 us together.
      - ``test_mode`` and ``scan_en`` high with ``test_clk`` at 10 ns, random fill on all eight
        ``scan_in`` ports for a few thousand cycles. Outputs stay known. Its activity gives the
        shift power.
+       Before the shift, the case ``bist_request_cut_in_capture`` (section 2.5).
      - 11
    * - ``test=swaths``
      - ``swaths``
@@ -1108,15 +1119,24 @@ covered.
 
 The RTL of commit fd318ee changes the draw at one place: mutant 20 is now the request register of
 the BIST sender without its reset. ``signoff run signoff/aralia_src.toml -j 6 --only
-bench,coverage,mutants`` at commit 85ddfff (output folder ``build/so_bcm``) passed the bench and
-coverage and caught 25 of 30 mutants over all modules, below the bar of 26, and 19 of 20 in
-control logic. The survivors are mutants 0, 2, 5, 14 and 20 over all modules and 101 in control
-logic, and mutants 4, 23 and 30 were proved equivalent. The bench of fd318ee, before the cases of
-section 2.5, gives the same figures and survivors (``build/so_mut_base``). No bench case can catch
-mutant 20 within the specification (section 6.2), so the figure over all modules stays at 25 of
-30 on this RTL. Coverage is 99.10% of lines (1,097 of 1,107) and 98.28% of branches (400 of 407).
-The seven branches left uncovered are in the update queue, the BIST sequencer and checker, the
-register file's counters and the graph builder.
+bench,coverage,mutants`` on the bench before the case ``bist_request_cut_in_capture`` (section 2.5)
+passed the bench and coverage and caught 25 of 30 mutants over all modules, below the bar of 26,
+and 19 of 20 in control logic, with mutant 20 among the survivors. In functional mode ``hresetn``
+clears the fabric side's copy of the pixel reset at once, so the sender's cancel input drops the
+request at the next ``hclk`` edge, while the BIST receiver is held in reset until two ``pix_clk``
+cycles after the fabric side leaves reset; the request that the missing reset leaves high is never
+seen. In capture mode both synchronizers are bypassed and ``test_clk`` clocks both sides, so a
+request raised just before ``hresetn`` with ``test_clk`` held low through the reset survives it
+and is taken at the first edge after the restart. The case ``bist_request_cut_in_capture`` does
+this, and the mutant reads ``BIST_STATUS`` 0x18 (refused) where the RTL keeps 0x10.
+
+With that case, ``signoff run signoff/aralia_src.toml -j 7 --only bench,coverage,mutants`` at commit
+1e11e5b (output folder ``build/so_mut``) passed every check: bench 17 of 17 with an
+``rtl_simulation_s`` figure of 32.1 s, coverage 99.10% of lines (1,097 of 1,107) and 98.28% of
+branches (400 of 407), mutants 26 of 30 over all modules (mutants 4, 23 and 30 proved equivalent)
+and 19 of 20 in control logic. The survivors are mutants 0, 2, 5 and 14 over all modules and 101
+in control logic. The ten lines and seven branches left uncovered are in the update queue, the
+BIST sequencer and checker, the register file's counters and the graph builder.
 
 6.1 Cover counts and case search
 --------------------------------
@@ -1590,19 +1610,6 @@ run is kept in ``build/mutants/NUMBER``.
        512 record operations in one line. The most inside the density bound is 301 in the bench
        and 321 in the case search. Not proved.
      - ``build/mutants/101``
-   * - 20
-     - Request register of the BIST sender (``u_csr.u_bist_sender.req``) never reset
-     - none
-     - No answer (exit 2, 1,230 s, no trace found). By reasoning, ``hresetn`` clears the
-       fabric-side pixel reset synchronizer at once, so the sender's cancel input is high and
-       the request falls at the next ``hclk`` edge, which comes before the fabric side leaves
-       reset. The BIST receiver is held in reset from the fall of ``hresetn`` until two
-       ``pix_clk`` cycles after the fabric side leaves reset, so it never sees the request that
-       the missing reset leaves high. Only with ``test_mode`` high, where both synchronizers are
-       bypassed, would an ``hresetn`` pulse shorter than one ``test_clk`` cycle let it through,
-       and the specification allows no such pulse. The control of the same job proves equal.
-       Not proved.
-     - ``build/mutants/20``
 
 The patches follow the mutated netlist of the sign-off check, which names each mutant's cell and
 its loads. Mutant 2's stuck input reaches only the choice of the group, because the sign-off netlist
@@ -1663,7 +1670,8 @@ reaches one register of a crossing later than another is simulated only for the 
 request, by ``make check-reset-skew`` (section 5).
 
 After ``hresetn`` alone, with drops or label overflow events counted before it, no case checks
-``IRQ_STATUS`` bits 0 and 1, which the specification does not settle. In a trial outside the
+``IRQ_STATUS`` bits 0 and 1, which the specification (section 8.4) says the first snapshot
+sets. In a trial outside the
 bench's runs (the ``overflow`` and ``fifo`` cases, 24 drops and 118 overflow events, then
 ``hresetn`` alone for 80, 337 and 1,000 ns), the first snapshot after each release set both bits
 on fd318ee and on release 1.6, with the counts unchanged. The SRAMs are
