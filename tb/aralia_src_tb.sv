@@ -48,6 +48,8 @@ module aralia_src_tb;
   // Bits of STATUS and BIST_STATUS
   localparam int STATUS_COMMIT_BUSY = 0;
   localparam int STATUS_PIX_RESET   = 1;
+  localparam int STATUS_SWATH_OPEN  = 2;
+  localparam int STATUS_FRAME_ERROR = 3;
   localparam int BIST_BUSY          = 0;
   localparam int BIST_REFUSED       = 3;
 
@@ -153,16 +155,26 @@ module aralia_src_tb;
   end
 
   // test_clk runs only in the scan run. In functional use it clocks nothing
-  // that the ports show, and every edge costs simulation time.
-  bit test_clock_on = 1'b0;
+  // that the ports show, and every edge costs simulation time. With
+  // test_clock_from_hclk it copies hclk, so that the AHB master, which steps
+  // on hclk, stays in step with the clock that both domains take in the test
+  // modes. Either way it stops only while low.
+  bit test_clock_on        = 1'b0;
+  bit test_clock_from_hclk = 1'b0;
 
   initial begin
     test_clk = 1'b0;
     #(3.1);
     forever begin
-      if (!test_clock_on && !test_clk) wait (test_clock_on);
-      #(TEST_PERIOD / 2.0);
-      test_clk = ~test_clk;
+      if (test_clock_from_hclk) begin
+        @(hclk);
+        if (test_clock_from_hclk) test_clk = hclk;
+      end else if (test_clock_on || test_clk) begin
+        #(TEST_PERIOD / 2.0);
+        test_clk = ~test_clk;
+      end else begin
+        wait (test_clock_on || test_clock_from_hclk);
+      end
     end
   end
 
@@ -1834,6 +1846,155 @@ module aralia_src_tb;
     wait_closure();
     check_records("shapes", 1'b0);
     check_counters("shapes", case_records, 0, shape_branches, 1'b0);
+    swaths_ended_by_mark();
+  endtask
+
+  // ==========================================================================
+  // Images as cases
+  // ==========================================================================
+  // Cases drawn in the bench, one swath at a time from the image in
+  // shape_stroke, in copper on bare board. Their records and branches are
+  // worked out as in the shapes run.
+  localparam int SPECKS = 24;
+
+  int image_branches [MAX_SWATHS];
+
+  function automatic void image_case_clear();
+    case_swaths         = 0;
+    case_beats          = 0;
+    case_records        = 0;
+    shape_branches      = 0;
+    swath_first_beat[0] = 0;
+  endfunction
+
+  // Appends the image as the next swath. Without its last-beat mark the swath
+  // is ended by the first-beat mark of the swath after it. A bare image has
+  // no branch, so its stages are not worked out.
+  task automatic image_swath(input int lines, input limits_t limits, input bit last_mark);
+    int swath;
+    int branches;
+    bit bare;
+
+    swath                   = case_swaths;
+    branches                = shape_branches;
+    swath_lines[swath]      = lines;
+    work_lines              = lines;
+    swath_first_beat[swath] = case_beats;
+    for (int f = 0; f < 6; f++) limit_words[swath * 6 + f] = limits[f];
+    bare = 1'b1;
+    foreach (shape_stroke[l, c]) if (shape_stroke[l][c]) bare = 1'b0;
+    if (!bare) expect_shapes(swath, 1'b1, limits);
+    image_branches[swath] = shape_branches - branches;
+    for (int l = 0; l < lines; l++) begin
+      for (int b = 0; b < LINE_BEATS; b++) begin
+        logic [11:0] word;
+        word     = '0;
+        word[0]  = shape_stroke[l][2 * b];
+        word[1]  = shape_mask[l][2 * b];
+        word[2]  = shape_stroke[l][2 * b + 1];
+        word[3]  = shape_mask[l][2 * b + 1];
+        word[8]  = (b == LINE_BEATS - 1);
+        word[9]  = (l == 0 && b == 0);
+        word[10] = last_mark && (l == lines - 1 && b == LINE_BEATS - 1);
+        beats[case_beats] = word;
+        case_beats++;
+      end
+    end
+    case_swaths++;
+    swath_first_beat[case_swaths] = case_beats;
+  endtask
+
+  // Appends a copy of the last swath, with its records
+  function automatic void image_swath_again();
+    int swath;
+    int records;
+
+    swath                   = case_swaths;
+    records                 = case_records;
+    swath_lines[swath]      = swath_lines[swath - 1];
+    swath_first_beat[swath] = case_beats;
+    for (int f = 0; f < 6; f++) limit_words[swath * 6 + f] = limit_words[(swath - 1) * 6 + f];
+    for (int b = swath_first_beat[swath - 1]; b < swath_first_beat[swath]; b++) begin
+      beats[case_beats] = beats[b];
+      case_beats++;
+    end
+    for (int r = 0; r < records; r++) begin
+      if (int'(expected_words[r][33:26]) == swath - 1) begin
+        expected_words[case_records] = with_swath(expected_words[r], swath);
+        case_records++;
+      end
+    end
+    image_branches[swath] = image_branches[swath - 1];
+    shape_branches += image_branches[swath];
+    case_swaths++;
+    swath_first_beat[case_swaths] = case_beats;
+  endfunction
+
+  // Isolated conductor pixels, each a branch of length 1 with two endpoints
+  function automatic void draw_specks();
+    shape_clear();
+    for (int k = 0; k < SPECKS; k++) shape_stroke[2 + k % 12][40 + 41 * k] = 1'b1;
+  endfunction
+
+  // Vertical conductor pieces one pixel wide, 2 to 8 lines long, that end on
+  // the swath's last line, and pieces that end one line above it or higher
+  localparam int LAST_LINE_PIECES = 45;
+  localparam int INNER_PIECES     = 15;
+
+  function automatic void draw_last_line_pieces(input int lines);
+    shape_clear();
+    for (int i = 0; i < LAST_LINE_PIECES; i++) shape_vline(7 + 22 * i, lines - 2 - i % 7, lines - 1);
+    for (int i = 0; i < INNER_PIECES; i++) begin
+      if (i < 5) shape_vline(18 + 66 * i, lines - 4 - i, lines - 2);
+      else shape_vline(18 + 66 * i, 3, 4 + i % 5);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Swaths ended by a first-beat mark
+  // ==========================================================================
+  // After a pixel reset, a swath of 18 lines whose pieces end on its last
+  // line, then a bare swath of 15 lines, each ended by the next swath's
+  // first-beat mark, then a bare swath with both marks. The line before
+  // a first-beat mark is the last line of its swath, so the pieces on it have
+  // edge set and leave no spur or break record. The swath of 18 lines leaves
+  // FRAME_ERROR clear, and the swath of 15 lines sets it.
+  localparam int ENDED_LINES = 18;
+  localparam int SHORT_LINES = 15;
+
+  task automatic swaths_ended_by_mark();
+    limits_t limits;
+
+    reset_assert(1'b1, 1'b0);
+    reset_release();
+    wait_ready_after_reset();
+    limits = '0;
+    for (int f = 0; f < 6; f++) if (f % 3 != 0) limits[f] = 12'd30;
+    image_case_clear();
+    draw_last_line_pieces(ENDED_LINES);
+    image_swath(ENDED_LINES, limits, 1'b0);
+    shape_clear();
+    image_swath(SHORT_LINES, limits, 1'b0);
+    image_swath(16, limits, 1'b1);
+    $display("swaths ended by a first-beat mark: %0d records, %0d branches expected", case_records, shape_branches);
+    commit_limits(limits);
+    latency_check = 1'b1;
+    plan_whole_case(0);
+    fork
+      stream(0);
+      begin
+        wait (dut_swath_count >= 2 && lines_in_swath >= 2);
+        wait_snapshot();
+        ahb_expect(REG_STATUS, 32'hC, 32'h4, $sformatf("STATUS after a first-beat mark ends a swath of %0d lines", ENDED_LINES));
+        wait (dut_swath_count >= 3 && lines_in_swath >= 2);
+        wait_snapshot();
+        ahb_expect(REG_STATUS, 32'hC, 32'hC, $sformatf("STATUS after a first-beat mark ends a swath of %0d lines", SHORT_LINES));
+      end
+    join
+    wait_closure();
+    check_records("swaths ended by a first-beat mark", 1'b0);
+    check_counters("swaths ended by a first-beat mark", case_records, 0, shape_branches, 1'b0);
+    ahb_expect(REG_STATUS, 32'hF, 32'h8, "STATUS after the swaths ended by a first-beat mark");
   endtask
 
   // Edge strokes and nested caps whose parts merge in staggered lines, with
@@ -2102,14 +2263,181 @@ module aralia_src_tb;
     check_counters("after a beat outside a swath", 0, 0, 0, 1'b0);
   endtask
 
+  // A beat outside any swath, then the first-beat mark of the next line,
+  // which opens a swath
+  task automatic swath_after_stray_beat();
+    @(negedge pix_clk);
+    s_axis_tdata  = 8'h00;
+    s_axis_tlast  = 1'b0;
+    s_axis_tuser  = 2'b00;
+    s_axis_tvalid = 1'b1;
+    while (s_axis_tready !== 1'b1) @(negedge pix_clk);
+    for (int b = 0; b < LINE_BEATS; b++) begin
+      @(negedge pix_clk);
+      s_axis_tdata  = 8'h00;
+      s_axis_tlast  = (b == LINE_BEATS - 1);
+      s_axis_tuser  = {1'b0, b == 0};
+      s_axis_tvalid = 1'b1;
+      while (s_axis_tready !== 1'b1) @(negedge pix_clk);
+    end
+    @(negedge pix_clk);
+    s_axis_tvalid = 1'b0;
+    wait_snapshot();
+    ahb_expect(REG_STATUS, 32'hF, 32'hC, "STATUS after a first-beat mark that follows a beat outside a swath");
+    ahb_expect(REG_SWATH, 32'hFFFF_FFFF, 32'h0001_0000, "SWATH after one line of a swath that follows a beat outside a swath");
+  endtask
+
+  // ==========================================================================
+  // First snapshot after hresetn
+  // ==========================================================================
+  // A bare swath of 24 lines streams from a pixel reset. From 1,000 cycles
+  // after its first beat, hresetn alone is asserted for 600 to 1,500 pix_clk
+  // cycles at a random phase, as often as the swath allows, and SWATH is read
+  // back to back from the first hclk cycle after each release. Until the
+  // first snapshot arrives, within 16 hclk cycles, a read returns the reset
+  // value. Every later read returns a line count that was current within the
+  // status age bound of its sample edge, and never the reset value again.
+  // The line count moves on at the pix_clk edge after the one that takes a
+  // line's last beat, so a count from before the reset is far older than
+  // the bound.
+  localparam int SNAPSHOT_LINES  = 24;
+  localparam int SNAPSHOT_START  = 1000;
+  localparam int SNAPSHOT_READS  = 40;
+  localparam int FABRIC_LONGEST  = 1500;
+  localparam int FABRIC_SHORTEST = 600;
+  localparam int FIRST_SNAPSHOT  = 16;
+
+  int snapshot_rounds       = 0;
+  int snapshot_first_latest = 0;
+
+  function automatic void bare_case(input int lines);
+    case_swaths         = 1;
+    case_records        = 0;
+    case_beats          = lines * LINE_BEATS;
+    swath_lines[0]      = lines;
+    swath_first_beat[0] = 0;
+    swath_first_beat[1] = case_beats;
+    for (int b = 0; b < case_beats; b++) begin
+      logic [11:0] word;
+      word     = '0;
+      word[8]  = (b % LINE_BEATS == LINE_BEATS - 1);
+      word[9]  = (b == 0);
+      word[10] = (b == case_beats - 1);
+      beats[b] = word;
+    end
+  endfunction
+
+  // Time at which the SWATH line count of the swath leaves the given count,
+  // or -1 while that line is not yet taken
+  function automatic real count_leaves_ns(input int swath, input int count);
+    int key;
+    key = line_key(swath, count);
+    if (!line_end_cycle.exists(key)) return -1.0;
+    return (real'(line_end_cycle[key]) + 1.5) * pix_period;
+  endfunction
+
+  task automatic snapshot_reads(input int round, input int reset_cycles);
+    int          reads;
+    int          first_edge;
+    int          lines;
+    real         sample;
+    real         left;
+    real         bound;
+    logic [31:0] data;
+    string       what;
+
+    bound      = status_age_bound();
+    what       = $sformatf("SWATH after hresetn of %0d pix_clk cycles, round %0d", reset_cycles, round);
+    reads      = 0;
+    first_edge = -1;
+    @(negedge hclk);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = REG_SWATH;
+    hwrite = 1'b0;
+    hsize  = 3'd2;
+    hwdata = 32'hDEAD_BEEF;
+    @(negedge hclk);
+    while (reads < SNAPSHOT_READS) begin
+      if (hreadyout === 1'b1) begin
+        data   = hrdata;
+        sample = $realtime + HCLK_PERIOD / 2.0;
+        reads++;
+        if (hresp !== 1'b0) fail($sformatf("%s: ERROR response", what));
+        if (data === 32'h0) begin
+          if (first_edge >= 0) fail($sformatf("%s: read sampled at hclk edge %0d after the release gives the reset value after a snapshot", what, fabric_edges + 1));
+        end else begin
+          if (first_edge < 0) first_edge = fabric_edges + 1;
+          lines = int'(data[31:16]);
+          left  = count_leaves_ns(current_dut_swath, lines);
+          if (data[15:0] !== 16'(current_dut_swath & 255)) begin
+            fail($sformatf("%s: reads %08h in swath %0d", what, data, current_dut_swath));
+          end else if (left >= 0.0 && sample - left > bound) begin
+            fail($sformatf("%s: read sampled at hclk edge %0d after the release gives %0d lines, %0.3f ns after the count moved on, bound %0.3f ns",
+                           what, fabric_edges + 1, lines, sample - left, bound));
+          end else if (lines > 0 && (count_leaves_ns(current_dut_swath, lines - 1) < 0.0 || count_leaves_ns(current_dut_swath, lines - 1) >= sample)) begin
+            fail($sformatf("%s: reads %0d lines before the block took them", what, lines));
+          end
+        end
+      end
+      @(negedge hclk);
+    end
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    haddr  = 12'hFFC;
+    // The copy loads two edges before the read that returns it is sampled
+    if (first_edge < 0) begin
+      fail($sformatf("%s: no snapshot in %0d reads", what, SNAPSHOT_READS));
+    end else if (first_edge - 2 > FIRST_SNAPSHOT) begin
+      fail($sformatf("%s: first read with a snapshot sampled at hclk edge %0d after the release, copy later than edge %0d",
+                     what, first_edge, FIRST_SNAPSHOT));
+    end else begin
+      $display("first snapshot: hresetn of %0d pix_clk cycles, first read with a snapshot sampled at hclk edge %0d after the release",
+               reset_cycles, first_edge);
+      if (first_edge > snapshot_first_latest) snapshot_first_latest = first_edge;
+    end
+  endtask
+
+  task automatic first_snapshot_after_fabric_reset();
+    int length;
+
+    reset_assert(1'b1, 1'b0);
+    reset_release();
+    wait_ready_after_reset();
+    latency_check = 1'b0;
+    bare_case(SNAPSHOT_LINES);
+    plan_whole_case(0);
+    snapshot_rounds       = 0;
+    snapshot_first_latest = 0;
+    fork
+      stream(0);
+      begin
+        wait (dut_swath_count >= 1);
+        wait_pix(SNAPSHOT_START);
+        while (lines_in_swath < SNAPSHOT_LINES - 4) begin
+          length = $urandom_range(FABRIC_LONGEST, FABRIC_SHORTEST);
+          #(real'($urandom_range(999)) / 100.0);
+          reset_assert(1'b0, 1'b1);
+          wait_pix(length);
+          #(real'($urandom_range(850)) / 100.0);
+          hresetn = 1'b1;
+          snapshot_reads(snapshot_rounds, length);
+          snapshot_rounds++;
+          wait_pix($urandom_range(200, 20));
+        end
+      end
+    join
+    $display("first snapshot: %0d rounds, latest first read sampled at hclk edge %0d after the release", snapshot_rounds, snapshot_first_latest);
+  endtask
+
   // ==========================================================================
   // Status age case
   // ==========================================================================
   // STATUS is read in every hclk cycle. Each round resets the pixel domain
   // alone and sends one beat outside any swath after a varied wait. The
   // reset start steps through the hclk phase, so the rounds meet the status
-  // handshake at many phases of the two clocks.
-  localparam int STATUS_FRAME_ERROR = 3;
+  // handshake at many phases of the two clocks. No read may show the
+  // pixel-domain reset flag with the frame error of the round before.
   localparam int AGE_ROUNDS         = 128;
 
   bit  age_reading      = 1'b0;
@@ -2120,6 +2448,7 @@ module aralia_src_tb;
   real age_bound_ns     = 0.0;
   real age_oldest_ns    = 0.0;
   int  age_judged_reads = 0;
+  int  age_mixed_reads  = 0;
 
   // 8 hclk cycles, and twice the whole hclk cycles next above 3 pix_clk cycles
   function automatic real status_age_bound();
@@ -2170,6 +2499,7 @@ module aralia_src_tb;
     @(negedge hclk);
     while (age_reading) begin
       if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("status age: wait state or ERROR on a STATUS read");
+      check_status_mix(hrdata, "status age", age_mixed_reads);
       age_judge($realtime + HCLK_PERIOD / 2.0, hrdata);
       @(negedge hclk);
     end
@@ -2227,6 +2557,7 @@ module aralia_src_tb;
     wait (age_reader_done);
     $display("status age: %0d of %0d rounds read back, %0d reads judged, oldest %0.3f ns, bound %0.3f ns",
              seen_rounds, AGE_ROUNDS, age_judged_reads, age_oldest_ns, age_bound_ns);
+    if (age_mixed_reads > 0) $display("status age: %0d reads with the pixel domain in reset and frame error", age_mixed_reads);
     $display("FIGURE status_age_ps %0d", longint'(age_oldest_ns * 1000.0));
   endtask
 
@@ -2339,6 +2670,172 @@ module aralia_src_tb;
     bist_wait_done(status, busy_last);
     report_bist(status);
     if (status !== 32'h0000_0006) fail($sformatf("BIST_STATUS %08h after the second BIST", status));
+
+    bist_requests_met_by_resets();
+  endtask
+
+  // ==========================================================================
+  // BIST requests met by a reset
+  // ==========================================================================
+  // A request written 0 to 3 hclk cycles after pix_rst_n falls, or in the
+  // first hclk cycle after it rises, before the fabric side sees the release,
+  // must end as refused or in a run. Each round cuts the run of the round
+  // before with its pixel reset, and the last round waits for the run to end.
+  // A request that hresetn cuts short must not start a BIST. The pixel side
+  // takes a request at its second pix_clk edge after the request rises, which
+  // is no earlier than the hclk edge that ends the write's data phase. The
+  // hresetn rounds assert hresetn 1 ns after the first pix_clk edge that
+  // follows that hclk edge, in three rounds at random phases.
+  localparam int BIST_WAIT_CYCLES  = 20000;
+  localparam int BIST_RESET_ROUNDS = 6;
+  localparam int BIST_CUT_ROUNDS   = 3;
+
+  // Polls BIST_STATUS until the request is refused, runs or, with to_end,
+  // is done
+  task automatic bist_outcome(input string what, input bit to_end, output bit ended);
+    logic [31:0] status;
+    longint      start;
+
+    start = pix_cycle;
+    ended = 1'b0;
+    do begin
+      ahb_read(REG_BIST_STATUS, status);
+      if (status === 32'h0000_0018) ended = 1'b1;
+      if (status[BIST_BUSY] === 1'b1 && !to_end) ended = 1'b1;
+      if (status === 32'h0000_0006) ended = 1'b1;
+    end while (!ended && pix_cycle < start + BIST_WAIT_CYCLES);
+    if (!ended) begin
+      fail($sformatf("%s: BIST_STATUS %08h for %0d pix_clk cycles, refused (00000018) or a run (busy, then 00000006) expected",
+                     what, status, BIST_WAIT_CYCLES));
+    end else begin
+      $display("%s: BIST_STATUS %08h", what, status);
+    end
+  endtask
+
+  task automatic bist_request_in_pixel_reset(input int round, output bit ended);
+    string what;
+    int    delay;
+    bit    after_release;
+
+    after_release = (round >= 4);
+    delay         = after_release ? 0 : round;
+    if (after_release) what = $sformatf("BIST request in the first hclk cycle after pix_rst_n, round %0d", round);
+    else what = $sformatf("BIST request %0d hclk cycles into pix_rst_n", delay);
+    @(negedge hclk);
+    #(real'($urandom_range(990)) / 100.0);
+    reset_assert(1'b1, 1'b0);
+
+    // Release early in an hclk cycle, so that the write's data phase ends
+    // before the fabric side sees the release
+    if (after_release) begin
+      #(reset_length);
+      @(posedge hclk);
+      #(1.0 + real'($urandom_range(300)) / 100.0);
+      pix_rst_n = 1'b1;
+    end
+    repeat (delay) @(negedge hclk);
+    transfer_count = 0;
+    transfer_add(1'b1, REG_BIST_CONTROL, 32'h1);
+    ahb_run();
+    check_okay(0, what);
+    if (!after_release) reset_release();
+    bist_outcome(what, round == BIST_RESET_ROUNDS - 1, ended);
+  endtask
+
+  task automatic bist_request_cut_by_fabric_reset(input int round, output bit kept);
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    real         offset;
+
+    ahb_read(REG_BIST_STATUS, status_before);
+    repeat ($urandom_range(6, 1)) @(negedge hclk);
+    ahb_write(REG_BIST_CONTROL, 32'h1);
+    @(posedge hclk);
+    offset = $realtime;
+    @(posedge pix_clk);
+    offset = $realtime - offset;
+    #(1.0);
+    reset_assert(1'b0, 1'b1);
+    reset_release_on_hclk();
+    #(2000.0);
+    ahb_read(REG_BIST_STATUS, status_after);
+    kept = (status_after === status_before);
+    if (!kept) begin
+      fail($sformatf("BIST request cut by hresetn, round %0d, 1 ns after the first pix_clk edge, %0.3f ns after the data phase: BIST_STATUS %08h, %08h before",
+                     round, offset, status_after, status_before));
+    end else begin
+      $display("BIST request cut by hresetn, round %0d, 1 ns after the first pix_clk edge, %0.3f ns after the data phase: BIST_STATUS %08h",
+               round, offset, status_after);
+    end
+  endtask
+
+  task automatic bist_requests_met_by_resets();
+    bit ended;
+    bit kept;
+
+    for (int round = 0; round < BIST_RESET_ROUNDS; round++) begin
+      bist_request_in_pixel_reset(round, ended);
+      if (!ended) break;
+    end
+    for (int round = 0; round < BIST_CUT_ROUNDS; round++) begin
+      bist_request_cut_by_fabric_reset(round, kept);
+      if (!kept) return;
+    end
+  endtask
+
+  // ==========================================================================
+  // BIST request cut by hresetn in capture mode
+  // ==========================================================================
+  // In the test modes hresetn reaches its registers from the pin, past the
+  // synchronizers, and needs no clock. Of the test_clk edges after the write
+  // returns, the first ends its data phase and sets the pending flag, and the
+  // second raises the BIST request. test_clk is then held low through
+  // hresetn, which lasts the minimum length with pix_clk and hclk running at
+  // their pins. Only the reset itself can therefore clear the request before
+  // the pixel side's synchronizer samples it at the first edge after the
+  // restart. A request taken there is refused in capture mode, which
+  // BIST_STATUS shows.
+  localparam int CAPTURE_SETTLE_CYCLES = 40;
+  localparam int CAPTURE_AFTER_CYCLES  = 300;
+
+  task automatic bist_request_cut_in_capture();
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    string       what;
+
+    what = "BIST request cut by hresetn in capture mode, test_clk stopped after the request edge";
+
+    // test_clk from hclk, switched while both are low
+    test_clock_on = 1'b0;
+    #(TEST_PERIOD + 1.0);
+    @(negedge hclk);
+    test_clock_from_hclk = 1'b1;
+    repeat (CAPTURE_SETTLE_CYCLES) @(negedge test_clk);
+    ahb_read(REG_BIST_STATUS, status_before);
+    if (status_before !== BIST_NOT_RUN) fail($sformatf("%s: BIST_STATUS %08h before the write, %08h expected after pix_rst_n", what, status_before, BIST_NOT_RUN));
+
+    ahb_write(REG_BIST_CONTROL, 32'h1);
+    repeat (2) @(posedge test_clk);
+    @(negedge test_clk);
+    test_clock_from_hclk = 1'b0;
+
+    #(1.0);
+    reset_assert(1'b0, 1'b1);
+    reset_release();
+    @(negedge hclk);
+    test_clock_from_hclk = 1'b1;
+    repeat (CAPTURE_AFTER_CYCLES) @(negedge test_clk);
+    ahb_read(REG_BIST_STATUS, status_after);
+    if (status_after !== status_before) begin
+      fail($sformatf("%s: BIST_STATUS %08h, %08h before", what, status_after, status_before));
+    end else begin
+      $display("%s: BIST_STATUS %08h", what, status_after);
+    end
+
+    // test_clk free again
+    @(negedge test_clk);
+    test_clock_from_hclk = 1'b0;
+    test_clock_on        = 1'b1;
   endtask
 
   // ==========================================================================
@@ -2362,6 +2859,7 @@ module aralia_src_tb;
     if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) fail("pix_rst_n in capture mode leaves s_axis_tready or m_axis_tvalid high");
     if (irq !== 1'b0) fail("hresetn in capture mode leaves irq high");
     reset_release();
+    bist_request_cut_in_capture();
     repeat (4) @(negedge test_clk);
     test_mode = 1'b0;
     reset_assert(1'b1, 1'b1);
@@ -2485,6 +2983,184 @@ module aralia_src_tb;
     wait_closure();
     check_records("three swaths with their own limits", 1'b0);
     check_counters("swaths and gaps", received_total - received_at_pix_reset, 0, (probe_branches < 0) ? -1 : 3 * probe_branches, 1'b0);
+    pixel_reset_in_line();
+  endtask
+
+  // ==========================================================================
+  // STATUS read in every hclk cycle
+  // ==========================================================================
+  bit status_watching  = 1'b0;
+  bit status_watch_end = 1'b0;
+  int status_reads     = 0;
+  int status_in_reset  = 0;
+  int status_open      = 0;
+  int status_mixed     = 0;
+
+  // The pixel-domain reset flag never shows with the swath open or frame
+  // error bits of a snapshot. The first such read of a case fails it, and
+  // the case reports how many there were.
+  function automatic void check_status_mix(input logic [31:0] data, input string what, inout int mixed);
+    if (data[STATUS_PIX_RESET] === 1'b1 && data[STATUS_FRAME_ERROR:STATUS_SWATH_OPEN] !== 2'b00) begin
+      if (mixed == 0) fail($sformatf("%s: STATUS reads %0h, pixel domain in reset together with swath open or frame error", what, data[3:0]));
+      mixed++;
+    end
+  endfunction
+
+  // Reads back to back while status_watching is set, as the status age case
+  // reads them
+  task automatic status_watch(input string what);
+    status_watch_end = 1'b0;
+    status_reads     = 0;
+    status_in_reset  = 0;
+    status_open      = 0;
+    status_mixed     = 0;
+    @(negedge hclk);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = REG_STATUS;
+    hwrite = 1'b0;
+    hsize  = 3'd2;
+    hwdata = 32'hDEAD_BEEF;
+    @(negedge hclk);
+    while (status_watching) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) fail($sformatf("%s: wait state or ERROR on a STATUS read", what));
+      check_status_mix(hrdata, what, status_mixed);
+      status_reads++;
+      if (hrdata[STATUS_PIX_RESET] === 1'b1) status_in_reset++;
+      if (hrdata[STATUS_SWATH_OPEN] === 1'b1) status_open++;
+      @(negedge hclk);
+    end
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    haddr  = 12'hFFC;
+    @(negedge hclk);
+    status_watch_end = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Pixel reset in mid-line
+  // ==========================================================================
+  // Three swaths of 16 lines back to back, a bare one and two with conductor
+  // specks that break a minimum width of 2. pix_rst_n cuts the first swath in
+  // mid-line, 3,000 to 7,000 cycles after its first beat. The source is not
+  // reset: the beat it offers stays offered, and once s_axis_tready rises it
+  // offers the rest of the cut swath and then the other two. The block
+  // discards the rest of the cut swath and takes the next two whole. STATUS
+  // is read in every hclk cycle from before the reset until after the block
+  // is ready again.
+  localparam int CUT_FIRST = 3000;
+  localparam int CUT_LAST  = 7000;
+  localparam int CUT_WATCH = 250;
+
+  longint cut_first_beat_cycle = -1;
+
+  // Offers every beat of the case in order. Bookkeeping follows the block's
+  // swath count, which restarts at the reset, so only swaths whose first beat
+  // is taken after it are expected.
+  task automatic stream_past_reset();
+    int epoch;
+    int beat;
+    int swath;
+    int position;
+    int waited;
+    bit pending;
+    bit live;
+
+    epoch   = stream_epoch;
+    beat    = 0;
+    swath   = 0;
+    waited  = 0;
+    pending = 1'b0;
+    live    = 1'b0;
+    while (beat < case_beats) begin
+      @(negedge pix_clk);
+      if (stream_epoch != epoch) begin
+        epoch = stream_epoch;
+        live  = 1'b0;
+      end
+      if (!pending) begin
+        s_axis_tdata  = beats[beat][7:0];
+        s_axis_tlast  = beats[beat][8];
+        s_axis_tuser  = beats[beat][10:9];
+        s_axis_tvalid = 1'b1;
+        pending       = 1'b1;
+        waited        = 0;
+      end
+      if (s_axis_tready === 1'b1) begin
+        while (beat >= swath_first_beat[swath + 1]) swath++;
+        position = beat - swath_first_beat[swath];
+        if (position == 0) begin
+          swath_started(swath, waited);
+          live = 1'b1;
+          if (cut_first_beat_cycle < 0) cut_first_beat_cycle = pix_cycle;
+        end
+        if (live && position % LINE_BEATS == LINE_BEATS - 1) begin
+          line_end_cycle[line_key(current_dut_swath, lines_in_swath)] = pix_cycle;
+          last_line_end_cycle = pix_cycle;
+          lines_in_swath++;
+        end
+        pending = 1'b0;
+        beat++;
+      end else begin
+        waited++;
+        if (waited == 40 * LINE_BEATS) abandon($sformatf("s_axis_tready low for %0d cycles with a beat offered", waited));
+      end
+    end
+    @(negedge pix_clk);
+    s_axis_tvalid = 1'b0;
+  endtask
+
+  task automatic pixel_reset_in_line();
+    limits_t limits;
+    int      cut_cycles;
+    int      records;
+    int      branches;
+
+    reset_assert(1'b1, 1'b0);
+    reset_release();
+    wait_ready_after_reset();
+    limits    = '0;
+    limits[0] = 12'd2;
+    image_case_clear();
+    shape_clear();
+    image_swath(16, limits, 1'b1);
+    draw_specks();
+    image_swath(16, limits, 1'b1);
+    image_swath_again();
+    commit_limits(limits);
+    cut_cycles = $urandom_range(CUT_LAST, CUT_FIRST);
+    if (cut_cycles % LINE_BEATS < 16) cut_cycles += 16;
+    cut_first_beat_cycle = -1;
+    fork
+      stream_past_reset();
+      begin
+        wait (cut_first_beat_cycle >= 0);
+        while (pix_cycle < cut_first_beat_cycle + cut_cycles - CUT_WATCH) @(negedge pix_clk);
+        status_watching = 1'b1;
+        fork
+          status_watch("STATUS around a pixel reset in mid-line");
+        join_none
+        while (pix_cycle < cut_first_beat_cycle + cut_cycles) @(posedge pix_clk);
+        #(real'($urandom_range(3900, 100)) / 1000.0);
+        $display("%0.1f ns  pix_rst_n %0d cycles after the first beat, at beat %0d of line %0d",
+                 $realtime, cut_cycles, cut_cycles % LINE_BEATS, cut_cycles / LINE_BEATS);
+        reset_assert(1'b1, 1'b0);
+        reset_release();
+        wait_ready_after_reset();
+        wait_pix(CUT_WATCH);
+        status_watching = 1'b0;
+        wait (status_watch_end);
+      end
+    join
+    $display("STATUS around the pixel reset: %0d reads, %0d with the swath open, %0d with the pixel domain in reset, %0d with both or with frame error",
+             status_reads, status_open, status_in_reset, status_mixed);
+    if (status_open == 0 || status_in_reset == 0) fail("STATUS around the pixel reset: the swath open or the reset never read");
+    records  = expected_q.size();
+    branches = image_branches[1] + image_branches[2];
+    wait_closure();
+    check_records("swaths after a pixel reset in mid-line", 1'b0);
+    check_counters("swaths after a pixel reset in mid-line", records, 0, branches, 1'b0);
+    ahb_expect(REG_STATUS, 32'hF, 32'h8, "STATUS after the swaths that follow a pixel reset in mid-line");
   endtask
 
   // ==========================================================================
@@ -2885,6 +3561,8 @@ module aralia_src_tb;
       "ahb":          begin
                         run_ahb();
                         run_status_age();
+                        swath_after_stray_beat();
+                        first_snapshot_after_fabric_reset();
                       end
       "status":       run_status_age();
       "bist":         run_bist();
