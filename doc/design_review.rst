@@ -64,7 +64,10 @@ The findings of the plan review are listed below.
        two ``pix_clk`` cycles and the fabric side ignores status until ``pix_rst_n`` has been
        released for two ``hclk`` cycles. The status sender is held with the fabric side.
      - ``resets`` run, with each reset alone in every cycle of a commit and of a status transfer.
-       ``swaths`` run, with limits written while idle
+       ``swaths`` run, with limits written while idle. ``make check-reset-skew``, a commit met by
+       ``hresetn`` that reaches the request 0.3 ns after the send registers, on the RTL and on its
+       netlist. The cases ``first_snapshot_after_fabric_reset``, ``bist_request_in_pixel_reset``
+       and ``bist_request_cut_by_fabric_reset`` (test plan, section 2.5)
    * - D5
      - 3-pixel conductors with 3-pixel spaces across a line open 341 branches against 256 labels,
        and a 4-pixel pitch fills all 256. The dense workload would run in overflow, and a full
@@ -200,7 +203,9 @@ interface*. The findings are listed below.
        after, so a request that the reset cuts short, with the send registers loaded at that edge,
        is never taken (sections 8.2 and 10). Zero-delay simulation cannot show the metastable
        case, which the sign-off crossing check covers by structure.
-     - ``resets`` run, with ``hresetn`` swept over every cycle of a commit
+     - ``resets`` run, with ``hresetn`` swept over every cycle of a commit. ``make
+       check-reset-skew``, with ``hresetn`` reaching the request flop 0.3 ns after the send
+       registers, on the RTL and on its netlist (test plan, section 5)
 
 3 Reference model findings
 ==========================
