@@ -16,39 +16,54 @@ violation records to the DMA from its east edge. Control and test enter from the
 supply enters from the chip's TopMetal2 straps at ten taps on the north and south edges. The
 function, formats and registers are given in the *Aralia-SRC skeleton rule checker interface*.
 
-The block is built at K = 10 with 13 SRAMs. This is release 1.6, built by run route-k10-o, the
-release run of ``make signoff`` from a clean checkout of commit ddbf740. Its RTL carries the end
-marks of the *Aralia-SRC skeleton rule checker interface*, section 4.2, and its layout is new from
-synthesis in the outline, pins and macro placement of release 1.2. For the integrator the changes
-are the following.
+The block is built at K = 10 with 13 SRAMs. This is release 1.7, built by run route-k10-q, the
+release run of ``make signoff`` from a clean checkout of commit dfdef2e. Its RTL carries the mends
+of the pixel input, the handshakes between the clocks, the status transfer and the BIST request
+listed below, and its layout is new from synthesis in the outline, pins and macro placement of
+release 1.2. For the integrator the changes are the following.
 
-- Free 45-degree ends of conductors and slots read the width of their trace, so the width rule
-  no longer reports them falsely. The violation record keeps its format, and its width field of a
-  branch marked everywhere with layers of 4 or more reads 15 (section 13).
-- The pins, pin shapes, pin order, die and core are those of release 1.2; the frozen check passed
-  4 of 4. The hand-off views are built again from the new layout.
-- The functional setup slack is +0.950 ns, against +0.843 ns in release 1.5. The hold buffers are
-  797 and the placed cells 54,140. Functional power is 158.1 mW against 157.3 mW and shift power
-  25.0 mW against 24.4 mW (section 9).
-- The registers of both functional clocks now arrive about 0.17 ns later than the bare tree would
-  give, behind a delay buffer, so that the SRAM branch leads them by 0.94 ns (section 5).
-- The chains hold 9,805 registers against 9,715, in new orders and lengths (section 7.2).
-  Patterns must come from the chain definition of release 1.6.
-- The status crossings take 0.70 ns and 0.86 ns of their 1.8 ns and 2.0 ns bounds, setup
-  included, 1.56 ns of the 4.47 ns of section 8.4 of the interface specification.
+- Beats outside a swath leave the beat count at 0, so after a pixel reset in mid-line or a stray
+  beat the next first-beat mark opens a swath (interface specification, section 3.1).
+- A first-beat mark that ends a swath of fewer than 16 lines sets ``FRAME_ERROR``, and the line
+  before that mark is the swath's last line for the edge flag (interface specification, sections
+  3.1 and 4.4).
+- A BIST request written while the pixel domain is in reset is kept and sent once that reset has
+  ended, and is then accepted or refused (interface specification, section 9).
+- The receiving side of each handshake between the clocks is held in reset while the other domain
+  is in reset and for two of its own cycles after, so ``hresetn`` alone can no longer load a reset
+  or torn limit set into the pixel domain (interface specification, sections 8.2 and 10).
+- The first status snapshot after ``hresetn`` is taken after the release and arrives within 16
+  ``hclk`` cycles. It sets ``IRQ_STATUS`` bits 0 and 1 where drops or label overflow events were
+  counted before the reset (interface specification, section 8.4). Software that clears
+  ``IRQ_STATUS`` just after ``hresetn`` can see these bits set once by that snapshot.
+- ``STATUS`` bit 1 (pixel domain in reset) changes at the same ``hclk`` edge as the status copy,
+  so it never reads 1 together with bit 2 or 3 (interface specification, section 8.4).
+- The pins, pin shapes, pin order, die and core are those of release 1.2, and the frozen check
+  passed 4 of 4. The hand-off views are built again from the new layout.
+- The functional setup slack is +0.883 ns, against +0.950 ns in release 1.6, and the capture setup
+  slack +0.769 ns against +1.906 ns (section 11). The hold buffers are 871 against 797 and the
+  placed cells 53,701 against 54,140. Functional power is 158.0 mW against 158.1 mW and shift
+  power 25.7 mW against 25.0 mW (section 9).
+- The SRAM branch of the clock tree leads the registers by at least 1.05 ns, 1.165 ns on this run,
+  and the ``hclk`` registers are delayed with buffers alone to 0.2 ns ahead of the ``pix_clk``
+  registers (section 5).
+- The chains hold 9,816 registers against 9,805, in new orders, and the two chains of group 3 are
+  now 1,236 long (section 7.2). Patterns must come from the chain definition of release 1.7.
+- The status crossings take 0.72 ns and 0.97 ns of their 1.8 ns and 2.0 ns bounds, setup
+  included, 1.68 ns of the 4.47 ns of section 8.4 of the interface specification.
 
-Release 1.5 (run route-k10-l, commit 2174695) stays buildable from its commit and remains the
-signed-off layout of the earlier views.
+Release 1.6 (run route-k10-o, commit ddbf740, record 7aca41b) stays buildable from its commit and
+remains the signed-off layout of the earlier views.
 
 The outline is that of run route-k10-e and unchanged. The supply current, clock arrivals and
-BIST result by SRAM (sections 4, 5 and 8) were measured on the layout of run route-k10-o. The cost
+BIST result by SRAM (sections 4, 5 and 8) were measured on the layout of run route-k10-q. The cost
 of the views (section 10) was measured on run route-k10-e, the layout of releases 1.0 and 1.1, and
 was not measured again. Figures taken from the specification hold at every K.
 
-The block is signed off by run route-k10-o. Its sign-off, ``make signoff`` from commit ddbf740
-with the record committed at 7aca41b, gave SIGNOFF PASS with 31 checks passed, and the release
-variant on the same build at commit 7aca41b gave SIGNOFF PASS with 32 passed. The project's own checks passed on
-that build. The exit criteria are given in section 11.
+The block is signed off by run route-k10-q. Its sign-off, ``make signoff`` from commit dfdef2e
+with the record committed at RECORD_COMMIT, gave SIGNOFF PASS with 31 checks passed, and the
+release variant on the same build at commit RECORD_COMMIT gave SIGNOFF PASS with RELEASE_PASSED
+passed. The project's own checks passed on that build. The exit criteria are given in section 11.
 
 2 Outline and origin
 ====================
@@ -96,16 +111,16 @@ net, and Metal5 stripes over the SRAMs, which join their Metal4 supply pins.
 
 The supply currents below follow from the sign-off power of each workload at the typical corner
 (1.2 V), at 1.25 times that power as the specification counts it, shared evenly over the five
-taps of a net. The power is that of the sign-off of run route-k10-o, functional from its whole
+taps of a net. The power is that of the sign-off of run route-k10-q, functional from its whole
 run and shift from its run of power and IR with the shift workload.
 
-.. table:: Supply current, run route-k10-o
+.. table:: Supply current, run route-k10-q
 
    ==========  ==========  ===================  ==========================
    Workload    Power (mW)  Current a net (mA)   Mean current a tap (mA)
    ==========  ==========  ===================  ==========================
-   functional  158.07      164.7 at 1.25 times  32.9
-   shift       25.03       26.1 at 1.25 times   5.2
+   functional  157.95      164.5 at 1.25 times  32.9
+   shift       25.71       26.8 at 1.25 times   5.4
    ==========  ==========  ===================  ==========================
 
 5 Clocks
@@ -127,34 +142,39 @@ The block takes three clocks, listed below with their sources.
 ``pix_clk`` and ``hclk`` are asynchronous to each other, and the block carries its own crossings
 between them. The setup uncertainty is 0.26 ns and the hold uncertainty 50 ps. Timing is signed
 off at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C) with 5% OCV. Each
-clock has its own tree inside the block, with an early branch to the SRAM clock pins. From release
-1.5 that branch ends on a leaf buffer at each SRAM's clock pins. From release 1.6 the register
-trees of ``pix_clk`` and ``hclk`` start behind a delay buffer where the SRAM branch could not lead
-them by 0.8 ns otherwise; on run route-k10-o it delays them by 0.17 ns and 0.19 ns. In
-functional use ``test_clk`` reaches only the shift phase counter, which is held clear while
-``scan_en`` is low, so ``test_clk`` may stop.
+clock has its own tree inside the block, with an early branch to the SRAM clock pins that ends on
+a leaf buffer at each SRAM's clock pins. The SRAM branch leads the mean register by at least
+1.05 ns. Where the register trees come out too short for that, the register trees of ``pix_clk``
+start behind a buffer, with delay cells if needed. The ``hclk`` registers are delayed with buffers
+alone to 0.2 ns ahead of the ``pix_clk`` registers, so that the crossings between the two clocks
+keep their hold in the test modes, where ``test_clk`` drives both. On run route-k10-q, at the slow
+corner on placement wires, the ``pix_clk`` registers arrive at 3.007 ns behind one buffer and the
+SRAM clock pins at 1.842 ns, 1.165 ns ahead. The ``hclk`` registers arrive at 2.771 ns, against
+2.807 ns aimed at and 2.092 ns without their delay. In functional use ``test_clk`` reaches only
+the shift phase counter, which is held clear while ``scan_en`` is low, so ``test_clk`` may stop.
 
 The insertion delays of the tree in functional mode are given below. They are the late arrivals
 at the clock pins, with the 5% derate of the constraints, timed on the final DEF of run
-route-k10-o with sign-off's extraction at each corner, one corner in a session of its own. The
+route-k10-q with sign-off's extraction at each corner, one corner in a session of its own. The
 registers are grouped by the shift group of their chain, whichever clock reaches them in
 functional mode. ``make clock-arrivals`` repeats the measurement. The Liberty models carry these
 delays in their arcs, so the chip's tree needs no allowance beyond the models.
 
-.. table:: Clock arrival at the block's sinks, func mode, run route-k10-o
+.. table:: Clock arrival at the block's sinks, func mode, run route-k10-q
 
    ==========================  =========================  =========================
    Sinks                       Slow, mean (min to max)    Fast, mean (min to max)
    ==========================  =========================  =========================
-   SRAM clock pins (26)        1.87 (1.75 to 1.95) ns     0.88 (0.84 to 0.94) ns
-   Registers, group 0 (2,482)  2.83 ns                    1.28 ns
-   Registers, group 1 (2,431)  2.78 ns                    1.26 ns
-   Registers, group 2 (2,431)  2.75 ns                    1.25 ns
-   Registers, group 3 (2,461)  2.64 ns                    1.19 ns
+   SRAM clock pins (26)        2.07 (1.92 to 2.27) ns     0.98 (0.91 to 1.10) ns
+   Registers, group 0 (2,482)  3.34 ns                    1.47 ns
+   Registers, group 1 (2,431)  3.28 ns                    1.39 ns
+   Registers, group 2 (2,431)  3.25 ns                    1.36 ns
+   Registers, group 3 (2,472)  3.13 ns                    1.31 ns
    ==========================  =========================  =========================
 
-Group 3 reads earlier because it holds the 548 registers of ``u_csr``, among them those on
-``hclk``, whose tree is shorter. Its earliest register is at 1.62 ns slow and 0.67 ns fast.
+With sign-off's extraction the SRAM clock pins lead the mean register by 1.18 ns at the slow
+corner. Group 3, which holds the 554 registers of ``u_csr`` and with them those on ``hclk``,
+reads earlier. Its earliest register is at 2.14 ns slow and 0.91 ns fast.
 
 6 Resets
 ========
@@ -207,9 +227,9 @@ The chip's tester supply cannot take every flop switching on one edge, so the re
 into four shift groups, each gated on its own phase of ``test_clk``. Group g shifts on every fourth
 ``test_clk`` cycle, at 10g ns in each 40 ns period, so each group shifts at 25 MHz and the groups'
 edges are 10 ns apart. Eight chains are stitched, two in each group. The chains of run
-route-k10-o, release 1.6, are listed below.
+route-k10-q, release 1.7, are listed below.
 
-.. table:: Scan chains, run route-k10-o
+.. table:: Scan chains, run route-k10-q
 
    =====  ===========================  ===========================  =====  ==========  ========
    Chain  Input                        Output                       Group  Shift edge  Length
@@ -220,16 +240,17 @@ route-k10-o, release 1.6, are listed below.
    3      ``scan_in[3]``               ``scan_out[3]``              1      10 ns       1,216
    4      ``scan_in[4]``               ``scan_out[4]``              2      20 ns       1,215
    5      ``scan_in[5]``               ``scan_out[5]``              2      20 ns       1,216
-   6      ``scan_in[6]``               ``scan_out[6]``              3      30 ns       1,230
-   7      ``scan_in[7]``               ``scan_out[7]``              3      30 ns       1,231
+   6      ``scan_in[6]``               ``scan_out[6]``              3      30 ns       1,236
+   7      ``scan_in[7]``               ``scan_out[7]``              3      30 ns       1,236
    =====  ===========================  ===========================  =====  ==========  ========
 
 The chain definition of the hand-off gives each chain's registers in order from ``scan_in`` to
 ``scan_out``, with the port settings of each mode. Six test control registers (the shift phase
-counter and reset synchronizers) are left out of the chains. From release 1.5 the order within a
-chain follows the clock tree's leaves. Release 1.6 adds 90 registers, and its chains are stitched
-anew from its own netlist, so their registers, lengths and order all differ from release 1.5. A
-pattern set must be generated from the chain definition of the release that it tests.
+counter and reset synchronizers) are left out of the chains. The order within a chain follows the
+clock tree's leaves. The chains of release 1.7 hold 11 more registers than those of release 1.6,
+and only group 3 grew. They are stitched anew from the new netlist and placement, so their
+registers and order differ from release 1.6. A pattern set must be generated from the chain
+definition of the release that it tests.
 
 7.3 Procedure
 -------------
@@ -241,15 +262,15 @@ A pattern is applied in the steps below.
 2. Raise ``scan_en`` and run ``test_clk`` at 100 MHz. Each chain's ``scan_in`` is sampled, and its
    ``scan_out`` launched, on its own group's edge. The tester has 16 ns of the 40 ns period on each
    side, and holds the functional inputs steady while their outputs are masked. A load takes as
-   many 40 ns periods as the longest chain has registers (1,241 on run route-k10-o, 49.6 us).
+   many 40 ns periods as the longest chain has registers (1,241 on run route-k10-q, 49.6 us).
 3. Lower ``scan_en`` and give the capture pulses on ``test_clk`` at 100 MHz. Every group captures
    on every pulse. The tester drives ``scan_en`` and the functional inputs, and strobes the
    outputs, at 40% of the 10 ns period.
 4. Raise ``scan_en`` again and unload while the next pattern is loaded.
 
-The shift edges of different groups stay at least 8 ns apart at both corners. On run route-k10-o
-the closest groups are 0 and 1, 9.55 ns apart at the slow corner, and 2 and 3, 9.79 ns apart at the
-fast one, from the layout's extracted wires scaled to each corner.
+The shift edges of different groups stay at least 8 ns apart at both corners. On run route-k10-q
+the closest groups are 0 and 1, 9.45 ns apart at the slow corner and 9.68 ns apart at the fast
+one, from the layout's extracted wires scaled to each corner.
 
 8 Memory BIST
 =============
@@ -274,109 +295,108 @@ SRAM n is stage n+1's memory for n below K, then the classifier's (n = K), the l
 short by ``pix_rst_n`` reads back as not run (bit 4). BIST overwrites the SRAM contents, which no
 later result depends on.
 
-The testbench's BIST run was simulated on the routed netlist of run route-k10-o (its final
-netlist, the same file by checksum as that of build n4 of run route-k10-n) with the kit's
-cell and SRAM models and without cell timing, eight times: in four states from an unknown start
-with seeds 1 to 4, and in two states from random start states with seeds 1 to 4. Each simulation
-holds two BIST runs, and each BIST run took about 5,140 ``pix_clk`` cycles. Every one of the 16
-reads gave ``BIST_STATUS`` = 0x0000_0006, and every simulation ended with the bench passing. In
-four states the seed changes only the bench's own choices, which the BIST run does not use. The
-SRAM models are the kit's behavioral ones, so the runs check the BIST logic and its connections
-to the macros, not the memory arrays. The result of each SRAM is listed below.
+The testbench's BIST run was simulated by the sign-off of run route-k10-q on the routed netlist
+that it writes from the final DEF, with the kit's cell and SRAM models and without cell timing,
+four times in two states: from a start state of all ones and from random start states with seeds 1
+to 3. Each simulation holds two BIST runs, and each BIST run took about 5,140 ``pix_clk`` cycles.
+Each of the 8 BIST runs read ``BIST_STATUS`` = 0x0000_0006 with every SRAM passing by name, and
+every simulation ended with the bench passing. In each simulation a BIST request written in each of
+the first four ``hclk`` cycles of a pixel reset, or in the first cycle after its release, started a
+run once the reset had ended, and a request cut short by ``hresetn`` left ``BIST_STATUS`` as it
+was. The SRAM models are the kit's behavioral ones, so the runs check the BIST logic and its
+connections to the macros, not the memory arrays. The result of each SRAM is listed below.
 
-.. table:: BIST result by SRAM, routed netlist, run route-k10-o
+.. table:: BIST result by SRAM, routed netlist, run route-k10-q
 
    =====  ===============================  ==========  ===============
    SRAM   Instance                         Words x     Result
                                            bits
    =====  ===============================  ==========  ===============
-   0      ``g_stage[0].u_thin.u_ram``      512 x 32    pass in 16 runs
-   1      ``g_stage[1].u_thin.u_ram``      512 x 32    pass in 16 runs
-   2      ``g_stage[2].u_thin.u_ram``      512 x 32    pass in 16 runs
-   3      ``g_stage[3].u_thin.u_ram``      512 x 32    pass in 16 runs
-   4      ``g_stage[4].u_thin.u_ram``      512 x 32    pass in 16 runs
-   5      ``g_stage[5].u_thin.u_ram``      512 x 32    pass in 16 runs
-   6      ``g_stage[6].u_thin.u_ram``      512 x 32    pass in 16 runs
-   7      ``g_stage[7].u_thin.u_ram``      512 x 32    pass in 16 runs
-   8      ``g_stage[8].u_thin.u_ram``      512 x 32    pass in 16 runs
-   9      ``g_stage[9].u_thin.u_ram``      512 x 32    pass in 16 runs
-   10     ``u_classifier.u_ram``           512 x 32    pass in 16 runs
-   11     ``u_graph.u_label_ram``          512 x 16    pass in 16 runs
-   12     ``u_graph.u_record_ram``         256 x 32    pass in 16 runs
+   0      ``g_stage[0].u_thin.u_ram``      512 x 32    pass in 8 runs
+   1      ``g_stage[1].u_thin.u_ram``      512 x 32    pass in 8 runs
+   2      ``g_stage[2].u_thin.u_ram``      512 x 32    pass in 8 runs
+   3      ``g_stage[3].u_thin.u_ram``      512 x 32    pass in 8 runs
+   4      ``g_stage[4].u_thin.u_ram``      512 x 32    pass in 8 runs
+   5      ``g_stage[5].u_thin.u_ram``      512 x 32    pass in 8 runs
+   6      ``g_stage[6].u_thin.u_ram``      512 x 32    pass in 8 runs
+   7      ``g_stage[7].u_thin.u_ram``      512 x 32    pass in 8 runs
+   8      ``g_stage[8].u_thin.u_ram``      512 x 32    pass in 8 runs
+   9      ``g_stage[9].u_thin.u_ram``      512 x 32    pass in 8 runs
+   10     ``u_classifier.u_ram``           512 x 32    pass in 8 runs
+   11     ``u_graph.u_label_ram``          512 x 16    pass in 8 runs
+   12     ``u_graph.u_record_ram``         256 x 32    pass in 8 runs
    =====  ===============================  ==========  ===============
 
 9 Power and IR drop
 ===================
 
 The power of each workload and the static IR drop of each rail are given below, from the sign-off
-of run route-k10-o, release 1.6, at the typical corner. Functional power comes from the
+of run route-k10-q, release 1.7, at the typical corner. Functional power comes from the
 testbench's dense fine-pitch swath, and shift power from random fill shifting in all four groups.
 The drop is measured from the ten taps with ideal supplies there.
 
-.. table:: Power and static IR drop, run route-k10-o
+.. table:: Power and static IR drop, run route-k10-q
 
    ==========  ==========  ===================  ===================  ============
    Workload    Power (mW)  VDD drop             VSS drop             Limit
    ==========  ==========  ===================  ===================  ============
-   functional  158.1       10.9 mV (0.908%)     10.6 mV (0.887%)     1.6%
-   shift       25.0        2.11 mV (0.176%)     1.96 mV (0.163%)     1.6%
+   functional  158.0       10.6 mV (0.883%)     10.4 mV (0.871%)     1.6%
+   shift       25.7        1.81 mV (0.150%)     1.81 mV (0.151%)     1.6%
    ==========  ==========  ===================  ===================  ============
 
-Against release 1.5 (run route-k10-l, 157.3 mW and 24.4 mW) the functional power is 0.75 mW
-higher (0.5%) and the shift power 0.63 mW higher (2.6%). In shift every register toggles, and the
-block holds 90 more, the end marks' among them (0.20 mW), its clock trees start behind the new
-delay buffers (0.29 mW), and the slew repair added 338 buffers to the logic (0.10 mW). The
-leakage is 16.2 uW in the functional workload.
+Against release 1.6 (run route-k10-o, 158.07 mW and 25.03 mW) the functional power is 0.11 mW
+lower (0.1%) and the shift power 0.68 mW higher (2.7%). The shift rise was not broken down by cell
+group. The leakage is 16.1 uW in the functional workload.
 
 The limit of 1.6% at the simulated power is the specification's 2% at 1.25 times that power. The
 drop in the chip's straps up to the taps adds to the block's own, so the two share that 2%.
 Static drop scales with the current, so the block's drop at 1.25 times the power is its drop at
 the simulated power times 1.25. The block's share of the budget at 1.25 times the power of each
 workload, and what remains for the chip's straps up to the taps, are given below at 1.2 V. They
-are scaled from the sign-off drops of run route-k10-o, not simulated at that power.
+are scaled from the sign-off drops of run route-k10-q, not simulated at that power.
 
-.. table:: Share of the 2% IR budget at 1.25 times the power, run route-k10-o
+.. table:: Share of the 2% IR budget at 1.25 times the power, run route-k10-q
 
    ==========  ====  ======================  ===================================
    Workload    Net   Block, taps to cells    Chip straps up to the taps
    ==========  ====  ======================  ===================================
-   functional  VDD   1.14% (13.6 mV)         0.86% (10.4 mV) at 164.7 mA a net
-   functional  VSS   1.11% (13.3 mV)         0.89% (10.7 mV) at 164.7 mA a net
-   shift       VDD   0.22% (2.6 mV)          1.78% (21.4 mV) at 26.1 mA a net
-   shift       VSS   0.20% (2.4 mV)          1.80% (21.6 mV) at 26.1 mA a net
+   functional  VDD   1.10% (13.2 mV)         0.90% (10.8 mV) at 164.5 mA a net
+   functional  VSS   1.09% (13.1 mV)         0.91% (10.9 mV) at 164.5 mA a net
+   shift       VDD   0.19% (2.3 mV)          1.81% (21.7 mV) at 26.8 mA a net
+   shift       VSS   0.19% (2.3 mV)          1.81% (21.7 mV) at 26.8 mA a net
    ==========  ====  ======================  ===================================
 
-The functional workload binds. The block's side of the budget is 1.14% on VDD and 1.11% on VSS,
-and the chip's straps may drop 0.86% (10.4 mV) on VDD and 0.89% (10.7 mV) on VSS from the supply
+The functional workload binds. The block's side of the budget is 1.10% on VDD and 1.09% on VSS,
+and the chip's straps may drop 0.90% (10.8 mV) on VDD and 0.91% (10.9 mV) on VSS from the supply
 up to the taps, with a mean of 32.9 mA a tap (section 4).
 
 The maps below show the worst drop in each 10 um tile, on one scale from no drop (blue)
 to the limit (red). Grey tiles hold no cell supply pin, which marks the SRAMs and the die margin.
 The committed pictures are refreshed from the hand-off views with ``make ir-pictures RUN=NAME``.
 
-.. figure:: ../runs/ir-route-k10-o-functional-VDD.png
+.. figure:: ../runs/ir-route-k10-q-functional-VDD.png
    :width: 480
-   :alt: VDD drop map of the functional workload, run route-k10-o
+   :alt: VDD drop map of the functional workload, run route-k10-q
 
-   VDD drop, functional workload, run route-k10-o
+   VDD drop, functional workload, run route-k10-q
 
-.. figure:: ../runs/ir-route-k10-o-functional-VSS.png
+.. figure:: ../runs/ir-route-k10-q-functional-VSS.png
    :width: 480
-   :alt: VSS drop map of the functional workload, run route-k10-o
+   :alt: VSS drop map of the functional workload, run route-k10-q
 
-   VSS drop, functional workload, run route-k10-o
+   VSS drop, functional workload, run route-k10-q
 
-.. figure:: ../runs/ir-route-k10-o-shift-VDD.png
+.. figure:: ../runs/ir-route-k10-q-shift-VDD.png
    :width: 480
-   :alt: VDD drop map of the shift workload, run route-k10-o
+   :alt: VDD drop map of the shift workload, run route-k10-q
 
-   VDD drop, shift workload, run route-k10-o
+   VDD drop, shift workload, run route-k10-q
 
-.. figure:: ../runs/ir-route-k10-o-shift-VSS.png
+.. figure:: ../runs/ir-route-k10-q-shift-VSS.png
    :width: 480
-   :alt: VSS drop map of the shift workload, run route-k10-o
+   :alt: VSS drop map of the shift workload, run route-k10-q
 
-   VSS drop, shift workload, run route-k10-o
+   VSS drop, shift workload, run route-k10-q
 
 10 Hand-off views
 =================
@@ -384,7 +404,8 @@ The committed pictures are refreshed from the hand-off views with ``make ir-pict
 The views handed to the chip are listed below. None is committed. ``make handoff`` builds every one
 into ``build/handoff/`` from the final routed database and the sign-off run on it, and reads each
 back. ``make signoff`` builds them after the sign-off run. A single view is rebuilt by naming its
-file as the make target.
+file as the make target. The views of release 1.7 were built in this way on run route-k10-q, and
+every read-back check passed and every fault case failed.
 
 .. table:: Hand-off views
 
@@ -491,10 +512,10 @@ in both workloads, shift simulation runs through every chain of the final netlis
 passes on every SRAM, and STA arrivals at both corners show no two groups' shift edges closer than
 8 ns. ``make signoff`` ends with ``make exit-excerpts``, which gathers the lines that show each of
 these into ``build/handoff/exit_criteria.txt`` and fails where one can't be shown. Their state on
-run route-k10-o, release 1.6, is given below. Slack is the sign-off's, with extracted parasitics
+run route-k10-q, release 1.7, is given below. Slack is the sign-off's, with extracted parasitics
 and 5% derates.
 
-.. table:: Exit criteria, run route-k10-o
+.. table:: Exit criteria, run route-k10-q
 
    ==========================  ===================================================  ========
    Criterion                   Result                                               State
@@ -502,18 +523,20 @@ and 5% derates.
    Shift through every chain   8 chains, 1,341 shifts of each group, 0 wrong bits   met
    Memory BIST on every SRAM   all 13 SRAMs pass by name in 8 BIST runs,            met
                                ``BIST_STATUS`` 0x0000_0006 in each
-   Shift edges 8 ns apart      9.55 ns slow, 9.79 ns fast                           met
-   Setup, func                 +0.950 ns at the slow corner                         met
-   Setup, capture              +1.906 ns at the slow corner                         met
-   Setup, shift                +2.052 ns at the slow corner                         met
-   Hold, every mode            +0.093 ns at the fast corner (every mode)            met
-   IR drop, both workloads     0.908% functional, 0.176% shift                      met
+   Shift edges 8 ns apart      9.45 ns slow, 9.68 ns fast                           met
+   Setup, func                 +0.883 ns at the slow corner                         met
+   Setup, capture              +0.769 ns at the slow corner                         met
+   Setup, shift                +1.386 ns at the slow corner                         met
+   Hold, every mode            +0.069 ns at the fast corner (shift and capture)     met
+   IR drop, both workloads     0.883% functional, 0.151% shift                      met
    ==========================  ===================================================  ========
 
-The worst hold of the block, +0.093 ns in every mode, is between the two stages of the fabric
-reset synchronizer. The status acknowledge crossing, which set the worst hold of release 1.5,
-reads +0.102 ns in the test modes. The functional setup is set by the paths from
-``m_axis_tready`` into the violation FIFO (section 13).
+The worst hold of the block, +0.069 ns in shift and capture, is the status request crossing, from
+``u_csr.u_status_sender.req`` to the first stage of its synchronizer, where ``test_clk`` clocks
+both ends. The status acknowledge, which takes the hold delay in the test modes, reads +0.168 ns
+there. In func the worst hold is +0.093 ns, on the scan data pin of a register in stage 3. The
+functional setup is set by the paths from ``m_axis_tready`` into the violation FIFO (section 13),
+and the capture setup by ``scan_en`` into the port B memory enable of stage 1's SRAM.
 
 12 Density bound and label overflow
 ===================================
@@ -550,17 +573,17 @@ carry the overflow bit, are not checked and leave no violation record. Every oth
 recorded exactly. The chip's software should treat a swath with a non-zero ``LABEL_OVERFLOW``
 increase as not fully inspected. The bench checks 17 dense cases against their class, among them
 the streams of the earlier findings, all beyond the bound, and one case at and one a step beyond
-each term (``make check-dense-runs``, run route-k10-o).
+each term (``make check-dense-runs``, run route-k10-q).
 
 13 Open items
 =============
 
-Every exit criterion of section 11 is met, and the sign-off of release 1.6 passed. The items
+Every exit criterion of section 11 is met, and the sign-off of release 1.7 passed. The items
 below are open. Each is also tracked in the project's pending list where it is a sign-off item.
 
-- The functional setup slack is +0.950 ns, set by the 60 paths from ``m_axis_tready`` into the
-  load enable of the violation FIFO's output word. A DMA that drives ``m_axis_tready`` later than
-  4.26 ns before the edge has 0.95 ns to spare.
+- The functional setup slack is +0.883 ns, set by the 58 paths from ``m_axis_tready`` into the
+  violation FIFO's output word. A DMA that drives ``m_axis_tready`` later than 4.26 ns before the
+  edge has 0.88 ns to spare.
 - From release 1.6 the last four skeleton pixels of a free end do not set the width of their
   branch (end marks, section 4.2 of the *Aralia-SRC interface specification*), so free 45-degree
   ends of runs 3 to 11 read the trace's width, as conductors and as slots. A neck or taper
