@@ -763,9 +763,9 @@ for the bare SRAM branch to lead them by 1.05 ns, a buffer ahead of the register
 are then delayed with buffers alone to 0.2 ns ahead of the ``pix_clk`` registers, so that the
 crossings between the two clocks keep their hold in the test modes, where ``test_clk`` drives
 both. The status acknowledge, whose bound is the wider, takes the hold delay there (section 4.7).
-In run route-k10-q the register trees came out at 2.888 ns at the slow corner on placement wires
-and the bare SRAM branch at 1.842 ns. One buffer brought the registers to 3.007 ns and the offset
-to 1.165 ns, and the ``hclk`` registers went from 2.092 ns to 2.771 ns with a buffer and five
+On the netlist of release 1.7 the register trees came out at 2.888 ns at the slow corner on
+placement wires (run route-k10-p, build p1). In run route-k10-q the bare SRAM branch came out at
+1.842 ns, and one buffer brought the registers to 3.007 ns and the offset to 1.165 ns, and the ``hclk`` registers went from 2.092 ns to 2.771 ns with a buffer and five
 more. In the development builds of run route-k10-p, offsets of 0.787, 0.989 and 1.165 ns on
 placement wires left 1,254, 616 and 44 hold buffers on SRAM pins, and ``hclk`` registers level
 with the ``pix_clk`` registers left a hold miss of 0.018 ns on the status request.

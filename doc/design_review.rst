@@ -1137,10 +1137,15 @@ release (run route-k10-o).
      - The limit stands only in the repairs after the tree and after global routing.
      - Run route-k10-n, builds n2 and n3
    * - L4
-     - The ``hclk`` registers reach their delay with two delay cells, which do not follow the
-       clock buffers across the corners. At the fast corner in the test modes the configuration
-       crossing from ``u_csr.send_q`` to ``u_csr.shadow`` then takes 142 hold buffers.
+     - In the test modes, where ``test_clk`` drives both sides, the gated trees of the register
+       file clock the receiving registers of the configuration crossing (``u_csr.send_q`` to
+       ``u_csr.shadow``) and of the status copy (``u_csr.snapshot_q`` to ``u_csr.copy_q``) after
+       the sending ones, by 0.12 ns and 0.16 ns at the fast corner on run route-k10-q, which
+       costs 134 and 232 hold buffers. In release 1.6 the configuration crossing took 142, which
+       were put down to the delay cells of the ``hclk`` branch. The branch of buffers alone of
+       release 1.7 did not spare them.
      - minor
-     - Open. A branch of buffers alone, as for the test control registers, would spare most of
-       them. The release keeps the layout, which meets the limit of 1,000 hold buffers.
-     - ``make hold-triage`` on run route-k10-o
+     - Open. The block meets the limit of 1,000 hold buffers with 871. Balancing the gated trees
+       of the register file across the two clocks for the test modes was not tried.
+     - ``make hold-triage`` and a timing of the final layout in capture mode at the fast corner,
+       run route-k10-q

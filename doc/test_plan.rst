@@ -1136,7 +1136,8 @@ With that case, ``signoff run signoff/aralia_src.toml -j 7 --only bench,coverage
 branches (400 of 407), mutants 26 of 30 over all modules (mutants 4, 23 and 30 proved equivalent)
 and 19 of 20 in control logic. The survivors are mutants 0, 2, 5 and 14 over all modules and 101
 in control logic. The ten lines and seven branches left uncovered are in the update queue, the
-BIST sequencer and checker, the register file's counters and the graph builder.
+BIST sequencer and checker, the register file's counters and the graph builder. The release run
+route-k10-q drew the same mutants and gave the same figures and survivors.
 
 6.1 Cover counts and case search
 --------------------------------

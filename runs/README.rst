@@ -24,7 +24,9 @@ on the floorplan and pins of release 1.2. Runs route-k10-i to route-k10-k are de
 of release 1.5 from the clock tree on, timed by the sign-off's timing checks alone; the row of
 route-k10-j gives its second build and that of route-k10-k its build k2, which release 1.5 keeps.
 Run route-k10-n holds four development builds of release 1.6, new from synthesis; its row gives
-build n4, whose layout release 1.6 (run route-k10-o) repeats byte for byte.
+build n4, whose layout release 1.6 (run route-k10-o) repeats byte for byte. Run route-k10-p holds six
+development builds of release 1.7; its row gives build p6, on whose recipe release 1.7 (run
+route-k10-q) is built. The overflow of runs route-k10-p and route-k10-q was not measured.
 
 .. table:: Runs
 
@@ -69,6 +71,10 @@ build n4, whose layout release 1.6 (run route-k10-o) repeats byte for byte.
                                  timing only
    route-k10-o_         10       sign-off,     +0.950      0.000       +0.093    0.0%     clean  38,884      1,029,830     ddbf740
                                  release 1.6
+   route-k10-p_         10       routed,       +0.883      0.000       +0.069    n/a      n/a    38,750      n/a           5eba6a9
+                                 timing only
+   route-k10-q_         10       sign-off,     +0.883      0.000       +0.069    n/a      clean  38,750      1,028,718     dfdef2e
+                                 release 1.7
    ===================  =======  ============  ==========  ==========  ========  =======  =====  ==========  ============  ==========================
 
 .. _route-k10-a: route-k10-a.rst
@@ -87,6 +93,8 @@ build n4, whose layout release 1.6 (run route-k10-o) repeats byte for byte.
 .. _route-k10-m: route-k10-m.rst
 .. _route-k10-n: route-k10-n.rst
 .. _route-k10-o: route-k10-o.rst
+.. _route-k10-p: route-k10-p.rst
+.. _route-k10-q: route-k10-q.rst
 .. _synth-k10: synth-k10.rst
 .. _place-k10: place-k10.rst
 .. _place-k8: place-k8.rst
@@ -100,4 +108,5 @@ margin would need, in ``hold-measure-k10-h.rst``. The density, hold buffers and 
 of each floorplan area of run route-k10-h, with an estimate of a wider graph region, are given in
 ``regions-k10-h.rst``. The hold buffers of run route-k10-m are broken down in
 ``hold-triage-k10-m.csv`` and in section 5 of its record, and those of run route-k10-o in
-``hold-triage-k10-o.csv`` and in section 5 of its record.
+``hold-triage-k10-o.csv`` and in section 5 of its record. Those of run route-k10-q are in
+``hold-triage-k10-q.csv`` and in section 5 of its record.

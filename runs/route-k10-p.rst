@@ -97,6 +97,5 @@ clock arrivals are those that ``clock_branches.tcl`` prints at the slow corner o
 In p6 the capture setup of +0.769 ns is set by ``scan_en`` into the ``B_MEN`` pin of stage 1's
 SRAM through its hold gate, whose clock leads by the SRAM offset. In p1 it was set by ``scan_en``
 into a register's scan enable through a ``sg13g2_buf_1`` at 1.0 ns of slew. The functional setup
-of p6 is set by ``m_axis_tready`` into the violation FIFO, as in release 1.6. Most hold buffers
-of p6 sit on the paths from the AHB inputs into the fabric registers and on the output ports, and
-their triage on the release layout is in the run record route-k10-q.
+of p6 is set by ``m_axis_tready`` into the violation FIFO, as in release 1.6. The triage of the
+hold buffers of the release layout, built on the recipe of p6, is in the run record route-k10-q.
