@@ -61,8 +61,8 @@ of the views (section 10) was measured on run route-k10-e, the layout of release
 was not measured again. Figures taken from the specification hold at every K.
 
 The block is signed off by run route-k10-q. Its sign-off, ``make signoff`` from commit dfdef2e
-with the record committed at RECORD_COMMIT, gave SIGNOFF PASS with 31 checks passed, and the
-release variant on the same build at commit RECORD_COMMIT gave SIGNOFF PASS with RELEASE_PASSED
+with the record committed at e1fc42d, gave SIGNOFF PASS with 31 checks passed, and the
+release variant on the same build at commit e1fc42d gave SIGNOFF PASS with 32
 passed. The project's own checks passed on that build. The exit criteria are given in section 11.
 
 2 Outline and origin

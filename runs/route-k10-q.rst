@@ -206,7 +206,22 @@ slacks above the margin. The routed margin of 0.08 ns therefore stands.
 6 Release variant
 =================
 
-RELEASE_SECTION
+The release variant, ``signoff run signoff/aralia_src.toml --release -j 8 --out
+build/signoff/release`` on this run's build in a clean clone of the record commit e1fc42d, gave
+the lines below in 34 minutes. The kit's extra DRC rules are not run for a release of over 10,000
+cells, as the sign-off notes.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 182 s
+   PASS  mutants      2 of 2 items passed, 1579 s
+   PASS  drc          3 of 3 items passed, 1799 s
+   PASS  faults       3 of 3 items passed, 232 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS aralia_src-workload: 32 passed; not applicable: rebuilt, levels
+
+Release 1.7 is therefore signed off.
 
 7 Not done
 ==========
